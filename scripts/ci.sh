@@ -38,8 +38,8 @@ mkdir -p "$BUILD/ci"
 
 # reference model and testbench
 step model make model PYTHON="$PYTHON"
-step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,mutants --out "$BUILD/ci/bench_tile"
-step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,mutants --out "$BUILD/ci/bench_part"
+step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
+step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
 
 # both levels at full size through detailed routing
 step synth make synth BUILD="$BUILD"
