@@ -70,6 +70,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 # The project's own checks of what sign-off does not measure
 checks: check-targets check-scan check-reset check-flat
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
+	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
 
 check-targets:

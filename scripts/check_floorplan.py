@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed DEF to the floorplan and scan targets of its level.
 
-Run as check_floorplan.py LEVEL FOLDER (the level's 3_place.def, with the
-targets of flow/flow.mk), or with the options spelled out. Exits 1 on a failure.
+Run as check_floorplan.py part FOLDER (the partition's 3_place.def, with the
+targets of flow/flow.mk) or check_floorplan.py tile FOLDER (the top's routed
+6_final.def, with the partition's beside it), or with the options spelled out.
+Exits 1 on a failure.
 """
 import argparse
 import fnmatch
@@ -28,7 +30,7 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": (0.0, 0.0), "class": "", "pins": set(), "pin_y": []}
+                    macro = {"size": (0.0, 0.0), "class": "", "pins": set(), "pin_y": [], "pin_points": []}
                     macros[words[1]] = macro
                 elif macro is None:
                     continue
@@ -44,6 +46,7 @@ def read_lef(paths):
                     use = words[1]
                 elif words[0] == "RECT" and pin is not None and use == "SIGNAL":
                     macro["pin_y"].append((float(words[2]) + float(words[4])) / 2)
+                    macro["pin_points"].append(((float(words[1]) + float(words[3])) / 2, macro["pin_y"][-1]))
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif words[0] == "OBS":
@@ -114,7 +117,585 @@ def level_arguments(level, folder):
             "--max-layer", settings["MAX_ROUTING_LAYER"]] + levels[level]
 
 
+# Top level, read from the routed DEF with every statement accounted for
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+PLACEMENTS = ("PLACED", "FIXED", "COVER")
+SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
+SCAN_OUT = re.compile(r"scan_out\[(\d+)\]")
+
+
+def read_vias(paths):
+    """Metal layers of each via that the LEFs define."""
+    vias = {}
+    for path in paths:
+        via = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0].upper() == "VIA" and not line[0].isspace() and ";" not in words:
+                    via = words[1]
+                    vias[via] = set()
+                elif via and words[0] == "LAYER":
+                    vias[via].add(words[1])
+                elif via and words[0] == "END" and words[1:2] == [via]:
+                    via = None
+    return {name: layers & set(LAYER_ORDER) for name, layers in vias.items()}
+
+
+def placed_pins(macro, orient):
+    """Centres of a macro's signal pins once placed in orient, from its lower left corner."""
+    width, height = macro["size"]
+    moves = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (width - x, height - y),
+        "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
+        "FN": lambda x, y: (width - x, y), "FS": lambda x, y: (x, height - y),
+        "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x),
+    }
+    return [moves[orient](x, y) for x, y in macro["pin_points"]]
+
+
+def nearest_edge(x, y, box):
+    x0, y0, x1, y1 = box
+    return min((x - x0, "west"), (x1 - x, "east"), (y - y0, "south"), (y1 - y, "north"))[1]
+
+
+class DefReader:
+    """Sections of a DEF as statements, noting whatever it cannot read."""
+
+    def __init__(self, path, vias):
+        self.name = os.path.basename(path)
+        self.vias = dict(vias)
+        self.problems = []
+        with open(path) as handle:
+            self.text = handle.read()
+        design = re.search(r"^DESIGN (\S+) ;", self.text, re.M)
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", self.text, re.M)
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", self.text, re.M)
+        self.design = design.group(1) if design else None
+        self.units = float(units.group(1)) if units else 1000.0
+        self.die = tuple(int(value) / self.units for value in die.groups()) if die else None
+        for label, found in (("DESIGN", design), ("UNITS", units), ("DIEAREA", die)):
+            if not found:
+                self.trouble(f"no {label} statement")
+
+        # Vias that the DEF generates itself
+        if re.search(r"^VIAS \d+ ;", self.text, re.M):
+            for words in self.statements("VIAS"):
+                if "LAYERS" in words:
+                    layers = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+                else:
+                    layers = [words[at + 1] for at, word in enumerate(words) if word in ("RECT", "POLYGON")]
+                self.vias[words[0]] = set(layers) & set(LAYER_ORDER)
+
+    def trouble(self, message):
+        self.problems.append(f"{self.name}: {message}")
+
+    def statements(self, section):
+        match = re.search(rf"^{section} (\d+) ;(.*?)^END {section}\s*$", self.text, re.S | re.M)
+        if not match:
+            self.trouble(f"no {section} section")
+            return []
+        found = []
+        current = None
+        for word in match.group(2).replace(";", " ; ").split():
+            if current is None:
+                if word == "-":
+                    current = []
+                else:
+                    self.trouble(f"{section}: '{word}' outside a statement")
+            elif word == ";":
+                found.append(current)
+                current = None
+            else:
+                current.append(word)
+        if current is not None:
+            self.trouble(f"{section}: the last statement has no ';'")
+        if len(found) != int(match.group(1)):
+            self.trouble(f"{section} holds {len(found)} statements, its header says {match.group(1)}")
+        return found
+
+    def each(self, section, reader):
+        """Apply reader to every statement of a section; a statement it cannot read is a problem."""
+        results = {}
+        for words in self.statements(section):
+            try:
+                name, value = reader(words)
+            except (IndexError, ValueError) as error:
+                self.trouble(f"{section} {words[0] if words else ''}: cannot read ({error})")
+                continue
+            results[name] = value
+        return results
+
+    def point(self, words, index, previous=(0, 0)):
+        """A point '( x y [extension] )' at words[index], with '*' for the previous value."""
+        end = words.index(")", index)
+        values = words[index + 1:end]
+        if words[index] != "(" or len(values) not in (2, 3):
+            raise ValueError(f"bad point at '{' '.join(words[index:end + 1])}'")
+        x = previous[0] if values[0] == "*" else int(values[0])
+        y = previous[1] if values[1] == "*" else int(values[1])
+        return (x, y), end + 1
+
+    def wiring(self, words, index, special, where):
+        """Segments of a ROUTED stretch from words[index], up to the option that ends it."""
+        segments = []
+        segment = None
+        expect_layer = True
+        while index < len(words):
+            word = words[index]
+            if expect_layer:
+                segment = {"layer": word, "shape": "", "points": [], "vias": []}
+                segments.append(segment)
+                index += 1
+                if special:
+                    int(words[index])
+                    index += 1
+                expect_layer = False
+            elif word == "NEW":
+                expect_layer = True
+                index += 1
+            elif word == "+":
+                option = words[index + 1] if index + 1 < len(words) else ""
+                if not (special and option in ("SHAPE", "STYLE", "MASK")):
+                    break
+                if option == "SHAPE":
+                    segment["shape"] = words[index + 2]
+                index += 3
+            elif word == "(":
+                previous = segment["points"][-1] if segment["points"] else (0, 0)
+                place, index = self.point(words, index, previous)
+                segment["points"].append(place)
+            elif word == "RECT":
+                if words[index + 1] != "(" or words[index + 6] != ")":
+                    raise ValueError(f"bad patch at '{' '.join(words[index:index + 7])}'")
+                [int(value) for value in words[index + 2:index + 6]]
+                index += 7
+            elif word == "VIRTUAL":
+                _, index = self.point(words, index + 1)
+            elif word == "TAPER":
+                index += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                index += 2
+            elif word in self.vias:
+                segment["vias"].append(word)
+                index += 1
+                if index < len(words) and words[index] in ORIENTATIONS:
+                    index += 1
+            else:
+                self.trouble(f"{where}: unknown word '{word}' in its wiring")
+                index += 1
+        return segments, index
+
+    def net(self, words, special=False, wiring=True):
+        name = words[0]
+        where = f"{'SPECIALNETS' if special else 'NETS'} {name}"
+        connections = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            end = words.index(")", index)
+            inner = words[index + 1:end]
+            if len(inner) not in (2, 4):
+                raise ValueError(f"bad connection '{' '.join(inner)}'")
+            connections.append((inner[0], inner[1]))
+            index = end + 1
+        net = {"connections": connections, "use": "SIGNAL", "segments": []}
+        while index < len(words):
+            option = words[index + 1] if words[index] == "+" else None
+            if option in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                if not wiring:
+                    net["segments"].append(None)
+                    index = next((at for at in range(index + 2, len(words)) if words[at] == "+"), len(words))
+                    continue
+                segments, index = self.wiring(words, index + 2, special, where)
+                net["segments"] += segments
+            elif option == "USE":
+                net["use"] = words[index + 2]
+                index += 3
+            elif option in ("NONDEFAULTRULE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE"):
+                index += 3
+            else:
+                self.trouble(f"{where}: unknown '{' '.join(words[index:index + 2])}'")
+                index = next((at for at in range(index + 1, len(words)) if words[at] == "+"), len(words))
+        return name, net
+
+    def component(self, words):
+        name, master = words[0], words[1]
+        place = None
+        index = 2
+        while index < len(words):
+            option = words[index + 1] if words[index] == "+" else None
+            if option in PLACEMENTS:
+                (x, y), after = self.point(words, index + 2)
+                if words[after] not in ORIENTATIONS:
+                    raise ValueError(f"bad orientation '{words[after]}'")
+                place = (x / self.units, y / self.units, words[after])
+                index = after + 1
+            elif option == "UNPLACED":
+                index += 2
+            elif option in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER"):
+                index += 3
+            else:
+                self.trouble(f"COMPONENTS {name}: unknown '{' '.join(words[index:index + 2])}'")
+                index = next((at for at in range(index + 1, len(words)) if words[at] == "+"), len(words))
+        return name, (master, place)
+
+    def pin(self, words):
+        name = words[0]
+        pin = {"NET": None, "DIRECTION": None, "USE": "SIGNAL", "ports": []}
+        port = None
+        index = 1
+        while index < len(words):
+            option = words[index + 1] if words[index] == "+" else None
+            if option in ("NET", "DIRECTION", "USE"):
+                pin[option] = words[index + 2]
+                index += 3
+            elif option == "SPECIAL":
+                index += 2
+            elif option == "PORT" or (option in ("LAYER", *PLACEMENTS) and port is None):
+                port = {"layers": [], "place": None}
+                pin["ports"].append(port)
+                index += 2 if option == "PORT" else 0
+            elif option == "LAYER":
+                port["layers"].append(words[index + 2])
+                index += 3
+                while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    index += 2
+                _, index = self.point(words, index)
+                _, index = self.point(words, index)
+            elif option in PLACEMENTS:
+                (x, y), after = self.point(words, index + 2)
+                if words[after] not in ORIENTATIONS:
+                    raise ValueError(f"bad orientation '{words[after]}'")
+                port["place"] = (x / self.units, y / self.units)
+                index = after + 1
+            else:
+                self.trouble(f"PINS {name}: unknown '{' '.join(words[index:index + 2])}'")
+                index = next((at for at in range(index + 1, len(words)) if words[at] == "+"), len(words))
+        return name, pin
+
+
+def trace_scan(components, nets, macros, crossings=None):
+    """Chains from every scan_in port, through SCD pins, buffers, pairs of inverters and crossings.
+
+    crossings maps (master, input pin) to (output pin, flip-flops) for blocks whose own
+    chains are traced from their netlist. Returns the chains and the scan flip-flops in none.
+    """
+    crossings = crossings or {}
+    loads = {}
+    drivers = {}
+    for net, value in nets.items():
+        for instance, pin in value["connections"]:
+            loads.setdefault(net, []).append((instance, pin))
+            drivers[(instance, pin)] = net
+
+    def successors(net):
+        found = []
+        queue = [(net, False)]
+        seen = set()
+        while queue:
+            current, inverted = queue.pop()
+            if current is None or (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for instance, pin in loads.get(current, []):
+                master = components.get(instance, ("", None))[0]
+                if instance == "PIN" and SCAN_OUT.fullmatch(pin):
+                    found.append(("PIN", pin, inverted))
+                elif pin == "SCD" or (master, pin) in crossings:
+                    found.append((instance, pin, inverted))
+                elif pin == "A" and BUFFER.match(master):
+                    queue.append((drivers.get((instance, "X")), inverted))
+                elif pin == "A" and INVERTER.match(master):
+                    queue.append((drivers.get((instance, "Y")), not inverted))
+        return found
+
+    scan_flops = {name for name, (master, place) in components.items()
+                  if master in macros and "SCD" in macros[master]["pins"]}
+    chained = set()
+    chains = []
+    ports = [pin for instance, pin in drivers if instance == "PIN" and SCAN_IN.fullmatch(pin)]
+    for port in sorted(ports, key=lambda name: int(SCAN_IN.fullmatch(name).group(1))):
+        chain = {"port": port, "end": None, "flops": 0, "through": [], "error": None}
+        chains.append(chain)
+        net = drivers[("PIN", port)]
+        while chain["end"] is None and chain["error"] is None:
+            following = successors(net)
+            if len(following) != 1:
+                chain["error"] = f"net {net} reaches {len(following)} scan inputs or outputs"
+                break
+            instance, pin, inverted = following[0]
+            master = components.get(instance, ("", None))[0]
+            if inverted:
+                chain["error"] = f"net {net} reaches {instance} inverted"
+            elif instance == "PIN":
+                chain["end"] = pin
+            elif (master, pin) in crossings:
+                out_pin, flops = crossings[(master, pin)]
+                if (instance, pin) in chained:
+                    chain["error"] = f"{instance} {pin} is in two chains"
+                chained.add((instance, pin))
+                chain["through"].append((instance, pin, out_pin, flops))
+                net = drivers.get((instance, out_pin))
+            elif instance in chained:
+                chain["error"] = f"flip-flop {instance} is in two chains"
+            else:
+                chained.add(instance)
+                chain["flops"] += 1
+                net = drivers.get((instance, "Q"))
+            if net is None and chain["end"] is None and chain["error"] is None:
+                chain["error"] = f"{instance} drives no net"
+    return chains, scan_flops - chained
+
+
+def tile_arguments(folder):
+    """Arguments for the top's routed DEF, with the partition's netlist and abstract beside it."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    part = os.path.join(folder, "..", "part")
+    return ["--def", os.path.join(folder, "6_final.def"),
+            "--partition-def", os.path.join(part, "6_final.def"),
+            "--lef", f"{platform}/sg13g2_tech.lef", f"{platform}/sg13g2_stdcell.lef",
+            f"{platform}/RM_IHPSG13_1P_256x48_c2_bm_bist.lef", os.path.join(part, "dedisp_part.lef")]
+
+
+def check_tile(words):
+    parser = argparse.ArgumentParser(prog="check_floorplan.py tile",
+                                     description="Hold the top's routed DEF to its floorplan, routing and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--partition-def", required=True, help="the partition's routed DEF, for its chains")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--partition", default="dedisp_part")
+    parser.add_argument("--partitions", type=int, default=4)
+    parser.add_argument("--tables", type=int, default=4, help="table SRAMs")
+    parser.add_argument("--table-pins-facing", default="west", choices=["west", "east", "south", "north"])
+    parser.add_argument("--channel", type=float, default=40.0, help="widest channel between partitions, um")
+    parser.add_argument("--max-layer", default="Metal5")
+    parser.add_argument("--power-layer", default="TopMetal2")
+    parser.add_argument("--scan-chains", type=int, default=19)
+    parser.add_argument("--west", nargs="*", default=["ch_*"])
+    parser.add_argument("--east", nargs="*", default=["so_*"])
+    parser.add_argument("--south", nargs="*",
+                        default=["ahb_*", "clk", "hclk", "rst_n", "hresetn", "scan_*", "test_mode"])
+    parser.add_argument("--north", nargs="*", default=[])
+    parser.add_argument("--mid-height", nargs="*", default=["ch_*", "so_*"],
+                        help="pin groups whose span must cross the die's mid-height")
+    if len(words) == 1 and not words[0].startswith("-"):
+        words = tile_arguments(words[0])
+    args = parser.parse_args(words)
+    failures = []
+
+    def report(passed, message):
+        print(f"{'PASS' if passed else 'FAIL'} {message}")
+        if not passed:
+            failures.append(message)
+
+    # Inputs
+    try:
+        macros = read_lef(args.lef)
+        vias = read_vias(args.lef)
+        layout = DefReader(args.def_file, vias)
+        inner = DefReader(args.partition_def, vias)
+    except OSError as error:
+        report(False, f"inputs: {error}")
+        print(f"check_floorplan: {len(failures)} failures")
+        return 1
+    components = layout.each("COMPONENTS", layout.component)
+    pins = layout.each("PINS", layout.pin)
+    power = layout.each("SPECIALNETS", lambda words: layout.net(words, special=True))
+    nets = layout.each("NETS", layout.net)
+    inner_components = inner.each("COMPONENTS", inner.component)
+    inner_nets = inner.each("NETS", lambda words: inner.net(words, wiring=False))
+    if inner.design != args.partition:
+        inner.trouble(f"design is {inner.design}, not {args.partition}")
+    unknown = sorted({master for master, place in components.values() if master not in macros})
+    if unknown:
+        layout.trouble(f"no LEF for {', '.join(unknown[:3])}")
+    unplaced = sorted(name for name, (master, place) in components.items() if place is None)
+    if unplaced:
+        layout.trouble(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
+    problems = layout.problems + inner.problems
+    for problem in problems[:5]:
+        print(f"  {problem}")
+    report(not problems, f"read {layout.name} ({len(components)} components, {len(pins)} pins, "
+           f"{len(nets)} nets, {len(power)} special nets) and {inner.name} of {args.partition}, "
+           f"statements not read {len(problems)}")
+    if layout.die is None:
+        print(f"check_floorplan: {len(failures)} failures")
+        return 1
+
+    def box(master, place):
+        width, height = macros[master]["size"] if master in macros else (0.0, 0.0)
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return place[0], place[1], place[0] + width, place[1] + height
+
+    placed = {name: (master, place) for name, (master, place) in components.items() if place and master in macros}
+
+    # Pin edges, spread and layers
+    die = layout.die
+    allowed = set(LAYER_ORDER[:LAYER_ORDER.index(args.max_layer) + 1])
+    mid_height = (die[1] + die[3]) / 2
+    groups = [(pattern, side) for side in ("west", "east", "south", "north")
+              for pattern in getattr(args, side)]
+    members = {pattern: [] for pattern, side in groups}
+    strays = []
+    pin_layers = set()
+    for name, pin in sorted(pins.items()):
+        if pin["USE"] in ("POWER", "GROUND"):
+            continue
+        group = next((pattern for pattern, side in groups if fnmatch.fnmatchcase(name, pattern)), None)
+        if group is None:
+            strays.append(name)
+        if not pin["ports"] or any(port["place"] is None or not port["layers"] for port in pin["ports"]):
+            report(False, f"pin {name}: not placed")
+            continue
+        for port in pin["ports"]:
+            pin_layers.update(port["layers"])
+            if group:
+                members[group].append((name, port["place"], nearest_edge(*port["place"], die)))
+    for pattern, side in groups:
+        found = members[pattern]
+        wrong = [(name, edge) for name, place, edge in found if edge != side]
+        axis = "y" if side in ("west", "east") else "x"
+        along = sorted(place[axis == "y"] for name, place, edge in found)
+        span = f"{axis} {along[0]:.2f} to {along[-1]:.2f} um" if along else "none"
+        if len(along) == 1:
+            span = f"{axis} {along[0]:.2f} um"
+        crossing = pattern in args.mid_height
+        across = bool(along) and min(along) <= mid_height <= max(along)
+        message = f"pins {pattern}: {len(found) - len(wrong)} of {len(found)} on the {side} edge, {span}"
+        if crossing:
+            message += f", {'across' if across else 'clear of'} mid-height {mid_height:.2f} um"
+        if wrong:
+            message += f"; {wrong[0][0]} is on the {wrong[0][1]} edge"
+        report(bool(found) and not wrong and (across or not crossing), message)
+    report(not strays, f"pins in no group: {len(strays)}" + (f", such as {strays[0]}" if strays else ""))
+    report(bool(pin_layers) and pin_layers <= allowed,
+           f"signal pin layers: {', '.join(sorted(pin_layers, key=layer_rank))} (at most {args.max_layer})")
+
+    # Table SRAMs, turned with their pins towards the logic
+    partitions = {name: place for name, (master, place) in placed.items() if master == args.partition}
+    tables = {name: (master, place) for name, (master, place) in placed.items()
+              if macros[master]["class"] == "BLOCK" and master != args.partition}
+    report(len(tables) == args.tables, f"table SRAMs: {len(tables)} ({args.tables} wanted)")
+    for name, (master, place) in sorted(tables.items()):
+        outline = box(master, place)
+        width, height = outline[2] - outline[0], outline[3] - outline[1]
+        edges = {nearest_edge(x, y, (0, 0, width, height)) for x, y in placed_pins(macros[master], place[2])}
+        facing = edges.pop() if len(edges) == 1 else f"{len(edges)} edges"
+        report(facing == args.table_pins_facing,
+               f"table SRAM {name}: {master} {place[2]} at ({place[0]:.2f}, {place[1]:.2f}), "
+               f"pins facing {facing} ({args.table_pins_facing} wanted)")
+
+    # Channels between partitions and the column they make
+    report(len(partitions) == args.partitions, f"partitions: {len(partitions)} ({args.partitions} wanted)")
+    outlines = sorted(((box(args.partition, place), name) for name, place in partitions.items()),
+                      key=lambda item: item[0][1])
+    for (lower, lower_name), (upper, upper_name) in zip(outlines, outlines[1:]):
+        channel = upper[1] - lower[3]
+        beside = min(lower[2], upper[2]) - max(lower[0], upper[0])
+        report(0 <= channel <= args.channel and beside > 0,
+               f"channel {upper_name} to {lower_name}: {channel:.2f} um (at most {args.channel:g})"
+               + ("" if beside > 0 else ", not one above the other"))
+    if outlines:
+        column = (min(outline[0] for outline, name in outlines), min(outline[1] for outline, name in outlines),
+                  max(outline[2] for outline, name in outlines), max(outline[3] for outline, name in outlines))
+        inside = sorted(name for name, (master, place) in placed.items() if master != args.partition
+                        and overlaps(box(master, place), column))
+        report(not inside, f"cells in the partition column ({column[0]:.2f}, {column[1]:.2f}) to "
+               f"({column[2]:.2f}, {column[3]:.2f}): {len(inside)}" + (f", such as {inside[0]}" if inside else ""))
+    else:
+        report(False, "partition column: no partitions placed")
+
+    # Routing layers of signals and power
+    used = set()
+    high_nets = []
+    open_nets = []
+    for name, net in nets.items():
+        layers = {segment["layer"] for segment in net["segments"]}
+        layers.update(layer for segment in net["segments"] for via in segment["vias"]
+                      for layer in layout.vias[via])
+        used |= layers
+        if layers - allowed:
+            high_nets.append(name)
+        if not net["segments"] and len(net["connections"]) > 1:
+            open_nets.append(name)
+    routed = sum(1 for net in nets.values() if net["segments"])
+    report(bool(used) and not high_nets,
+           f"signal routing: {routed} nets on {', '.join(sorted(used, key=layer_rank)) or 'no layer'} "
+           f"(at most {args.max_layer})" + (f"; {len(high_nets)} above, such as {sorted(high_nets)[0]}"
+                                            if high_nets else ""))
+    report(not open_nets, f"unrouted nets with two or more terminals: {len(open_nets)}"
+           + (f", such as {sorted(open_nets)[0]}" if open_nets else ""))
+    for name in sorted(set(power) | {"VDD", "VSS"}):
+        net = power.get(name)
+        if net is None:
+            report(False, f"power {name}: no special net")
+            continue
+        layers = {segment["layer"] for segment in net["segments"]}
+        layers.update(layer for segment in net["segments"] for via in segment["vias"]
+                      for layer in layout.vias[via])
+        straps = [[(x / layout.units, y / layout.units) for x, y in segment["points"]]
+                  for segment in net["segments"] if segment["layer"] == args.power_layer
+                  and segment["shape"] == "STRIPE" and len(segment["points"]) == 2]
+        rows = sorted(start[1] for start, end in straps if start[1] == end[1]
+                      and min(start[0], end[0]) <= die[0] and max(start[0], end[0]) >= die[2])
+        columns = sorted(start[0] for start, end in straps if start[0] == end[0]
+                         and min(start[1], end[1]) <= die[1] and max(start[1], end[1]) >= die[3])
+        across = max(rows, columns, key=len)
+        pitch = (f", pitch {min(b - a for a, b in zip(across, across[1:])):.2f} um" if len(across) > 1 else "")
+        known = net["use"] in ("POWER", "GROUND")
+        report(known and bool(across) and len(rows) + len(columns) == len(straps),
+               f"power {name} ({net['use'].lower()}): {len(rows) + len(columns)} of {len(straps)} "
+               f"{args.power_layer} straps across the die{pitch}; layers {', '.join(sorted(layers, key=layer_rank))}")
+
+    # Scan chains. We trace them through the nets, because a SCANCHAINS section (the routed DEF
+    # has none) would only record the order that scan insertion meant. Each partition's chains are
+    # traced in its own DEF and crossed as one step.
+    inner_chains, inner_missing = trace_scan(inner_components, inner_nets, macros)
+    crossings = {}
+    for chain in inner_chains:
+        if chain["end"] and not chain["error"]:
+            crossings[(args.partition, chain["port"])] = (chain["end"], chain["flops"])
+    report(len(crossings) == len(inner_chains) and inner_chains and not inner_missing,
+           f"partition chains: {len(crossings)} of {len(inner_chains)} traced, lengths "
+           + ", ".join(str(chain["flops"]) for chain in inner_chains if chain["end"] and not chain["error"])
+           + f"; scan flip-flops in no chain {len(inner_missing)}")
+    chains, missing = trace_scan(components, nets, macros, crossings)
+    for chain in chains:
+        wanted = f"scan_out[{SCAN_IN.fullmatch(chain['port']).group(1)}]"
+        through = "".join(f" -> {instance} {pin} ({flops})" for instance, pin, out, flops in chain["through"])
+        total = chain["flops"] + sum(flops for instance, pin, out, flops in chain["through"])
+        if chain["error"]:
+            report(False, f"scan chain {chain['port']}{through}: {chain['error']}")
+        else:
+            report(chain["end"] == wanted, f"scan chain {chain['port']}{through} -> {chain['end']}: "
+                   f"length {total}, {chain['flops']} at the top")
+    complete = [chain for chain in chains if chain["end"] and not chain["error"]]
+    crossed = {(instance, pin) for chain in complete for instance, pin, out, flops in chain["through"]}
+    report(len(complete) == args.scan_chains and not missing and len(crossed) == len(partitions) * len(crossings),
+           f"scan chains: {len(complete)} ({args.scan_chains} wanted), {len(crossed)} of "
+           f"{len(partitions) * len(crossings)} partition chains crossed, top scan flip-flops in no chain {len(missing)}"
+           + (f", such as {sorted(missing)[0]}" if missing else ""))
+
+    print(f"check_floorplan: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+def layer_rank(layer):
+    return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else len(LAYER_ORDER)
+
+
+def overlaps(first, second):
+    return (first[0] < second[2] - 1e-6 and first[2] > second[0] + 1e-6
+            and first[1] < second[3] - 1e-6 and first[3] > second[1] + 1e-6)
+
+
 def main():
+    if sys.argv[1:2] == ["tile"]:
+        return check_tile(sys.argv[2:])
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

@@ -58,6 +58,15 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 step floorplan-refuses refuses "$PYTHON" scripts/check_floorplan.py --def tests/cases/floorplan_flipped_sram.def \
   --lef "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "$kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
   --utilization 62 --scan-chains 1 --west 'smp_*' clk 'scan_*' --east 'psum_*'
+step floorplan-tile "$PYTHON" scripts/check_floorplan.py tile "$BUILD/tile"
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
+tile_case=(--def tests/cases/floorplan_tile_faults.def --partition-def tests/cases/floorplan_tile_partition.def
+  --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+  tests/cases/floorplan_tile_partition.lef)
+step floorplan-tile-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}"
+# the refusal must name each planted fault, so a case refused for another reason fails here
+step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_faults.txt) \
+  <("$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}")
 
 # last netlist of the flow against the RTL
 step equivalence make equiv BUILD="$BUILD"
