@@ -1,0 +1,109 @@
+# Flat timing of the tile from the hand-off files alone, one mode and corner a session
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set views $::env(HANDOFF_DIR)
+set summary "dedisp_tile $mode $corner"
+set partitions {u_part0 u_part1 u_part2 u_part3}
+
+proc fail {message} {
+  puts "HANDOFF FLAT FAIL: $::summary: $message"
+  exit 1
+}
+
+set_thread_count $::env(THREADS)
+
+set inputs [list $views/dedisp_part.v $views/dedisp_tile.v $views/dedisp_part.spef $views/dedisp_tile.spef \
+  $views/dedisp_tile.$mode.$corner.sdc]
+foreach file $inputs {
+  if {![file isfile $file]} {
+    fail "missing file $file"
+  }
+}
+
+# Kit views of the corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+# Netlists, the partitions by their own netlist
+if {[catch {
+  read_verilog $views/dedisp_part.v
+  read_verilog $views/dedisp_tile.v
+  link_design -hier dedisp_tile
+} message]} {
+  fail "netlists not linked: $message"
+}
+
+read_sdc $views/dedisp_tile.$mode.$corner.sdc
+
+# Parasitics, the partition's once for each instance
+if {[catch {
+  foreach instance $partitions {
+    read_spef -path $instance $views/dedisp_part.spef
+  }
+  read_spef $views/dedisp_tile.spef
+} message]} {
+  fail "SPEF not read: $message"
+}
+
+# A driver without parasitics counts only where its net has a load: unused inputs and SRAM
+# outputs are in no SPEF.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  fail "no report of the parasitic annotation"
+}
+set unannotated {}
+set kind none
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ partially} $line]} {
+    set kind partial
+  } elseif {[regexp {^Found \d+ unannotated} $line]} {
+    set kind none
+  } elseif {[regexp {^ (\S+)$} $line all name]} {
+    set driver [get_ports -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_pins -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set pins [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    if {$driver eq "" || $pins > 1 || $kind eq "partial"} {
+      lappend unannotated $name
+    }
+  }
+}
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] loaded drivers lack parasitics, such as [lindex $unannotated 0]"
+}
+
+# Worst paths
+set rows {}
+foreach {check delay} {setup max hold min} {
+  set end ""
+  foreach group [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] {
+    if {$end eq "" || [get_property $group slack] < [get_property $end slack]} {
+      set end $group
+    }
+  }
+  if {$end eq ""} {
+    fail "no $check path"
+  }
+  lappend rows [list $check [get_property $end slack] \
+    "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
+}
+
+set text [list "Flat timing of dedisp_tile from the hand-off files, mode $mode, $corner corner" \
+  "read: [join [lmap file $inputs {file tail $file}] {, }], the partition's SPEF at [join $partitions {, }]" ""]
+foreach row $rows {
+  lappend text [format "%-6s %8.3f ns  %s" {*}$row]
+}
+lassign [lindex $rows 0] - setup
+lassign [lindex $rows 1] - hold
+lappend text "" [format "HANDOFF FLAT DONE: %s, worst setup %.3f ns, hold %.3f ns" $summary $setup $hold]
+set handle [open $::env(REPORT) w]
+puts $handle [join $text \n]
+close $handle
+puts [join $text \n]

@@ -1,0 +1,118 @@
+# The tile as a chip sees it: its LEF and one corner's Liberty under a one-instance wrapper
+
+set corner $::env(CORNER)
+set work $::env(WORK_DIR)
+set summary "dedisp_tile macro, $corner corner"
+
+proc fail {message} {
+  puts "MACRO LOAD FAIL: $::summary: $message"
+  exit 1
+}
+
+set_thread_count $::env(THREADS)
+
+# Kit and tile views, nothing else
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(TILE_LEF)
+read_liberty $::env(SC_LIB)
+read_liberty $::env(TILE_LIB)
+
+set master [[ord::get_db] findMaster dedisp_tile]
+if {$master eq "NULL"} {
+  fail "no macro dedisp_tile in $::env(TILE_LEF)"
+}
+
+# Wrapper netlist from the LEF's pins, every signal pin on a port of its own name
+set widths [dict create]
+set directions [dict create]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$mterm getName]
+  set index -1
+  regexp {^(.*)\[(\d+)\]$} $name all name index
+  if {![dict exists $widths $name] || [dict get $widths $name] < $index} {
+    dict set widths $name $index
+  }
+  dict set directions $name [string map {INPUT input OUTPUT output INOUT inout} [$mterm getIoType]]
+}
+set lines [list "module chip ([join [dict keys $widths] {, }]);"]
+dict for {name width} $widths {
+  set range [expr {$width < 0 ? "" : "\[$width:0\] "}]
+  lappend lines "  [dict get $directions $name] $range$name;"
+}
+lappend lines "  dedisp_tile u_tile ([join [lmap name [dict keys $widths] {format .%s(%s) $name $name}] {, }]);" endmodule
+set wrapper $work/chip_$corner.v
+set handle [open $wrapper w]
+puts $handle [join $lines \n]
+close $handle
+
+if {[catch {
+  read_verilog $wrapper
+  link_design chip
+} message]} {
+  fail "wrapper not linked: $message"
+}
+# Same pins in both views
+set lib_pins [lmap pin [get_lib_pins -of_objects [get_lib_cells */dedisp_tile]] {get_name $pin}]
+set lef_pins [lmap mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  $mterm getName
+}]
+foreach {pins others label} [list $lef_pins $lib_pins "LEF pins lack a Liberty pin" $lib_pins $lef_pins "Liberty pins lack a LEF pin"] {
+  set unmatched [lmap pin $pins {expr {$pin in $others ? [continue] : $pin}}]
+  if {[llength $unmatched]} {
+    fail "[llength $unmatched] $label, such as [lindex $unmatched 0]"
+  }
+}
+
+# Functional clocks, every port at the edge, so that the figures are the tile's own
+create_clock -name clk -period 7.84 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set core_inputs [get_ports {ch_valid ch_sof ch_data[*] so_credit}]
+set core_outputs [get_ports {so_valid so_trial[*] so_sum[*]}]
+set fabric_inputs [get_ports -filter "direction == input" ahb_*]
+set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay 0 -clock clk $core_inputs
+set_output_delay 0 -clock clk $core_outputs
+set_input_delay 0 -clock hclk $fabric_inputs
+set_output_delay 0 -clock hclk $fabric_outputs
+
+# Extreme of a property over the worst path to each endpoint
+proc extreme {function property delay args} {
+  set values [lmap end [find_timing_paths {*}$args -path_delay $delay -group_path_count 10000 -endpoint_path_count 1] {
+    get_property $end $property
+  }]
+  if {![llength $values]} {
+    fail "no $delay path [join $args]"
+  }
+  return [tcl::mathfunc::$function {*}$values]
+}
+
+# An output's arrival counts from the clock edge at the port. An input's latest arrival is its
+# setup slack with no delay outside, and the time it must be held is its hold slack negated.
+set rows {}
+lappend rows [list "clk to so_*" "latest output" [extreme max arrival max -to $core_outputs]]
+lappend rows [list "clk to so_*" "earliest output" [extreme min arrival min -to $core_outputs]]
+lappend rows [list "ch_*, so_credit" "latest input" [extreme min slack max -from $core_inputs]]
+lappend rows [list "ch_*, so_credit" "hold after edge" [expr {-[extreme min slack min -from $core_inputs]}]]
+lappend rows [list "hclk to ahb_* out" "latest output" [extreme max arrival max -to $fabric_outputs]]
+lappend rows [list "hclk to ahb_* out" "earliest output" [extreme min arrival min -to $fabric_outputs]]
+lappend rows [list "ahb_* in" "latest input" [extreme min slack max -from $fabric_inputs]]
+lappend rows [list "ahb_* in" "hold after edge" [expr {-[extreme min slack min -from $fabric_inputs]}]]
+
+set text [list "Macro load of dedisp_tile, $corner corner" \
+  "read: $::env(TECH_LEF), $::env(SC_LEF), $::env(TILE_LEF), $::env(SC_LIB), $::env(TILE_LIB)" \
+  "wrapper: $wrapper, [dict size $widths] ports, [llength [get_pins u_tile/*]] tile pins linked" ""]
+foreach row $rows {
+  lappend text [format "%-20s %-16s %8.3f ns" {*}$row]
+}
+lappend text "" "MACRO LOAD PASS: $summary, [llength [get_pins u_tile/*]] pins"
+set handle [open $::env(REPORT) w]
+puts $handle [join $text \n]
+close $handle
+puts [join $text \n]
