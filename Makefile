@@ -38,19 +38,10 @@ gds: $(BUILD)/part/6_final.gds $(BUILD)/tile/6_final.gds
 abstract: $(BUILD)/part/dedisp_part.lef $(BUILD)/part/dedisp_part_slow.lib \
   $(BUILD)/part/dedisp_part_typ.lib $(BUILD)/part/dedisp_part_fast.lib
 
-# Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
+# Hand-off views for chip integration, once both levels are routed: the layout
+# views, the tile's abstract and the stand-alone constraints (flow/handoff.mk)
 handoff: gds abstract
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dedisp_tile.gds
-	cp $(BUILD)/tile/6_final.v $(HANDOFF)/dedisp_tile.v
-	cp $(BUILD)/tile/6_final.def $(HANDOFF)/dedisp_tile.def
-	cp $(BUILD)/part/6_final.gds $(HANDOFF)/dedisp_part.gds
-	cp $(BUILD)/part/6_final.v $(HANDOFF)/dedisp_part.v
-	cp $(BUILD)/part/dedisp_part.lef $(BUILD)/part/dedisp_part_*.lib $(HANDOFF)/
-	cp $(BUILD)/part/6_final.spef $(HANDOFF)/dedisp_part.spef
-	cp $(BUILD)/tile/6_final.spef $(HANDOFF)/dedisp_tile.spef
-	cp constraints/*.sdc $(HANDOFF)/
+	$(MAKE) handoff-views handoff-sdc
 	ls -l $(HANDOFF)
 
 # Constraints and taps of each placed level
