@@ -177,9 +177,12 @@ handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_LOAD)
 	  || { tail -3 $(HANDOFF_WORK)/lef_doc.txt; exit 1; }
 	@cat $(HANDOFF_LOAD) > $(HANDOFF_WORK)/load.txt
 	@grep -h -e '^MACRO LOAD' -e '^HANDOFF FLAT' -e '^HANDOFF SDC' $(HANDOFF_LOAD) $(HANDOFF_WORK)/sdc_compare.txt
-	@echo "HANDOFF CHECK PASS: commit $$(git -C $(REPO_DIR) rev-parse --short HEAD)$$(git -C $(REPO_DIR) diff --quiet HEAD -- \
-	  constraints flow scripts || echo ' with local changes to constraints, flow or scripts'), tile database \
-	  $$(sha256sum $(TILE)/6_final.odb | cut -c1-12), partition database $$(sha256sum $(PART)/6_final.odb | cut -c1-12)"
+	@if git -C $(REPO_DIR) rev-parse -q --verify HEAD > /dev/null 2>&1; then \
+	  tree=$$(git -C $(REPO_DIR) rev-parse --short HEAD); \
+	  git -C $(REPO_DIR) diff --quiet HEAD -- constraints flow scripts || tree="$$tree with local changes"; \
+	else tree="a copy outside git"; fi; \
+	echo "HANDOFF CHECK PASS: $$tree, tile database $$(sha256sum $(TILE)/6_final.odb | cut -c1-12)," \
+	  "partition database $$(sha256sum $(PART)/6_final.odb | cut -c1-12)"
 
 .PHONY: handoff-views handoff-sdc handoff-refusals handoff-check
 handoff-views: $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.lef \
