@@ -29,7 +29,10 @@ KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
 # Settings by stage
+# Sign-off extracts once and times the slow corner with 12% more capacitance and the fast corner
+# with 12% less (maximum and minimum RC), and the flow's scenes do the same.
 CORNERS ?= slow fast
+RC_CORNER_SCALE ?= slow 1.12 typ 1.0 fast 0.88
 CORE_UTILIZATION ?= 62
 PLACE_DENSITY ?= 0.68
 CTS_CLUSTER_SIZE ?= 8
@@ -41,12 +44,12 @@ MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-export FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
+export FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS RC_CORNER_SCALE TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP
 export CORE_UTILIZATION PLACE_DENSITY CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE
 export HOLD_SLACK_MARGIN SRAM_HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
-FLOW_SETTINGS := $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(DONT_USE_CELLS) $(FILL_CELLS) \
+FLOW_SETTINGS := $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(RC_CORNER_SCALE) $(DONT_USE_CELLS) $(FILL_CELLS) \
   $(CORE_UTILIZATION) $(PLACE_DENSITY) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SRAM_CLOCK_ADVANCE) \
   $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(ROUTING_LAYER_ADJUSTMENTS)
@@ -76,18 +79,20 @@ FORCE:
 PART := $(BUILD)/part
 PART_NETLIST ?= $(PART)/synth.v
 PART_SDC ?= $(REPO_DIR)/constraints/dedisp_part.func.sdc
+PART_SDC_MODES := func $(PART_SDC) shift $(REPO_DIR)/constraints/dedisp_part.shift.sdc
 PART_SRAM_LEFS := $(foreach cell,$(SRAM_CELLS),$(SRAM)/lef/$(cell).lef)
 PART_SRAM_GDS := $(foreach cell,$(SRAM_CELLS),$(SRAM)/gds/$(cell).gds)
 PART_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM)/lib/$(cell)_$(1).lib)
 
 $(PART)/%: level_env = env DESIGN_NAME=dedisp_part RESULTS_DIR=$(abspath $(PART)) \
-  SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST)) SDC_FILE=$(abspath $(PART_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST)) SDC_FILE=$(abspath $(PART_SDC)) SDC_MODES="$(PART_SDC_MODES)" \
   ADDITIONAL_LEFS="$(PART_SRAM_LEFS)" ADDITIONAL_GDS="$(PART_SRAM_GDS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call PART_LIBS,slow_1p08V_125C)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call PART_LIBS,typ_1p20V_25C)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call PART_LIBS,fast_1p32V_m55C)"
 
-PART_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PART_SDC)
+PART_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(PART_SDC_MODES)) \
+  $(REPO_DIR)/constraints/dedisp_part.common.sdc
 
 $(PART)/2_floorplan.stamp: $(PART_NETLIST) FORCE
 	$(call update_stamp,$(PART_COMMON) $(PART_NETLIST) $(FLOW_DIR)/part/floorplan.tcl \

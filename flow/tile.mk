@@ -8,13 +8,13 @@
 TILE ?= $(BUILD)/tile
 TILE_NETLIST ?= $(TILE)/synth.v
 TILE_SDC ?= $(REPO_DIR)/constraints/dedisp_tile.func.sdc
+TILE_SDC_MODES := func $(TILE_SDC) shift $(REPO_DIR)/constraints/dedisp_tile.shift.sdc
 TILE_PART_VIEWS ?= $(PART)
 TABLE_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # Settings of the top's own
-# The top's hold margin covers the paths from ports straight into the partitions, whose hold
-# sign-off reads on minimum wires.
-TILE_CONSTRAINTS := $(FLOW_DIR)/tile/flow_constraints.tcl
+# The top's hold margin covers the paths from ports straight into the partitions, on which the
+# partitions' timing views and the flat layout can differ by a few tens of picoseconds.
 TILE_CTS_BUF_LIST := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 TILE_HOLD_SLACK_MARGIN := 0.05
 
@@ -23,15 +23,14 @@ TILE_GDS := $(SRAM)/gds/$(TABLE_SRAM).gds $(PART)/6_final.gds
 TILE_LIBS = $(SRAM)/lib/$(TABLE_SRAM)_$(1).lib $(TILE_PART_VIEWS)/dedisp_part_$(2).lib
 
 $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) \
-  LEVEL_CONSTRAINTS=$(TILE_CONSTRAINTS) CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) \
   ADDITIONAL_LEFS="$(TILE_LEFS)" ADDITIONAL_GDS="$(TILE_GDS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call TILE_LIBS,slow_1p08V_125C,slow)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call TILE_LIBS,typ_1p20V_25C,typ)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call TILE_LIBS,fast_1p32V_m55C,fast)"
 
-TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(TILE_SDC) $(REPO_DIR)/constraints/dedisp_tile.common.sdc \
-  $(TILE_CONSTRAINTS)
+TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
+  $(REPO_DIR)/constraints/dedisp_tile.common.sdc
 TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib
@@ -44,7 +43,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
 $(TILE)/2_floorplan.def: $(TILE)/2_floorplan.odb
 
 $(TILE)/3_place.stamp: $(TILE)/2_floorplan.stamp FORCE
-	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/tile/place.tcl $(FLOW_DIR)/tile/place_checks.tcl \
+	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/tile/place.tcl $(FLOW_DIR)/tile/reset_tree.tcl $(FLOW_DIR)/tile/place_checks.tcl \
 	  $(FLOW_DIR)/tile/report.tcl $(FLOW_DIR)/common/scan_stitch.tcl,$(TILE_SETTINGS))
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp | $(TILE)/2_floorplan.odb
 	$(call stage,$(FLOW_DIR)/tile/place.tcl,3_place)

@@ -14,7 +14,7 @@ read_constraints
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -54,7 +54,7 @@ close $channel
 verdict routing/drc [expr {$markers == 0}] $markers
 
 # slack on extracted wires, every corner loaded
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 proc worst_slack {kind} {
   with_output_to_variable text {report_worst_slack -$kind -digits 3}
   if {![regexp {worst slack[^-0-9]*([-0-9.]+)} $text all slack]} {

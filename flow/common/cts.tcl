@@ -109,6 +109,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_scenes 4_cts
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/4_cts_hold.rpt
 if {[llength $srams]} {

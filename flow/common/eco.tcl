@@ -47,7 +47,7 @@ proc route_edits {before} {
 proc extract_wires {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_eco.spef
+  read_extracted $::env(RESULTS_DIR)/5_eco.spef
 }
 
 # Tree net at the root of a tap
@@ -61,7 +61,7 @@ proc tree_root {net} {
   }
 }
 
-read_spef $::env(RESULTS_DIR)/5_route.spef
+read_extracted $::env(RESULTS_DIR)/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -188,5 +188,6 @@ extract_wires
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_scenes 5_eco
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/5_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/5_eco_hold.rpt

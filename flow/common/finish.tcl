@@ -24,10 +24,11 @@ write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_D
 # Final timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_scenes 6_final
 report_design_area
 report_clock_skew
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/6_final_setup.rpt

@@ -15,7 +15,7 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # Placement again for timing, with the chains in
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 check_placement
 
@@ -31,6 +31,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_scenes 3_place
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt

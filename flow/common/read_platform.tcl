@@ -22,10 +22,118 @@ if {[info exists ::stage_input] && [file extension $::stage_input] eq ".odb"} {
   }
 }
 
-# Wire values of the kit
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Modes and scenes
+# The first mode of SDC_MODES is the main one, and its scenes carry the corners' own names. Every
+# other mode gets a scene for each corner, named MODE_CORNER, with the same libraries.
+set ::scene_corners {}
+foreach corner $corners {
+  dict set ::scene_corners $corner $corner
+}
+if {![info exists ::env(SDC_MODES)]} {
+  set ::env(SDC_MODES) [list func $::env(SDC_FILE)]
+}
+set ::main_mode [lindex $::env(SDC_MODES) 0]
+set_mode $::main_mode
+foreach {mode file} [lrange $::env(SDC_MODES) 2 end] {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    dict set ::scene_corners ${mode}_$corner $corner
+  }
+}
+set_mode $::main_mode
+
+# Wire values
+# The platform's values are fitted to the kit's nominal extraction. Sign-off times the slow corner
+# with the capacitance of maximum RC and the fast one with that of minimum RC, so every scene's
+# estimate is scaled by its corner's factor from RC_CORNER_SCALE.
+proc corner_scale {corner} {
+  if {![dict exists $::env(RC_CORNER_SCALE) $corner]} {
+    error "read_platform: no RC_CORNER_SCALE entry for corner $corner"
+  }
+  return [dict get $::env(RC_CORNER_SCALE) $corner]
+}
+
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $channel] \n]
+close $channel
+dict for {scene corner} $::scene_corners {
+  set scale [corner_scale $corner]
+  foreach line $rc_lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line all command arguments]} {
+      continue
+    }
+    set index [lsearch -exact $arguments -capacitance]
+    if {$index >= 0} {
+      lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+    }
+    $command {*}$arguments -corner $scene
+  }
+}
+
+# The platform gives each via a tenth of the resistance that the kit's technology LEF states and
+# that sign-off extracts with. Every cut layer takes the LEF's value, in the database for
+# extraction and in the estimates.
+set channel [open $::env(TECH_LEF)]
+set cut_ohms {}
+set layer ""
+set cut 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line all layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line all ohms]} {
+    dict set cut_ohms $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line all name] && $name eq $layer} {
+    set cut 0
+  }
+}
+close $channel
+set cut_layers 0
+dict for {name ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  dict for {scene corner} $::scene_corners {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] -corner $scene
+  }
+  incr cut_layers
+}
+if {$cut_layers == 0} {
+  error "read_platform: no cut resistance in $::env(TECH_LEF)"
+}
+
+# Extracted wires for every scene: the file as written is nominal, and each corner reads it with
+# its capacitance scaled.
+proc read_extracted {spef} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text line unit name]} {
+    error "read_extracted: no *C_UNIT in $spef"
+  }
+  set written {}
+  dict for {scene corner} $::scene_corners {
+    if {![dict exists $written $corner]} {
+      set scaled [file rootname $spef]_$corner.spef
+      set channel [open $scaled w]
+      puts -nonewline $channel [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT [expr {$unit * [corner_scale $corner]}] $name"]
+      close $channel
+      dict set written $corner $scaled
+    }
+    read_spef -corner $scene [dict get $written $corner]
+  }
+}
+
+# Electrical repair of every net. The tool's hooks may widen it to nets that the modes hold
+# constant, such as the scan enable, which need buffers all the same.
+proc repair_design_all {} {
+  repair_design
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 # Late arrival of the rising clock edge at a pin, derates included
 proc late_arrival {pin {corner slow}} {
@@ -77,28 +185,61 @@ proc mean_arrival {cells corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Constraints of the main mode
-# Scan shift paths are timed in the flow with scan_en and test_mode left free, so that hold repair
-# covers them at the core clock. The sign-off modes hold both ports by case analysis.
+# Constraints of every mode
+# Each mode reads the level's own sign-off file. The one addition is the SRAMs' extra hold margin.
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
-  foreach port [get_ports -quiet {scan_en test_mode}] {
-    unset_case_analysis $port
+  foreach {mode file} $::env(SDC_MODES) {
+    set_mode $mode
+    read_sdc $file
+    sram_hold_margin
   }
-  if {[info exists ::env(LEVEL_CONSTRAINTS)] && $::env(LEVEL_CONSTRAINTS) ne ""} {
-    source $::env(LEVEL_CONSTRAINTS)
-  }
+  set_mode $::main_mode
+}
 
-  # Behind the tree the kit's SRAMs get SRAM_HOLD_SLACK_MARGIN more hold margin than the flip-flops.
-  # A clock-pin uncertainty replaces the clock's own, so it is the clock's hold uncertainty plus the margin.
+# Behind the tree the kit's SRAMs get SRAM_HOLD_SLACK_MARGIN more hold margin than the flip-flops.
+# A clock-pin uncertainty replaces the clock's own, so it is the clock's hold uncertainty plus the margin.
+proc sram_hold_margin {} {
   set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $sram_clocks]} {
-    unset_clock_uncertainty -hold $sram_clocks
-    set address [lindex [get_pins -of_objects [get_cells -of_objects [lindex $sram_clocks 0]] -filter "name =~ A_ADDR*"] 0]
-    with_output_to_variable text {report_checks -path_delay min -through $address}
-    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text all uncertainty]} {
-      error "read_constraints: no hold check at [get_full_name $address]"
-    }
-    set_clock_uncertainty -hold [expr {$uncertainty + $::env(SRAM_HOLD_SLACK_MARGIN)}] $sram_clocks
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![llength $sram_clocks]} {
+    return
   }
+  unset_clock_uncertainty -hold $sram_clocks
+  set address [lindex [get_pins -of_objects [get_cells -of_objects [lindex $sram_clocks 0]] -filter "name =~ A_ADDR*"] 0]
+  with_output_to_variable text {report_checks -path_delay min -through $address}
+  if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text all uncertainty]} {
+    error "read_constraints: no hold check at [get_full_name $address]"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::env(SRAM_HOLD_SLACK_MARGIN)}] $sram_clocks
+}
+
+# Worst setup and hold of every scene, with the failing endpoints, in one table
+proc report_scenes {prefix} {
+  set lines [list [format "%-12s %-6s %9s %9s %6s %9s %9s %6s" scene mode setup tns ends hold ths ends]]
+  dict for {scene corner} $::scene_corners {
+    set mode [expr {$scene eq $corner ? $::main_mode : [lindex [split $scene _] 0]}]
+    set line [format "%-12s %-6s" $scene $mode]
+    foreach delay {max min} {
+      set worst 1e9
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 100000 \
+          -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      append line [format " %9.3f %9.3f %6d" $worst $total $failing]
+    }
+    lappend lines $line
+  }
+  set channel [open $::env(RESULTS_DIR)/reports/${prefix}_scenes.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts "scenes: $line"
+  }
+  set ::scenes_reported($prefix) 1
 }

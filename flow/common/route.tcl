@@ -22,7 +22,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 # Repair on the global routes, only where the tree stage's margin was lost
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design_all
   repair_timing -setup
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
@@ -46,9 +46,10 @@ write_def $::env(RESULTS_DIR)/5_route.def
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
+read_extracted $::env(RESULTS_DIR)/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_scenes 5_route
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/5_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/5_route_hold.rpt
