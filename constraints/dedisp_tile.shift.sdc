@@ -37,14 +37,22 @@ set_input_delay {*}$fabric -min 0.0 $fabric_in
 set_output_delay {*}$fabric -max 16.0 $fabric_out
 set_output_delay {*}$fabric -min 0.0 $fabric_out
 
-# With the synchronizers bypassed, rst_n clears every core register and,
-# through the handshake, hclk registers too. The tester holds it still while
-# the chains shift, so its paths get the port budget and then one core
-# period, and no hold or removal check.
-set_max_delay 23.84 -ignore_clock_latency -from [get_ports rst_n]
+# With the synchronizers bypassed, rst_n clears every core register, the
+# partitions' among them, and through the handshake some hclk registers too.
+# The tester holds it still while the chains shift and changes it a whole
+# shift period ahead of the next edge. Every path from it, into either
+# clock, is bounded by the period less the setup uncertainty (39.765 ns),
+# its port budget of 16 ns included, with no hold or removal check.
+set_max_delay 39.765 -ignore_clock_latency -from [get_ports rst_n]
 # it never changes while the clocks run
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn also clears the core side of the handshake. This crossing gets the
-# port budget and then one core period.
-set_max_delay 23.84 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# A partition keeps the share of the period that its own rst_n budget
+# leaves it in functional use, 7.605 - 3.9 = 3.705 ns, for its reset tree
+# and recovery, so the top's tree must reach the partition pins by
+# 40 - 3.705 = 36.295 ns.
+set_max_delay 36.295 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n]
+
+# hresetn also clears the core side of the handshake, and gets the same
+# share of the period into clk.
+set_max_delay 39.765 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

@@ -13,9 +13,10 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # A buffer on every switching port, so that no port meets logic directly
 buffer_ports
+source $::env(FLOW_DIR)/tile/reset_tree.tcl
 
 estimate_parasitics -placement
-repair_design
+repair_design_all
 
 # The core reset reaches every partition and most top registers in one
 # cycle from its synchronizer, so its tree is repaired for timing here.
@@ -26,7 +27,7 @@ detailed_placement
 # 0.9 mm away, to the strip or region beside it, so the long wires that
 # this leaves are repaired once more where the cells now stand.
 estimate_parasitics -placement
-repair_design
+repair_design_all
 repair_timing -setup
 detailed_placement
 optimize_mirroring

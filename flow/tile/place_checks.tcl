@@ -70,3 +70,26 @@ puts [format "search output: farthest register %.1f um from its pin (%s)" $worst
 if {$worst > 100.0} {
   error "search output registers lie beyond 100 um of their pins"
 }
+
+# Reset tree into the partitions: arrival and slew at each rst_n pin, from
+# the port in shift mode and from the synchronizer in functional use
+set reset_lines {}
+set reset_pins [get_pins -of_objects [get_cells -filter "ref_name == dedisp_part"] -filter "name == rst_n"]
+dict for {scene corner} $::scene_corners {
+  set arrivals {}
+  set slews {}
+  foreach pin $reset_pins {
+    set path [lindex [find_timing_paths -path_delay max -scenes $scene -to $pin] 0]
+    if {$path eq ""} {
+      error "reset tree: no timed path to [get_full_name $pin] in scene $scene"
+    }
+    lappend arrivals [get_property $path arrival]
+    lappend slews [get_property $pin slew_max_rise]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  lappend reset_lines [format "%-12s arrival %s spread %.3f ns, slew up to %.3f ns" $scene \
+    [join [lmap value $arrivals {format %.3f $value}] " "] $spread [tcl::mathfunc::max {*}$slews]]
+}
+foreach line $reset_lines {
+  puts "reset tree: $line"
+}

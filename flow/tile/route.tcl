@@ -16,7 +16,10 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "partition_diode_$::diodes"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr ::diodes
@@ -79,6 +82,6 @@ write_def $::env(RESULTS_DIR)/5_route.def
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
+read_extracted $::env(RESULTS_DIR)/5_route.spef
 set report_prefix 5_route
 source $::env(FLOW_DIR)/tile/report.tcl
