@@ -17,7 +17,8 @@ include tools/synth.mk
 -include tools/eqcheck.mk
 -include tools/checks.mk
 
-.PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets signoff ci clean
+.PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
+  check-power-sources signoff ci clean
 
 # Reference model
 model:
@@ -59,7 +60,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-targets check-scan check-reset check-flat
+checks: check-targets check-scan check-reset check-flat check-power-sources
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
@@ -70,6 +71,13 @@ check-targets:
 	  --part-def $(BUILD)/part/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v \
 	  --lef $(SC_LEF) $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/part/dedisp_part.lef
+
+# Power sources of the top's sign-off file, from the bumps that the IR stage lands on the grid
+power-sources: $(BUILD)/tile/ir.done
+	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports --write
+
+check-power-sources: $(BUILD)/tile/ir.done
+	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
 # Every level from a clean checkout, then the whole sign-off
 signoff: handoff

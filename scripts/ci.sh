@@ -68,6 +68,10 @@ step floorplan-tile-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "$
 step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_faults.txt) \
   <("$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}")
 
+# power sources of the top's sign-off file against the bumps on the built grid
+step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+step power-sources-refuses refuses "$PYTHON" scripts/power_sources.py signoff/dedisp_tile.toml tests/cases/power_sources_moved
+
 # last netlist of the flow against the RTL
 step equivalence make equiv BUILD="$BUILD"
 

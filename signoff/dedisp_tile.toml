@@ -82,8 +82,11 @@ reason = "hresetn also holds the core side of the handshake in reset, through th
 
 # The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
 # with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
-# of its net (Power sources). The flow's IR stage computes the same points from the built grid.
+# of its net (Wexford-DEDISP plan, Power). The table below is generated: the flow's IR stage
+# (flow/tile/ir.tcl) finds the points on the built grid, and scripts/power_sources.py writes them
+# here (make power-sources), or compares them with this table (make check-power-sources).
 [power]
+# power sources: begin
 sources.VDD = [
   ["TopMetal2", 100.00, 68.04], ["TopMetal2", 100.00, 294.84], ["TopMetal2", 100.00, 521.64], ["TopMetal2", 100.00, 672.84],
   ["TopMetal2", 100.00, 899.64], ["TopMetal2", 100.00, 1126.44], ["TopMetal2", 100.00, 1277.64], ["TopMetal2", 100.00, 1504.44],
@@ -160,3 +163,4 @@ sources.VSS = [
   ["TopMetal2", 2200.00, 1391.04], ["TopMetal2", 2200.00, 1617.84], ["TopMetal2", 2200.00, 1769.04], ["TopMetal2", 2200.00, 1995.84],
   ["TopMetal2", 2200.00, 2222.64], ["TopMetal2", 2200.00, 2373.84], ["TopMetal2", 2200.00, 2600.64],
 ]
+# power sources: end
