@@ -321,15 +321,20 @@ chip's own grid.
 Size
 ----
 
-The planned sizes were 24,000 cells for each partition and for the top.
+The requirements planned 24,000 cells for each partition and for the top.
 Synthesis at the planned ``SUBBANDS`` of 4 gave about half of that, and a
 smaller ``SUBBANDS`` only moves further away (9,777 cells at 3 and 6,602 at 2),
-so the size stays at 4 and the planned size is corrected to the measured one.
-Nothing is added to reach a count.
+so the size stays at 4 and the planned size of each level is corrected to its
+first synthesis. Nothing is added to reach a count.
+
+The specification's cell limit of each level is twice its planned size, a
+ceiling for any synthesis settings. The project's target check
+(``make check-targets``) holds each level to a quarter above its planned size,
+so that a netlist that grows noticeably is seen well before that ceiling.
 
 =============== ========= ============= ================= ===========
-level           instances planned cells first synthesis   SRAMs
+level           instances planned cells limit (cells)     SRAMs
 =============== ========= ============= ================= ===========
-``dedisp_part`` 4         24,000 each   13,140            4 x 512x32
-``dedisp_tile`` 1         24,000        4,978             4 x 256x48
+``dedisp_part`` 4         13,140 each   26,000            4 x 512x32
+``dedisp_tile`` 1         4,978         10,000            4 x 256x48
 =============== ========= ============= ================= ===========

@@ -165,10 +165,11 @@ def main():
     parser.add_argument("--utilization-below", type=float, default=3.0, help="points allowed under the start")
     parser.add_argument("--utilization-above", type=float, default=8.0, help="points allowed for scan and repair")
     parser.add_argument("--max-flop-distance", type=float, default=100.0, help="um, flop to its so_* pin")
-    parser.add_argument("--max-die-area", type=float, default=7.0, help="mm2")
+    parser.add_argument("--max-die-area", type=float, default=6.0821, help="mm2, the outline at RTL freeze")
     parser.add_argument("--max-aspect", type=float, default=1.5)
-    parser.add_argument("--planned-cells", type=int, default=24000)
-    parser.add_argument("--cell-margin", type=float, default=1.5)
+    parser.add_argument("--planned-part-cells", type=int, default=13140, help="first synthesis at SUBBANDS = 4")
+    parser.add_argument("--planned-tile-cells", type=int, default=4978, help="first synthesis at SUBBANDS = 4")
+    parser.add_argument("--cell-margin", type=float, default=1.25, help="spread of synthesis settings")
     args = parser.parse_args()
 
     results = []
@@ -253,8 +254,9 @@ def main():
     record("die aspect", aspect <= args.max_aspect, f"{aspect:.3f} (at most {args.max_aspect:g})")
 
     # Synthesized size of each level
-    limit = args.cell_margin * args.planned_cells
-    for level, path, module in (("partition", args.part_synth, "dedisp_part"), ("tile", args.tile_synth, "dedisp_tile")):
+    for level, path, module, planned in (("partition", args.part_synth, "dedisp_part", args.planned_part_cells),
+                                         ("tile", args.tile_synth, "dedisp_tile", args.planned_tile_cells)):
+        limit = args.cell_margin * planned
         try:
             cells = count_cells(path, module)
             record(f"{level} cells", 0 < cells <= limit, f"{cells} in {module} (at most {limit:.0f})")
