@@ -21,6 +21,20 @@ proc fail {message} {
 
 set_thread_count $::env(THREADS)
 
+# Parasitics of the corner: the flow writes each extraction once more for every corner, with
+# the capacitance of maximum or minimum RC as sign-off reads them.
+proc corner_spef {spef} {
+  set scaled [file rootname $spef]_$::corner.spef
+  if {![file isfile $scaled]} {
+    fail "no parasitics of corner $::corner beside $spef"
+  }
+  return $scaled
+}
+set part_spef [corner_spef $part_spef]
+if {$flat} {
+  set tile_spef [corner_spef $tile_spef]
+}
+
 # Inputs
 set inputs [list $part_netlist $part_spef]
 if {$flat} {
