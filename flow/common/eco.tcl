@@ -67,8 +67,9 @@ report_worst_slack -min
 report_tns
 
 # Macro clock trim
-# A macro whose lead is off by more than its tolerance (0.3 ns for an SRAM, whose window is wide,
-# 0.1 ns for a hardened block) is tried on other taps, each routed and extracted. The link kept is
+# A macro whose lead is off by more than 0.1 ns is tried on other taps, each routed and extracted.
+# The SRAMs' window is wide, but a level's SRAMs are held to the same advance, so that none reads or
+# writes with less hold margin than the others. The link kept is
 # the one closest to its lead, counting against it any shift of the flip-flops next to all macros,
 # so that no tap slows a whole subtree. SRAMs go first, and later rounds take up macros that a
 # later trim moved. The guess that ranks the taps takes its delay for each buffer of a link from
@@ -90,7 +91,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach entry $macro_pins {
     lassign $entry name pin_name sram
     set prefix [macro_prefix $name]
-    set tolerance [expr {$sram ? 0.3 : 0.1}]
+    set tolerance 0.1
     set neighbours [macro_neighbours $name]
     set error [lead_error $name $pin_name $neighbours]
     if {abs($error) <= $tolerance} {
