@@ -1,12 +1,14 @@
-# Long-bus record of the routed top
+# Long-bus record of the routed top, and the pictures of both levels
 
 BUSES ?= $(BUILD)/buses
+PICTURES ?= $(BUILD)/pictures
 RECORD_THREADS := 4
+KLAYOUT_PYTHON ?= python3
 BUS_SESSIONS := func_slow func_fast shift_slow shift_fast
 
-.PHONY: bus-record
+.PHONY: bus-record pictures
 
-# The record reads the routed layouts as they stand and never asks for a layout stage, which
+# Both targets read the routed layouts as they stand and never ask for a layout stage, which
 # would run again after any change of its inputs.
 bus-record:
 	@for file in $(TILE)/6_final.odb $(TILE)/6_final.v $(PART)/6_final.v; do \
@@ -26,3 +28,11 @@ bus-record:
 	  $(PNR) -no_init -no_splash -threads $(RECORD_THREADS) -exit $(REPO_DIR)/scripts/bus_record.tcl \
 	  > $(BUSES)/record.log 2>&1; grep -h '^BUS RECORD' $(BUSES)/record.log
 	@grep -q '^BUS RECORD:' $(BUSES)/record.log || { tail -3 $(BUSES)/record.log; exit 1; }
+
+# The committed pictures, drawn with KLayout from each level's GDS and DEF and the record's bus wires
+pictures: bus-record
+	@mkdir -p $(PICTURES)
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/tile/picture.py $(TILE)/6_final.gds $(TILE)/6_final.def $(BUSES)/wires.txt \
+	  $(PICTURES)/dedisp_tile.png
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/part/picture.py $(PART)/6_final.gds $(PART)/6_final.def $(PICTURES)/dedisp_part.png
+	cp $(PICTURES)/dedisp_tile.png $(PICTURES)/dedisp_part.png $(REPO_DIR)/doc/images/
