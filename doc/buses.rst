@@ -33,6 +33,16 @@ layout.
 Route and wires
 ---------------
 
+The tile picture draws every bus in its own colour (sample buses red, trial
+buses green, partial sums blue and the search output purple) over the routed
+top, from the wires that the record decodes. ``make pictures`` draws it with
+the partition picture after ``make bus-record``, and copies both to
+``doc/images``.
+
+.. image:: images/dedisp_tile.png
+   :alt: dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs along the east edge, and the long buses in colour
+
+
 The route names the unit of the register at the far end: ``u_framer`` is
 the sample launch in the west strip, ``u_tables`` the trial launch beside
 the table SRAMs and ``u_adder`` the partial-sum capture and final adder in

@@ -206,6 +206,19 @@ um2 of rows, which under the SRAM row and its 9 um halo is 99 rows across the
 1711.68 um core: a partition of 1719.36 x 582.12 um. The width is set by the
 four SRAMs and their 15 um channels.
 
+The routed partition is shown below. Its four 512x32 SRAMs form a row along
+the north edge, subband 0 at the west, and the registers of each subband
+(drawn in the subband's own colour, other registers in dark grey and logic in
+light grey) are placed mostly below their own SRAM, with subbands 1 and 2
+reaching under their neighbours' SRAMs. The sample-bus pins lie on the west
+edge in the south half, and the trial and partial-sum pins on the east edge
+near mid-height. The picture is drawn by ``make pictures`` from the
+partition's routed GDS and DEF, here those written on 2026-12-23 at 01:12
+UTC (newest commit 78a1509).
+
+.. image:: images/dedisp_part.png
+   :alt: dedisp_part, routed: the row of four subband SRAMs on the north edge, the registers of each subband in its own colour below, and the pins of the sample, trial and partial-sum buses
+
 Partition port budgets
 ----------------------
 
