@@ -20,7 +20,7 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The commit checked out when the database was written
+# Newest commit when the database was written (its layout may hold later, uncommitted edits)
 set written [file mtime $database]
 set commit [exec git -C $repo log -1 --format=%h --before=@$written]
 set written_text [clock format $written -format "%Y-%m-%d %H:%M UTC" -timezone :UTC]
@@ -374,7 +374,7 @@ foreach group $groups {
 close $wires
 
 # Record
-set text [list "Long buses of [file tail $database], written $written_text at commit $commit" \
+set text [list "Long buses of [file tail $database], written $written_text, newest commit then $commit" \
   "flat timing: [file tail $flat_dir]/{func,shift}_{slow,fast}.txt" ""]
 set format "%-7s %-5s %4s  %-28s %-10s %-28s %6s %10s %9s %6s %8s %8s %8s %8s %8s"
 lappend text [format $format bus level bits route "pins y um" "layers (% of wire)" "mm/bit" "span mm" repeaters \
