@@ -1,0 +1,226 @@
+Wexford-DEDISP verification
+===========================
+
+The tile is verified at its ports by one self-checking testbench,
+``dedisp_tile_tb``, with ``dedisp_tile`` as the device under test. A reference
+model in the bench's package steps once per core clock edge with the inputs
+that the design samples there. Every output beat is compared with the model
+at the edge where it is due, so a beat that is early, late, missing or wrong
+fails the run. AHB answers are checked against the register map, and a read
+of a core register may return any value that the model held while the read
+was under way. Where the interface leaves an edge open (entry into a core
+reset, arrival of ``ENABLE``), the bench keeps one model copy for each
+outcome and drops every copy that the design disagrees with.
+
+The partition has no bench of its own. Its sign-off runs the same testbench
+with the partition's RTL at ``dut.u_part0`` to ``dut.u_part3`` and the rest of
+the tile as RTL around it, so both levels are judged by the same eight runs.
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``. Every run has a watchdog of 2 ms of
+simulated time and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+=========================== ====================================================== ==================================================
+run                         stimulus                                               checked beyond every beat and AHB answer
+=========================== ====================================================== ==================================================
+``workload``                compact spectra at the full rate, 8 credits, random    every block after the warm-up gives 256 beats, no
+                            tables, 38 blocks                                      skip or truncation, latency and block span bounds
+``jitter``                  every beat spread over its 144 cycles, engine jitter,  the stall truncates the frame of block 32
+                            a 540-cycle credit stall at block 32
+``jitter +credits=4``       the same at 4 credits, taken at a core reset           at least two truncated frames
+``resets``                  ``hresetn``, ``rst_n`` and both in every ``hclk``      an access completes once or gets ERROR, entries
+                            cycle of a table write and of a STATUS read, a long    survive, full frames after the last reset, clock
+                            core reset, a warm-up, then test mode                  gates open and resets direct in test mode
+``framing``                 reset in mid-spectrum, short spectra, missing and      counters against the model, both framing counters
+                            extra ``ch_sof``, stray beats                          saturate
+``tables``                  offsets 120 and 121, held-half cases, unmapped         table contents read back, unused bits read 0
+                            addresses, narrow sizes, IDLE and BUSY, writes to
+                            read-only registers
+``reload``                  reloads during a frame and with ``ENABLE`` clear,      no beat after ``FRAME_ACTIVE`` reads 0 with
+                            ``ENABLE`` cleared around frame starts                 ``ENABLE`` clear
+``vectors``                 tables and spectra of ``tests/cases/model_vectors``    every beat equals the independent model's vectors
+=========================== ====================================================== ==================================================
+
+Sign-off runs all eight in Verilator (bench), collects line and branch
+coverage over them (coverage), repeats them on the synthesized and the final
+netlist (gatesim), and runs them against planted faults (mutants).
+
+Latency and throughput bounds
+-----------------------------
+
+The workload run prints two figures and fails when either passes the bound
+of the requirements.
+
+==================== ================================================ ===== ==========
+figure               counted                                          bound measured
+==================== ================================================ ===== ==========
+``latency_cycles``   from the edge of a trial's table read to the     12    9
+                     edge that loads its beat into the output
+                     register
+``block_cycles``     from the first beat of a block's frame to its    576   511
+                     last, both included
+==================== ================================================ ===== ==========
+
+The measured values are from run tb_final_tile. The table read edge is the
+model's, and the beat comparison ties it to the design, because a beat on
+any other edge fails already. The ``FIGURE`` lines are printed before the
+bounds are checked, so sign-off records the figures even from a failing run.
+Sign-off's gatesim check repeats the workload run on both netlists, so the
+bounds are held there too.
+
+``+latency_bound=N`` and ``+block_bound=N`` lower a bound for one run and
+can never raise it. No run that sign-off makes passes them. The check was
+seen to fail with
+
+.. code-block:: text
+
+   make sim-verilator-workload BUILD=build/tbwork sim_args_workload="+test=workload +latency_bound=8"
+
+   BENCH ERROR at 216973.4 ns, core edge 27675: latency from table read to output is 9 cycles, the bound is 8
+   BENCH FAIL
+
+and make stopped with an error. ``+block_bound=500`` in its place fails with
+``a block's 256 beats span 511 cycles, the bound is 500``, and the same
+command without either plusarg passes.
+
+Test mode
+---------
+
+With ``test_mode`` high every clock gate is held open, so each beat register
+of the spectrum buffer loads the pin register at every edge, and the data of
+idle stream cycles reaches the partitions. The resets run uses this before
+its test-mode resets. It writes entries 0 to 15 of all four tables with
+offset 0 in every subband, raises ``test_mode``, and sends spectra of zero
+power with ``ch_data`` held at ``FFFFFFFF`` between beats. Every subband then
+sees 16 channels of power 15, and each of the four samples of trials 0 to 15
+must be 4 x 4 x 240 = 3840. Were the gates closed, the sums would be 0. The
+first block that completes in test mode is skipped, because its write window
+may have come before the gates opened.
+
+Mutants
+-------
+
+Sign-off plants 30 mutants over all modules and 20 more in control logic at
+each level, and its bars are 26 of 30 and 14 of 20. The draw is not random.
+It follows from the text of each expression, and the runs before and after
+the bench change drew the same mutants with the same numbers at both levels.
+A mutant that sign-off proves equivalent or sets aside by its own rule
+(idle SRAM pins, unused reads) is replaced by a new draw.
+
+========== ======= ================ ================ ===========================
+level      draw    tb_mut (before)  tb_final (after) change
+========== ======= ================ ================ ===========================
+top        all     28 of 30         29 of 30         mutant 17 caught (resets)
+top        control 17 of 20         17 of 20
+partition  all     27 of 30         27 of 30
+partition  control 16 of 20         16 of 20
+========== ======= ================ ================ ===========================
+
+"Before" is runs tb_mut_tile and tb_mut_part, on the bench without the
+test-mode check. "After" is runs tb_mut2_tile, tb_mut2_part, tb_final_tile
+and tb_final_part, which agree mutant by mutant.
+
+Every survivor was traced to the ports of its level. Apart from mutant 17 of
+the top, which a new check now catches, each one either needs far more time
+than a run may take or cannot be told from the design by any stimulus that
+the interface allows.
+
+========= ==== ======================================= ============================= ========================================================
+level     no.  module and line                         mutation                      why no run fails, and what was done
+========= ==== ======================================= ============================= ========================================================
+top       14   ``tile_counter`` line 12, in            bit 1 of ``value`` stuck at 0 The counter wraps at 65,535 instead of saturating. No
+               ``u_sequencer.u_truncated``             in ``value != 16'hFFFF``      run truncates more than a few frames. Reachable but not
+                                                                                     killed: 65,536 truncations take two blocks each, about
+                                                                                     75 million cycles, and the bench simulates about 90,000
+                                                                                     cycles a second against sign-off's 40 s for all runs.
+top       17   ``dedisp_tile`` line 79                 ``test_mode`` stuck at 0 in   The test-mode part of ``resets`` checked only resets.
+                                                       ``scan_en | test_mode``       Killed by the test-mode gate check in ``resets``
+                                                                                     (tb_mut2_tile and tb_final_tile, caught by
+                                                                                     ``test=resets``).
+top       97   ``dedisp_reset_sync`` line 12, in       ``stage2`` never reset        The core side of the handshake enters reset one edge
+               ``u_reset.u_link_core``                                               late, so a request that the core sees in that edge can
+                                                                                     still be carried out. The interface leaves exactly this
+                                                                                     open (a table write "may or may not have been made").
+                                                                                     The two-stage request synchronizer keeps a toggle
+                                                                                     dropped by the reset from reaching the core within the
+                                                                                     edge, so nothing is replayed. Equivalent at the ports
+                                                                                     under the interface's rules.
+top       107  ``tile_command`` line 67                ``|read_stage`` stuck at 0 in A table read can start again while its first read is
+                                                       ``busy``                      in flight. Equivalent: the fabric sends its next request
+                                                                                     only after the acknowledge, which follows the read, so
+                                                                                     the second start reads the same entry into the same
+                                                                                     response. The sequencer keeps its priority at the SRAM.
+top       110  ``dedisp_part`` line 54, in             ``sample_valid`` never reset  As partition 102 below.
+               ``u_part2``
+partition 6    ``dedisp_sram_512x32`` line 11, in      enable stuck at 1             The SRAM also reads in idle cycles. Equivalent: such a
+               subband 2                                                             read reaches only ``second_word``, which every trial
+                                                                                     reloads from its own word 1 before its sum is formed,
+                                                                                     and a read changes no stored word.
+partition 10   ``part_subband`` line 93, subband 0     ``shift`` never reset         It loads the start sample's low bits at every edge and
+                                                                                     is used only at a trial. Equivalent, because the clock
+                                                                                     runs through every reset.
+partition 11   ``dedisp_part`` line 54                 ``sample_beat`` never reset   It loads ``smp_data`` at every edge. The trees use it
+                                                                                     only at steps 4 to 11 after a release, and the first
+                                                                                     release after a reset is at least 34 edges away.
+                                                                                     Equivalent.
+partition 92   ``part_control`` line 59                ``collected`` never reset     The ring's block count restarts from the value held at
+                                                                                     the reset. Equivalent: writes and reads both address
+                                                                                     the ring by that count modulo 32, and the warm-up keeps
+                                                                                     every frame on blocks written since the reset.
+partition 96   ``dedisp_part`` line 129                ``psum_valid`` never reset    It holds for one edge into the reset and then loads
+                                                                                     ``sum_ready``, which is reset. The top's partial-sum
+                                                                                     flops are in the same reset. Equivalent.
+partition 102  ``dedisp_part`` line 54                 ``sample_valid`` never reset  It loads ``smp_valid`` at every edge, and the top's
+                                                                                     launch register that drives it is cleared by the same
+                                                                                     core reset, so it is 0 from the first edge in reset.
+                                                                                     The interface asks for at least 8 edges of reset.
+                                                                                     Equivalent.
+partition 107  ``part_control`` line 98                ``sum_ready`` never reset     It loads ``read_wait``, which is reset, and
+                                                                                     ``psum_valid`` stays in reset meanwhile. Equivalent.
+========= ==== ======================================= ============================= ========================================================
+
+The "never reset" mutants differ from the design only between the reset's
+first edge and the next, and the interface keeps both clocks running through
+every reset. They would show in a four-state simulation, where such a
+register starts unknown, but not on silicon or in sign-off's two-state runs.
+
+Run time
+--------
+
+============================== ============= ============
+run                            before        after
+============================== ============= ============
+``--only bench``, check time   47 s          62 s
+simulation of all eight runs   5.9 s         4.3 s
+``resets`` alone, Verilator    0.69 s        0.72 s
+mutants, top                   355 s         315 s
+mutants, partition             177 s         195 s
+============================== ============= ============
+
+Bench figures are from runs tb_bench_tile and tb_bench_final_tile, both on
+four cores, where most of the check time is the Verilator build. Mutant
+figures are from tb_mut and tb_mut2. The machine was shared with layout runs,
+so times move by some tens of percent from one run to the next, and the test
+mode check adds about 27 us of simulated time to the resets run.
+
+Gate-level runs
+---------------
+
+Sign-off's gatesim check was run on its own at both levels, on the netlists
+that stood in ``build/part`` and ``build/tile`` at the time. At the partition
+(run tb_gates_part) all eight runs pass on the synthesized and the final
+netlist, from three random starts and from all ones. At the top (run
+tb_gates_tile) all eight pass on the synthesized netlist, the new latency,
+block and test-mode checks included. On the final netlist six runs fail from
+seeds 1 and 2 at the first beat of the first frame, long before any of the
+new checks:
+
+.. code-block:: text
+
+   BENCH ERROR at 175678.7 ns, core edge 22408: output at edge 22408: expected trial 0 of block 30 read at edge 22399, sum 6be6a45f85f5, seen trial 0 sum 77b78f6ce743
+
+That netlist came from a top layout still being rebuilt, and this failure is
+open. Its cause was not traced here. The resets run with the test-mode check
+also passes in the four-state simulation of ``tools/sim.mk``.
