@@ -15,6 +15,7 @@ outcome and drops every copy that the design disagrees with.
 The partition has no bench of its own. Its sign-off runs the same testbench
 with the partition's RTL at ``dut.u_part0`` to ``dut.u_part3`` and the rest of
 the tile as RTL around it, so both levels are judged by the same eight runs.
+All runs are listed in the design's JSON file of each level.
 
 Runs
 ----
@@ -26,8 +27,8 @@ simulated time and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 run                         stimulus                                               checked beyond every beat and AHB answer
 =========================== ====================================================== ==================================================
 ``workload``                compact spectra at the full rate, 8 credits, random    every block after the warm-up gives 256 beats, no
-                            tables, 38 blocks                                      skip or truncation, latency and block span bounds
-``jitter``                  every beat spread over its 144 cycles, engine jitter,  the stall truncates the frame of block 32
+                            tables, 39 blocks                                      skip or truncation, latency and block span bounds
+``jitter``                  spectra spread over up to 144 cycles, engine jitter,  the stall truncates the frame of block 32
                             a 540-cycle credit stall at block 32
 ``jitter +credits=4``       the same at 4 credits, taken at a core reset           at least two truncated frames
 ``resets``                  ``hresetn``, ``rst_n`` and both in every ``hclk``      an access completes once or gets ERROR, entries
