@@ -28,7 +28,7 @@ run                         stimulus                                            
 =========================== ====================================================== ==================================================
 ``workload``                compact spectra at the full rate, 8 credits, random    every block after the warm-up gives 256 beats, no
                             tables, 39 blocks                                      skip or truncation, latency and block span bounds
-``jitter``                  spectra spread over up to 144 cycles, engine jitter,  the stall truncates the frame of block 32
+``jitter``                  spectra spread over up to 144 cycles, engine jitter,   the stall truncates the frame of block 32
                             a 540-cycle credit stall at block 32
 ``jitter +credits=4``       the same at 4 credits, taken at a core reset           at least two truncated frames
 ``resets``                  ``hresetn``, ``rst_n`` and both in every ``hclk``      an access completes once or gets ERROR, entries
