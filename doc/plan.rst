@@ -154,6 +154,30 @@ while either reset is low and released through its own domain's synchronizer,
 so a reset of one domain alone can neither hang the bus nor repeat or falsely
 complete a request.
 
+The core reset reaches the four partitions through a tree of its own. The
+reset unit's synchronizer and its test-mode bypass stand at the east mouth of
+the channel nearest the middle of the partition stack (between ``u_part1``
+and ``u_part2``). A ``sg13g2_buf_16`` there drives the channel to the west
+strip, where a second one at the mean height of the four ``rst_n`` pins feeds
+two ``sg13g2_buf_8``, each at the midpoint of a pair of partitions. Every pin
+is thus 1.74 mm of channel, 0.60 mm up or down the strip and 0.30 mm to the
+pin away from the bypass, so the four arrivals match. The tree is fixed before
+repair, and the top's own registers hang on a separate ``sg13g2_buf_16``
+beside the bypass. On the routed top (run signoff-tile-6) the four pins see
+the reset within 33 ps of each other at the slow corner, with slews of at
+most 0.16 ns.
+
+In shift mode ``rst_n`` comes from the tester through the bypass and the
+synchronizers play no part. It keeps the 16 ns port budget of every shift
+input, and every path from it is bounded by the shift period less the setup
+uncertainty, 40 - 0.235 = 39.765 ns, counted from the launch edge with the
+port budget included. The tester holds ``rst_n`` still while the chains shift,
+so there is no hold or removal check. A partition needs after its pin the
+share of the period that its functional ``rst_n`` budget leaves it,
+7.605 - 3.9 = 3.705 ns (its tree of about 4,900 asynchronous clears and their
+recovery), so the top's paths into the partition pins end by
+40 - 3.705 = 36.295 ns.
+
 Full scan is used at both levels, and each domain has its own chains. Clock
 gates are the kit's ``sg13g2_slgcp_1``, on the delay lines, the word buffers
 and the spectrum buffer. With ``test_mode`` high every gate is open and every

@@ -222,6 +222,22 @@ new checks:
 
    BENCH ERROR at 175678.7 ns, core edge 22408: output at edge 22408: expected trial 0 of block 30 read at edge 22399, sum 6be6a45f85f5, seen trial 0 sum 77b78f6ce743
 
-That netlist came from a top layout still being rebuilt, and this failure is
-open. Its cause was not traced here. The resets run with the test-mode check
-also passes in the four-state simulation of ``tools/sim.mk``.
+The cause was in the bench's power-up, not in the netlist. Verilator starts
+every register from its random draw, and when the core reset synchronizer
+starts low the core reset never falls. The partitions, which the top's
+gate-level runs take as RTL, then clear their tree registers only on a clock
+edge, and those registers sit behind clock gates that stay closed in reset, so
+they kept their random start into the first spectra of block 0. The first
+frame, of block 30, reads block 0 and showed it. The same failure came from
+random starts on the RTL in Verilator (seeds 14 and 15 of 16) and on the
+synthesized netlist (seed 9 of 12), so which netlist failed depended only on
+the draw. Silicon clears these registers by level, and a four-state simulator
+sees the start from X as a falling edge.
+
+Power-up now drops ``rst_n`` and ``hresetn`` just after time 0 with
+``test_mode`` high, which carries the falling ``rst_n`` past the synchronizer
+to every core reset, and ends test mode two edges later, once the
+synchronizer is low. On the RTL, 175 runs from random starts (seven runs,
+seeds 1 to 25) then pass, and the top's gatesim check passes all 16 items
+(run try_gates). The resets run with the test-mode check also passes in the
+four-state simulation of ``tools/sim.mk``.
