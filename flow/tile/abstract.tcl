@@ -6,8 +6,9 @@ set corner [lindex $::env(CORNERS) 0]
 set design $::env(DESIGN_NAME)
 set out $::env(HANDOFF_DIR)
 
-# Parasitics go in before the constraints, so that the port budgets see the built tree.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Parasitics, with the corner's capacitance, go in before the constraints, so that the port
+# budgets see the built tree.
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 
 # The view is written from the functional SDC with its driving cells left out, because
 # write_timing_model counts the clock port's driver into every arc, and the chip's tree then
