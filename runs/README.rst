@@ -35,6 +35,12 @@ signoff-tile-3          sign-off, PASS        +0.39    0      +0.07   \-        
 signoff-tile-4          sign-off, FAIL        -0.72    \-     -0.056  \-           0     206,940            rebuilt top misses (`signoff-tile-4`_)
 flat-1                  flat timing           +1.008   0      +0.086  \-           \-    \-                 both levels flat, both modes (`flat-1`_)
 ci-1                    CI from a clean clone \-       \-     \-      \-           0     \-                 13 passed, 0 failed in 8 minutes
+signoff-tile-5          sign-off, FAIL        +0.486   0      +0.079  \-           0     216,470            flow on sign-off's constraints; reset
+                                                                                                            tree (`signoff-tile-5`_)
+signoff-part-6          sign-off, PASS        +1.054   0      +0.075  \-           0     430,305            partition from the new flow, recorded
+                                                                                                            (`signoff-part-6`_)
+signoff-tile-6          sign-off, PASS        +0.497   0      +0.079  \-           0     217,928            tile signed off, recorded
+                                                                                                            (`signoff-tile-6`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -246,3 +252,101 @@ partition pins from the partition's Liberty with the flow's hold margin, so
 neither miss showed in its reports. Both are open in the pending list; the
 next run should buffer the test-mode reset path to the partitions and repair
 hold into the partitions against sign-off's figures before detailed routing.
+
+signoff-tile-5
+--------------
+
+Run signoff-tile-4 failed three checks that the flow's own reports never
+showed, because the flow closed against other constraints and other wires
+than sign-off. Three causes were found and fixed in the flow itself:
+
+- The flow read only the functional SDC, with ``scan_en`` and ``test_mode``
+  freed and a layout-only file that bounded the reset bypass by its own
+  figure. Every stage now reads the level's ``func`` and ``shift`` files as
+  two modes with a scene for each corner (four scenes) and prints them in one
+  table; the layout-only file is gone.
+- The platform's wire values give each via 2 ohm, against the 20 ohm of the
+  kit's technology LEF that sign-off extracts with. On the long clock link
+  into ``u_part0`` the flow's extraction gave 1,954 ohm and sign-off's 3,733
+  ohm, so the flow read the partition's clock 0.35 ns early and passed hold on
+  the sample bus. Cut layers now take the LEF's values, and the flow extracts
+  3,718 ohm on that net.
+- Sign-off times the slow corner at 1.12 times the extracted capacitance and
+  the fast corner at 0.88 times. The flow's scenes now scale their estimates
+  and extracted wires the same way.
+
+The reset bypass into the partitions, whose repair had strung 35 buffers
+across the die, is now a fixed, balanced tree (Wexford-DEDISP plan, Clocks,
+resets and modes), and its shift-mode bound is derived from the 40 ns period
+and the partition's own ``rst_n`` budget.
+
+The path that failed hold in signoff-tile-4, ``u_framer.smp_data[16]`` to
+``u_part0/smp_data[16]`` in mode func at the fast corner, timed on sign-off's
+parasitics of each layout:
+
+====================================== ========== ==========
+figure                                 before     after
+====================================== ========== ==========
+partition clock at ``u_part0/clk``     0.818 ns   0.868 ns
+library hold time of the pin           0.403 ns   0.423 ns
+data arrival at the pin                1.162 ns   1.500 ns
+slack                                  -0.077 ns  +0.222 ns
+worst hold on any sample-bus pin       -0.077 ns  +0.12 ns
+====================================== ========== ==========
+
+(The flow's timer reads these 20 ps more pessimistic than sign-off's, which
+gave -0.056 ns before.) The shift-mode setup on ``rst_n`` went from -0.7227 ns
+to +3.11 ns worst in that mode, and the four slew misses on the old
+rebuffer chain are gone (reset-pin slews at most 0.16 ns).
+
+This run passed slack (48 of 48), electrical, drc, lvs and every layout
+check, and failed two: ``levels``, because the partition's run then on record
+still failed its own ``record`` check, and ``gatesim``, where six runs failed
+on the final netlist from random starts 1 and 2 at the first frame (block
+30). That miss was traced to the bench's power-up (Wexford-DEDISP
+verification, Gate-level runs), which could leave the partitions' gated
+registers at their random start in a two-state simulator; it showed on the
+RTL and the synthesized netlist too, with other random draws.
+
+Flow against sign-off on the same database (the layout of signoff-tile-6 and
+signoff-part-6, flow figures from the final stage's scene table):
+
+=========== ========== ================= ================= ==========================
+level       scene      flow setup, hold  sign-off          difference
+=========== ========== ================= ================= ==========================
+dedisp_tile func slow  +0.564, +0.264    +0.497, +0.279    setup 67 ps optimistic
+dedisp_tile func fast  +1.902, +0.070    +1.835, +0.079    hold 9 ps pessimistic
+dedisp_tile shift slow +3.071, +0.264    +3.111, +0.279    setup 40 ps pessimistic
+dedisp_tile shift fast +6.109, +0.070    +6.152, +0.079    hold 9 ps pessimistic
+dedisp_part func slow  +0.950, +0.201    +1.054, +0.239    setup 104 ps pessimistic
+dedisp_part func fast  +1.406, +0.047    +1.463, +0.075    hold 28 ps pessimistic
+dedisp_part shift slow +21.313, +0.201   +21.433, +0.239   setup 120 ps pessimistic
+dedisp_part shift fast +22.717, +0.047   +22.771, +0.075   hold 28 ps pessimistic
+=========== ========== ================= ================= ==========================
+
+signoff-part-6
+--------------
+
+The partition rebuilt by the new flow, signed off with ``--record``:
+``SIGNOFF PASS dedisp_part: 29 passed``, setup +1.054 ns and hold +0.075 ns
+over both modes and corners, 9.42 mW on the workload, static drop 0.059% on
+VDD and 0.068% on VSS (limit 1.0%), 0 DRC and LVS clean (excerpt in
+``runs/signoff-part-6``). Its four SRAMs lead their neighbours by 1.02 to
+1.11 ns at the slow corner.
+
+signoff-tile-6
+--------------
+
+The top from the same flow, with the bench's power-up mended and every
+macro clock trimmed to 0.1 ns of its lead, signed off with ``--record``:
+``SIGNOFF PASS dedisp_tile: 30 passed``, setup +0.497 ns and hold +0.079 ns
+over both modes and corners, 49.6 mW on the workload, static drop 0.108% on
+VDD and 0.116% on VSS (limit 1.5%), drc 3 of 3, lvs 11 of 11, gatesim 16 of 16,
+levels against signoff-part-6 (excerpt in ``runs/signoff-tile-6``). The four
+table SRAMs lead the top's registers by 1.04 to 1.08 ns at the slow corner
+and 0.44 to 0.45 ns at the fast corner (flow figures), a spread of 0.04 ns
+against the partition's 0.09 ns; the tightest hold into a table SRAM is
++0.20 ns and out of one +1.37 ns at the fast corner. Gate-level workload
+runs of this final netlist print ``FIGURE block_cycles 511`` and ``FIGURE
+latency_cycles 9``, within the bounds of 576 and 12 cycles that the run now
+enforces.
