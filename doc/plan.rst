@@ -93,6 +93,20 @@ hold at the slow corner needs hold buffers on every input. Above 1.5 ns the
 read data at the fast corner (2.3 ns after the clock) breaks hold at the
 capture flops.
 
+Each SRAM clock pin has its own ``sg13g2_buf_8`` in front of it, fed from the
+tree net that lands it nearest 1.1 ns ahead of its neighbours, and the routed
+layout is trimmed until every SRAM of a level is within 0.1 ns of that aim, at
+both levels alike. On the signed-off layouts (runs signoff-part-6 and
+signoff-tile-6, flow figures on the final databases) this gives:
+
+================ ======== ================ ================ =====================
+SRAMs            level    advance, slow    advance, fast    worst hold in / out,
+                                                            fast corner
+================ ======== ================ ================ =====================
+4 x 512x32       part     1.02 to 1.11 ns  0.42 to 0.49 ns  +0.15 / +1.74 ns
+4 x 256x48       tile     1.04 to 1.08 ns  0.44 to 0.45 ns  +0.20 / +1.37 ns
+================ ======== ================ ================ =====================
+
 Frame schedule
 --------------
 
