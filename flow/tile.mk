@@ -35,7 +35,7 @@ TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib
 
-$(TILE)/2_floorplan.stamp: FORCE
+$(TILE)/2_floorplan.stamp: $(TILE_NETLIST) $(TILE_VIEWS) FORCE
 	$(call update_stamp,$(TILE_COMMON) $(TILE_NETLIST) $(TILE_VIEWS) $(FLOW_DIR)/tile/floorplan.tcl \
 	  $(FLOW_DIR)/tile/pins.tcl $(FLOW_DIR)/tile/pdn.tcl $(FLOW_DIR)/common/scan_swap.tcl,$(TILE_SETTINGS))
 $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
