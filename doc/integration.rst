@@ -22,7 +22,7 @@ file                     contents
 dedisp_tile.gds          the tile with the partitions' and all SRAMs' layout merged
 dedisp_tile.def          the tile's routed database
 dedisp_tile.v            the tile's final netlist, partitions as instances
-dedisp_tile.spef         the tile's own parasitics
+dedisp_tile.spef         the tile's own nominal parasitics
 dedisp_tile.lef          the tile's abstract: pins, obstructions, supply straps
 dedisp_tile_slow.lib     the tile's timing at the slow corner (1.08 V, 125 C)
 dedisp_tile_typ.lib      the same at the typical corner (1.20 V, 25 C)
@@ -31,7 +31,7 @@ dedisp_tile_pins.rst     the pin table below, written from the LEF
 dedisp_tile_clocks.txt   clock insertion at ``clk`` and ``hclk``, from the Liberty
 dedisp_part.gds          the partition
 dedisp_part.v            the partition's final netlist
-dedisp_part.spef         the partition's parasitics, read once per instance
+dedisp_part.spef         the partition's nominal parasitics, once per instance
 dedisp_part.lef          the partition's abstract
 dedisp_part_*.lib        the partition's timing at the three corners
 dedisp_L.M.C.sdc         stand-alone constraints of level L (``tile``, ``part``),
@@ -39,9 +39,15 @@ dedisp_L.M.C.sdc         stand-alone constraints of level L (``tile``, ``part``)
                          ``fast``)
 ======================== ========================================================
 
+The SPEF files are the nominal extraction. Sign-off and the flow time the
+slow corner with 1.12 times its capacitance and the fast corner with 0.88
+times (the capacitance of maximum and minimum RC), and an integrator who
+times the tile flat should scale them the same way.
+
 Each Liberty view is written in a session of its own with only its corner
-loaded. With several corners in one session the fast view takes the slow
-corner's clock-to-output delays, which would hide hold misses at the chip.
+loaded, and with the tile's parasitics scaled for that corner. With several
+corners in one session the fast view takes the slow corner's clock-to-output
+delays, which would hide hold misses at the chip.
 
 The views are written from the functional SDC with its ``set_driving_cell``
 lines left out. The model writer counts the driver of the clock port into
@@ -69,8 +75,8 @@ mean. We write the file this way, rather than turning the helper's figures
 into fixed delays, because a reference pin stays right when the chip's clock
 tree moves the tile's latency. The helper picks the register nearest the
 mean at the corners that are loaded, and the slow and fast corners pick
-different registers (``u_tables.sram_wdata[11]`` against
-``u_adder.pipe_index[13]`` for ``clk`` in functional mode), so every corner
+different registers (``u_framer.smp_data[126]`` against
+``u_framer.buffer[541]`` for ``clk`` in functional mode), so every corner
 has its own file.
 
 The reference pins are registers of the tile's own logic, since the helper
@@ -135,9 +141,12 @@ so_sum[47:0]    out east  Metal3 1302.84 to 1414.56
 =============== === ===== ====== ==================
 
 The search engine's input registers should sit near the east pins. The
-tile's outputs leave up to 2.49 ns after the clock edge at the ``clk`` pin at
-the slow corner (see Load test), and the output budget of 5.1 ns assumes that
-the engine captures them without a retiming stage.
+tile's outputs leave up to 3.79 ns after the clock edge at the ``clk`` pin at
+the slow corner (see Load test). That figure includes the tile's clock
+insertion of up to 3.07 ns (see Clocks), which the chip's tree balances, so
+the outputs settle about 0.72 ns after the latest clock at the tile's own
+flops. The output budget of 5.1 ns leaves 7.84 - 5.1 = 2.74 ns for this, and
+assumes that the engine captures them without a retiming stage.
 
 Two tiles side by side. When two tiles stand at the same height, the east
 edge of one (58 pins from 1240 to 1415 um) faces the west edge of the other
@@ -177,18 +186,19 @@ feeds the straps more sparsely adds drop of its own, which the chip must
 budget.
 
 Static IR drop is shared as 1.0% inside a partition and 1.5% at the top, 2.5%
-per rail in all (*Wexford-DEDISP plan*, Power). The figures of the
-signed-off layouts come from the ``ir`` check of ``make signoff``, and none
-is given here until that run has been made on them.
+per rail in all (*Wexford-DEDISP plan*, Power). The figures below are the
+worst static drop that the ``ir`` check of sign-off found on the signed-off
+layouts, the tile fed at the 143 bumps per net given above. Both levels
+stay well inside their shares.
 
-============ ===== ====== =================================================
-level        rail  budget static drop
-============ ===== ====== =================================================
-dedisp_part  VDD   1.0%   to come from the ``ir`` check of ``make signoff``
-dedisp_part  VSS   1.0%   to come from the ``ir`` check of ``make signoff``
-dedisp_tile  VDD   1.5%   to come from the ``ir`` check of ``make signoff``
-dedisp_tile  VSS   1.5%   to come from the ``ir`` check of ``make signoff``
-============ ===== ====== =================================================
+============ ===== ====== ================== ==============
+level        rail  budget static drop        run
+============ ===== ====== ================== ==============
+dedisp_part  VDD   1.0%   0.059% (0.707 mV)  signoff-part-6
+dedisp_part  VSS   1.0%   0.068% (0.81 mV)   signoff-part-6
+dedisp_tile  VDD   1.5%   0.108% (1.30 mV)   signoff-tile-6
+dedisp_tile  VSS   1.5%   0.116% (1.39 mV)   signoff-tile-6
+============ ===== ====== ================== ==============
 
 Clocks
 ------
@@ -198,27 +208,31 @@ tile's tree balances its own registers against the partitions' flops, and
 the SRAMs' clock pins are advanced on purpose. The chip's tree should take
 the maximum insertion below as the latency to balance against its other
 sinks, and the minimum for hold at the tile's inputs. The figures are the
-clock tree paths of the tile's Liberty views, written from the final
-database, at a clock slew of 0 and of 0.097 ns at the port
-(``dedisp_tile_clocks.txt`` has them, and the views have the full tables).
+clock tree paths of the tile's Liberty views, which ``make handoff`` wrote
+from the databases signed off in runs signoff-part-6 and signoff-tile-6, at
+a clock slew of 0 and of 0.097 ns at the port (``dedisp_tile_clocks.txt``
+has them, and the views have the full tables).
 
 ===== ======== ========== ========== ========== ==========
 pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
 ===== ======== ========== ========== ========== ==========
-clk   slow     0.676      2.068      0.732      2.123
-clk   typical  0.455      1.426      0.504      1.474
-clk   fast     0.333      1.055      0.372      1.092
-hclk  slow     0.259      0.303      0.315      0.358
-hclk  typical  0.167      0.197      0.215      0.244
-hclk  fast     0.116      0.138      0.153      0.175
+clk   slow     1.387      3.074      1.442      3.129
+clk   typical  0.904      2.096      0.952      2.144
+clk   fast     0.633      1.507      0.670      1.544
+hclk  slow     0.356      0.387      0.411      0.442
+hclk  typical  0.229      0.250      0.277      0.298
+hclk  fast     0.161      0.176      0.198      0.213
 ===== ======== ========== ========== ========== ==========
 
-All figures are in ns. The minimum at ``clk`` is the arrival at the
-partitions' own clock pins, where their trees start, and no register sees a
-clock that early. The tile's earliest sinks are its table SRAMs, whose clock
-pins are advanced on purpose (*Wexford-DEDISP plan*, Latency). The maximum is
-the latest of the top's flops, which the tree balances against the
-partitions' flops.
+All figures are in ns. The minimum at ``clk`` is the clock of the SRAMs of
+``u_part3``, reached through the partition view's own clock tree path. Flat
+timing of the same layout gives those SRAMs 1.386 ns at the slow corner and
+0.623 ns at the fast corner (*Long-bus record*, Slack), within 0.01 ns of the
+view. The tile's own earliest sinks are its table SRAMs (1.562 ns at the slow
+corner in the session that wrote the view), and both kinds of SRAM have
+their clock pins advanced on purpose (*Wexford-DEDISP plan*, Latency). The
+maximum is within 0.07 ns of the latest of the top's own flops in that
+session (3.009 ns at the slow corner).
 
 Resets
 ------
@@ -288,14 +302,14 @@ must be held is its hold slack negated. No uncertainty or derate is applied.
 ================== ================ ====== ======= ======
 arc                figure (ns)      slow   typical fast
 ================== ================ ====== ======= ======
-clk to so_*        latest output    2.489  1.676   1.202
-clk to so_*        earliest output  2.316  1.558   1.122
-ch_*, so_credit    latest input     7.815  7.930   7.986
-ch_*, so_credit    hold after edge  1.499  0.967   0.663
-hclk to ahb_* out  latest output    1.166  0.736   0.486
-hclk to ahb_* out  earliest output  0.737  0.464   0.311
-ahb_* in           latest input     15.225 16.986  18.020
-ahb_* in           hold after edge  -0.254 -0.156  -0.092
+clk to so_*        latest output    3.791  2.398   1.622
+clk to so_*        earliest output  3.533  2.243   1.527
+ch_*, so_credit    latest input     7.140  7.517   7.693
+ch_*, so_credit    hold after edge  1.896  1.235   0.856
+hclk to ahb_* out  latest output    1.340  0.815   0.522
+hclk to ahb_* out  earliest output  0.819  0.513   0.347
+ahb_* in           latest input     14.447 16.612  17.857
+ahb_* in           hold after edge  -0.259 -0.138  -0.074
 ================== ================ ====== ======= ======
 
 In the second part the tile is timed flat from the hand-off files alone: the
@@ -307,14 +321,14 @@ and the stand-alone SDC of the mode and corner.
 ====== ====== ========= ======== ===============================================
 mode   corner setup ns  hold ns  worst setup path / worst hold path
 ====== ====== ========= ======== ===============================================
-func   slow   0.405     0.266    ``so_credit`` into the sequencer /
-                                 ``ch_data[27]`` into the framer
-func   fast   1.671     0.086    ``so_credit`` into the sequencer /
-                                 inside ``u_part0``'s tree
-shift  slow   -1.450    0.266    ``rst_n`` into a flop's reset in ``u_part0`` /
-                                 ``ch_data[27]`` into the framer
-shift  fast   3.754     0.086    ``rst_n`` into a flop's reset in ``u_part0`` /
-                                 inside ``u_part0``'s tree
+func   slow   0.483     0.258    ``ch_data[13]`` into the framer /
+                                 ``scan_in[18]`` into the AHB read data
+func   fast   1.755     0.071    ``so_credit`` into the sequencer /
+                                 ``scan_in[18]`` into the AHB read data
+shift  slow   3.348     0.258    AHB request to command response /
+                                 ``scan_in[18]`` into the AHB read data
+shift  fast   5.998     0.071    AHB request to command response /
+                                 ``scan_in[18]`` into the AHB read data
 ====== ====== ========= ======== ===============================================
 
 The stand-alone SDC matched the committed one in all eight sessions, within
@@ -323,32 +337,35 @@ The stand-alone SDC matched the committed one in all eight sessions, within
 =========== ====== ====== ========= ========
 level       mode   corner setup ns  hold ns
 =========== ====== ====== ========= ========
-dedisp_tile func   slow   0.405     0.266
-dedisp_tile func   fast   1.671     0.101
-dedisp_tile shift  slow   -0.349    0.266
-dedisp_tile shift  fast   4.275     0.101
-dedisp_part func   slow   0.934     0.198
-dedisp_part func   fast   1.393     0.043
-dedisp_part shift  slow   21.572    0.198
-dedisp_part shift  fast   22.819    0.043
+dedisp_tile func   slow   0.483     0.258
+dedisp_tile func   fast   1.756     0.071
+dedisp_tile shift  slow   3.348     0.258
+dedisp_tile shift  fast   5.998     0.071
+dedisp_part func   slow   0.971     0.183
+dedisp_part func   fast   1.384     0.037
+dedisp_part shift  slow   21.367    0.183
+dedisp_part shift  fast   22.697    0.037
 =========== ====== ====== ========= ========
 
-In shift mode at the slow corner ``rst_n`` misses its bound, by 0.349 ns to
-the partitions' pins on the tile's own database and by 1.450 ns flat, where
-the path runs on through a partition's reset tree to its flops. Sign-off of
-the same top lists the miss into ``u_part0/rst_n`` as pending.
+Every session passes, and the tile's worst paths are the same flat and on
+its own database, since none of them enters a partition. The top's
+shift-mode SDC bounds ``rst_n`` into the partitions (``u_part*/rst_n``) at
+36.295 ns, which leaves each partition its share of the period for its own
+reset tree. That constraint names a pin of a macro. In flat timing the same
+pin is a module pin, so the timer drops the constraint with a warning
+(STA-3440, once for each partition in the log of each shift-mode session).
+The paths from ``rst_n`` through the partitions' reset trees to their flops
+are still covered by the 39.765 ns bound that the same file puts on every
+path from ``rst_n``, and they meet it. This bound is the only constraint on
+a partition pin in the tile's stand-alone SDC, as in the committed one.
 
-These figures come from one run of ``make handoff-check``, with the
-scripts and constraints of commit 062361a, on the top rebuilt from commit
-8814c12 that sign-off run signoff-tile-4 judged (its database's SHA-256 begins
-e6ce94ace53e) over the partition that the top's sign-off names (230f39e31026).
-They use the flow's own extraction, whereas sign-off extracts afresh with the
-corners' minimum and maximum RC, so they are no sign-off figures. Sign-off of
-the same top found a fast-corner hold miss of 0.056 ns on the sample bus into
-``u_part0``, which this extraction does not show. The figures will be
-refreshed by the same target on the signed-off layouts.
-
-In flat timing a partition's pin is a module pin, and the timer drops a
-constraint that names one, with a warning (STA-3440) in the session's log.
-The tile's stand-alone SDC holds such a constraint only where the committed
-SDC does.
+These figures come from one run of ``make handoff-check`` on the databases
+that sign-off passed in runs signoff-part-6 and signoff-tile-6. It printed
+``HANDOFF CHECK PASS: fcb57bc, tile database c287a4d0e510, partition
+database b62878639af8``, that is, the scripts and constraints of commit
+fcb57bc and the first digits of each database's SHA-256. The flat sessions
+and the SDC comparison read the nominal SPEF files, whereas sign-off extracts
+afresh and scales each corner's capacitance, so these are no sign-off
+figures. Sign-off of the same databases gives the tile a worst setup of
++0.497 ns and hold of +0.079 ns, and the partition +1.054 ns and +0.075 ns,
+over both modes and corners.
