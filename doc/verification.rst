@@ -113,7 +113,8 @@ A mutant that sign-off proves equivalent or sets aside by its own rule
 ========== ======= ================ ================ ===========================
 level      draw    tb_mut (before)  tb_final (after) change
 ========== ======= ================ ================ ===========================
-top        all     28 of 30         29 of 30         mutant 17 caught (resets)
+top        all     28 of 30         29 of 30         mutants 17 and 22 caught
+                                                     (resets)
 top        control 17 of 20         17 of 20
 partition  all     27 of 30         27 of 30
 partition  control 16 of 20         16 of 20
@@ -121,7 +122,10 @@ partition  control 16 of 20         16 of 20
 
 "Before" is runs tb_mut_tile and tb_mut_part, on the bench without the
 test-mode check. "After" is runs tb_mut2_tile, tb_mut2_part, tb_final_tile
-and tb_final_part, which agree mutant by mutant.
+and tb_final_part, which agree mutant by mutant. Run signoff-tile-6, with the
+power-up of the gate-level section but before the first-spectra step of
+``resets``, had 28 of 30 at the top (mutant 22 survived), and run try_mut,
+with that step, 29 of 30 again.
 
 Every survivor was traced to the ports of its level. Apart from mutant 17 of
 the top, which a new check now catches, each one either needs far more time
@@ -140,6 +144,15 @@ top       17   ``dedisp_tile`` line 79                 ``test_mode`` stuck at 0 
                                                        ``scan_en | test_mode``       Killed by the test-mode gate check in ``resets``
                                                                                      (tb_mut2_tile and tb_final_tile, caught by
                                                                                      ``test=resets``).
+top       22   ``part_pass`` line 30, in               a delay register of a quad    Survived once the power-up gave every start a falling
+               ``u_part2`` subband 1, quad 0, drift 1  pass never reset              core reset (Gate-level runs): the register then starts
+                                                                                     from the same state as its reset one, and no run looked
+                                                                                     at the first spectra after a later core reset. Killed
+                                                                                     by a new step of ``resets``: entries 0 to 15 of every
+                                                                                     table take drift 0 to 15 at offset 120, so the first
+                                                                                     frame after the last core reset reads the first spectra
+                                                                                     at every drift, where every delay line must read 0
+                                                                                     (run try_mut, all 30 draws but mutant 14 caught).
 top       97   ``dedisp_reset_sync`` line 12, in       ``stage2`` never reset        The core side of the handshake enters reset one edge
                ``u_reset.u_link_core``                                               late, so a request that the core sees in that edge can
                                                                                      still be carried out. The interface leaves exactly this
