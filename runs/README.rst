@@ -41,6 +41,9 @@ signoff-part-6          sign-off, PASS        +1.054   0      +0.075  \-        
                                                                                                             (`signoff-part-6`_)
 signoff-tile-6          sign-off, PASS        +0.497   0      +0.079  \-           0     217,928            tile signed off, recorded
                                                                                                             (`signoff-tile-6`_)
+clean-1                 make signoff, clean   +0.497   0      +0.079  \-           0     217,928            both levels pass from an empty build
+                                                                                                            (`clean-1`_)
+ci-2                    CI from a clean clone \-       \-     \-      \-           0     \-                 18 passed, 0 failed in 9 minutes
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -308,8 +311,10 @@ verification, Gate-level runs), which could leave the partitions' gated
 registers at their random start in a two-state simulator; it showed on the
 RTL and the synthesized netlist too, with other random draws.
 
-Flow against sign-off on the same database (the layout of signoff-tile-6 and
-signoff-part-6, flow figures from the final stage's scene table):
+Every stage now writes a table of the four scenes (``runs/flow-scenes`` has
+those of the signed-off layouts, placement to final). Flow against sign-off on
+the same database (the layouts of signoff-tile-6 and signoff-part-6, flow
+figures from the final stage's table):
 
 =========== ========== ================= ================= ==========================
 level       scene      flow setup, hold  sign-off          difference
@@ -350,3 +355,29 @@ against the partition's 0.09 ns; the tightest hold into a table SRAM is
 runs of this final netlist print ``FIGURE block_cycles 511`` and ``FIGURE
 latency_cycles 9``, within the bounds of 576 and 12 cycles that the run now
 enforces.
+
+clean-1
+-------
+
+``make signoff`` in a fresh clone at commit 8249d6a with an empty ``build/``
+built both levels from RTL (synthesis, partition, its views, top), the
+hand-off views, and ran both sign-offs and ``make checks`` in 23 minutes:
+``SIGNOFF PASS dedisp_part: 30 passed`` and ``SIGNOFF PASS dedisp_tile: 31
+passed``, lock and record included. Its DEFs equal those of signoff-part-6 and
+signoff-tile-6 byte for byte. The project's own checks passed: targets (7),
+scan shift through 4 and 19 chains (21,828 flops), the four-state reset check
+on both RTLs and both netlists, flat timing at both levels in both modes and
+corners (top: setup +1.072 ns, hold +0.047 ns), power sources (143 bumps a
+net), floorplan of both levels and the drawing grid. An earlier attempt at
+commit 4a65eb0 stopped at the top's floorplan, whose rule did not wait for the
+partition's views; commit 8249d6a added that dependency.
+
+ci-2
+----
+
+``.ci/run`` in a fresh clone at commit 253ef6a with an empty ``HOME``: 18
+steps passed in 563 s, among them coverage at both levels, the top's
+floorplan check and its refused case, and the power-source check and its
+refused case. An earlier run at 4a65eb0 failed only ``early-tile``, because
+it was started with ``BUILD`` outside the clone, where the sign-off files do
+not look; ``.ci/run`` itself keeps ``build/`` in the clone.

@@ -9,45 +9,49 @@ sequencer with four 256x48 table SRAMs, the final adder and an AHB-Lite register
 port. It places four copies of the hardened partition `dedisp_part`, each with four
 16-channel subband trees and four 512x32 SRAMs.
 
-![dedisp_tile, routed: four partitions stacked north to south, the west strip, and the east region with the four table SRAMs](doc/images/dedisp_tile.png)
+![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: not signed off.** `dedisp_part` gives SIGNOFF PASS (29 checks, run
-signoff-part-5). `dedisp_tile` gave SIGNOFF PASS (31 checks, run signoff-tile-3) on a
-layout built from the synthesis before the last RTL change. Rebuilt from the
-committed files, the top fails three checks (run signoff-tile-4): setup in shift
-mode on the test-mode reset path into `u_part0` (-0.72 ns), fast-corner hold on the
-sample bus into `u_part0` (-0.056 ns), and slew on four rebuffer pins of that reset
-path. These stand in [signoff/pending](signoff/pending) with the locked limit that
-misstates the requirements. The figures below are from the passing runs unless
-marked.
+**Status: both levels signed off; release 1.0.** One `make signoff` from a clean
+checkout with an empty `build/` (run clean-2, commit 253ef6a) built both levels from
+RTL to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and `dedisp_tile` (31
+checks), with the project's own checks passing. Nothing is on the pending list
+([signoff/pending](signoff/pending)). The layout flow times and repairs with the
+sign-off constraint files of both modes at both corners, with sign-off's via
+resistance and RC corners (see [runs/README.rst](runs/README.rst), record
+signoff-tile-5). The release is described under [Release 1.0](#release-10).
 
 ## Targets and results
 
 Figures name the run (see [runs/README.rst](runs/README.rst)) and the commit they
-were made at.
+were made at. Runs clean-2, signoff-part-6 and signoff-tile-6 are of the same
+layouts: the flow is deterministic, and their DEFs are equal.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, partition, slow corner, OCV 5%, 235 ps | 7.84 ns, both modes | setup +0.80 ns, hold +0.05 ns | signoff-part-4, dd81bf1 |
-| core clock, top, same conditions | 7.84 ns, both modes | setup +0.39 ns, hold +0.07 ns | signoff-tile-3, 84baf54 |
-| flat timing across both levels | both modes, slow and fast | setup +1.008 ns, hold +0.086 ns | flat-1, dd81bf1 |
-| search output after the clock edge | within 2.5 ns (5.1 ns budget) | flat setup slack +1.028 ns on `so_*` | flat-1, dd81bf1 |
-| throughput | 256 trials within 576 cycles | 511 cycles | bench `workload`, edf3b40 |
-| latency, table read to output | at most 12 cycles | 9 cycles | bench `workload`, edf3b40 |
-| partition size | about 24,000 cells | 13,136 cells, 4,886 flops | signoff-part-4, dd81bf1 |
-| top size | about 24,000 cells | 4,963 cells | signoff-tile-2, 42baf4e |
-| outline | at most 7 mm2, aspect 1 to 1.5 | 2259.84 x 2691.36 um, 6.08 mm2, 1.19 | signoff-tile-2, 42baf4e |
-| partition utilization | start at 62% | 61.6% after scan swap, 66.8% routed | part-04, signoff-part-4 |
-| channels between partitions | at most 40 um | 20.16 um | targets check, 0122f77 |
-| routing layers | signals Metal1 to Metal5 | both levels, 0 router markers | signoff-part-4, signoff-tile-2 |
-| static IR drop | 1.0% partition, 1.5% top | both pass sign-off's ir check | signoff-part-4, signoff-tile-2 |
-| DRC and LVS | kit's decks, no waiver | both levels pass both | signoff-part-4, signoff-tile-3 |
-| power, sustained workload | (recorded) | 48.9 mW for the tile, 9.39 mW a partition | signoff-tile-2, signoff-part-4 |
-| testbench | every run passes | 8 of 8 runs, in Verilator and the simulator | bench, 42baf4e |
-| coverage | 90% of lines and branches | 100% and 100%, both levels | signoff-part-4, signoff-tile-2 |
-| mutants | 26 of 30, and 14 of 20 in control | top 26/30 and 17/20, partition 27/30 and 16/20 | mutants run, 6d22ed5 |
-| equivalence | last netlist equal to the RTL | both routed levels proved | CI run, 42baf4e |
-| scan | every chain shifts | 19 chains, 21,828 flops | scan check, dd81bf1 |
+| core clock, partition, OCV 5%, 235 ps | 7.84 ns, func and shift, slow and fast | setup +1.054 ns, hold +0.075 ns | signoff-part-6, 4a65eb0 |
+| core clock, top, same conditions | 7.84 ns, func and shift, slow and fast | setup +0.497 ns, hold +0.079 ns | signoff-tile-6, 4a65eb0 |
+| flat timing across both levels | both modes, slow and fast | setup +1.072 ns, hold +0.047 ns | clean-2, 253ef6a |
+| search output after the clock edge | within the 5.1 ns budget | flat setup slack +1.162 ns, hold +0.047 ns on `so_*` | bus record on signoff-tile-6's database, 4a65eb0 |
+| throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
+| latency, table read to output | at most 12 cycles | 9 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
+| partition size | planned 13,140 cells (limit 26,000) | 13,136 cells | signoff-part-6, 4a65eb0 |
+| top size | planned 4,978 cells (limit 10,000) | 4,963 cells | signoff-tile-6, 4a65eb0 |
+| partition outline | at most 1,000,900 um2 | 1719.36 x 582.12 um, 1,000,874 um2 | signoff-part-6, 4a65eb0 |
+| tile outline | at most 6,082,100 um2, aspect 1 to 1.5 | 2259.84 x 2691.36 um, 6,082,043 um2, 1.19 | signoff-tile-6, 4a65eb0 |
+| partition utilization | start at 62% | 65.3% placed | targets check, 8249d6a |
+| channels between partitions | at most 40 um | 20.16 um | targets and floorplan checks, 8249d6a |
+| routing layers | signals Metal1 to Metal5, power on TopMetal2 | both levels, 0 router markers | signoff-part-6, signoff-tile-6 |
+| static IR drop, partition | at most 1.0% a rail | VDD 0.059%, VSS 0.068% | signoff-part-6, 4a65eb0 |
+| static IR drop, top | at most 1.5% a rail | VDD 0.108%, VSS 0.116% | signoff-tile-6, 4a65eb0 |
+| DRC and LVS | kit's decks, no waiver | both levels pass both | signoff-part-6, signoff-tile-6 |
+| power, sustained workload | (recorded) | 49.6 mW for the tile, 9.42 mW a partition | signoff-tile-6, signoff-part-6 |
+| testbench | every run passes | 8 of 8 runs, RTL, synthesized and final netlists | signoff-tile-6, 4a65eb0 |
+| coverage | 90% of lines and branches | 100% and 100%, both levels | signoff-part-6, signoff-tile-6 |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 17/20, partition 27/30 and 16/20 | clean-2, 253ef6a |
+| equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-6 |
+| reset into the partitions | balanced, slew within limits | 33 ps between the four pins, slew up to 0.16 ns | flow, final database of signoff-tile-6 |
+| scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-2, 253ef6a |
+| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 23 minutes | clean-2, 253ef6a |
 
 ## Using the repository
 
@@ -58,23 +62,30 @@ also the only folder that names them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, bench and mutants, both levels through routing, early sign-off, own checks, equivalence |
+| `make ci` | the test command: model, bench, coverage and mutants, both levels through routing, early sign-off, own checks, equivalence |
 | `make bench` | the testbench on the RTL, as sign-off runs it |
 | `make synth` | synthesis of both levels |
 | `make route` | both levels to their final database |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration |
-| `make signoff` | every level from a clean checkout, then the whole sign-off |
+| `make handoff` | the hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC |
+| `make handoff-check` | the hand-off views loaded as an integrator would, each check first refusing its bad case |
+| `make signoff` | every level from a clean checkout, the whole sign-off of both levels, then `make checks` |
+| `make checks` | the project's own checks of what sign-off does not measure |
+| `make bus-record`, `make pictures` | the long-bus record and the committed pictures, from the routed layouts |
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; on this machine it took 8
-minutes from an empty `build/`.
+which installs its packages and calls `make ci`; on this machine its 18 steps
+passed in 9 minutes from a fresh clone with an empty `build/` and an empty `HOME`
+(run ci-2, commit 253ef6a).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
 (`scripts/reset_x_check.py`), flat timing across both levels
-(`scripts/flat_timing.tcl`), the floorplan and scan targets
-(`scripts/check_floorplan.py`, `scripts/check_targets.py`), the landing check of
+(`scripts/flat_timing.tcl`), the floorplan and scan targets of both levels
+(`scripts/check_floorplan.py`, `scripts/check_targets.py`), the power sources of
+the top's sign-off file against the built grid (`scripts/power_sources.py`), the
+long-bus record (`scripts/bus_record.tcl`), the hand-off views' load test
+(`make handoff-check`), the landing check of
 each routed level against the pending list (`flow/common/check_layout.tcl`), and the
 drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
 
@@ -85,3 +96,43 @@ drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and their tests
 - [doc/model.rst](doc/model.rst): the reference model
 - [runs/README.rst](runs/README.rst): the runs table and the records of decisive runs
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section; its design, flow and
+constraints are those of commit 253ef6a, which run clean-2 signed off, and the
+commits after it change documents and run records only. `signoff run --release`
+gave SIGNOFF PASS at both levels on the layouts of clean-2 (runs release-part and
+release-tile).
+
+What it contains:
+
+- The RTL of both levels, the testbench and the reference model with its vectors.
+- Constraints of both modes for both levels, the synthesis script (in `tools/`)
+  and every layout stage as a script, from which `make handoff` builds the hand-off
+  views in `build/handoff`: the tile's and the partition's GDS, LEF and Liberty at
+  the slow, typical and fast corners, their final netlists and SPEF, and
+  stand-alone SDC for each level, mode and corner.
+- [doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
+  [doc/integration.rst](doc/integration.rst), [doc/buses.rst](doc/buses.rst),
+  [doc/verification.rst](doc/verification.rst),
+  [doc/design_review.rst](doc/design_review.rst) and [doc/model.rst](doc/model.rst).
+- The sign-off files, the locked limits, the recorded figures
+  (`runs/signoff.csv`) and the run records with report excerpts.
+
+What it does not contain or cover:
+
+- No GDS, netlist, SPEF, database or generated SDC is committed; each is rebuilt
+  from this commit by `make handoff` (23 minutes with the whole sign-off).
+- Sign-off's drc checks the kit's rules without metal density, and the stricter
+  antenna deck that counts only diodes was not run.
+- The hand-off SPEF is the nominal extraction. Sign-off and the flow time the slow
+  corner with 1.12 and the fast corner with 0.88 times its capacitance, and an
+  integrator should do the same.
+- The tile's Liberty views leave out the exceptions that end on a clock, so their
+  arcs there can be tighter than the tile's own sign-off.
+- No test patterns: scan is checked by shifting every chain, not by ATPG.
+- One mutant of the top survives because catching it needs a far longer run than
+  sign-off allows (the saturation of `FRAMES_TRUNCATED` after 65,536
+  truncations). It and the equivalent mutants are listed with their reasons in
+  [doc/verification.rst](doc/verification.rst).
