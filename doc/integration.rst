@@ -62,34 +62,34 @@ Constraints
 -----------
 
 The committed constraints count every port budget from the mean clock
-arrival at the port registers, which a helper of the sign-off tool measures
-in the session. An integrator does not have that helper, so the hand-off
+arrival at the port registers, which a procedure of the sign-off tool measures
+in the session. An integrator does not have that procedure, so the hand-off
 carries constraints that read in any timing session.
 
 Each stand-alone SDC is written by ``flow/handoff/sdc.tcl``. In a session
 with the final database and its SPEF loaded, it reads the mode's committed
 SDC as sign-off reads it, one corner at a time, and writes the constraints
-out again with ``write_sdc``. The helper's choice then stands in the file as
+out again with ``write_sdc``. The procedure's choice then stands in the file as
 a plain ``-reference_pin`` on the register whose clock arrival is nearest the
-mean. We write the file this way, rather than turning the helper's figures
+mean. We write the file this way, rather than turning the procedure's figures
 into fixed delays, because a reference pin stays right when the chip's clock
-tree moves the tile's latency. The helper picks the register nearest the
+tree moves the tile's latency. The procedure picks the register nearest the
 mean at the corners that are loaded, and the slow and fast corners pick
 different registers (``u_framer.smp_data[126]`` against
 ``u_framer.buffer[541]`` for ``clk`` in functional mode), so every corner
 has its own file.
 
-The reference pins are registers of the tile's own logic, since the helper
+The reference pins are registers of the tile's own logic, since the procedure
 skips hardened blocks. In flat timing the stand-alone SDC therefore keeps the
 budgets that sign-off of the tile sees, whereas the committed SDC read flat
 would take the partitions' registers into the mean.
 
 Every stand-alone file is checked on the database that it was written from.
-A second session that never loads the helper reads the file and the SPEF,
+A second session that never loads the procedure reads the file and the SPEF,
 and its worst setup and hold slack, over all paths, from the inputs and to
 the outputs, must equal those of the committed SDC within 1 ps
 (``scripts/handoff_sdc_compare.py``). The file must also name neither the
-helper nor any file to source.
+procedure nor any file to source.
 
 Placement and pins
 ------------------
@@ -288,7 +288,7 @@ Load test
 ``make handoff-check`` reads the hand-off files as a chip would. Before it
 times anything it shows that each of its checks refuses a bad case from
 ``tests/cases``: a LEF with VSS on TopMetal1 and an output on the wrong
-side, an SDC that sources the helper with slacks 2 ps apart, a LEF pin that
+side, an SDC that sources the procedure with slacks 2 ps apart, a LEF pin that
 the Liberty lacks, and a folder with no views.
 
 In the first part a fresh session reads the kit's technology and cell LEF,

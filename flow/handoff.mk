@@ -83,7 +83,7 @@ $(HANDOFF)/dedisp_part.%.sdc: $(HANDOFF_WORK)/part.stamp
 	  SDC_IN=constraints/dedisp_part.$(call handoff_mode,$*).sdc SDC_OUT=$(abspath $@) \
 	  SLACKS=$(abspath $(HANDOFF_WORK))/sdc/dedisp_part.$*.committed.txt,$(FLOW_DIR)/handoff/sdc.tcl,sdc_part_$*)
 
-# The same database read again with the stand-alone SDC alone, in a session that never saw the helper
+# The same database read again with the stand-alone SDC alone, in a session that never read the sign-off procedures
 $(HANDOFF_WORK)/sdc/dedisp_tile.%.standalone.txt: $(HANDOFF)/dedisp_tile.%.sdc
 	$(call handoff_session,$(handoff_tile_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
 	  SDC_IN=$(abspath $<) SDC_OUT= SLACKS=$(abspath $@),$(FLOW_DIR)/handoff/sdc.tcl,sdc_check_tile_$*)

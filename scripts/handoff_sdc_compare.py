@@ -8,7 +8,7 @@ from pathlib import Path
 
 TOLERANCE_NS = 0.001
 ROWS = [f"{check} {group}" for check in ("setup", "hold") for group in ("all", "inputs", "outputs")]
-HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "/opt/signoff", "clock_tree_built")
+SIGNOFF_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "/opt/signoff", "clock_tree_built")
 
 
 def read_slacks(path):
@@ -39,7 +39,7 @@ def main():
     for session in args.sessions:
         sdc, committed_file, standalone_file = session.split(":")
         sdc_text = Path(sdc).read_text()
-        for word in HELPER_WORDS:
+        for word in SIGNOFF_WORDS:
             if word in sdc_text:
                 failures.append(f"{sdc}: names {word}")
         if re.search(r"^\s*source\b", sdc_text, re.M):
