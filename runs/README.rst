@@ -44,6 +44,10 @@ signoff-tile-6          sign-off, PASS        +0.497   0      +0.079  \-        
 clean-1                 make signoff, clean   +0.497   0      +0.079  \-           0     217,928            both levels pass from an empty build
                                                                                                             (`clean-1`_)
 ci-2                    CI from a clean clone \-       \-     \-      \-           0     \-                 18 passed, 0 failed in 9 minutes
+clean-2                 make signoff, clean   +0.497   0      +0.079  \-           0     217,928            signed off from an empty build, the
+                                                                                                            release's run (`clean-2`_)
+release-part            sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release`_)
+release-tile            sign-off --release    +0.497   0      +0.079  \-           0     217,928            release bars pass (`release`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -381,3 +385,22 @@ floorplan check and its refused case, and the power-source check and its
 refused case. An earlier run at 4a65eb0 failed only ``early-tile``, because
 it was started with ``BUILD`` outside the clone, where the sign-off files do
 not look; ``.ci/run`` itself keeps ``build/`` in the clone.
+
+clean-2
+-------
+
+``make signoff`` in a fresh clone at commit 253ef6a, with ``build/`` empty,
+in 1,346 s (excerpt in ``runs/clean-2``): ``SIGNOFF PASS dedisp_part: 30
+passed`` and ``SIGNOFF PASS dedisp_tile: 31 passed``, record included, and
+every one of the project's checks passing, with the same figures as clean-1.
+Its DEFs equal those of clean-1 and of signoff-tile-6. Mutants: top 29 of 30
+and 17 of 20, partition 27 of 30 and 16 of 20. The gate-level workload runs of
+the final netlist print ``FIGURE block_cycles 511`` and ``FIGURE
+latency_cycles 9``, within the 576 and 12 cycles that the run enforces.
+
+release
+-------
+
+``signoff run --release`` on each level, on the layouts and reports of
+clean-2 (``--out build/signoff/release_part`` and ``release_tile``), ends in
+SIGNOFF PASS at both levels, with nothing open.

@@ -51,7 +51,7 @@ layouts: the flow is deterministic, and their DEFs are equal.
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-6 |
 | reset into the partitions | balanced, slew within limits | 33 ps between the four pins, slew up to 0.16 ns | flow, final database of signoff-tile-6 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-2, 253ef6a |
-| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 23 minutes | clean-2, 253ef6a |
+| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 22 minutes | clean-2, 253ef6a |
 
 ## Using the repository
 
@@ -101,7 +101,7 @@ drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
 
 Release 1.0 is the commit that adds this section; its design, flow and
 constraints are those of commit 253ef6a, which run clean-2 signed off, and the
-commits after it change documents and run records only. `signoff run --release`
+commits after it change documents, comments and run records only. `signoff run --release`
 gave SIGNOFF PASS at both levels on the layouts of clean-2 (runs release-part and
 release-tile).
 
@@ -122,8 +122,9 @@ What it contains:
 
 What it does not contain or cover:
 
-- No GDS, netlist, SPEF, database or generated SDC is committed; each is rebuilt
-  from this commit by `make handoff` (23 minutes with the whole sign-off).
+- No GDS, netlist, SPEF, database or generated SDC is committed. `make handoff`
+  rebuilds each from this commit, and `make signoff` builds them and signs both
+  levels off in 22 minutes.
 - Sign-off's drc checks the kit's rules without metal density, and the stricter
   antenna deck that counts only diodes was not run.
 - The hand-off SPEF is the nominal extraction. Sign-off and the flow time the slow
