@@ -99,9 +99,9 @@ drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section; its design, flow and
-constraints are those of commit 253ef6a, which run clean-2 signed off, and the
-commits after it change documents, comments and run records only. `signoff run --release`
+Release 1.0 is tagged `v1.0`. Its design, flow and constraints are those of
+commit 253ef6a, which run clean-2 signed off, and the commits after it change
+documents, comments and run records only. `signoff run --release`
 gave SIGNOFF PASS at both levels on the layouts of clean-2 (runs release-part and
 release-tile).
 
