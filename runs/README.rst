@@ -49,7 +49,7 @@ clean-2                 make signoff, clean   +0.497   0      +0.079  \-        
 release-part            sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release`_)
 release-tile            sign-off --release    +0.497   0      +0.079  \-           0     217,928            release bars pass (`release`_)
 ci-3                    CI from a clean clone \-       \-     \-      \-           0     \-                 18 passed, 0 failed in 11 minutes, on
-                                                                                                            the release tag v1.0
+                                                                                                            the release commit d6350f4
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01

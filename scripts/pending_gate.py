@@ -9,8 +9,10 @@ keys = []
 for path in (Path("signoff/pending"), Path("tb/pending")):
     if path.exists():
         for line in path.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                keys.append(line.split()[0])
+            key = line.split()[0] if line.strip() and not line.startswith("#") else ""
+            # keys without a colon are the project's own, not layout items
+            if ":" in key:
+                keys.append(key)
 
 lines = results.read_text().splitlines()
 if not lines:

@@ -15,10 +15,11 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 checkout with an empty `build/` (run clean-2, commit 253ef6a) built both levels from
 RTL to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and `dedisp_tile` (31
 checks), with the project's own checks passing. Nothing is on the pending list
-([signoff/pending](signoff/pending)). The layout flow times and repairs with the
+([tb/pending](tb/pending), whose one row `*` is the locked placeholder and names
+no check). The layout flow times and repairs with the
 sign-off constraint files of both modes at both corners, with sign-off's via
 resistance and RC corners (see [runs/README.rst](runs/README.rst), record
-signoff-tile-5). The release is described under [Release 1.0](#release-10).
+signoff-tile-5). The releases are listed in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -96,44 +97,12 @@ drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and their tests
 - [doc/model.rst](doc/model.rst): the reference model
 - [runs/README.rst](runs/README.rst): the runs table and the records of decisive runs
+- [doc/releases.rst](doc/releases.rst): the release record, one entry a release
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its design, flow and constraints are those of
-commit 253ef6a, which run clean-2 signed off, and the commits after it change
-documents, comments and run records only. `signoff run --release`
-gave SIGNOFF PASS at both levels on the layouts of clean-2 (runs release-part and
-release-tile).
-
-What it contains:
-
-- The RTL of both levels, the testbench and the reference model with its vectors.
-- Constraints of both modes for both levels, the synthesis script (in `tools/`)
-  and every layout stage as a script, from which `make handoff` builds the hand-off
-  views in `build/handoff`: the tile's and the partition's GDS, LEF and Liberty at
-  the slow, typical and fast corners, their final netlists and SPEF, and
-  stand-alone SDC for each level, mode and corner.
-- [doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
-  [doc/integration.rst](doc/integration.rst), [doc/buses.rst](doc/buses.rst),
-  [doc/verification.rst](doc/verification.rst),
-  [doc/design_review.rst](doc/design_review.rst) and [doc/model.rst](doc/model.rst).
-- The sign-off files, the locked limits, the recorded figures
-  (`runs/signoff.csv`) and the run records with report excerpts.
-
-What it does not contain or cover:
-
-- No GDS, netlist, SPEF, database or generated SDC is committed. `make handoff`
-  rebuilds each from this commit, and `make signoff` builds them and signs both
-  levels off in 22 minutes.
-- Sign-off's drc checks the kit's rules without metal density, and the stricter
-  antenna deck that counts only diodes was not run.
-- The hand-off SPEF is the nominal extraction. Sign-off and the flow time the slow
-  corner with 1.12 and the fast corner with 0.88 times its capacitance, and an
-  integrator should do the same.
-- The tile's Liberty views leave out the exceptions that end on a clock, so their
-  arcs there can be tighter than the tile's own sign-off.
-- No test patterns: scan is checked by shifting every chain, not by ATPG.
-- One mutant of the top survives because catching it needs a far longer run than
-  sign-off allows (the saturation of `FRAMES_TRUNCATED` after 65,536
-  truncations). It and the equivalent mutants are listed with their reasons in
-  [doc/verification.rst](doc/verification.rst).
+Each release is named by its commit on the main branch. The release record,
+[doc/releases.rst](doc/releases.rst), gives for each one the commit, the commit of
+the design that was signed off, what changed since the last release, the runs that
+sign it off and what is still open. Release 1.0 is commit d6350f4, with the design
+of commit 253ef6a.
