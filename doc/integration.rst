@@ -22,7 +22,8 @@ file                     contents
 dedisp_tile.gds          the tile with the partitions' and all SRAMs' layout merged
 dedisp_tile.def          the tile's routed database
 dedisp_tile.v            the tile's final netlist, partitions as instances
-dedisp_tile.spef         the tile's own nominal parasitics
+dedisp_tile_C.spef       the tile's own parasitics at corner C (``slow``,
+                         ``typ``, ``fast``)
 dedisp_tile.lef          the tile's abstract: pins, obstructions, supply straps
 dedisp_tile_slow.lib     the tile's timing at the slow corner (1.08 V, 125 C)
 dedisp_tile_typ.lib      the same at the typical corner (1.20 V, 25 C)
@@ -31,18 +32,13 @@ dedisp_tile_pins.rst     the pin table below, written from the LEF
 dedisp_tile_clocks.txt   clock insertion at ``clk`` and ``hclk``, from the Liberty
 dedisp_part.gds          the partition
 dedisp_part.v            the partition's final netlist
-dedisp_part.spef         the partition's nominal parasitics, once per instance
+dedisp_part_C.spef       the partition's parasitics at corner C, once per
+                         instance
 dedisp_part.lef          the partition's abstract
 dedisp_part_*.lib        the partition's timing at the three corners
 dedisp_L.M.C.sdc         stand-alone constraints of level L (``tile``, ``part``),
-                         mode M (``func``, ``shift``) and corner C (``slow``,
-                         ``fast``)
+                         mode M (``func``, ``shift``) and corner C
 ======================== ========================================================
-
-The SPEF files are the nominal extraction. Sign-off and the flow time the
-slow corner with 1.12 times its capacitance and the fast corner with 0.88
-times (the capacitance of maximum and minimum RC), and an integrator who
-times the tile flat should scale them the same way.
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, and with the tile's parasitics scaled for that corner. With several
@@ -58,6 +54,50 @@ that the model leaves out the exceptions that end on a clock (the bounds
 between ``clk`` and ``hclk`` and from ``hresetn`` into ``clk``), so those
 paths are tighter in the views than at sign-off.
 
+Parasitics
+----------
+
+Each level is extracted once, on its final routed database, in the flow's
+last stage (``flow/common/finish.tcl``). The extractor takes the resistance
+and capacitance of the wires from the pattern rules of the ihp-sg13g2
+platform of OpenROAD-flow-scripts (``rcx_patterns.rules``). Each via takes the
+resistance per cut that the kit's technology LEF gives, which is ten times
+what the platform's own wire settings assume:
+
+=============== ==================
+cut layer       resistance per cut
+=============== ==================
+Via1 to Via4    20 ohm
+TopVia1         4.0 ohm
+TopVia2         2.2 ohm
+=============== ==================
+
+That extraction is nominal. ``scripts/handoff_spef.py`` writes each corner's
+file from it by multiplying every capacitance, to ground and between nets,
+by the corner's factor, and leaves every resistance as extracted:
+
+====== ====== ============================================
+corner factor files
+====== ====== ============================================
+slow   1.12   dedisp_tile_slow.spef, dedisp_part_slow.spef
+typ    1.0    dedisp_tile_typ.spef, dedisp_part_typ.spef
+fast   0.88   dedisp_tile_fast.spef, dedisp_part_fast.spef
+====== ====== ============================================
+
+The slow and fast factors stand for the capacitance of maximum and minimum
+RC. They are the ``RC_CORNER_SCALE`` of ``flow/flow.mk``, with which the flow
+and sign-off time those corners, and each Liberty view above was written on
+the same parasitics as the SPEF of its corner. The typical file is the
+nominal extraction unchanged, so no file under the old nominal name is
+handed over. The values in each file are already scaled and ``*C_UNIT``
+stays at 1 PF, so no reader needs a factor of its own. Couplings between
+nets are written as pairs. A timer that does not model crosstalk counts
+them to ground, as every session of the load test does.
+
+Read the partition's file once for each of ``u_part0`` to ``u_part3``
+(``read_spef -path``) and the tile's file at the top, both of the corner of
+the Liberty views in use.
+
 Constraints
 -----------
 
@@ -66,28 +106,29 @@ arrival at the port registers, which a procedure of the sign-off tool measures
 in the session. An integrator does not have that procedure, so the hand-off
 carries constraints that read in any timing session.
 
-Each stand-alone SDC is written by ``flow/handoff/sdc.tcl``. In a session
-with the final database and its SPEF loaded, it reads the mode's committed
-SDC as sign-off reads it, one corner at a time, and writes the constraints
-out again with ``write_sdc``. The procedure's choice then stands in the file as
-a plain ``-reference_pin`` on the register whose clock arrival is nearest the
-mean. We write the file this way, rather than turning the procedure's figures
-into fixed delays, because a reference pin stays right when the chip's clock
-tree moves the tile's latency. The procedure picks the register nearest the
-mean at the corners that are loaded, and the slow and fast corners pick
-different registers (``u_framer.smp_data[126]`` against
-``u_framer.buffer[541]`` for ``clk`` in functional mode), so every corner
-has its own file.
+Each stand-alone SDC is written by ``flow/handoff/sdc.tcl``. In a session with
+the final database and the hand-off SPEF of the corner loaded, it reads the
+mode's committed SDC as sign-off reads it, one corner at a time, and writes
+the constraints out again with ``write_sdc``. The procedure's choice then
+stands in the file as a plain ``-reference_pin`` on the register whose clock
+arrival is nearest the mean. We write the file this way, rather than turning
+the procedure's figures into fixed delays, because a reference pin stays right
+when the chip's clock tree moves the tile's latency. The procedure picks the
+register nearest the mean at the corners that are loaded, and each corner
+picks a different register (for ``clk`` in functional mode
+``u_adder.pipe_index[0]`` at the slow corner, ``u_framer.buffer[770]`` at the
+typical and ``u_framer.buffer[541]`` at the fast corner), so every corner has
+its own file.
 
 The reference pins are registers of the tile's own logic, since the procedure
 skips hardened blocks. In flat timing the stand-alone SDC therefore keeps the
 budgets that sign-off of the tile sees, whereas the committed SDC read flat
 would take the partitions' registers into the mean.
 
-Every stand-alone file is checked on the database that it was written from.
-A second session that never loads the procedure reads the file and the SPEF,
-and its worst setup and hold slack, over all paths, from the inputs and to
-the outputs, must equal those of the committed SDC within 1 ps
+Every stand-alone file is checked on the database that it was written from. A
+second session that never loads the procedure reads the file and the same
+SPEF, and its worst setup and hold slack, over all paths, from the inputs and
+to the outputs, must equal those of the committed SDC within 1 ps
 (``scripts/handoff_sdc_compare.py``). The file must also name neither the
 procedure nor any file to source.
 
@@ -289,7 +330,10 @@ Load test
 times anything it shows that each of its checks refuses a bad case from
 ``tests/cases``: a LEF with VSS on TopMetal1 and an output on the wrong
 side, an SDC that sources the procedure with slacks 2 ps apart, a LEF pin that
-the Liberty lacks, and a folder with no views.
+the Liberty lacks, and a folder with no views. The flat check must also
+refuse four copies of the hand-off folder, made from the good views at each
+run, in which the tile's slow SPEF is missing, cut off halfway through,
+cut after its first 1000 nets, or replaced by the partition's.
 
 In the first part a fresh session reads the kit's technology and cell LEF,
 the tile's LEF, the kit's cell Liberty and the tile's Liberty at one corner,
@@ -312,39 +356,54 @@ ahb_* in           latest input     14.447 16.612  17.857
 ahb_* in           hold after edge  -0.259 -0.138  -0.074
 ================== ================ ====== ======= ======
 
-In the second part the tile is timed flat from the hand-off files alone: the
-kit's Liberty and LEF for the cells and SRAMs, ``dedisp_tile.v``,
-``dedisp_part.v`` for each of ``u_part0`` to ``u_part3``, the partition's
-SPEF read with ``read_spef -path`` once for each of them, the tile's SPEF,
-and the stand-alone SDC of the mode and corner.
+In the second part the tile is timed flat from the hand-off files alone, in
+both modes at each corner: the kit's Liberty of the corner and its LEF for
+the cells and SRAMs, ``dedisp_tile.v``, ``dedisp_part.v`` for each of
+``u_part0`` to ``u_part3``, the partition's SPEF of the corner read with
+``read_spef -path`` once for each of them, the tile's SPEF of the corner,
+and the stand-alone SDC of the mode and corner. The SPEF reader skips a net
+or pin that the netlist lacks with a warning and goes on, so a session fails
+on any warning while the SPEF files are read, and on any driver that has a
+load but no parasitics. In every session the only drivers without
+parasitics are the 16 unused outputs of the table SRAMs (``A_DOUT[44]`` to
+``A_DOUT[47]`` of each), which drive nothing.
 
 ====== ====== ========= ======== ===============================================
 mode   corner setup ns  hold ns  worst setup path / worst hold path
 ====== ====== ========= ======== ===============================================
-func   slow   0.483     0.258    ``ch_data[13]`` into the framer /
+func   slow   0.443     0.263    ``ch_data[13]`` into the framer /
                                  ``scan_in[18]`` into the AHB read data
-func   fast   1.755     0.071    ``so_credit`` into the sequencer /
+func   typ    1.457     0.142    ``so_credit`` into the sequencer /
                                  ``scan_in[18]`` into the AHB read data
-shift  slow   3.348     0.258    AHB request to command response /
+func   fast   1.789     0.070    ``so_credit`` into the sequencer /
                                  ``scan_in[18]`` into the AHB read data
-shift  fast   5.998     0.071    AHB request to command response /
+shift  slow   3.071     0.263    AHB request to command response /
+                                 ``scan_in[18]`` into the AHB read data
+shift  typ    5.054     0.142    AHB request to command response /
+                                 ``scan_in[18]`` into the AHB read data
+shift  fast   6.109     0.070    AHB request to command response /
                                  ``scan_in[18]`` into the AHB read data
 ====== ====== ========= ======== ===============================================
 
-The stand-alone SDC matched the committed one in all eight sessions, within
-1 ps on every figure. The worst slacks on each level's own database were:
+The stand-alone SDC matched the committed one in all twelve sessions,
+within 1 ps on every figure. The worst slacks on each level's own database,
+with the SPEF of the corner, were:
 
 =========== ====== ====== ========= ========
 level       mode   corner setup ns  hold ns
 =========== ====== ====== ========= ========
-dedisp_tile func   slow   0.483     0.258
-dedisp_tile func   fast   1.756     0.071
-dedisp_tile shift  slow   3.348     0.258
-dedisp_tile shift  fast   5.998     0.071
-dedisp_part func   slow   0.971     0.183
-dedisp_part func   fast   1.384     0.037
-dedisp_part shift  slow   21.367    0.183
-dedisp_part shift  fast   22.697    0.037
+dedisp_tile func   slow   0.443     0.263
+dedisp_tile func   typ    1.457     0.142
+dedisp_tile func   fast   1.789     0.070
+dedisp_tile shift  slow   3.071     0.263
+dedisp_tile shift  typ    5.054     0.142
+dedisp_tile shift  fast   6.109     0.070
+dedisp_part func   slow   0.906     0.179
+dedisp_part func   typ    1.238     0.089
+dedisp_part func   fast   1.403     0.045
+dedisp_part shift  slow   21.330    0.179
+dedisp_part shift  typ    22.216    0.089
+dedisp_part shift  fast   22.719    0.045
 =========== ====== ====== ========= ========
 
 Every session passes, and the tile's worst paths are the same flat and on
@@ -359,13 +418,16 @@ are still covered by the 39.765 ns bound that the same file puts on every
 path from ``rst_n``, and they meet it. This bound is the only constraint on
 a partition pin in the tile's stand-alone SDC, as in the committed one.
 
-These figures come from one run of ``make handoff-check`` on the databases
-that sign-off passed in runs signoff-part-6 and signoff-tile-6. It printed
-``HANDOFF CHECK PASS: fcb57bc, tile database c287a4d0e510, partition
-database b62878639af8``, that is, the scripts and constraints of commit
-fcb57bc and the first digits of each database's SHA-256. The flat sessions
-and the SDC comparison read the nominal SPEF files, whereas sign-off extracts
-afresh and scales each corner's capacitance, so these are no sign-off
-figures. Sign-off of the same databases gives the tile a worst setup of
-+0.497 ns and hold of +0.079 ns, and the partition +1.054 ns and +0.075 ns,
-over both modes and corners.
+These figures come from one run of ``make handoff handoff-check`` on the
+databases that sign-off passed in runs signoff-part-6 and signoff-tile-6. It
+printed ``HANDOFF CHECK PASS: 56323a8 with local changes, tile database
+c287a4d0e510, partition database b62878639af8``, that is, commit 56323a8
+with the hand-off scripts as this section describes them, not yet committed,
+and the first digits of each database's SHA-256. The flat sessions and the
+SDC comparison read the hand-off SPEF of their corner. Sign-off extracts
+afresh before it scales the capacitance, so these are no sign-off figures.
+Sign-off of the same databases gives the tile a worst setup of +0.497 ns and
+hold of +0.079 ns, and the partition +1.054 ns and +0.075 ns, over both
+modes and its two corners. The worst setup and hold above are lower than
+these at both levels, the setup by 0.054 ns (tile) and 0.148 ns (partition)
+and the hold by 0.009 ns and 0.030 ns.

@@ -8,8 +8,7 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS := 4
-HANDOFF_LIB_CORNERS := slow typ fast
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
 $(HANDOFF)/% $(HANDOFF_WORK)/% handoff-refusals: NUM_CORES = $(HANDOFF_THREADS)
@@ -43,7 +42,7 @@ endef
 
 TILE_DATABASE := $(TILE)/6_final.odb $(TILE)/6_final.spef
 PART_DATABASE := $(PART)/6_final.odb $(PART)/6_final.spef
-PART_VIEW_FILES := $(PART)/dedisp_part.lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$(PART)/dedisp_part_$(corner).lib)
+PART_VIEW_FILES := $(PART)/dedisp_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/dedisp_part_$(corner).lib)
 
 $(HANDOFF_WORK)/tile.stamp: FORCE
 	$(call handoff_stamp,$(TILE_DATABASE) $(PART_VIEW_FILES) $(FLOW_DIR)/common/read_platform.tcl \
@@ -51,6 +50,22 @@ $(HANDOFF_WORK)/tile.stamp: FORCE
 $(HANDOFF_WORK)/part.stamp: FORCE
 	$(call handoff_stamp,$(PART_DATABASE) $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/handoff/sdc.tcl \
 	  $(wildcard $(REPO_DIR)/constraints/dedisp_part.*.sdc),$(FLOW_SETTINGS))
+
+# Parasitics of each level at each corner, from the nominal extraction with the corner's capacitance
+HANDOFF_TILE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).spef)
+HANDOFF_PART_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_part_$(corner).spef)
+
+$(HANDOFF_WORK)/tile_spef.stamp: FORCE
+	$(call handoff_stamp,$(TILE)/6_final.spef $(REPO_DIR)/scripts/handoff_spef.py,$(RC_CORNER_SCALE))
+$(HANDOFF_WORK)/part_spef.stamp: FORCE
+	$(call handoff_stamp,$(PART)/6_final.spef $(REPO_DIR)/scripts/handoff_spef.py,$(RC_CORNER_SCALE))
+
+$(HANDOFF)/dedisp_tile_%.spef: $(HANDOFF_WORK)/tile_spef.stamp
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) $(REPO_DIR)/scripts/handoff_spef.py --corner $* --scales "$(RC_CORNER_SCALE)" $(TILE)/6_final.spef $@
+$(HANDOFF)/dedisp_part_%.spef: $(HANDOFF_WORK)/part_spef.stamp
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) $(REPO_DIR)/scripts/handoff_spef.py --corner $* --scales "$(RC_CORNER_SCALE)" $(PART)/6_final.spef $@
 
 # The tile's abstract: one session for each corner, the LEF from the slow one
 $(HANDOFF)/dedisp_tile_%.lib: $(HANDOFF_WORK)/tile.stamp
@@ -64,20 +79,20 @@ $(HANDOFF)/dedisp_tile_pins.rst: $(HANDOFF)/dedisp_tile.lef $(REPO_DIR)/scripts/
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $< $(HANDOFF_PIN_SIDES) --supply-layer TopMetal2 --table $@
 
 # Stand-alone SDC for each level, mode and corner, with the slacks that the committed SDC gives
-# in the same session. Names: dedisp_LEVEL.MODE.CORNER.sdc.
+# in the same session on the corner's parasitics. Names: dedisp_LEVEL.MODE.CORNER.sdc.
 HANDOFF_SDC := $(foreach level,tile part,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/dedisp_$(level).$(mode).$(corner).sdc)))
 
 handoff_mode = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
 
-$(HANDOFF)/dedisp_tile.%.sdc: $(HANDOFF_WORK)/tile.stamp
+$(HANDOFF)/dedisp_tile.%.sdc: $(HANDOFF_WORK)/tile.stamp $(HANDOFF_TILE_SPEF)
 	@mkdir -p $(HANDOFF_WORK)/sdc
 	$(call handoff_session,$(handoff_tile_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
 	  SDC_IN=constraints/dedisp_tile.$(call handoff_mode,$*).sdc SDC_OUT=$(abspath $@) \
 	  SLACKS=$(abspath $(HANDOFF_WORK))/sdc/dedisp_tile.$*.committed.txt,$(FLOW_DIR)/handoff/sdc.tcl,sdc_tile_$*)
 
-$(HANDOFF)/dedisp_part.%.sdc: $(HANDOFF_WORK)/part.stamp
+$(HANDOFF)/dedisp_part.%.sdc: $(HANDOFF_WORK)/part.stamp $(HANDOFF_PART_SPEF)
 	@mkdir -p $(HANDOFF_WORK)/sdc
 	$(call handoff_session,$(handoff_part_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
 	  SDC_IN=constraints/dedisp_part.$(call handoff_mode,$*).sdc SDC_OUT=$(abspath $@) \
@@ -102,9 +117,8 @@ $(HANDOFF_WORK)/sdc_compare.txt: $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_WORK)/sdc
 
 # Layout views as they are, by content like the rest
 HANDOFF_COPIES := $(TILE)/6_final.gds:dedisp_tile.gds $(TILE)/6_final.def:dedisp_tile.def $(TILE)/6_final.v:dedisp_tile.v \
-  $(TILE)/6_final.spef:dedisp_tile.spef $(PART)/6_final.gds:dedisp_part.gds $(PART)/6_final.v:dedisp_part.v \
-  $(PART)/6_final.spef:dedisp_part.spef $(PART)/dedisp_part.lef:dedisp_part.lef \
-  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(PART)/dedisp_part_$(corner).lib:dedisp_part_$(corner).lib)
+  $(PART)/6_final.gds:dedisp_part.gds $(PART)/6_final.v:dedisp_part.v $(PART)/dedisp_part.lef:dedisp_part.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PART)/dedisp_part_$(corner).lib:dedisp_part_$(corner).lib)
 
 $(HANDOFF_WORK)/copies.stamp: FORCE
 	$(call handoff_stamp,$(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))),)
@@ -114,13 +128,13 @@ $(HANDOFF_WORK)/copies.done: $(HANDOFF_WORK)/copies.stamp
 	touch $@
 
 # Clock insertion at the tile's clock ports, from its Liberty
-$(HANDOFF)/dedisp_tile_clocks.txt: $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).lib) \
+$(HANDOFF)/dedisp_tile_clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).lib) \
   $(REPO_DIR)/scripts/handoff_clocks.py
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_clocks.py --pins clk hclk --out $@ $(filter %.lib,$^)
 
 # ---------------------------------------------------------------------------
 # Load test, as a chip would read the tile: the abstract under a wrapper at each corner, and flat
-# timing from the hand-off files alone in both modes at both corners
+# timing from the hand-off files alone in both modes at every corner
 
 handoff_sc_lib = $(firstword $($(call handoff_upper,$(1))_LIB_FILES))
 handoff_upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
@@ -136,8 +150,9 @@ $(HANDOFF_WORK)/load/macro_%.txt: $(HANDOFF)/dedisp_tile_%.lib $(HANDOFF)/dedisp
 	@mkdir -p $(@D)
 	$(call macro_load,$*,$(HANDOFF)/dedisp_tile.lef,$@) || { tail -3 $(@:.txt=.log); exit 1; }
 
+handoff_sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C))
 handoff_flat_libs = $(call handoff_sc_lib,$(1)) $(foreach sram,$(SRAM_CELLS) $(TABLE_SRAM),\
-  $(SRAM)/lib/$(sram)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib)
+  $(SRAM)/lib/$(sram)_$(call handoff_sram_corner,$(1)).lib)
 
 # $(call handoff_flat,MODE,CORNER,FOLDER,REPORT)
 handoff_flat = MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(3) THREADS=$(HANDOFF_THREADS) \
@@ -145,19 +160,32 @@ handoff_flat = MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(3) THREADS=$(HANDOFF_THREADS)
   LEF_FILES="$(KIT_TECH_LEF) $(KIT_SC_LEF) $(foreach sram,$(SRAM_CELLS) $(TABLE_SRAM),$(SRAM)/lef/$(sram).lef)" \
   REPORT=$(4) $(call run_pnr,$(FLOW_DIR)/handoff/flat.tcl,$(4:.txt=.log))
 
-$(HANDOFF_WORK)/load/flat_%.txt: $(HANDOFF_WORK)/copies.done $(HANDOFF_SDC) $(FLOW_DIR)/handoff/flat.tcl
+$(HANDOFF_WORK)/load/flat_%.txt: $(HANDOFF_WORK)/copies.done $(HANDOFF_SDC) $(HANDOFF_TILE_SPEF) $(HANDOFF_PART_SPEF) \
+  $(FLOW_DIR)/handoff/flat.tcl
 	@mkdir -p $(@D)
 	$(call handoff_flat,$(call handoff_mode,$*),$(call handoff_corner,$*),$(abspath $(HANDOFF)),$@) \
 	  || { tail -3 $(@:.txt=.log); exit 1; }
 
-HANDOFF_LOAD := $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF_WORK)/load/macro_$(corner).txt) \
+HANDOFF_LOAD := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/macro_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/flat_$(mode).$(corner).txt))
 
 # Each check refuses its bad case first, so that a check that has stopped checking shows.
 HANDOFF_CASES := $(REPO_DIR)/tests/cases
 
-handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib
-	@mkdir -p $(HANDOFF_WORK)/refusals
+# Bad SPEF cases, made from the good views at each run: the tile's SPEF at the slow corner missing, cut
+# halfway, cut after 1000 nets, or the partition's file in its place
+HANDOFF_SPEF_CASES := $(HANDOFF_WORK)/refusals/spef
+HANDOFF_SPEF_GOOD := dedisp_part.v dedisp_tile.v dedisp_part_slow.spef dedisp_tile.func.slow.sdc
+
+# $(call spef_refusal,CASE,MESSAGE)
+define spef_refusal
+	! ( $(call handoff_flat,func,slow,$(abspath $(HANDOFF_SPEF_CASES))/$(1),$(abspath $(HANDOFF_SPEF_CASES))/$(1).txt) )
+	grep -q 'HANDOFF FLAT FAIL: .*$(2)' $(HANDOFF_SPEF_CASES)/$(1).log
+endef
+
+handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.func.slow.sdc \
+  $(HANDOFF)/dedisp_tile_slow.spef $(HANDOFF)/dedisp_part_slow.spef
+	@mkdir -p $(HANDOFF_WORK)/refusals $(HANDOFF_WORK)/load
 	! $(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $(HANDOFF_CASES)/handoff_bad_tile.lef $(HANDOFF_PIN_SIDES) \
 	  --supply-layer TopMetal2 > $(HANDOFF_WORK)/refusals/lef.txt
 	grep -q 'HANDOFF LEF FAIL' $(HANDOFF_WORK)/refusals/lef.txt
@@ -169,7 +197,20 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib
 	grep -q 'MACRO LOAD FAIL' $(HANDOFF_WORK)/refusals/macro.log
 	! ( $(call handoff_flat,func,slow,$(HANDOFF_CASES),$(abspath $(HANDOFF_WORK))/refusals/flat.txt) )
 	grep -q 'HANDOFF FLAT FAIL' $(HANDOFF_WORK)/refusals/flat.log
-	@echo "HANDOFF REFUSALS PASS: the LEF, SDC, macro and flat checks each refuse their bad case"
+	@rm -rf $(HANDOFF_SPEF_CASES)
+	@for name in missing cut short foreign; do mkdir -p $(HANDOFF_SPEF_CASES)/$$name; \
+	  for file in $(HANDOFF_SPEF_GOOD); do ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_SPEF_CASES)/$$name/$$file; done; done
+	head -c $$(( $$(stat -c %s $(HANDOFF)/dedisp_tile_slow.spef) / 2 )) $(HANDOFF)/dedisp_tile_slow.spef \
+	  > $(HANDOFF_SPEF_CASES)/cut/dedisp_tile_slow.spef
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(HANDOFF)/dedisp_tile_slow.spef \
+	  > $(HANDOFF_SPEF_CASES)/short/dedisp_tile_slow.spef
+	ln -s $(abspath $(HANDOFF))/dedisp_part_slow.spef $(HANDOFF_SPEF_CASES)/foreign/dedisp_tile_slow.spef
+	$(call spef_refusal,missing,missing file .*dedisp_tile_slow.spef)
+	$(call spef_refusal,cut,dedisp_tile_slow.spef not read)
+	$(call spef_refusal,short,loaded drivers lack parasitics)
+	$(call spef_refusal,foreign,dedisp_tile_slow.spef: [0-9]* warnings)
+	@echo "HANDOFF REFUSALS PASS: the LEF, SDC, macro and flat checks each refuse their bad case, the flat" \
+	  "check a tile SPEF that is missing, cut, short of nets or the partition's"
 
 handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_LOAD)
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $(HANDOFF)/dedisp_tile.lef $(HANDOFF_PIN_SIDES) \
@@ -185,7 +226,7 @@ handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_LOAD)
 	  "partition database $$(sha256sum $(PART)/6_final.odb | cut -c1-12)"
 
 .PHONY: handoff-views handoff-sdc handoff-refusals handoff-check
-handoff-views: $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.lef \
-  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).lib) $(HANDOFF)/dedisp_tile_pins.rst \
+handoff-views: $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.lef $(HANDOFF_TILE_SPEF) $(HANDOFF_PART_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).lib) $(HANDOFF)/dedisp_tile_pins.rst \
   $(HANDOFF)/dedisp_tile_clocks.txt
 handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_WORK)/sdc_compare.txt

@@ -13,8 +13,9 @@ proc fail {message} {
 
 set_thread_count $::env(THREADS)
 
-set inputs [list $views/dedisp_part.v $views/dedisp_tile.v $views/dedisp_part.spef $views/dedisp_tile.spef \
-  $views/dedisp_tile.$mode.$corner.sdc]
+set part_spef $views/dedisp_part_$corner.spef
+set tile_spef $views/dedisp_tile_$corner.spef
+set inputs [list $views/dedisp_part.v $views/dedisp_tile.v $part_spef $tile_spef $views/dedisp_tile.$mode.$corner.sdc]
 foreach file $inputs {
   if {![file isfile $file]} {
     fail "missing file $file"
@@ -40,15 +41,24 @@ if {[catch {
 
 read_sdc $views/dedisp_tile.$mode.$corner.sdc
 
-# Parasitics, the partition's once for each instance
-if {[catch {
-  foreach instance $partitions {
-    read_spef -path $instance $views/dedisp_part.spef
+# Parasitics of the corner, the partition's once for each instance
+# The reader skips a net or pin that the netlist lacks with a warning and goes on, so every warning
+# fails the session.
+proc read_parasitics {spef args} {
+  set text ""
+  if {[catch {tee -variable text -quiet [list read_spef {*}$args $spef]}]} {
+    fail "[file tail $spef] not read: [string trim $text]"
   }
-  read_spef $views/dedisp_tile.spef
-} message]} {
-  fail "SPEF not read: $message"
+  puts -nonewline $text
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $text]
+  if {[llength $warnings]} {
+    fail "[file tail $spef]: [llength $warnings] warnings, such as: [lindex $warnings 0]"
+  }
 }
+foreach instance $partitions {
+  read_parasitics $part_spef -path $instance
+}
+read_parasitics $tile_spef
 
 # A driver without parasitics counts only where its net has a load: unused inputs and SRAM
 # outputs are in no SPEF.
@@ -57,6 +67,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   fail "no report of the parasitic annotation"
 }
 set unannotated {}
+set unloaded {}
 set kind none
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ partially} $line]} {
@@ -72,6 +83,8 @@ foreach line [split $annotation \n] {
     set pins [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
     if {$driver eq "" || $pins > 1 || $kind eq "partial"} {
       lappend unannotated $name
+    } else {
+      lappend unloaded $name
     }
   }
 }
@@ -95,14 +108,17 @@ foreach {check delay} {setup max hold min} {
     "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
 }
 
+set examples [expr {[llength $unloaded] ? " ([lindex $unloaded 0] to [lindex $unloaded end])" : ""}]
 set text [list "Flat timing of dedisp_tile from the hand-off files, mode $mode, $corner corner" \
-  "read: [join [lmap file $inputs {file tail $file}] {, }], the partition's SPEF at [join $partitions {, }]" ""]
+  "read: [join [lmap file $inputs {file tail $file}] {, }], the partition's SPEF at [join $partitions {, }]" \
+  "parasitics: every loaded driver annotated, [llength $unloaded] without a load and without parasitics$examples" ""]
 foreach row $rows {
   lappend text [format "%-6s %8.3f ns  %s" {*}$row]
 }
 lassign [lindex $rows 0] - setup
 lassign [lindex $rows 1] - hold
-lappend text "" [format "HANDOFF FLAT DONE: %s, worst setup %.3f ns, hold %.3f ns" $summary $setup $hold]
+lappend text "" [format "HANDOFF FLAT DONE: %s, %s and %s, worst setup %.3f ns, hold %.3f ns" $summary \
+  [file tail $tile_spef] [file tail $part_spef] $setup $hold]
 set handle [open $::env(REPORT) w]
 puts $handle [join $text \n]
 close $handle

@@ -3,12 +3,12 @@
 set ::stage_input $::env(RESULTS_DIR)/6_final.odb
 source $::env(FLOW_DIR)/common/read_platform.tcl
 set corner [lindex $::env(CORNERS) 0]
-set spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
 
 # The committed SDC measures the tree through the sign-off tool's procedures, so it is read behind the
-# parasitics, as sign-off reads it, one corner a session. The procedure picks the register nearest
-# the mean arrival at the corners that are loaded, which is why every corner gets its own file.
-# write_sdc then gives the same constraints with the procedures' choices written out.
+# corner's parasitics, as sign-off reads it, one corner a session. The procedure picks the register
+# nearest the mean arrival at the corners that are loaded, which is why every corner gets its own
+# file. write_sdc then gives the same constraints with the procedures' choices written out.
 if {$::env(SDC_OUT) ne ""} {
   read_spef $spef
   set ::clock_tree_built 1
