@@ -21,6 +21,16 @@ proc fail {message} {
 
 set_thread_count $::env(THREADS)
 
+# The tile's stand-alone SDC of the mode and corner, or the partition's committed SDC.
+# SDC may name several files, read in turn.
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc_files [lmap file $::env(SDC) {file normalize $file}]
+} elseif {$flat} {
+  set sdc_files [list [file join $repo build handoff $design.$mode.$corner.sdc]]
+} else {
+  set sdc_files [list [file join $repo constraints $design.$mode.sdc]]
+}
+
 # Parasitics of the corner: the flow writes each extraction once more for every corner, with
 # the capacitance of maximum or minimum RC as sign-off reads them.
 proc corner_spef {spef} {
@@ -36,7 +46,7 @@ if {$flat} {
 }
 
 # Inputs
-set inputs [list $part_netlist $part_spef]
+set inputs [concat [list $part_netlist $part_spef] $sdc_files]
 if {$flat} {
   lappend inputs $tile_netlist $tile_spef
 }
@@ -116,9 +126,115 @@ if {[llength $unannotated]} {
 }
 
 # Constraints of the mode, after the clock tree
+# Over the flat netlist a budget measured in the session would average the partitions' registers
+# too, so the tile's budgets must come written out against its own reference registers.
+proc sdc_commands {text} {
+  set commands {}
+  set command ""
+  foreach line [split $text \n] {
+    append command $line \n
+    if {[regexp {(^|[^\\])(\\\\)*\\$} $line] || ![info complete $command]} {
+      continue
+    }
+    lappend commands $command
+    set command ""
+  }
+  if {[string trim $command] ne ""} {
+    lappend commands $command
+  }
+  return $commands
+}
+
+# the leaf pins that stand for the pins of a pattern, or nothing where none is a module pin
+proc inner_pins {pattern} {
+  set found {}
+  set module 0
+  foreach pin [get_pins -quiet $pattern] {
+    set name [get_full_name $pin]
+    if {![get_property $pin is_hierarchical]} {
+      lappend found $name
+      continue
+    }
+    set module 1
+    set direction [get_property $pin direction]
+    set inner [lmap leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[get_property $leaf direction] ne $direction} continue
+      get_full_name $leaf
+    }]
+    if {![llength $inner]} {
+      fail "module pin $name meets no cell inside its partition"
+    }
+    lappend found {*}$inner
+  }
+  return [expr {$module ? $found : {}}]
+}
+
+# A partition pin is a module pin here and ends no path, so the timer would drop a constraint on
+# it. Such a command is applied last, to the cells inside that the pin's net meets, because the
+# timer cuts every path at a path-delay endpoint inside the design.
 cd $repo
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+set moved {}
+set references [dict create]
+set pins_pattern {\[get_pins (?:\{([^\}]*)\}|([^\s\[\]]+))\]}
+set clock_pattern {-clock \[get_clocks \{?(\w+)\}?\]}
+set index 0
+foreach file $sdc_files {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set kept {}
+  foreach command [sdc_commands $text] {
+    if {[regexp {^\s*(#|$)} $command]} {
+      append kept $command
+      continue
+    }
+    if {$flat && [regexp {^\s*(source|include)\M|\m(at_mean_arrival|mean_clock_arrival)\M} $command]} {
+      fail "[file tail $file] measures its port budgets in the session or reads another file; give the tile's stand-alone SDC"
+    }
+    if {[regexp -- "$clock_pattern.*-reference_pin $pins_pattern" $command all clock braced bare]} {
+      dict set references $clock $braced$bare 1
+    }
+    set map {}
+    set module_pins {}
+    foreach {all braced bare} [regexp -all -inline $pins_pattern $command] {
+      set inner [inner_pins $braced$bare]
+      if {[llength $inner]} {
+        lappend map $all "\[get_pins [list $inner]\]"
+        lappend module_pins $braced$bare
+      }
+    }
+    if {[llength $module_pins]} {
+      lappend moved [list $module_pins [string map $map $command]]
+    } else {
+      append kept $command
+    }
+  }
+  set copy [file rootname $report_file].[incr index].sdc
+  set handle [open $copy w]
+  puts -nonewline $handle $kept
+  close $handle
+  if {[catch {read_sdc $copy} message]} {
+    fail "[file tail $file] not read: $message"
+  }
+}
+
+# the reference register of every port budget
+set reference_rows {}
+dict for {clock pins} $references {
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "reference pin $name of clock $clock is not in the netlist, so the SDC is of another layout"
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend reference_rows [list $clock $name $early $late [expr {($early + $late) / 2.0}]]
+  }
+}
+if {$flat && ![llength $reference_rows]} {
+  fail "no port budget names a reference pin"
+}
 
 # Worst setup and hold of a group of paths
 proc worst {label args} {
@@ -160,8 +276,43 @@ foreach cell [all_registers -cells] {
   dict lappend level_registers [level_of [get_full_name $cell]] $cell
 }
 
-# Path groups: inside each level, and the long buses between them
-set rows {}
+# Every endpoint of both levels, for the verdict
+set all_row [worst "every endpoint"]
+foreach delay {max min} column {1 3} {
+  set timer [worst_slack -$delay]
+  set found [lindex $all_row $column]
+  if {$found eq "" || abs($timer - $found) > 0.001} {
+    fail "the path search found '$found' where the timer's worst $delay slack is $timer"
+  }
+}
+with_output_to_variable untimed {check_setup -verbose -unconstrained_endpoints}
+set unconstrained {}
+foreach line [split $untimed \n] {
+  if {[regexp {^\s+(\S+)$} $line all name]} {
+    lappend unconstrained $name
+  }
+}
+set count [expr {[regexp {There are (\d+) unconstrained endpoints} $untimed all count] ? $count : 0}]
+if {$count != [llength $unconstrained]} {
+  fail "check_setup counts $count endpoints without a constraint but lists [llength $unconstrained]"
+}
+# An input port with no load counts as an endpoint of its own, untimed in every mode.
+set unloaded {}
+set untimed_pins {}
+foreach name $unconstrained {
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    lappend unloaded $name
+  } else {
+    lappend untimed_pins $name
+  }
+}
+
+# Path groups: ports, inside each level, and the long buses between them
+set rows [list $all_row]
+lappend rows [worst "input ports" -from [all_inputs -no_clocks]]
+lappend rows [worst "output ports" -to [all_outputs]]
 dict for {level cells} $level_registers {
   lappend rows [worst "inside $level" -from $cells -to $cells]
 }
@@ -219,12 +370,26 @@ foreach clock [all_clocks] {
   }
 }
 
+# Constraints on module pins, last
+set moved_lines {}
+foreach item $moved {
+  lassign $item module_pins command
+  if {[catch {uplevel #0 $command} message]} {
+    fail "constraint on [lindex $module_pins 0] not moved inside: $message"
+  }
+  set inner [concat {*}[lmap name $module_pins {inner_pins $name}]]
+  set shown [lsort -unique [lmap name $module_pins {regsub {^[^/]+/} $name {*/}}]]
+  lappend rows [worst "module pins [join $shown { }]" -through [get_pins $inner]]
+  lappend moved_lines "  [join $module_pins {, }] -> [join $inner {, }]"
+}
+
 # Report
 set parasitics [expr {$flat ? "partition [file tail $part_spef] at $partitions, top [file tail $tile_spef]" : [file tail $part_spef]}]
 set text [list \
   "Flat timing of $design, mode $mode, $corner corner" \
   "netlists: [join [concat $part_netlist $tile_netlist] {, }]" \
   "parasitics: $parasitics" \
+  "constraints: [join $sdc_files {, }]" \
   "" \
   [format "%-34s %9s %9s  %s" "paths" "setup ns" "hold ns" "worst setup path / worst hold path"]]
 set worst_setup ""
@@ -243,9 +408,11 @@ foreach row $rows {
   lappend text [format "%-34s %9s %9s  %s" "" "" "" $hold_path]
   if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} {
     set worst_setup $setup
+    set worst_setup_path $setup_path
   }
   if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
     set worst_hold $hold
+    set worst_hold_path $hold_path
   }
 }
 if {$worst_setup ne ""} {
@@ -254,25 +421,31 @@ if {$worst_setup ne ""} {
 if {$worst_hold ne ""} {
   set worst_hold [format %.3f $worst_hold]
 }
+set shown [expr {[llength $unloaded] ? " ([join [lrange $unloaded 0 3] {, }][expr {[llength $unloaded] > 4 ? ", ..." : ""}])" : ""}]
+lappend text "" "Endpoints without a constraint: [llength $untimed_pins], and [llength $unloaded] input ports without a load$shown."
+if {[llength $moved]} {
+  lappend text "Constraints on module pins, timed at the cells inside after the other paths:" {*}$moved_lines
+}
+
+lappend text "" [format "%-6s %-44s %12s %12s %9s" "clock" "reference pin of the port budgets" "earliest ns" "latest ns" "mean ns"]
+foreach row $reference_rows {
+  lappend text [format "%-6s %-44s %12.3f %12.3f %9.3f" {*}$row]
+}
 lappend text "" [format "%-6s %-28s %6s %12s %12s %9s %9s" "clock" "clock pins" "count" "earliest ns" "latest ns" "mean ns" "skew ns"]
 foreach row $clock_rows {
   lassign $row clock_name group count early late mean skew
   lappend text [format "%-6s %-28s %6d %12.3f %12.3f %9.3f %9.3f" $clock_name $group $count $early $late $mean $skew]
 }
 lappend text "" "Earliest is the early arrival, latest the late arrival, mean the average of both, and skew the spread of late arrivals (no CRPR)."
-if {$flat} {
-  lappend text "The top's port budgets refer to the mean arrival at every register that the SDC sees, which in a flat run" \
-    "includes the partitions' registers, so the figures of the top's ports (so_* among them) differ from the top's own sign-off."
-}
 
-# Setup is judged at the slow corner and hold at both.
+# Setup and hold are judged over every endpoint, at both corners.
 set verdict PASS
 set reasons {}
 if {$worst_setup eq "" || $worst_hold eq ""} {
   set verdict FAIL
   lappend reasons "no timed path"
 } else {
-  if {$corner eq "slow" && $worst_setup < 0} {
+  if {$worst_setup < 0} {
     set verdict FAIL
     lappend reasons "setup misses"
   }
@@ -281,15 +454,26 @@ if {$worst_setup eq "" || $worst_hold eq ""} {
     lappend reasons "hold misses"
   }
 }
-set line "FLAT TIMING $verdict: $summary, worst setup $worst_setup ns, hold $worst_hold ns"
+if {[llength $untimed_pins]} {
+  set verdict FAIL
+  lappend reasons "[llength $untimed_pins] endpoints without a constraint, such as [lindex $untimed_pins 0]"
+}
+set line "FLAT TIMING $verdict: $summary, worst setup $worst_setup ns"
+if {$worst_setup ne ""} {
+  append line " ($worst_setup_path)"
+}
+append line ", hold $worst_hold ns"
+if {$worst_hold ne ""} {
+  append line " ($worst_hold_path)"
+}
 if {[llength $reasons]} {
-  append line " ([join $reasons {, }])"
+  append line ", [join $reasons {, }]"
 }
 lappend text "" $line
 set handle [open $report_file w]
 puts $handle [join $text \n]
 close $handle
-puts [join [lrange $text 4 end] \n]
+puts [join [lrange $text 5 end] \n]
 if {$verdict ne "PASS"} {
   exit 1
 }
