@@ -48,7 +48,7 @@ $(CHECKS)/tile/views.v $(CHECKS)/tile/views.spef &: $(call latest_database,$(TIL
 	$(call write_views,tile)
 
 .PHONY: check-scan check-scan-part check-scan-tile check-reset check-reset-rtl-part check-reset-rtl-tile \
-  check-reset-netlist-part check-reset-netlist-tile check-flat check-flat-part check-flat-tile
+  check-reset-netlist-part check-reset-netlist-tile check-flat check-flat-part check-flat-tile check-flat-failing
 
 # Scan shift through every chain of the netlist
 check-scan: check-scan-part check-scan-tile
@@ -83,13 +83,21 @@ check-reset-netlist-tile: $(call level_netlist,tile) $(call level_netlist,part)
 # Flat timing, one session for each mode and corner
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
-# $(call flat_timing,LEVEL,ENVIRONMENT)
+# The tile's port budgets come from its stand-alone SDC, which names the reference registers of
+# the tile's own sign-off. The partition alone reads its committed SDC.
+HANDOFF ?= $(BUILD)/handoff
+FLAT_TILE_SDC := $(foreach session,$(FLAT_SESSIONS),$(HANDOFF)/dedisp_tile.$(subst _,.,$(session)).sdc)
+
+# $(call flat_session,ENVIRONMENT,MODE,CORNER,REPORT)
+flat_session = $(1) MODE=$(2) CORNER=$(3) REPORT=$(4) THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) \
+  $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(4:.txt=.log) 2>&1
+
+# $(call flat_timing,LEVEL,ENVIRONMENT[,SDC FOLDER])
 define flat_timing
 	@mkdir -p $(CHECKS)/flat_$(1)
 	@failed=0; for session in $(FLAT_SESSIONS); do \
-	  $(2) MODE=$${session%_*} CORNER=$${session#*_} REPORT=$(CHECKS)/flat_$(1)/$$session.txt THREADS=$(CHECK_THREADS) \
-	    PDK_ROOT=$(PDK_ROOT) $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(CHECKS)/flat_$(1)/$$session.log 2>&1 || failed=$$((failed + 1)); \
+	  $(call flat_session,$(2) $(if $(3),SDC=$(3)/dedisp_$(1).$${session%_*}.$${session#*_}.sdc),$${session%_*},$${session#*_},$(CHECKS)/flat_$(1)/$$session.txt) \
+	    || failed=$$((failed + 1)); \
 	  grep -h '^FLAT TIMING' $(CHECKS)/flat_$(1)/$$session.log || { echo "FLAT TIMING FAIL: $$session stopped"; \
 	    grep -m3 -i error $(CHECKS)/flat_$(1)/$$session.log; }; \
 	done; \
@@ -98,11 +106,76 @@ define flat_timing
 	else echo "FLAT TIMING FAIL: $(1), $$failed of 4 sessions, report $(CHECKS)/flat_$(1).txt"; exit 1; fi
 endef
 
+FLAT_PART = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
+FLAT_TILE = $(FLAT_PART) TILE_NETLIST=$(call level_netlist,tile) TILE_SPEF=$(call level_spef,tile)
+
 check-flat: check-flat-part check-flat-tile
 
 check-flat-part:
-	$(call flat_timing,part,PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef)
+	$(call flat_timing,part,$(FLAT_PART))
 
-check-flat-tile: $(call level_netlist,tile) $(call level_spef,tile)
-	$(call flat_timing,tile,PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef \
-	  TILE_NETLIST=$(call level_netlist,tile) TILE_SPEF=$(call level_spef,tile))
+check-flat-tile: $(call level_netlist,tile) $(call level_spef,tile) $(FLAT_TILE_SDC)
+	$(call flat_timing,tile,$(FLAT_TILE),$(HANDOFF))
+
+# An input budget longer than the period on ch_data[13]: the session must fail on that port alone
+FLAT_BAD_BUDGET := tests/cases/flat_bad_budget.sdc
+FLAT_FAILING := $(CHECKS)/flat_failing/func_slow.txt
+
+check-flat-failing: $(call level_netlist,tile) $(call level_spef,tile) $(HANDOFF)/dedisp_tile.func.slow.sdc \
+  $(FLAT_BAD_BUDGET)
+	@mkdir -p $(dir $(FLAT_FAILING))
+	! $(call flat_session,$(FLAT_TILE) SDC="$(HANDOFF)/dedisp_tile.func.slow.sdc $(FLAT_BAD_BUDGET)",func,slow,$(FLAT_FAILING))
+	@grep '^FLAT TIMING FAIL' $(FLAT_FAILING:.txt=.log) | grep -F 'worst setup -' | grep -F '(ch_data[13] -> ' \
+	  || { echo "FLAT TIMING FAILING CASE NOT REFUSED: $(FLAT_BAD_BUDGET), log $(FLAT_FAILING:.txt=.log)"; exit 1; }
+	@echo "FLAT TIMING REFUSES: $(notdir $(FLAT_BAD_BUDGET)) fails the session on ch_data[13]"
+
+# FRAMES_TRUNCATED through its saturation on the tile's RTL, and on a copy of
+# the RTL with the saturation patched out, where the same run must fail
+FRAMER_TB := tests/framer_saturation_tb.sv
+FRAMER_PATCH := tests/cases/framer_no_saturation.patch
+FRAMER_MUTANT = $(CHECKS)/framer_no_saturation
+FRAMER_TIMEOUT ?= 600
+
+# The bench's own clock gate model, because the kit's runs the check about
+# thirty times slower.
+FRAMER_MODELS := tb/models/sg13g2_slgcp_1.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: check-framer-saturation check-framer-saturation-refuses
+
+# $(call framer_run,RTL,OUT) leaves files.f, simulation.log and status in OUT
+define framer_run
+	@mkdir -p $(2)
+	printf '%s\n' +define+FUNCTIONAL $(abspath $(FRAMER_MODELS)) > $(2)/files.f
+	sed 's|^rtl/|$(abspath $(1))/|' $(1)/tile.f >> $(2)/files.f
+	echo $(abspath $(FRAMER_TB)) >> $(2)/files.f
+	timeout $(FRAMER_TIMEOUT) $(CHECK_SIMULATOR) --top framer_saturation_tb -f $(2)/files.f \
+	  > $(2)/simulation.log 2>&1; echo $$? > $(2)/status
+	@grep '^block ' $(2)/simulation.log | tail -n 6; grep '^FRAMER SATURATION' $(2)/simulation.log | head -n 16
+endef
+
+check-framer-saturation:
+	$(call framer_run,rtl,$(CHECKS)/framer_saturation)
+	@log=$(CHECKS)/framer_saturation/simulation.log; status=$$(cat $(CHECKS)/framer_saturation/status); \
+	if [ "$$status" = 0 ] && grep -q '^FRAMER SATURATION PASS' $$log && \
+	  ! grep -q '^FRAMER SATURATION \(FAIL\|ERROR\)' $$log; then \
+	  echo "FRAMER SATURATION PASS: the RTL, log $$log"; \
+	else tail -n 5 $$log; echo "FRAMER SATURATION FAIL: the RTL, status $$status, log $$log"; exit 1; fi
+
+# The run counts as failing only when the first error is a FRAMES_TRUNCATED
+# read, so a build error or a stall of the copy is no success here.
+check-framer-saturation-refuses:
+	rm -rf $(FRAMER_MUTANT)
+	mkdir -p $(FRAMER_MUTANT)
+	cp -R rtl $(FRAMER_MUTANT)/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(FRAMER_MUTANT) < $(FRAMER_PATCH)
+	$(call framer_run,$(FRAMER_MUTANT)/rtl,$(FRAMER_MUTANT))
+	@log=$(FRAMER_MUTANT)/simulation.log; status=$$(cat $(FRAMER_MUTANT)/status); \
+	first=$$(grep -m 1 '^FRAMER SATURATION ERROR' $$log); \
+	if [ "$$status" != 0 ] && [ "$$status" != 124 ] && grep -q '^FRAMER SATURATION FAIL' $$log && \
+	  echo "$$first" | grep -q 'FRAMES_TRUNCATED'; then \
+	  echo "FRAMER SATURATION REFUSES: $(notdir $(FRAMER_PATCH)) fails the run, log $$log"; \
+	else echo "FRAMER SATURATION ACCEPTED: $(notdir $(FRAMER_PATCH)) was not caught, status $$status, log $$log"; \
+	  exit 1; fi
