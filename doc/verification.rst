@@ -100,6 +100,57 @@ must be 4 x 4 x 240 = 3840. Were the gates closed, the sums would be 0. The
 first block that completes in test mode is skipped, because its write window
 may have come before the gates opened.
 
+Saturation of FRAMES_TRUNCATED
+------------------------------
+
+No bench run truncates more than a few frames, so none reaches the point
+where the 16-bit counters saturate. For ``FRAMES_TRUNCATED`` we run a
+testbench of its own, ``tests/framer_saturation_tb.sv``, on the whole tile
+RTL in the four-state simulator. It writes ``CREDITS`` = 0 and sets
+``ENABLE`` while the core is still in reset, and then sends 32-beat spectra
+on the 144-cycle grid with ``so_credit`` held low. From block 30 on, every
+frame then reads no trial and is truncated at the hole of the block two
+later. By the sequencer rules at least every second block after the warm-up
+is truncated and at most every block is. In run tb_sat the truncated and
+skipped counts rose together, one each for every two blocks.
+
+After each block the bench reads ``STATUS``, ``FRAMES_TRUNCATED``,
+``FRAMES_SKIPPED`` and ``BLOCKS`` over the register port. The reads start 64
+edges after the block's completion edge and end long before the next hole,
+so no count changes during a read. A frame must be running at every read
+after the warm-up, ``BLOCKS`` must match the blocks sent up to its own
+saturation, and ``FRAMES_TRUNCATED`` must never fall. Before saturation the
+truncated count must lie within the bounds above, and together with the
+skipped count it must account for every block since the warm-up except the
+one or two still pending or running. From block 131,100, by which at least
+65,535 frames have been truncated, it must read exactly 65,535
+(``0000FFFF``) up to the last read, 32 blocks and at least 16 truncations
+later. The run passes only on a closing ``FRAMER SATURATION PASS`` line with
+exit status 0, so a run that stops early, stalls until its watchdog or never
+reaches the saturation check fails. Run tb_sat simulated 75.5 million
+``clk`` cycles.
+
+``make check-framer-saturation`` runs it on ``rtl/``. ``make
+check-framer-saturation-refuses`` copies ``rtl/`` into the build folder,
+applies ``tests/cases/framer_no_saturation.patch`` and runs the same test on
+the copy. The patch replaces the counter of ``u_sequencer.u_truncated`` with
+one that wraps, as top mutant 14 does. That target passes only when the run
+fails and its first error is a read of ``FRAMES_TRUNCATED``.
+
+===================================== ==================== ====================
+figure                                tb_sat, RTL          tb_sat_mut, patched
+===================================== ==================== ====================
+``FRAMES_TRUNCATED``, block 131,100   65,535               65,535
+``FRAMES_TRUNCATED``, block 131,102   65,535               0
+last read                             65,535, block        4, block 131,111
+                                      131,132
+blocks read                           131,133 of 131,133   131,112, stopped
+                                                           after 11 errors
+result                                PASS                 FAIL
+simulated time                        592 ms               592 ms
+wall time, build included, 3 threads  15 s                 15 s
+===================================== ==================== ====================
+
 Mutants
 -------
 
@@ -136,10 +187,13 @@ the interface allows.
 level     no.  module and line                         mutation                      why no run fails, and what was done
 ========= ==== ======================================= ============================= ========================================================
 top       14   ``tile_counter`` line 12, in            bit 1 of ``value`` stuck at 0 The counter wraps at 65,535 instead of saturating. No
-               ``u_sequencer.u_truncated``             in ``value != 16'hFFFF``      run truncates more than a few frames. Reachable but not
-                                                                                     killed: 65,536 truncations take two blocks each, about
-                                                                                     75 million cycles, and the bench simulates about 90,000
-                                                                                     cycles a second against sign-off's 40 s for all runs.
+               ``u_sequencer.u_truncated``             in ``value != 16'hFFFF``      bench run gets there, because 65,536 truncations take
+                                                                                     two blocks each, about 75 million cycles, against
+                                                                                     sign-off's 40 s for all runs. Killed by the saturation
+                                                                                     run (Saturation of FRAMES_TRUNCATED), in which the
+                                                                                     patched copy falls from 65,535 to 0 after block 131,102
+                                                                                     (run tb_sat_mut). Sign-off's tally is unchanged, because
+                                                                                     its mutants run only the bench.
 top       17   ``dedisp_tile`` line 79                 ``test_mode`` stuck at 0 in   The test-mode part of ``resets`` checked only resets.
                                                        ``scan_en | test_mode``       Killed by the test-mode gate check in ``resets``
                                                                                      (tb_mut2_tile and tb_final_tile, caught by
