@@ -60,7 +60,8 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-targets check-scan check-reset check-flat check-power-sources
+checks: check-targets check-scan check-reset check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+  check-power-sources antenna-strict-refuses
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
@@ -90,3 +91,20 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/part $(BUILD)/tile $(BUILD)/handoff $(BUILD)/signoff
+
+# Antennas by the kit's deck edited to count only diodes, on each level's GDS; run at every release
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-refuses
+antenna-strict: gds
+	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/part/6_final.gds --top dedisp_part --out $(BUILD)/antenna/part \
+	  --threads $(ANTENNA_THREADS)
+	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/tile/6_final.gds --top dedisp_tile --out $(BUILD)/antenna/tile \
+	  --threads $(ANTENNA_THREADS)
+
+# one gate under a large plate must fail
+antenna-strict-refuses:
+	mkdir -p $(BUILD)/antenna/case
+	$(KLAYOUT_PYTHON) tests/cases/antenna_case.py $(BUILD)/antenna/case/antenna_case.gds
+	! $(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/antenna/case/antenna_case.gds --top antenna_case \
+	  --out $(BUILD)/antenna/case --threads 1
+	grep -q '^STRICT ANTENNA FAIL: antenna_case: 7 markers on 1 gates' $(BUILD)/antenna/case/summary.txt

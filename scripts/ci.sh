@@ -41,12 +41,20 @@ step model make model PYTHON="$PYTHON"
 step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
 step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
 
+# FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it
+step framer-saturation make check-framer-saturation BUILD="$BUILD"
+step framer-saturation-refuses make check-framer-saturation-refuses BUILD="$BUILD"
+
 # both levels at full size through detailed routing
 step synth make synth BUILD="$BUILD"
 step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step layout-check make layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step layout-check-refuses refuses "$PYTHON" scripts/pending_gate.py dedisp_tile tests/cases/layout_check_failing.txt
+
+# flat timing across both levels, and its failing case
+step flat-timing make check-flat BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+step flat-timing-refuses make check-flat-failing BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 
 # constraints and taps of each placed level
 step early-part signoff run signoff/dedisp_part.toml --early "$BUILD/part/3_place.def" --out "$BUILD/ci/early_part"
@@ -71,6 +79,9 @@ step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_fau
 # power sources of the top's sign-off file against the bumps on the built grid
 step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step power-sources-refuses refuses "$PYTHON" scripts/power_sources.py signoff/dedisp_tile.toml tests/cases/power_sources_moved
+
+# the strict antenna deck refuses a gate under a plate
+step antenna-strict-refuses make antenna-strict-refuses BUILD="$BUILD"
 
 # last netlist of the flow against the RTL
 step equivalence make equiv BUILD="$BUILD"
