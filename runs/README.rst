@@ -50,6 +50,10 @@ release-part            sign-off --release    +1.054   0      +0.075  \-        
 release-tile            sign-off --release    +0.497   0      +0.079  \-           0     217,928            release bars pass (`release`_)
 ci-3                    CI from a clean clone \-       \-     \-      \-           0     \-                 18 passed, 0 failed in 11 minutes, on
                                                                                                             the release commit d6350f4
+flat-timing-1           flat timing           +0.443   0      +0.070  \-           \-    \-                 verdict over every endpoint; tile's own
+                                                                                                            worst path now counted (`flat-timing-1`_)
+antenna-strict-1        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level
+                                                                                                            (`antenna-strict-1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -406,3 +410,6 @@ release
 ``signoff run --release`` on each level, on the layouts and reports of
 clean-2 (``--out build/signoff/release_part`` and ``release_tile``), ends in
 SIGNOFF PASS at both levels, with nothing open.
+
+.. _flat-timing-1: flat-timing-1.rst
+.. _antenna-strict-1: antenna-strict-1.rst

@@ -31,7 +31,7 @@ layouts: the flow is deterministic, and their DEFs are equal.
 |---|---|---|---|
 | core clock, partition, OCV 5%, 235 ps | 7.84 ns, func and shift, slow and fast | setup +1.054 ns, hold +0.075 ns | signoff-part-6, 4a65eb0 |
 | core clock, top, same conditions | 7.84 ns, func and shift, slow and fast | setup +0.497 ns, hold +0.079 ns | signoff-tile-6, 4a65eb0 |
-| flat timing across both levels | both modes, slow and fast | setup +1.072 ns, hold +0.047 ns | clean-2, 253ef6a |
+| flat timing across both levels, every endpoint | both modes, slow and fast | setup +0.443 ns (`ch_data[13]`), hold +0.070 ns | flat-timing-1, 39e6713 |
 | search output after the clock edge | within the 5.1 ns budget | flat setup slack +1.162 ns, hold +0.047 ns on `so_*` | bus record on signoff-tile-6's database, 4a65eb0 |
 | throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
 | latency, table read to output | at most 12 cycles | 9 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
@@ -45,10 +45,12 @@ layouts: the flow is deterministic, and their DEFs are equal.
 | static IR drop, partition | at most 1.0% a rail | VDD 0.059%, VSS 0.068% | signoff-part-6, 4a65eb0 |
 | static IR drop, top | at most 1.5% a rail | VDD 0.108%, VSS 0.116% | signoff-tile-6, 4a65eb0 |
 | DRC and LVS | kit's decks, no waiver | both levels pass both | signoff-part-6, signoff-tile-6 |
+| antennas, deck counting only diodes | ratio at most 220 | no marker at either level | antenna-strict-1, 0f1e0a7 |
 | power, sustained workload | (recorded) | 49.6 mW for the tile, 9.42 mW a partition | signoff-tile-6, signoff-part-6 |
 | testbench | every run passes | 8 of 8 runs, RTL, synthesized and final netlists | signoff-tile-6, 4a65eb0 |
 | coverage | 90% of lines and branches | 100% and 100%, both levels | signoff-part-6, signoff-tile-6 |
 | mutants | 85% of 30, 70% of 20 in control | top 29/30 and 17/20, partition 27/30 and 16/20 | clean-2, 253ef6a |
+| saturation of `FRAMES_TRUNCATED` (top mutant 14) | reads 0000FFFF and holds it | held through 16 more truncations; the wrapping copy fails | tb_sat and tb_sat_mut, 2595456 |
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-6 |
 | reset into the partitions | balanced, slew within limits | 33 ps between the four pins, slew up to 0.16 ns | flow, final database of signoff-tile-6 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-2, 253ef6a |
@@ -72,6 +74,7 @@ also the only folder that names them.
 | `make signoff` | every level from a clean checkout, the whole sign-off of both levels, then `make checks` |
 | `make checks` | the project's own checks of what sign-off does not measure |
 | `make bus-record`, `make pictures` | the long-bus record and the committed pictures, from the routed layouts |
+| `make antenna-strict` | the kit's antenna deck, copied and edited to count only diodes, on both levels' GDS |
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
