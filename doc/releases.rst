@@ -7,6 +7,53 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 1.0.1
+-------------
+
+=========================== ==============================================================
+release commit              the commit that adds this entry
+design signed off           624dea9
+clean sign-off              clean-3: ``make signoff`` in a fresh clone with an empty
+                            ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks) and
+                            ``dedisp_tile`` (31 checks), every project check passing
+release bars                release-1.0.1-part and release-1.0.1-tile: ``signoff run
+                            --release`` passes at both levels on the layouts of clean-3
+strict antennas             no marker at either level (antenna-strict-1, and again on
+                            the GDS of clean-3)
+=========================== ==============================================================
+
+The design, the layouts and the sign-off figures are those of release 1.0:
+the RTL, constraints and layout scripts are unchanged, and the DEFs of
+clean-3 equal those of clean-2. What changed:
+
+- Each release is named by its commit in this record.
+- Flat timing judges every endpoint of both levels, for setup and hold at
+  both corners in both modes, and reads the tile's port budgets from the
+  stand-alone SDC, so that they count from the same register as the tile's
+  sign-off. Its worst setup is now the tile's own port path, +0.443 ns on
+  ``ch_data[13]`` (flat-timing-1), where release 1.0 reported +1.072 ns over
+  its own groups. A budget that cannot be met makes it fail.
+- The hand-off carries SPEF for each level at the slow, typical and fast
+  corners, and ``make handoff-check`` times each with its corner's Liberty.
+- ``make antenna-strict`` runs the kit's antenna deck edited to count only
+  diodes on both levels' GDS.
+- A test drives ``FRAMES_TRUNCATED`` through its saturation in 15 s and
+  fails on a copy of the RTL whose counter wraps.
+- The pending list is ``tb/pending``, whose one row is the locked
+  placeholder ``*``.
+
+Open at release 1.0.1:
+
+- Sign-off's drc leaves out metal density.
+- The tile's Liberty views leave out the exceptions that end on a clock.
+- Sign-off's own mutant count stays at 29 of 30 for the top, since its
+  mutants run only the testbench. The saturation test kills the same
+  behaviour outside sign-off.
+- The flat timing check reads the kit's standard-cell Liberty, which differs
+  from the platform's copy that sign-off reads, and its figures sit 9 to
+  54 ps below sign-off's (flat-timing-1).
+- No test patterns. Scan is checked by shifting every chain.
+
 Release 1.0
 -----------
 

@@ -54,6 +54,10 @@ flat-timing-1           flat timing           +0.443   0      +0.070  \-        
                                                                                                             worst path now counted (`flat-timing-1`_)
 antenna-strict-1        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level
                                                                                                             (`antenna-strict-1`_)
+clean-3                 make signoff, clean   +0.497   0      +0.079  \-           0     217,928            release 1.0.1 signed off from an empty
+                                                                                                            build (`clean-3`_)
+release-1.0.1-part      sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.0.1`_)
+release-1.0.1-tile      sign-off --release    +0.497   0      +0.079  \-           0     217,928            release bars pass (`release-1.0.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -410,6 +414,27 @@ release
 ``signoff run --release`` on each level, on the layouts and reports of
 clean-2 (``--out build/signoff/release_part`` and ``release_tile``), ends in
 SIGNOFF PASS at both levels, with nothing open.
+
+clean-3
+-------
+
+``make signoff`` in a fresh clone at commit 624dea9, with ``build/`` empty,
+in 29 minutes while other runs shared the machine (excerpt in
+``runs/clean-3``): ``SIGNOFF PASS dedisp_part: 30 passed`` and ``SIGNOFF PASS
+dedisp_tile: 31 passed``, record included. Every project check passed,
+including those new at this commit: flat timing over every endpoint
+(+0.443 ns setup, +0.070 ns hold) and its failing case, the saturation test
+of ``FRAMES_TRUNCATED`` and its patched copy, and the strict antenna deck's
+failing case. The DEFs equal those of clean-2, and the SHA-256 of the
+databases begins c287a4d0e510 (tile) and b62878639af8 (partition), as there.
+
+release-1.0.1
+-------------
+
+``signoff run --release`` on each level, on the layouts and reports of
+clean-3, ends in SIGNOFF PASS at both levels, with nothing open (excerpt in
+``runs/release-1.0.1``). ``make antenna-strict`` on the same GDS finds no
+marker at either level.
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _antenna-strict-1: antenna-strict-1.rst

@@ -11,12 +11,13 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: both levels signed off; release 1.0.** One `make signoff` from a clean
-checkout with an empty `build/` (run clean-2, commit 253ef6a) built both levels from
-RTL to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and `dedisp_tile` (31
-checks), with the project's own checks passing. Nothing is on the pending list
-([tb/pending](tb/pending), whose one row `*` is the locked placeholder and names
-no check). The layout flow times and repairs with the
+**Status: both levels signed off; release 1.0.1.** One `make signoff` from a
+clean checkout with an empty `build/` (run clean-3, commit 624dea9) built both
+levels from RTL to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and
+`dedisp_tile` (31 checks), with the project's own checks passing, and
+`signoff run --release` passes at both levels on those layouts. Nothing is on
+the pending list ([tb/pending](tb/pending), whose one row `*` is the locked
+placeholder and names no check). The layout flow times and repairs with the
 sign-off constraint files of both modes at both corners, with sign-off's via
 resistance and RC corners (see [runs/README.rst](runs/README.rst), record
 signoff-tile-5). The releases are listed in [doc/releases.rst](doc/releases.rst).
@@ -54,7 +55,7 @@ layouts: the flow is deterministic, and their DEFs are equal.
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-6 |
 | reset into the partitions | balanced, slew within limits | 33 ps between the four pins, slew up to 0.16 ns | flow, final database of signoff-tile-6 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-2, 253ef6a |
-| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 22 minutes | clean-2, 253ef6a |
+| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 29 minutes | clean-3, 624dea9 |
 
 ## Using the repository
 
@@ -108,4 +109,5 @@ Each release is named by its commit on the main branch. The release record,
 [doc/releases.rst](doc/releases.rst), gives for each one the commit, the commit of
 the design that was signed off, what changed since the last release, the runs that
 sign it off and what is still open. Release 1.0 is commit d6350f4, with the design
-of commit 253ef6a.
+of commit 253ef6a. Release 1.0.1 is the commit that adds its entry to the
+record, with the design of commit 624dea9.
