@@ -11,7 +11,7 @@ Release 1.0.1
 -------------
 
 =========================== ==============================================================
-release commit              the commit that adds this entry
+release commit              f3db7cd
 design signed off           624dea9
 clean sign-off              clean-3: ``make signoff`` in a fresh clone with an empty
                             ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks) and

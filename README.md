@@ -109,5 +109,5 @@ Each release is named by its commit on the main branch. The release record,
 [doc/releases.rst](doc/releases.rst), gives for each one the commit, the commit of
 the design that was signed off, what changed since the last release, the runs that
 sign it off and what is still open. Release 1.0 is commit d6350f4, with the design
-of commit 253ef6a. Release 1.0.1 is the commit that adds its entry to the
-record, with the design of commit 624dea9.
+of commit 253ef6a. Release 1.0.1 is commit f3db7cd, with the design of commit
+624dea9.
