@@ -201,35 +201,76 @@ Floorplan
 ---------
 
 The four partitions are stacked north to south, P0 at the top, with 20 um
-channels. A 100 um top-level strip runs along their west side and a 420 um
-region along their east side. Every bus runs in top-level area only, so no
-top-level signal crosses a partition and no feedthrough is needed.
+channels. An 88 um top-level strip runs along their west side and a 224 um
+region along their east side, which ends in the column of table SRAMs against
+the east edge. Every bus runs in top-level area only, so no top-level signal
+crosses a partition and no feedthrough is needed.
 
 ============ ============================================================== ==================
 region       contents                                                       size (um)
 ============ ============================================================== ==================
 partition    four 512x32 SRAMs (416.64 x 191.34) in a row on the north      1719.36 x 582.12
              edge, pins facing south, each subband's logic below its SRAM
-west strip   ``ch_*`` pin registers at mid-height, spectrum buffer,         100 wide
+west strip   ``ch_*`` pin registers at mid-height, spectrum buffer,         88 wide
              sample bus launch, four sample buses north-south
-east region  sequencer, trial launch, partial-sum capture, final adder      420 wide
-             at mid-height, AHB slave at the south end, four table SRAMs
-             turned to face west, two pushed north and two south
-die                                                                         2259.84 x 2691.36
+east region  a logic band of 105 um with the sequencer, trial launch,       224 wide
+             partial-sum capture and final adder at mid-height and the
+             AHB slave at the south end, then the four table SRAMs turned
+             to face west, each beside its own partition, with the
+             search-output registers and ``so_*`` pins in a gap at
+             mid-height
+die                                                                         2051.52 x 2509.92
 ============ ============================================================== ==================
 
-The plan's die was 2260 x 2900 um (6.6 mm2) for partitions of 700 um. The
-partitions came out 582 um tall at the measured cell count, and the die is
-now set by the column of four table SRAMs (596.48 um each when turned) and
-the 250 um gap between its pairs: 2259.84 x 2691.36 um, 6.08 mm2, with an
-aspect of 1.19, within the 7 mm2 and 1.5:1 that four tiles on one die allow.
-The channels between partitions are 20.16 um, on the 0.42 um track grid.
+Table column. Each table is 596.48 um long when turned, 5.8 um less than a
+partition and its channel, so the tables of P0 and P1 sit 5.80 um apart at
+the north end and those of P2 and P3 likewise at the south end (5.04 um
+asked, on the 0.42 um grid). Four tables alone (2385.92 um) would fit beside
+the stack (2388.96 um). The column sets the height because of the gap of
+79.72 um between the pairs, level with the channel between P1 and P2, which
+holds the search output. With 5 um margins the column is 2476 um and the
+core is 658 rows (2487.24 um). The stack is centred on it, so each table
+runs alongside its own partition for 552 um of its length and its address
+and clock pins lie within the span of that partition's trial pins.
+
+Search output. The gap holds the 58 registers of the search output (57
+``so_*`` outputs and the ``so_credit`` input) in a fence 73 um deep and 72 um
+tall at the east edge, 18 rows or 4,967 um2, of which the scan flops take
+3,765 um2 (76%). The 58 pins take 49 um of Metal3 at two tracks apart. The
+registers must lie within 100 um of their pins, because ``so_*`` must leave
+within 7.84 - 5.1 - 0.235 = 2.5 ns of the clock edge. The fence alone would
+allow 143 um from its south-west corner to the northernmost pin, so the
+placement stage checks the distance and stops above 100 um.
+
+Widths. The west strip holds 0.10 mm2 of cells, most of it the spectrum
+buffer's 1,200 flops at mid-height. At 88 um, less the 4.8 um halo along the
+partitions, its rows are 0.21 mm2 and 48% used. The four sample buses (132
+bits, 70% of their wire on Metal4) run north and south from the framer, at
+most 66 bits through any cross-section, against 174 Metal4 tracks. The
+east region's logic band holds 0.10 mm2 of cells in 0.25 mm2 of rows (42%),
+but its routing sets its width. Through the middle of the band run the
+partial sums of P0 and P1 (82 bits), the read data of two tables (88 bits)
+on their way to the register port at the south end, the write data to the
+northern tables (44 bits) and the band's own control and clock nets. In the
+first candidate, with 92 and 220 um, 295 vertical nets crossed y = 1300 um
+east of the partitions, 262 in the band and 178 of those on Metal4, and the
+router took the rest through the die margin east of the tables and over the
+tables on Metal5. Global routing found two thirds of the demand above the
+adjusted capacity in the east region. With 84 and 228 um the excess moved
+to the west strip. The widths of 88 and 224 um split it about evenly, with
+no edge over its real capacity. The AHB port and its clock, reset and scan
+pins need about 100 slots on the south edge between the stack and the table
+column (85 um), so the south edge places pins on Metal2 and Metal4.
+
+Size. The plan's die was 2260 x 2900 um (6.6 mm2) for partitions of 700 um.
+Release 1.0 had 2259.84 x 2691.36 um (6.08 mm2), set by a table column with
+a 250 um gap at mid-height and a 420 um east region of which a fifth was
+used (run tile-r03 put 18% of the top's rows to use). The present outline,
+2051.52 x 2509.92 um, is 5.15 mm2 with an aspect of 1.22. The channels
+between partitions are 20.16 um, on the 0.42 um track grid.
 
 Buses. The sample buses run up to 1.5 mm, the partial-sum buses up to 1.4 mm
-and the trial buses about 0.4 mm, each in one cycle. The final adder's output
-flops sit within 100 um of the east pins, because ``so_*`` must leave within
-7.84 - 5.1 - 0.235 = 2.5 ns of the clock edge. The table SRAMs are pushed
-north and south to leave about 250 um at mid-height for them.
+and the trial buses about 0.4 mm, each in one cycle.
 
 Partition area. At the planned 24,000 cells a partition has about 5,100 flops
 (delay lines 1,856, word buffers 2,048, gather 384, boundary and control 800).
@@ -361,7 +402,7 @@ regular array over its TopMetal2 grid. Each supply net has a bump every
 100 um in x and in y, so that the two nets alternate in a checkerboard. A bump
 is taken as a source point on the TopMetal2 strap of its own net that lies
 nearest to it, with no resistance of its own. On the present outline of
-2260 x 2691 um this gives 143 points for each net. The IR stage of the layout
+2052 x 2510 um this gives 130 points for VDD and 120 for VSS. The IR stage of the layout
 flow computes the points from the built grid, and the same points are given
 to sign-off as the power sources of the top level. A source on every
 TopMetal2 strap along its whole length, which is what the analysis assumes

@@ -123,6 +123,8 @@ ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
 SCAN_OUT = re.compile(r"scan_out\[(\d+)\]")
+TABLE_INDEX = re.compile(r"\\?\[(\d+)\\?\]")
+PARTITION_INDEX = re.compile(r"(\d+)$")
 
 
 def read_vias(paths):
@@ -143,6 +145,23 @@ def read_vias(paths):
                 elif via and words[0] == "END" and words[1:2] == [via]:
                     via = None
     return {name: layers & set(LAYER_ORDER) for name, layers in vias.items()}
+
+
+def read_sites(paths):
+    """Width and height of each site that the LEFs define."""
+    sites = {}
+    for path in paths:
+        site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["SITE"] and len(words) > 1 and not line[0].isspace():
+                    site = words[1]
+                elif site and words[:1] == ["SIZE"]:
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif site and words[:2] == ["END", site]:
+                    site = None
+    return sites
 
 
 def placed_pins(macro, orient):
@@ -342,6 +361,24 @@ class DefReader:
                 index = next((at for at in range(index + 1, len(words)) if words[at] == "+"), len(words))
         return name, (master, place)
 
+    def rows(self, sites):
+        """Rows as (site, west end, y, east end) in um, the east end one site past the last origin."""
+        found = []
+        for line in re.findall(r"^ROW\b.*$", self.text, re.M):
+            match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+)(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)? ",
+                             line)
+            if not match or match.group(4) not in ORIENTATIONS:
+                self.trouble(f"cannot read '{line.strip()}'")
+                continue
+            site, x, y, count, step = match.group(1, 2, 3, 5, 7)
+            if site not in sites:
+                self.trouble(f"ROW site {site} is in no LEF")
+                continue
+            west = int(x) / self.units
+            east = west + (int(count or 1) - 1) * int(step or 0) / self.units + sites[site][0]
+            found.append((site, west, int(y) / self.units, east))
+        return found
+
     def pin(self, words):
         name = words[0]
         pin = {"NET": None, "DIRECTION": None, "USE": "SIGNAL", "ports": []}
@@ -470,6 +507,13 @@ def check_tile(words):
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--tables", type=int, default=4, help="table SRAMs")
     parser.add_argument("--table-pins-facing", default="west", choices=["west", "east", "south", "north"])
+    parser.add_argument("--table-edge-sites", type=float, default=2,
+                        help="sites allowed between the table column and the core's east edge")
+    parser.add_argument("--beside", type=float, default=0.5,
+                        help="least share of a table's height alongside its partition")
+    parser.add_argument("--search-output", nargs="*", default=["so_*"], help="pins held to the gap below")
+    parser.add_argument("--search-gap", nargs=2, type=int, default=[1, 2], metavar="TABLE",
+                        help="the two tables whose gap the search output pins face")
     parser.add_argument("--channel", type=float, default=40.0, help="widest channel between partitions, um")
     parser.add_argument("--max-layer", default="Metal5")
     parser.add_argument("--power-layer", default="TopMetal2")
@@ -495,6 +539,7 @@ def check_tile(words):
     try:
         macros = read_lef(args.lef)
         vias = read_vias(args.lef)
+        sites = read_sites(args.lef)
         layout = DefReader(args.def_file, vias)
         inner = DefReader(args.partition_def, vias)
     except OSError as error:
@@ -505,6 +550,7 @@ def check_tile(words):
     pins = layout.each("PINS", layout.pin)
     power = layout.each("SPECIALNETS", lambda words: layout.net(words, special=True))
     nets = layout.each("NETS", layout.net)
+    core_rows = layout.rows(sites)
     inner_components = inner.each("COMPONENTS", inner.component)
     inner_nets = inner.each("NETS", lambda words: inner.net(words, wiring=False))
     if inner.design != args.partition:
@@ -608,6 +654,100 @@ def check_tile(words):
                f"({column[2]:.2f}, {column[3]:.2f}): {len(inside)}" + (f", such as {inside[0]}" if inside else ""))
     else:
         report(False, "partition column: no partitions placed")
+
+    # Table column, flush with the core's east edge
+    table_boxes = {name: box(master, place) for name, (master, place) in tables.items()}
+    if table_boxes:
+        table_xs = sorted({outline[0] for outline in table_boxes.values()})
+        turns = sorted({place[2] for master, place in tables.values()})
+        message = (f"table column: {len(table_boxes)} tables at x {table_xs[0]:.2f}"
+                   + (f" to {table_xs[-1]:.2f}" if len(table_xs) > 1 else "") + " um, "
+                   + (f"all {turns[0]}" if len(turns) == 1 else f"orientations {', '.join(turns)}"))
+        if core_rows:
+            core_east = max(east for site, west, y, east in core_rows)
+            tolerance = args.table_edge_sites * sites[core_rows[0][0]][0]
+            inside = sorted(core_east - outline[2] for outline in table_boxes.values())
+            message += (f", east sides {inside[0]:.2f}"
+                        + (f" to {inside[-1]:.2f}" if inside[-1] - inside[0] > 0.005 else "")
+                        + f" um from the core's east edge at {core_east:.2f} um (0 to {tolerance:.2f} allowed)")
+            flush = inside[0] >= -0.005 and inside[-1] <= tolerance + 0.005
+        else:
+            message += ", no rows to give the core's east edge"
+            flush = False
+        stacked = sorted(table_boxes.items(), key=lambda item: item[1][1])
+        clashes = [(lower, upper) for (lower, below), (upper, above) in zip(stacked, stacked[1:])
+                   if above[1] < below[3] - 1e-6]
+        if clashes:
+            message += f"; {clashes[0][0]} overlaps {clashes[0][1]}"
+        report(len(table_xs) == 1 and len(turns) == 1 and flush and not clashes, message)
+    else:
+        report(False, "table column: no tables placed")
+
+    # Each table beside its own partition, P0 at the north end
+    north_first = sorted(partitions, key=lambda name: -partitions[name][1])
+    ranks = [PARTITION_INDEX.search(name) for name in north_first]
+    report(bool(north_first) and all(ranks) and [int(rank.group(1)) for rank in ranks]
+           == sorted(int(rank.group(1)) for rank in ranks),
+           f"partitions north to south: {', '.join(north_first) or 'none'}")
+    part_spans = {name: box(args.partition, place)[1::2] for name, place in partitions.items()}
+    table_index = {}
+    for name in table_boxes:
+        match = TABLE_INDEX.search(name)
+        if match:
+            table_index[name] = int(match.group(1))
+        else:
+            report(False, f"table {name}: no index in its name")
+    pairs = {}
+    for name in table_index:
+        bottom, top = table_boxes[name][1::2]
+        alongside = {part: min(top, span[1]) - max(bottom, span[0]) for part, span in part_spans.items()}
+        pairs[name] = [part for part in north_first if alongside[part] >= args.beside * (top - bottom)]
+    for name in sorted(table_index, key=lambda name: -table_boxes[name][1]):
+        index = table_index[name]
+        bottom, top = table_boxes[name][1::2]
+        wanted = [part for part in north_first if PARTITION_INDEX.search(part)
+                  and int(PARTITION_INDEX.search(part).group(1)) == index]
+        found = pairs[name]
+        shared = sorted(str(table_index[other]) for other in pairs
+                        if other != name and set(pairs[other]) & set(found))
+        if len(found) == 1:
+            part = found[0]
+            length = min(top, part_spans[part][1]) - max(bottom, part_spans[part][0])
+            message = f"table {index} beside {part}: {length:.2f} of {top - bottom:.2f} um alongside"
+        else:
+            message = f"table {index} beside {len(found)} partitions: {', '.join(found) or 'none'}"
+        message += f" ({wanted[0]} wanted)" if wanted else f" (no partition {index} placed)"
+        if shared:
+            message += f"; shared with table {', '.join(shared)}"
+        report(found == wanted and len(wanted) == 1 and not shared, message)
+
+    # Search output beside the gap between the two named tables
+    table_column = sorted((table_boxes[name][1], table_boxes[name][3], index) for name, index in table_index.items())
+    gaps = [(lower[1], upper[0], {lower[2], upper[2]}) for lower, upper in zip(table_column, table_column[1:])]
+    wanted_gap = next((gap for gap in gaps if gap[2] == set(args.search_gap) and gap[1] > gap[0]), None)
+    first, second = args.search_gap
+    search = [(name, port["place"]) for name, pin in sorted(pins.items()) for port in pin["ports"]
+              if port["place"] and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.search_output)]
+    misplaced = []
+    for name, (x, y) in search:
+        edge = nearest_edge(x, y, die)
+        behind = [index for bottom, top, index in table_column if bottom <= y <= top]
+        if edge != "east":
+            misplaced.append(f"{name} is on the {edge} edge")
+        elif behind:
+            misplaced.append(f"{name} at y {y:.2f} um is behind table {behind[0]}")
+        elif not (wanted_gap and wanted_gap[0] < y < wanted_gap[1]):
+            flank = next((sorted(gap[2]) for gap in gaps if gap[0] < y < gap[1]), None)
+            where = (f"beside the gap between tables {flank[0]} and {flank[1]}" if flank
+                     else f"{'north' if table_column and y > table_column[-1][1] else 'south'} of the table column")
+            misplaced.append(f"{name} at y {y:.2f} um is {where}")
+    if wanted_gap is None:
+        report(False, f"pins {', '.join(args.search_output)}: no gap between tables {first} and {second}")
+    else:
+        report(bool(search) and not misplaced,
+               f"pins {', '.join(args.search_output)}: {len(search) - len(misplaced)} of {len(search)} "
+               f"on the east edge beside the gap between tables {first} and {second}, y {wanted_gap[0]:.2f} to {wanted_gap[1]:.2f} um"
+               + (f"; {misplaced[0]}" if misplaced else ""))
 
     # Routing layers of signals and power
     used = set()

@@ -165,7 +165,7 @@ def main():
     parser.add_argument("--utilization-below", type=float, default=3.0, help="points allowed under the start")
     parser.add_argument("--utilization-above", type=float, default=8.0, help="points allowed for scan and repair")
     parser.add_argument("--max-flop-distance", type=float, default=100.0, help="um, flop to its so_* pin")
-    parser.add_argument("--max-die-area", type=float, default=6.0821, help="mm2, the outline at RTL freeze")
+    parser.add_argument("--max-die-area", type=float, default=5.2, help="mm2, ceiling of the area-recovered outline")
     parser.add_argument("--max-aspect", type=float, default=1.5)
     parser.add_argument("--planned-part-cells", type=int, default=13140, help="first synthesis at SUBBANDS = 4")
     parser.add_argument("--planned-tile-cells", type=int, default=4978, help="first synthesis at SUBBANDS = 4")

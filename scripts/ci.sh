@@ -75,6 +75,12 @@ step floorplan-tile-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "$
 # the refusal must name each planted fault, so a case refused for another reason fails here
 step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_faults.txt) \
   <("$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}")
+tables_case=(--def tests/cases/floorplan_tile_tables.def --partition-def tests/cases/floorplan_tile_tables_partition.def
+  --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+  tests/cases/floorplan_tile_partition.lef)
+step floorplan-tile-tables-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}"
+step floorplan-tile-tables diff -u <(grep -v '^#' tests/cases/floorplan_tile_tables.txt) \
+  <("$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}")
 
 # power sources of the top's sign-off file against the bumps on the built grid
 step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"

@@ -103,10 +103,10 @@ set sram_depth [um [$sram_master getHeight]]
 
 set die_margin 10.0
 set channel [snap 20.0 0.42]
-set stack_margin 10.0
-set west_strip 100.0
-set east_region 420.0
-set table_gap_middle 250.0
+set stack_margin 5.0
+set west_strip 88.0
+set east_region 224.0
+set table_gap_middle 80.0
 set table_gap 5.04
 
 set stack_height [expr {4 * $part_height + 3 * $channel}]
@@ -166,8 +166,9 @@ for {set index 1} {$index < 4} {incr index} {
   }
 }
 
-# Tables turned (R270) so that their pins face the logic column to the
-# west, against the east edge, two pushed north and two south.
+# Tables turned (R270) so that their pins face the logic band to the west,
+# against the east edge, each beside its own partition. The pairs are pushed
+# north and south to open the search output's gap at mid-height.
 set table_x [expr {floor(($core_x1 - $sram_depth - $core_x0) / $site_width) * $site_width + $core_x0}]
 set column_top [expr {$core_y1 - $stack_margin}]
 set column_bottom [expr {$core_y0 + $stack_margin}]
@@ -230,9 +231,10 @@ source $::env(FLOW_DIR)/common/scan_swap.tcl
 
 # Search output fence
 # The registers that drive so_* and the one that samples so_credit are
-# held in a band 60 um deep along the east edge between the table pairs,
-# within 100 um of their pins, because these ports leave only 2.5 ns of the
-# cycle. The fence follows the scan swap, which rebuilds every flip-flop.
+# held in the gap between the table pairs, within 100 um of their pins,
+# because these ports leave only 2.5 ns of the cycle. The fence alone would
+# allow more, so placement checks the distance. The fence follows the scan
+# swap, which rebuilds every flip-flop.
 set search_flops {}
 foreach port [get_ports -filter "direction == output" so_*] {
   foreach flop [get_fanin -to $port -startpoints_only -only_cells] {
@@ -245,8 +247,8 @@ foreach pin [get_fanout -from [get_ports so_credit] -endpoints_only] {
 set search_region [odb::dbRegion_create $block search_output]
 $search_region setRegionType EXCLUSIVE
 odb::dbBox_create $search_region \
-  [ord::microns_to_dbu [expr {$core_x1 - 60.0}]] [ord::microns_to_dbu [expr {[lindex $middle_gap 0] + 10.0}]] \
-  [$core xMax] [ord::microns_to_dbu [expr {[lindex $middle_gap 1] - 10.0}]]
+  [ord::microns_to_dbu [expr {$core_x1 - 76.0}]] [ord::microns_to_dbu [expr {[lindex $middle_gap 0] + 4.0}]] \
+  [ord::microns_to_dbu [expr {$core_x1 - 3.0}]] [ord::microns_to_dbu [expr {[lindex $middle_gap 1] - 4.0}]]
 set search_group [odb::dbGroup_create $search_region search_output]
 foreach name [lsort -unique $search_flops] {
   $search_group addInst [$block findInst $name]

@@ -17,7 +17,7 @@ set_io_pin_constraint -pin_names [ports {ch_.*}] \
   -region left:[expr {$middle - 60}]-[expr {$middle + 60}]
 
 set_io_pin_constraint -pin_names [ports {so_.*}] \
-  -region right:[expr {[lindex $middle_gap 0] + 20}]-[expr {[lindex $middle_gap 1] - 20}]
+  -region right:[expr {[lindex $middle_gap 0] + 6}]-[expr {[lindex $middle_gap 1] - 6}]
 
 # Chains 0 to 15 enter and leave the partitions on their west edges, and
 # the core clock and reset feed the partitions there too. Chain 18 holds
@@ -28,4 +28,6 @@ set_io_pin_constraint -pin_names [ports {clk|rst_n|scan_en|test_mode|scan_(in|ou
 set_io_pin_constraint -pin_names [ports {hclk|hresetn|ahb_.*|scan_(in|out)\[18\]}] \
   -region bottom:[expr {$stack_x1 + 10}]-[expr {$table_x - 10}]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+# The south edge between the stack and the tables is 85 um for about 100
+# pins, so they take Metal4 as well as Metal2.
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

@@ -1,7 +1,8 @@
 # The top's routed DEF cut down to what the tile floorplan check reads, with
 # the scan nets rewired by hand and one fault for each check:
 #   ch_data[0] on the north edge, so_credit and so_valid above mid-height,
-#   pin spare in no group and on TopMetal1, table SRAM 1 turned W (pins east),
+#   pin spare in no group and on TopMetal1, table SRAM 1 turned W (pins east,
+#   out of line with the column),
 #   u_part0 raised 30 um (50.16 um channel), stray_buffer in the channel below
 #   u_part1, a HALO the reader does not take, ch_valid routed up to TopMetal1,
 #   ch_sof unrouted, a VSS strap short of the east edge, scan_out[18] cut off,
@@ -13,6 +14,8 @@ BUSBITCHARS "[]" ;
 DESIGN dedisp_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2259840 2691360 ) ;
+ROW ROW_321_1 CoreSite 10080 1224720 FS DO 199 BY 1 STEP 480 0 ;
+ROW ROW_321_2 CoreSite 1834560 1224720 FS DO 865 BY 1 STEP 480 0 ;
 VIAS 3 ;
     - via4_5_2200_440_1_5_410_410 + VIARULE via4Array + CUTSIZE 190 190  + LAYERS Metal4 Via4 Metal5  + CUTSPACING 220 220  + ENCLOSURE 5 50 50 5  + ROWCOL 1 5  ;
     - via5_6_2200_440_1_2_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 100 470 420  + ROWCOL 1 2  ;
