@@ -96,15 +96,17 @@ capture flops.
 Each SRAM clock pin has its own ``sg13g2_buf_8`` in front of it, fed from the
 tree net that lands it nearest 1.1 ns ahead of its neighbours, and the routed
 layout is trimmed until every SRAM of a level is within 0.1 ns of that aim, at
-both levels alike. On the signed-off layouts (runs signoff-part-6 and
-signoff-tile-6, flow figures on the final databases) this gives:
+both levels alike, or until three rounds of trial taps find none closer. On
+the signed-off layouts (runs signoff-part-6 and signoff-tile-7, flow figures
+on the final databases) this gives the table below. At the top, table 0
+stays 0.11 ns ahead of the aim, since no other tap came closer.
 
 ================ ======== ================ ================ =====================
 SRAMs            level    advance, slow    advance, fast    worst hold in / out,
                                                             fast corner
 ================ ======== ================ ================ =====================
 4 x 512x32       part     1.02 to 1.11 ns  0.42 to 0.49 ns  +0.15 / +1.74 ns
-4 x 256x48       tile     1.04 to 1.08 ns  0.44 to 0.45 ns  +0.20 / +1.37 ns
+4 x 256x48       tile     1.07 to 1.21 ns  0.39 to 0.44 ns  +0.25 / +1.36 ns
 ================ ======== ================ ================ =====================
 
 Frame schedule
@@ -177,9 +179,9 @@ two ``sg13g2_buf_8``, each at the midpoint of a pair of partitions. Every pin
 is thus 1.74 mm of channel, 0.60 mm up or down the strip and 0.30 mm to the
 pin away from the bypass, so the four arrivals match. The tree is fixed before
 repair, and the top's own registers hang on a separate ``sg13g2_buf_16``
-beside the bypass. On the routed top (run signoff-tile-6) the four pins see
-the reset within 33 ps of each other at the slow corner, with slews of at
-most 0.16 ns.
+beside the bypass. On the routed top (run signoff-tile-7) the four pins see
+the reset within 13 ps of each other at the slow corner, with slews of at
+most 0.18 ns.
 
 In shift mode ``rst_n`` comes from the tester through the bypass and the
 synchronizers play no part. It keeps the 16 ns port budget of every shift

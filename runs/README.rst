@@ -58,6 +58,16 @@ clean-3                 make signoff, clean   +0.497   0      +0.079  \-        
                                                                                                             build (`clean-3`_)
 release-1.0.1-part      sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.0.1`_)
 release-1.0.1-tile      sign-off --release    +0.497   0      +0.079  \-           0     217,928            release bars pass (`release-1.0.1`_)
+area-a0                 placement, FAIL       +1.599   0      \-      \-           \-    \-                 search registers 125 um from their pins
+                                                                                                            (`area-1`_)
+area-a1                 sign-off, FAIL        +0.524   0      +0.110  0            0     212,610            5.15 mm2 signs off but for the record;
+                                                                                                            east band crowded (`area-1`_)
+area-a2                 global route          +0.352   0      +0.064  0            \-    \-                 crowding moves to the west strip
+                                                                                                            (`area-1`_)
+area-a3                 sign-off, FAIL        +1.022   0      +0.100  0            0     209,654            kept; fails only the record of 6.08 mm2
+                                                                                                            (`area-1`_)
+signoff-tile-7          sign-off, PASS        +1.022   0      +0.100  \-           0     209,654            tile of 5.15 mm2 signed off, recorded
+                                                                                                            (`signoff-tile-7`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -436,5 +446,17 @@ clean-3, ends in SIGNOFF PASS at both levels, with nothing open (excerpt in
 ``runs/release-1.0.1``). ``make antenna-strict`` on the same GDS finds no
 marker at either level.
 
+signoff-tile-7
+--------------
+
+``signoff run signoff/dedisp_tile.toml --record`` on the tile of the new
+floorplan (candidate a3 of record area-1, built again from commit fa2497d,
+whose scripts differ from a3's in comments only, and with the same DEF).
+SIGNOFF PASS with 30 checks and the record rewritten: setup +1.022 ns on
+``so_credit`` at func slow, hold +0.100 ns at func fast, static IR drop
+0.253% on VDD and 0.137% on VSS, 48.6 mW, die 2051.52 x 2509.92 um. The
+partition is that of signoff-part-6, unchanged.
+
 .. _flat-timing-1: flat-timing-1.rst
+.. _area-1: area-1.rst
 .. _antenna-strict-1: antenna-strict-1.rst

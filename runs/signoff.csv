@@ -15,18 +15,18 @@ dedisp_part,timed_endpoints,29330
 dedisp_part,wire_length_um,1.07465e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
-dedisp_tile,cell_area_um2,217928
-dedisp_tile,core_area_um2,5.97699e+06
-dedisp_tile,die_area_um2,6.08204e+06
-dedisp_tile,die_aspect,0.839665
-dedisp_tile,die_aspect_inverse,1.19095
+dedisp_tile,cell_area_um2,209654
+dedisp_tile,core_area_um2,5.05248e+06
+dedisp_tile,die_area_um2,5.14915e+06
+dedisp_tile,die_aspect,0.817365
+dedisp_tile,die_aspect_inverse,1.22344
 dedisp_tile,excepted_endpoints,1463
 dedisp_tile,exceptions,13
-dedisp_tile,hold_slack_ns,0.078978
+dedisp_tile,hold_slack_ns,0.100487
 dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
-dedisp_tile,power_mw,49.5781
-dedisp_tile,setup_slack_ns,0.497134
+dedisp_tile,power_mw,48.6059
+dedisp_tile,setup_slack_ns,1.02193
 dedisp_tile,synth_cells,4963
 dedisp_tile,timed_endpoints,11172
-dedisp_tile,wire_length_um,1.13227e+06
+dedisp_tile,wire_length_um,1.02319e+06
