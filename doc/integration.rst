@@ -115,10 +115,10 @@ arrival is nearest the mean. We write the file this way, rather than turning
 the procedure's figures into fixed delays, because a reference pin stays right
 when the chip's clock tree moves the tile's latency. The procedure picks the
 register nearest the mean at the corners that are loaded, and each corner
-picks a different register (for ``clk`` in functional mode
-``u_adder.pipe_index[0]`` at the slow corner, ``u_framer.buffer[770]`` at the
-typical and ``u_framer.buffer[541]`` at the fast corner), so every corner has
-its own file.
+picks a different register (for ``clk`` in functional mode, in the hand-off
+of commit fa2497d, ``u_framer.buffer[624]`` at the slow corner,
+``u_framer.smp_data[122]`` at the typical and ``u_framer.smp_data[115]`` at
+the fast corner), so every corner has its own file.
 
 The reference pins are registers of the tile's own logic, since the procedure
 skips hardened blocks. In flat timing the stand-alone SDC therefore keeps the
@@ -135,92 +135,103 @@ procedure nor any file to source.
 Placement and pins
 ------------------
 
-The tile is a rectangle of 2259.84 x 2691.36 um. The stream input is on the
-west edge at mid-height and the search output on the east edge at the same
-height. Clocks, resets, the AHB-Lite port and the test ports are on the
-south edge, the core's at the west end under the partitions and the
-fabric's at the east end. The abstract blocks every layer from Metal1 to
-TopMetal2 over the whole tile, so no chip-level wire may cross it.
+The tile is a rectangle of 2051.52 x 2509.92 um, 5.15 mm2 with an aspect of
+1.22 (the hand-off of commit fa2497d, signed off in run signoff-tile-7).
+Release 1.0 was 2259.84 x 2691.36 um, 6.08 mm2 with an aspect of 1.19. The
+stream input is on the west edge at mid-height, from 1195 to 1315 um, and
+the search output on the east edge at about the same height, from 1221 to
+1289 um, in the gap between the second and third table SRAMs. Clocks,
+resets, the AHB-Lite port and the test ports are on the south edge. The
+core's lie at the west end below the west strip, from 15 to 93 um, and the
+fabric's at the east end between the partitions and the table column, from
+1828 to 1912 um. That stretch holds 99 pins in 84 um, so the south edge
+places its pins on Metal2 and Metal4, whereas the west and east pins are on
+Metal3. The abstract blocks every layer from Metal1 to TopMetal2 over the
+whole tile, so no chip-level wire may cross it.
 
 The table is written from the LEF by ``scripts/handoff_lef.py``, which also
 checks that every pin lies on its side, and ``make handoff-check`` fails if
 this copy differs from the one that the LEF gives. Positions are along the
 edge, from the south-west corner.
 
-=============== === ===== ====== ==================
-Pins            Dir Side  Layer  Position (um)
-=============== === ===== ====== ==================
-ch_data[31:0]   in  west  Metal3 1286.04 to 1405.32
-ch_sof          in  west  Metal3 1375.92
-ch_valid        in  west  Metal3 1394.40
-scan_in[17:0]   in  south Metal2 15.36 to 103.68
-scan_en         in  south Metal2 69.12
-clk             in  south Metal2 70.08
-scan_out[17:0]  out south Metal2 71.04 to 88.32
-test_mode       in  south Metal2 77.76
-rst_n           in  south Metal2 104.64
-ahb_burst[2:0]  in  south Metal2 1840.32 to 1842.24
-ahb_prot[3:0]   in  south Metal2 1843.20 to 1846.08
-ahb_trans[1:0]  in  south Metal2 1847.04 to 2045.76
-ahb_wdata[31:0] in  south Metal2 1848.00 to 2096.64
-scan_out[18]    out south Metal2 1887.36
-ahb_rdata[31:0] out south Metal2 2001.60 to 2040.00
-hresetn         in  south Metal2 2025.60
-ahb_resp        out south Metal2 2035.20
-ahb_readyout    out south Metal2 2036.16
-ahb_addr[13:0]  in  south Metal2 2038.08 to 2060.16
-ahb_write       in  south Metal2 2039.04
-ahb_size[2:0]   in  south Metal2 2040.96 to 2043.84
-ahb_ready       in  south Metal2 2046.72
-ahb_sel         in  south Metal2 2047.68
-hclk            in  south Metal2 2059.20
-scan_in[18]     in  south Metal2 2097.60
-so_credit       in  east  Metal3 1240.68
-so_trial[7:0]   out east  Metal3 1280.16 to 1411.20
-so_valid        out east  Metal3 1291.08
-so_sum[47:0]    out east  Metal3 1302.84 to 1414.56
-=============== === ===== ====== ==================
+=============== === ===== ============== ==================
+Pins            Dir Side  Layer          Position (um)
+=============== === ===== ============== ==================
+ch_data[31:0]   in  west  Metal3         1195.32 to 1314.60
+ch_sof          in  west  Metal3         1197.84
+ch_valid        in  west  Metal3         1200.36
+scan_in[17:0]   in  south Metal2, Metal4 15.36 to 93.12
+clk             in  south Metal4         54.72
+scan_en         in  south Metal2         54.72
+scan_out[17:0]  out south Metal2, Metal4 76.80 to 85.44
+test_mode       in  south Metal2         76.80
+rst_n           in  south Metal4         93.12
+ahb_burst[2:0]  in  south Metal2, Metal4 1827.84 to 1828.80
+ahb_prot[3:0]   in  south Metal2, Metal4 1828.80 to 1830.72
+ahb_trans[1:0]  in  south Metal2, Metal4 1830.72 to 1847.04
+ahb_wdata[31:0] in  south Metal2, Metal4 1831.68 to 1912.32
+ahb_addr[13:0]  in  south Metal2, Metal4 1835.52 to 1864.32
+ahb_size[2:0]   in  south Metal2         1835.52 to 1843.20
+ahb_readyout    out south Metal2         1846.08
+ahb_ready       in  south Metal4         1847.04
+ahb_rdata[31:0] out south Metal2, Metal4 1848.00 to 1889.28
+ahb_sel         in  south Metal4         1848.00
+ahb_resp        out south Metal2         1848.96
+ahb_write       in  south Metal2         1850.88
+hresetn         in  south Metal2         1857.60
+hclk            in  south Metal2         1867.20
+scan_out[18]    out south Metal2         1911.36
+scan_in[18]     in  south Metal4         1912.32
+so_credit       in  east  Metal3         1221.36
+so_sum[47:0]    out east  Metal3         1224.72 to 1288.56
+so_trial[7:0]   out east  Metal3         1239.84 to 1279.32
+so_valid        out east  Metal3         1248.24
+=============== === ===== ============== ==================
 
 The search engine's input registers should sit near the east pins. The
-tile's outputs leave up to 3.79 ns after the clock edge at the ``clk`` pin at
-the slow corner (see Load test). That figure includes the tile's clock
-insertion of up to 3.07 ns (see Clocks), which the chip's tree balances, so
-the outputs settle about 0.72 ns after the latest clock at the tile's own
-flops. The output budget of 5.1 ns leaves 7.84 - 5.1 = 2.74 ns for this, and
-assumes that the engine captures them without a retiming stage.
+tile's outputs leave up to 3.08 ns after the clock edge at the ``clk`` pin at
+the slow corner (see Load test), against 3.79 ns in release 1.0. That figure
+includes the tile's clock insertion of up to 2.70 ns (see Clocks), which the
+chip's tree balances, so the outputs settle about 0.38 ns after the latest
+clock inside the tile. The output budget of 5.1 ns leaves 7.84 - 5.1 =
+2.74 ns for this, and assumes that the engine captures them without a
+retiming stage.
 
 Two tiles side by side. When two tiles stand at the same height, the east
-edge of one (58 pins from 1240 to 1415 um) faces the west edge of the other
-(34 pins from 1286 to 1405 um). All 92 nets leave on Metal3 and must turn
+edge of one (58 pins from 1221 to 1289 um) faces the west edge of the other
+(34 pins from 1195 to 1315 um). All 92 nets leave on Metal3 and must turn
 north or south in the gap, towards the search engine and the channelizer. On
 the two vertical layers below TopMetal1, Metal2 and Metal4, at their 0.48 um
 pitch, 92 nets take 92 / 2 x 0.48 = 22.08 um. The SDC assumes an
 ``sg13g2_buf_4`` at every input and a light load at every output, so the chip
 needs a buffer at each pin. With the buffers kept within the span of their
-pins, 58 cells in 175 um of rows 3.78 um high fill two columns, and 34 cells
-in 119 um also fill two, each column 3.84 um wide. The gap must therefore be
-at least 22.08 + 4 x 3.84 = 37.44 um, a whole number of 0.48 um tracks. The
-TopMetal2 straps of both tiles then lie at the same heights, and the chip
-can join them across the gap.
+pins, 58 cells in 67 um of rows 3.78 um high (17 rows) fill four columns,
+and 34 cells in 119 um (31 rows) fill two, each column 3.84 um wide. The gap
+must therefore be at least 22.08 + 6 x 3.84 = 45.12 um, a whole number of
+0.48 um tracks. Release 1.0, whose east pins spread over 175 um, needed
+37.44 um. The TopMetal2 straps of both tiles then lie at the same heights,
+and the chip can join them across the gap.
 
 Power
 -----
 
 VDD and VSS are on TopMetal2 straps that cross the whole tile from west to
-east. The LEF gives them as the supply pins:
+east. The LEF of the hand-off of commit fa2497d gives them as the supply
+pins, centres measured from the south edge:
 
 ====== ====== ========= ======= =========== ===================
 net    straps width um  pitch   first (um)  last (um)
 ====== ====== ========= ======= =========== ===================
-VDD    35     6.0       75.6    68.04       2638.44
-VSS    36     6.0       75.6    30.24       2676.24
+VDD    33     6.0       75.6    68.04       2487.24
+VSS    33     6.0       75.6    30.24       2449.44
 ====== ====== ========= ======= =========== ===================
 
 The two nets alternate every 37.8 um. The chip feeds each net from bumps on a
 regular array over the tile, one every 200 um in x and in y, with the VSS
 array offset from the VDD array by 100 um in both directions. Each bump
-lands on the nearest TopMetal2 strap of its net, which gives 143 feed points
-on each net over the present outline. The tile's sign-off configuration
+lands on the nearest TopMetal2 strap of its net, which gives 130 feed points
+on VDD and 120 on VSS over the present outline. Release 1.0 had 35 and 36
+straps and 143 points on each net. The tile's sign-off configuration
 lists these points as its power sources (section ``power``), and the flow's
 IR stage computes the same points from the built grid. A chip grid that
 feeds the straps more sparsely adds drop of its own, which the chip must
@@ -229,16 +240,19 @@ budget.
 Static IR drop is shared as 1.0% inside a partition and 1.5% at the top, 2.5%
 per rail in all (*Wexford-DEDISP plan*, Power). The figures below are the
 worst static drop that the ``ir`` check of sign-off found on the signed-off
-layouts, the tile fed at the 143 bumps per net given above. Both levels
-stay well inside their shares.
+layouts, the tile fed at the 130 VDD and 120 VSS bumps given above. Both
+levels stay well inside their shares. The tile's worst point on both rails
+is the clock buffer ``clkbuf_1_0_0_clk`` in the west strip, near
+(90, 1177) um. Release 1.0 had 0.108% on VDD and 0.116% on VSS
+(signoff-tile-6).
 
 ============ ===== ====== ================== ==============
 level        rail  budget static drop        run
 ============ ===== ====== ================== ==============
 dedisp_part  VDD   1.0%   0.059% (0.707 mV)  signoff-part-6
 dedisp_part  VSS   1.0%   0.068% (0.81 mV)   signoff-part-6
-dedisp_tile  VDD   1.5%   0.108% (1.30 mV)   signoff-tile-6
-dedisp_tile  VSS   1.5%   0.116% (1.39 mV)   signoff-tile-6
+dedisp_tile  VDD   1.5%   0.253% (3.04 mV)   signoff-tile-7
+dedisp_tile  VSS   1.5%   0.137% (1.64 mV)   signoff-tile-7
 ============ ===== ====== ================== ==============
 
 Clocks
@@ -250,30 +264,42 @@ the SRAMs' clock pins are advanced on purpose. The chip's tree should take
 the maximum insertion below as the latency to balance against its other
 sinks, and the minimum for hold at the tile's inputs. The figures are the
 clock tree paths of the tile's Liberty views, which ``make handoff`` wrote
-from the databases signed off in runs signoff-part-6 and signoff-tile-6, at
-a clock slew of 0 and of 0.097 ns at the port (``dedisp_tile_clocks.txt``
-has them, and the views have the full tables).
+from the databases signed off in runs signoff-part-6 and signoff-tile-7 (the
+hand-off of commit fa2497d), at a clock slew of 0 and of 0.097 ns at the
+port (``dedisp_tile_clocks.txt`` has them, and the views have the full
+tables).
 
 ===== ======== ========== ========== ========== ==========
 pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
 ===== ======== ========== ========== ========== ==========
-clk   slow     1.387      3.074      1.442      3.129
-clk   typical  0.904      2.096      0.952      2.144
-clk   fast     0.633      1.507      0.670      1.544
-hclk  slow     0.356      0.387      0.411      0.442
-hclk  typical  0.229      0.250      0.277      0.298
-hclk  fast     0.161      0.176      0.198      0.213
+clk   slow     1.260      2.701      1.314      2.755
+clk   typical  0.824      1.791      0.870      1.837
+clk   fast     0.536      1.264      0.572      1.300
+hclk  slow     0.425      0.482      0.480      0.537
+hclk  typical  0.271      0.306      0.318      0.353
+hclk  fast     0.186      0.209      0.223      0.246
 ===== ======== ========== ========== ========== ==========
 
-All figures are in ns. The minimum at ``clk`` is the clock of the SRAMs of
-``u_part3``, reached through the partition view's own clock tree path. Flat
-timing of the same layout gives those SRAMs 1.386 ns at the slow corner and
-0.623 ns at the fast corner (*Long-bus record*, Slack), within 0.01 ns of the
-view. The tile's own earliest sinks are its table SRAMs (1.562 ns at the slow
-corner in the session that wrote the view), and both kinds of SRAM have
-their clock pins advanced on purpose (*Wexford-DEDISP plan*, Latency). The
-maximum is within 0.07 ns of the latest of the top's own flops in that
-session (3.009 ns at the slow corner).
+All figures are in ns. Release 1.0 had 1.387 to 3.074 ns at ``clk`` at the
+slow corner. The minimum at ``clk`` is now the clock pin of table SRAM 0
+(``u_tables.g_table[0]``) at the slow corner, and at the typical and fast
+corners the clock of the SRAMs of ``u_part2``, reached through the partition
+view's own clock tree path. Both kinds of SRAM have their clock pins
+advanced on purpose (*Wexford-DEDISP plan*, Latency). The maximum at every
+corner is the latest register of ``u_part3``, again through the view, later
+than any of the top's own flops. We named these sinks with
+``report_clock_latency -include_internal_latency`` on the same database and
+constraints, without the flow's 5% derate, which the view leaves out as
+well. Flat timing of the same layout (*Long-bus record*, Slack) gives the
+table SRAMs 1.333 ns at the slow corner, which is the view's 1.260 ns with
+the early derate and the ``sg13g2_buf_4`` that the SDC puts at the clock
+port.
+
+Sign-off of the same layout (signoff-tile-7) measures the mean ``clk``
+arrival at the tile's port registers as 2.509 ns at the slow corner,
+1.538 ns at the typical and 1.006 ns at the fast corner, and that of
+``hclk`` as 0.607, 0.373 and 0.241 ns. The port budgets of the committed
+SDC count from this mean.
 
 Resets
 ------
@@ -346,14 +372,14 @@ must be held is its hold slack negated. No uncertainty or derate is applied.
 ================== ================ ====== ======= ======
 arc                figure (ns)      slow   typical fast
 ================== ================ ====== ======= ======
-clk to so_*        latest output    3.791  2.398   1.622
-clk to so_*        earliest output  3.533  2.243   1.527
-ch_*, so_credit    latest input     7.140  7.517   7.693
-ch_*, so_credit    hold after edge  1.896  1.235   0.856
-hclk to ahb_* out  latest output    1.340  0.815   0.522
-hclk to ahb_* out  earliest output  0.819  0.513   0.347
-ahb_* in           latest input     14.447 16.612  17.857
-ahb_* in           hold after edge  -0.259 -0.138  -0.074
+clk to so_*        latest output    3.082  1.928   1.287
+clk to so_*        earliest output  2.886  1.811   1.211
+ch_*, so_credit    latest input     8.882  8.512   8.302
+ch_*, so_credit    hold after edge  1.800  1.067   0.680
+hclk to ahb_* out  latest output    1.773  1.063   0.664
+hclk to ahb_* out  earliest output  0.894  0.558   0.374
+ahb_* in           latest input     15.352 17.153  18.185
+ahb_* in           hold after edge  -0.168 -0.093  -0.045
 ================== ================ ====== ======= ======
 
 In the second part the tile is timed flat from the hand-off files alone, in
@@ -371,18 +397,18 @@ parasitics are the 16 unused outputs of the table SRAMs (``A_DOUT[44]`` to
 ====== ====== ========= ======== ===============================================
 mode   corner setup ns  hold ns  worst setup path / worst hold path
 ====== ====== ========= ======== ===============================================
-func   slow   0.443     0.263    ``ch_data[13]`` into the framer /
-                                 ``scan_in[18]`` into the AHB read data
-func   typ    1.457     0.142    ``so_credit`` into the sequencer /
-                                 ``scan_in[18]`` into the AHB read data
-func   fast   1.789     0.070    ``so_credit`` into the sequencer /
-                                 ``scan_in[18]`` into the AHB read data
-shift  slow   3.071     0.263    AHB request to command response /
-                                 ``scan_in[18]`` into the AHB read data
-shift  typ    5.054     0.142    AHB request to command response /
-                                 ``scan_in[18]`` into the AHB read data
-shift  fast   6.109     0.070    AHB request to command response /
-                                 ``scan_in[18]`` into the AHB read data
+func   slow   0.961     0.305    ``so_credit`` into the sequencer /
+                                 ``so_trial[6]`` out of the final adder
+func   typ    1.577     0.169    ``so_credit`` into the sequencer /
+                                 scan hop inside ``u_part3``
+func   fast   1.919     0.077    ``so_credit`` into the sequencer /
+                                 scan hop inside ``u_part0``
+shift  slow   2.339     0.305    AHB request to command response /
+                                 ``so_trial[6]`` out of the final adder
+shift  typ    4.590     0.169    AHB request to command response /
+                                 scan hop inside ``u_part3``
+shift  fast   5.848     0.077    AHB request to command response /
+                                 scan hop inside ``u_part0``
 ====== ====== ========= ======== ===============================================
 
 The stand-alone SDC matched the committed one in all twelve sessions,
@@ -392,12 +418,12 @@ with the SPEF of the corner, were:
 =========== ====== ====== ========= ========
 level       mode   corner setup ns  hold ns
 =========== ====== ====== ========= ========
-dedisp_tile func   slow   0.443     0.263
-dedisp_tile func   typ    1.457     0.142
-dedisp_tile func   fast   1.789     0.070
-dedisp_tile shift  slow   3.071     0.263
-dedisp_tile shift  typ    5.054     0.142
-dedisp_tile shift  fast   6.109     0.070
+dedisp_tile func   slow   0.961     0.305
+dedisp_tile func   typ    1.577     0.169
+dedisp_tile func   fast   1.919     0.091
+dedisp_tile shift  slow   2.339     0.305
+dedisp_tile shift  typ    4.590     0.169
+dedisp_tile shift  fast   5.848     0.091
 dedisp_part func   slow   0.906     0.179
 dedisp_part func   typ    1.238     0.089
 dedisp_part func   fast   1.403     0.045
@@ -406,11 +432,19 @@ dedisp_part shift  typ    22.216    0.089
 dedisp_part shift  fast   22.719    0.045
 =========== ====== ====== ========= ========
 
-Every session passes, and the tile's worst paths are the same flat and on
-its own database, since none of them enters a partition. The top's
-shift-mode SDC bounds ``rst_n`` into the partitions (``u_part*/rst_n``) at
-36.295 ns, which leaves each partition its share of the period for its own
-reset tree. That constraint names a pin of a macro. In flat timing the same
+Every session passes. The tile's worst setup paths are the same flat and on
+its own database, since none of them enters a partition, and so is the
+worst hold at the slow corner. At the typical and fast corners the worst
+hold in flat timing is a scan hop inside a partition, from a delay line of
+subband 2 into the word buffer of subband 1
+(``g_drift[3].delayed[1]`` to ``g_slot[3].held[54]``, pin SCD). At the fast
+corner it has 0.077 ns, against 0.091 ns for the tile's own worst hold
+(``hresetn`` into the AHB read data) and 0.045 ns for the partition on its
+own database.
+
+The top's shift-mode SDC bounds ``rst_n`` into the partitions
+(``u_part*/rst_n``) at 36.295 ns, which leaves each partition its share of
+the period for its own reset tree. That constraint names a pin of a macro. In flat timing the same
 pin is a module pin, so the timer drops the constraint with a warning
 (STA-3440, once for each partition in the log of each shift-mode session).
 The paths from ``rst_n`` through the partitions' reset trees to their flops
@@ -419,15 +453,17 @@ path from ``rst_n``, and they meet it. This bound is the only constraint on
 a partition pin in the tile's stand-alone SDC, as in the committed one.
 
 These figures come from one run of ``make handoff handoff-check`` on the
-databases that sign-off passed in runs signoff-part-6 and signoff-tile-6. It
-printed ``HANDOFF CHECK PASS: 56323a8 with local changes, tile database
-c287a4d0e510, partition database b62878639af8``, that is, commit 56323a8
-with the hand-off scripts as this section describes them, not yet committed,
-and the first digits of each database's SHA-256. The flat sessions and the
-SDC comparison read the hand-off SPEF of their corner. Sign-off extracts
+databases that sign-off passed in runs signoff-part-6 and signoff-tile-7. It
+printed ``HANDOFF CHECK PASS: fa2497d, tile database 3cfb5392c860, partition
+database b62878639af8``, that is, commit fa2497d and the first digits of
+each database's SHA-256. Release 1.0 was checked the same way on the tile
+database c287a4d0e510 (signoff-tile-6). The flat sessions and the SDC
+comparison read the hand-off SPEF of their corner. Sign-off extracts
 afresh before it scales the capacitance, so these are no sign-off figures.
-Sign-off of the same databases gives the tile a worst setup of +0.497 ns and
-hold of +0.079 ns, and the partition +1.054 ns and +0.075 ns, over both
-modes and its two corners. The worst setup and hold above are lower than
-these at both levels, the setup by 0.054 ns (tile) and 0.148 ns (partition)
-and the hold by 0.009 ns and 0.030 ns.
+Sign-off of the same databases gives the tile a worst setup of +1.022 ns and
+hold of +0.100 ns (signoff-tile-7), and the partition a worst setup of
++1.054 ns and hold of +0.075 ns (signoff-part-6), over both modes and all
+three corners. The worst
+setup and hold above are lower than these at both levels, the setup by
+0.061 ns (tile) and 0.148 ns (partition) and the hold by 0.009 ns and
+0.030 ns.
