@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by working
+The plan was reviewed against the requirements three times, each time by working
 concrete cases through it. The table keeps each fault that was shown, how
 serious it is, what was changed, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``). Runs are in
@@ -76,4 +76,36 @@ S3  serious  Software clears ``ENABLE`` and reads             A CTRL write compl
 S4  minor    Word 0 with an offset of 121 gets ERROR and is   The held half keeps its table, entry and a       ``tables``: a bad word 0 followed by a good
              dropped, and a good word 1 then commits the      valid bit. A word 1 without its matching half    word 1 leaves the entry unchanged; a word 1
              previous entry's half.                           gets ERROR and writes nothing.                   alone gets ERROR
+=== ======== ================================================ ================================================ ==========================================
+
+Review of the smaller floorplan
+-------------------------------
+
+The floorplan of release 1.1 (2051.52 x 2509.92 um) was reviewed in the same
+way against the requirements and the plan, on the routed layout of its first
+candidate (a1 of record area-1).
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+F1  serious  The plan counted only the partial sums of P0 and The band's width comes from its own routing: the global route of each candidate, record
+             P1 through the east band, 82 bits on 190 Metal4  read data of two tables, the write data and the  area-1; the routing and drc checks of
+             tracks. With 92 and 220 um, 295 vertical nets    partial sums are counted, 16 um of the west      signoff-tile-7
+             crossed y = 1300 um east of the partitions, 178  strip's share was moved east in two steps, and
+             on Metal4 in the band, the rest outside the core the split with the least routing excess was kept
+             or over the tables on Metal5.                    (88 and 224 um).
+F2  minor    The fence allows a register 143 um from the      The plan says that placement checks the distance placement stage; targets check (output
+             northernmost pin, above the 100 um that the 2.5  and stops above 100 um.                          flops, 89.1 um in clean-4)
+             ns output window was sized for.
+F3  minor    The table SRAMs' clock advance (0.91 to 1.11 ns  The plan gives the figures of the kept layout    sign-off slack at both corners; the flow's
+             in a1) misses the 0.1 ns trim aim, and the plan  (1.07 to 1.21 ns) and says that the trim stops   SRAM hold report
+             quoted release 1.0's figures.                    after three rounds without a closer tap.
+F4  minor    The reset tree's spread and slew in the plan     Restated from the kept layout: 13 ps and 0.18    flow's reset-tree report on the final
+             came from release 1.0 (33 ps and 0.16 ns,        ns.                                              database
+             against 0.18 ns in a1).
+F5  minor    The plan gave a table as longer than a partition Corrected: four tables fit beside the stack, and plan (Floorplan)
+             and its channel, but it is 5.8 um shorter.       the search-output gap sets the height.
+F6  minor    The 0.42 um grid makes the pair gaps 5.80 um and The plan quotes the snapped figures and the      plan (Floorplan)
+             the middle gap 79.72 um, and the fence 4,967 um2 fence's 76% use.
+             of rows, not 5,250.
 === ======== ================================================ ================================================ ==========================================

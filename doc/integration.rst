@@ -147,7 +147,10 @@ fabric's at the east end between the partitions and the table column, from
 1828 to 1912 um. That stretch holds 99 pins in 84 um, so the south edge
 places its pins on Metal2 and Metal4, whereas the west and east pins are on
 Metal3. The abstract blocks every layer from Metal1 to TopMetal2 over the
-whole tile, so no chip-level wire may cross it.
+whole tile, so no chip-level wire may cross it. The tile's own wires reach
+to within 0.48 um of the east edge, where some partial-sum and write-data
+nets run in the 10 um margin outside the table column, so a chip-level wire
+along that edge keeps the layer's spacing to the outline.
 
 The table is written from the LEF by ``scripts/handoff_lef.py``, which also
 checks that every pin lies on its side, and ``make handoff-check`` fails if

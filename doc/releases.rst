@@ -7,6 +7,49 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 1.1
+-----------
+
+=========================== ==============================================================
+release commit              the commit that adds this entry
+design signed off           1a78755
+clean sign-off              clean-4: ``make signoff`` in a fresh clone with an empty
+                            ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks) and
+                            ``dedisp_tile`` (31 checks), record included, every project
+                            check passing, 23 minutes
+release bars                release-1.1-part and release-1.1-tile: ``signoff run
+                            --release`` passes at both levels on the layouts of clean-4
+strict antennas             no marker at either level on the GDS of clean-4
+CI                          ci-4: 25 of 25 steps from a clean clone of 1a78755, 11 minutes
+=========================== ==============================================================
+
+The tile's outline went from 2259.84 x 2691.36 um (6.08 mm2) to
+2051.52 x 2509.92 um (5.15 mm2, aspect 1.22), with the RTL, the testbench,
+the constraints and the partition unchanged. What changed:
+
+- Each table SRAM sits beside the partition whose trial bus it feeds, in a
+  column flush with the east edge, and an 80 um gap at mid-height holds the
+  search-output registers and pins. The west strip is 88 um and the east
+  region 224 um, sized by their routing (record area-1).
+- The AHB side of the south edge places pins on Metal2 and Metal4.
+- The grid has 33 TopMetal2 straps for each net, 130 VDD and 120 VSS bumps,
+  and the sign-off file's power sources follow them. Static IR drop at the
+  top is 0.253% on VDD and 0.137% on VSS.
+- The top's worst setup rose from +0.497 to +1.022 ns and its worst hold
+  from +0.079 to +0.100 ns (signoff-tile-7). Flat timing gives +0.961 and
+  +0.077 ns.
+- The targets check holds the tile to 5.2 mm2, and the floorplan check holds
+  each table to its partition and the ``so_*`` pins to the gap, with a failing
+  case of its own.
+- The hand-off views, the integration notes, the long-bus record and the
+  picture are of the new layout.
+
+Open at release 1.1: as at release 1.0.1. In addition, the table SRAMs'
+clock advance spreads over 1.07 to 1.21 ns at the slow corner (1.04 to
+1.08 ns at release 1.0), with table 0 0.11 ns ahead of the aim, because the
+trim found no closer tap. Hold into and out of the tables keeps +0.25 and
++1.36 ns at the fast corner.
+
 Release 1.0.1
 -------------
 

@@ -68,6 +68,13 @@ area-a3                 sign-off, FAIL        +1.022   0      +0.100  0         
                                                                                                             (`area-1`_)
 signoff-tile-7          sign-off, PASS        +1.022   0      +0.100  \-           0     209,654            tile of 5.15 mm2 signed off, recorded
                                                                                                             (`signoff-tile-7`_)
+antenna-strict-2        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level on the new
+                                                                                                            tile's GDS
+clean-4                 make signoff, clean   +1.022   0      +0.100  \-           0     209,654            release 1.1 signed off from an empty
+                                                                                                            build (`clean-4`_)
+ci-4                    CI from a clean clone \-       \-     \-      \-           0     \-                 25 passed, 0 failed in 11 minutes
+release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
+release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -456,6 +463,26 @@ SIGNOFF PASS with 30 checks and the record rewritten: setup +1.022 ns on
 ``so_credit`` at func slow, hold +0.100 ns at func fast, static IR drop
 0.253% on VDD and 0.137% on VSS, 48.6 mW, die 2051.52 x 2509.92 um. The
 partition is that of signoff-part-6, unchanged.
+
+clean-4
+-------
+
+``make signoff`` in a fresh clone at commit 1a78755, with ``build/`` empty,
+in 23 minutes (excerpt in ``runs/clean-4``): ``SIGNOFF PASS dedisp_part: 30
+passed`` and ``SIGNOFF PASS dedisp_tile: 31 passed``, record included, and
+every project check passing, among them the targets check's 5.149 mm2
+against its 5.2 mm2 ceiling, the floorplan check of both levels and flat
+timing (+0.961 ns setup, +0.077 ns hold). The DEF and database of the top
+equal those of signoff-tile-7 (SHA-256 of ``6_final.odb`` 3cfb5392c860), and
+the partition's those of signoff-part-6.
+
+release-1.1
+-----------
+
+``signoff run --release`` on each level, on the layouts and reports of
+clean-4, ends in SIGNOFF PASS at both levels, with nothing open (excerpt in
+``runs/release-1.1``). ``make antenna-strict`` on the same GDS finds no
+marker at either level.
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst

@@ -9,18 +9,20 @@ sequencer with four 256x48 table SRAMs, the final adder and an AHB-Lite register
 port. It places four copies of the hardened partition `dedisp_part`, each with four
 16-channel subband trees and four 512x32 SRAMs.
 
-![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
+![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: both levels signed off; release 1.0.1.** One `make signoff` from a
-clean checkout with an empty `build/` (run clean-3, commit 624dea9) built both
-levels from RTL to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and
-`dedisp_tile` (31 checks), with the project's own checks passing, and
-`signoff run --release` passes at both levels on those layouts. Nothing is on
-the pending list ([tb/pending](tb/pending), whose one row `*` is the locked
-placeholder and names no check). The layout flow times and repairs with the
-sign-off constraint files of both modes at both corners, with sign-off's via
-resistance and RC corners (see [runs/README.rst](runs/README.rst), record
-signoff-tile-5). The releases are listed in [doc/releases.rst](doc/releases.rst).
+**Status: both levels signed off; release 1.1.** The tile is 2051.52 x 2509.92 um
+(5.15 mm2), down from 6.08 mm2 at release 1.0, with each table SRAM beside its
+partition (see [doc/plan.rst](doc/plan.rst), Floorplan, and the record area-1 in
+[runs/README.rst](runs/README.rst)). One `make signoff` from a clean checkout
+with an empty `build/` (run clean-4, commit 1a78755) built both levels from RTL
+to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and `dedisp_tile` (31
+checks), with the project's own checks passing, and `signoff run --release`
+passes at both levels on those layouts. Nothing is on the pending list
+([tb/pending](tb/pending), whose one row `*` is the locked placeholder and names
+no check). The layout flow times and repairs with the sign-off constraint files
+of both modes at both corners, with sign-off's via resistance and RC corners.
+The releases are listed in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -31,31 +33,32 @@ layouts: the flow is deterministic, and their DEFs are equal.
 | target | specification | result | run, commit |
 |---|---|---|---|
 | core clock, partition, OCV 5%, 235 ps | 7.84 ns, func and shift, slow and fast | setup +1.054 ns, hold +0.075 ns | signoff-part-6, 4a65eb0 |
-| core clock, top, same conditions | 7.84 ns, func and shift, slow and fast | setup +0.497 ns, hold +0.079 ns | signoff-tile-6, 4a65eb0 |
-| flat timing across both levels, every endpoint | both modes, slow and fast | setup +0.443 ns (`ch_data[13]`), hold +0.070 ns | flat-timing-1, 39e6713 |
-| search output after the clock edge | within the 5.1 ns budget | flat setup slack +1.162 ns, hold +0.047 ns on `so_*` | bus record on signoff-tile-6's database, 4a65eb0 |
-| throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
-| latency, table read to output | at most 12 cycles | 9 cycles, RTL and final netlist | bench and gatesim of signoff-tile-6, 4a65eb0 |
+| core clock, top, same conditions | 7.84 ns, func and shift, slow and fast | setup +1.022 ns, hold +0.100 ns (release 1.0: +0.497, +0.079) | signoff-tile-7, fa2497d |
+| flat timing across both levels, every endpoint | both modes, slow and fast | setup +0.961 ns (`so_credit`), hold +0.077 ns | clean-4, 1a78755 |
+| search output after the clock edge | within the 5.1 ns budget | flat setup slack +1.493 ns, hold +0.125 ns on `so_*` | bus record on signoff-tile-7's database, fa2497d |
+| throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | bench and gatesim of signoff-tile-7, fa2497d |
+| latency, table read to output | at most 12 cycles | 9 cycles, RTL and final netlist | bench and gatesim of signoff-tile-7, fa2497d |
 | partition size | planned 13,140 cells (limit 26,000) | 13,136 cells | signoff-part-6, 4a65eb0 |
-| top size | planned 4,978 cells (limit 10,000) | 4,963 cells | signoff-tile-6, 4a65eb0 |
+| top size | planned 4,978 cells (limit 10,000) | 4,963 cells | signoff-tile-7, fa2497d |
 | partition outline | at most 1,000,900 um2 | 1719.36 x 582.12 um, 1,000,874 um2 | signoff-part-6, 4a65eb0 |
-| tile outline | at most 6,082,100 um2, aspect 1 to 1.5 | 2259.84 x 2691.36 um, 6,082,043 um2, 1.19 | signoff-tile-6, 4a65eb0 |
+| tile outline, release 1.1 | at most 5,200,000 um2 (locked goal 6,082,100), aspect 1 to 1.5 | 2051.52 x 2509.92 um, 5,149,151 um2, 1.22 | signoff-tile-7, fa2497d |
+| tile outline, release 1.0 | at most 6,082,100 um2, aspect 1 to 1.5 | 2259.84 x 2691.36 um, 6,082,043 um2, 1.19 | signoff-tile-6, 4a65eb0 |
 | partition utilization | start at 62% | 65.3% placed | targets check, 8249d6a |
 | channels between partitions | at most 40 um | 20.16 um | targets and floorplan checks, 8249d6a |
-| routing layers | signals Metal1 to Metal5, power on TopMetal2 | both levels, 0 router markers | signoff-part-6, signoff-tile-6 |
+| routing layers | signals Metal1 to Metal5, power on TopMetal2 | both levels, 0 router markers | signoff-part-6, signoff-tile-7 |
 | static IR drop, partition | at most 1.0% a rail | VDD 0.059%, VSS 0.068% | signoff-part-6, 4a65eb0 |
-| static IR drop, top | at most 1.5% a rail | VDD 0.108%, VSS 0.116% | signoff-tile-6, 4a65eb0 |
-| DRC and LVS | kit's decks, no waiver | both levels pass both | signoff-part-6, signoff-tile-6 |
-| antennas, deck counting only diodes | ratio at most 220 | no marker at either level | antenna-strict-1, 0f1e0a7 |
-| power, sustained workload | (recorded) | 49.6 mW for the tile, 9.42 mW a partition | signoff-tile-6, signoff-part-6 |
-| testbench | every run passes | 8 of 8 runs, RTL, synthesized and final netlists | signoff-tile-6, 4a65eb0 |
-| coverage | 90% of lines and branches | 100% and 100%, both levels | signoff-part-6, signoff-tile-6 |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 17/20, partition 27/30 and 16/20 | clean-2, 253ef6a |
+| static IR drop, top | at most 1.5% a rail | VDD 0.253%, VSS 0.137% (release 1.0: 0.108%, 0.116%) | signoff-tile-7, fa2497d |
+| DRC and LVS | kit's decks, no waiver | both levels pass both | signoff-part-6, signoff-tile-7 |
+| antennas, deck counting only diodes | ratio at most 220 | no marker at either level | antenna-strict-2, fa2497d |
+| power, sustained workload | (recorded) | 48.6 mW for the tile, 9.42 mW a partition | signoff-tile-7, signoff-part-6 |
+| testbench | every run passes | 8 of 8 runs, RTL, synthesized and final netlists | signoff-tile-7, fa2497d |
+| coverage | 90% of lines and branches | 100% and 100%, both levels | signoff-part-6, signoff-tile-7 |
+| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 17/20, partition 27/30 and 16/20 | clean-4, 1a78755 |
 | saturation of `FRAMES_TRUNCATED` (top mutant 14) | reads 0000FFFF and holds it | held through 16 more truncations; the wrapping copy fails | tb_sat and tb_sat_mut, 2595456 |
-| equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-6 |
-| reset into the partitions | balanced, slew within limits | 33 ps between the four pins, slew up to 0.16 ns | flow, final database of signoff-tile-6 |
-| scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-2, 253ef6a |
-| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 29 minutes | clean-3, 624dea9 |
+| equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-7 |
+| reset into the partitions | balanced, slew within limits | 13 ps between the four pins, slew up to 0.18 ns | flow, final database of signoff-tile-7 |
+| scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-4, 1a78755 |
+| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 23 minutes | clean-4, 1a78755 |
 
 ## Using the repository
 
@@ -79,15 +82,17 @@ also the only folder that names them.
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; on this machine its 18 steps
-passed in 9 minutes from a fresh clone with an empty `build/` and an empty `HOME`
-(run ci-2, commit 253ef6a).
+which installs its packages and calls `make ci`; on this machine its 25 steps
+passed in 11 minutes from a fresh clone with an empty `build/` and an empty `HOME`
+(run ci-4, commit 1a78755).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
 (`scripts/reset_x_check.py`), flat timing across both levels
 (`scripts/flat_timing.tcl`), the floorplan and scan targets of both levels
-(`scripts/check_floorplan.py`, `scripts/check_targets.py`), the power sources of
+(`scripts/check_floorplan.py`, `scripts/check_targets.py`), the saturation of `FRAMES_TRUNCATED`
+(`tests/framer_saturation_tb.sv`), the strict antenna deck
+(`scripts/strict_antenna.py`), the power sources of
 the top's sign-off file against the built grid (`scripts/power_sources.py`), the
 long-bus record (`scripts/bus_record.tcl`), the hand-off views' load test
 (`make handoff-check`), the landing check of
