@@ -11,7 +11,7 @@ Release 1.1
 -----------
 
 =========================== ==============================================================
-release commit              the commit that adds this entry
+release commit              6a8f970
 design signed off           1a78755
 clean sign-off              clean-4: ``make signoff`` in a fresh clone with an empty
                             ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks) and

@@ -115,4 +115,5 @@ Each release is named by its commit on the main branch. The release record,
 the design that was signed off, what changed since the last release, the runs that
 sign it off and what is still open. Release 1.0 is commit d6350f4, with the design
 of commit 253ef6a. Release 1.0.1 is commit f3db7cd, with the design of commit
-624dea9.
+624dea9. Release 1.1, the tile of 5.15 mm2, is commit 6a8f970, with the design
+of commit 1a78755.
