@@ -27,8 +27,9 @@ The releases are listed in [doc/releases.rst](doc/releases.rst).
 ## Targets and results
 
 Figures name the run (see [runs/README.rst](runs/README.rst)) and the commit they
-were made at. Runs clean-2, signoff-part-6 and signoff-tile-6 are of the same
-layouts: the flow is deterministic, and their DEFs are equal.
+were made at. The flow is deterministic: runs signoff-tile-7 and clean-4 are of
+the same top layout, and signoff-part-6, clean-2, clean-3 and clean-4 of the same
+partition, with equal DEFs.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
