@@ -14,7 +14,7 @@ export PDK_ROOT FLOW_HOME
 include flow/flow.mk
 include tools/synth.mk
 -include tools/sim.mk
--include tools/eqcheck.mk
+-include tools/equiv.mk
 -include tools/checks.mk
 
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
