@@ -27,3 +27,18 @@ $(BUILD)/tile/synth.v: $(BUILD)/tile/synth.stamp
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl tile $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep FLOW-040 $(@D)/synth.log
+
+# ECO 1: the patched copy of the tile's RTL, with the release's script and settings, run from the
+# copy's folder so that the script finds the patched sources where it finds the released ones
+$(BUILD)/eco/synth.stamp: $(BUILD)/eco/src/design.json FORCE
+	$(call update_stamp,tools/synth.tcl $(BUILD)/eco/src/copy.stamp $(wildcard constraints/dedisp_tile.*.sdc),$(SYNTH_THREADS))
+
+$(BUILD)/eco/synth.v: $(BUILD)/eco/synth.stamp
+	rm -rf $(@D)/stages
+	ln -sfn $(abspath constraints) $(BUILD)/eco/src/constraints
+	cd $(BUILD)/eco/src && gatesyn $(abspath tools/synth.tcl) tile $(abspath $(@D)) $(SYNTH_THREADS) \
+	  > $(abspath $(@D))/synth.log 2>&1 || (tail -20 $(abspath $(@D))/synth.log; false)
+	grep FLOW-040 $(@D)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(BUILD)/eco/synth.v
