@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Design description of the ECO: the release's, with the RTL, bench and model taken from the patched copies."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+COPIED = ("rtl/", "tb/", "model/")
+
+# the patched bench's own run of the credit check
+ECO_RUNS = ["+test=credit_check"]
+
+
+def moved(path, folder):
+    if path.startswith(COPIED):
+        return f"{folder}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", type=Path)
+    parser.add_argument("folder", help="folder of the patched copies, from the project's root")
+    args = parser.parse_args()
+
+    design = json.loads(args.design.read_text())
+    folder = args.folder.rstrip("/")
+    design["files"] = [moved(path, folder) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path, folder) for path in bench["files"]]
+    bench["inc"] = [moved(path, folder) for path in bench["inc"]]
+    design["model"] = moved(design["model"], folder)
+    bench["plusargs"] = bench["plusargs"] + ECO_RUNS
+
+    for path in design["files"] + bench["files"] + [design["model"]]:
+        if not Path(path).is_file():
+            sys.exit(f"eco_design: {path} is missing")
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
