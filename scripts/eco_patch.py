@@ -411,13 +411,28 @@ def main():
                 continue
             if name is not None and old.instances[name][0].startswith("sg13g2_antenna"):
                 continue
-            index.setdefault(values[net], net)
+            index.setdefault(values[net], []).append(net)
         return index
 
     new_cells = []
     new_nets = []
     counter = {"cell": 0, "net": 0}
     added_names = {key: new_sim.flops[key] for key in added}
+
+    # An old net takes new loads up to the fanout limit. Where no equal net has room, a logic
+    # net is built afresh from its gate; a register's or port's net takes the load all the same,
+    # and the layout stage buffers it.
+    extra_loads = defaultdict(int)
+
+    def with_room(nets, dry):
+        for candidate in nets:
+            existing = sum(1 for load in old.loads.get(candidate, [])
+                           if not old.instances[load[0]][0].startswith("sg13g2_antenna"))
+            if candidate in old.inputs or existing + extra_loads[candidate] < args.fanout:
+                if not dry:
+                    extra_loads[candidate] += 1
+                return candidate
+        return None
 
     def build(net, by_value, mapped, cells, dry=False):
         if net in mapped:
@@ -426,15 +441,21 @@ def main():
         if driver is not None and new.kind(driver[0]) == "flop" and register_key(driver[0]) in added:
             mapped[net] = ("new", register_key(driver[0]))
             return mapped[net]
+        # Each load asks for an old net with room of its own, so equal nets share the new loads.
         value = new_sim.value(net)
-        if value in by_value:
-            mapped[net] = ("old", by_value[value])
-            return mapped[net]
-        if value ^ MASK in by_value:
+        logic = driver is not None and new.kind(driver[0]) == "logic"
+        reused = with_room(by_value.get(value, []), dry)
+        if reused:
+            return ("old", reused)
+        if by_value.get(value) and not logic:
+            if not dry:
+                extra_loads[by_value[value][0]] += 1
+            return ("old", by_value[value][0])
+        reused = with_room(by_value.get(value ^ MASK, []), dry)
+        if reused:
             counter["net"] += 1
             output = f"{PREFIX}_net_{counter['net']}"
-            cells.append({"master": "sg13g2_inv_1", "pins": {"A": ("old", by_value[value ^ MASK]),
-                                                              "Y": ("new", output)}})
+            cells.append({"master": "sg13g2_inv_1", "pins": {"A": ("old", reused), "Y": ("new", output)}})
             mapped[net] = ("new", output)
             return mapped[net]
         if driver is None or new.kind(driver[0]) != "logic":
@@ -669,6 +690,15 @@ def main():
     if failures:
         raise PatchError(f"the patched netlist differs from the new one at {len(failures)} points: {failures[:8]}")
 
+    # nets over the fanout limit, for the layout stage to buffer
+    def over(netlist):
+        return {net for net, loads in netlist.loads.items()
+                if sum(1 for load in loads if not netlist.instances[load[0]][0].startswith("sg13g2_antenna"))
+                > args.fanout and not net.startswith("clknet") and net not in netlist.inputs}
+    crowded = sorted(over(patched) - over(old))
+    for net in crowded:
+        print(f"eco_patch: net {net} is over the fanout limit")
+
     summary = {
         "changed_registers": changed,
         "added_registers": added,
@@ -680,6 +710,7 @@ def main():
         "chain": {"after": anchor, "before": successor_pin[0]},
         "clock": {"leaf": clock_leaf, "parent": clock_parent, "new_leaf": new_leaf},
         "checked_points": len(new_sim.flops) + len(new.outputs),
+        "over_fanout": crowded,
     }
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     write_tcl(args.tcl, new_cells, flops, reconnect + [chain_reconnect], removed + diodes, removed_nets,

@@ -11,8 +11,18 @@ gds = "build/eco/layout/6_final.gds"
 
 # Everything of release 1.1's routed top stays but the ECO's own cells.
 [frozen]
-start = "build/tile/6_final.odb"
+start = "build/tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_03645_", "_05524_", "eco1_clkbuf_leaf",
+  "u_sequencer.credit_depth[0]$_DFFE_PP0P_", "u_sequencer.credit_depth[1]$_DFFE_PP0P_",
+  "u_sequencer.credit_depth[2]$_DFFE_PP0P_", "u_sequencer.credit_depth[3]$_DFFE_PP0P_",
+  "u_sequencer.credit_depth[4]$_DFFE_PP0P_", "u_sequencer.credit_depth[5]$_DFFE_PP0P_",
+  "u_sequencer.credit_depth[6]$_DFFE_PP0P_", "u_sequencer.credit_depth[7]$_DFFE_PP0P_",
+  "u_sequencer.credit_error$_DFFE_PP0P_"]
+reason = """the ECO removes two gates of the STATUS read mux that lost their loads (_03645_, _05524_), and
+adds the depth and CREDIT_ERROR flip-flops to the clock tree: one on the count's leaf net, which has
+room for one more under the fanout limit of 8, and eight on a new leaf buffer beside it on the
+same parent net (eco1_clkbuf_leaf)"""
 
 # ECO targets: about 40 cells (nine flip-flops, an 8-bit compare, the count's new condition and
 # the STATUS bit), with twice that as the bound
