@@ -34,7 +34,7 @@ eq_comma := ,
 eq_space := $(subst x, ,x)
 eq_list = [$(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(foreach item,$(1),'$(item)')))]
 
-# $(call equiv,LEVEL,TOP,FLOW_FOLDER,SYNTH_NETLIST,LIBRARIES,CLOCKS,REFERENCE_OPTIONS,NETLIST)
+# $(call equiv,LEVEL,TOP,FLOW_FOLDER,SYNTH_NETLIST,LIBRARIES,CLOCKS,REFERENCE_OPTIONS,NETLIST[,RTL_LIST])
 #
 # The last netlist is that of the furthest stage whose product (its .v, else its
 # .odb) is newer than the stage before it, so that the leftovers of an earlier,
@@ -44,6 +44,9 @@ eq_list = [$(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(foreach item,$(1
 # folder, so it runs in the resolved folder with every input one folder below.
 # The scan outputs are taken off both sides because the RTL ties them low and
 # the chains are stitched in the layout.
+#
+# The RTL is rtl/LEVEL.f, or else RTL_LIST, whose paths start from the folder above
+# its own, as those of rtl/LEVEL.f start from the project's root.
 define equiv
 	@mkdir -p $(EQ_DIR)/$(1)
 	@set -e; \
@@ -82,7 +85,8 @@ define equiv
 	\
 	$(GATESYN) ref --top $(2) $(foreach lib,$(5),--lib $(realpath $(lib))) $(7) --remove-port scan_out \
 	  --threads $(EQ_THREADS) -o $$work/in/ref.v --findings $$work/in/findings.txt \
-	  $$(cat rtl/$(1).f) >> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  $(if $(9),$$(awk -v root=$$(realpath $(dir $(9))..) 'NF { print root "/" $$1 }' $(9)),$$(cat rtl/$(1).f)) \
+	  >> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	\
 	perl -0p -e 's/^(module\s+$(2)\b[^;]*?)(?:\s*,\s*scan_out\b|\bscan_out\b\s*,\s*)/$$1/m;' \
 	  -e 's/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?scan_out\s*;)/$$1wire$$2/m' $$net > $$work/in/net.v; \
