@@ -16,13 +16,31 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/eco_checks.mk
 
+.PHONY: eco eco-model eco-config eco-layout-check eco-checks
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
   check-power-sources signoff ci clean
 
 # Reference model
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Release 1.2: the ECO on the routed top of release 1.1 (flow/eco.mk)
+eco: $(BUILD)/eco/layout/6_final.gds
+
+eco-model: $(BUILD)/eco/src/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(BUILD)/eco/src/model
+
+eco-config:
+	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile.toml signoff/dedisp_tile_eco1.toml
+
+eco-layout-check: $(BUILD)/eco/layout/layout_check.txt
+	$(PYTHON) scripts/pending_gate.py dedisp_tile-eco1 $<
+
+# The project's own checks on the ECO: its netlist and database, and the credit check's own run
+eco-checks: eco-config eco-model eco-patch-refuses eco-layout-check check-eco-scan check-eco-reset check-eco-reset-refuses \
+  check-eco-flat check-credit-eco check-credit-release equiv-eco
 
 # Testbench on the RTL, as sign-off runs it
 bench:
@@ -80,11 +98,14 @@ power-sources: $(BUILD)/tile/ir.done
 check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
-# Every level from a clean checkout, then the whole sign-off
-signoff: handoff
+# Every level from a clean checkout, then the whole sign-off: the partition, the top of release
+# 1.1 and its ECO of release 1.2
+signoff: handoff eco
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
+	$(SIGNOFF) run signoff/dedisp_tile_eco1.toml --out $(BUILD)/signoff/dedisp_tile_eco1
 	$(MAKE) checks
+	$(MAKE) eco-checks
 
 ci:
 	bash scripts/ci.sh

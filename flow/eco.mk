@@ -31,12 +31,22 @@ ECO_ANCHOR := u_sequencer.credits[0]
 SIGNOFF_LIB_DIR := $(PLATFORM_DIR)/lib
 ECO_MACRO_LEFS := $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(PART)/dedisp_part.lef $(PART_SRAM_LEFS)
 
+ECO_PATCH_INPUTS = --routed $(TILE)/6_final.v --def $(TILE)/6_final.def --synth $(ECO)/synth.v \
+  --liberty $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(ECO_MACRO_LEFS) --anchor '$(ECO_ANCHOR)'
+
 $(ECO_PATCH)/edits.tcl: $(ECO)/synth.v $(TILE)/6_final.v $(TILE)/6_final.def $(REPO_DIR)/scripts/eco_patch.py \
   $(REPO_DIR)/scripts/scan_shift.py
 	mkdir -p $(@D)
-	$(PYTHON) $(REPO_DIR)/scripts/eco_patch.py --routed $(TILE)/6_final.v --def $(TILE)/6_final.def --synth $(ECO)/synth.v \
-	  --liberty $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(ECO_MACRO_LEFS) --anchor '$(ECO_ANCHOR)' \
-	  --tcl $@ --summary $(@D)/summary.json | tee $(@D)/patch.log
+	$(PYTHON) $(REPO_DIR)/scripts/eco_patch.py $(ECO_PATCH_INPUTS) --tcl $@ --summary $(@D)/summary.json \
+	  > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; rm -f $@; exit 1; }
+	cat $(@D)/patch.log
+
+# The patch left without the STATUS bit's cone must fail its own comparison, on that register.
+eco-patch-refuses: $(ECO)/synth.v $(TILE)/6_final.v $(TILE)/6_final.def
+	mkdir -p $(ECO)/refuses
+	! $(PYTHON) $(REPO_DIR)/scripts/eco_patch.py $(ECO_PATCH_INPUTS) --leave 'u_command.response[2]' \
+	  --tcl $(ECO)/refuses/edits.tcl --summary $(ECO)/refuses/summary.json > $(ECO)/refuses/patch.log 2>&1
+	grep -F "differs from the new one at 1 points: ['register u_command.response[2]']" $(ECO)/refuses/patch.log
 
 # The layout stage times with sign-off's Liberty and extraction rules.
 ECO_LIBS = $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_$(1).lib $(SIGNOFF_LIB_DIR)/$(TABLE_SRAM)_$(2).lib $(PART)/dedisp_part_$(3).lib
@@ -61,6 +71,6 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.stamp
 	$(call stage,$(FLOW_DIR)/eco/eco1.tcl,eco1)
 $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
 
-.PHONY: eco-patch eco-layout
+.PHONY: eco-patch eco-patch-refuses eco-layout
 eco-patch: $(ECO_PATCH)/edits.tcl
 eco-layout: $(ECO_LAYOUT)/6_final.odb

@@ -268,6 +268,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of every macro, for its pin directions")
     parser.add_argument("--anchor", required=True, help="changed register beside which new ones go")
     parser.add_argument("--fanout", type=int, default=8, help="fanout limit of every net")
+    parser.add_argument("--leave", default=None,
+                        help="a changed register to leave unpatched, to see the final comparison fail")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
     args = parser.parse_args()
@@ -525,7 +527,7 @@ def main():
                     except PatchError:
                         continue
                     cost = len(trial_cells) + (1 if inverted else 0)
-                    score = (-len(fixes), cost)
+                    score = (-len(fixes), cost, len(cone))
                     if best is None or score < best[0]:
                         best = (score, net, candidate, inverted, fixes, cone)
         if best is None:
@@ -541,10 +543,10 @@ def main():
         value = new_sim.value(candidate) ^ (MASK if inverted else 0)
         values.update(evaluate(cone, net, value))
         values[net] = value
-        substitutions.append((net, target))
+        substitutions.append((net, target, fixes))
         remaining -= set(fixes)
         print(f"eco_patch: loads of {net} move to a copy of {candidate}{' inverted' if inverted else ''}, "
-              f"{len(fixes)} registers fixed at {score[1]} cells")
+              f"{len(fixes)} registers fixed at {score[1]} cells, {len(cone)} gates from the registers")
 
     # registers left, and new ones, get their whole cone, reusing equal nets
     final_index = value_index(set())
@@ -560,8 +562,10 @@ def main():
                 new_nets.append(target[1])
 
     # the routed netlist's side: moved loads and new D connections, then gates left without loads
-    reconnect = [(old_sim.flops[key], "D", d_nets[key]) for key in sorted(remaining)]
-    for net, target in substitutions:
+    reconnect = [(old_sim.flops[key], "D", d_nets[key]) for key in sorted(remaining) if key != args.leave]
+    for net, target, fixes in substitutions:
+        if args.leave in fixes:
+            continue
         for name, pin in old.loads.get(net, []):
             if pin in NON_FUNCTIONAL_PINS or old.instances[name][0].startswith("sg13g2_antenna"):
                 continue
@@ -834,13 +838,16 @@ def write_tcl(path, new_cells, flops, reconnect, removed, removed_nets, location
             if target[0] == "old":
                 if pin in ("CLK", "RESET_B", "SCE"):
                     continue
+                # a macro's origin says little about where its pin is
                 driver = old.driver.get(target[1], (None,))[0]
-                if driver in locations:
+                if driver in locations and old.kind(driver) != "macro":
                     points.append(locations[driver])
             else:
+                # A new flip-flop does not pull logic towards it: its paths start a whole cycle early.
                 points.extend(old_loads[target[1]])
                 joined.extend(index for index, other in enumerate(cells) if other is not cell
-                              and target in other["pins"].values())
+                              and target in other["pins"].values()
+                              and ("register" in cell or "register" not in other))
         fixed_points.append(points)
         neighbours.append(joined)
     positions = [median(points) if points else anchor_location for points in fixed_points]
