@@ -18,7 +18,7 @@ include tools/synth.mk
 -include tools/checks.mk
 -include tools/eco_checks.mk
 
-.PHONY: eco eco-model eco-config eco-layout-check eco-checks
+.PHONY: eco eco-model eco-config eco-handoff eco-layout-check eco-checks
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
   check-power-sources signoff ci clean
 
@@ -31,6 +31,12 @@ eco: $(BUILD)/eco/layout/6_final.gds
 
 eco-model: $(BUILD)/eco/src/design.json
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(BUILD)/eco/src/model
+
+# Hand-off views of release 1.2, from the ECO's database with the release's rules
+ECO_HANDOFF = TILE=$(BUILD)/eco/layout HANDOFF=$(BUILD)/eco/handoff HANDOFF_WORK=$(BUILD)/eco/handoff_work
+
+eco-handoff: eco abstract
+	$(MAKE) handoff-views handoff-sdc handoff-check $(ECO_HANDOFF)
 
 eco-config:
 	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile.toml signoff/dedisp_tile_eco1.toml
@@ -100,7 +106,7 @@ check-power-sources: $(BUILD)/tile/ir.done
 
 # Every level from a clean checkout, then the whole sign-off: the partition, the top of release
 # 1.1 and its ECO of release 1.2
-signoff: handoff eco
+signoff: handoff eco-handoff
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
 	$(SIGNOFF) run signoff/dedisp_tile_eco1.toml --out $(BUILD)/signoff/dedisp_tile_eco1
