@@ -179,3 +179,51 @@ check-framer-saturation-refuses:
 	  echo "FRAMER SATURATION REFUSES: $(notdir $(FRAMER_PATCH)) fails the run, log $$log"; \
 	else echo "FRAMER SATURATION ACCEPTED: $(notdir $(FRAMER_PATCH)) was not caught, status $$status, log $$log"; \
 	  exit 1; fi
+
+# The ECO's credit check: its bench's credit_check run on release 1.1's RTL, where it must fail on
+# CREDIT_ERROR or the credit count, and on the ECO's RTL, where it must pass. The build follows
+# sign-off's bench build, with the bench's own clock gate model standing in for the kit's cell.
+CREDIT_SRC ?= $(BUILD)/eco/src
+CREDIT_PERIOD_NS ?= 7.84
+CREDIT_TIMEOUT ?= 300
+CREDIT_MODELS = $(CREDIT_SRC)/tb/models/sg13g2_slgcp_1.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CREDIT_BENCH = $(CREDIT_SRC)/tb/dedisp_tile_tb_pkg.sv $(CREDIT_SRC)/tb/dedisp_tile_tb.sv
+
+.PHONY: check-credit-release check-credit-eco
+
+# $(call credit_run,RTL,OUT) leaves build.log, simulation.log and status in OUT
+define credit_run
+	rm -rf $(2)
+	mkdir -p $(2)
+	sed 's|^rtl/|$(abspath $(1))/|' $(1)/tile.f > $(2)/rtl.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --Mdir $(2)/obj --top-module dedisp_tile_tb -o bench \
+	  $(CREDIT_MODELS) -f $(2)/rtl.f $(CREDIT_BENCH) > $(2)/build.log 2>&1 \
+	  || { tail -n 20 $(2)/build.log; echo "CREDIT CHECK ERROR: the bench did not build on $(1), log $(2)/build.log"; exit 1; }
+	timeout $(CREDIT_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=credit_check +period_ns=$(CREDIT_PERIOD_NS) \
+	  > $(2)/simulation.log 2>&1; echo $$? > $(2)/status
+	@grep '^BENCH' $(2)/simulation.log | head -n 12
+endef
+
+# A build error, a crash or a time-out is no refusal: the run must end in BENCH FAIL with a
+# failed check of CREDIT_ERROR or of the count.
+check-credit-release: $(CREDIT_SRC)/design.json
+	$(call credit_run,rtl,$(CHECKS)/credit_release)
+	@log=$(CHECKS)/credit_release/simulation.log; status=$$(cat $(CHECKS)/credit_release/status); \
+	last=$$(grep -v '^- ' $$log | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
+	if [ "$$status" = 0 ] && [ "$$last" = "BENCH FAIL" ] && ! grep -q '^%Error' $$log && \
+	  grep -q '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log; then \
+	  echo "CREDIT CHECK REFUSES: release 1.1 fails credit_check, $$(grep -c '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log) credit errors, log $$log"; \
+	else echo "CREDIT CHECK ACCEPTED: release 1.1 was not refused by credit_check, status $$status, last line '$$last', log $$log"; \
+	  exit 1; fi
+
+check-credit-eco: $(CREDIT_SRC)/design.json
+	$(call credit_run,$(CREDIT_SRC)/rtl,$(CHECKS)/credit_eco)
+	@log=$(CHECKS)/credit_eco/simulation.log; status=$$(cat $(CHECKS)/credit_eco/status); \
+	last=$$(grep -v '^- ' $$log | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
+	if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^BENCH ERROR\|^%Error' $$log; then \
+	  echo "CREDIT CHECK PASS: the ECO's RTL, log $$log"; \
+	else tail -n 5 $$log; echo "CREDIT CHECK FAIL: the ECO's RTL, status $$status, log $$log"; exit 1; fi

@@ -30,8 +30,11 @@ $(BUILD)/tile/synth.v: $(BUILD)/tile/synth.stamp
 
 # ECO 1: the patched copy of the tile's RTL, with the release's script and settings, run from the
 # copy's folder so that the script finds the patched sources where it finds the released ones
+# The patched RTL follows from the released sources and the RTL patch alone, so a bench or model
+# patch leaves the netlist and the ECO's layout as they are.
 $(BUILD)/eco/synth.stamp: $(BUILD)/eco/src/design.json FORCE
-	$(call update_stamp,tools/synth.tcl $(BUILD)/eco/src/copy.stamp $(wildcard constraints/dedisp_tile.*.sdc),$(SYNTH_THREADS))
+	$(call update_stamp,tools/synth.tcl eco/rtl.patch rtl/tile.f $(TILE_SOURCES) \
+	  $(wildcard constraints/dedisp_tile.*.sdc),$(SYNTH_THREADS))
 
 $(BUILD)/eco/synth.v: $(BUILD)/eco/synth.stamp
 	rm -rf $(@D)/stages
