@@ -109,3 +109,50 @@ F6  minor    The 0.42 um grid makes the pair gaps 5.80 um and The plan quotes th
              the middle gap 79.72 um, and the fence 4,967 um2 fence's 76% use.
              of rows, not 5,250.
 === ======== ================================================ ================================================ ==========================================
+
+Review of the credit check
+--------------------------
+
+The credit check of release 1.2 (the depth, dropped pulses and
+``CREDIT_ERROR``) was reviewed against the requirements and the plan, with
+the change to the interface and its RTL. The reviewer worked the count and
+depth cycle by cycle against table reads, holes, frame starts, both resets,
+depths of 0 and 255, and the STATUS read across the register port. The
+cases that held include a pulse and a read meeting at one edge of the count,
+the count never passing the depth (so the old saturation at 255 is never
+reached), a later ``CREDITS`` write, a fabric reset in mid-frame, and the
+unchanged credit loop, latency, ports and pins.
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+C1  serious  The interface claimed that the engine never      Claim removed. The interface says that the       ``credit_check``: pulses below the depth
+             receives more beats than it has entries. With D  check sees only a return that meets a full       at N = 3 and N = 0 and in a burst against
+             = 8 and 5 beats outstanding, a false pulse at    count, and that a false pulse below the depth is reads are taken, and the bit stays 0; the
+             N = 3 is taken, the engine gets a ninth beat,    taken like a genuine one.                        model's tests of the same rows
+             and the bit stays 0.
+C2  minor    A core reset while the engine holds beats makes  A table row gives the outcome (dropped, bit      ``credit_check``: a pulse after a core
+             their credits return to a full count after the   set), and the interface advises resetting the    reset, at the depth, which the ports cannot
+             new configuration, which sets the bit with no    engine with the core or draining it first.       tell from a stale return
+             engine fault.
+C3  minor    The STATUS read against the edge that sets the   The rule is given at the ports: a read accepted  ``credit_check``: STATUS read in the first
+             bit was defined by an internal answer edge, so   after edge e+1 reads 1, one answered before it   cycle after each reset and after each
+             a bench could expect 1 where 0 is correct.       reads 0, and either value may come between.      extra pulse; the bench accepts either value
+                                                                                                               only inside the open window
+C4  minor    With a depth of 0 the text said that no frame    Corrected: no trial is read, and a frame stays   ``credit_check``: depth 0, pulses at c and
+             passes its first trial, but none is read, and    active until its truncation.                     c+6 set the bit and the frame after the
+             ``FRAME_ACTIVE`` stays high for up to two                                                         warm-up reads nothing
+             blocks.
+C5  minor    Table wording: the row of edge c was named the   Rows renamed and completed; ``CREDITS`` is       interface (Credits, Register port)
+             first edge after it, the row before the          described as the depth that the core takes, and
+             configuration gave N(e+1) only for e = c-1, and  the edited paragraphs are rewrapped.
+             ``CREDITS`` was still called the engine's
+             depth.
+=== ======== ================================================ ================================================ ==========================================
+
+Writing the testbench from the corrected interface showed two more points,
+which were added to the interface: edge c is not seen at the ports (the
+bench finds it from the first pulse after a reset that sets the bit), and the
+read at c+2 in the row of the configuration edge cannot occur, because no
+block is pending at c after a core reset. That sub-case is covered by the
+reference model's tests only.

@@ -73,6 +73,14 @@ antenna-strict-2        strict antenna deck   \-       \-     \-      \-        
 clean-4                 make signoff, clean   +1.022   0      +0.100  \-           0     209,654            release 1.1 signed off from an empty
                                                                                                             build (`clean-4`_)
 ci-4                    CI from a clean clone \-       \-     \-      \-           0     \-                 25 passed, 0 failed in 11 minutes
+eco1_a                  sign-off, FAIL        +1.022   0      +0.101  \-           0     210,761            ECO of 67 cells: a reused net at fanout
+                                                                                                            18, frozen start unreadable, shift
+                                                                                                            setup +1.114 (`eco-1`_)
+eco1_d                  sign-off, FAIL        +1.022   0      +0.100  \-           0     210,782            ECO of 70 cells passes all but the
+                                                                                                            record (`eco-1`_)
+signoff-eco-1           sign-off, PASS        +1.022   0      +0.100  \-           0     210,782            release 1.2's ECO signed off, recorded
+                                                                                                            (`eco-1`_)
+antenna-eco             strict antenna deck   \-       \-     \-      \-           0     \-                 no marker on the ECO's GDS
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
@@ -486,4 +494,5 @@ marker at either level.
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst
+.. _eco-1: eco-1.rst
 .. _antenna-strict-1: antenna-strict-1.rst
