@@ -308,3 +308,55 @@ synchronizer is low. On the RTL, 175 runs from random starts (seven runs,
 seeds 1 to 25) then pass, and the top's gatesim check passes all 16 items
 (run try_gates). The resets run with the test-mode check also passes in the
 four-state simulation of ``tools/sim.mk``.
+
+Release 1.2: the credit check
+-----------------------------
+
+The credit check is made as an ECO, so the released bench stays as it is and
+``eco/tb.patch`` patches a copy under ``build/eco/src``. In that copy the
+bench's model keeps the depth, drops a pulse that meets a full count and sets
+``CREDIT_ERROR`` as the interface's table says, and the STATUS check takes
+bit 2 from the model. ``eco/model.patch`` does the same for the reference
+model, with a test for each row of the table (45 tests pass in the copy).
+The ECO's design description adds one run:
+
+=========================== ====================================================== ==================================================
+run                         stimulus                                               checked beyond every beat and AHB answer
+=========================== ====================================================== ==================================================
+``credit_check``            the engine off and every pulse placed by the run: a    the edges of the trial reads that follow each
+                            sweep of one pulse after the core reset to find edge   case, worked out from the cycle rules, and STATUS
+                            c, then one extra pulse in each case of the table      bit 2 before and after; the bit cleared by an
+                            (below the depth, at the depth with and without a      idle and two mid-frame core resets and by both
+                            read at e+2, before and at c, after a ``CREDITS``      resets together, kept by fabric resets idle and
+                            write of 9 over a depth of 4, depths of 0 and 255),    in mid-frame, with STATUS read in the first
+                            core and fabric resets                                 ``hclk`` cycle after each reset
+=========================== ====================================================== ==================================================
+
+The workload run now also ends with a STATUS read that must show bit 2 low.
+The row of the table for a credit returned after a core reset is the same as
+"at the depth" at the ports, and is covered by the pulse after the core
+reset. The read at c+2 in the row of the configuration edge cannot occur
+through the ports and is covered by the model's tests only.
+
+On the ECO's configuration (run signoff-eco-1) all nine runs pass on the
+patched RTL, the synthesized netlist and the final netlist, in 5.5 s of
+simulation. Coverage is 100% of lines and branches, and mutants are 29 of 30
+and 17 of 20, the same survivors as release 1.1 (14, 97, 107 and 110, above).
+Both mutants drawn in the new logic were caught, and with two further draws
+(seeds 2 and 3, outside the runs table) every mutant in the new logic was
+caught by ``credit_check`` alone.
+
+``make check-credit-release`` builds the patched bench against release 1.1's
+RTL and runs ``credit_check``. It passes only when the run ends in BENCH FAIL
+with failed checks of ``CREDIT_ERROR`` or of the count, so a build error, a
+crash or a time-out is not taken for the expected failure. ``make
+check-credit-eco`` runs the same build on the ECO's RTL, where the run must
+pass.
+
+Known weaknesses of the run: edge c is not seen at the ports, so the run finds
+it by a sweep and assumes that the distance from the reset's release to c
+repeats from one reset to the next, which holds in these zero-delay runs. A
+design that ignored pulses exactly at c would look at the ports like one
+whose configuration arrives an edge later. A STATUS read that overlaps the
+edge that sets the bit accepts either value, as the interface allows. The run
+needs three warm-ups of 30 blocks and simulates about 0.48 ms.
