@@ -140,6 +140,13 @@ one cycle later, and a read may use it three edges after that. The loop is
 so ``CREDITS`` must be 7 or more for full rate. The default is 8, one above
 the loop.
 
+From release 1.2 the sequencer also keeps the depth, the ``CREDITS`` value of
+the first configuration after a core reset, and drops a pulse that would
+raise the count above it, setting ``CREDIT_ERROR`` in STATUS. The check is an
+8-bit compare of the count with the depth in front of the count's increment,
+so the loop keeps its 14 cycles. It was made as an ECO on the routed top of
+release 1.1 (record eco-1), and the design review's rows C1 to C5 cover it.
+
 Clocks, resets and modes
 ------------------------
 
