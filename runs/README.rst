@@ -81,6 +81,10 @@ eco1_d                  sign-off, FAIL        +1.022   0      +0.100  \-        
 signoff-eco-1           sign-off, PASS        +1.022   0      +0.100  \-           0     210,782            release 1.2's ECO signed off, recorded
                                                                                                             (`eco-1`_)
 antenna-eco             strict antenna deck   \-       \-     \-      \-           0     \-                 no marker on the ECO's GDS
+clean-5                 make signoff, clean   +1.022   0      +0.100  \-           0     210,782            partition, top and ECO signed off from an
+                                                                                                            empty build, 32 minutes (`clean-5`_)
+ci-5                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 19 minutes, the
+                                                                                                            ECO's steps included
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
@@ -491,6 +495,18 @@ release-1.1
 clean-4, ends in SIGNOFF PASS at both levels, with nothing open (excerpt in
 ``runs/release-1.1``). ``make antenna-strict`` on the same GDS finds no
 marker at either level.
+
+clean-5
+-------
+
+``make signoff`` in a fresh clone at commit 59e288b, with ``build/`` empty,
+in 32 minutes (excerpt in ``runs/clean-5``): ``SIGNOFF PASS dedisp_part: 30
+passed``, ``SIGNOFF PASS dedisp_tile: 31 passed`` and ``SIGNOFF PASS
+dedisp_tile-eco1: 32 passed``, records included, then every project check and
+every check of the ECO (its patch and the patch that must fail, landing
+gate, model, credit check on both RTLs, scan shift, reset, flat timing,
+equivalence and hand-off views). The DEFs of the top and of the ECO equal
+those of signoff-tile-7 and signoff-eco-1.
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst

@@ -11,18 +11,22 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: both levels signed off; release 1.1.** The tile is 2051.52 x 2509.92 um
-(5.15 mm2), down from 6.08 mm2 at release 1.0, with each table SRAM beside its
-partition (see [doc/plan.rst](doc/plan.rst), Floorplan, and the record area-1 in
-[runs/README.rst](runs/README.rst)). One `make signoff` from a clean checkout
-with an empty `build/` (run clean-4, commit 1a78755) built both levels from RTL
-to GDS and gave SIGNOFF PASS for `dedisp_part` (30 checks) and `dedisp_tile` (31
-checks), with the project's own checks passing, and `signoff run --release`
-passes at both levels on those layouts. Nothing is on the pending list
-([tb/pending](tb/pending), whose one row `*` is the locked placeholder and names
-no check). The layout flow times and repairs with the sign-off constraint files
-of both modes at both corners, with sign-off's via resistance and RC corners.
-The releases are listed in [doc/releases.rst](doc/releases.rst).
+**Status: signed off; release 1.2.** Release 1.2 adds the search engine's
+credit check (a depth, dropped excess credits and `CREDIT_ERROR` in STATUS, see
+[doc/interface.rst](doc/interface.rst), Credits) to the routed top of release 1.1
+by a functional ECO: the released RTL, constraints and layout scripts are
+unchanged, the RTL, bench and model changes are patches in [eco/](eco), and the
+ECO is a scripted stage on release 1.1's routed database
+([runs/eco-1.rst](runs/eco-1.rst)). One `make signoff` from a clean checkout with
+an empty `build/` (run clean-5, commit 59e288b, 32 minutes) built both levels from
+RTL to GDS, ran the ECO, and gave SIGNOFF PASS for `dedisp_part` (30 checks),
+`dedisp_tile` (31 checks, release 1.1) and `dedisp_tile-eco1` (32 checks, release
+1.2), with the project's own checks passing. The tile is 2051.52 x 2509.92 um
+(5.15 mm2). Nothing is on the pending list ([tb/pending](tb/pending), whose one
+row `*` is the locked placeholder and names no check). The layout flow times and
+repairs with the sign-off constraint files of both modes at both corners, with
+sign-off's via resistance and RC corners. The releases are listed in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -59,7 +63,11 @@ partition, with equal DEFs.
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-7 |
 | reset into the partitions | balanced, slew within limits | 13 ps between the four pins, slew up to 0.18 ns | flow, final database of signoff-tile-7 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-4, 1a78755 |
-| sign-off from a clean checkout | SIGNOFF PASS at both levels in one run | both levels pass, own checks pass, 23 minutes | clean-4, 1a78755 |
+| sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 32 minutes | clean-5, 59e288b |
+| ECO, release 1.2: cells | at most 80 added, 20 removed, none moved | 70 added, 2 removed, 0 moved, 203 nets rerouted | signoff-eco-1, be713fe |
+| ECO, release 1.2: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +1.574 ns at the slow corner (release 1.1: +2.424), recorded with its path | signoff-eco-1, be713fe |
+| ECO, release 1.2: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-1, clean-5 |
+| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns as release 1.1; eqcheck equivalent to the patched RTL | clean-5, 59e288b |
 
 ## Using the repository
 
@@ -70,22 +78,25 @@ also the only folder that names them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, bench, coverage and mutants, both levels through routing, early sign-off, own checks, equivalence |
+| `make ci` | the test command: model, bench, coverage and mutants, both levels through routing, the ECO and its checks, early sign-off, own checks, equivalence |
 | `make bench` | the testbench on the RTL, as sign-off runs it |
 | `make synth` | synthesis of both levels |
 | `make route` | both levels to their final database |
 | `make handoff` | the hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC |
 | `make handoff-check` | the hand-off views loaded as an integrator would, each check first refusing its bad case |
-| `make signoff` | every level from a clean checkout, the whole sign-off of both levels, then `make checks` |
+| `make signoff` | every level from a clean checkout, the ECO, the whole sign-off of the partition, the top and the ECO, then `make checks` and `make eco-checks` |
+| `make eco` | release 1.2: the ECO on release 1.1's routed top, from the patches in `eco/` |
+| `make eco-handoff` | release 1.2's hand-off views, from the ECO's database, checked as `make handoff-check` does |
+| `make eco-checks` | the project's own checks of the ECO: patch, landing gate, model, credit check on both RTLs, scan, reset, flat timing, equivalence |
 | `make checks` | the project's own checks of what sign-off does not measure |
 | `make bus-record`, `make pictures` | the long-bus record and the committed pictures, from the routed layouts |
 | `make antenna-strict` | the kit's antenna deck, copied and edited to count only diodes, on both levels' GDS |
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; on this machine its 25 steps
-passed in 11 minutes from a fresh clone with an empty `build/` and an empty `HOME`
-(run ci-4, commit 1a78755).
+which installs its packages and calls `make ci`; on this machine its 39 steps,
+the ECO's included, passed in 19 minutes from a fresh clone with an empty
+`build/` and an empty `HOME` (run ci-5, commit 59e288b).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
@@ -95,6 +106,9 @@ every chain (`scripts/scan_shift.py`), a four-state reset simulation
 (`tests/framer_saturation_tb.sv`), the strict antenna deck
 (`scripts/strict_antenna.py`), the power sources of
 the top's sign-off file against the built grid (`scripts/power_sources.py`), the
+ECO's own comparison of the patched netlist with the new synthesis
+(`scripts/eco_patch.py`), the credit check's run on release 1.1's RTL, which
+must fail (`make check-credit-release`), the
 long-bus record (`scripts/bus_record.tcl`), the hand-off views' load test
 (`make handoff-check`), the landing check of
 each routed level against the pending list (`flow/common/check_layout.tcl`), and the
@@ -117,4 +131,5 @@ the design that was signed off, what changed since the last release, the runs th
 sign it off and what is still open. Release 1.0 is commit d6350f4, with the design
 of commit 253ef6a. Release 1.0.1 is commit f3db7cd, with the design of commit
 624dea9. Release 1.1, the tile of 5.15 mm2, is commit 6a8f970, with the design
-of commit 1a78755.
+of commit 1a78755. Release 1.2, the credit check made by ECO on release 1.1's
+routed top, is recorded there with its commit.
