@@ -116,7 +116,7 @@ flat timing, both levels               func slow +0.962 ns, func fast +1.919 ns 
                                        release 1.1); shift slow +1.428 ns (2.339),
                                        shift fast +5.599 ns (5.848); hold +0.305 and
                                        +0.077 ns as before
-equivalence, final netlist and RTL     equivalent (eqcheck)
+equivalence, final netlist and RTL     proved equivalent
 landing gate                           7 layout items, none failing
 hand-off views                         written from the ECO's database, every check
                                        passes, SDC sessions within 1 ps
@@ -126,6 +126,6 @@ strict antenna deck (antenna-eco)      no marker on the ECO's GDS
 What was not done
 -----------------
 
-No picture of the ECO's cells was drawn. The patch's search
-rests on random simulation; the proofs that cover it are sign-off's equiv
-check and eqcheck against the patched RTL.
+No picture of the ECO's cells was drawn. The patch's search rests on random
+simulation. The proofs that cover it are sign-off's equiv check and the
+project's equivalence proof against the patched RTL.

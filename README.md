@@ -67,7 +67,7 @@ partition, with equal DEFs.
 | ECO, release 1.2: cells | at most 80 added, 20 removed, none moved | 70 added, 2 removed, 0 moved, 203 nets rerouted | signoff-eco-1, be713fe |
 | ECO, release 1.2: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +1.574 ns at the slow corner (release 1.1: +2.424), recorded with its path | signoff-eco-1, be713fe |
 | ECO, release 1.2: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-1, clean-5 |
-| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns as release 1.1; eqcheck equivalent to the patched RTL | clean-5, 59e288b |
+| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns as release 1.1; the final netlist proved equal to the patched RTL | clean-5, 59e288b |
 
 ## Using the repository
 
