@@ -7,6 +7,52 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 1.2
+-----------
+
+=========================== ==============================================================
+release commit              the commit that adds this entry, named in the README
+design signed off           cdccbf1
+clean sign-off              clean-6: ``make signoff`` in a fresh clone with an empty
+                            ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks),
+                            ``dedisp_tile`` (31 checks, the ECO's start) and
+                            ``dedisp_tile-eco1`` (32 checks), every project check and
+                            every ECO check passing, 34 minutes; clean-5 gave the same
+                            at 59e288b
+release bars                release-1.2: ``signoff run --release`` passes on the ECO's
+                            configuration
+strict antennas             antenna-eco: no marker on the ECO's GDS
+CI                          ci-6: 39 of 39 steps from a clean clone of cdccbf1, the
+                            ECO's included, 20 minutes
+=========================== ==============================================================
+
+Release 1.2 adds the search engine's credit check (Wexford-DEDISP interface,
+Credits): the depth is the ``CREDITS`` value of the first configuration after
+a core reset, a credit that meets a full count is dropped, and
+``CREDIT_ERROR`` (STATUS bit 2) is set until the next core reset. It is a
+functional ECO on the routed top of release 1.1 (record eco-1):
+
+- The released RTL, bench, model, constraints and layout scripts are
+  unchanged, and ``make`` still builds release 1.1's databases. The changes
+  are patches in ``eco/``, applied to copies under ``build/eco/src``.
+- ``make eco`` synthesizes the patched RTL with the release's script, finds the
+  patch (two nets take new drivers, the new registers' cones are copied) and
+  runs the ECO stage on release 1.1's routed database: 70 cells added, 2
+  removed, none moved, 203 nets rerouted (signoff-eco-1).
+- The nine new flip-flops are in scan chain 17 (1,072 flip-flops), on the
+  count's leaf clock net and one new leaf buffer beside it.
+- Functional setup and hold are those of release 1.1 (+1.022 and +0.100 ns).
+  In scan shift, the register port's request path into the STATUS bit loses
+  0.85 ns at the slow corner (+1.574 ns), which the ECO's configuration
+  records with its path.
+- The hand-off views of release 1.2 are written from the ECO's database
+  (``make eco-handoff``). Outline, pins and the partition are unchanged.
+- The change had its own design review (rows C1 to C5).
+
+Open at release 1.2: as at release 1.1. In addition, the shift-mode setup
+slack is below release 1.1's by more than the ECO's 0.05 ns aim, on the path
+named above.
+
 Release 1.1
 -----------
 

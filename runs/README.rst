@@ -85,6 +85,11 @@ clean-5                 make signoff, clean   +1.022   0      +0.100  \-        
                                                                                                             empty build, 32 minutes (`clean-5`_)
 ci-5                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 19 minutes, the
                                                                                                             ECO's steps included
+release-1.2             sign-off --release    +1.022   0      +0.100  \-           0     210,782            release bars pass on the ECO
+                                                                                                            (`release-1.2`_)
+clean-6                 make signoff, clean   +1.022   0      +0.100  \-           0     210,782            release 1.2's design signed off from an
+                                                                                                            empty build, 34 minutes (`clean-5`_)
+ci-6                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 20 minutes
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
@@ -506,7 +511,18 @@ dedisp_tile-eco1: 32 passed``, records included, then every project check and
 every check of the ECO (its patch and the patch that must fail, landing
 gate, model, credit check on both RTLs, scan shift, reset, flat timing,
 equivalence and hand-off views). The DEFs of the top and of the ECO equal
-those of signoff-tile-7 and signoff-eco-1.
+those of signoff-tile-7 and signoff-eco-1. Clean-6 repeated the run at
+commit cdccbf1, after the ECO's make rules were given their own variable for
+the release's top (excerpt in ``runs/clean-6``), with the same verdicts and
+an identical ECO DEF, in 34 minutes.
+
+release-1.2
+-----------
+
+``signoff run --release`` on the ECO's configuration, on the layout and
+reports of signoff-eco-1, ends in SIGNOFF PASS with 32 checks and nothing
+open (excerpt in ``runs/release-1.2``). The strict antenna deck found no
+marker on the ECO's GDS (antenna-eco).
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst

@@ -18,7 +18,7 @@ by a functional ECO: the released RTL, constraints and layout scripts are
 unchanged, the RTL, bench and model changes are patches in [eco/](eco), and the
 ECO is a scripted stage on release 1.1's routed database
 ([runs/eco-1.rst](runs/eco-1.rst)). One `make signoff` from a clean checkout with
-an empty `build/` (run clean-5, commit 59e288b, 32 minutes) built both levels from
+an empty `build/` (run clean-6, commit cdccbf1, 34 minutes) built both levels from
 RTL to GDS, ran the ECO, and gave SIGNOFF PASS for `dedisp_part` (30 checks),
 `dedisp_tile` (31 checks, release 1.1) and `dedisp_tile-eco1` (32 checks, release
 1.2), with the project's own checks passing. The tile is 2051.52 x 2509.92 um
@@ -63,11 +63,11 @@ partition, with equal DEFs.
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-7 |
 | reset into the partitions | balanced, slew within limits | 13 ps between the four pins, slew up to 0.18 ns | flow, final database of signoff-tile-7 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-4, 1a78755 |
-| sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 32 minutes | clean-5, 59e288b |
+| sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 34 minutes | clean-6, cdccbf1 |
 | ECO, release 1.2: cells | at most 80 added, 20 removed, none moved | 70 added, 2 removed, 0 moved, 203 nets rerouted | signoff-eco-1, be713fe |
 | ECO, release 1.2: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +1.574 ns at the slow corner (release 1.1: +2.424), recorded with its path | signoff-eco-1, be713fe |
-| ECO, release 1.2: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-1, clean-5 |
-| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns as release 1.1; the final netlist proved equal to the patched RTL | clean-5, 59e288b |
+| ECO, release 1.2: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-1, clean-6 |
+| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns (release 1.1: +0.961); the final netlist proved equal to the patched RTL | clean-6, cdccbf1 |
 
 ## Using the repository
 
@@ -95,8 +95,8 @@ also the only folder that names them.
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
 which installs its packages and calls `make ci`; on this machine its 39 steps,
-the ECO's included, passed in 19 minutes from a fresh clone with an empty
-`build/` and an empty `HOME` (run ci-5, commit 59e288b).
+the ECO's included, passed in 20 minutes from a fresh clone with an empty
+`build/` and an empty `HOME` (run ci-6, commit cdccbf1).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
