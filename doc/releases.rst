@@ -11,7 +11,7 @@ Release 1.2
 -----------
 
 =========================== ==============================================================
-release commit              the commit that adds this entry, named in the README
+release commit              563bca3
 design signed off           cdccbf1
 clean sign-off              clean-6: ``make signoff`` in a fresh clone with an empty
                             ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks),

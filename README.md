@@ -132,4 +132,4 @@ sign it off and what is still open. Release 1.0 is commit d6350f4, with the desi
 of commit 253ef6a. Release 1.0.1 is commit f3db7cd, with the design of commit
 624dea9. Release 1.1, the tile of 5.15 mm2, is commit 6a8f970, with the design
 of commit 1a78755. Release 1.2, the credit check made by ECO on release 1.1's
-routed top, is recorded there with its commit.
+routed top, is commit 563bca3, with the design of commit cdccbf1.
