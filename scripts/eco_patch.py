@@ -13,6 +13,7 @@ every register, port and macro pin.
 """
 
 import argparse
+import itertools
 import json
 import random
 import re
@@ -475,9 +476,109 @@ def main():
         mapped[net] = ("new", output)
         return mapped[net]
 
+    # Register-input patch: where the new next state only adds ones to the old (or only removes
+    # them), an OR (or AND) gate at the register's input with a product of up to four old nets
+    # and new registers' outputs gives it. That keeps the new term off the old paths, which
+    # gain one gate.
+    input_patches = {}
+    added_values = {key: Simulator.random_value("register " + key) for key in added}
+
+    def input_patch(key):
+        name = old_sim.flops[key]
+        d_net = old.instances[name][1]["D"][0]
+        wanted = new_sim.pin_value(new_sim.flops[key], "D")
+        present = values[d_net]
+        if present & ~wanted & MASK == 0:
+            gate, need, bound = "sg13g2_or2_1", wanted & ~present & MASK, wanted
+        elif wanted & ~present & MASK == 0:
+            gate, need, bound = "sg13g2_and2_1", present & ~wanted & MASK, ~wanted & MASK
+        else:
+            return None
+        literals = []
+        for net in sorted(fan_in([d_net])):
+            if net not in values or net == d_net or net in old.outputs:
+                continue
+            for inverted in (False, True):
+                value = values[net] ^ (MASK if inverted else 0)
+                if need & ~value == 0:
+                    literals.append((("old", net), inverted, value))
+        for register, value in added_values.items():
+            for inverted in (False, True):
+                shown = value ^ (MASK if inverted else 0)
+                if need & ~shown == 0:
+                    literals.append((("new", register), inverted, shown))
+        # one literal for each value, the plain one first
+        distinct = {}
+        for literal in sorted(literals, key=lambda literal: literal[1]):
+            distinct.setdefault(literal[2], literal)
+        literals = list(distinct.values())
+        best = None
+        for count in (1, 2, 3, 4):
+            for chosen in itertools.combinations(literals, count):
+                product = MASK
+                for literal in chosen:
+                    product &= literal[2]
+                if product & ~bound & MASK:
+                    continue
+                targets = [literal[0] for literal in chosen]
+                if len(set(targets)) < count:
+                    continue
+                cost = 2 + sum(1 for literal in chosen if literal[1]) - (1 if count == 1 else 0)
+                if best is None or cost < best[0]:
+                    best = (cost, chosen)
+            if best is not None:
+                break
+        if best is None:
+            return None
+        cost, chosen = best
+        for literal in chosen:
+            if literal[0][0] == "old" and not with_room([literal[0][1]], True):
+                return None
+        inputs = []
+        for target, inverted, value in chosen:
+            if target[0] == "old":
+                with_room([target[1]], False)
+            if inverted:
+                counter["net"] += 1
+                output = f"{PREFIX}_net_{counter['net']}"
+                new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": target, "Y": ("new", output)}})
+                target = ("new", output)
+            inputs.append(target)
+        if gate == "sg13g2_and2_1":
+            # D = old & ~product: the product is built inverted by a NAND
+            pass
+        if len(inputs) > 1:
+            counter["net"] += 1
+            product_net = f"{PREFIX}_net_{counter['net']}"
+            master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(inputs)]
+            if gate == "sg13g2_and2_1":
+                master = {2: "sg13g2_nand2_1", 3: "sg13g2_nand3_1", 4: "sg13g2_nand4_1"}[len(inputs)]
+            new_cells.append({"master": master, "pins": dict(zip("ABCD", inputs))
+                              | {"Y" if "nand" in master else "X": ("new", product_net)}})
+            term = ("new", product_net)
+        else:
+            term = inputs[0]
+            if gate == "sg13g2_and2_1":
+                counter["net"] += 1
+                inverted_net = f"{PREFIX}_net_{counter['net']}"
+                new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": term, "Y": ("new", inverted_net)}})
+                term = ("new", inverted_net)
+        counter["net"] += 1
+        output = f"{PREFIX}_net_{counter['net']}"
+        with_room([d_net], False)
+        new_cells.append({"master": gate, "pins": {"A": ("old", d_net), "B": term, "X": ("new", output)}})
+        return ("new", output)
+
+    remaining = set(changed)
+    for key in sorted(changed):
+        target = input_patch(key)
+        if target is not None:
+            input_patches[key] = target
+            remaining.discard(key)
+            print(f"eco_patch: {key} takes its new term at its input")
+
     # Rectification: a net of the routed netlist whose loads take a net of the new one instead,
     # where that alone makes the changed registers equal; the most registers first
-    remaining = set(changed)
     substitutions = []
     while remaining:
         best = None
@@ -563,6 +664,8 @@ def main():
 
     # the routed netlist's side: moved loads and new D connections, then gates left without loads
     reconnect = [(old_sim.flops[key], "D", d_nets[key]) for key in sorted(remaining) if key != args.leave]
+    reconnect += [(old_sim.flops[key], "D", target) for key, target in sorted(input_patches.items())
+                  if key != args.leave]
     for net, target, fixes in substitutions:
         if args.leave in fixes:
             continue
