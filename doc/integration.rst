@@ -16,15 +16,16 @@ routed. The rules are in ``flow/handoff.mk``. They read the routed databases
 that exist, never run a layout stage, and hash those databases, so the views
 are made again whenever a level is routed again.
 
-Release 1.2 is the routed top of release 1.1 with the ECO of the credit
-check. ``make eco-handoff`` writes its views into ``build/eco/handoff`` with
-the same rules, from the ECO's database, and checks them with ``make
+Release 1.2 (and 1.2.1) is the routed top of release 1.1 with the ECO of the
+credit check. ``make eco-handoff`` writes its views into ``build/eco/handoff``
+with the same rules, from the ECO's database, and checks them with ``make
 handoff-check``. The outline, pins, pin order, LEF and partition views are
 those of release 1.1. The GDS, netlist, SPEF and the tile's Liberty views
-change: 70 cells are added and 2 removed near the sequencer and the register
-port, and the tile's STATUS register gains bit 2 (Wexford-DEDISP interface,
-Register port). A chip that integrates release 1.2 takes every file from
-``build/eco/handoff``. Figures below are of release 1.1 unless stated.
+change: 67 cells are added and 1 removed near the sequencer and the register
+port (release 1.2.1, whose patch replaced release 1.2's), and the tile's
+STATUS register gains bit 2 (Wexford-DEDISP interface, Register port). A chip
+that integrates release 1.2.1 takes every file from ``build/eco/handoff``.
+Figures below are of release 1.1 unless stated.
 
 ======================== ========================================================
 file                     contents

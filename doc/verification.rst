@@ -338,9 +338,9 @@ The row of the table for a credit returned after a core reset is the same as
 reset. The read at c+2 in the row of the configuration edge cannot occur
 through the ports and is covered by the model's tests only.
 
-On the ECO's configuration (run signoff-eco-1) all nine runs pass on the
-patched RTL, the synthesized netlist and the final netlist, in 5.5 s of
-simulation. Coverage is 100% of lines and branches, and mutants are 29 of 30
+On the ECO's configuration (runs signoff-eco-1 and signoff-eco-2) all nine
+runs pass on the patched RTL, the synthesized netlist and the final netlist,
+in 5.5 and 7.4 s of simulation. Coverage is 100% of lines and branches, and mutants are 29 of 30
 and 17 of 20, the same survivors as release 1.1 (14, 97, 107 and 110, above).
 Both mutants drawn in the new logic were caught, and with two further draws
 (seeds 2 and 3, outside the runs table) every mutant in the new logic was

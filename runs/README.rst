@@ -90,6 +90,12 @@ release-1.2             sign-off --release    +1.022   0      +0.100  \-        
 clean-6                 make signoff, clean   +1.022   0      +0.100  \-           0     210,782            release 1.2's design signed off from an
                                                                                                             empty build, 34 minutes (`clean-5`_)
 ci-6                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 20 minutes
+signoff-eco-2           sign-off, PASS        +1.022   0      +0.100  \-           0     210,773            STATUS bit patched at its input: 67
+                                                                                                            cells, shift setup within 0.05 ns,
+                                                                                                            recorded (`eco-1`_)
+release-1.2.1           sign-off --release    +1.022   0      +0.100  \-           0     210,773            release bars pass on the ECO of
+                                                                                                            signoff-eco-2 (`release-1.2`_)
+antenna-eco-2           strict antenna deck   \-       \-     \-      \-           0     \-                 no marker on that ECO's GDS
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
@@ -522,7 +528,8 @@ release-1.2
 ``signoff run --release`` on the ECO's configuration, on the layout and
 reports of signoff-eco-1, ends in SIGNOFF PASS with 32 checks and nothing
 open (excerpt in ``runs/release-1.2``). The strict antenna deck found no
-marker on the ECO's GDS (antenna-eco).
+marker on the ECO's GDS (antenna-eco). Release-1.2.1 and antenna-eco-2 did
+the same on the ECO of signoff-eco-2 (excerpt in ``runs/release-1.2.1``).
 
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst

@@ -8,9 +8,10 @@ scripts are unchanged, so ``make`` still builds release 1.1's databases. The
 RTL change is ``eco/rtl.patch``, applied to a copy under ``build/eco/src``
 and synthesized there with the release's script. ``make eco`` then runs
 ``scripts/eco_patch.py`` and the stage ``flow/eco/eco1.tcl`` on
-``build/tile/6_final.odb``. The figures below are from commit be713fe with
-this record's documents uncommitted, on the release 1.1 top of signoff-tile-7
-(the tile's ``6_final.def`` is the ``[frozen]`` start).
+``build/tile/6_final.odb``. The figures below are from commits be713fe
+(signoff-eco-1) and ab99020 (signoff-eco-2, the kept patch), on the release
+1.1 top of signoff-tile-7 (the tile's ``6_final.def`` is the ``[frozen]``
+start).
 
 How the patch is found
 ----------------------
@@ -30,7 +31,13 @@ brought that down:
   changed registers it computes the values that the net must carry for all
   registers behind it to match, and searches the new netlist for a net with
   those values. Moving the loads of ``_02885_`` fixes all eight count bits
-  (17 cells), and moving those of ``_01006_`` fixes the STATUS bit (5 cells).
+  (17 cells).
+- The STATUS bit's new next state only adds ones to the old (a STATUS read
+  with ``CREDIT_ERROR`` set). signoff-eco-1 fixed it inside the read mux by
+  moving the loads of ``_01006_`` (5 cells). The kept patch instead puts an OR
+  gate at the register's input, fed by the old next state and by an AND of
+  ``CREDIT_ERROR`` with three old nets (the read's decode), which the patch
+  finds by searching products of up to four such signals.
 
 The new registers' cones are copied, stopping at every net equal to one of
 the routed netlist. Each copied load takes an equal net only while that net
@@ -52,7 +59,7 @@ same parent net, which had 7 loads.
 Placement and routing
 ---------------------
 
-Every cell of the release is locked while the 70 new cells are legalized,
+Every cell of the release is locked while the new cells are legalized,
 and only the nets whose pins changed are routed again. New gates start at the
 median of the gates that they join. In the first runs, new gates of the
 STATUS bit were pulled towards the new ``CREDIT_ERROR`` flip-flop beside the
@@ -60,49 +67,44 @@ count and towards a table's read-data register 235 um south. The register
 port's request path from ``hclk`` into the STATUS bit then crossed that
 distance twice, and its slack at the slow corner fell to 0.76 ns. New
 flip-flops and macros no longer pull logic, since their paths start a whole
-cycle early. A repair step (only on new cells and nets, with every release
-cell and net held) aims at release 1.1's setup slack less 0.05 ns, and
-upsized one new gate.
+cycle early, which gave 1.52 ns. In signoff-eco-1 that path still lost
+0.85 ns in shift, where it is the worst path. The input patch of the STATUS
+bit takes the new term off that path, which now keeps +2.387 ns. A repair
+step (only on new cells and nets, with every release cell and net held) aims
+at release 1.1's setup slack less 0.05 ns. It upsized one new gate in
+signoff-eco-1 and found nothing to do in signoff-eco-2.
 
 Results
 -------
 
-Sign-off on the ECO's configuration, ``signoff/dedisp_tile_eco1.toml``
-(run signoff-eco-1, recorded):
+Sign-off on the ECO's configuration, ``signoff/dedisp_tile_eco1.toml``:
 
-============================ ==================== ==================== =========
-figure                       release 1.1          release 1.2          goal
-                             (signoff-tile-7)     (signoff-eco-1)
-============================ ==================== ==================== =========
-cells added, removed, moved  \-                   70, 2, 0             80, 20, 0
-nets rerouted (sign-off)     \-                   203                  recorded
-setup, func, slow            +1.022 ns            +1.022 ns            >= 0.971
-setup, func, typical         +1.618 ns            +1.618 ns            >= 1.568
-setup, func, fast            +1.952 ns            +1.952 ns            >= 1.901
-hold, func, slow/typ/fast    +0.337, 0.181, 0.100 +0.337, 0.181, 0.100 0.05 less
-setup, shift, slow           +2.424 ns            +1.574 ns            recorded
-setup, shift, typical        +4.655 ns            +4.246 ns            recorded
-setup, shift, fast           +5.898 ns            +5.665 ns            recorded
-hold, shift                  as func              as func              0.05 less
-power, sustained workload    48.6 mW              48.7 mW              \-
-placed cells                 9,195                9,263                \-
-============================ ==================== ==================== =========
+============================ ==================== ==================== ==================== =========
+figure                       release 1.1          signoff-eco-1        signoff-eco-2 (kept) goal
+                             (signoff-tile-7)
+============================ ==================== ==================== ==================== =========
+cells added, removed, moved  \-                   70, 2, 0             67, 1, 0             80, 20, 0
+nets rerouted (sign-off)     \-                   203                  193                  recorded
+setup, func, slow            +1.022 ns            +1.022 ns            +1.022 ns            >= 0.971
+setup, func, typical         +1.618 ns            +1.618 ns            +1.618 ns            >= 1.568
+setup, func, fast            +1.952 ns            +1.952 ns            +1.952 ns            >= 1.901
+setup, shift, slow           +2.424 ns            +1.574 ns            +2.387 ns            >= 2.374
+setup, shift, typical        +4.655 ns            +4.246 ns            +4.633 ns            >= 4.605
+setup, shift, fast           +5.898 ns            +5.665 ns            +5.882 ns            >= 5.848
+hold, slow/typ/fast          +0.337, 0.181, 0.100 the same             the same             0.05 less
+power, sustained workload    48.6 mW              48.7 mW              48.7 mW              \-
+placed cells                 9,195                9,263                9,261                \-
+============================ ==================== ==================== ==================== =========
 
 In the first full run (eco1_d) every check passed but the record, which had
-no row for the ECO yet. The recorded run, signoff-eco-1, gave SIGNOFF PASS
-with 31 checks. Equivalence of the final netlist with the
-new synthesis, the frozen check (ports, pins, pin order, outline, placement
-and clock tree, with the two removed gates and ten new clock sinks excepted
-by name), DRC, LVS and antennas all pass.
-
-In scan shift the worst path is now the request from ``hclk``
-(``u_ahb.request_index[1]``) through the STATUS bit's new gates into
-``u_command.response[2]``, whose ``set_max_delay`` of the core period holds
-in both modes. The ECO lengthens it by about 0.85 ns at the slow corner. In
-functional mode the same path has more slack than the ``so_credit`` input,
-so the functional figures do not move. The shift-mode setup figures
-therefore miss the aim of 0.05 ns and are recorded without a bound, which
-the ECO's configuration states with this path.
+no row for the ECO yet. signoff-eco-1 then gave SIGNOFF PASS with the
+shift-mode setup goals recorded without a bound, since the STATUS bit's
+request path from ``hclk`` had lost 0.85 ns. signoff-eco-2, on the kept
+patch, gives SIGNOFF PASS with every goal bounded, and its record replaced
+that of signoff-eco-1. Equivalence of the final netlist with the new
+synthesis, the frozen check (ports, pins, pin order, outline, placement and
+clock tree, with the removed gate and the ten new clock sinks excepted by
+name), DRC, LVS and antennas all pass.
 
 The project's own checks on the ECO database:
 
@@ -112,10 +114,10 @@ check                                  result
 scan shift (``make check-eco-scan``)   19 chains, 21,837 flip-flops, chain 17 1,072 (+9)
 reset, four states                     control outputs, ``credit_error`` and
                                        ``credit_depth`` known after reset, netlist and RTL
-flat timing, both levels               func slow +0.962 ns, func fast +1.919 ns (as
-                                       release 1.1); shift slow +1.428 ns (2.339),
-                                       shift fast +5.599 ns (5.848); hold +0.305 and
-                                       +0.077 ns as before
+flat timing, both levels               func slow +0.962 ns, func fast +1.919 ns
+                                       (release 1.1: +0.961, +1.919); shift slow
+                                       +2.300 ns (2.339), shift fast +5.826 ns (5.848);
+                                       hold +0.306 and +0.077 ns
 equivalence, final netlist and RTL     proved equivalent
 landing gate                           7 layout items, none failing
 hand-off views                         written from the ECO's database, every check

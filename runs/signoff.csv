@@ -32,18 +32,18 @@ dedisp_tile,timed_endpoints,11172
 dedisp_tile,wire_length_um,1.02319e+06
 dedisp_tile-eco1,bench_block_cycles,511
 dedisp_tile-eco1,bench_latency_cycles,9
-dedisp_tile-eco1,cell_area_um2,210782
+dedisp_tile-eco1,cell_area_um2,210773
 dedisp_tile-eco1,core_area_um2,5.05248e+06
 dedisp_tile-eco1,die_area_um2,5.14915e+06
 dedisp_tile-eco1,die_aspect,0.817365
 dedisp_tile-eco1,die_aspect_inverse,1.22344
 dedisp_tile-eco1,excepted_endpoints,1513
 dedisp_tile-eco1,exceptions,13
-dedisp_tile-eco1,hold_slack_ns,0.100487
+dedisp_tile-eco1,hold_slack_ns,0.100558
 dedisp_tile-eco1,max_delays_ns,110.716
 dedisp_tile-eco1,period_ns,7.84
 dedisp_tile-eco1,power_mw,48.6752
-dedisp_tile-eco1,setup_slack_ns,1.0217
+dedisp_tile-eco1,setup_slack_ns,1.02152
 dedisp_tile-eco1,synth_cells,5014
 dedisp_tile-eco1,timed_endpoints,11226
-dedisp_tile-eco1,wire_length_um,1.02943e+06
+dedisp_tile-eco1,wire_length_um,1.02933e+06

@@ -13,13 +13,13 @@ gds = "build/eco/layout/6_final.gds"
 [frozen]
 start = "build/tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_03645_", "_05524_", "eco1_clkbuf_leaf",
+except = ["_05524_", "eco1_clkbuf_leaf",
   "u_sequencer.credit_depth[0]$_DFFE_PP0P_", "u_sequencer.credit_depth[1]$_DFFE_PP0P_",
   "u_sequencer.credit_depth[2]$_DFFE_PP0P_", "u_sequencer.credit_depth[3]$_DFFE_PP0P_",
   "u_sequencer.credit_depth[4]$_DFFE_PP0P_", "u_sequencer.credit_depth[5]$_DFFE_PP0P_",
   "u_sequencer.credit_depth[6]$_DFFE_PP0P_", "u_sequencer.credit_depth[7]$_DFFE_PP0P_",
   "u_sequencer.credit_error$_DFFE_PP0P_"]
-reason = """the ECO removes two gates of the STATUS read mux that lost their loads (_03645_, _05524_), and
+reason = """the ECO removes a gate of the count's increment condition that lost its loads (_05524_), and
 adds the depth and CREDIT_ERROR flip-flops to the clock tree: one on the count's leaf net, which has
 room for one more under the fanout limit of 8, and eight on a new leaf buffer beside it on the
 same parent net (eco1_clkbuf_leaf)"""
@@ -41,11 +41,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
-# Worst slack of each mode and corner within 0.05 ns of release 1.1's (run signoff-tile-7). In scan
-# shift the figures are recorded only: there the worst path is the register port's request from
-# hclk into the STATUS bit's new gates (set_max_delay of the clk period), which the ECO lengthens
-# by about 0.9 ns at the slow corner, while every functional path keeps its slack. Run record
-# eco-1 gives the path.
+# Worst slack of each mode and corner within 0.05 ns of release 1.1's (run signoff-tile-7)
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.971                # 1.022 at release 1.1
@@ -71,21 +67,24 @@ figure = "hold_slack_func_fast_1p32V_m40C_ns"
 min = 0.050                # 0.100 at release 1.1
 
 [[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"   # 2.424 at release 1.1
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 2.374                # 2.424 at release 1.1
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
 min = 0.286                # 0.337 at release 1.1
 
 [[goal]]
-figure = "setup_slack_shift_typ_1p20V_25C_ns"   # 4.655 at release 1.1
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min = 4.605                # 4.655 at release 1.1
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
 min = 0.130                # 0.181 at release 1.1
 
 [[goal]]
-figure = "setup_slack_shift_fast_1p32V_m40C_ns"   # 5.898 at release 1.1
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 5.848                # 5.898 at release 1.1
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"

@@ -64,10 +64,10 @@ partition, with equal DEFs.
 | reset into the partitions | balanced, slew within limits | 13 ps between the four pins, slew up to 0.18 ns | flow, final database of signoff-tile-7 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-4, 1a78755 |
 | sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 34 minutes | clean-6, cdccbf1 |
-| ECO, release 1.2: cells | at most 80 added, 20 removed, none moved | 70 added, 2 removed, 0 moved, 203 nets rerouted | signoff-eco-1, be713fe |
-| ECO, release 1.2: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +1.574 ns at the slow corner (release 1.1: +2.424), recorded with its path | signoff-eco-1, be713fe |
-| ECO, release 1.2: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-1, clean-6 |
-| ECO, release 1.2: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat func setup +0.962 ns (release 1.1: +0.961); the final netlist proved equal to the patched RTL | clean-6, cdccbf1 |
+| ECO, release 1.2.1: cells | at most 80 added, 20 removed, none moved | 67 added, 1 removed, 0 moved, 193 nets rerouted (release 1.2: 70, 2, 0, 203) | signoff-eco-2, ab99020 |
+| ECO, release 1.2.1: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +2.387, +4.633, +5.882 ns at slow, typical, fast (release 1.1: +2.424, +4.655, +5.898; release 1.2: +1.574 at slow) | signoff-eco-2, ab99020 |
+| ECO, release 1.2.1: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-2, clean-6 |
+| ECO, release 1.2.1: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat setup +0.962 ns func, +2.300 ns shift at the slow corner (release 1.1: +0.961, +2.339); the final netlist proved equal to the patched RTL | eco checks on ab99020 |
 
 ## Using the repository
 
