@@ -79,3 +79,13 @@ endif
 .PHONY: eco-patch eco-patch-refuses eco-layout
 eco-patch: $(ECO_PATCH)/edits.tcl
 eco-layout: $(ECO_LAYOUT)/6_final.odb
+
+# Picture of the ECO's corner of the top, with the added cells in red
+ifneq ($(abspath $(TILE)),$(abspath $(ECO_LAYOUT)))
+$(ECO)/eco1.png: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.def $(ECO_PATCH)/summary.json $(FLOW_DIR)/eco/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(FLOW_DIR)/eco/picture.py $(ECO_LAYOUT)/6_final.gds \
+	  $(ECO_LAYOUT)/6_final.def $(ECO_PATCH)/summary.json $@ 500
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/eco1.png
+endif

@@ -74,6 +74,15 @@ step (only on new cells and nets, with every release cell and net held) aims
 at release 1.1's setup slack less 0.05 ns. It upsized one new gate in
 signoff-eco-1 and found nothing to do in signoff-eco-2.
 
+.. figure:: ../doc/images/eco1.png
+   :width: 300
+
+   The 67 cells of signoff-eco-2 (red) over the release's layout (grey), in a
+   window of 146 x 550 um east of the partitions: the count's and the depth's
+   logic at the bottom, beside the sequencer, and the STATUS bit's three gates
+   further north, beside the register port's response register. Drawn by
+   ``make eco-picture`` (``flow/eco/picture.py``).
+
 Results
 -------
 
@@ -128,6 +137,6 @@ strict antenna deck (antenna-eco)      no marker on the ECO's GDS
 What was not done
 -----------------
 
-No picture of the ECO's cells was drawn. The patch's search rests on random
+The patch's search rests on random
 simulation. The proofs that cover it are sign-off's equiv check and the
 project's equivalence proof against the patched RTL.
