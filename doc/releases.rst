@@ -7,6 +7,38 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 1.2.1
+-------------
+
+=========================== ==============================================================
+release commit              named in the README
+design signed off           564cb01
+clean sign-off              clean-7: ``make signoff`` in a fresh clone with an empty
+                            ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks),
+                            ``dedisp_tile`` (31 checks) and ``dedisp_tile-eco1`` (32
+                            checks), every project and ECO check passing, 34 minutes
+release bars                release-1.2.1: ``signoff run --release`` passes on the ECO's
+                            configuration
+strict antennas             antenna-eco-2: no marker on the ECO's GDS
+CI                          ci-7: 39 of 39 steps from a clean clone of 564cb01, 18 minutes
+=========================== ==============================================================
+
+The same credit check as release 1.2, with a smaller patch on the same
+release 1.1 top (record eco-1, signoff-eco-2):
+
+- The STATUS bit's new term enters at the register's input, through an OR
+  gate with an AND of ``CREDIT_ERROR`` and the read's decode, in place of five
+  gates inside the read mux. 67 cells are added and 1 removed (release 1.2: 70
+  and 2), none moved.
+- The register port's request path from ``hclk`` into the STATUS bit no longer
+  passes the new gates. Setup in scan shift is +2.387, +4.633 and +5.882 ns at
+  the slow, typical and fast corners, within 0.05 ns of release 1.1, and the
+  ECO's configuration bounds every mode and corner again.
+- Functional timing, the function, the tests and the hand-off rules are
+  those of release 1.2.
+
+Open at release 1.2.1: as at release 1.1.
+
 Release 1.2
 -----------
 

@@ -96,6 +96,9 @@ signoff-eco-2           sign-off, PASS        +1.022   0      +0.100  \-        
 release-1.2.1           sign-off --release    +1.022   0      +0.100  \-           0     210,773            release bars pass on the ECO of
                                                                                                             signoff-eco-2 (`release-1.2`_)
 antenna-eco-2           strict antenna deck   \-       \-     \-      \-           0     \-                 no marker on that ECO's GDS
+clean-7                 make signoff, clean   +1.022   0      +0.100  \-           0     210,773            release 1.2.1's design signed off from an
+                                                                                                            empty build, 34 minutes (`clean-5`_)
+ci-7                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 18 minutes
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
@@ -520,7 +523,9 @@ equivalence and hand-off views). The DEFs of the top and of the ECO equal
 those of signoff-tile-7 and signoff-eco-1. Clean-6 repeated the run at
 commit cdccbf1, after the ECO's make rules were given their own variable for
 the release's top (excerpt in ``runs/clean-6``), with the same verdicts and
-an identical ECO DEF, in 34 minutes.
+an identical ECO DEF, in 34 minutes. Clean-7 repeated it at commit 564cb01
+on the ECO of signoff-eco-2 (excerpt in ``runs/clean-7``), with the same
+verdicts, the ECO DEF equal to signoff-eco-2's, in 34 minutes.
 
 release-1.2
 -----------

@@ -11,21 +11,23 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: signed off; release 1.2.** Release 1.2 adds the search engine's
-credit check (a depth, dropped excess credits and `CREDIT_ERROR` in STATUS, see
-[doc/interface.rst](doc/interface.rst), Credits) to the routed top of release 1.1
-by a functional ECO: the released RTL, constraints and layout scripts are
-unchanged, the RTL, bench and model changes are patches in [eco/](eco), and the
-ECO is a scripted stage on release 1.1's routed database
-([runs/eco-1.rst](runs/eco-1.rst)). One `make signoff` from a clean checkout with
-an empty `build/` (run clean-6, commit cdccbf1, 34 minutes) built both levels from
-RTL to GDS, ran the ECO, and gave SIGNOFF PASS for `dedisp_part` (30 checks),
-`dedisp_tile` (31 checks, release 1.1) and `dedisp_tile-eco1` (32 checks, release
-1.2), with the project's own checks passing. The tile is 2051.52 x 2509.92 um
-(5.15 mm2). Nothing is on the pending list ([tb/pending](tb/pending), whose one
-row `*` is the locked placeholder and names no check). The layout flow times and
-repairs with the sign-off constraint files of both modes at both corners, with
-sign-off's via resistance and RC corners. The releases are listed in
+**Status: signed off; release 1.2.1.** Releases 1.2 and 1.2.1 add the search
+engine's credit check (a depth, dropped excess credits and `CREDIT_ERROR` in
+STATUS, see [doc/interface.rst](doc/interface.rst), Credits) to the routed top of
+release 1.1 by a functional ECO: the released RTL, constraints and layout scripts
+are unchanged, the RTL, bench and model changes are patches in [eco/](eco), and
+the ECO is a scripted stage on release 1.1's routed database
+([runs/eco-1.rst](runs/eco-1.rst)). Release 1.2.1 keeps every slack within
+0.05 ns of release 1.1, which release 1.2 missed in scan shift. One `make
+signoff` from a clean checkout with an empty `build/` (run clean-7, commit
+564cb01, 34 minutes) built both levels from RTL to GDS, ran the ECO, and gave
+SIGNOFF PASS for `dedisp_part` (30 checks), `dedisp_tile` (31 checks, release
+1.1) and `dedisp_tile-eco1` (32 checks, release 1.2.1), with the project's own
+checks passing. The tile is 2051.52 x 2509.92 um (5.15 mm2). Nothing is on the
+pending list ([tb/pending](tb/pending), whose one row `*` is the locked
+placeholder and names no check). The layout flow times and repairs with the
+sign-off constraint files of both modes at both corners, with sign-off's via
+resistance and RC corners. The releases are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
@@ -63,11 +65,11 @@ partition, with equal DEFs.
 | equivalence | final netlist equal to synthesis and RTL | both levels proved | signoff-part-6, signoff-tile-7 |
 | reset into the partitions | balanced, slew within limits | 13 ps between the four pins, slew up to 0.18 ns | flow, final database of signoff-tile-7 |
 | scan | every chain shifts | 19 chains, 21,828 flops, 1,253 shift cycles | clean-4, 1a78755 |
-| sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 34 minutes | clean-6, cdccbf1 |
+| sign-off from a clean checkout | SIGNOFF PASS at every level in one run | partition, top and ECO pass, own checks pass, 34 minutes | clean-7, 564cb01 |
 | ECO, release 1.2.1: cells | at most 80 added, 20 removed, none moved | 67 added, 1 removed, 0 moved, 193 nets rerouted (release 1.2: 70, 2, 0, 203) | signoff-eco-2, ab99020 |
 | ECO, release 1.2.1: timing | within 0.05 ns of release 1.1 in each mode and corner | functional setup and hold unchanged (+1.022, +0.100 ns); shift setup +2.387, +4.633, +5.882 ns at slow, typical, fast (release 1.1: +2.424, +4.655, +5.898; release 1.2: +1.574 at slow) | signoff-eco-2, ab99020 |
-| ECO, release 1.2.1: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-2, clean-6 |
-| ECO, release 1.2.1: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat setup +0.962 ns func, +2.300 ns shift at the slow corner (release 1.1: +0.961, +2.339); the final netlist proved equal to the patched RTL | eco checks on ab99020 |
+| ECO, release 1.2.1: function | credit check as specified; the same run fails on release 1.1 | 9 of 9 runs on RTL, synthesized and final netlists, coverage 100% and 100%, mutants 29/30 and 17/20; release 1.1 refused with 22 credit errors | signoff-eco-2, clean-7 |
+| ECO, release 1.2.1: own checks | scan, reset, flat timing, equivalence | chain 17 at 1,072 flops (+9); depth and `CREDIT_ERROR` known after reset; flat setup +0.962 ns func, +2.300 ns shift at the slow corner (release 1.1: +0.961, +2.339); the final netlist proved equal to the patched RTL | clean-7, 564cb01 |
 
 ## Using the repository
 
@@ -95,8 +97,8 @@ also the only folder that names them.
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
 which installs its packages and calls `make ci`; on this machine its 39 steps,
-the ECO's included, passed in 20 minutes from a fresh clone with an empty
-`build/` and an empty `HOME` (run ci-6, commit cdccbf1).
+the ECO's included, passed in 18 minutes from a fresh clone with an empty
+`build/` and an empty `HOME` (run ci-7, commit 564cb01).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
