@@ -11,7 +11,7 @@ Release 1.2.1
 -------------
 
 =========================== ==============================================================
-release commit              named in the README
+release commit              5b70618
 design signed off           564cb01
 clean sign-off              clean-7: ``make signoff`` in a fresh clone with an empty
                             ``build/``, SIGNOFF PASS for ``dedisp_part`` (30 checks),
@@ -36,6 +36,9 @@ release 1.1 top (record eco-1, signoff-eco-2):
   ECO's configuration bounds every mode and corner again.
 - Functional timing, the function, the tests and the hand-off rules are
   those of release 1.2.
+- Between the design and the release commit, besides documents and run
+  records, only the rule and script of the ECO's picture (``make
+  eco-picture``) were added. They read the layout and change nothing in it.
 
 Open at release 1.2.1: as at release 1.1.
 

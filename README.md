@@ -134,4 +134,6 @@ sign it off and what is still open. Release 1.0 is commit d6350f4, with the desi
 of commit 253ef6a. Release 1.0.1 is commit f3db7cd, with the design of commit
 624dea9. Release 1.1, the tile of 5.15 mm2, is commit 6a8f970, with the design
 of commit 1a78755. Release 1.2, the credit check made by ECO on release 1.1's
-routed top, is commit 563bca3, with the design of commit cdccbf1.
+routed top, is commit 563bca3, with the design of commit cdccbf1. Release 1.2.1,
+the same check with a smaller patch that keeps every slack within 0.05 ns of
+release 1.1, is commit 5b70618, with the design of commit 564cb01.
