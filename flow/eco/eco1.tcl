@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# Edit helpers for the generated edits
+# Procedures for the generated edits
 proc eco_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
