@@ -16,9 +16,7 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
--include tools/eco_checks.mk
 
-.PHONY: eco eco-model eco-config eco-handoff eco-layout-check eco-checks
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
   check-power-sources signoff ci clean
 
@@ -26,27 +24,26 @@ include tools/synth.mk
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# Release 1.2: the ECO on the routed top of release 1.1 (flow/eco.mk)
-eco: $(BUILD)/eco/layout/6_final.gds
+# Sign-off files and design descriptions of the 150 MHz grade, from the 127.5 MHz ones
+.PHONY: grade-config check-grade-config check-grade-config-refuses
+grade-config:
+	$(PYTHON) scripts/grade_config.py --write
 
-eco-model: $(BUILD)/eco/src/design.json
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(BUILD)/eco/src/model
+check-grade-config:
+	$(PYTHON) scripts/grade_config.py
 
-# Hand-off views of release 1.2, from the ECO's database with the release's rules
-ECO_HANDOFF = TILE=$(BUILD)/eco/layout HANDOFF=$(BUILD)/eco/handoff HANDOFF_WORK=$(BUILD)/eco/handoff_work
-
-eco-handoff: eco abstract
-	$(MAKE) handoff-views handoff-sdc handoff-check $(ECO_HANDOFF)
-
-eco-config:
-	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile.toml signoff/dedisp_tile_eco1.toml
-
-eco-layout-check: $(BUILD)/eco/layout/layout_check.txt
-	$(PYTHON) scripts/pending_gate.py dedisp_tile-eco1 $<
-
-# The project's own checks on the ECO: its netlist and database, and the credit check's own run
-eco-checks: eco-config eco-model eco-patch-refuses eco-layout-check check-eco-scan check-eco-reset check-eco-reset-refuses \
-  check-eco-flat check-credit-eco check-credit-release equiv-eco
+# a line added to the top's 127.5 MHz file alone must make the grade's copy stale
+GRADE_STALE := $(BUILD)/checks/grade_stale
+check-grade-config-refuses:
+	rm -rf $(GRADE_STALE)
+	mkdir -p $(GRADE_STALE)/signoff $(GRADE_STALE)/designs
+	cp signoff/*.toml $(GRADE_STALE)/signoff/
+	cp design.json $(GRADE_STALE)/
+	cp designs/*.json $(GRADE_STALE)/designs/
+	echo 'patience = 5' >> $(GRADE_STALE)/signoff/dedisp_tile.toml
+	! $(PYTHON) scripts/grade_config.py --root $(GRADE_STALE) > $(GRADE_STALE)/check.log 2>&1
+	grep -q 'FAIL, stale or missing: signoff/dedisp_tile_150mhz.toml;' $(GRADE_STALE)/check.log
+	@echo "GRADE CONFIG REFUSES: a stale copy of the 150 MHz grade's sign-off file fails the comparison"
 
 # Testbench on the RTL, as sign-off runs it
 bench:
@@ -84,7 +81,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-targets check-scan check-reset check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+checks: check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
   check-power-sources antenna-strict-refuses
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
@@ -104,14 +101,11 @@ power-sources: $(BUILD)/tile/ir.done
 check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
-# Every level from a clean checkout, then the whole sign-off: the partition, the top of release
-# 1.1 and its ECO of release 1.2
-signoff: handoff eco-handoff
+# Every level from a clean checkout, then the whole sign-off and the project's own checks
+signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
-	$(SIGNOFF) run signoff/dedisp_tile_eco1.toml --out $(BUILD)/signoff/dedisp_tile_eco1
 	$(MAKE) checks
-	$(MAKE) eco-checks
 
 ci:
 	bash scripts/ci.sh

@@ -68,7 +68,8 @@
       "+test=framing",
       "+test=tables",
       "+test=reload",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=credit_check"
     ]
   },
   "spec": "doc/interface.rst",

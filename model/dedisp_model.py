@@ -316,7 +316,10 @@ class Tile:
         self.configured = False
         self.enable = False
         self.credits = 0
+        self.depth = 0
+        self.credit_error = False
         self.maturing = collections.deque()
+        self.returned = None
 
         self.pending = None
         self.frame = None
@@ -337,10 +340,18 @@ class Tile:
     def stray_beats(self):
         return self.framer.stray_beats
 
+    @property
+    def status(self):
+        return int(self.frame_active) | int(self.warm) << 1 | int(self.credit_error) << 2
+
     def configure(self, enable, credits=DEFAULT_CREDITS):
-        """CTRL and CREDITS as the core receives them, in use from the next edge."""
+        """CTRL and CREDITS as the core receives them, in use from the next edge.
+
+        Only the first configuration after a core reset sets the count and the depth.
+        """
         if not self.configured:
             self.credits = min(credits, CREDIT_MAX)
+            self.depth = self.credits
             self.configured = True
         self.enable = bool(enable)
 
@@ -367,11 +378,9 @@ class Tile:
                 self.accept(edge, spectrum)
 
         # credits
-        if credit and self.configured:
-            self.maturing.append(edge + CREDIT_DELAY)
         while self.maturing and self.maturing[0] <= edge:
             self.maturing.popleft()
-            self.credits = min(self.credits + 1, CREDIT_MAX)
+            self.credits += 1
 
         # scheduled work in the partitions and the output stage
         for kind, payload in self.events.pop(edge, []):
@@ -417,6 +426,17 @@ class Tile:
                 frame.end = edge
                 self.frame = None
                 finished = True
+
+        # A pulse meets the count after the edge that sampled it, which already holds the
+        # read of this edge, so it is checked one edge late.
+        if self.returned is not None:
+            if self.credits + len(self.maturing) >= self.depth:
+                self.credit_error = True
+            else:
+                self.maturing.append(self.returned + CREDIT_DELAY)
+            self.returned = None
+        if credit and self.configured:
+            self.returned = edge
 
         self.frame_active = self.frame is not None or finished
         self.edge += 1

@@ -50,6 +50,7 @@ module dedisp_tile #(
   logic                        warm;
   logic [15:0]                 frames_skipped;
   logic [15:0]                 frames_truncated;
+  logic                        credit_error;
   logic [15:0]                 blocks;
   logic                        config_valid;
   logic                        config_enable;
@@ -121,7 +122,8 @@ module dedisp_tile #(
     .warm             (warm),
     .frames_skipped   (frames_skipped),
     .frames_truncated (frames_truncated),
-    .blocks           (blocks)
+    .blocks           (blocks),
+    .credit_error     (credit_error)
   );
 
   tile_tables #(
@@ -282,6 +284,7 @@ module dedisp_tile #(
     .config_credits     (config_credits),
     .frame_active       (frame_active),
     .warm               (warm),
+    .credit_error       (credit_error),
     .short_spectra      (short_spectra),
     .stray_beats        (stray_beats),
     .frames_skipped     (frames_skipped),

@@ -25,6 +25,7 @@ module tile_command (
   output logic [7:0]          config_credits,
   input  logic                frame_active,
   input  logic                warm,
+  input  logic                credit_error,
   input  logic [15:0]         short_spectra,
   input  logic [15:0]         stray_beats,
   input  logic [15:0]         frames_skipped,
@@ -108,7 +109,7 @@ module tile_command (
   // response
   always_comb begin
     case (request_index[2:0])
-      3'd2:    register_value = 22'({warm, frame_active});
+      3'd2:    register_value = 22'({credit_error, warm, frame_active});
       3'd3:    register_value = 22'(short_spectra);
       3'd4:    register_value = 22'(stray_beats);
       3'd5:    register_value = 22'(frames_skipped);

@@ -1,10 +1,11 @@
 // Trial sequencer.
 // It times every block from the release of its last spectrum, keeps the hole
 // around the partitions' write window, and walks the 256 trials of the newest
-// complete block, one table read every two edges while credits last. The
-// decision for a table read is made one edge early, so that the SRAM pin
-// registers hold it when the SRAMs sample, and all timing below counts in
-// those SRAM edges.
+// complete block, one table read every two edges while credits last. A
+// credit returned beyond the depth that the first configuration gave is
+// dropped and flagged. The decision for a table read is made one edge early,
+// so that the SRAM pin registers hold it when the SRAMs sample, and all
+// timing below counts in those SRAM edges.
 module tile_sequencer (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -19,7 +20,8 @@ module tile_sequencer (
   output logic        warm,
   output logic [15:0] frames_skipped,
   output logic [15:0] frames_truncated,
-  output logic [15:0] blocks
+  output logic [15:0] blocks,
+  output logic        credit_error
 );
 
   // Edges after the release of a block's last spectrum: spectrum_done is
@@ -51,8 +53,11 @@ module tile_sequencer (
   logic       truncate;
   logic       running;
   logic       credit_pin;
+  logic       credit_returned;
+  logic       credit_excess;
   logic       credit_add;
   logic [7:0] credits;
+  logic [7:0] credit_depth;
   logic       configured;
   logic       enable;
 
@@ -166,7 +171,10 @@ module tile_sequencer (
     end
   end
 
-  assign credit_add = credit_pin & configured;
+  // A pulse with no credit outstanding is dropped, also on the edge of a read.
+  assign credit_returned = credit_pin & configured;
+  assign credit_excess = credit_returned & (credits == credit_depth);
+  assign credit_add = credit_returned & ~credit_excess;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -185,6 +193,22 @@ module tile_sequencer (
         configured <= 1'b1;
         enable <= config_enable;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      credit_depth <= '0;
+    end else if (config_valid && !configured) begin
+      credit_depth <= config_credits;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      credit_error <= 1'b0;
+    end else if (credit_excess) begin
+      credit_error <= 1'b1;
     end
   end
 

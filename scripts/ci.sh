@@ -92,22 +92,15 @@ step antenna-strict-refuses make antenna-strict-refuses BUILD="$BUILD"
 # last netlist of the flow against the RTL
 step equivalence make equiv BUILD="$BUILD"
 
-# release 1.2: the ECO on the routed top, its landing gate, sign-off's function checks on its
-# configuration, and the project's checks of its netlist and database
-step eco-config make eco-config PYTHON="$PYTHON"
-step eco-config-refuses refuses "$PYTHON" scripts/eco_config.py signoff/dedisp_tile.toml tests/cases/eco_config_stale.toml
-step eco-layout make eco BUILD="$BUILD" NUM_CORES="$NUM_CORES" PYTHON="$PYTHON"
-step eco-patch-refuses make eco-patch-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-step eco-layout-check make eco-layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES" PYTHON="$PYTHON"
-step eco-model make eco-model BUILD="$BUILD" PYTHON="$PYTHON"
-step bench-eco signoff run signoff/dedisp_tile_eco1.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_eco"
-step credit-eco make check-credit-eco BUILD="$BUILD"
-step credit-release make check-credit-release BUILD="$BUILD"
-step eco-scan make check-eco-scan BUILD="$BUILD" PYTHON="$PYTHON"
-step eco-reset make check-eco-reset BUILD="$BUILD" PYTHON="$PYTHON"
-step eco-reset-refuses make check-eco-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-step eco-flat make check-eco-flat BUILD="$BUILD" PYTHON="$PYTHON"
-step eco-equivalence make equiv-eco BUILD="$BUILD"
+# scan shift through every chain of both levels
+step scan make check-scan BUILD="$BUILD" PYTHON="$PYTHON"
+
+# control outputs and the credit check's registers after reset, and the netlist case that must fail
+step reset make check-reset BUILD="$BUILD" PYTHON="$PYTHON"
+step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
+# the bench's credit check on the RTL without it
+step credit-refuses make check-credit-refuses BUILD="$BUILD"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,244 +1,0 @@
-# dedisp_tile-eco1: release 1.2, the credit check made by ECO on the routed top of release 1.1
-include = "signoff/dedisp_tile.limits.toml"
-name = "dedisp_tile-eco1"
-design = "build/eco/src/design.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/layout/6_final.def"
-gds = "build/eco/layout/6_final.gds"
-
-# Everything of release 1.1's routed top stays but the ECO's own cells.
-[frozen]
-start = "build/tile/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_05524_", "eco1_clkbuf_leaf",
-  "u_sequencer.credit_depth[0]$_DFFE_PP0P_", "u_sequencer.credit_depth[1]$_DFFE_PP0P_",
-  "u_sequencer.credit_depth[2]$_DFFE_PP0P_", "u_sequencer.credit_depth[3]$_DFFE_PP0P_",
-  "u_sequencer.credit_depth[4]$_DFFE_PP0P_", "u_sequencer.credit_depth[5]$_DFFE_PP0P_",
-  "u_sequencer.credit_depth[6]$_DFFE_PP0P_", "u_sequencer.credit_depth[7]$_DFFE_PP0P_",
-  "u_sequencer.credit_error$_DFFE_PP0P_"]
-reason = """the ECO removes a gate of the count's increment condition that lost its loads (_05524_), and
-adds the depth and CREDIT_ERROR flip-flops to the clock tree: one on the count's leaf net, which has
-room for one more under the fanout limit of 8, and eight on a new leaf buffer beside it on the
-same parent net (eco1_clkbuf_leaf)"""
-
-# ECO targets: about 40 cells (nine flip-flops, an 8-bit compare, the count's new condition and
-# the STATUS bit), with twice that as the bound
-[[goal]]
-figure = "cells_added"
-max = 80
-
-[[goal]]
-figure = "cells_removed"
-max = 20
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# Worst slack of each mode and corner within 0.05 ns of release 1.1's (run signoff-tile-7)
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.971                # 1.022 at release 1.1
-
-[[goal]]
-figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.286                # 0.337 at release 1.1
-
-[[goal]]
-figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.568                # 1.618 at release 1.1
-
-[[goal]]
-figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.130                # 0.181 at release 1.1
-
-[[goal]]
-figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 1.901                # 1.952 at release 1.1
-
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.050                # 0.100 at release 1.1
-
-[[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 2.374                # 2.424 at release 1.1
-
-[[goal]]
-figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.286                # 0.337 at release 1.1
-
-[[goal]]
-figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.605                # 4.655 at release 1.1
-
-[[goal]]
-figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.130                # 0.181 at release 1.1
-
-[[goal]]
-figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 5.848                # 5.898 at release 1.1
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.050                # 0.100 at release 1.1
-
-# The release's macros, modes, exceptions, crossings and power sources, copied from the top's own
-# file by scripts/eco_config.py (make eco-config), which CI compares
-# release sections: begin
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "dedisp_part"
-lef = "build/part/dedisp_part.lef"
-gds = "build/part/6_final.gds"
-lib = { slow = "build/part/dedisp_part_slow.lib", typical = "build/part/dedisp_part_typ.lib", fast = "build/part/dedisp_part_fast.lib" }
-# the partition's own whole run, which make signoff writes first
-report = "build/signoff/dedisp_part/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dedisp_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dedisp_tile.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis"
-
-# The slave decodes HTRANS by its upper bit alone, since IDLE and BUSY get the same answer, and
-# handles every beat as a single transfer, so HBURST and HPROT go unused (Wexford-DEDISP
-# interface, Register port). The widest register field written is a 22-bit half entry, so
-# HWDATA[31:22] is never read.
-[[allow]]
-what = "unread_input"
-names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]",
-  "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
-  "ahb_wdata[31]"]
-reason = "AHB-Lite inputs that the register port does not need: HTRANS[0], HBURST, HPROT and HWDATA above bit 21"
-
-# Crossings between clk and hclk, all in the register port (Wexford-DEDISP plan, Clocks, resets
-# and modes)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.request_toggle", "u_command.acknowledge_toggle"]
-reason = "toggle handshake of the register port, into a two-stage synchronizer each way"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset.u_core.stage2"]
-to = ["u_ahb.u_core_alive.stage1"]
-reason = "the fabric side looks at the acknowledge only while it sees the core out of reset, through its own synchronizer of the core reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.request_op", "u_ahb.request_index", "u_ahb.request_data"]
-reason = "request held in the fabric domain while its toggle crosses; the core takes it only on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_command.response"]
-reason = "response held in the core domain while the acknowledge crosses; the fabric reads it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the core reset port enters only reset synchronizers: the core's own, the handshake's in both domains and the fabric side's copy of the core state"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
-reason = "hresetn also holds the core side of the handshake in reset, through that side's synchronizer"
-
-# The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
-# with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
-# of its net (Wexford-DEDISP plan, Power). The table below is generated: the flow's IR stage
-# (flow/tile/ir.tcl) finds the points on the built grid, and scripts/power_sources.py writes them
-# here (make power-sources), or compares them with this table (make check-power-sources).
-[power]
-# power sources: begin
-sources.VDD = [
-  ["TopMetal2", 100.00, 68.04], ["TopMetal2", 100.00, 294.84], ["TopMetal2", 100.00, 521.64], ["TopMetal2", 100.00, 672.84],
-  ["TopMetal2", 100.00, 899.64], ["TopMetal2", 100.00, 1126.44], ["TopMetal2", 100.00, 1277.64], ["TopMetal2", 100.00, 1504.44],
-  ["TopMetal2", 100.00, 1731.24], ["TopMetal2", 100.00, 1882.44], ["TopMetal2", 100.00, 2109.24], ["TopMetal2", 100.00, 2336.04],
-  ["TopMetal2", 100.00, 2487.24], ["TopMetal2", 300.00, 68.04], ["TopMetal2", 300.00, 294.84], ["TopMetal2", 300.00, 521.64],
-  ["TopMetal2", 300.00, 672.84], ["TopMetal2", 300.00, 899.64], ["TopMetal2", 300.00, 1126.44], ["TopMetal2", 300.00, 1277.64],
-  ["TopMetal2", 300.00, 1504.44], ["TopMetal2", 300.00, 1731.24], ["TopMetal2", 300.00, 1882.44], ["TopMetal2", 300.00, 2109.24],
-  ["TopMetal2", 300.00, 2336.04], ["TopMetal2", 300.00, 2487.24], ["TopMetal2", 500.00, 68.04], ["TopMetal2", 500.00, 294.84],
-  ["TopMetal2", 500.00, 521.64], ["TopMetal2", 500.00, 672.84], ["TopMetal2", 500.00, 899.64], ["TopMetal2", 500.00, 1126.44],
-  ["TopMetal2", 500.00, 1277.64], ["TopMetal2", 500.00, 1504.44], ["TopMetal2", 500.00, 1731.24], ["TopMetal2", 500.00, 1882.44],
-  ["TopMetal2", 500.00, 2109.24], ["TopMetal2", 500.00, 2336.04], ["TopMetal2", 500.00, 2487.24], ["TopMetal2", 700.00, 68.04],
-  ["TopMetal2", 700.00, 294.84], ["TopMetal2", 700.00, 521.64], ["TopMetal2", 700.00, 672.84], ["TopMetal2", 700.00, 899.64],
-  ["TopMetal2", 700.00, 1126.44], ["TopMetal2", 700.00, 1277.64], ["TopMetal2", 700.00, 1504.44], ["TopMetal2", 700.00, 1731.24],
-  ["TopMetal2", 700.00, 1882.44], ["TopMetal2", 700.00, 2109.24], ["TopMetal2", 700.00, 2336.04], ["TopMetal2", 700.00, 2487.24],
-  ["TopMetal2", 900.00, 68.04], ["TopMetal2", 900.00, 294.84], ["TopMetal2", 900.00, 521.64], ["TopMetal2", 900.00, 672.84],
-  ["TopMetal2", 900.00, 899.64], ["TopMetal2", 900.00, 1126.44], ["TopMetal2", 900.00, 1277.64], ["TopMetal2", 900.00, 1504.44],
-  ["TopMetal2", 900.00, 1731.24], ["TopMetal2", 900.00, 1882.44], ["TopMetal2", 900.00, 2109.24], ["TopMetal2", 900.00, 2336.04],
-  ["TopMetal2", 900.00, 2487.24], ["TopMetal2", 1100.00, 68.04], ["TopMetal2", 1100.00, 294.84], ["TopMetal2", 1100.00, 521.64],
-  ["TopMetal2", 1100.00, 672.84], ["TopMetal2", 1100.00, 899.64], ["TopMetal2", 1100.00, 1126.44], ["TopMetal2", 1100.00, 1277.64],
-  ["TopMetal2", 1100.00, 1504.44], ["TopMetal2", 1100.00, 1731.24], ["TopMetal2", 1100.00, 1882.44], ["TopMetal2", 1100.00, 2109.24],
-  ["TopMetal2", 1100.00, 2336.04], ["TopMetal2", 1100.00, 2487.24], ["TopMetal2", 1300.00, 68.04], ["TopMetal2", 1300.00, 294.84],
-  ["TopMetal2", 1300.00, 521.64], ["TopMetal2", 1300.00, 672.84], ["TopMetal2", 1300.00, 899.64], ["TopMetal2", 1300.00, 1126.44],
-  ["TopMetal2", 1300.00, 1277.64], ["TopMetal2", 1300.00, 1504.44], ["TopMetal2", 1300.00, 1731.24], ["TopMetal2", 1300.00, 1882.44],
-  ["TopMetal2", 1300.00, 2109.24], ["TopMetal2", 1300.00, 2336.04], ["TopMetal2", 1300.00, 2487.24], ["TopMetal2", 1500.00, 68.04],
-  ["TopMetal2", 1500.00, 294.84], ["TopMetal2", 1500.00, 521.64], ["TopMetal2", 1500.00, 672.84], ["TopMetal2", 1500.00, 899.64],
-  ["TopMetal2", 1500.00, 1126.44], ["TopMetal2", 1500.00, 1277.64], ["TopMetal2", 1500.00, 1504.44], ["TopMetal2", 1500.00, 1731.24],
-  ["TopMetal2", 1500.00, 1882.44], ["TopMetal2", 1500.00, 2109.24], ["TopMetal2", 1500.00, 2336.04], ["TopMetal2", 1500.00, 2487.24],
-  ["TopMetal2", 1700.00, 68.04], ["TopMetal2", 1700.00, 294.84], ["TopMetal2", 1700.00, 521.64], ["TopMetal2", 1700.00, 672.84],
-  ["TopMetal2", 1700.00, 899.64], ["TopMetal2", 1700.00, 1126.44], ["TopMetal2", 1700.00, 1277.64], ["TopMetal2", 1700.00, 1504.44],
-  ["TopMetal2", 1700.00, 1731.24], ["TopMetal2", 1700.00, 1882.44], ["TopMetal2", 1700.00, 2109.24], ["TopMetal2", 1700.00, 2336.04],
-  ["TopMetal2", 1700.00, 2487.24], ["TopMetal2", 1900.00, 68.04], ["TopMetal2", 1900.00, 294.84], ["TopMetal2", 1900.00, 521.64],
-  ["TopMetal2", 1900.00, 672.84], ["TopMetal2", 1900.00, 899.64], ["TopMetal2", 1900.00, 1126.44], ["TopMetal2", 1900.00, 1277.64],
-  ["TopMetal2", 1900.00, 1504.44], ["TopMetal2", 1900.00, 1731.24], ["TopMetal2", 1900.00, 1882.44], ["TopMetal2", 1900.00, 2109.24],
-  ["TopMetal2", 1900.00, 2336.04], ["TopMetal2", 1900.00, 2487.24],
-]
-sources.VSS = [
-  ["TopMetal2", 200.00, 181.44], ["TopMetal2", 200.00, 408.24], ["TopMetal2", 200.00, 635.04], ["TopMetal2", 200.00, 786.24],
-  ["TopMetal2", 200.00, 1013.04], ["TopMetal2", 200.00, 1164.24], ["TopMetal2", 200.00, 1391.04], ["TopMetal2", 200.00, 1617.84],
-  ["TopMetal2", 200.00, 1769.04], ["TopMetal2", 200.00, 1995.84], ["TopMetal2", 200.00, 2222.64], ["TopMetal2", 200.00, 2373.84],
-  ["TopMetal2", 400.00, 181.44], ["TopMetal2", 400.00, 408.24], ["TopMetal2", 400.00, 635.04], ["TopMetal2", 400.00, 786.24],
-  ["TopMetal2", 400.00, 1013.04], ["TopMetal2", 400.00, 1164.24], ["TopMetal2", 400.00, 1391.04], ["TopMetal2", 400.00, 1617.84],
-  ["TopMetal2", 400.00, 1769.04], ["TopMetal2", 400.00, 1995.84], ["TopMetal2", 400.00, 2222.64], ["TopMetal2", 400.00, 2373.84],
-  ["TopMetal2", 600.00, 181.44], ["TopMetal2", 600.00, 408.24], ["TopMetal2", 600.00, 635.04], ["TopMetal2", 600.00, 786.24],
-  ["TopMetal2", 600.00, 1013.04], ["TopMetal2", 600.00, 1164.24], ["TopMetal2", 600.00, 1391.04], ["TopMetal2", 600.00, 1617.84],
-  ["TopMetal2", 600.00, 1769.04], ["TopMetal2", 600.00, 1995.84], ["TopMetal2", 600.00, 2222.64], ["TopMetal2", 600.00, 2373.84],
-  ["TopMetal2", 800.00, 181.44], ["TopMetal2", 800.00, 408.24], ["TopMetal2", 800.00, 635.04], ["TopMetal2", 800.00, 786.24],
-  ["TopMetal2", 800.00, 1013.04], ["TopMetal2", 800.00, 1164.24], ["TopMetal2", 800.00, 1391.04], ["TopMetal2", 800.00, 1617.84],
-  ["TopMetal2", 800.00, 1769.04], ["TopMetal2", 800.00, 1995.84], ["TopMetal2", 800.00, 2222.64], ["TopMetal2", 800.00, 2373.84],
-  ["TopMetal2", 1000.00, 181.44], ["TopMetal2", 1000.00, 408.24], ["TopMetal2", 1000.00, 635.04], ["TopMetal2", 1000.00, 786.24],
-  ["TopMetal2", 1000.00, 1013.04], ["TopMetal2", 1000.00, 1164.24], ["TopMetal2", 1000.00, 1391.04], ["TopMetal2", 1000.00, 1617.84],
-  ["TopMetal2", 1000.00, 1769.04], ["TopMetal2", 1000.00, 1995.84], ["TopMetal2", 1000.00, 2222.64], ["TopMetal2", 1000.00, 2373.84],
-  ["TopMetal2", 1200.00, 181.44], ["TopMetal2", 1200.00, 408.24], ["TopMetal2", 1200.00, 635.04], ["TopMetal2", 1200.00, 786.24],
-  ["TopMetal2", 1200.00, 1013.04], ["TopMetal2", 1200.00, 1164.24], ["TopMetal2", 1200.00, 1391.04], ["TopMetal2", 1200.00, 1617.84],
-  ["TopMetal2", 1200.00, 1769.04], ["TopMetal2", 1200.00, 1995.84], ["TopMetal2", 1200.00, 2222.64], ["TopMetal2", 1200.00, 2373.84],
-  ["TopMetal2", 1400.00, 181.44], ["TopMetal2", 1400.00, 408.24], ["TopMetal2", 1400.00, 635.04], ["TopMetal2", 1400.00, 786.24],
-  ["TopMetal2", 1400.00, 1013.04], ["TopMetal2", 1400.00, 1164.24], ["TopMetal2", 1400.00, 1391.04], ["TopMetal2", 1400.00, 1617.84],
-  ["TopMetal2", 1400.00, 1769.04], ["TopMetal2", 1400.00, 1995.84], ["TopMetal2", 1400.00, 2222.64], ["TopMetal2", 1400.00, 2373.84],
-  ["TopMetal2", 1600.00, 181.44], ["TopMetal2", 1600.00, 408.24], ["TopMetal2", 1600.00, 635.04], ["TopMetal2", 1600.00, 786.24],
-  ["TopMetal2", 1600.00, 1013.04], ["TopMetal2", 1600.00, 1164.24], ["TopMetal2", 1600.00, 1391.04], ["TopMetal2", 1600.00, 1617.84],
-  ["TopMetal2", 1600.00, 1769.04], ["TopMetal2", 1600.00, 1995.84], ["TopMetal2", 1600.00, 2222.64], ["TopMetal2", 1600.00, 2373.84],
-  ["TopMetal2", 1800.00, 181.44], ["TopMetal2", 1800.00, 408.24], ["TopMetal2", 1800.00, 635.04], ["TopMetal2", 1800.00, 786.24],
-  ["TopMetal2", 1800.00, 1013.04], ["TopMetal2", 1800.00, 1164.24], ["TopMetal2", 1800.00, 1391.04], ["TopMetal2", 1800.00, 1617.84],
-  ["TopMetal2", 1800.00, 1769.04], ["TopMetal2", 1800.00, 1995.84], ["TopMetal2", 1800.00, 2222.64], ["TopMetal2", 1800.00, 2373.84],
-  ["TopMetal2", 2000.00, 181.44], ["TopMetal2", 2000.00, 408.24], ["TopMetal2", 2000.00, 635.04], ["TopMetal2", 2000.00, 786.24],
-  ["TopMetal2", 2000.00, 1013.04], ["TopMetal2", 2000.00, 1164.24], ["TopMetal2", 2000.00, 1391.04], ["TopMetal2", 2000.00, 1617.84],
-  ["TopMetal2", 2000.00, 1769.04], ["TopMetal2", 2000.00, 1995.84], ["TopMetal2", 2000.00, 2222.64], ["TopMetal2", 2000.00, 2373.84],
-]
-# power sources: end
-# release sections: end
