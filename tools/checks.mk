@@ -68,8 +68,11 @@ check-reset-rtl-part:
 	$(PYTHON) scripts/reset_x_check.py --level part --out $(CHECKS)/reset_rtl_part \
 	  --simulator "$(CHECK_SIMULATOR) --top reset_x_tb" --cell-models $(CHECK_MODELS)
 
+# the credit check's registers besides the control outputs
+RESET_TILE_REGISTERS := 'u_sequencer.credit_error' 'u_sequencer.credit_depth[*]'
+
 check-reset-rtl-tile:
-	$(PYTHON) scripts/reset_x_check.py --level tile --out $(CHECKS)/reset_rtl_tile \
+	$(PYTHON) scripts/reset_x_check.py --level tile --registers $(RESET_TILE_REGISTERS) --out $(CHECKS)/reset_rtl_tile \
 	  --simulator "$(CHECK_SIMULATOR) --top reset_x_tb" --cell-models $(CHECK_MODELS)
 
 check-reset-netlist-part: $(call level_netlist,part)
@@ -77,8 +80,28 @@ check-reset-netlist-part: $(call level_netlist,part)
 	  --simulator "$(CHECK_SIMULATOR) --top reset_x_tb" --cell-models $(CHECK_MODELS)
 
 check-reset-netlist-tile: $(call level_netlist,tile) $(call level_netlist,part)
-	$(PYTHON) scripts/reset_x_check.py --level tile --netlist $< --part-netlist $(word 2,$^) \
+	$(PYTHON) scripts/reset_x_check.py --level tile --registers $(RESET_TILE_REGISTERS) --netlist $< --part-netlist $(word 2,$^) \
 	  --out $(CHECKS)/reset_netlist_tile --simulator "$(CHECK_SIMULATOR) --top reset_x_tb" --cell-models $(CHECK_MODELS)
+
+# The final netlist with the reset pin of credit_error tied high: the check must fail and name that register
+RESET_CASE := tests/cases/credit_error_no_reset.sed
+RESET_REFUSED = $(CHECKS)/reset_refuses
+
+.PHONY: check-reset-refuses
+check-reset-refuses: $(call level_netlist,tile) $(call level_netlist,part)
+	@mkdir -p $(RESET_REFUSED)
+	sed -f $(RESET_CASE) $< > $(RESET_REFUSED)/6_final.v
+	@if cmp -s $< $(RESET_REFUSED)/6_final.v; then \
+	  echo "RESET X CASE NOT MADE: $(notdir $(RESET_CASE)) changes nothing in $<"; exit 1; fi
+	@report=$(RESET_REFUSED)/report.txt; \
+	$(PYTHON) scripts/reset_x_check.py --level tile --registers $(RESET_TILE_REGISTERS) --netlist $(RESET_REFUSED)/6_final.v \
+	  --part-netlist $(word 2,$^) --out $(RESET_REFUSED) --simulator "$(CHECK_SIMULATOR) --top reset_x_tb" \
+	  --cell-models $(CHECK_MODELS) > $$report; status=$$?; cat $$report; \
+	if [ $$status -ne 0 ] && grep '^RESET X FAIL' $$report \
+	  | grep -q 'registers unknown after reset, .*u_sequencer\.credit_error\b'; then \
+	  echo "RESET X REFUSES: $(notdir $(RESET_CASE)) fails the check on u_sequencer.credit_error"; \
+	else echo "RESET X ACCEPTED: $(notdir $(RESET_CASE)) was not caught, status $$status, report $$report"; \
+	  exit 1; fi
 
 # Flat timing, one session for each mode and corner
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -180,50 +203,39 @@ check-framer-saturation-refuses:
 	else echo "FRAMER SATURATION ACCEPTED: $(notdir $(FRAMER_PATCH)) was not caught, status $$status, log $$log"; \
 	  exit 1; fi
 
-# The ECO's credit check: its bench's credit_check run on release 1.1's RTL, where it must fail on
-# CREDIT_ERROR or the credit count, and on the ECO's RTL, where it must pass. The build follows
-# sign-off's bench build, with the bench's own clock gate model standing in for the kit's cell.
-CREDIT_SRC ?= $(BUILD)/eco/src
+# The bench's credit_check run on a copy of the RTL without the credit check (release 1.1's
+# sequencer), where it must fail on CREDIT_ERROR or the credit count. The build follows sign-off's
+# bench build, with the bench's own clock gate model standing in for the kit's cell.
+CREDIT_PATCH := tests/cases/no_credit_check.patch
+CREDIT_MUTANT = $(CHECKS)/no_credit_check
 CREDIT_PERIOD_NS ?= 7.84
 CREDIT_TIMEOUT ?= 300
-CREDIT_MODELS = $(CREDIT_SRC)/tb/models/sg13g2_slgcp_1.v \
+CREDIT_MODELS = tb/models/sg13g2_slgcp_1.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CREDIT_BENCH = $(CREDIT_SRC)/tb/dedisp_tile_tb_pkg.sv $(CREDIT_SRC)/tb/dedisp_tile_tb.sv
+CREDIT_BENCH = tb/dedisp_tile_tb_pkg.sv tb/dedisp_tile_tb.sv
 
-.PHONY: check-credit-release check-credit-eco
-
-# $(call credit_run,RTL,OUT) leaves build.log, simulation.log and status in OUT
-define credit_run
-	rm -rf $(2)
-	mkdir -p $(2)
-	sed 's|^rtl/|$(abspath $(1))/|' $(1)/tile.f > $(2)/rtl.f
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --Mdir $(2)/obj --top-module dedisp_tile_tb -o bench \
-	  $(CREDIT_MODELS) -f $(2)/rtl.f $(CREDIT_BENCH) > $(2)/build.log 2>&1 \
-	  || { tail -n 20 $(2)/build.log; echo "CREDIT CHECK ERROR: the bench did not build on $(1), log $(2)/build.log"; exit 1; }
-	timeout $(CREDIT_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=credit_check +period_ns=$(CREDIT_PERIOD_NS) \
-	  > $(2)/simulation.log 2>&1; echo $$? > $(2)/status
-	@grep '^BENCH' $(2)/simulation.log | head -n 12
-endef
+.PHONY: check-credit-refuses
 
 # A build error, a crash or a time-out is no refusal: the run must end in BENCH FAIL with a
 # failed check of CREDIT_ERROR or of the count.
-check-credit-release: $(CREDIT_SRC)/design.json
-	$(call credit_run,rtl,$(CHECKS)/credit_release)
-	@log=$(CHECKS)/credit_release/simulation.log; status=$$(cat $(CHECKS)/credit_release/status); \
+check-credit-refuses:
+	rm -rf $(CREDIT_MUTANT)
+	mkdir -p $(CREDIT_MUTANT)
+	cp -R rtl $(CREDIT_MUTANT)/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(CREDIT_MUTANT) < $(CREDIT_PATCH)
+	sed 's|^rtl/|$(abspath $(CREDIT_MUTANT))/rtl/|' rtl/tile.f > $(CREDIT_MUTANT)/rtl.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --Mdir $(CREDIT_MUTANT)/obj --top-module dedisp_tile_tb -o bench \
+	  $(CREDIT_MODELS) -f $(CREDIT_MUTANT)/rtl.f $(CREDIT_BENCH) > $(CREDIT_MUTANT)/build.log 2>&1 \
+	  || { tail -n 20 $(CREDIT_MUTANT)/build.log; echo "CREDIT CHECK ERROR: the bench did not build, log $(CREDIT_MUTANT)/build.log"; exit 1; }
+	timeout $(CREDIT_TIMEOUT) $(CREDIT_MUTANT)/obj/bench +verilator+seed+1 +test=credit_check +period_ns=$(CREDIT_PERIOD_NS) \
+	  > $(CREDIT_MUTANT)/simulation.log 2>&1; echo $$? > $(CREDIT_MUTANT)/status
+	@log=$(CREDIT_MUTANT)/simulation.log; status=$$(cat $(CREDIT_MUTANT)/status); \
 	last=$$(grep -v '^- ' $$log | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
 	if [ "$$status" = 0 ] && [ "$$last" = "BENCH FAIL" ] && ! grep -q '^%Error' $$log && \
 	  grep -q '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log; then \
-	  echo "CREDIT CHECK REFUSES: release 1.1 fails credit_check, $$(grep -c '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log) credit errors, log $$log"; \
-	else echo "CREDIT CHECK ACCEPTED: release 1.1 was not refused by credit_check, status $$status, last line '$$last', log $$log"; \
+	  echo "CREDIT CHECK REFUSES: $(notdir $(CREDIT_PATCH)) fails credit_check, $$(grep -c '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log) credit errors, log $$log"; \
+	else echo "CREDIT CHECK ACCEPTED: $(notdir $(CREDIT_PATCH)) was not refused by credit_check, status $$status, last line '$$last', log $$log"; \
 	  exit 1; fi
-
-check-credit-eco: $(CREDIT_SRC)/design.json
-	$(call credit_run,$(CREDIT_SRC)/rtl,$(CHECKS)/credit_eco)
-	@log=$(CHECKS)/credit_eco/simulation.log; status=$$(cat $(CHECKS)/credit_eco/status); \
-	last=$$(grep -v '^- ' $$log | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
-	if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^BENCH ERROR\|^%Error' $$log; then \
-	  echo "CREDIT CHECK PASS: the ECO's RTL, log $$log"; \
-	else tail -n 5 $$log; echo "CREDIT CHECK FAIL: the ECO's RTL, status $$status, log $$log"; exit 1; fi

@@ -3,11 +3,12 @@
 lassign $argv level out threads
 set top [dict get {part dedisp_part tile dedisp_tile} $level]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count $threads
 
-# slow corner, kit cells first and macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# slow corner, cells first and macros last, with the platform's cell timing that sign-off reads
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
