@@ -26,11 +26,11 @@ source /opt/signoff/sdc.tcl
 # clk and hclk crossings
 # The two clocks are asynchronous, and every crossing is a held word or a
 # toggle that a two-stage synchronizer samples. Only the skew between its
-# bits matters, so the delay is bounded to one core period and the hold
+# bits matters, so the delay is bounded to one core period of the grade and the hold
 # check is dropped.
-set_max_delay 7.84 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound the other way
-set_max_delay 7.84 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check into the synchronizers of hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # nor into those of clk

@@ -1,7 +1,8 @@
 # dedisp_tile, functional mode
 
 # clocks
-create_clock -name clk -period 7.84 [get_ports clk]
+source constraints/speed_grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # Scan shift and test mode are off in functional use, which puts the reset
@@ -10,20 +11,27 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source constraints/dedisp_tile.common.sdc
 
+# Port budgets of each grade: 45% of the core period for the channelizer
+# stream, 65% for the search port and 40% for every other core port.
+set budget [dict get {
+    127.5mhz {stream 3.53 search 5.1 other 3.136}
+    150mhz {stream 3.0 search 4.333 other 2.667}
+} $speed_grade]
+
 # port budgets, from the mean clock arrival at the port registers
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # channelizer stream, west edge
 set stream [get_ports {ch_valid ch_sof ch_data[*]}]
-set_input_delay {*}$core -max 3.53 $stream
+set_input_delay {*}$core -max [dict get $budget stream] $stream
 set_input_delay {*}$core -min 0.0 $stream
 
 # search output and credit return, east edge
 set search_out [get_ports {so_valid so_trial[*] so_sum[*]}]
-set_output_delay {*}$core -max 5.1 $search_out
+set_output_delay {*}$core -max [dict get $budget search] $search_out
 set_output_delay {*}$core -min 0.0 $search_out
-set_input_delay {*}$core -max 5.1 [get_ports so_credit]
+set_input_delay {*}$core -max [dict get $budget search] [get_ports so_credit]
 set_input_delay {*}$core -min 0.0 [get_ports so_credit]
 
 # AHB-Lite, south edge
@@ -35,7 +43,7 @@ set_output_delay {*}$fabric -max 8.0 $ahb_out
 set_output_delay {*}$fabric -min 0.0 $ahb_out
 
 # resets, south edge
-set_input_delay {*}$core -max 3.136 [get_ports rst_n]
+set_input_delay {*}$core -max [dict get $budget other] [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 8.0 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
@@ -43,14 +51,14 @@ set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 # rst_n may change at any time and only enters reset synchronizers, in both
 # domains. Its paths get the port budget and then one core period, and no
 # hold or removal check.
-set_max_delay 10.976 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {[dict get $budget other] + $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 # its release is retimed by the synchronizers
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn is released on hclk, but it also clears the core side of the
 # handshake through that side's synchronizer. This crossing gets the port
 # budget and then one core period.
-set_max_delay 15.84 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {8.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # scan and test, 40% of the period of each chain's clock
 # Chains 0 to 17 hold clk registers and chain 18 the hclk registers.
@@ -61,9 +69,9 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_test [get_ports [concat scan_en test_mode $core_scan_in]]
-set_input_delay {*}$core -max 3.136 $core_test
+set_input_delay {*}$core -max [dict get $budget other] $core_test
 set_input_delay {*}$core -min 0.0 $core_test
-set_output_delay {*}$core -max 3.136 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [dict get $budget other] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric -max 8.0 [get_ports {scan_in[18]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[18]}]

@@ -1,6 +1,7 @@
 # dedisp_tile, scan shift mode
 
-# scan clocks
+# scan clocks, and the grade's core period for the crossings
+source constraints/speed_grade.sdc
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 
@@ -48,9 +49,9 @@ set_max_delay 39.765 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # A partition keeps the share of the period that its own rst_n budget
-# leaves it in functional use, 7.605 - 3.9 = 3.705 ns, for its reset tree
-# and recovery, so the top's tree must reach the partition pins by
-# 40 - 3.705 = 36.295 ns.
+# leaves it in functional use for its reset tree and recovery, at most
+# 7.605 - 3.9 = 3.705 ns (the 127.5 MHz grade), so the top's tree must
+# reach the partition pins by 40 - 3.705 = 36.295 ns in either grade.
 set_max_delay 36.295 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n]
 
 # hresetn also clears the core side of the handshake, and gets the same

@@ -14,19 +14,23 @@ STDCELL := $(KIT_REF)/sg13g2_stdcell
 SRAM := $(KIT_REF)/sg13g2_sram
 SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# The platform's technology and cell views, which sign-off also reads: the
-# kit's own technology LEF names a via rule that the platform's lacks.
+# The platform's technology, cell views and cell timing, and the kit's extraction rules, which
+# sign-off also reads: the kit's own technology LEF names a via rule that the platform's lacks, and
+# the kit's copy of the cells' Liberty differs from the platform's by 9 to 54 ps on a path.
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SC_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds
-SLOW_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TYP_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-FAST_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_*
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# One layout serves both speed grades, so it is built at the faster one (constraints/speed_grade.sdc).
+SPEED_GRADE ?= 150mhz
 
 # Settings by stage
 # Sign-off extracts once and times the slow corner with 12% more capacitance and the fast corner
@@ -44,12 +48,12 @@ MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-export FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS RC_CORNER_SCALE TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
+export SPEED_GRADE FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS RC_CORNER_SCALE TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP
 export CORE_UTILIZATION PLACE_DENSITY CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE
 export HOLD_SLACK_MARGIN SRAM_HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
-FLOW_SETTINGS := $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(RC_CORNER_SCALE) $(DONT_USE_CELLS) $(FILL_CELLS) \
+FLOW_SETTINGS := $(SPEED_GRADE) $(SLOW_LIB_FILES) $(RCX_RULES) $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(RC_CORNER_SCALE) $(DONT_USE_CELLS) $(FILL_CELLS) \
   $(CORE_UTILIZATION) $(PLACE_DENSITY) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SRAM_CLOCK_ADVANCE) \
   $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(ROUTING_LAYER_ADJUSTMENTS)
@@ -92,7 +96,7 @@ $(PART)/%: level_env = env DESIGN_NAME=dedisp_part RESULTS_DIR=$(abspath $(PART)
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call PART_LIBS,fast_1p32V_m55C)"
 
 PART_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(PART_SDC_MODES)) \
-  $(REPO_DIR)/constraints/dedisp_part.common.sdc
+  $(REPO_DIR)/constraints/dedisp_part.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc
 
 $(PART)/2_floorplan.stamp: $(PART_NETLIST) FORCE
 	$(call update_stamp,$(PART_COMMON) $(PART_NETLIST) $(FLOW_DIR)/part/floorplan.tcl \
@@ -154,4 +158,3 @@ part-abstract: $(PART)/dedisp_part.lef $(PART)/dedisp_part_slow.lib $(PART)/dedi
 include $(FLOW_DIR)/tile.mk
 include $(FLOW_DIR)/handoff.mk
 include $(FLOW_DIR)/records.mk
-include $(FLOW_DIR)/eco.mk

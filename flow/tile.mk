@@ -30,7 +30,7 @@ $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call TILE_LIBS,fast_1p32V_m55C,fast)"
 
 TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
-  $(REPO_DIR)/constraints/dedisp_tile.common.sdc
+  $(REPO_DIR)/constraints/dedisp_tile.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc
 TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib

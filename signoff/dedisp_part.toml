@@ -20,10 +20,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/dedisp_part.func.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dedisp_part.shift.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
 
 # port budgets, derived in the plan's section on partition port budgets;
 # the first entry that matches binds, and every other port, and every port

@@ -24,10 +24,12 @@ report = "build/signoff/dedisp_part/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/dedisp_tile.func.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dedisp_tile.shift.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
