@@ -103,30 +103,35 @@ check-reset-refuses: $(call level_netlist,tile) $(call level_netlist,part)
 	else echo "RESET X ACCEPTED: $(notdir $(RESET_CASE)) was not caught, status $$status, report $$report"; \
 	  exit 1; fi
 
-# Flat timing, one session for each mode and corner
+# Flat timing, one session for each grade, mode and corner
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_GRADES := 127.5mhz 150mhz
+flat_grade_tag = $(if $(filter 150mhz,$(1)),_150mhz)
 
 # The tile's port budgets come from its stand-alone SDC, which names the reference registers of
 # the tile's own sign-off. The partition alone reads its committed SDC.
 HANDOFF ?= $(BUILD)/handoff
-FLAT_TILE_SDC := $(foreach session,$(FLAT_SESSIONS),$(HANDOFF)/dedisp_tile.$(subst _,.,$(session)).sdc)
+FLAT_TILE_SDC := $(foreach grade,$(FLAT_GRADES),$(foreach session,$(FLAT_SESSIONS),\
+  $(HANDOFF)/dedisp_tile$(call flat_grade_tag,$(grade)).$(subst _,.,$(session)).sdc))
 
-# $(call flat_session,ENVIRONMENT,MODE,CORNER,REPORT)
-flat_session = $(1) MODE=$(2) CORNER=$(3) REPORT=$(4) THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) \
+# $(call flat_session,ENVIRONMENT,MODE,CORNER,REPORT,GRADE)
+flat_session = $(1) SPEED_GRADE=$(5) MODE=$(2) CORNER=$(3) REPORT=$(4) THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) \
   $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(4:.txt=.log) 2>&1
 
 # $(call flat_timing,LEVEL,ENVIRONMENT[,SDC FOLDER])
 define flat_timing
 	@mkdir -p $(CHECKS)/flat_$(1)
-	@failed=0; for session in $(FLAT_SESSIONS); do \
-	  $(call flat_session,$(2) $(if $(3),SDC=$(3)/dedisp_$(1).$${session%_*}.$${session#*_}.sdc),$${session%_*},$${session#*_},$(CHECKS)/flat_$(1)/$$session.txt) \
+	@failed=0; for grade in $(FLAT_GRADES); do tag=$$([ $$grade = 150mhz ] && echo _150mhz); \
+	for session in $(FLAT_SESSIONS); do \
+	  $(call flat_session,$(2) $(if $(3),SDC=$(3)/dedisp_$(1)$$tag.$${session%_*}.$${session#*_}.sdc),$${session%_*},$${session#*_},$(CHECKS)/flat_$(1)/$$grade.$$session.txt,$$grade) \
 	    || failed=$$((failed + 1)); \
-	  grep -h '^FLAT TIMING' $(CHECKS)/flat_$(1)/$$session.log || { echo "FLAT TIMING FAIL: $$session stopped"; \
-	    grep -m3 -i error $(CHECKS)/flat_$(1)/$$session.log; }; \
-	done; \
-	cat $(addprefix $(CHECKS)/flat_$(1)/,$(addsuffix .txt,$(FLAT_SESSIONS))) > $(CHECKS)/flat_$(1).txt 2>/dev/null; \
-	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: $(1), 4 sessions, report $(CHECKS)/flat_$(1).txt"; \
-	else echo "FLAT TIMING FAIL: $(1), $$failed of 4 sessions, report $(CHECKS)/flat_$(1).txt"; exit 1; fi
+	  grep -h '^FLAT TIMING' $(CHECKS)/flat_$(1)/$$grade.$$session.log || { echo "FLAT TIMING FAIL: $$grade $$session stopped"; \
+	    grep -m3 -i error $(CHECKS)/flat_$(1)/$$grade.$$session.log; }; \
+	done; done; \
+	cat $(foreach grade,$(FLAT_GRADES),$(addprefix $(CHECKS)/flat_$(1)/$(grade).,$(addsuffix .txt,$(FLAT_SESSIONS)))) \
+	  > $(CHECKS)/flat_$(1).txt 2>/dev/null; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: $(1), 8 sessions at both grades, report $(CHECKS)/flat_$(1).txt"; \
+	else echo "FLAT TIMING FAIL: $(1), $$failed of 8 sessions at both grades, report $(CHECKS)/flat_$(1).txt"; exit 1; fi
 endef
 
 FLAT_PART = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
@@ -147,7 +152,7 @@ FLAT_FAILING := $(CHECKS)/flat_failing/func_slow.txt
 check-flat-failing: $(call level_netlist,tile) $(call level_spef,tile) $(HANDOFF)/dedisp_tile.func.slow.sdc \
   $(FLAT_BAD_BUDGET)
 	@mkdir -p $(dir $(FLAT_FAILING))
-	! $(call flat_session,$(FLAT_TILE) SDC="$(HANDOFF)/dedisp_tile.func.slow.sdc $(FLAT_BAD_BUDGET)",func,slow,$(FLAT_FAILING))
+	! $(call flat_session,$(FLAT_TILE) SDC="$(HANDOFF)/dedisp_tile.func.slow.sdc $(FLAT_BAD_BUDGET)",func,slow,$(FLAT_FAILING),127.5mhz)
 	@grep '^FLAT TIMING FAIL' $(FLAT_FAILING:.txt=.log) | grep -F 'worst setup -' | grep -F '(ch_data[13] -> ' \
 	  || { echo "FLAT TIMING FAILING CASE NOT REFUSED: $(FLAT_BAD_BUDGET), log $(FLAT_FAILING:.txt=.log)"; exit 1; }
 	@echo "FLAT TIMING REFUSES: $(notdir $(FLAT_BAD_BUDGET)) fails the session on ch_data[13]"
