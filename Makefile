@@ -45,6 +45,27 @@ check-grade-config-refuses:
 	grep -q 'FAIL, stale or missing: signoff/dedisp_tile_150mhz.toml;' $(GRADE_STALE)/check.log
 	@echo "GRADE CONFIG REFUSES: a stale copy of the 150 MHz grade's sign-off file fails the comparison"
 
+# Top-level signal wires off a band along the tile's outline, pin stubs aside
+OUTLINE_STUB ?= 1
+OUTLINE_CASE := $(BUILD)/checks/outline_band_case
+.PHONY: check-outline-band check-outline-band-refuses
+check-outline-band:
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/check_outline_band.py --def $(BUILD)/tile/6_final.def --lef $(TECH_LEF) \
+	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --report $(BUILD)/checks/outline_band.txt
+
+# a jog along the east edge and a via by the south edge must fail with exactly the expected summary,
+# and the same nets moved off the band must pass
+check-outline-band-refuses:
+	mkdir -p $(OUTLINE_CASE)
+	$(PYTHON) scripts/check_outline_band.py --def tests/cases/outline_band_jog.def --lef $(TECH_LEF) --band 3 \
+	  --report $(OUTLINE_CASE)/jog.txt > $(OUTLINE_CASE)/jog.log; test $$? -eq 1
+	grep -v '^#' tests/cases/outline_band_jog.txt | diff -u - $(OUTLINE_CASE)/jog.log
+	$(PYTHON) scripts/check_outline_band.py --def tests/cases/outline_band_clear.def --lef $(TECH_LEF) --band 3 \
+	  --report $(OUTLINE_CASE)/clear.txt > $(OUTLINE_CASE)/clear.log
+	grep -v '^#' tests/cases/outline_band_clear.txt | diff -u - $(OUTLINE_CASE)/clear.log
+	@echo "OUTLINE BAND REFUSES: the jog case fails as expected and its clear copy passes"
+
 # Testbench on the RTL, as sign-off runs it
 bench:
 	$(SIGNOFF) run signoff/dedisp_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tile
@@ -81,7 +102,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
   check-power-sources antenna-strict-refuses
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
@@ -102,8 +123,11 @@ check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
 # Every level from a clean checkout, then the whole sign-off and the project's own checks
+# at both speed grades, on one layout
 signoff: handoff
+	$(SIGNOFF) run signoff/dedisp_part_150mhz.toml --out $(BUILD)/signoff/dedisp_part_150mhz
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
+	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
 	$(MAKE) checks
 

@@ -69,7 +69,8 @@
       "+test=tables",
       "+test=reload",
       "+test=vectors",
-      "+test=credit_check"
+      "+test=credit_check",
+      "+test=credit_check +period_ns=6.64"
     ]
   },
   "spec": "doc/interface.rst",

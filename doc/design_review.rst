@@ -156,3 +156,113 @@ bench finds it from the first pulse after a reset that sets the bit), and the
 read at c+2 in the row of the configuration edge cannot occur, because no
 block is pending at c after a core reset. That sub-case is covered by the
 reference model's tests only.
+
+Review of the 150 MHz grade
+---------------------------
+
+Release 2.0, the 150 MHz grade of the same tile, implemented once at 6.667 ns
+and signed off at 6.667 and 7.84 ns from one layout, was reviewed against the
+requirements and the plan before any change to the RTL or the flow. The
+reviewer scaled the signed-off paths of release 1.2.1 to 6.667 ns, worked the
+latency, the hole and the credit loop cycle by cycle with one to three added
+registers, and recomputed the port budgets, the SRAM clock windows and every
+exception that depends on the period. The cases that held include setup at 7.84
+ns following from setup at 6.667 ns (every window of the 150 MHz constraints is
+the smaller one, and hold and shift mode are the same at both grades), the
+toggle handshake at a clock ratio of 3, the 2.1 ns east output window with no
+retiming stage (``so_*`` keeps about 1.3 ns on the release layout), the
+channelizer and AHB budgets, the tables' read path, and power and static IR
+drop at 150 MHz (about 57 mW for the tile, 0.30% and 0.08% against 1.5% and
+1.0%).
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+S1  serious  One register added between the table read and    The plan (Latency) states that the grade closes  the bench on the final netlist at both
+             the output register (for example behind the      within the nine edges, with no register added    grades (``workload`` gives a latency of 9
+             512x32 read data) loads the beat of a read at    between the table read and the output, on the    and a span of 511 cycles); the model's
+             edge i at i+10. The bench's model expects it at  sample bus or on the ``so_credit`` path. If      tests
+             i+9 (``OUTPUT_DELAY``), so the first beat of the timing still needs a stage, the interface, the
+             first frame already fails, and so does every     model and the bench's constants
+             later one. The bench's latency figure comes from (``OUTPUT_DELAY``, ``HOLE_FIRST``,
+             matched beats only, so it can never show         ``HOLE_LAST``, ``COMPLETE_DELAY``,
+             anything but 9, and sign-off's lock check holds  ``CREDIT_DELAY``) change together, and the
+             the bench as it is. The interface (Trials) also  bench's lock is renewed with them.
+             promises 9 cycles at every trial.
+S2  serious  The credit loop is the latency plus 5 cycles (14 The plan (Credit loop) and the interface         ``jitter`` at ``+credits=7`` on the final
+             today), and full rate needs half the loop,       (Credits, Throughput) give the loop as the       netlist at both grades, against the model;
+             rounded up, in credits. With one added register, latency plus 5 and the full-rate minimum as half the bench's span and latency figures of
+             7 credits (the interface's minimum) make a       of that, rounded up. Since a drop-in must keep   ``workload``
+             frame's beats span 547 cycles, or 567 with a     full rate at 7 credits, no register is added
+             hole, which leaves 9 cycles of the 576 for       inside the loop, and the loop stays at 14 cycles
+             stalls instead of 44. With two, they span 583    at both grades.
+             cycles (603 with a hole), and the tile falls
+             behind the stream. With three, even the default
+             of 8 spans 542 cycles and full rate needs 9. A
+             search engine of depth 7 that ran at full rate
+             on release 1.2.1 would lose frames on a drop-in.
+S3  serious  The hole keeps a trial's partition SRAM slots    The plan (Frame schedule) and the interface      the partition's ``read_outside_write``
+             (edges i+4 and i+5) two edges before the write   (Tree and ring) bound the stations. The          assertion in every bench run at both
+             window (L+18 to L+33) and one edge after it.     registers on the trial side less those on the    grades; ``tables`` and ``workload``
+             Three registers between the table and the        sample bus must lie between -1 and 2. Anything   against the model
+             partition SRAMs, which the latency bound allows, beyond that moves the hole and the completion
+             make the read at L+10 use L+17 and L+18, and its edge, which the bench holds as constants.
+             second slot is lost to the first write. Two
+             registers on the sample bus move the window to
+             L+20 to L+35, where the first read after the
+             hole (L+31, slots at L+35 and L+36) meets the
+             last write.
+S4  serious  Each 512x32 shares one period between its read   The plan's clock plan for the 512x32 class takes the flow's SRAM clock report for each
+             path and the address path into it, and both lose the read's need from the derated access (6.78 ns macro at every corner; flat timing of the
+             1.173 ns at 6.667 ns. On the release layout that on the worst path, 6.46 ns plus 5%), the capture SRAM read and address paths at both
+             leaves read slacks of +0.035 to +0.142 ns and    mux and setup (0.49 ns) and 0.235 ns, which is   grades, from the first placement at 6.667
+             input slacks of +0.146 (subband 0, from the      about 0.84 ns at the capture flop, and its limit ns on
+             write select) to +1.994 ns. A common change of   from the address setup at the slow corner. Each
+             the advance must therefore stay between -0.035   macro gets its own aim, and the address of
+             and +0.146 ns, narrower than the trim's 0.1 ns   subband 0 loses logic in its last stage. The
+             either side of the aim. The plan's bounds do not 256x48 read needs no advance (about 6.3 ns with
+             hold either. The 1.02 to 1.11 ns quoted is the   OCV), so input hold alone sets that class's
+             mean over all neighbours, while the worst read   advance.
+             capture flop sees 0.86 ns, and at the fast
+             corner the advance is only 0.42 to 0.49 ns with
+             +1.74 ns of read hold, so read hold at the fast
+             corner does not set the 1.5 ns limit.
+S5  serious  The bench's ``credit_check`` releases the core   The grade's bench adds a ``credit_check`` run    ``credit_check`` and ``resets`` on the
+             reset at one phase of both clocks and looks for  at 6.64 ns, which has an exact half on the 1 ps  final netlist at the grade's bench period,
+             a common period of at most 1000 ``hclk`` cycles. grid and a common period of 83 ``hclk`` cycles   in the 150 MHz sign-off runs of
+             At ``+period_ns=6.667`` the ratio 20/6.667 =     (0.4% faster than the grade). The run at 6.667   dedisp_part_150mhz and dedisp_tile_150mhz
+             20000/6667 has none below 6667 cycles, so every  ns stays in as a listed miss, and the
+             aligned reset fails with "clk and hclk have no   verification document gives both.
+             common period". The half period of 3.3335 ns
+             also falls between steps of the 1 ps time grid,
+             so the simulated clock is not 6.667 ns.
+S6  minor    The exceptions that end on a clock depend on the The hand-off SDC of each grade carries that      the stand-alone SDC comparison at both
+             period. ``rst_n`` is bounded at 3.136 + 7.84 =   grade's bounds, written from its own             grades (within 1 ps of the committed SDC);
+             10.976 ns at 127.5 MHz and at 2.667 + 6.667 =    constraints, and the Liberty views leave them    the hand-off check on both sets
+             9.334 ns at 150 MHz, ``hresetn`` into ``clk`` at out. The integration notes (Constraints) say so
+             15.84 and 14.667 ns, and the crossings between   and give both sets.
+             ``clk`` and ``hclk`` at 7.84 and 6.667 ns. The
+             hand-off has one Liberty view per corner, so a
+             view that models them holds one grade's bounds
+             only, and with the slower grade's a chip times
+             the faster part 1.17 to 1.64 ns too loosely.
+S7  minor    The split of 88 and 224 um between the west      The plan (Floorplan, Widths) gives the band's    global-route overflow of the first
+             strip and the east region was judged on global   width and reason. The layout puts a routing      placement at 6.667 ns with the blockage
+             routes that used the 10.08 um die margin. On the blockage of that width on Metal1 to Metal5 along in; a layout check that no top-level
+             layout of release 1.2.1, 123 top-level nets      the outline, open at the pins, and the crossing  signal shape but a pin stub lies in the
+             besides the port nets run in that margin, 76 of  at y = 1300 um is counted again with those nets  band; the bus record
+             them east of the table column (among them        moved over the tables on Metal5 or into the
+             partial sums of P2 and P3 and table read and     band.
+             write data). On both sides, 29 come within 2 um
+             of the outline and 62 within 5 um. A band along
+             the outline takes that capacity away.
+S8  minor    A crossing has 6.432 ns at 6.667 ns. Kept at 3.9 The plan (Partition port budgets) gives a table  the partition's 150 MHz sign-off (port
+             ns, the ``rst_n`` budget leaves a partition 2.53 for each grade from the same chain figures, with budgets and ``rst_n`` recovery); flat
+             ns for the 2.74 ns that its reset tree and       budgets of about 3.8, 3.4, 3.5, 3.3 and 5.1 ns   timing at both grades
+             recovery need. The plan's method gives spares of at 150 MHz, and drops the claim. With 0.02 ns a
+             3.26, 4.11, 3.33, 0.72 and 0.035 ns for          side on ``scan_out``, the last flop of every
+             ``smp_*``, ``trl_*``, ``psum_*``, ``rst_n`` and  chain stays near the west edge. The top's
+             ``scan_out`` (the last against 40% of 6.667 ns   shift-mode bound of 36.295 ns stays as the
+             at the south pins), so its claim of more than 2  tighter of the two grades (36.868 ns at 150
+             ns on each side of every bus falls to 1.63 ns.   MHz).
+=== ======== ================================================ ================================================ ==========================================

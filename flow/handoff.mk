@@ -10,6 +10,10 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_GRADES := 127.5mhz 150mhz
+
+# The 127.5 MHz grade keeps release 1.2.1's names, and the 150 MHz grade's files carry it after the level.
+handoff_grade_tag = $(if $(filter 150mhz,$(1)),_150mhz)
 
 $(HANDOFF)/% $(HANDOFF_WORK)/% handoff-refusals: NUM_CORES = $(HANDOFF_THREADS)
 
@@ -46,10 +50,11 @@ PART_VIEW_FILES := $(PART)/dedisp_part.lef $(foreach corner,$(HANDOFF_CORNERS),$
 
 $(HANDOFF_WORK)/tile.stamp: FORCE
 	$(call handoff_stamp,$(TILE_DATABASE) $(PART_VIEW_FILES) $(FLOW_DIR)/common/read_platform.tcl \
-	  $(FLOW_DIR)/tile/abstract.tcl $(FLOW_DIR)/handoff/sdc.tcl $(wildcard $(REPO_DIR)/constraints/dedisp_tile.*.sdc),$(FLOW_SETTINGS))
+	  $(FLOW_DIR)/tile/abstract.tcl $(FLOW_DIR)/handoff/sdc.tcl $(REPO_DIR)/constraints/speed_grade.sdc \
+	  $(wildcard $(REPO_DIR)/constraints/dedisp_tile.*.sdc),$(FLOW_SETTINGS))
 $(HANDOFF_WORK)/part.stamp: FORCE
 	$(call handoff_stamp,$(PART_DATABASE) $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/handoff/sdc.tcl \
-	  $(wildcard $(REPO_DIR)/constraints/dedisp_part.*.sdc),$(FLOW_SETTINGS))
+	  $(REPO_DIR)/constraints/speed_grade.sdc $(wildcard $(REPO_DIR)/constraints/dedisp_part.*.sdc),$(FLOW_SETTINGS))
 
 # Parasitics of each level at each corner, from the nominal extraction with the corner's capacitance
 HANDOFF_TILE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).spef)
@@ -78,34 +83,31 @@ HANDOFF_PIN_SIDES := --side west 'ch_.*' --side east 'so_.*' --side south '.*'
 $(HANDOFF)/dedisp_tile_pins.rst: $(HANDOFF)/dedisp_tile.lef $(REPO_DIR)/scripts/handoff_lef.py
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $< $(HANDOFF_PIN_SIDES) --supply-layer TopMetal2 --table $@
 
-# Stand-alone SDC for each level, mode and corner, with the slacks that the committed SDC gives
-# in the same session on the corner's parasitics. Names: dedisp_LEVEL.MODE.CORNER.sdc.
-HANDOFF_SDC := $(foreach level,tile part,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF)/dedisp_$(level).$(mode).$(corner).sdc)))
+# Stand-alone SDC for each grade, level, mode and corner, with the slacks that the committed SDC gives
+# in the same session on the corner's parasitics. Names: dedisp_LEVEL.MODE.CORNER.sdc at 127.5 MHz and
+# dedisp_LEVEL_150mhz.MODE.CORNER.sdc at 150 MHz. Each session sets its grade, whatever the flow's is.
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,tile part,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_$(level)$(call handoff_grade_tag,$(grade)).$(mode).$(corner).sdc))))
 
 handoff_mode = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
 
-$(HANDOFF)/dedisp_tile.%.sdc: $(HANDOFF_WORK)/tile.stamp $(HANDOFF_TILE_SPEF)
+# $(call handoff_sdc_rules,LEVEL,GRADE)
+define handoff_sdc_rules
+$(HANDOFF)/dedisp_$(1)$(call handoff_grade_tag,$(2)).%.sdc: $(HANDOFF_WORK)/$(1).stamp $$(HANDOFF_$(call handoff_level_upper,$(1))_SPEF)
 	@mkdir -p $(HANDOFF_WORK)/sdc
-	$(call handoff_session,$(handoff_tile_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
-	  SDC_IN=constraints/dedisp_tile.$(call handoff_mode,$*).sdc SDC_OUT=$(abspath $@) \
-	  SLACKS=$(abspath $(HANDOFF_WORK))/sdc/dedisp_tile.$*.committed.txt,$(FLOW_DIR)/handoff/sdc.tcl,sdc_tile_$*)
-
-$(HANDOFF)/dedisp_part.%.sdc: $(HANDOFF_WORK)/part.stamp $(HANDOFF_PART_SPEF)
-	@mkdir -p $(HANDOFF_WORK)/sdc
-	$(call handoff_session,$(handoff_part_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
-	  SDC_IN=constraints/dedisp_part.$(call handoff_mode,$*).sdc SDC_OUT=$(abspath $@) \
-	  SLACKS=$(abspath $(HANDOFF_WORK))/sdc/dedisp_part.$*.committed.txt,$(FLOW_DIR)/handoff/sdc.tcl,sdc_part_$*)
+	$$(call handoff_session,$$(handoff_$(1)_env) SPEED_GRADE=$(2) MODE=$$(call handoff_mode,$$*) CORNERS=$$(call handoff_corner,$$*) \
+	  SDC_IN=constraints/dedisp_$(1).$$(call handoff_mode,$$*).sdc SDC_OUT=$$(abspath $$@) \
+	  SLACKS=$$(abspath $(HANDOFF_WORK))/sdc/$$(basename $$(@F)).committed.txt,$(FLOW_DIR)/handoff/sdc.tcl,$$(basename sdc_$$(@F)))
 
 # The same database read again with the stand-alone SDC alone, in a session that never read the sign-off procedures
-$(HANDOFF_WORK)/sdc/dedisp_tile.%.standalone.txt: $(HANDOFF)/dedisp_tile.%.sdc
-	$(call handoff_session,$(handoff_tile_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
-	  SDC_IN=$(abspath $<) SDC_OUT= SLACKS=$(abspath $@),$(FLOW_DIR)/handoff/sdc.tcl,sdc_check_tile_$*)
+$(HANDOFF_WORK)/sdc/dedisp_$(1)$(call handoff_grade_tag,$(2)).%.standalone.txt: $(HANDOFF)/dedisp_$(1)$(call handoff_grade_tag,$(2)).%.sdc
+	$$(call handoff_session,$$(handoff_$(1)_env) SPEED_GRADE=$(2) MODE=$$(call handoff_mode,$$*) CORNERS=$$(call handoff_corner,$$*) \
+	  SDC_IN=$$(abspath $$<) SDC_OUT= SLACKS=$$(abspath $$@),$(FLOW_DIR)/handoff/sdc.tcl,sdc_check_$$(basename $$(<F)))
+endef
+handoff_level_upper = $(subst tile,TILE,$(subst part,PART,$(1)))
 
-$(HANDOFF_WORK)/sdc/dedisp_part.%.standalone.txt: $(HANDOFF)/dedisp_part.%.sdc
-	$(call handoff_session,$(handoff_part_env) MODE=$(call handoff_mode,$*) CORNERS=$(call handoff_corner,$*) \
-	  SDC_IN=$(abspath $<) SDC_OUT= SLACKS=$(abspath $@),$(FLOW_DIR)/handoff/sdc.tcl,sdc_check_part_$*)
+$(foreach level,tile part,$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc_rules,$(level),$(grade)))))
 
 handoff_sdc_session = $(1):$(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_WORK)/sdc/%.committed.txt,$(1)):$(patsubst \
   $(HANDOFF)/%.sdc,$(HANDOFF_WORK)/sdc/%.standalone.txt,$(1))
@@ -114,6 +116,19 @@ $(HANDOFF_WORK)/sdc_compare.txt: $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_WORK)/sdc
   $(REPO_DIR)/scripts/handoff_sdc_compare.py
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_sdc_compare.py --report $@ \
 	  $(foreach sdc,$(HANDOFF_SDC),$(call handoff_sdc_session,$(sdc))) || { mv $@ $@.failed; exit 1; }
+
+# The tile's exceptions on the pins of its instance at the chip, for each grade, from the functional
+# stand-alone SDC of the grade and the slow Liberty view, whose clock insertion the bounds allow for
+HANDOFF_CHIP_SDC := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/dedisp_tile.chip.$(grade).sdc)
+
+# $(call handoff_chip_rule,GRADE)
+define handoff_chip_rule
+$(HANDOFF)/dedisp_tile.chip.$(1).sdc: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile$(call handoff_grade_tag,$(1)).func.slow.sdc \
+  $(REPO_DIR)/scripts/handoff_chip_sdc.py
+	$$(PYTHON) $(REPO_DIR)/scripts/handoff_chip_sdc.py --grade $(1) --liberty $$< --sdc $$(word 2,$$^) --out $$@ \
+	  > $(HANDOFF_WORK)/chip_$(1).txt || { cat $(HANDOFF_WORK)/chip_$(1).txt; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_chip_rule,$(grade))))
 
 # Layout views as they are, by content like the rest
 HANDOFF_COPIES := $(TILE)/6_final.gds:dedisp_tile.gds $(TILE)/6_final.def:dedisp_tile.def $(TILE)/6_final.v:dedisp_tile.v \
@@ -133,41 +148,50 @@ $(HANDOFF)/dedisp_tile_clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_clocks.py --pins clk hclk --out $@ $(filter %.lib,$^)
 
 # ---------------------------------------------------------------------------
-# Load test, as a chip would read the tile: the abstract under a wrapper at each corner, and flat
-# timing from the hand-off files alone in both modes at every corner
+# Load test, as a chip would read the tile, at both grades: the abstract under a wrapper at each corner
+# with the grade's chip fragment, and flat timing from the hand-off files alone in both modes at every corner
 
 handoff_sc_lib = $(firstword $($(call handoff_upper,$(1))_LIB_FILES))
 handoff_upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 KIT_TECH_LEF := $(STDCELL)/lef/sg13g2_tech.lef
 KIT_SC_LEF := $(STDCELL)/lef/sg13g2_stdcell.lef
 
-# $(call macro_load,CORNER,TILE_LEF,REPORT)
-macro_load = CORNER=$(1) WORK_DIR=$(abspath $(HANDOFF_WORK))/load THREADS=$(HANDOFF_THREADS) \
+# $(call macro_load,CORNER,TILE_LEF,REPORT,GRADE,CHIP SDC)
+macro_load = SPEED_GRADE=$(4) CHIP_SDC=$(5) CORNER=$(1) WORK_DIR=$(abspath $(HANDOFF_WORK))/load THREADS=$(HANDOFF_THREADS) \
   TECH_LEF=$(KIT_TECH_LEF) SC_LEF=$(KIT_SC_LEF) TILE_LEF=$(2) SC_LIB=$(call handoff_sc_lib,$(1)) \
   TILE_LIB=$(HANDOFF)/dedisp_tile_$(1).lib REPORT=$(3) $(call run_pnr,$(FLOW_DIR)/handoff/macro_load.tcl,$(3:.txt=.log))
 
-$(HANDOFF_WORK)/load/macro_%.txt: $(HANDOFF)/dedisp_tile_%.lib $(HANDOFF)/dedisp_tile.lef $(FLOW_DIR)/handoff/macro_load.tcl
-	@mkdir -p $(@D)
-	$(call macro_load,$*,$(HANDOFF)/dedisp_tile.lef,$@) || { tail -3 $(@:.txt=.log); exit 1; }
+# $(call handoff_load_rules,GRADE): reports load/macroTAG_CORNER.txt and load/flatTAG_MODE.CORNER.txt
+define handoff_load_rules
+$(HANDOFF_WORK)/load/macro$(call handoff_grade_tag,$(1))_%.txt: $(HANDOFF)/dedisp_tile_%.lib $(HANDOFF)/dedisp_tile.lef \
+  $(HANDOFF)/dedisp_tile.chip.$(1).sdc $(FLOW_DIR)/handoff/macro_load.tcl $(REPO_DIR)/constraints/speed_grade.sdc
+	@mkdir -p $$(@D)
+	$$(call macro_load,$$*,$(HANDOFF)/dedisp_tile.lef,$$@,$(1),$(HANDOFF)/dedisp_tile.chip.$(1).sdc) \
+	  || { tail -3 $$(@:.txt=.log); exit 1; }
+
+$(HANDOFF_WORK)/load/flat$(call handoff_grade_tag,$(1))_%.txt: $(HANDOFF_WORK)/copies.done $(HANDOFF_SDC) $(HANDOFF_TILE_SPEF) \
+  $(HANDOFF_PART_SPEF) $(FLOW_DIR)/handoff/flat.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_flat,$$(call handoff_mode,$$*),$$(call handoff_corner,$$*),$(abspath $(HANDOFF)),$$@,$(1)) \
+	  || { tail -3 $$(@:.txt=.log); exit 1; }
+endef
 
 handoff_sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C))
 handoff_flat_libs = $(call handoff_sc_lib,$(1)) $(foreach sram,$(SRAM_CELLS) $(TABLE_SRAM),\
   $(SRAM)/lib/$(sram)_$(call handoff_sram_corner,$(1)).lib)
 
-# $(call handoff_flat,MODE,CORNER,FOLDER,REPORT)
-handoff_flat = MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(3) THREADS=$(HANDOFF_THREADS) \
+# $(call handoff_flat,MODE,CORNER,FOLDER,REPORT,GRADE)
+handoff_flat = MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(3) SPEED_GRADE=$(5) \
+  SDC_NAME=dedisp_tile$(call handoff_grade_tag,$(5)).$(1).$(2).sdc THREADS=$(HANDOFF_THREADS) \
   LIB_FILES="$(call handoff_flat_libs,$(2))" \
   LEF_FILES="$(KIT_TECH_LEF) $(KIT_SC_LEF) $(foreach sram,$(SRAM_CELLS) $(TABLE_SRAM),$(SRAM)/lef/$(sram).lef)" \
   REPORT=$(4) $(call run_pnr,$(FLOW_DIR)/handoff/flat.tcl,$(4:.txt=.log))
 
-$(HANDOFF_WORK)/load/flat_%.txt: $(HANDOFF_WORK)/copies.done $(HANDOFF_SDC) $(HANDOFF_TILE_SPEF) $(HANDOFF_PART_SPEF) \
-  $(FLOW_DIR)/handoff/flat.tcl
-	@mkdir -p $(@D)
-	$(call handoff_flat,$(call handoff_mode,$*),$(call handoff_corner,$*),$(abspath $(HANDOFF)),$@) \
-	  || { tail -3 $(@:.txt=.log); exit 1; }
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_load_rules,$(grade))))
 
-HANDOFF_LOAD := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/macro_$(corner).txt) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/flat_$(mode).$(corner).txt))
+HANDOFF_LOAD := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/load/macro$(call handoff_grade_tag,$(grade))_$(corner).txt) $(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/flat$(call handoff_grade_tag,$(grade))_$(mode).$(corner).txt)))
 
 # Each check refuses its bad case first, so that a check that has stopped checking shows.
 HANDOFF_CASES := $(REPO_DIR)/tests/cases
@@ -179,11 +203,18 @@ HANDOFF_SPEF_GOOD := dedisp_part.v dedisp_tile.v dedisp_part_slow.spef dedisp_ti
 
 # $(call spef_refusal,CASE,MESSAGE)
 define spef_refusal
-	! ( $(call handoff_flat,func,slow,$(abspath $(HANDOFF_SPEF_CASES))/$(1),$(abspath $(HANDOFF_SPEF_CASES))/$(1).txt) )
+	! ( $(call handoff_flat,func,slow,$(abspath $(HANDOFF_SPEF_CASES))/$(1),$(abspath $(HANDOFF_SPEF_CASES))/$(1).txt,127.5mhz) )
 	grep -q 'HANDOFF FLAT FAIL: .*$(2)' $(HANDOFF_SPEF_CASES)/$(1).log
 endef
 
-handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.func.slow.sdc \
+# A chip fragment that drops the hold of hresetn towards hclk instead of clk
+HANDOFF_CHIP_BAD := $(HANDOFF_CASES)/handoff_chip_bad.sdc
+
+# Release 1.2.1's pins, supply straps and outline, which every later LEF must keep
+HANDOFF_DROPIN_REFERENCE := $(REPO_DIR)/tests/reference/dedisp_tile_1.2.1_pins.txt
+
+handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile.lef $(HANDOFF_WORK)/copies.done \
+  $(HANDOFF)/dedisp_tile.func.slow.sdc \
   $(HANDOFF)/dedisp_tile_slow.spef $(HANDOFF)/dedisp_part_slow.spef
 	@mkdir -p $(HANDOFF_WORK)/refusals $(HANDOFF_WORK)/load
 	! $(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $(HANDOFF_CASES)/handoff_bad_tile.lef $(HANDOFF_PIN_SIDES) \
@@ -193,9 +224,18 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF_WORK)/copies.done $(
 	  $(HANDOFF_CASES)/handoff_bad.sdc:$(HANDOFF_CASES)/handoff_slacks_committed.txt:$(HANDOFF_CASES)/handoff_slacks_standalone.txt \
 	  > /dev/null
 	grep -q 'HANDOFF SDC FAIL' $(HANDOFF_WORK)/refusals/sdc.txt
-	! ( $(call macro_load,slow,$(HANDOFF_CASES)/handoff_bad_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/macro.txt) )
+	! ( $(call macro_load,slow,$(HANDOFF_CASES)/handoff_bad_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/macro.txt,127.5mhz,) )
 	grep -q 'MACRO LOAD FAIL' $(HANDOFF_WORK)/refusals/macro.log
-	! ( $(call handoff_flat,func,slow,$(HANDOFF_CASES),$(abspath $(HANDOFF_WORK))/refusals/flat.txt) )
+	! ( $(call macro_load,slow,$(HANDOFF)/dedisp_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/chip.txt,150mhz,$(HANDOFF_CHIP_BAD)) )
+	grep -q 'MACRO LOAD FAIL: .*handoff_chip_bad.sdc leaves a hold check from hresetn into clk' \
+	  $(HANDOFF_WORK)/refusals/chip.log
+	sed -f $(HANDOFF_CASES)/lef_dropin_moved_renamed.sed $(HANDOFF)/dedisp_tile.lef > $(HANDOFF_WORK)/refusals/dropin.lef
+	! $(PYTHON) $(REPO_DIR)/scripts/lef_dropin.py --reference $(HANDOFF_DROPIN_REFERENCE) \
+	  $(HANDOFF_WORK)/refusals/dropin.lef > $(HANDOFF_WORK)/refusals/dropin.txt
+	grep -q '^pin ch_valid: shape .* not in the reference' $(HANDOFF_WORK)/refusals/dropin.txt
+	grep -q '^pin so_credit: missing' $(HANDOFF_WORK)/refusals/dropin.txt
+	grep -q '^LEF DROP-IN FAIL' $(HANDOFF_WORK)/refusals/dropin.txt
+	! ( $(call handoff_flat,func,slow,$(HANDOFF_CASES),$(abspath $(HANDOFF_WORK))/refusals/flat.txt,127.5mhz) )
 	grep -q 'HANDOFF FLAT FAIL' $(HANDOFF_WORK)/refusals/flat.log
 	@rm -rf $(HANDOFF_SPEF_CASES)
 	@for name in missing cut short foreign; do mkdir -p $(HANDOFF_SPEF_CASES)/$$name; \
@@ -209,15 +249,18 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF_WORK)/copies.done $(
 	$(call spef_refusal,cut,dedisp_tile_slow.spef not read)
 	$(call spef_refusal,short,loaded drivers lack parasitics)
 	$(call spef_refusal,foreign,dedisp_tile_slow.spef: [0-9]* warnings)
-	@echo "HANDOFF REFUSALS PASS: the LEF, SDC, macro and flat checks each refuse their bad case, the flat" \
-	  "check a tile SPEF that is missing, cut, short of nets or the partition's"
+	@echo "HANDOFF REFUSALS PASS: the LEF, SDC, macro, chip fragment, drop-in and flat checks each refuse their" \
+	  "bad case, the flat check a tile SPEF that is missing, cut, short of nets or the partition's"
 
-handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_LOAD)
+handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_CHIP_SDC) $(HANDOFF_LOAD)
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $(HANDOFF)/dedisp_tile.lef $(HANDOFF_PIN_SIDES) \
 	  --supply-layer TopMetal2 --doc $(REPO_DIR)/doc/integration.rst > $(HANDOFF_WORK)/lef_doc.txt \
 	  || { tail -3 $(HANDOFF_WORK)/lef_doc.txt; exit 1; }
+	$(PYTHON) $(REPO_DIR)/scripts/lef_dropin.py --reference $(HANDOFF_DROPIN_REFERENCE) $(HANDOFF)/dedisp_tile.lef \
+	  > $(HANDOFF_WORK)/lef_dropin.txt || { tail -5 $(HANDOFF_WORK)/lef_dropin.txt; exit 1; }
 	@cat $(HANDOFF_LOAD) > $(HANDOFF_WORK)/load.txt
-	@grep -h -e '^MACRO LOAD' -e '^HANDOFF FLAT' -e '^HANDOFF SDC' $(HANDOFF_LOAD) $(HANDOFF_WORK)/sdc_compare.txt
+	@grep -h -e '^MACRO LOAD' -e '^HANDOFF FLAT' -e '^HANDOFF SDC' -e '^LEF DROP-IN' $(HANDOFF_LOAD) \
+	  $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_WORK)/lef_dropin.txt
 	@if git -C $(REPO_DIR) rev-parse -q --verify HEAD > /dev/null 2>&1; then \
 	  tree=$$(git -C $(REPO_DIR) rev-parse --short HEAD); \
 	  git -C $(REPO_DIR) diff --quiet HEAD -- constraints flow scripts || tree="$$tree with local changes"; \
@@ -229,4 +272,4 @@ handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_LOAD)
 handoff-views: $(HANDOFF_WORK)/copies.done $(HANDOFF)/dedisp_tile.lef $(HANDOFF_TILE_SPEF) $(HANDOFF_PART_SPEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).lib) $(HANDOFF)/dedisp_tile_pins.rst \
   $(HANDOFF)/dedisp_tile_clocks.txt
-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_WORK)/sdc_compare.txt
+handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_CHIP_SDC)

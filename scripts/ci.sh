@@ -36,10 +36,16 @@ refuses() {
 
 mkdir -p "$BUILD/ci"
 
+# the 150 MHz grade's sign-off files against their sources, and a stale copy that must fail
+step grade-config make check-grade-config PYTHON="$PYTHON"
+step grade-config-refuses make check-grade-config-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
 # reference model and testbench
 step model make model PYTHON="$PYTHON"
 step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
 step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
+step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_tile_150mhz"
+step bench-part-150mhz signoff run signoff/dedisp_part_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_part_150mhz"
 
 # FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it
 step framer-saturation make check-framer-saturation BUILD="$BUILD"
@@ -51,6 +57,10 @@ step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CO
 step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step layout-check make layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 step layout-check-refuses refuses "$PYTHON" scripts/pending_gate.py dedisp_tile tests/cases/layout_check_failing.txt
+
+# signal wires off the outline band, and the jog case that must fail it
+step outline-band make check-outline-band BUILD="$BUILD" PYTHON="$PYTHON"
+step outline-band-refuses make check-outline-band-refuses BUILD="$BUILD" PYTHON="$PYTHON"
 
 # flat timing across both levels, and its failing case
 step flat-timing make check-flat BUILD="$BUILD" NUM_CORES="$NUM_CORES"

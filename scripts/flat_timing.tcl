@@ -12,7 +12,8 @@ set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : ""}]
 set flat [expr {$tile_netlist ne ""}]
 set design [expr {$flat ? "dedisp_tile" : "dedisp_part"}]
 set partitions [expr {$flat ? {u_part0 u_part1 u_part2 u_part3} : {}}]
-set summary "$design $mode $corner"
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "no"}]
+set summary "$design $mode $corner, $grade grade"
 
 proc fail {message} {
   puts "FLAT TIMING FAIL: $::summary: $message"
@@ -55,8 +56,8 @@ foreach file $inputs {
     fail "missing file '$file'"
   }
 }
-if {$corner ni {slow fast} || $mode ni {func shift}} {
-  fail "CORNER must be slow or fast and MODE func or shift"
+if {$corner ni {slow fast} || $mode ni {func shift} || $grade ni {127.5mhz 150mhz}} {
+  fail "CORNER must be slow or fast, MODE func or shift and SPEED_GRADE 127.5mhz or 150mhz"
 }
 
 # Liberty of the corner, and the kit's LEF for linking
@@ -386,7 +387,7 @@ foreach item $moved {
 # Report
 set parasitics [expr {$flat ? "partition [file tail $part_spef] at $partitions, top [file tail $tile_spef]" : [file tail $part_spef]}]
 set text [list \
-  "Flat timing of $design, mode $mode, $corner corner" \
+  "Flat timing of $design, mode $mode, $corner corner, $grade grade" \
   "netlists: [join [concat $part_netlist $tile_netlist] {, }]" \
   "parasitics: $parasitics" \
   "constraints: [join $sdc_files {, }]" \

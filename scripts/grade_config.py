@@ -49,13 +49,19 @@ def grade_config(root, source, rules):
     return HEADER.format(source=source) + "\n".join(lines)
 
 
-def grade_design(source):
+# The bench's credit check repeats a reset at one phase of clk and hclk, and 20 ns and 6.667 ns share no
+# period within its reach, so the grade adds the run at 6.64 ns, whose plusarg comes before sign-off's.
+EXTRA_RUNS = {"design.json": ["+test=credit_check +period_ns=6.64"]}
+
+
+def grade_design(source, name):
     design = json.loads(Path(source).read_text())
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1 or design["clocks"][0] is not clocks[0]:
         sys.exit(f"grade_config: FAIL, {source} needs clk as its first clock")
     clocks[0]["period_ns"] = PERIOD_NS
     clocks[0]["target_ns"] = PERIOD_NS
+    design["bench"]["plusargs"] = design["bench"]["plusargs"] + EXTRA_RUNS.get(name, [])
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -69,7 +75,7 @@ def main():
     for source, (target, rules) in CONFIGS.items():
         outputs[target] = grade_config(args.root, source, rules)
     for source, target in DESIGNS.items():
-        outputs[target] = grade_design(args.root / source)
+        outputs[target] = grade_design(args.root / source, source)
 
     stale = []
     for target, text in outputs.items():

@@ -3,7 +3,9 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set views $::env(HANDOFF_DIR)
-set summary "dedisp_tile $mode $corner"
+set grade $::env(SPEED_GRADE)
+set sdc $views/$::env(SDC_NAME)
+set summary "dedisp_tile $mode $corner, $grade grade"
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
 proc fail {message} {
@@ -15,7 +17,7 @@ set_thread_count $::env(THREADS)
 
 set part_spef $views/dedisp_part_$corner.spef
 set tile_spef $views/dedisp_tile_$corner.spef
-set inputs [list $views/dedisp_part.v $views/dedisp_tile.v $part_spef $tile_spef $views/dedisp_tile.$mode.$corner.sdc]
+set inputs [list $views/dedisp_part.v $views/dedisp_tile.v $part_spef $tile_spef $sdc]
 foreach file $inputs {
   if {![file isfile $file]} {
     fail "missing file $file"
@@ -39,7 +41,7 @@ if {[catch {
   fail "netlists not linked: $message"
 }
 
-read_sdc $views/dedisp_tile.$mode.$corner.sdc
+read_sdc $sdc
 
 # Parasitics of the corner, the partition's once for each instance
 # The reader skips a net or pin that the netlist lacks with a warning and goes on, so every warning
@@ -109,7 +111,7 @@ foreach {check delay} {setup max hold min} {
 }
 
 set examples [expr {[llength $unloaded] ? " ([lindex $unloaded 0] to [lindex $unloaded end])" : ""}]
-set text [list "Flat timing of dedisp_tile from the hand-off files, mode $mode, $corner corner" \
+set text [list "Flat timing of dedisp_tile from the hand-off files, mode $mode, $corner corner, $grade grade" \
   "read: [join [lmap file $inputs {file tail $file}] {, }], the partition's SPEF at [join $partitions {, }]" \
   "parasitics: every loaded driver annotated, [llength $unloaded] without a load and without parasitics$examples" ""]
 foreach row $rows {

@@ -2,7 +2,7 @@
 
 set corner $::env(CORNER)
 set work $::env(WORK_DIR)
-set summary "dedisp_tile macro, $corner corner"
+set summary "dedisp_tile macro, $corner corner, $::env(SPEED_GRADE) grade"
 
 proc fail {message} {
   puts "MACRO LOAD FAIL: $::summary: $message"
@@ -68,8 +68,9 @@ foreach {pins others label} [list $lef_pins $lib_pins "LEF pins lack a Liberty p
   }
 }
 
-# Functional clocks, every port at the edge, so that the figures are the tile's own
-create_clock -name clk -period 7.84 [get_ports clk]
+# Functional clocks of the grade, every port at the edge, so that the figures are the tile's own
+source $::env(FLOW_DIR)/../constraints/speed_grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -105,11 +106,56 @@ lappend rows [list "hclk to ahb_* out" "earliest output" [extreme min arrival mi
 lappend rows [list "ahb_* in" "latest input" [extreme min slack max -from $fabric_inputs]]
 lappend rows [list "ahb_* in" "hold after edge" [expr {-[extreme min slack min -from $fabric_inputs]}]]
 
-set text [list "Macro load of dedisp_tile, $corner corner" \
+# The tile's exceptions at the chip
+# The fragment must set the setup bound of rst_n and of hresetn into clk and drop their hold, as sign-off
+# of the tile does, and nothing in it may fail to find its pin or clock.
+set exception_rows {}
+if {$::env(CHIP_SDC) ne ""} {
+  set_input_delay 0 -clock clk [get_ports rst_n]
+  set_input_delay 0 -clock hclk [get_ports hresetn]
+  set crossings {rst_n clk hresetn clk}
+  set before {}
+  set holds 0
+  foreach {pin clock} $crossings {
+    dict set before $pin [extreme min slack max -through [get_pins u_tile/$pin] -to [get_clocks $clock]]
+    incr holds [llength [find_timing_paths -through [get_pins u_tile/$pin] -to [get_clocks $clock] -path_delay min]]
+  }
+  if {!$holds} {
+    fail "no hold check from rst_n or hresetn into clk before the fragment, so the check would see nothing"
+  }
+  set ::dedisp_tile_instance u_tile
+  set ::dedisp_tile_clk clk
+  set ::dedisp_tile_hclk hclk
+  set text ""
+  if {[catch {tee -variable text -quiet [list source $::env(CHIP_SDC)]} message]} {
+    fail "[file tail $::env(CHIP_SDC)] not read: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $text]
+  if {[llength $warnings]} {
+    fail "[file tail $::env(CHIP_SDC)]: [llength $warnings] warnings, such as: [lindex $warnings 0]"
+  }
+  foreach {pin clock} $crossings {
+    set holds [find_timing_paths -through [get_pins u_tile/$pin] -to [get_clocks $clock] -path_delay min]
+    if {[llength $holds]} {
+      fail "[file tail $::env(CHIP_SDC)] leaves a hold check from $pin into $clock"
+    }
+    set after [extreme min slack max -through [get_pins u_tile/$pin] -to [get_clocks $clock]]
+    if {abs($after - [dict get $before $pin]) < 0.001} {
+      fail "[file tail $::env(CHIP_SDC)] leaves the setup of $pin into $clock at [format %.3f $after] ns, as without it"
+    }
+    lappend exception_rows [format "%-20s %-16s %8.3f ns, %.3f ns without the fragment" "$pin to $clock" \
+      "setup slack" $after [dict get $before $pin]]
+  }
+}
+
+set text [list "Macro load of dedisp_tile, $corner corner, grade $::env(SPEED_GRADE) (clk $core_period ns)" \
   "read: $::env(TECH_LEF), $::env(SC_LEF), $::env(TILE_LEF), $::env(SC_LIB), $::env(TILE_LIB)" \
   "wrapper: $wrapper, [dict size $widths] ports, [llength [get_pins u_tile/*]] tile pins linked" ""]
 foreach row $rows {
   lappend text [format "%-20s %-16s %8.3f ns" {*}$row]
+}
+if {[llength $exception_rows]} {
+  lappend text "" "chip fragment: $::env(CHIP_SDC), hold from rst_n and hresetn into clk dropped" {*}$exception_rows
 }
 lappend text "" "MACRO LOAD PASS: $summary, [llength [get_pins u_tile/*]] pins"
 set handle [open $::env(REPORT) w]

@@ -35,7 +35,7 @@ proc worst {delay args} {
   return [format %.4f $slack]
 }
 
-set lines [list "$::env(DESIGN_NAME) $::env(MODE) $corner [file tail $::env(SDC_IN)]"]
+set lines [list "$::env(DESIGN_NAME) $::env(MODE) $corner $::env(SPEED_GRADE) [file tail $::env(SDC_IN)]"]
 foreach {check delay} {setup max hold min} {
   lappend lines "$check all [worst $delay]"
   lappend lines "$check inputs [worst $delay -from [all_inputs -no_clocks]]"

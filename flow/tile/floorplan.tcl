@@ -261,5 +261,7 @@ source $::env(FLOW_DIR)/tile/pdn.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+source $::env(FLOW_DIR)/tile/outline_band.tcl
+
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_floorplan.def
