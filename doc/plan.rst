@@ -3,8 +3,10 @@ Wexford-DEDISP plan
 
 Wexford-DEDISP turns one beam's channelized power into 256 dispersion-measure
 (DM) trials. The chip carries four such tiles, one per DM range. The tile is
-built in IHP SG13G2 at 127.5 MHz as a top level, ``dedisp_tile``, around four
-copies of one hardened partition, ``dedisp_part``. This document is the
+built in IHP SG13G2 as a top level, ``dedisp_tile``, around four copies of
+one hardened partition, ``dedisp_part``. It comes in two speed grades, 127.5
+MHz and 150 MHz, from one layout, which is built at the 150 MHz period and
+signed off at both. This document is the
 specification of the tile's structure, floorplan and clocking. What is seen
 at the ports and registers, cycle by cycle, is in *Wexford-DEDISP interface*,
 and the reference model is described in *Reference model*.
@@ -67,8 +69,9 @@ reads blocks b-30 to b, and the write of block b+1 never touches them.
 Latency
 -------
 
-The path from a table read to the output port is nine registers. The count
-allows 12, so three cycles are left for repeater stations, and none is used.
+The path from a table read to the output port is nine registers at both speed
+grades. The count allows 12, so three cycles are left for repeater stations,
+and none is used.
 
 ==== ===================================================== ==============
 edge register                                              where
@@ -85,29 +88,139 @@ edge register                                              where
 9    final adder, output register at the east pins         top, east
 ==== ===================================================== ==============
 
-At the slow corner a 512x32 SRAM gives read data 6.4 ns after its clock and a
-256x48 SRAM 5.3 ns, out of 7.84 ns, so the read data goes straight into flops
-beside the macro's pins. The SRAM clock pins are advanced by about 0.7 to
-1.5 ns against the neighbouring flops. Below 0.7 ns the SRAMs' 0.85 ns input
-hold at the slow corner needs hold buffers on every input. Above 1.5 ns the
-read data at the fast corner (2.3 ns after the clock) breaks hold at the
-capture flops.
+The spare cycles stay unused at 150 MHz too, because a register added
+anywhere on this path is a change of the design and not of the layout. The
+testbench's reference model expects the beat of a read at edge i on the
+output at edge i+9, so one more register fails the first frame. The same
+register lengthens the credit loop from 14 to 15 cycles, and 7 credits, the
+interface's minimum, then no longer give full rate. A register between the
+tables and the partition SRAMs, or on the sample bus, also moves a trial's
+SRAM slots against the write window of the frame schedule. The design review
+(Review of the 150 MHz grade, rows S1 to S3) works these cases cycle by
+cycle. The grade therefore has to close within the nine edges, and the SRAM
+clocks below are what make that possible.
 
-Each SRAM clock pin has its own ``sg13g2_buf_8`` in front of it, fed from the
-tree net that lands it nearest 1.1 ns ahead of its neighbours, and the routed
-layout is trimmed until every SRAM of a level is within 0.1 ns of that aim, at
-both levels alike, or until three rounds of trial taps find none closer. On
-the signed-off layouts (runs signoff-part-6 and signoff-tile-7, flow figures
-on the final databases) this gives the table below. At the top, table 0
-stays 0.11 ns ahead of the aim, since no other tap came closer.
+SRAM clocks
+~~~~~~~~~~~
 
-================ ======== ================ ================ =====================
-SRAMs            level    advance, slow    advance, fast    worst hold in / out,
-                                                            fast corner
-================ ======== ================ ================ =====================
-4 x 512x32       part     1.02 to 1.11 ns  0.42 to 0.49 ns  +0.15 / +1.74 ns
-4 x 256x48       tile     1.07 to 1.21 ns  0.39 to 0.44 ns  +0.25 / +1.36 ns
-================ ======== ================ ================ =====================
+Both SRAM classes take most of the core period to read at the slow corner,
+so their read data go straight into flops beside the macro pins, and the clock
+pin of every SRAM is advanced against the flops around it. The advance of a
+macro is the mean late clock arrival at its neighbours, the flops that
+capture its read data and those that launch its address, data and enables,
+less the late arrival at its clock pin. A larger advance gives the read path
+more time and the SRAM's input hold more margin, and takes the same time from
+the paths into the SRAM.
+
+The figures in this section come from the final databases of flow run
+speed-3 (commit 95371d2), timed by ``scripts/sram_advance.tcl`` one corner a
+session with that corner's Liberty, the level's functional constraints at
+the given speed grade and the extracted wires at the corner's RC.
+
+Read path. The slow Liberty of the 512x32 gives 6.42 ns from clock to data at
+the loads and slews on the layout (about 0.011 pF on a data pin and a clock
+slew of 0.04 to 0.05 ns), taken on the worst read path of each macro. With 5%
+on-chip variation that is 6.74 ns. The read data then pass the enable mux in
+front of the capture flop (two ``sg13g2_nand2b_1``, 0.19 ns with variation)
+and meet its setup of 0.32 ns and the 0.235 ns setup uncertainty, 7.49 ns in
+all. At 6.667 ns the SRAM clock must therefore lead the capture clock by
+0.82 ns as the timer counts it, late at the SRAM and early at the flop. The
+capture flops sit about 1.5 ns down the tree, and the spread between their
+early and late arrivals adds about 0.1 ns, so in late arrivals, as the advance
+is measured, the read path needs 0.91 to 0.96 ns at the worst capture flop of
+each macro. At 7.84 ns the same sum is 0.35 ns inside the period and the read
+path needs no advance.
+
+The 256x48 gives 5.30 ns at the slow corner (about 0.005 pF on a data pin,
+clock slew 0.08 to 0.10 ns), 5.57 ns with variation. Its data go straight into
+the capture flop with no mux, and with the setup and the uncertainty the path
+takes 6.12 ns, 0.54 ns inside 6.667 ns. In late arrivals the tables' read
+path would still meet with the SRAM clock 0.34 to 0.39 ns behind its capture
+flops, so the tables need no advance for reading at either grade.
+
+Input paths. The advance is taken from every path into the SRAM, whose
+launch flops are clocked that much later than the SRAM. The SRAM's own setup
+at its pins, at the slews on the layout, is negative on the worst input path
+of each macro (-0.45 to -0.62 ns on the 512x32 and -0.74 to -0.80 ns on three
+tables), except on table 3, whose worst input is a write enable with a setup
+of 0.42 ns. The worst input path is the write select of subband 0, from
+``u_control.write``, which keeps +0.58 ns at 6.667 ns, so the partition's
+advance could grow by about that much before the address side fails. Every
+table keeps 1.7 ns or more.
+
+Hold. The SRAM's input hold is about 0.85 ns at the slow corner (0.82 ns on
+the tables' address pins at the layout's slews) and 0.34 ns at the fast
+corner, and the advance counts towards it. Without the advance, to first
+order, the partition's inputs would miss hold by about 0.5 ns at the slow
+corner and 0.24 ns at the fast corner, and table 2 by about 0.1 ns at both,
+although the tables' address paths already carry hold buffers. The read data at the fast
+corner leave the SRAM 2.36 ns (512x32) or 1.94 ns (256x48) after its clock,
+against an advance of only 0.40 to 0.50 ns there, and keep more than 1.3 ns of
+hold, so read hold sets no useful limit at either class.
+
+Window. For the 512x32 at 6.667 ns the advance at the slow corner must stay
+between about 0.96 ns, set by the read path, and about 1.70 ns, set by the
+write select of subband 0. Input hold alone would allow about 0.55 ns, or
+about 0.75 ns with the flow's extra 0.1 ns of SRAM hold margin, where the
+fast corner sets the limit (its advance is about 0.43 of the slow one). At
+7.84 ns the read path drops out, hold sets the lower end, and the upper end
+moves to about 2.9 ns. The flow's ``SRAM_CLOCK_ADVANCE`` of 0.7 to 1.5 ns is the release 1.1
+window and is wider than 150 MHz allows at its lower end. The read path is
+kept by the trim to within 0.1 ns of the 1.1 ns aim, and checked by the setup
+timing itself. The tables have no read limit. They get the same 1.1 ns aim
+for the sake of their input hold, and their input paths can spare it.
+
+Clock tree. The flow's clock tree stage finds the macros by query, each
+instance of an ``RM_IHPSG13_*`` master with its ``A_CLK`` pin and each
+hardened block with its register clock pins, so no script lists them by name.
+Their clock pins are taken off the clock net before the tree is built, and the
+tree builder then balances the flops alone. After the tree, each macro gets
+its own ``sg13g2_buf_8`` 12 um off the macro edge nearest its clock pin. An
+SRAM's aim is the mean slow-corner arrival at its neighbours less the middle
+of ``SRAM_CLOCK_ADVANCE``, and a partition's aim is that mean less the
+insertion delay of its Liberty at the slew of its pin. Tree nets that arrive
+before the aim and have room for one more load are ranked by a rough guess of
+the arrival through them, and the best eight are tried, each straight into the
+pin buffer and through a chain of ``sg13g2_buf_16`` every 800 um. The link
+kept is the one closest to the aim, counting against it any shift of the
+neighbours.
+
+After routing, every macro more than 0.1 ns off its aim is tried on up to five
+other taps, each routed and extracted again, in up to three rounds with the
+SRAMs first. Both the clock tree stage and the final stage write a report
+with each SRAM's advance, worst read hold and worst input hold at every corner
+of the flow (slow and fast), and mark the slow advance inside or outside the
+window. On flow run speed-3 the partition's SRAMs came within 0.07 ns of the
+aim. At the top, table 0 stayed 0.12 ns short of it and table 3 0.13 ns beyond
+it, since three rounds found no closer tap.
+
+The table gives the advance at every corner and the timing around each SRAM.
+The four partitions are one layout, so one row stands for the same SRAM in
+all four. The advance is the mean over all neighbours, and the next column is
+the advance at the capture flop of the worst read path. Setup is at the slow
+corner and 6.667 ns, and at 7.84 ns both setup columns gain 1.173 ns. The
+hold columns are as sign-off times them, without the flow's extra SRAM hold
+margin, so the flow's own report shows input hold 0.1 ns lower. The slow and
+fast advances agree with that report to the picosecond.
+
+================= ======= ======= ======= ======= ====== ====== ====== ====== ======
+SRAM              advance advance advance capture read   input  input  input  read
+                  slow    typ     fast    slow    setup  setup  hold   hold   hold
+                                                                slow   fast   fast
+================= ======= ======= ======= ======= ====== ====== ====== ====== ======
+512x32, subband 0 1.125   0.726   0.500   1.098   +0.155 +0.576 +0.614 +0.258 +1.737
+512x32, subband 1 1.065   0.672   0.453   1.062   +0.107 +1.002 +0.670 +0.256 +1.782
+512x32, subband 2 1.050   0.663   0.446   1.033   +0.124 +1.167 +0.674 +0.254 +1.775
+512x32, subband 3 1.031   0.650   0.437   1.024   +0.101 +2.453 +0.667 +0.254 +1.788
+256x48, table 0   0.981   0.607   0.396   0.933   +1.323 +1.735 +1.213 +0.406 +1.401
+256x48, table 1   1.021   0.638   0.419   0.960   +1.351 +2.635 +1.107 +0.409 +1.374
+256x48, table 2   1.047   0.659   0.436   0.997   +1.388 +3.974 +0.953 +0.321 +1.361
+256x48, table 3   1.226   0.731   0.460   1.185   +1.525 +3.049 +1.287 +0.456 +1.324
+================= ======= ======= ======= ======= ====== ====== ====== ====== ======
+
+All figures are in ns. Release 1.1 had 1.02 to 1.11 ns at the slow corner in
+the partition and 1.07 to 1.21 ns at the tables (runs signoff-part-6 and
+signoff-tile-7).
 
 Frame schedule
 --------------
@@ -153,7 +266,8 @@ Clocks, resets and modes
 ========== =========== ========================= ==============================
 clock      port        period                    domain
 ========== =========== ========================= ==============================
-core       ``clk``     7.84 ns (127.5 MHz)       data path, SRAMs, partitions
+core       ``clk``     6.667 ns (150 MHz) or     data path, SRAMs, partitions
+                       7.84 ns (127.5 MHz)
 fabric     ``hclk``    20 ns (50 MHz), async     AHB-Lite slave, CTRL, CREDITS
 scan shift both        40 ns (25 MHz)            every chain, mode ``shift``
 ========== =========== ========================= ==============================
@@ -161,6 +275,16 @@ scan shift both        40 ns (25 MHz)            every chain, mode ``shift``
 Modes are ``func`` and ``shift``. Setup is timed at the slow corner (1.08 V,
 125 C) and hold at the slow and fast corners, with 235 ps of setup and 50 ps
 of hold uncertainty and 5% on-chip variation.
+
+The constraints take the core period from ``SPEED_GRADE`` (``127.5mhz`` or
+``150mhz``), which has no default, so a session that leaves it out stops.
+Every stage of the layout times at 6.667 ns. Setup at 7.84 ns follows from
+setup at 6.667 ns, because every window of the 150 MHz constraints is the
+smaller one, and hold and shift mode are the same at both grades. On flow run
+speed-3 (commit 95371d2) the flow's final timing at 6.667 ns gives the
+partition +0.097 ns of setup and +0.046 ns of hold and the tile +0.097 ns and
++0.098 ns. Sign-off's timing of the same databases gives +0.101 ns and
++0.055 ns for the partition and +0.179 ns and +0.099 ns for the tile.
 
 The core reset is sampled by ``clk`` in a two-stage synchronizer and asserts
 and releases on clock edges. A reset that asserts asynchronously could change
@@ -197,9 +321,11 @@ uncertainty, 40 - 0.235 = 39.765 ns, counted from the launch edge with the
 port budget included. The tester holds ``rst_n`` still while the chains shift,
 so there is no hold or removal check. A partition needs after its pin the
 share of the period that its functional ``rst_n`` budget leaves it,
-7.605 - 3.9 = 3.705 ns (its tree of about 4,900 asynchronous clears and their
-recovery), so the top's paths into the partition pins end by
-40 - 3.705 = 36.295 ns.
+7.605 - 3.9 = 3.705 ns at 127.5 MHz (its tree of about 4,900 asynchronous
+clears and their recovery), so the top's paths into the partition pins end by
+40 - 3.705 = 36.295 ns. At 150 MHz the same share is 6.432 - 3.3 = 3.132 ns,
+which would allow 36.868 ns. The shift constraints keep 36.295 ns, the tighter
+of the two, for both grades.
 
 Full scan is used at both levels, and each domain has its own chains. Clock
 gates are the kit's ``sg13g2_slgcp_1``, on the delay lines, the word buffers
@@ -247,7 +373,8 @@ Search output. The gap holds the 58 registers of the search output (57
 tall at the east edge, 18 rows or 4,967 um2, of which the scan flops take
 3,765 um2 (76%). The 58 pins take 49 um of Metal3 at two tracks apart. The
 registers must lie within 100 um of their pins, because ``so_*`` must leave
-within 7.84 - 5.1 - 0.235 = 2.5 ns of the clock edge. The fence alone would
+within 6.667 - 4.333 - 0.235 = 2.1 ns of the clock edge at 150 MHz (2.5 ns at
+127.5 MHz). The fence alone would
 allow 143 um from its south-west corner to the northernmost pin, so the
 placement stage checks the distance and stops above 100 um.
 
@@ -270,6 +397,20 @@ to the west strip. The widths of 88 and 224 um split it about evenly, with
 no edge over its real capacity. The AHB port and its clock, reset and scan
 pins need about 100 slots on the south edge between the stack and the table
 column (85 um), so the south edge places pins on Metal2 and Metal4.
+
+Outline band. Chip-level wires run along the tile's edges, so the top keeps
+its own signal wires 5 um inside the outline (*Wexford-DEDISP integration
+notes*, Placement and pins). The floorplan puts routing obstructions 5 um deep
+on Metal1 to Metal5 along every edge, and leaves a gap only on a pin's own
+layer, over the pin's span and 0.6 um either side. A pin's stub therefore runs
+straight out of the band before it changes layer, and no other net can run
+along the edge between the pins. On flow run speed-3 the floorplan made 71
+obstructions, and the layout check found no signal shape in the band other
+than the 427 pin stubs (56 west, 100 east and 271 south), with the nearest
+other wires 5.18 um from the west edge, 5.36 um from the east and 5.32 um from
+the south. The widths of 88 and 224 um above were judged on routes that still
+used the 10.08 um die margin, and the crossing at y = 1300 um has not been
+counted again with the band in place.
 
 Size. The plan's die was 2260 x 2900 um (6.6 mm2) for partitions of 700 um.
 Release 1.0 had 2259.84 x 2691.36 um (6.08 mm2), set by a table column with
@@ -313,16 +454,18 @@ Partition port budgets
 Every port of ``dedisp_part`` is registered at the partition's edge, and each
 bus between the top and a partition crosses in exactly one cycle, as the
 latency table counts it. A crossing therefore has one core period less the
-setup uncertainty, 7.84 - 0.235 = 7.605 ns, shared between the top's side and
-the partition's side. The budget of a port is the top's share: for an input,
-the latest arrival at the pin, and for an output, the time that the top needs
-after the pin. Both count from the mean clock arrival at the partition's
-port registers, as sign-off measures them.
+setup uncertainty, shared between the top's side and the partition's side.
+That is 6.667 - 0.235 = 6.432 ns at 150 MHz and 7.84 - 0.235 = 7.605 ns at
+127.5 MHz. The budget of a port is the top's share: for an input, the latest
+arrival at the pin, and for an output, the time that the top needs after the
+pin. Both count from the mean clock arrival at the partition's port
+registers, as sign-off measures them. Each grade has its own set of budgets
+in the partition's constraints.
 
 We first work out what each side needs at the slow corner, then split what
 is left evenly, so that neither level closes at the other's expense. The
 figures come from a chain of repeaters timed in OpenROAD with the platform's
-mean wire RC:
+mean wire RC, and none of them depends on the period:
 
 ====================================================== ==========
 item                                                   slow corner
@@ -341,40 +484,49 @@ The top's side of the sample bus, for example, is a launch register in the
 west strip, 1.5 mm of repeated wire and the skew between the levels:
 (0.52 + 1.5 x 1.2 x 0.61) x 1.05 + 0.5 = 2.20 ns. The partition's side is a
 port buffer, the setup of the port register and the register spread:
-(0.25 + 0.20) x 1.05 + 0.5 = 0.97 ns. That leaves 7.605 - 2.20 - 0.97 =
-4.43 ns, and half of it goes to each side, so the budget is 2.20 + 2.22 =
-4.4 ns.
+(0.25 + 0.20) x 1.05 + 0.5 = 0.97 ns. At 150 MHz that leaves
+6.432 - 2.20 - 0.97 = 3.26 ns, and half of it goes to each side, so the
+budget is 2.20 + 1.63 = 3.8 ns. At 127.5 MHz the spare is 4.43 ns and the
+budget 2.20 + 2.22 = 4.4 ns.
 
-================= ========= ========== ======== ======== ====== ===========
-port              direction route      top side block    spare  budget
-================= ========= ========== ======== ======== ====== ===========
-``smp_*``         input     1.5 mm     2.20     0.97     4.43   4.4 ns
-``trl_*``         input     0.4 mm     1.35     0.97     5.28   4.0 ns
-``psum_*``        output    1.4 mm     1.79     1.31     4.50   4.0 ns
-``rst_n``         input     2.5 mm     2.97     2.74     1.90   3.9 ns
-``scan_out``      output    2.5 mm     2.42     1.31     0.74   5.9 ns
-================= ========= ========== ======== ======== ====== ===========
+================= ========= ======== ======== ======== ======== ======== ========= ========
+port              direction route    top side block    spare,   budget,  spare,    budget,
+                                                       150 MHz  150 MHz  127.5 MHz 127.5 MHz
+================= ========= ======== ======== ======== ======== ======== ========= ========
+``smp_*``         input     1.5 mm   2.20     0.97     3.26     3.8      4.43      4.4
+``trl_*``         input     0.4 mm   1.35     0.97     4.11     3.4      5.28      4.0
+``psum_*``        output    1.4 mm   1.79     1.31     3.33     3.4      4.50      4.0
+``rst_n``         input     2.5 mm   2.97     2.74     0.72     3.3      1.90      3.9
+``scan_out``      output    2.5 mm   2.42     1.31     0.035    5.1      0.74      5.9
+scan and test in  input     \-       \-       \-       \-       2.667    \-        3.136
+================= ========= ======== ======== ======== ======== ======== ========= ========
 
-On an output the top's side is the wire and the setup of the capture
-register (0.20 ns), and the partition's side is the clock-to-output of the
-port register and its port buffer. The partial-sum bus, for example, needs
-(1.4 x 1.2 x 0.61 + 0.20) x 1.05 + 0.5 = 1.79 ns at the top and
-(0.52 + 0.25) x 1.05 + 0.5 = 1.31 ns inside.
+All times are in ns. On an output the top's side is the wire and the setup of
+the capture register (0.20 ns), and the partition's side is the
+clock-to-output of the port register and its port buffer. The partial-sum
+bus, for example, needs (1.4 x 1.2 x 0.61 + 0.20) x 1.05 + 0.5 = 1.79 ns at
+the top and (0.52 + 0.25) x 1.05 + 0.5 = 1.31 ns inside. At 150 MHz the even
+split gives it 3.46 ns, which is rounded down to 3.4 ns, so the partition's
+side gets the 0.06 ns.
 
 ``rst_n`` comes from the top's core reset register, and we allow 2.5 mm from
 there to the west edge of the farthest partition. Inside, it drives the
 asynchronous resets of about 4,900 registers, through a tree of five levels
 of fan-out 8 (about 1.25 ns) and 1 mm of spread wire, plus a recovery time of
-0.27 ns, which comes to 2.74 ns with variation and spread.
+0.27 ns, which comes to 2.74 ns with variation and spread. At 150 MHz only
+0.36 ns is left to each side.
 
 The scan chains pass straight through each partition, so in functional mode
 the last register of a chain also reaches the tile's south pins, where the
-specification's budget of 40% leaves 7.605 - 3.136 = 4.47 ns after the clock.
-The wire from the partition's west edge to those pins is up to 2.5 mm, so
-the partition keeps only 1.31 + 0.37 = 1.68 ns, and its ``scan_out`` budget
-is 5.9 ns. The last register of each chain must therefore be placed near the
-west edge. ``scan_in``, ``scan_en`` and ``test_mode`` carry no functional
-path and get 40% of the period (3.136 ns), as the tile's own test ports do.
+specification's budget of 40% of the period leaves 6.432 - 2.667 = 3.765 ns
+after the clock at 150 MHz (7.605 - 3.136 = 4.47 ns at 127.5 MHz). The wire
+from the partition's west edge to those pins is up to 2.5 mm, which leaves
+0.035 ns of spare at 150 MHz. The partition keeps 1.31 + 0.02 = 1.33 ns, and
+its ``scan_out`` budget is 6.432 - 1.33 = 5.1 ns (1.31 + 0.37 = 1.68 ns and
+5.9 ns at 127.5 MHz). The last register of each chain must therefore be
+placed near the west edge. ``scan_in``, ``scan_en`` and ``test_mode`` carry
+no functional path and get 40% of the period, as the tile's own test ports
+do.
 
 In shift mode every port of the partition gets 40% of the 40 ns period
 (16 ns), as at the tile. Every minimum delay is 0 ns, for inputs and
@@ -382,14 +534,12 @@ outputs, so that the partition's hold repair never counts on the top's
 wires. Hold across the boundary is then judged in flat timing with both
 clock trees built.
 
-Every bus keeps more than 2 ns of spare time on each side, so none needs a
-repeater station, and the three spare cycles of the latency bound stay
-unused. The sample bus could be several times longer before its spare time
-ran out.
-
-The synthesized partition agrees with these figures: its port paths keep
-more than 2 ns of slack by the synthesis estimate, and its worst path is
-internal.
+At 150 MHz each bus keeps at least 1.6 ns on each side: 1.63 ns on the sample
+bus, 2.06 ns on the trial bus, and 1.61 ns at the top and 1.72 ns in the
+partition on the partial-sum bus. No bus needs a repeater station, and the
+three spare cycles of the latency bound stay unused. ``rst_n`` and
+``scan_out`` are the tight ones, with 0.36 ns and 0.02 ns a side. At 127.5
+MHz every spare grows by 1.173 ns, about 0.59 ns a side.
 
 Power
 -----

@@ -36,3 +36,20 @@ pictures: bus-record
 	  $(PICTURES)/dedisp_tile.png
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/part/picture.py $(PART)/6_final.gds $(PART)/6_final.def $(PICTURES)/dedisp_part.png
 	cp $(PICTURES)/dedisp_tile.png $(PICTURES)/dedisp_part.png $(REPO_DIR)/doc/images/
+
+# Clock advance of every SRAM at each corner, one session a corner, on the routed databases as they stand
+SRAM_ADVANCE ?= $(BUILD)/sram_advance
+SRAM_ADVANCE_REPORTS := $(foreach level,part tile,$(foreach corner,slow typ fast,$(SRAM_ADVANCE)/$(level)_$(corner).txt))
+sram_advance_level = $(word 1,$(subst _, ,$(1)))
+
+.PHONY: sram-advance
+sram-advance:
+	@mkdir -p $(SRAM_ADVANCE)
+	@failed=0; for report in $(SRAM_ADVANCE_REPORTS); do \
+	  name=$$(basename $$report .txt); level=$${name%_*}; corner=$${name#*_}; \
+	  LEVEL=$$level CORNER=$$corner DATABASE=$(BUILD)/$$level/6_final.odb SPEF=$(BUILD)/$$level/6_final.spef \
+	    SPEED_GRADE=150mhz THREADS=$(RECORD_THREADS) OUTPUT=$$report \
+	    $(PNR) -no_init -no_splash -threads $(RECORD_THREADS) -exit $(REPO_DIR)/scripts/sram_advance.tcl \
+	    > $${report%.txt}.log 2>&1 || { echo "SRAM ADVANCE FAIL: $$name, log $${report%.txt}.log"; failed=1; }; \
+	done; exit $$failed
+	@cat $(SRAM_ADVANCE_REPORTS)

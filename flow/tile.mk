@@ -22,12 +22,15 @@ TILE_HOLD_SLACK_MARGIN := 0.05
 # edges have room (Wexford-DEDISP integration notes, Placement and pins).
 OUTLINE_BAND := 5
 
+# pins of the release that the tile replaces, which the drop-in check also reads
+RELEASE_PINS := $(REPO_DIR)/tests/reference/dedisp_tile_1.2.1_pins.txt
+
 TILE_LEFS := $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(TILE_PART_VIEWS)/dedisp_part.lef
 TILE_GDS := $(SRAM)/gds/$(TABLE_SRAM).gds $(PART)/6_final.gds
 TILE_LIBS = $(SRAM)/lib/$(TABLE_SRAM)_$(1).lib $(TILE_PART_VIEWS)/dedisp_part_$(2).lib
 
 $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) OUTLINE_BAND=$(OUTLINE_BAND) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) OUTLINE_BAND=$(OUTLINE_BAND) RELEASE_PINS=$(RELEASE_PINS) \
   ADDITIONAL_LEFS="$(TILE_LEFS)" ADDITIONAL_GDS="$(TILE_GDS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call TILE_LIBS,slow_1p08V_125C,slow)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call TILE_LIBS,typ_1p20V_25C,typ)" \
@@ -41,7 +44,7 @@ TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_
 
 $(TILE)/2_floorplan.stamp: $(TILE_NETLIST) $(TILE_VIEWS) FORCE
 	$(call update_stamp,$(TILE_COMMON) $(TILE_NETLIST) $(TILE_VIEWS) $(FLOW_DIR)/tile/floorplan.tcl \
-	  $(FLOW_DIR)/tile/pins.tcl $(FLOW_DIR)/tile/pdn.tcl $(FLOW_DIR)/tile/outline_band.tcl $(FLOW_DIR)/common/scan_swap.tcl,$(TILE_SETTINGS))
+	  $(FLOW_DIR)/tile/pins.tcl $(RELEASE_PINS) $(FLOW_DIR)/tile/pdn.tcl $(FLOW_DIR)/tile/outline_band.tcl $(FLOW_DIR)/common/scan_swap.tcl,$(TILE_SETTINGS))
 $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
 	$(call stage,$(FLOW_DIR)/tile/floorplan.tcl,2_floorplan)
 $(TILE)/2_floorplan.def: $(TILE)/2_floorplan.odb

@@ -1,33 +1,27 @@
-# Pins: stream west, search output east, the rest south
+# Pins: every pin where release 1.2.1 had it
+#
+# The tile is a drop-in for release 1.2.1, so each pin takes its name, layer
+# and shape from that release's LEF (the stream on the west edge, the search
+# output on the east edge between the table pairs, the rest on the south
+# edge). A port that the list lacks stops the floorplan.
 
-proc ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp "^($pattern)\$" [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+set pin_list [open $::env(RELEASE_PINS)]
+set placed {}
+foreach line [split [read $pin_list] "\n"] {
+  if {[lindex $line 0] ne "pin"} {
+    continue
   }
-  return $names
+  lassign $line kind name direction use layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend placed $name
 }
+close $pin_list
 
-set middle [expr {($core_y0 + $core_y1) / 2}]
-
-# stream at mid-height, search output between the table pairs
-set_io_pin_constraint -pin_names [ports {ch_.*}] \
-  -region left:[expr {$middle - 60}]-[expr {$middle + 60}]
-
-set_io_pin_constraint -pin_names [ports {so_.*}] \
-  -region right:[expr {[lindex $middle_gap 0] + 6}]-[expr {[lindex $middle_gap 1] - 6}]
-
-# Chains 0 to 15 enter and leave the partitions on their west edges, and
-# the core clock and reset feed the partitions there too. Chain 18 holds
-# the register port's flops at the south end of the east region.
-set_io_pin_constraint -pin_names [ports {clk|rst_n|scan_en|test_mode|scan_(in|out)\[([0-9]|1[0-7])\]}] \
-  -region bottom:[expr {$core_x0 + 5}]-[expr {$part_x - 5}]
-
-set_io_pin_constraint -pin_names [ports {hclk|hresetn|ahb_.*|scan_(in|out)\[18\]}] \
-  -region bottom:[expr {$stack_x1 + 10}]-[expr {$table_x - 10}]
-
-# The south edge between the stack and the tables is 85 um for about 100
-# pins, so they take Metal4 as well as Metal2.
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    error "port [$bterm getName] has no place in $::env(RELEASE_PINS)"
+  }
+}
+puts "pins: [llength $placed] placed as in release 1.2.1"
