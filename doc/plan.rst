@@ -113,8 +113,8 @@ more time and the SRAM's input hold more margin, and takes the same time from
 the paths into the SRAM.
 
 The figures in this section come from the final databases of flow run
-speed-3 (commit 95371d2), timed by ``scripts/sram_advance.tcl`` one corner a
-session with that corner's Liberty, the level's functional constraints at
+speed-4 (commit 3a7ceb0, whose partition is that of speed-3), timed by
+``scripts/sram_advance.tcl`` (``make sram-advance``) one corner a session with that corner's Liberty, the level's functional constraints at
 the given speed grade and the extracted wires at the corner's RC.
 
 Read path. The slow Liberty of the 512x32 gives 6.42 ns from clock to data at
@@ -141,21 +141,22 @@ flops, so the tables need no advance for reading at either grade.
 Input paths. The advance is taken from every path into the SRAM, whose
 launch flops are clocked that much later than the SRAM. The SRAM's own setup
 at its pins, at the slews on the layout, is negative on the worst input path
-of each macro (-0.45 to -0.62 ns on the 512x32 and -0.74 to -0.80 ns on three
-tables), except on table 3, whose worst input is a write enable with a setup
-of 0.42 ns. The worst input path is the write select of subband 0, from
+of each macro (-0.45 to -0.62 ns on the 512x32 and -0.75 to -0.87 ns on three
+tables), except on table 3, whose worst input is its enable with a setup of
+0.38 ns. The worst input path is the write select of subband 0, from
 ``u_control.write``, which keeps +0.58 ns at 6.667 ns, so the partition's
 advance could grow by about that much before the address side fails. Every
-table keeps 1.7 ns or more.
+table keeps 1.5 ns or more.
 
 Hold. The SRAM's input hold is about 0.85 ns at the slow corner (0.82 ns on
 the tables' address pins at the layout's slews) and 0.34 ns at the fast
 corner, and the advance counts towards it. Without the advance, to first
 order, the partition's inputs would miss hold by about 0.5 ns at the slow
-corner and 0.24 ns at the fast corner, and table 2 by about 0.1 ns at both,
-although the tables' address paths already carry hold buffers. The read data at the fast
+corner and 0.24 ns at the fast corner, and table 3 by about 0.24 ns at the
+slow corner and 0.1 ns at the fast one, although the tables' address paths
+already carry hold buffers. The read data at the fast
 corner leave the SRAM 2.36 ns (512x32) or 1.94 ns (256x48) after its clock,
-against an advance of only 0.40 to 0.50 ns there, and keep more than 1.3 ns of
+against an advance of only 0.39 to 0.50 ns there, and keep more than 1.3 ns of
 hold, so read hold sets no useful limit at either class.
 
 Window. For the 512x32 at 6.667 ns the advance at the slow corner must stay
@@ -190,9 +191,9 @@ other taps, each routed and extracted again, in up to three rounds with the
 SRAMs first. Both the clock tree stage and the final stage write a report
 with each SRAM's advance, worst read hold and worst input hold at every corner
 of the flow (slow and fast), and mark the slow advance inside or outside the
-window. On flow run speed-3 the partition's SRAMs came within 0.07 ns of the
-aim. At the top, table 0 stayed 0.12 ns short of it and table 3 0.13 ns beyond
-it, since three rounds found no closer tap.
+window. On flow run speed-4 the partition's SRAMs came within 0.07 ns of the
+aim, and the tables within 0.14 ns of it (0.969 to 1.094 ns), since three
+rounds found no closer tap.
 
 The table gives the advance at every corner and the timing around each SRAM.
 The four partitions are one layout, so one row stands for the same SRAM in
@@ -212,10 +213,10 @@ SRAM              advance advance advance capture read   input  input  input  re
 512x32, subband 1 1.065   0.672   0.453   1.062   +0.107 +1.002 +0.670 +0.256 +1.782
 512x32, subband 2 1.050   0.663   0.446   1.033   +0.124 +1.167 +0.674 +0.254 +1.775
 512x32, subband 3 1.031   0.650   0.437   1.024   +0.101 +2.453 +0.667 +0.254 +1.788
-256x48, table 0   0.981   0.607   0.396   0.933   +1.323 +1.735 +1.213 +0.406 +1.401
-256x48, table 1   1.021   0.638   0.419   0.960   +1.351 +2.635 +1.107 +0.409 +1.374
-256x48, table 2   1.047   0.659   0.436   0.997   +1.388 +3.974 +0.953 +0.321 +1.361
-256x48, table 3   1.226   0.731   0.460   1.185   +1.525 +3.049 +1.287 +0.456 +1.324
+256x48, table 0   1.094   0.658   0.415   1.066   +1.423 +1.594 +1.070 +0.304 +1.386
+256x48, table 1   0.976   0.609   0.403   0.935   +1.371 +2.502 +0.866 +0.320 +1.414
+256x48, table 2   0.983   0.606   0.393   0.981   +1.411 +3.649 +0.889 +0.287 +1.434
+256x48, table 3   0.969   0.598   0.387   0.969   +1.400 +3.652 +0.730 +0.283 +1.425
 ================= ======= ======= ======= ======= ====== ====== ====== ====== ======
 
 All figures are in ns. Release 1.1 had 1.02 to 1.11 ns at the slow corner in
@@ -404,11 +405,11 @@ notes*, Placement and pins). The floorplan puts routing obstructions 5 um deep
 on Metal1 to Metal5 along every edge, and leaves a gap only on a pin's own
 layer, over the pin's span and 0.6 um either side. A pin's stub therefore runs
 straight out of the band before it changes layer, and no other net can run
-along the edge between the pins. On flow run speed-3 the floorplan made 71
+along the edge between the pins. On flow run speed-4 the floorplan made 84
 obstructions, and the layout check found no signal shape in the band other
-than the 427 pin stubs (56 west, 100 east and 271 south), with the nearest
-other wires 5.18 um from the west edge, 5.36 um from the east and 5.32 um from
-the south. The widths of 88 and 224 um above were judged on routes that still
+than the 407 shapes of pin stubs (49 west, 94 east and 264 south), with the
+nearest other wires 5.32 um from the west edge, 5.36 um from the east and
+5.32 um from the south. The widths of 88 and 224 um above were judged on routes that still
 used the 10.08 um die margin, and the crossing at y = 1300 um has not been
 counted again with the band in place.
 
