@@ -130,6 +130,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
 	$(MAKE) checks
+	$(MAKE) handoff-check
 
 ci:
 	bash scripts/ci.sh

@@ -101,6 +101,20 @@ clean-7                 make signoff, clean   +1.022   0      +0.100  \-        
 ci-7                    CI from a clean clone \-       \-     \-      \-           0     \-                 39 passed, 0 failed in 18 minutes
 release-1.1-part        sign-off --release    +1.054   0      +0.075  \-           0     430,305            release bars pass (`release-1.1`_)
 release-1.1-tile        sign-off --release    +1.022   0      +0.100  \-           0     209,654            release bars pass (`release-1.1`_)
+speed-1                 GDS, flow             +0.339   0      +0.073  \-           0     \-                 6.667 ns with sign-off's Liberty and
+                                                                                                            extraction; the partition of release 2.0
+                                                                                                            (`speed-1`_)
+speed-2                 GDS, flow             +0.009   0      +0.070  \-           0     \-                 outline band open at pins on all layers:
+                                                                                                            37 nets in the band (`speed-1`_)
+speed-3                 GDS, flow             +0.097   0      +0.098  \-           0     \-                 band gaps on the pin's layer only; pins
+                                                                                                            moved against release 1.2.1 (`speed-1`_)
+speed-4                 GDS, flow             +0.246   0      +0.072  \-           0     212,250            pins from release 1.2.1's list; the
+                                                                                                            layout of release 2.0 (`speed-1`_)
+signoff-part150-1       sign-off, PASS        +0.101   0      +0.055  \-           0     438,850            partition at 150 MHz, recorded
+signoff-part-7          sign-off, PASS        +1.011   0      +0.055  \-           0     438,850            the same layout at 127.5 MHz, recorded
+signoff-tile150-1       sign-off, FAIL        +0.188   0      +0.075  \-           0     212,250            credit check cannot run at 6.667 ns;
+                                                                                                            coverage, mutants, gatesim stop with it
+signoff-tile-8          sign-off, PASS        +0.594   0      +0.075  \-           0     212,250            top of speed-4 at 127.5 MHz, recorded
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -539,4 +553,5 @@ the same on the ECO of signoff-eco-2 (excerpt in ``runs/release-1.2.1``).
 .. _flat-timing-1: flat-timing-1.rst
 .. _area-1: area-1.rst
 .. _eco-1: eco-1.rst
+.. _speed-1: speed-1.rst
 .. _antenna-strict-1: antenna-strict-1.rst
