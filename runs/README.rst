@@ -114,6 +114,8 @@ signoff-part150-1       sign-off, PASS        +0.101   0      +0.055  \-        
 signoff-part-7          sign-off, PASS        +1.011   0      +0.055  \-           0     438,850            the same layout at 127.5 MHz, recorded
 signoff-tile150-1       sign-off, FAIL        +0.188   0      +0.075  \-           0     212,250            credit check cannot run at 6.667 ns;
                                                                                                             coverage, mutants, gatesim stop with it
+signoff-tile150-2       sign-off, OPEN        +0.188   0      +0.075  \-           0     212,250            the same with the credit check's rows in
+                                                                                                            tb/pending, recorded
 signoff-tile-8          sign-off, PASS        +0.594   0      +0.075  \-           0     212,250            top of speed-4 at 127.5 MHz, recorded
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
