@@ -117,6 +117,12 @@ signoff-tile150-1       sign-off, FAIL        +0.188   0      +0.075  \-        
 signoff-tile150-2       sign-off, OPEN        +0.188   0      +0.075  \-           0     212,250            the same with the credit check's rows in
                                                                                                             tb/pending, recorded
 signoff-tile-8          sign-off, PASS        +0.594   0      +0.075  \-           0     212,250            top of speed-4 at 127.5 MHz, recorded
+checks-2.0              own checks            +0.097   0      +0.073  \-           0     \-                 every project check and its failing case
+                                                                                                            pass; flat timing at both grades
+handoff-2.0             hand-off check        +0.097   0      +0.073  \-           \-    \-                 views of both grades load; LEF equals
+                                                                                                            release 1.2.1's pins
+buses-3                 bus record            +1.519   0      +0.113  \-           \-    \-                 long buses at 150 MHz, no station
+antenna-strict-3        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
