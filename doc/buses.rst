@@ -25,16 +25,24 @@ with the capacitance of maximum or minimum RC, as sign-off does, which is
 1.12 times the extracted value at the slow corner and 0.88 times at the fast
 corner. The target writes ``build/buses/record.txt`` and the two tables
 below as ``build/buses/table.rst``, so the record of a new layout is this
-one command and a paste of the tables. The target never starts a layout stage. It reads
-the databases as they stand.
+one command and a paste of the tables. The target never starts a layout
+stage. It reads the databases as they stand.
 
-The figures below come from the databases that sign-off passed in runs
-signoff-part-6 and signoff-tile-7, recorded at commit fa2497d. The top
-database was written on 2026-12-23 at 06:18 UTC and its SHA-256 begins
-3cfb5392c860, and the partition database begins b62878639af8. One run of
-``make bus-record`` on those databases gave every figure in this record.
-The record of release 1.0 was taken on the top database c287a4d0e510
-(signoff-tile-6), before flat timing read the stand-alone SDC.
+The target times at the flow's grade (``SPEED_GRADE``, 150mhz), with the
+grade's stand-alone files (``build/handoff/dedisp_tile_150mhz.M.C.sdc``). A
+first run, buses-3, read the 127.5 MHz files instead, since flat timing then
+fell back to them whatever the grade, and timed ``clk`` at 7.84 ns. The
+fallback now follows the grade, and buses-4 repeated the record at 6.667 ns.
+
+The figures below come from run buses-4, one run of ``make bus-record`` on
+the databases of flow run speed-4 (commit 3a7ceb0), which sign-off passed in
+runs signoff-part-7, signoff-part150-1 and signoff-tile-8. Run
+signoff-tile150-1 passed every timing, layout and deck check on them.
+The top database was written on 2026-12-23 at 13:35 UTC and its SHA-256
+begins 224af8fd6f8b, and the partition database begins f96c7e545ba4. The
+routes, wires and clock arrivals do not depend on the grade, and buses-3 gave
+the same. Release 1.1's record was taken
+on the top database 3cfb5392c860 (signoff-tile-7).
 
 Route and wires
 ---------------
@@ -64,104 +72,118 @@ own launch or capture register.
 ========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
 bus        level bits route                    pins, y (um) layers (% of wire)        mm a bit span (mm) repeaters hold cells stations
 ========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
-``smp_*``  P0    33   u_framer to P0 west edge 1934-2115    M2 20, M3 25, M4 53, M5 1 0.25     0.01-0.51 0-3       0-1        0
-``trl_*``  P0    53   u_tables to P0 east edge 2083-2235    M2 18, M3 45, M4 37       0.16     0.03-0.48 0-2       0          0
-``psum_*`` P0    41   P0 east edge to u_adder  2120-2154    M2 10, M3 4, M4 86        0.63     0.50-0.76 0         0          0
-``smp_*``  P1    33   u_framer to P1 west edge 1331-1513    M2 21, M3 14, M4 60, M5 5 0.35     0.01-0.56 0-3       0-1        0
-``trl_*``  P1    53   u_tables to P1 east edge 1481-1633    M2 23, M3 56, M4 19, M5 2 0.09     0.03-0.21 0-1       0          0
-``psum_*`` P1    41   P1 east edge to u_adder  1518-1551    M2 23, M3 52, M4 25       0.06     0.01-0.14 0-1       0-1        0
-``smp_*``  P2    33   u_framer to P2 west edge 729-911      M2 25, M3 15, M4 56, M5 3 0.20     0.01-0.75 0         0          0
-``trl_*``  P2    53   u_tables to P2 east edge 879-1031     M2 26, M3 70, M4 4        0.07     0.02-0.10 0         0          0
-``psum_*`` P2    41   P2 east edge to u_adder  916-949      M2 11, M3 7, M4 75, M5 7  0.41     0.29-0.47 0-3       0-1        0
-``smp_*``  P3    33   u_framer to P3 west edge 127-308      M2 15, M3 11, M4 71, M5 2 0.46     0.11-1.36 0-4       0-1        0
-``trl_*``  P3    53   u_tables to P3 east edge 276-428      M2 14, M3 35, M4 47, M5 4 0.21     0.02-0.50 0-3       0-1        0
-``psum_*`` P3    41   P3 east edge to u_adder  313-347      M2 26, M3 5, M4 62, M5 7  1.08     0.92-1.11 1         0          0
-``so_*``   top   57   u_adder to the east pins 1225-1289    M2 9, M3 41, M4 8, M5 42  0.15     0.01-0.10 1         0          0
+``smp_*``  P0    33   u_framer to P0 west edge 1931-2132    M2 41, M3 16, M4 38, M5 5 0.43     0.01-1.09 0-2       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 2066-2229    M2 11, M3 54, M4 35       0.15     0.04-0.40 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  2103-2137    M2 14, M3 3, M4 82        0.59     0.47-0.73 0         0          0
+``smp_*``  P1    33   u_framer to P1 west edge 1329-1530    M2 31, M3 21, M4 45, M5 3 0.26     0.01-0.55 0-2       0-2        0
+``trl_*``  P1    53   u_tables to P1 east edge 1463-1627    M2 19, M3 47, M4 30, M5 3 0.12     0.02-0.22 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1501-1535    M2 25, M3 42, M4 31, M5 2 0.09     0.01-0.14 0-3       0-1        0
+``smp_*``  P2    33   u_framer to P2 west edge 727-927      M2 44, M3 14, M4 41, M5 2 0.36     0.01-0.98 0-1       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 861-1025     M2 15, M3 40, M4 40, M5 6 0.13     0.02-0.25 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  899-932      M2 19, M3 9, M4 68, M5 4  0.32     0.21-0.46 0-1       1          0
+``smp_*``  P3    33   u_framer to P3 west edge 124-325      M2 26, M3 9, M4 63, M5 3  0.71     0.10-1.71 0-2       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 259-423      M2 16, M3 30, M4 49, M5 4 0.18     0.02-0.51 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  297-330      M2 25, M3 5, M4 67, M5 3  0.99     0.85-1.05 1         0-1        0
+``so_*``   top   57   u_adder to the east pins 1225-1289    M2 9, M3 50, M4 9, M5 31  0.14     0.01-0.10 1         0          0
 ========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
 
 Every bus is routed on Metal2 to Metal5 and in top-level area, since the
 partitions' abstracts block the routing layers over their outline (the
 record's wire extents stay outside the outlines but for the pin access).
-The sample buses and partial sums run north and south mostly on Metal4,
-except the partial sums of P1, which are short and mostly on Metal3. The
-trial buses run mostly on Metal3, except P3's, which has more on Metal4.
-On their way north to the adder the partial sums of P2 and P3 cross the
-table column and reach the die margin east of it (their wires extend to
-x = 2051 um in the record), as the picture shows. The largest span is
-1.36 mm (sample bus of P3), inside the 1.5 mm that the plan budgeted for
-the sample buses, and the partial sums reach 1.11 mm (P3) against their
-1.4 mm. No bit has more than four repeaters, and no bus has a station.
+The sample buses run north and south on Metal2 and Metal4, and the partial
+sums mostly on Metal4, except those of P1, which are short and mostly on
+Metal3. The trial buses run mostly on Metal3, except P2's, which is split
+evenly with Metal4, and P3's, which has more on Metal4. No partition bus now
+reaches east of x = 1920 um, just west of the table column, whereas in release 1.1 the partial sums of P2 and P3 crossed the
+table column and ran in the die margin beyond it. Only the search output
+passes the table column, in the gap between tables 1 and 2.
+
+The largest span is 1.71 mm, on the sample bus of P3. That is more than the
+1.5 mm that the plan budgets for the sample buses (*Wexford-DEDISP plan*,
+Floorplan), and this bus has the least setup slack of all the partition
+buses below. The partial sums reach 1.05 mm (P3) against their 1.4 mm. No
+bit has more than three repeaters or two hold cells, and no bus has a
+station. In release 1.1 (hand-off of commit fa2497d) the largest span was
+1.36 mm, on the same bus.
 
 Slack
 -----
 
 The slack is the worst of each group, setup at the slow corner and hold at
 the fast corner, in ns. The timing uses 5% on-chip variation and 235 ps of
-setup and 50 ps of hold uncertainty. Shift mode runs at 40 ns, so its setup
-slack is large.
+setup and 50 ps of hold uncertainty, with ``clk`` at 6.667 ns (run buses-4).
+Shift mode runs at 40 ns, so its setup slack is large.
 
 ========== ===== ========== ========= =========== ==========
 bus        level func setup func hold shift setup shift hold
 ========== ===== ========== ========= =========== ==========
-``smp_*``  P0    +5.747     +0.119    +37.906     +0.119
-``trl_*``  P0    +5.921     +0.123    +38.081     +0.123
-``psum_*`` P0    +4.995     +0.395    +37.155     +0.395
-``smp_*``  P1    +5.484     +0.118    +37.644     +0.118
-``trl_*``  P1    +6.033     +0.118    +38.193     +0.118
-``psum_*`` P1    +5.852     +0.287    +38.012     +0.287
-``smp_*``  P2    +5.638     +0.134    +37.798     +0.134
-``trl_*``  P2    +6.110     +0.213    +38.270     +0.213
-``psum_*`` P2    +5.052     +0.325    +37.212     +0.325
-``smp_*``  P3    +5.266     +0.130    +37.426     +0.130
-``trl_*``  P3    +5.499     +0.129    +37.659     +0.129
-``psum_*`` P3    +4.032     +0.679    +36.192     +0.679
-``so_*``   top   +1.493     +0.125    +22.753     +0.125
+``smp_*``  P0    +3.895     +0.220    +37.228     +0.220
+``trl_*``  P0    +4.604     +0.244    +37.937     +0.244
+``psum_*`` P0    +4.164     +0.329    +37.497     +0.329
+``smp_*``  P1    +4.094     +0.213    +37.427     +0.213
+``trl_*``  P1    +4.691     +0.240    +38.024     +0.240
+``psum_*`` P1    +4.688     +0.300    +38.021     +0.300
+``smp_*``  P2    +3.571     +0.163    +36.904     +0.163
+``trl_*``  P2    +4.402     +0.340    +37.735     +0.340
+``psum_*`` P2    +3.926     +0.444    +37.259     +0.444
+``smp_*``  P3    +1.891     +0.214    +35.224     +0.214
+``trl_*``  P3    +4.075     +0.306    +37.408     +0.306
+``psum_*`` P3    +3.451     +0.435    +36.784     +0.435
+``so_*``   top   +1.113     +0.113    +22.779     +0.113
 ========== ===== ========== ========= =========== ==========
 
-Every partition bus keeps more than 4.0 ns of setup slack, so none needs a
-station. The smallest hold margins are on the four sample buses and on the
-trial buses of P0, P1 and P3 (0.118 to 0.134 ns). All of them end in a
-partition, and every partition's registers are clocked after the top's (see
-below). The search output has 0.125 ns. Hold repair put at most one delay
-cell on a bit, and none on the trial buses of P0, P1 and P2, the sample bus
-of P2, the partial sums of P0 and P3 or the search output.
+At 6.667 ns every partition bus keeps more than 1.8 ns of setup slack, so
+none needs a station. The least is on the sample bus of P3 (+1.891 ns), the
+longest bus. Each partition bus runs between two registers of ``clk``, so
+buses-3 gave exactly 1.173 ns more on each at 7.84 ns. The search output
+keeps +1.113 ns against its 4.333 ns budget (+1.519 ns against 5.1 ns at
+127.5 MHz in buses-3). The flat timing of both levels at 150 MHz puts the
+tile's worst setup inside a partition (0.097 ns at the slow corner, buses-4
+and checks-2.0), not on a bus.
+
+Hold does not depend on the grade. The smallest hold margins are on the
+search output (+0.113 ns) and on the sample bus of P2 (+0.163 ns). The other
+sample buses have 0.213 to 0.220 ns, the trial buses 0.240 to 0.340 ns and
+the partial sums 0.300 to 0.444 ns. Hold repair put at most two delay cells
+on a bit, and none on any trial bus, on the sample buses of P2 and P3, on the
+partial sums of P0 or on the search output.
 
 The ``so_*`` figures count the output delay of 5.1 ns from the clock
 arrival at the reference register that the tile's stand-alone SDC names,
-``u_framer.buffer[624]`` at the slow corner (2.534 ns on average in this
-run) and ``u_framer.smp_data[115]`` at the fast corner (1.015 ns). Timed
+``u_framer.buffer[560]`` at the slow corner (2.176 ns on average in this
+run) and ``u_framer.buffer[749]`` at the fast corner (0.955 ns). Timed
 with the same SDC, the tile's own database gives the same ``so_*`` setup of
-1.493 ns in the SDC comparison of the hand-off of commit fa2497d. Sign-off
-of the same layout leaves ``so_*`` +1.716 ns of setup at the slow corner
-(signoff-tile-7). These are the project's own flat timing figures, not
-sign-off's.
+1.519 ns in the SDC comparison of run handoff-2.0. Sign-off of the same
+layout leaves ``so_*`` +1.702 ns of setup at the slow corner at 127.5 MHz
+(signoff-tile-8). These are the project's own flat timing figures, not
+sign-off's. At 150 MHz the budget is 4.333 ns of the 6.667 ns period.
 
 Clock arrival in the same run, mode ``func`` at the slow corner
 (``build/buses/flat/func_slow.txt``), is given below. Earliest and latest
 are the early and late arrivals with the 5% derate, the mean is the average
 of the two, and the skew is the spread of the late arrivals, without
-removal of common path pessimism.
+removal of common path pessimism. Clock arrival does not depend on the
+grade.
 
 ===== ========================= ====== ======== ====== ===== ===== ========
 clock clock pins                count  earliest latest mean  skew  note
 ===== ========================= ====== ======== ====== ===== ===== ========
-clk   registers of the top      2126   2.302    2.771  2.536 0.179
-clk   registers of both levels  21670  2.302    2.987  2.649 0.395
-clk   registers of P0           4886   2.486    2.941  2.706 0.146
-clk   registers of P1           4886   2.394    2.839  2.609 0.146
-clk   registers of P2           4886   2.367    2.810  2.581 0.146
-clk   registers of P3           4886   2.527    2.987  2.749 0.146
-clk   SRAMs of P0               4      1.554    1.866  1.724 0.127 advanced
-clk   SRAMs of P1               4      1.462    1.764  1.627 0.127 advanced
-clk   SRAMs of P2               4      1.435    1.734  1.598 0.127 advanced
-clk   SRAMs of P3               4      1.596    1.912  1.767 0.127 advanced
-clk   table SRAMs of the top    4      1.333    1.633  1.487 0.145 advanced
-hclk  registers of the top      158    0.537    0.655  0.607 0.048
+clk   registers of the top      2135   1.920    2.416  2.178 0.294
+clk   registers of both levels  21679  1.920    2.520  2.241 0.398
+clk   registers of P0           4886   2.156    2.520  2.324 0.137
+clk   registers of P1           4886   2.139    2.501  2.307 0.137
+clk   registers of P2           4886   2.001    2.349  2.162 0.137
+clk   registers of P3           4886   2.038    2.389  2.200 0.137
+clk   SRAMs of P0               4      1.186    1.418  1.314 0.107 advanced
+clk   SRAMs of P1               4      1.169    1.399  1.296 0.107 advanced
+clk   SRAMs of P2               4      1.031    1.247  1.151 0.107 advanced
+clk   SRAMs of P3               4      1.068    1.287  1.189 0.107 advanced
+clk   table SRAMs of the top    4      1.140    1.413  1.299 0.153 advanced
+hclk  registers of the top      158    0.479    0.553  0.512 0.024
 ===== ========================= ====== ======== ====== ===== ===== ========
 
-All figures are in ns. Every partition's registers are clocked after the
-top's, from 0.05 ns (P2) to 0.21 ns (P3) later on average, inside the 0.5 ns
-of skew between the levels that the port budgets allow. In release 1.0 the
-registers of P3 came 0.29 ns before the top's. On average the SRAMs of each
-partition lead its registers by 0.98 ns, and the table SRAMs lead the top's
-registers by 1.05 ns.
+All figures are in ns. On average the registers of P0, P1 and P3 are clocked
+0.02 to 0.15 ns after the top's, and those of P2 0.02 ns before them, all
+well inside the 0.5 ns of skew between the levels that the port budgets
+allow. On average the SRAMs of each partition lead its registers by 1.01 ns,
+and the table SRAMs lead the top's registers by 0.88 ns.

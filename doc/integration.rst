@@ -8,6 +8,13 @@ from its Liberty views or flat from its netlists. Ports, registers and cycle
 timing are in *Wexford-DEDISP interface*. Sizes, budgets and the power
 sources are derived in *Wexford-DEDISP plan*.
 
+Release 2.0 is one layout with two speed grades. It was built at a core
+clock of 6.667 ns and is signed off with ``clk`` at 150 MHz (6.667 ns) and at
+127.5 MHz (7.84 ns), with ``hclk`` at 50 MHz in both. The latency is 9 cycles
+and a block spans 511 cycles at both grades. The chip picks its grade by the
+constraints it reads, and every file below that depends on the period comes
+once for each grade.
+
 Views
 -----
 
@@ -16,62 +23,74 @@ routed. The rules are in ``flow/handoff.mk``. They read the routed databases
 that exist, never run a layout stage, and hash those databases, so the views
 are made again whenever a level is routed again.
 
-Release 1.2 (and 1.2.1) is the routed top of release 1.1 with the ECO of the
-credit check. ``make eco-handoff`` writes its views into ``build/eco/handoff``
-with the same rules, from the ECO's database, and checks them with ``make
-handoff-check``. The outline, pins, pin order, LEF and partition views are
-those of release 1.1. The GDS, netlist, SPEF and the tile's Liberty views
-change: 67 cells are added and 1 removed near the sequencer and the register
-port (release 1.2.1, whose patch replaced release 1.2's), and the tile's
-STATUS register gains bit 2 (Wexford-DEDISP interface, Register port). A chip
-that integrates release 1.2.1 takes every file from ``build/eco/handoff``.
-Figures below are of release 1.1 unless stated.
+Release 2.0's views all come from ``make handoff``, for both grades. The
+credit check of releases 1.2 and 1.2.1 (``CREDIT_ERROR`` in bit 2 of STATUS,
+*Wexford-DEDISP interface*, Register port) is part of the RTL now, so the
+views need no patch and no rule of their own. The views of release 1.2.1 are
+made again from its commit, 5b70618.
 
-======================== ========================================================
-file                     contents
-======================== ========================================================
-dedisp_tile.gds          the tile with the partitions' and all SRAMs' layout merged
-dedisp_tile.def          the tile's routed database
-dedisp_tile.v            the tile's final netlist, partitions as instances
-dedisp_tile_C.spef       the tile's own parasitics at corner C (``slow``,
-                         ``typ``, ``fast``)
-dedisp_tile.lef          the tile's abstract: pins, obstructions, supply straps
-dedisp_tile_slow.lib     the tile's timing at the slow corner (1.08 V, 125 C)
-dedisp_tile_typ.lib      the same at the typical corner (1.20 V, 25 C)
-dedisp_tile_fast.lib     the same at the fast corner (1.32 V, -40 C)
-dedisp_tile_pins.rst     the pin table below, written from the LEF
-dedisp_tile_clocks.txt   clock insertion at ``clk`` and ``hclk``, from the Liberty
-dedisp_part.gds          the partition
-dedisp_part.v            the partition's final netlist
-dedisp_part_C.spef       the partition's parasitics at corner C, once per
-                         instance
-dedisp_part.lef          the partition's abstract
-dedisp_part_*.lib        the partition's timing at the three corners
-dedisp_L.M.C.sdc         stand-alone constraints of level L (``tile``, ``part``),
-                         mode M (``func``, ``shift``) and corner C
-======================== ========================================================
+============================ ========================================================
+file                         contents
+============================ ========================================================
+dedisp_tile.gds              the tile with the partitions' and all SRAMs' layout merged
+dedisp_tile.def              the tile's routed database
+dedisp_tile.v                the tile's final netlist, partitions as instances
+dedisp_tile_C.spef           the tile's own parasitics at corner C (``slow``,
+                             ``typ``, ``fast``)
+dedisp_tile.lef              the tile's abstract: pins, obstructions, supply straps
+dedisp_tile_slow.lib         the tile's timing at the slow corner (1.08 V, 125 C)
+dedisp_tile_typ.lib          the same at the typical corner (1.20 V, 25 C)
+dedisp_tile_fast.lib         the same at the fast corner (1.32 V, -40 C)
+dedisp_tile_pins.rst         the pin table below, written from the LEF
+dedisp_tile_clocks.txt       clock insertion at ``clk`` and ``hclk``, from the Liberty
+dedisp_part.gds              the partition
+dedisp_part.v                the partition's final netlist
+dedisp_part_C.spef           the partition's parasitics at corner C, once per
+                             instance
+dedisp_part.lef              the partition's abstract
+dedisp_part_*.lib            the partition's timing at the three corners
+dedisp_L.M.C.sdc             stand-alone constraints of the 127.5 MHz grade, level L
+                             (``tile``, ``part``), mode M (``func``, ``shift``) and
+                             corner C
+dedisp_L_150mhz.M.C.sdc      the same at the 150 MHz grade
+dedisp_tile.chip.G.sdc       the tile's timing exceptions on the pins of its instance,
+                             for the chip's SDC, at grade G (``127.5mhz``, ``150mhz``)
+============================ ========================================================
 
-Each Liberty view is written in a session of its own with only its corner
-loaded, and with the tile's parasitics scaled for that corner. With several
-corners in one session the fast view takes the slow corner's clock-to-output
-delays, which would hide hold misses at the chip.
+The Liberty and LEF views serve both grades, since no arc of a view depends
+on the clock period. Each Liberty view is written in a session of its own
+with only its corner loaded, and with the tile's parasitics scaled for that
+corner. With several corners in one session the fast view takes the slow
+corner's clock-to-output delays, which would hide hold misses at the chip.
 
 The views are written from the functional SDC with its ``set_driving_cell``
 lines left out. The model writer counts the driver of the clock port into
 every arc, and the chip would then read the tile's hold at its pins as better
 than it is. ``scan_en`` and ``test_mode`` are left free in that session, so
-the views also carry the arcs of the test ports and of the shift paths. Note
-that the model leaves out the exceptions that end on a clock (the bounds
-between ``clk`` and ``hclk`` and from ``hresetn`` into ``clk``), so those
-paths are tighter in the views than at sign-off.
+the views also carry the arcs of the test ports and of the shift paths.
+
+The model writer leaves out every exception that ends on a clock. The slow
+view therefore gives ``hresetn`` a setup and a hold check against ``clk``, as
+if it were a ``clk`` input, and gives ``rst_n`` setup checks against both
+clocks and no hold check. With the views alone a chip would time ``hresetn``
+into ``clk`` as a single-cycle crossing of two asynchronous clocks, and ask
+for a hold time of ``hresetn`` after ``clk``. In the load test of run
+handoff-2.0, with every port delay at 0, that crossing has -0.120 ns of
+setup slack at 127.5 MHz and -0.279 ns at 150 MHz at the slow corner. It
+would also time ``rst_n`` in one ``clk`` period, instead of the port budget
+and one period that sign-off allows. The chip fragment of each grade puts
+these exceptions back (see Exceptions at the chip).
 
 Parasitics
 ----------
 
 Each level is extracted once, on its final routed database, in the flow's
 last stage (``flow/common/finish.tcl``). The extractor takes the resistance
-and capacitance of the wires from the pattern rules of the ihp-sg13g2
-platform of OpenROAD-flow-scripts (``rcx_patterns.rules``). Each via takes the
+and capacitance of the wires from the kit's pattern rules
+(``IHP_rcx_patterns.rules`` in ``libs.tech/librelane/openrcx``), which
+sign-off extracts with as well. Every layout stage also times with the
+platform's standard-cell Liberty, as sign-off does. The kit's own copy of that
+Liberty differs from it by 9 to 54 ps on a path. Each via takes the
 resistance per cut that the kit's technology LEF gives, which is ten times
 what the platform's own wire settings assume:
 
@@ -126,10 +145,18 @@ arrival is nearest the mean. We write the file this way, rather than turning
 the procedure's figures into fixed delays, because a reference pin stays right
 when the chip's clock tree moves the tile's latency. The procedure picks the
 register nearest the mean at the corners that are loaded, and each corner
-picks a different register (for ``clk`` in functional mode, in the hand-off
-of commit fa2497d, ``u_framer.buffer[624]`` at the slow corner,
-``u_framer.smp_data[122]`` at the typical and ``u_framer.smp_data[115]`` at
-the fast corner), so every corner has its own file.
+picks a different register (for ``clk`` in functional mode, in run
+handoff-2.0, ``u_framer.buffer[560]`` at the slow corner,
+``u_framer.buffer[526]`` at the typical and ``u_framer.buffer[749]`` at the
+fast corner), so every corner has its own file.
+
+One layout serves both grades, so the hand-off carries one set of
+stand-alone files for each. Each session sets ``SPEED_GRADE`` itself,
+whatever the flow's setting is. The 127.5 MHz files keep the names of
+release 1.2.1, and the 150 MHz files carry the grade after the level, for
+example ``dedisp_tile_150mhz.func.slow.sdc``. The grades differ in the core
+period, the port budgets of the core ports and the bounds that depend on the
+period. The reference pins are the same at both.
 
 The reference pins are registers of the tile's own logic, since the procedure
 skips hardened blocks. In flat timing the stand-alone SDC therefore keeps the
@@ -141,27 +168,97 @@ second session that never loads the procedure reads the file and the same
 SPEF, and its worst setup and hold slack, over all paths, from the inputs and
 to the outputs, must equal those of the committed SDC within 1 ps
 (``scripts/handoff_sdc_compare.py``). The file must also name neither the
-procedure nor any file to source.
+procedure nor any file to source. Run handoff-2.0 passed this in all 24
+sessions, both levels, both modes and three corners at each grade.
+
+Exceptions at the chip
+----------------------
+
+The hand-off carries the exceptions that the views leave out as an SDC
+fragment for each grade, ``dedisp_tile.chip.127.5mhz.sdc`` and
+``dedisp_tile.chip.150mhz.sdc``. We chose a fragment rather than views written
+with the exceptions in effect, because a Liberty arc cannot hold a bound that
+ignores clock latency, and a chip team expects a block's exceptions in SDC
+next to its own. Read the fragment of the chip's grade after the chip's
+clocks are created, with three Tcl variables set. For example, with the tile
+at ``u_core/u_dedisp`` and the chip's clocks ``core_clk`` and ``ahb_clk`` at
+its pins:
+
+.. code-block:: tcl
+
+   set dedisp_tile_instance u_core/u_dedisp
+   set dedisp_tile_clk core_clk
+   set dedisp_tile_hclk ahb_clk
+   source dedisp_tile.chip.150mhz.sdc
+
+The fragment stops with an error if any of the three is not set. It bounds
+``hresetn`` into ``clk`` and every path from ``rst_n`` with ``set_max_delay
+-ignore_clock_latency`` through the tile's pin and drops their hold checks,
+and it does the same for ``scan_en`` and ``test_mode`` into ``hclk``. The
+Liberty arcs at the pin already include the tile's own clock insertion, which
+sign-off ignores on these paths, so each bound is the sign-off bound less the
+latest insertion of the clock at the end at the slow corner, 2.160 ns for
+``clk`` and 0.291 ns for ``hclk`` in this layout (see Clocks). The bounds of
+run handoff-2.0 are:
+
+============================ ======== ========== =========== ========== ===========
+path                         to clock 127.5 MHz  fragment    150 MHz    fragment
+                                      sign-off   127.5 MHz   sign-off   150 MHz
+============================ ======== ========== =========== ========== ===========
+``hresetn``                  ``clk``  15.840     13.680      14.667     12.507
+``rst_n``                    any      10.976     8.816       9.334      7.174
+``scan_en``, ``test_mode``   ``hclk`` 7.840      7.549       6.667      6.376
+============================ ======== ========== =========== ========== ===========
+
+All bounds are in ns. ``scripts/handoff_chip_sdc.py`` writes each fragment
+from the functional stand-alone SDC of the grade and the slow Liberty view
+(``make handoff-sdc``). The load test reads it on the wrapper's instance and
+fails unless the fragment reads without a warning, removes the hold checks
+of ``rst_n`` and ``hresetn`` into ``clk`` and changes their setup. Before
+that it must refuse ``tests/cases/handoff_chip_bad.sdc``, which drops the hold
+of ``hresetn`` towards ``hclk`` instead of ``clk``. With the fragment, run
+handoff-2.0 gives ``hresetn`` into ``clk`` 13.400 ns of setup slack at
+127.5 MHz and 12.227 ns at 150 MHz at the slow corner (see Load test).
+
+The fragment covers functional mode only. In shift mode the tester drives
+both resets, and the chip's test constraints take the bounds of the tile's
+shift-mode stand-alone SDC of the grade.
 
 Placement and pins
 ------------------
 
 The tile is a rectangle of 2051.52 x 2509.92 um, 5.15 mm2 with an aspect of
-1.22 (the hand-off of commit fa2497d, signed off in run signoff-tile-7).
-Release 1.0 was 2259.84 x 2691.36 um, 6.08 mm2 with an aspect of 1.19. The
-stream input is on the west edge at mid-height, from 1195 to 1315 um, and
-the search output on the east edge at about the same height, from 1221 to
-1289 um, in the gap between the second and third table SRAMs. Clocks,
-resets, the AHB-Lite port and the test ports are on the south edge. The
-core's lie at the west end below the west strip, from 15 to 93 um, and the
-fabric's at the east end between the partitions and the table column, from
-1828 to 1912 um. That stretch holds 99 pins in 84 um, so the south edge
-places its pins on Metal2 and Metal4, whereas the west and east pins are on
-Metal3. The abstract blocks every layer from Metal1 to TopMetal2 over the
-whole tile, so no chip-level wire may cross it. The tile's own wires reach
-to within 0.48 um of the east edge, where some partial-sum and write-data
-nets run in the 10 um margin outside the table column, so a chip-level wire
-along that edge keeps the layer's spacing to the outline.
+1.22 (signoff-tile-8), the same outline as release 1.1. Release 1.0 was
+2259.84 x 2691.36 um, 6.08 mm2 with an aspect of 1.19 (signoff-tile-6). The stream input is
+on the west edge at mid-height, from 1195 to 1315 um, and the search output
+on the east edge at about the same height, from 1221 to 1289 um, in the gap
+between the second and third table SRAMs. Clocks, resets, the AHB-Lite port
+and the test ports are on the south edge. The core's lie at the west end
+below the west strip, from 15 to 93 um, and the fabric's at the east end
+between the partitions and the table column, from 1828 to 1912 um. That
+stretch holds 99 pins in 84 um, so the south edge places its pins on Metal2
+and Metal4, whereas the west and east pins are on Metal3. Every pin is
+placed by ``flow/tile/pins.tcl`` from release 1.2.1's list
+(``tests/reference/dedisp_tile_1.2.1_pins.txt``), so no pin has moved since
+that release. The abstract blocks every layer from Metal1 to TopMetal2 over
+the whole tile, so no chip-level wire may cross it.
+
+The tile's own signal wires keep off a band of 5 um inside the outline. The
+layout puts routing obstructions of that width on Metal1 to Metal5 along
+every edge (``flow/tile/outline_band.tcl``), with a gap only on each pin's
+own layer over the pin's span and 0.6 um either side, so each pin's stub
+leaves the band straight. A chip-level wire runs along the outline at the
+layer's spacing to the abstract, and it cannot see the tile's wires behind
+it. At 2 um the band would hold the widest spacing of the routing layers
+(0.60 um) and two 0.48 um tracks, which is the least that is useful. At 5 um
+about ten tracks lie between a chip wire and the nearest tile wire, so the
+coupling between them is far below that between the tile's own neighbours.
+At 10 um the band would take the whole margin of 10.08 um between the west
+edge and the first rows. In release 1.1 the band held 791 shapes of 133 nets,
+some of them long runs along the east and south edges. The outline band
+check of run checks-2.0 passes with no signal wire in the band and 407 pin
+stub shapes, and finds the nearest wires 5.32 um from the west and south
+edges, 5.36 um from the east edge and 19.59 um from the north edge.
 
 The table is written from the LEF by ``scripts/handoff_lef.py``, which also
 checks that every pin lies on its side, and ``make handoff-check`` fails if
@@ -203,13 +300,17 @@ so_valid        out east  Metal3         1248.24
 =============== === ===== ============== ==================
 
 The search engine's input registers should sit near the east pins. The
-tile's outputs leave up to 3.08 ns after the clock edge at the ``clk`` pin at
-the slow corner (see Load test), against 3.79 ns in release 1.0. That figure
-includes the tile's clock insertion of up to 2.70 ns (see Clocks), which the
-chip's tree balances, so the outputs settle about 0.38 ns after the latest
-clock inside the tile. The output budget of 5.1 ns leaves 7.84 - 5.1 =
-2.74 ns for this, and assumes that the engine captures them without a
-retiming stage.
+tile's outputs leave up to 2.625 ns after the clock edge at the ``clk`` pin
+at the slow corner (run handoff-2.0, see Load test), against 3.082 ns in
+release 1.1 (hand-off of commit fa2497d). That
+figure includes the tile's clock insertion of up to 2.160 ns (see Clocks),
+which the chip's tree balances, so the outputs settle about 0.47 ns after the
+latest clock inside the tile. The output budget is 5.1 ns at 7.84 ns and
+4.333 ns at 6.667 ns. That leaves 7.84 - 5.1 = 2.74 ns for this at
+127.5 MHz, and 6.667 - 4.333 = 2.334 ns at 150 MHz, about 2.1 ns once the
+235 ps of setup uncertainty is taken off. The budget assumes that the engine
+captures the outputs without a retiming stage. Sign-off leaves ``so_*``
+1.702 ns of setup at the slow corner at 127.5 MHz (signoff-tile-8).
 
 Two tiles side by side. When two tiles stand at the same height, the east
 edge of one (58 pins from 1221 to 1289 um) faces the west edge of the other
@@ -226,12 +327,26 @@ must therefore be at least 22.08 + 6 x 3.84 = 45.12 um, a whole number of
 37.44 um. The TopMetal2 straps of both tiles then lie at the same heights,
 and the chip can join them across the gap.
 
+The tile must stay a drop-in replacement for release 1.2.1. The outline,
+every pin's name, direction, use, layer and shapes, and the VDD and VSS
+straps are kept in ``tests/reference/dedisp_tile_1.2.1_pins.txt``, one line
+for each shape, written from release 1.2.1's LEF by ``scripts/lef_dropin.py
+--write``. ``make handoff-check`` compares the new LEF with it, prints one
+line for each difference and ends with ``LEF DROP-IN PASS`` or ``LEF DROP-IN
+FAIL``. Before that it must fail on a copy of the new LEF in which
+``ch_valid`` is one track higher and ``so_credit`` is renamed
+(``tests/cases/lef_dropin_moved_renamed.sed``). In run handoff-2.0 it printed:
+
+.. code-block:: text
+
+   LEF DROP-IN PASS: dedisp_tile.lef against dedisp_tile_1.2.1_pins.txt, outline, 231 signal pins and 2 supply pins in 429 shapes equal
+
 Power
 -----
 
 VDD and VSS are on TopMetal2 straps that cross the whole tile from west to
-east. The LEF of the hand-off of commit fa2497d gives them as the supply
-pins, centres measured from the south edge:
+east. The LEF of run handoff-2.0 gives them as the supply pins, centres
+measured from the south edge:
 
 ====== ====== ========= ======= =========== ===================
 net    straps width um  pitch   first (um)  last (um)
@@ -245,74 +360,86 @@ regular array over the tile, one every 200 um in x and in y, with the VSS
 array offset from the VDD array by 100 um in both directions. Each bump
 lands on the nearest TopMetal2 strap of its net, which gives 130 feed points
 on VDD and 120 on VSS over the present outline. Release 1.0 had 35 and 36
-straps and 143 points on each net. The tile's sign-off configuration
-lists these points as its power sources (section ``power``), and the flow's
-IR stage computes the same points from the built grid. A chip grid that
-feeds the straps more sparsely adds drop of its own, which the chip must
-budget.
+straps and 143 points on each net (signoff-tile-6). The tile's sign-off configurations of
+both grades list these points as their power sources (section ``power``),
+and the flow's IR stage computes the same points from the built grid. A chip
+grid that feeds the straps more sparsely adds drop of its own, which the chip
+must budget.
+
+The power of the ``workload`` run at the typical corner, from the sign-off
+runs of each level and grade, is below. The tile's figure counts each
+partition with the power of its own run.
+
+=========== ========= ======== ==================
+level       grade     power    run
+=========== ========= ======== ==================
+dedisp_part 127.5 MHz 9.65 mW  signoff-part-7
+dedisp_part 150 MHz   10.69 mW signoff-part150-1
+dedisp_tile 127.5 MHz 49.43 mW signoff-tile-8
+dedisp_tile 150 MHz   54.95 mW signoff-tile150-1
+=========== ========= ======== ==================
 
 Static IR drop is shared as 1.0% inside a partition and 1.5% at the top, 2.5%
 per rail in all (*Wexford-DEDISP plan*, Power). The figures below are the
 worst static drop that the ``ir`` check of sign-off found on the signed-off
-layouts, the tile fed at the 130 VDD and 120 VSS bumps given above. Both
-levels stay well inside their shares. The tile's worst point on both rails
-is the clock buffer ``clkbuf_1_0_0_clk`` in the west strip, near
-(90, 1177) um. Release 1.0 had 0.108% on VDD and 0.116% on VSS
-(signoff-tile-6).
+layout, the tile fed at the 130 VDD and 120 VSS bumps given above. Both
+levels stay well inside their shares at both grades. At 127.5 MHz the tile's
+worst point on VDD is a cell of the west strip near (65, 1097) um, and at
+150 MHz the root buffer of a gated clock near (91, 1097) um. On VSS it is the
+clock root buffer ``clkbuf_0_clk`` near (16, 1100) um at both grades. The
+IR check of the 150 MHz tile is taken from run signoff-tile150-2, on the same
+layout as signoff-tile150-1. Release 1.1 had
+0.253% on VDD and 0.137% on VSS (signoff-tile-7).
 
-============ ===== ====== ================== ==============
-level        rail  budget static drop        run
-============ ===== ====== ================== ==============
-dedisp_part  VDD   1.0%   0.059% (0.707 mV)  signoff-part-6
-dedisp_part  VSS   1.0%   0.068% (0.81 mV)   signoff-part-6
-dedisp_tile  VDD   1.5%   0.253% (3.04 mV)   signoff-tile-7
-dedisp_tile  VSS   1.5%   0.137% (1.64 mV)   signoff-tile-7
-============ ===== ====== ================== ==============
+=========== ========= ===== ====== ================== ==================
+level       grade     rail  budget static drop        run
+=========== ========= ===== ====== ================== ==================
+dedisp_part 127.5 MHz VDD   1.0%   0.057% (0.682 mV)  signoff-part-7
+dedisp_part 127.5 MHz VSS   1.0%   0.066% (0.797 mV)  signoff-part-7
+dedisp_part 150 MHz   VDD   1.0%   0.066% (0.795 mV)  signoff-part150-1
+dedisp_part 150 MHz   VSS   1.0%   0.077% (0.926 mV)  signoff-part150-1
+dedisp_tile 127.5 MHz VDD   1.5%   0.228% (2.73 mV)   signoff-tile-8
+dedisp_tile 127.5 MHz VSS   1.5%   0.123% (1.47 mV)   signoff-tile-8
+dedisp_tile 150 MHz   VDD   1.5%   0.267% (3.20 mV)   signoff-tile150-2
+dedisp_tile 150 MHz   VSS   1.5%   0.144% (1.73 mV)   signoff-tile150-2
+=========== ========= ===== ====== ================== ==================
 
 Clocks
 ------
 
-``clk`` (127.5 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
-tile's tree balances its own registers against the partitions' flops, and
-the SRAMs' clock pins are advanced on purpose. The chip's tree should take
+``clk`` (127.5 or 150 MHz, by the grade) and ``hclk`` (50 MHz) are
+asynchronous to each other. The tile's tree balances its own registers
+against the partitions' flops, and the SRAMs' clock pins are advanced on
+purpose (*Wexford-DEDISP plan*, SRAM clocks). The chip's tree should take
 the maximum insertion below as the latency to balance against its other
 sinks, and the minimum for hold at the tile's inputs. The figures are the
-clock tree paths of the tile's Liberty views, which ``make handoff`` wrote
-from the databases signed off in runs signoff-part-6 and signoff-tile-7 (the
-hand-off of commit fa2497d), at a clock slew of 0 and of 0.097 ns at the
-port (``dedisp_tile_clocks.txt`` has them, and the views have the full
-tables).
+clock tree paths of the tile's Liberty views of run handoff-2.0, at a clock
+slew of 0 and of 0.097 ns at the port (``dedisp_tile_clocks.txt`` has them,
+and the views have the full tables). The tree is the same at both grades.
 
 ===== ======== ========== ========== ========== ==========
 pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
 ===== ======== ========== ========== ========== ==========
-clk   slow     1.260      2.701      1.314      2.755
-clk   typical  0.824      1.791      0.870      1.837
-clk   fast     0.536      1.264      0.572      1.300
-hclk  slow     0.425      0.482      0.480      0.537
-hclk  typical  0.271      0.306      0.318      0.353
-hclk  fast     0.186      0.209      0.223      0.246
+clk   slow     0.845      2.160      0.892      2.207
+clk   typical  0.570      1.448      0.608      1.485
+clk   fast     0.410      1.024      0.440      1.053
+hclk  slow     0.268      0.291      0.320      0.343
+hclk  typical  0.179      0.200      0.223      0.243
+hclk  fast     0.128      0.148      0.163      0.182
 ===== ======== ========== ========== ========== ==========
 
-All figures are in ns. Release 1.0 had 1.387 to 3.074 ns at ``clk`` at the
-slow corner. The minimum at ``clk`` is now the clock pin of table SRAM 0
-(``u_tables.g_table[0]``) at the slow corner, and at the typical and fast
-corners the clock of the SRAMs of ``u_part2``, reached through the partition
-view's own clock tree path. Both kinds of SRAM have their clock pins
-advanced on purpose (*Wexford-DEDISP plan*, Latency). The maximum at every
-corner is the latest register of ``u_part3``, again through the view, later
-than any of the top's own flops. We named these sinks with
-``report_clock_latency -include_internal_latency`` on the same database and
-constraints, without the flow's 5% derate, which the view leaves out as
-well. Flat timing of the same layout (*Long-bus record*, Slack) gives the
-table SRAMs 1.333 ns at the slow corner, which is the view's 1.260 ns with
-the early derate and the ``sg13g2_buf_4`` that the SDC puts at the clock
-port.
+All figures are in ns. Release 1.1 had 1.260 to 2.701 ns at ``clk`` at the
+slow corner (hand-off of commit fa2497d). In flat timing of the same layout
+(*Long-bus record*, Slack, run buses-4) the earliest ``clk`` pins at the slow
+corner are the SRAMs of ``u_part2`` (1.031 ns) and the latest the registers
+of ``u_part0`` (2.520 ns). Those figures carry the flow's 5% derate and the
+``sg13g2_buf_4`` that the SDC puts at the clock port, which the views leave
+out.
 
-Sign-off of the same layout (signoff-tile-7) measures the mean ``clk``
-arrival at the tile's port registers as 2.509 ns at the slow corner,
-1.538 ns at the typical and 1.006 ns at the fast corner, and that of
-``hclk`` as 0.607, 0.373 and 0.241 ns. The port budgets of the committed
+Sign-off of the same layout (signoff-tile-8) measures the mean ``clk``
+arrival at the tile's port registers as 2.149 ns at the slow corner,
+1.384 ns at the typical and 0.937 ns at the fast corner, and that of
+``hclk`` as 0.511, 0.320 and 0.210 ns. The port budgets of the committed
 SDC count from this mean.
 
 Resets
@@ -338,8 +465,9 @@ Scan
 There are 19 chains. Chains 4p to 4p+3 pass straight through partition p, and
 chains 16 to 18 hold the top's own registers. In shift mode both clocks run
 at 25 MHz with ``scan_en`` and ``test_mode`` high. In functional use both are
-held low. The lengths are those of the routed layouts, as the flow's
-stitching reports them.
+held low. The lengths are those that the scan shift check of run checks-2.0
+traced through the final netlists. The scan chains do not depend on the
+grade.
 
 ===== ===================== ===== ===== ==============================
 chain ports                 clock flops registers
@@ -352,132 +480,173 @@ chain ports                 clock flops registers
       ``scan_out[4p+2]``
 4p+3  ``scan_in[4p+3]``,    clk   1221  partition p, its chain 3
       ``scan_out[4p+3]``
-16    ``scan_in[16]``,      clk   1063  top, core registers
+16    ``scan_in[16]``,      clk   1067  top, core registers
       ``scan_out[16]``
-17    ``scan_in[17]``,      clk   1063  top, core registers
+17    ``scan_in[17]``,      clk   1068  top, core registers
       ``scan_out[17]``
 18    ``scan_in[18]``,      hclk  158   top, fabric registers
       ``scan_out[18]``
 ===== ===================== ===== ===== ==============================
 
 The partition chains run from p = 0 to 3, so chains 0 to 15 are 4 x 4,886
-flops in all. A full shift takes 1222 cycles of the 25 MHz clock, 48.9 us.
+flops and the tile has 21,837 in all. A full shift takes 1222 cycles of the
+25 MHz clock, 48.9 us.
 
 Load test
 ---------
 
-``make handoff-check`` reads the hand-off files as a chip would. Before it
-times anything it shows that each of its checks refuses a bad case from
-``tests/cases``: a LEF with VSS on TopMetal1 and an output on the wrong
-side, an SDC that sources the procedure with slacks 2 ps apart, a LEF pin that
-the Liberty lacks, and a folder with no views. The flat check must also
-refuse four copies of the hand-off folder, made from the good views at each
-run, in which the tile's slow SPEF is missing, cut off halfway through,
-cut after its first 1000 nets, or replaced by the partition's.
+``make handoff-check`` reads the hand-off files as a chip would, at both
+grades. Before it times anything it shows that each of its checks refuses a
+bad case from ``tests/cases``: a LEF with VSS on TopMetal1 and an output on
+the wrong side, an SDC that sources the procedure with slacks 2 ps apart, a
+LEF pin that the Liberty lacks, a chip fragment that drops the wrong hold
+check, a LEF with a moved and a renamed pin, and a folder with no views. The
+flat check must also refuse four copies of the hand-off folder, made from the
+good views at each run, in which the tile's slow SPEF is missing, cut off
+halfway through, cut after its first 1000 nets, or replaced by the
+partition's.
 
 In the first part a fresh session reads the kit's technology and cell LEF,
-the tile's LEF, the kit's cell Liberty and the tile's Liberty at one corner,
-and instantiates the tile in a one-instance wrapper written from the LEF's
-pins. It checks that the LEF and the Liberty have the same 231 signal pins,
-and times the ports with both clocks ideal at the pins and every port delay
-at 0. An input's latest arrival is its setup slack there, and the time it
-must be held is its hold slack negated. No uncertainty or derate is applied.
+the tile's LEF, the platform's cell Liberty and the tile's Liberty at one
+corner, and instantiates the tile in a one-instance wrapper written from the
+LEF's pins. It checks that the LEF and the Liberty have the same 231 signal
+pins, and times the ports with both clocks ideal at the pins and every port
+delay at 0. An input's latest arrival is its setup slack there, and the time
+it must be held is its hold slack negated. No uncertainty or derate is
+applied. Only the latest input of the core ports depends on the grade. Run
+handoff-2.0 gave:
 
-================== ================ ====== ======= ======
-arc                figure (ns)      slow   typical fast
-================== ================ ====== ======= ======
-clk to so_*        latest output    3.082  1.928   1.287
-clk to so_*        earliest output  2.886  1.811   1.211
-ch_*, so_credit    latest input     8.882  8.512   8.302
-ch_*, so_credit    hold after edge  1.800  1.067   0.680
-hclk to ahb_* out  latest output    1.773  1.063   0.664
-hclk to ahb_* out  earliest output  0.894  0.558   0.374
-ahb_* in           latest input     15.352 17.153  18.185
-ahb_* in           hold after edge  -0.168 -0.093  -0.045
-================== ================ ====== ======= ======
+========================= ================ ====== ======= ======
+arc                       figure (ns)      slow   typical fast
+========================= ================ ====== ======= ======
+clk to so_*               latest output    2.625  1.727   1.192
+clk to so_*               earliest output  2.389  1.586   1.107
+ch_*, so_credit           latest input,    8.024  8.059   8.048
+                          127.5 MHz
+ch_*, so_credit           latest input,    6.851  6.886   6.875
+                          150 MHz
+ch_*, so_credit           hold after edge  1.453  0.952   0.645
+hclk to ahb_* out         latest output    2.029  1.220   0.760
+hclk to ahb_* out         earliest output  0.746  0.472   0.321
+ahb_* in                  latest input     14.440 16.656  17.906
+ahb_* in                  hold after edge  -0.385 -0.219  -0.124
+========================= ================ ====== ======= ======
+
+The same session then reads the chip fragment of the grade on the wrapper's
+instance. It must drop the hold checks from ``rst_n`` and ``hresetn`` into
+``clk`` and change their setup:
+
+=========== ========= ====== ======= ====== ======= ====== =======
+path        grade     slow,  slow,   typ,   typ,    fast,  fast,
+                      with   without with   without with   without
+=========== ========= ====== ======= ====== ======= ====== =======
+``rst_n``   127.5 MHz 4.974  3.998   6.430  5.454   7.251  6.275
+``hresetn`` 127.5 MHz 13.400 -0.120  13.624 0.104   13.723 0.203
+``rst_n``   150 MHz   3.332  2.825   4.788  4.281   5.609  5.102
+``hresetn`` 150 MHz   12.227 -0.279  12.451 -0.054  12.550 0.044
+=========== ========= ====== ======= ====== ======= ====== =======
+
+The figures are the setup slack into ``clk`` in ns, with and without the
+fragment.
 
 In the second part the tile is timed flat from the hand-off files alone, in
-both modes at each corner: the kit's Liberty of the corner and its LEF for
-the cells and SRAMs, ``dedisp_tile.v``, ``dedisp_part.v`` for each of
-``u_part0`` to ``u_part3``, the partition's SPEF of the corner read with
-``read_spef -path`` once for each of them, the tile's SPEF of the corner,
-and the stand-alone SDC of the mode and corner. The SPEF reader skips a net
-or pin that the netlist lacks with a warning and goes on, so a session fails
-on any warning while the SPEF files are read, and on any driver that has a
-load but no parasitics. In every session the only drivers without
+both modes at each corner and grade: the platform's cell Liberty and the
+kit's SRAM Liberty of the corner, the kit's LEF for the cells and SRAMs, ``dedisp_tile.v``, ``dedisp_part.v``
+for each of ``u_part0`` to ``u_part3``, the partition's SPEF of the corner
+read with ``read_spef -path`` once for each of them, the tile's SPEF of the
+corner, and the stand-alone SDC of the grade, mode and corner. The SPEF reader
+skips a net or pin that the netlist lacks with a warning and goes on, so a
+session fails on any warning while the SPEF files are read, and on any driver
+that has a load but no parasitics. In every session the only drivers without
 parasitics are the 16 unused outputs of the table SRAMs (``A_DOUT[44]`` to
 ``A_DOUT[47]`` of each), which drive nothing.
 
-====== ====== ========= ======== ===============================================
-mode   corner setup ns  hold ns  worst setup path / worst hold path
-====== ====== ========= ======== ===============================================
-func   slow   0.961     0.305    ``so_credit`` into the sequencer /
-                                 ``so_trial[6]`` out of the final adder
-func   typ    1.577     0.169    ``so_credit`` into the sequencer /
-                                 scan hop inside ``u_part3``
-func   fast   1.919     0.077    ``so_credit`` into the sequencer /
-                                 scan hop inside ``u_part0``
-shift  slow   2.339     0.305    AHB request to command response /
-                                 ``so_trial[6]`` out of the final adder
-shift  typ    4.590     0.169    AHB request to command response /
-                                 scan hop inside ``u_part3``
-shift  fast   5.848     0.077    AHB request to command response /
-                                 scan hop inside ``u_part0``
-====== ====== ========= ======== ===============================================
+====== ====== ========= ========= ======== ==========================================
+mode   corner setup ns  setup ns  hold ns  worst setup path / worst hold path
+              127.5 MHz 150 MHz
+====== ====== ========= ========= ======== ==========================================
+func   slow   0.592     0.097     0.252    ``so_credit`` into the sequencer (127.5),
+                                           inside a partition (150) /
+                                           scan hop inside ``u_framer``
+func   typ    1.348     0.942     0.142    ``so_credit`` into the sequencer /
+                                           scan hop inside ``u_framer``
+func   fast   1.760     1.354     0.073    ``so_credit`` into the sequencer /
+                                           scan hop inside ``u_framer``
+shift  slow   2.221     1.048     0.252    AHB request to command response /
+                                           scan hop inside ``u_framer``
+shift  typ    4.553     3.380     0.142    AHB request to command response /
+                                           scan hop inside ``u_framer``
+shift  fast   5.816     4.643     0.073    AHB request to command response /
+                                           scan hop inside ``u_framer``
+====== ====== ========= ========= ======== ==========================================
 
-The stand-alone SDC matched the committed one in all twelve sessions,
+Hold does not depend on the grade, so each session gave the same hold at
+both. The stand-alone SDC matched the committed one in all 24 sessions,
 within 1 ps on every figure. The worst slacks on each level's own database,
 with the SPEF of the corner, were:
 
-=========== ====== ====== ========= ========
-level       mode   corner setup ns  hold ns
-=========== ====== ====== ========= ========
-dedisp_tile func   slow   0.961     0.305
-dedisp_tile func   typ    1.577     0.169
-dedisp_tile func   fast   1.919     0.091
-dedisp_tile shift  slow   2.339     0.305
-dedisp_tile shift  typ    4.590     0.169
-dedisp_tile shift  fast   5.848     0.091
-dedisp_part func   slow   0.906     0.179
-dedisp_part func   typ    1.238     0.089
-dedisp_part func   fast   1.403     0.045
-dedisp_part shift  slow   21.330    0.179
-dedisp_part shift  typ    22.216    0.089
-dedisp_part shift  fast   22.719    0.045
-=========== ====== ====== ========= ========
+=========== ====== ====== ========= ========= ========
+level       mode   corner setup ns  setup ns  hold ns
+                          127.5 MHz 150 MHz
+=========== ====== ====== ========= ========= ========
+dedisp_tile func   slow   0.592     0.186     0.252
+dedisp_tile func   typ    1.348     0.942     0.142
+dedisp_tile func   fast   1.760     1.354     0.073
+dedisp_tile shift  slow   2.221     1.048     0.252
+dedisp_tile shift  typ    4.553     3.380     0.142
+dedisp_tile shift  fast   5.816     4.643     0.073
+dedisp_part func   slow   0.986     0.097     0.203
+dedisp_part func   typ    1.274     0.901     0.114
+dedisp_part func   fast   1.431     1.058     0.056
+dedisp_part shift  slow   21.046    21.046    0.203
+dedisp_part shift  typ    22.076    22.076    0.114
+dedisp_part shift  fast   22.652    22.652    0.056
+=========== ====== ====== ========= ========= ========
 
-Every session passes. The tile's worst setup paths are the same flat and on
-its own database, since none of them enters a partition, and so is the
-worst hold at the slow corner. At the typical and fast corners the worst
-hold in flat timing is a scan hop inside a partition, from a delay line of
-subband 2 into the word buffer of subband 1
-(``g_drift[3].delayed[1]`` to ``g_slot[3].held[54]``, pin SCD). At the fast
-corner it has 0.077 ns, against 0.091 ns for the tile's own worst hold
-(``hresetn`` into the AHB read data) and 0.045 ns for the partition on its
-own database.
+Every session passes. At 127.5 MHz the tile's worst setup and hold are the
+same flat and on its own database at every corner, since none of those paths
+enters a partition. The worst hold is a scan hop inside the framer
+(``u_framer.buffer[494]`` to ``u_framer.buffer[743]``, pin SCD). At 150 MHz
+the worst setup in flat timing at the slow corner is a partition's own path,
+from the window shift of subband 0 into the partial-sum register
+(``g_subband[0].u_subband.window_shift[1]`` to ``psum_data[38]``). It has
+0.097 ns, as on the partition's own database, against 0.186 ns for the tile's
+own worst. The partition's setup in shift mode is the same at both grades,
+since shift runs at 40 ns. The tile's is not, because its worst shift path
+crosses between ``hclk`` and ``clk`` under a bound of one core period.
 
 The top's shift-mode SDC bounds ``rst_n`` into the partitions
-(``u_part*/rst_n``) at 36.295 ns, which leaves each partition its share of
-the period for its own reset tree. That constraint names a pin of a macro. In flat timing the same
-pin is a module pin, so the timer drops the constraint with a warning
-(STA-3440, once for each partition in the log of each shift-mode session).
-The paths from ``rst_n`` through the partitions' reset trees to their flops
-are still covered by the 39.765 ns bound that the same file puts on every
-path from ``rst_n``, and they meet it. This bound is the only constraint on
-a partition pin in the tile's stand-alone SDC, as in the committed one.
+(``u_part*/rst_n``) at 36.295 ns at both grades, which leaves each partition
+its share of the period for its own reset tree. That constraint names a pin
+of a macro. In flat timing the same pin is a module pin, so the timer drops
+the constraint with a warning (STA-3440, once for each partition in the log
+of each shift-mode session). The paths from ``rst_n`` through the
+partitions' reset trees to their flops are still covered by the 39.765 ns
+bound that the same file puts on every path from ``rst_n``, and they meet it.
+This bound is the only constraint on a partition pin in the tile's
+stand-alone SDC, as in the committed one.
 
-These figures come from one run of ``make handoff handoff-check`` on the
-databases that sign-off passed in runs signoff-part-6 and signoff-tile-7. It
-printed ``HANDOFF CHECK PASS: fa2497d, tile database 3cfb5392c860, partition
-database b62878639af8``, that is, commit fa2497d and the first digits of
-each database's SHA-256. Release 1.0 was checked the same way on the tile
-database c287a4d0e510 (signoff-tile-6). The flat sessions and the SDC
-comparison read the hand-off SPEF of their corner. Sign-off extracts
+These figures come from run handoff-2.0, one run of ``make handoff
+handoff-check`` at commit 3a7ceb0 on the databases of flow run speed-4, which
+sign-off passed in runs signoff-part-7, signoff-part150-1 and signoff-tile-8.
+Run signoff-tile150-1 passed every timing, layout and deck check on them
+(*Wexford-DEDISP verification*, Release 2.0). It printed ``HANDOFF CHECK PASS: 3a7ceb0, tile database
+224af8fd6f8b, partition database f96c7e545ba4``, that is, the commit and the
+first digits of each database's SHA-256. Release 1.1 was checked the same way
+on the tile database 3cfb5392c860 (signoff-tile-7). The flat sessions and the
+SDC comparison read the hand-off SPEF of their corner. Sign-off extracts
 afresh before it scales the capacitance, so these are no sign-off figures.
-Sign-off of the same databases gives the tile a worst setup of +1.022 ns and
-hold of +0.100 ns (signoff-tile-7), and the partition a worst setup of
-+1.054 ns and hold of +0.075 ns (signoff-part-6), over both modes and all
-three corners. The worst
-setup and hold above are lower than these at both levels, the setup by
-0.061 ns (tile) and 0.148 ns (partition) and the hold by 0.009 ns and
-0.030 ns.
+Over both modes and all three corners, sign-off gives:
+
+=========== ========= ======== ======= ================= ================= =================
+level       grade     setup    hold    run               hand-off setup    hand-off hold
+=========== ========= ======== ======= ================= ================= =================
+dedisp_tile 127.5 MHz +0.594   +0.075  signoff-tile-8    0.592             0.073
+dedisp_tile 150 MHz   +0.188   +0.075  signoff-tile150-1 0.186             0.073
+dedisp_part 127.5 MHz +1.011   +0.055  signoff-part-7    0.986             0.056
+dedisp_part 150 MHz   +0.101   +0.055  signoff-part150-1 0.097             0.056
+=========== ========= ======== ======= ================= ================= =================
+
+The hand-off figures are the worst on each level's own database from the
+table above. They stay within 0.025 ns of sign-off, and within 0.004 ns at
+every level and grade but the partition's setup at 127.5 MHz.

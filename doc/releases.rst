@@ -7,6 +7,68 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 2.0
+-----------
+
+=========================== ==============================================================
+release commit              RELEASE20
+design signed off           DESIGN20
+layout                      flow run speed-4 (commit 3a7ceb0), built at 6.667 ns
+sign-off                    signoff-part150-1 and signoff-part-7: SIGNOFF PASS for
+                            ``dedisp_part_150mhz`` and ``dedisp_part``. signoff-tile-8:
+                            SIGNOFF PASS for ``dedisp_tile``. signoff-tile150-2: SIGNOFF
+                            OPEN for ``dedisp_tile_150mhz``, on the credit check at
+                            6.667 ns alone
+clean sign-off              CLEAN8ROW
+release bars                RELEASEROW
+strict antennas             antenna-strict-3: no marker at either level
+CI                          CIROW
+=========================== ==============================================================
+
+The 150 MHz speed grade, a drop-in for release 1.2.1 re-implemented from RTL
+(record speed-1):
+
+- The credit check of release 1.2 is in the RTL, the testbench and the
+  model, which equal release 1.2.1's with its three patches applied. The
+  ECO stage, its patches and its sign-off file left the main branch.
+- One layout is built at 6.667 ns and signed off at both grades, with the
+  constraint files of release 1.1 made to take the grade
+  (``SPEED_GRADE``), the port budgets at the same shares of the period, and
+  the partition's budgets derived again (*Wexford-DEDISP plan*, Partition
+  port budgets). The latency stays at nine cycles.
+- Every layout stage times with the cell Liberty and extraction rules that
+  sign-off reads. On the partition the flow and sign-off agree within 4 ps.
+- The SRAM clock advance is planned for each SRAM class (*Wexford-DEDISP
+  plan*, Latency) and measured at every corner by ``make sram-advance``.
+- Top-level signal wires keep off a 5 um band along the outline, and every
+  pin is placed where release 1.2.1 had it. The hand-off's LEF is compared
+  with release 1.2.1's pins, supply pins and outline.
+- The hand-off carries stand-alone constraints for each grade and a chip-level
+  SDC fragment for each grade with the exceptions that end on a clock, which
+  the tile's Liberty leaves out (*Wexford-DEDISP integration notes*,
+  Exceptions at the chip).
+
+Open at release 2.0:
+
+- ``dedisp_tile_150mhz`` is SIGNOFF OPEN. The testbench's credit check needs
+  the core and fabric clocks to share a period within 1,000 fabric cycles,
+  and 20 ns and 6.667 ns share none, so the run stops before it checks
+  anything (design review, row S5). It passes at 6.64 ns in the same
+  configuration. Coverage, mutants and the netlist runs of the 150 MHz
+  configuration stop with it, and are scored on the same RTL at 127.5 MHz.
+  ``signoff run --release`` cannot pass on this configuration while the row
+  stands.
+- Sign-off's drc leaves out metal density.
+- Top mutant 14 is killed only by the project's own saturation test.
+- No test patterns. Scan is checked by shifting every chain.
+- The top's final flow setup figure reads 58 ps above sign-off's, which was
+  not traced.
+
+Release 1.2.1 is rebuilt from its commit: ``git checkout 5b70618`` and ``make
+signoff`` in an empty ``build/`` build release 1.1's layout and the ECO on it,
+and sign off ``dedisp_part``, ``dedisp_tile`` and ``dedisp_tile-eco1``, as run
+clean-7 did.
+
 Release 1.2.1
 -------------
 

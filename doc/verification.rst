@@ -14,8 +14,9 @@ outcome and drops every copy that the design disagrees with.
 
 The partition has no bench of its own. Its sign-off runs the same testbench
 with the partition's RTL at ``dut.u_part0`` to ``dut.u_part3`` and the rest of
-the tile as RTL around it, so both levels are judged by the same eight runs.
-All runs are listed in the design's JSON file of each level.
+the tile as RTL around it, so both levels are judged by the same runs. The
+tile's sign-off adds ``credit_check``, which needs the whole tile. All runs are
+listed in the design's JSON file of each level and grade.
 
 Runs
 ----
@@ -42,9 +43,22 @@ run                         stimulus                                            
 ``reload``                  reloads during a frame and with ``ENABLE`` clear,      no beat after ``FRAME_ACTIVE`` reads 0 with
                             ``ENABLE`` cleared around frame starts                 ``ENABLE`` clear
 ``vectors``                 tables and spectra of ``tests/cases/model_vectors``    every beat equals the independent model's vectors
+``credit_check``            the engine off and every pulse placed by the run: a    the edges of the trial reads that follow each
+                            sweep of one pulse after the core reset to find edge   case, worked out from the cycle rules, and STATUS
+                            c, then one extra pulse in each case of the table      bit 2 before and after; the bit cleared by an
+                            (below the depth, at the depth with and without a      idle and two mid-frame core resets and by both
+                            read at e+2, before and at c, after a ``CREDITS``      resets together, kept by fabric resets idle and
+                            write of 9 over a depth of 4, depths of 0 and 255),    in mid-frame, with STATUS read in the first
+                            core and fabric resets                                 ``hclk`` cycle after each reset
 =========================== ====================================================== ==================================================
 
-Sign-off runs all eight in Verilator (bench), collects line and branch
+The workload run also ends with a STATUS read that must show bit 2 low. The
+row of the credit table for a credit returned after a core reset is the same
+as "at the depth" at the ports, and is covered by the pulse after the core
+reset. The read at c+2 in the row of the configuration edge cannot occur
+through the ports and is covered by the model's tests only.
+
+Sign-off runs them all in Verilator (bench), collects line and branch
 coverage over them (coverage), repeats them on the synthesized and the final
 netlist (gatesim), and runs them against planted faults (mutants).
 
@@ -64,7 +78,8 @@ figure               counted                                          bound meas
                      last, both included
 ==================== ================================================ ===== ==========
 
-The measured values are from run tb_final_tile. The table read edge is the
+The measured values are from run tb_final_tile, and release 2.0 gives the
+same at both grades (signoff-tile-8 and signoff-tile150-1). The table read edge is the
 model's, and the beat comparison ties it to the design, because a beat on
 any other edge fails already. The ``FIGURE`` lines are printed before the
 bounds are checked, so sign-off records the figures even from a failing run.
@@ -309,54 +324,184 @@ seeds 1 to 25) then pass, and the top's gatesim check passes all 16 items
 (run try_gates). The resets run with the test-mode check also passes in the
 four-state simulation of ``tools/sim.mk``.
 
-Release 1.2: the credit check
------------------------------
+Release 2.0
+-----------
 
-The credit check is made as an ECO, so the released bench stays as it is and
-``eco/tb.patch`` patches a copy under ``build/eco/src``. In that copy the
-bench's model keeps the depth, drops a pulse that meets a full count and sets
-``CREDIT_ERROR`` as the interface's table says, and the STATUS check takes
-bit 2 from the model. ``eco/model.patch`` does the same for the reference
-model, with a test for each row of the table (45 tests pass in the copy).
-The ECO's design description adds one run:
+Release 2.0 has the credit check of releases 1.2 and 1.2.1 in ``rtl/``,
+``model/`` and ``tb/``, and one layout that is signed off with ``clk`` at
+127.5 MHz (7.84 ns) and at 150 MHz (6.667 ns). The latency is 9 cycles and a
+block spans 511 cycles at both grades.
 
-=========================== ====================================================== ==================================================
-run                         stimulus                                               checked beyond every beat and AHB answer
-=========================== ====================================================== ==================================================
-``credit_check``            the engine off and every pulse placed by the run: a    the edges of the trial reads that follow each
-                            sweep of one pulse after the core reset to find edge   case, worked out from the cycle rules, and STATUS
-                            c, then one extra pulse in each case of the table      bit 2 before and after; the bit cleared by an
-                            (below the depth, at the depth with and without a      idle and two mid-frame core resets and by both
-                            read at e+2, before and at c, after a ``CREDITS``      resets together, kept by fabric resets idle and
-                            write of 9 over a depth of 4, depths of 0 and 255),    in mid-frame, with STATUS read in the first
-                            core and fabric resets                                 ``hclk`` cycle after each reset
-=========================== ====================================================== ==================================================
+The credit check in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The workload run now also ends with a STATUS read that must show bit 2 low.
-The row of the table for a credit returned after a core reset is the same as
-"at the depth" at the ports, and is covered by the pulse after the core
-reset. The read at c+2 in the row of the configuration edge cannot occur
-through the ports and is covered by the model's tests only.
+``credit_check`` is now a run of the tile's design description
+(``design.json``) like the other eight. The bench's model keeps the depth,
+drops a pulse that meets a full count and sets ``CREDIT_ERROR`` as the
+interface's table says, and every STATUS read takes bit 2 from it. In
+signoff-tile-8 all nine runs pass on the RTL, the synthesized netlist and the
+final netlist. Coverage is 100% of lines (445 of 445) and branches (197 of
+197). Mutants are 29 of 30 (one more proved equivalent, one set aside by
+rule) and 17 of 20 in control logic (one more proved equivalent). The
+survivors are 14, 97, 107 and 110 of the table in Mutants, as in release 1.1.
+The partition (signoff-part-7) has 27 of 30 and 16 of 20, with survivors 6,
+10, 11, 92, 96, 102 and 107.
 
+The check must also fail on a design without it. ``make
+check-credit-refuses`` copies ``rtl/`` into the build folder, applies
+``tests/cases/no_credit_check.patch`` (release 1.1's register stage of the
+credit count, without the depth, the dropped pulse or ``CREDIT_ERROR``),
+builds the bench as sign-off does and runs ``credit_check`` at 7.84 ns. The
+target passes only when the run ends in BENCH FAIL with failed checks of
+``CREDIT_ERROR`` or of the count, so a build error, a crash or a time-out is
+not taken for the expected failure. In run checks-2.0 the patched copy failed
+with 22 credit errors.
+
+The reset X check now names the 9 credit registers (``u_sequencer.credit_error``
+and ``u_sequencer.credit_depth``) besides every control output. They must be
+known after reset in the RTL and in the final netlist, and the check must fail
+on a copy of the final netlist in which ``tests/cases/credit_error_no_reset.sed``
+takes the reset off ``u_sequencer.credit_error``. Both passed in run
+checks-2.0.
+
+The bench at 150 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+The configurations of the 150 MHz grade (``dedisp_part_150mhz`` and
+``dedisp_tile_150mhz``) are written from the 127.5 MHz ones by
+``scripts/grade_config.py`` and run the same runs with ``clk`` at 6.667 ns.
+The bench rounds the half period to its 1 ps grid, so these runs apply
+6.668 ns.
+
+``credit_check`` cannot run at 6.667 ns (*Design review*, Review of the
+150 MHz grade, S5). It repeats a core reset at one phase of ``clk`` and
+``hclk``, and for that the two clocks must share a period within 1000
+``hclk`` cycles. 20 and 6.667 ns share none, so at ``+period_ns=6.667`` the
+run stops at the first aligned reset with "clk and hclk have no common
+period", before it checks anything. The grade's design description
+(``designs/dedisp_tile_150mhz.json``) therefore adds a run
+``+test=credit_check +period_ns=6.64``. 6.64 ns has an exact half on the grid
+and a common period with ``hclk`` of 83 ``hclk`` cycles, and it is 0.4%
+faster than the grade. The run at 6.667 ns stays in the description as a
+listed miss in ``tb/pending``, with rows for the bench, for gatesim on the
+synthesized and the final netlist, and for coverage and mutants of
+``dedisp_tile_150mhz``, because those two need every run to pass.
+
+================================ ===================== =====================
+check of ``dedisp_tile_150mhz``  signoff-tile150-1     signoff-tile150-2
+================================ ===================== =====================
+bench                            13 of 14, the run at  open, the listed miss
+                                 6.667 ns fails        only
+gatesim                          18 of 20, the run at  open, the listed miss
+                                 6.667 ns fails on     only
+                                 both netlists
+coverage                         cannot run            open, listed
+mutants                          cannot run            open, listed
+every timing, layout and deck    pass                  pass
+check
+verdict                          SIGNOFF FAIL          SIGNOFF OPEN, 26
+                                                       passed
+================================ ===================== =====================
+
+In both runs ``credit_check`` at 6.64 ns passes on the RTL, the synthesized
+and the final netlist, from all four starts, and the other eight runs pass
+at 6.667 ns. Coverage and mutants of the same RTL are scored in
+``dedisp_tile`` (signoff-tile-8, above). The partition's 150 MHz sign-off
+(signoff-part150-1) passes every check with the same coverage and mutant
+figures as at 127.5 MHz.
+
+Both grades and one netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks that depend on the period run at both grades. Those that do not
+look at the period run once, since both grades share one netlist.
+
+========================= ============ ============================================
+check                     grades       runs
+========================= ============ ============================================
+sign-off timing           both         signoff-part-7, signoff-part150-1,
+                                       signoff-tile-8, signoff-tile150-1
+flat timing, both levels  both         checks-2.0
+hand-off load and flat    both         handoff-2.0
+timing
+bench and gatesim         both, at     signoff-tile-8, signoff-tile150-1
+                          7.84, 6.667
+                          and 6.64 ns
+coverage and mutants      127.5 MHz    signoff-tile-8 (tile), signoff-part-7 and
+                          (tile)       signoff-part150-1 (partition)
+scan shift                one          checks-2.0
+reset X                   one          checks-2.0
+equivalence               one          ``make equiv``
+framer saturation         one          checks-2.0
+credit-check refusal      one, 7.84 ns checks-2.0
+========================= ============ ============================================
+
+Sign-off gives the tile +0.594 ns of setup and +0.075 ns of hold at
+127.5 MHz (signoff-tile-8) and +0.188 and +0.075 ns at 150 MHz
+(signoff-tile150-1), and the partition +1.011 and +0.055 ns
+(signoff-part-7) and +0.101 and +0.055 ns (signoff-part150-1). The flat
+timing of run checks-2.0 times both levels at both grades, in both modes at
+the slow and fast corners:
+
+=========== ====== ====== ========= ========= ========
+level       mode   corner setup ns  setup ns  hold ns
+                          127.5 MHz 150 MHz
+=========== ====== ====== ========= ========= ========
+dedisp_part func   slow   0.986     0.097     0.203
+dedisp_part func   fast   1.431     1.058     0.056
+dedisp_part shift  slow   21.046    21.046    0.203
+dedisp_part shift  fast   22.652    22.652    0.056
+dedisp_tile func   slow   0.592     0.097     0.252
+dedisp_tile func   fast   1.760     1.354     0.073
+dedisp_tile shift  slow   2.221     1.048     0.252
+dedisp_tile shift  fast   5.816     4.643     0.073
+=========== ====== ====== ========= ========= ========
+
+At 150 MHz the tile's worst setup at the slow corner is the partition's own
+worst path, from the window shift of subband 0 into the partial-sum register.
+The hand-off check of run handoff-2.0 loads the macro at both grades and all
+three corners and times the tile flat from the hand-off files at both grades
+(*Integration notes*, Load test).
+
+The scan shift check of run checks-2.0 shifts a pattern through all 19
+chains of the final netlist (21,837 flip-flops, 1,253 shift cycles) and
+through the partition's 4 chains (4,886 flip-flops). The reset X check runs on
+the RTL and the final netlists of both levels. ``make equiv`` proved each
+level's final netlist equivalent to its RTL, the tile with the partitions as
+black boxes.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``credit_check`` cannot run at the 150 MHz grade's own period. The run at
+  6.64 ns stands in for it, 0.4% faster, and bench, gatesim, coverage and
+  mutants of ``dedisp_tile_150mhz`` stay open on the listed miss.
+- Coverage and mutants of the tile are scored only at 127.5 MHz. The RTL and
+  the runs are the same at 150 MHz, and only the period differs.
+- The 150 MHz runs apply 6.668 ns, since the bench rounds the half period to
+  1 ps.
+- Edge c is not seen at the ports, so ``credit_check`` finds it by a sweep and
+  assumes that the distance from the reset's release to c repeats from one
+  reset to the next, which holds in these zero-delay runs. A design that
+  ignored pulses exactly at c would look at the ports like one whose
+  configuration arrives an edge later.
+- A STATUS read that overlaps the edge that sets the bit accepts either
+  value, as the interface allows.
+- ``credit_check`` needs three warm-ups of 30 blocks and simulates about
+  0.48 ms (the ECO's bench of release 1.2, runs signoff-eco-1 and
+  signoff-eco-2).
+
+Release 1.2: the credit check as an ECO
+---------------------------------------
+
+Releases 1.2 and 1.2.1 added the credit check to release 1.1's routed top as
+an ECO, so the released bench stayed as it was. ``eco/tb.patch`` and
+``eco/model.patch`` patched copies of the bench and the reference model under
+``build/eco/src``, and the ECO's design description added ``credit_check``.
 On the ECO's configuration (runs signoff-eco-1 and signoff-eco-2) all nine
-runs pass on the patched RTL, the synthesized netlist and the final netlist,
-in 5.5 and 7.4 s of simulation. Coverage is 100% of lines and branches, and mutants are 29 of 30
-and 17 of 20, the same survivors as release 1.1 (14, 97, 107 and 110, above).
-Both mutants drawn in the new logic were caught, and with two further draws
-(seeds 2 and 3, outside the runs table) every mutant in the new logic was
-caught by ``credit_check`` alone.
-
-``make check-credit-release`` builds the patched bench against release 1.1's
-RTL and runs ``credit_check``. It passes only when the run ends in BENCH FAIL
-with failed checks of ``CREDIT_ERROR`` or of the count, so a build error, a
-crash or a time-out is not taken for the expected failure. ``make
-check-credit-eco`` runs the same build on the ECO's RTL, where the run must
-pass.
-
-Known weaknesses of the run: edge c is not seen at the ports, so the run finds
-it by a sweep and assumes that the distance from the reset's release to c
-repeats from one reset to the next, which holds in these zero-delay runs. A
-design that ignored pulses exactly at c would look at the ports like one
-whose configuration arrives an edge later. A STATUS read that overlaps the
-edge that sets the bit accepts either value, as the interface allows. The run
-needs three warm-ups of 30 blocks and simulates about 0.48 ms.
+runs passed on the patched RTL and both netlists, coverage was 100% of lines
+and branches, and mutants were 29 of 30 and 17 of 20. ``make
+check-credit-release`` showed that the patched bench fails on release 1.1's
+RTL. The ECO stage, its patches and targets left the main branch with
+release 2.0, and their run records stay. Release 1.2.1 is rebuilt from its
+commit, 5b70618.

@@ -121,7 +121,9 @@ checks-2.0              own checks            +0.097   0      +0.073  \-        
                                                                                                             pass; flat timing at both grades
 handoff-2.0             hand-off check        +0.097   0      +0.073  \-           \-    \-                 views of both grades load; LEF equals
                                                                                                             release 1.2.1's pins
-buses-3                 bus record            +1.519   0      +0.113  \-           \-    \-                 long buses at 150 MHz, no station
+buses-3                 bus record            +1.519   0      +0.113  \-           \-    \-                 timed at 7.84 ns by mistake: flat timing
+                                                                                                            fell back to the 127.5 MHz files
+buses-4                 bus record            +1.113   0      +0.113  \-           \-    \-                 long buses at 6.667 ns, no station
 antenna-strict-3        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 

@@ -22,12 +22,13 @@ proc fail {message} {
 
 set_thread_count $::env(THREADS)
 
-# The tile's stand-alone SDC of the mode and corner, or the partition's committed SDC.
+# The tile's stand-alone SDC of the grade, mode and corner, or the partition's committed SDC.
 # SDC may name several files, read in turn.
+set grade_tag [expr {$grade eq "150mhz" ? "_150mhz" : ""}]
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
   set sdc_files [lmap file $::env(SDC) {file normalize $file}]
 } elseif {$flat} {
-  set sdc_files [list [file join $repo build handoff $design.$mode.$corner.sdc]]
+  set sdc_files [list [file join $repo build handoff $design$grade_tag.$mode.$corner.sdc]]
 } else {
   set sdc_files [list [file join $repo constraints $design.$mode.sdc]]
 }
