@@ -11,18 +11,25 @@ Release 2.0
 -----------
 
 =========================== ==============================================================
-release commit              RELEASE20
-design signed off           DESIGN20
+release commit              the commit that adds this entry (named in the README)
+design signed off           a0744eb
 layout                      flow run speed-4 (commit 3a7ceb0), built at 6.667 ns
 sign-off                    signoff-part150-1 and signoff-part-7: SIGNOFF PASS for
                             ``dedisp_part_150mhz`` and ``dedisp_part``. signoff-tile-8:
                             SIGNOFF PASS for ``dedisp_tile``. signoff-tile150-2: SIGNOFF
                             OPEN for ``dedisp_tile_150mhz``, on the credit check at
                             6.667 ns alone
-clean sign-off              CLEAN8ROW
-release bars                RELEASEROW
+clean sign-off              clean-8: ``make signoff`` in a fresh clone of a0744eb with an
+                            empty ``build/``, 45 minutes: SIGNOFF PASS for
+                            ``dedisp_part_150mhz``, ``dedisp_part`` (30 checks each) and
+                            ``dedisp_tile`` (31), SIGNOFF OPEN for ``dedisp_tile_150mhz``,
+                            every project check and the hand-off check passing, and both
+                            DEFs equal to speed-4's
+release bars                release-2.0: ``signoff run --release`` passes on
+                            ``dedisp_part_150mhz``, ``dedisp_part`` and ``dedisp_tile``,
+                            and fails on ``dedisp_tile_150mhz`` on the open credit check
 strict antennas             antenna-strict-3: no marker at either level
-CI                          CIROW
+CI                          ci-8: 35 of 35 steps from a clean clone of 0046fdd, 21 minutes
 =========================== ==============================================================
 
 The 150 MHz speed grade, a drop-in for release 1.2.1 re-implemented from RTL

@@ -117,6 +117,14 @@ signoff-tile150-1       sign-off, FAIL        +0.188   0      +0.075  \-        
 signoff-tile150-2       sign-off, OPEN        +0.188   0      +0.075  \-           0     212,250            the same with the credit check's rows in
                                                                                                             tb/pending, recorded
 signoff-tile-8          sign-off, PASS        +0.594   0      +0.075  \-           0     212,250            top of speed-4 at 127.5 MHz, recorded
+clean-8                 make signoff, clean   +0.188   0      +0.075  \-           0     212,250            release 2.0 from an empty build: three
+                                                                                                            PASS, the 150 MHz top OPEN, 45 minutes
+ci-8                    CI from a clean clone \-       \-     \-      \-           0     \-                 35 passed, 0 failed in 21 minutes
+release-2.0-part150     sign-off --release    +0.101   0      +0.055  \-           0     438,850            release bars pass (``runs/release-2.0``)
+release-2.0-part        sign-off --release    +1.011   0      +0.055  \-           0     438,850            release bars pass
+release-2.0-tile150     sign-off --release    +0.188   0      +0.075  \-           0     212,250            FAIL on the credit check at 6.667 ns,
+                                                                                                            which the bars do not let stand open
+release-2.0-tile        sign-off --release    +0.594   0      +0.075  \-           0     212,250            release bars pass, 31 checks
 checks-2.0              own checks            +0.097   0      +0.073  \-           0     \-                 every project check and its failing case
                                                                                                             pass; flat timing at both grades
 handoff-2.0             hand-off check        +0.097   0      +0.073  \-           \-    \-                 views of both grades load; LEF equals

@@ -64,7 +64,8 @@ signoff-tile150-2 of the same layout with the pending rows at commit cdd50f2.
 | reset | control outputs and credit registers known after reset | RTL and final netlists pass; a netlist with `credit_error` unreset fails | the same netlist | checks-2.0, 3a7ceb0 |
 | SRAM clock advance | read path met at 6.667 ns | partition 1.031 to 1.125 ns, tables 0.969 to 1.094 ns at slow | read setup +0.101 ns or more | sram-advance on speed-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC for each grade, chip fragment for each grade | `make handoff-check` passes at both grades | | handoff-2.0, 3a7ceb0 |
-| sign-off from a clean checkout | the four configurations in one run | CLEAN8 | | clean-8 |
+| sign-off from a clean checkout | the four configurations in one run | `dedisp_part` PASS, `dedisp_tile` PASS | `dedisp_part_150mhz` PASS, `dedisp_tile_150mhz` OPEN (the credit check at 6.667 ns); own checks and hand-off check pass; 45 minutes; DEFs equal to speed-4's | clean-8, a0744eb |
+| release bars | `signoff run --release` | pass on both | pass on the partition, fail on the top on the same open run | release-2.0, a0744eb |
 
 ## Using the repository
 
@@ -89,7 +90,8 @@ also the only folder that names them.
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; CI8LINE
+which installs its packages and calls `make ci`; on this machine its 35 steps passed in 21 minutes from a fresh
+clone with an empty `build/` and an empty `HOME` (run ci-8, commit 0046fdd).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
@@ -129,4 +131,5 @@ of commit 1a78755. Release 1.2, the credit check made by ECO on release 1.1's
 routed top, is commit 563bca3, with the design of commit cdccbf1. Release 1.2.1,
 the same check with a smaller patch that keeps every slack within 0.05 ns of
 release 1.1, is commit 5b70618, with the design of commit 564cb01. Release 2.0, the
-150 MHz grade re-implemented from RTL with the credit check in the RTL, is RELEASE20.
+150 MHz grade re-implemented from RTL with the credit check in the RTL, is the commit that adds its entry to the release record, with the design of
+commit a0744eb.
