@@ -11,7 +11,7 @@ Release 2.0
 -----------
 
 =========================== ==============================================================
-release commit              the commit that adds this entry (named in the README)
+release commit              f468dfe
 design signed off           a0744eb
 layout                      flow run speed-4 (commit 3a7ceb0), built at 6.667 ns
 sign-off                    signoff-part150-1 and signoff-part-7: SIGNOFF PASS for

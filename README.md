@@ -131,5 +131,4 @@ of commit 1a78755. Release 1.2, the credit check made by ECO on release 1.1's
 routed top, is commit 563bca3, with the design of commit cdccbf1. Release 1.2.1,
 the same check with a smaller patch that keeps every slack within 0.05 ns of
 release 1.1, is commit 5b70618, with the design of commit 564cb01. Release 2.0, the
-150 MHz grade re-implemented from RTL with the credit check in the RTL, is the commit that adds its entry to the release record, with the design of
-commit a0744eb.
+150 MHz grade re-implemented from RTL with the credit check in the RTL, is commit f468dfe, with the design of commit a0744eb.
