@@ -282,10 +282,12 @@ The constraints take the core period from ``SPEED_GRADE`` (``127.5mhz`` or
 Every stage of the layout times at 6.667 ns. Setup at 7.84 ns follows from
 setup at 6.667 ns, because every window of the 150 MHz constraints is the
 smaller one, and hold and shift mode are the same at both grades. On flow run
-speed-3 (commit 95371d2) the flow's final timing at 6.667 ns gives the
-partition +0.097 ns of setup and +0.046 ns of hold and the tile +0.097 ns and
-+0.098 ns. Sign-off's timing of the same databases gives +0.101 ns and
-+0.055 ns for the partition and +0.179 ns and +0.099 ns for the tile.
+speed-4 (commit 3a7ceb0) the flow's final timing at 6.667 ns gives the
+partition +0.097 ns of setup and +0.046 ns of hold and the tile +0.246 ns and
++0.072 ns. Sign-off of the same databases gives +0.101 ns and +0.055 ns for
+the partition (signoff-part150-1) and +0.188 ns and +0.075 ns for the tile
+(signoff-tile150-1), and +1.011 ns and +0.594 ns of setup at 7.84 ns
+(signoff-part-7, signoff-tile-8).
 
 The core reset is sampled by ``clk`` in a two-stage synchronizer and asserts
 and releases on clock edges. A reset that asserts asynchronously could change

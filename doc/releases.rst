@@ -68,8 +68,9 @@ Open at release 2.0:
 - Sign-off's drc leaves out metal density.
 - Top mutant 14 is killed only by the project's own saturation test.
 - No test patterns. Scan is checked by shifting every chain.
-- The top's final flow setup figure reads 58 ps above sign-off's, which was
-  not traced.
+- The top's final flow setup figure reads 58 ps above sign-off's on the
+  credit return. 32 ps of it is the reference register of the port budget,
+  which the flow picks with both corners loaded; the rest was not traced.
 
 Release 1.2.1 is rebuilt from its commit: ``git checkout 5b70618`` and ``make
 signoff`` in an empty ``build/`` build release 1.1's layout and the ECO on it,

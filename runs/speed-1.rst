@@ -70,7 +70,12 @@ and +0.101 ns and +0.055 ns at sign-off (signoff-part150-1). The flow and
 sign-off now agree within 4 ps on the partition. At the top the flow's final
 setup figure is 58 ps above sign-off's on speed-4 (+0.246 against +0.188 ns),
 and hold agrees within 3 ps. Both read the partition through the same Liberty
-views. The cause of the top's setup difference was not traced.
+views. Both worst paths are the credit return, ``so_credit`` into
+``credit_pin``, whose input budget counts from the clock arrival at a
+reference register that the constraints pick in the session. The flow's
+session, with both corners loaded, picks ``u_framer.buffer[391]`` (2.225 ns)
+and sign-off's, with the slow corner alone, ``u_framer.buffer[561]``
+(2.257 ns), which accounts for 32 ps of the 58. The rest was not traced.
 
 speed-1 met timing at once. The outline band of release 1.1's layout still
 had 791 wire shapes of 133 nets inside 5 um of the outline, most of them on
