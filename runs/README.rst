@@ -120,6 +120,8 @@ signoff-tile-8          sign-off, PASS        +0.594   0      +0.075  \-        
 clean-8                 make signoff, clean   +0.188   0      +0.075  \-           0     212,250            release 2.0 from an empty build: three
                                                                                                             PASS, the 150 MHz top OPEN, 45 minutes
 ci-8                    CI from a clean clone \-       \-     \-      \-           0     \-                 35 passed, 0 failed in 21 minutes
+ci-9                    CI from a clean clone \-       \-     \-      \-           0     \-                 35 passed, 0 failed in 16 minutes, on
+                                                                                                            b4b1045
 release-2.0-part150     sign-off --release    +0.101   0      +0.055  \-           0     438,850            release bars pass (``runs/release-2.0``)
 release-2.0-part        sign-off --release    +1.011   0      +0.055  \-           0     438,850            release bars pass
 release-2.0-tile150     sign-off --release    +0.188   0      +0.075  \-           0     212,250            FAIL on the credit check at 6.667 ns,
