@@ -141,8 +141,8 @@ the final database and the hand-off SPEF of the corner loaded, it reads the
 mode's committed SDC as sign-off reads it, one corner at a time, and writes
 the constraints out again with ``write_sdc``. The procedure's choice then
 stands in the file as a plain ``-reference_pin`` on the register whose clock
-arrival is nearest the mean. We write the file this way, rather than turning
-the procedure's figures into fixed delays, because a reference pin stays right
+arrival is nearest the mean. The file is written this way, rather than with
+the procedure's figures turned into fixed delays, because a reference pin stays right
 when the chip's clock tree moves the tile's latency. The procedure picks the
 register nearest the mean at the corners that are loaded, and each corner
 picks a different register (for ``clk`` in functional mode, in run
@@ -176,7 +176,7 @@ Exceptions at the chip
 
 The hand-off carries the exceptions that the views leave out as an SDC
 fragment for each grade, ``dedisp_tile.chip.127.5mhz.sdc`` and
-``dedisp_tile.chip.150mhz.sdc``. We chose a fragment rather than views written
+``dedisp_tile.chip.150mhz.sdc``. A fragment is used rather than views written
 with the exceptions in effect, because a Liberty arc cannot hold a bound that
 ignores clock latency, and a chip team expects a block's exceptions in SDC
 next to its own. Read the fragment of the chip's grade after the chip's

@@ -2,8 +2,8 @@ Reference model
 ===============
 
 The reference model (``model/dedisp_model.py``) is a bit-exact Python model
-of ``dedisp_tile`` as seen at its stream, search-output and credit ports. We
-step it once for every rising edge of ``clk``, with the beat and the
+of ``dedisp_tile`` as seen at its stream, search-output and credit ports. It
+is stepped once for every rising edge of ``clk``, with the beat and the
 ``so_credit`` value sampled at that edge, and it returns the output beat
 loaded at that edge. It is built like the tile, so a mismatch can be traced
 to a stage: the framer, one tree per subband, the word buffer, a ring of 32

@@ -465,8 +465,8 @@ pin. Both count from the mean clock arrival at the partition's port
 registers, as sign-off measures them. Each grade has its own set of budgets
 in the partition's constraints.
 
-We first work out what each side needs at the slow corner, then split what
-is left evenly, so that neither level closes at the other's expense. The
+Each side's need at the slow corner is worked out first, and what is left
+is then split evenly, so that neither level closes at the other's expense. The
 figures come from a chain of repeaters timed in OpenROAD with the platform's
 mean wire RC, and none of them depends on the period:
 
@@ -512,7 +512,7 @@ the top and (0.52 + 0.25) x 1.05 + 0.5 = 1.31 ns inside. At 150 MHz the even
 split gives it 3.46 ns, which is rounded down to 3.4 ns, so the partition's
 side gets the 0.06 ns.
 
-``rst_n`` comes from the top's core reset register, and we allow 2.5 mm from
+``rst_n`` comes from the top's core reset register, and 2.5 mm is allowed from
 there to the west edge of the farthest partition. Inside, it drives the
 asynchronous resets of about 4,900 registers, through a tree of five levels
 of fan-out 8 (about 1.25 ns) and 1 mm of spread wire, plus a recovery time of
@@ -558,7 +558,7 @@ to TopMetal2.
 Static IR drop is shared as 1.0% inside a partition and 1.5% at the top,
 since the two drops add and the requirement is 2.5% per rail.
 
-We assume that the chip feeds each tile from above, through bumps on a
+The plan takes it that the chip feeds each tile from above, through bumps on a
 regular array over its TopMetal2 grid. Each supply net has a bump every
 200 um in both directions, and the VSS array is offset from the VDD array by
 100 um in x and in y, so that the two nets alternate in a checkerboard. A bump

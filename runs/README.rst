@@ -142,8 +142,8 @@ part-01
 
 The stock clock tree balanced the partition's SRAMs with their flops. Read
 data then arrived 6.7 ns after the edge, and the SRAM input hold of 0.78 to
-0.85 ns failed by 0.56 ns on the write data. We took the SRAM clock pins off
-the tree and drive each from its own buffer, fed from the tree net that
+0.85 ns failed by 0.56 ns on the write data. The SRAM clock pins were taken off
+the tree, and each is driven from its own buffer, fed from the tree net that
 lands it nearest the middle of the 0.7 to 1.5 ns advance window. On the
 extracted run 04 the advance is 0.99 to 1.07 ns at the slow corner and 0.41
 to 0.47 ns at the fast corner.

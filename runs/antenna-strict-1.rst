@@ -11,7 +11,7 @@ for the layers already joined to it, and runs it on the GDS of each level
 (``scripts/strict_antenna.py``). A metal ratio up to 220 against the limit
 of 200 may stand. Every other marker fails.
 
-We ran it on the GDS of the signed-off layouts, the same as those of clean-2
+It was run on the GDS of the signed-off layouts, the same as those of clean-2
 (the SHA-256 of ``6_final.gds`` begins de3c6e832082 for the partition and
 92d59b4c7016 for the tile), with four threads each, at commit 0f1e0a7.
 

@@ -3,8 +3,8 @@ area-1
 
 The tile of release 1.0 was 2259.84 x 2691.36 um (6.08 mm2). Its height came
 from the column of four turned table SRAMs with a 250 um gap at mid-height,
-and beside the column lay a 420 um east region whose rows were 13% used. We
-rebuilt the floorplan from the data flow and brought the tile to
+and beside the column lay a 420 um east region whose rows were 13% used. The
+floorplan was rebuilt from the data flow, which brought the tile to
 2051.52 x 2509.92 um (5.15 mm2, aspect 1.22), under the 5.2 mm2 ceiling, with
 the RTL, the constraints and the partition unchanged. The regions and the
 reasons for their sizes are in the plan (Floorplan).

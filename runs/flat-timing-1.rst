@@ -5,8 +5,8 @@ The flat timing check times ``dedisp_tile`` with its four partitions read
 from their own netlist and parasitics, one session for each mode and
 corner. In this run the verdict of each session was taken over every
 endpoint of both levels for the first time, and the tile's port budgets came
-from its stand-alone SDC. We ran ``make check-flat`` and ``make
-check-flat-failing`` on commit 39e6713 with the changes to
+from its stand-alone SDC. ``make check-flat`` and ``make
+check-flat-failing`` were run on commit 39e6713 with the changes to
 ``scripts/flat_timing.tcl`` and ``tools/checks.mk`` not yet committed. The
 databases were those that sign-off passed in signoff-part-6 and
 signoff-tile-6 (the SHA-256 of ``6_final.odb`` begins c287a4d0e510 for the
@@ -106,8 +106,8 @@ shift fast   setup 6.109         6.152          -43 ps     as at the slow corner
 shift fast   hold  0.070         0.079          -9 ps      as in ``func``
 ===== ====== ===== ============= ============== ========== ==================================================
 
-The four setup differences are over 20 ps. To find their cause we timed the
-same paths again in this run, in flat sessions that read sign-off's inputs
+The four setup differences are over 20 ps. To find their cause, the same
+paths were timed again in this run, in flat sessions that read sign-off's inputs
 one at a time in place of the flow's. These sessions are not part of the
 check. Setup slack in ns:
 

@@ -13,7 +13,7 @@ later runs changed only the top.
 What limited timing at the first placement
 ------------------------------------------
 
-We read the worst path of each class on the placed databases, with estimated
+The worst path of each class was read on the placed databases, with estimated
 wires, ideal clocks, scan flops, clock gates, 5% OCV and 235 ps of setup
 uncertainty in (a query session on ``3_place.odb``, slow corner, functional
 mode; partition of speed-1, top of speed-4).

@@ -791,7 +791,7 @@ def check_tile(words):
                f"power {name} ({net['use'].lower()}): {len(rows) + len(columns)} of {len(straps)} "
                f"{args.power_layer} straps across the die{pitch}; layers {', '.join(sorted(layers, key=layer_rank))}")
 
-    # Scan chains. We trace them through the nets, because a SCANCHAINS section (the routed DEF
+    # Scan chains. They are traced through the nets, because a SCANCHAINS section (the routed DEF
     # has none) would only record the order that scan insertion meant. Each partition's chains are
     # traced in its own DEF and crossed as one step.
     inner_chains, inner_missing = trace_scan(inner_components, inner_nets, macros)

@@ -1,5 +1,5 @@
 # The top's routed DEF cut down to what the tile floorplan check reads, with
-# the scan nets rewired by hand and one fault for each check:
+# the scan nets rewired and one fault for each check:
 #   ch_data[0] on the north edge, so_credit and so_valid above mid-height,
 #   pin spare in no group and on TopMetal1, table SRAM 1 turned W (pins east,
 #   out of line with the column),

@@ -1,5 +1,5 @@
 # The top's routed DEF on the current floorplan, cut down to what the tile
-# floorplan check reads, with the scan nets rewired by hand. It is clean but
+# floorplan check reads, with the scan nets rewired. It is clean but
 # for two faults of the table column: tables 1 and 2 swap places, so each sits
 # beside the other's partition, and so_valid is moved north of the middle gap,
 # behind a table. The partition comes from floorplan_tile_tables_partition.def.
