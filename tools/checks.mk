@@ -209,11 +209,12 @@ check-framer-saturation-refuses:
 	  exit 1; fi
 
 # The bench's credit_check run on a copy of the RTL without the credit check (release 1.1's
-# sequencer), where it must fail on CREDIT_ERROR or the credit count. The build follows sign-off's
-# bench build, with the bench's own clock gate model standing in for the kit's cell.
+# sequencer), where it must fail on CREDIT_ERROR or the credit count at the periods of both grades,
+# each run with its own log. The build follows sign-off's bench build, with the bench's own clock
+# gate model standing in for the kit's cell.
 CREDIT_PATCH := tests/cases/no_credit_check.patch
 CREDIT_MUTANT = $(CHECKS)/no_credit_check
-CREDIT_PERIOD_NS ?= 7.84
+CREDIT_PERIODS ?= 6.667 7.84
 CREDIT_TIMEOUT ?= 300
 CREDIT_MODELS = tb/models/sg13g2_slgcp_1.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
@@ -221,9 +222,17 @@ CREDIT_MODELS = tb/models/sg13g2_slgcp_1.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CREDIT_BENCH = tb/dedisp_tile_tb_pkg.sv tb/dedisp_tile_tb.sv
 
-.PHONY: check-credit-refuses
+# $(call bench_build,RTL FILE LIST,BENCH FILES,OUT,NAME) builds the bench into OUT/obj/bench
+define bench_build
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --Mdir $(3)/obj --top-module dedisp_tile_tb -o bench \
+	  $(CREDIT_MODELS) -f $(1) $(2) > $(3)/build.log 2>&1 \
+	  || { tail -n 20 $(3)/build.log; echo "$(4) ERROR: the bench did not build, log $(3)/build.log"; exit 1; }
+endef
 
-# A build error, a crash or a time-out is no refusal: the run must end in BENCH FAIL with a
+.PHONY: check-credit-refuses check-clock-refuses
+
+# A build error, a crash or a time-out is no refusal: each run must end in BENCH FAIL with a
 # failed check of CREDIT_ERROR or of the count.
 check-credit-refuses:
 	rm -rf $(CREDIT_MUTANT)
@@ -231,16 +240,48 @@ check-credit-refuses:
 	cp -R rtl $(CREDIT_MUTANT)/rtl
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(CREDIT_MUTANT) < $(CREDIT_PATCH)
 	sed 's|^rtl/|$(abspath $(CREDIT_MUTANT))/rtl/|' rtl/tile.f > $(CREDIT_MUTANT)/rtl.f
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --Mdir $(CREDIT_MUTANT)/obj --top-module dedisp_tile_tb -o bench \
-	  $(CREDIT_MODELS) -f $(CREDIT_MUTANT)/rtl.f $(CREDIT_BENCH) > $(CREDIT_MUTANT)/build.log 2>&1 \
-	  || { tail -n 20 $(CREDIT_MUTANT)/build.log; echo "CREDIT CHECK ERROR: the bench did not build, log $(CREDIT_MUTANT)/build.log"; exit 1; }
-	timeout $(CREDIT_TIMEOUT) $(CREDIT_MUTANT)/obj/bench +verilator+seed+1 +test=credit_check +period_ns=$(CREDIT_PERIOD_NS) \
-	  > $(CREDIT_MUTANT)/simulation.log 2>&1; echo $$? > $(CREDIT_MUTANT)/status
-	@log=$(CREDIT_MUTANT)/simulation.log; status=$$(cat $(CREDIT_MUTANT)/status); \
+	$(call bench_build,$(CREDIT_MUTANT)/rtl.f,$(CREDIT_BENCH),$(CREDIT_MUTANT),CREDIT CHECK)
+	@for period in $(CREDIT_PERIODS); do \
+	  timeout $(CREDIT_TIMEOUT) $(CREDIT_MUTANT)/obj/bench +verilator+seed+1 +test=credit_check +period_ns=$$period \
+	    > $(CREDIT_MUTANT)/simulation_$$period.log 2>&1; echo $$? > $(CREDIT_MUTANT)/status_$$period; done
+	@refused=0; for period in $(CREDIT_PERIODS); do \
+	log=$(CREDIT_MUTANT)/simulation_$$period.log; status=$$(cat $(CREDIT_MUTANT)/status_$$period); \
 	last=$$(grep -v '^- ' $$log | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
 	if [ "$$status" = 0 ] && [ "$$last" = "BENCH FAIL" ] && ! grep -q '^%Error' $$log && \
-	  grep -q '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log; then \
-	  echo "CREDIT CHECK REFUSES: $(notdir $(CREDIT_PATCH)) fails credit_check, $$(grep -c '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log) credit errors, log $$log"; \
-	else echo "CREDIT CHECK ACCEPTED: $(notdir $(CREDIT_PATCH)) was not refused by credit_check, status $$status, last line '$$last', log $$log"; \
+	  grep -q '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log; then refused=$$((refused + 1)); \
+	  echo "CREDIT CHECK REFUSES: $(notdir $(CREDIT_PATCH)) fails credit_check at $$period ns, $$(grep -c '^BENCH ERROR.*\(CREDIT_ERROR\|credit count\)' $$log) credit errors, log $$log"; \
+	else echo "CREDIT CHECK ACCEPTED: $(notdir $(CREDIT_PATCH)) was not refused by credit_check at $$period ns, status $$status, last line '$$last', log $$log"; \
+	fi; done; test $$refused -eq $(words $(CREDIT_PERIODS))
+
+# The bench's clock generation with the generator that tests/cases/old_clock_generator.sed puts
+# back (each half period rounded to the grid on its own): a run at 6.667 ns must fail on the mean
+# period, and the same run of the unchanged bench must pass.
+CLOCK_CASE := tests/cases/old_clock_generator.sed
+CLOCK_REFUSED = $(CHECKS)/clock_refuses
+CLOCK_PERIOD_NS ?= 6.667
+CLOCK_RUN ?= +test=workload
+
+check-clock-refuses:
+	rm -rf $(CLOCK_REFUSED)
+	mkdir -p $(CLOCK_REFUSED)/case $(CLOCK_REFUSED)/bench
+	sed -f $(CLOCK_CASE) tb/dedisp_tile_tb.sv > $(CLOCK_REFUSED)/case/dedisp_tile_tb.sv
+	@if cmp -s tb/dedisp_tile_tb.sv $(CLOCK_REFUSED)/case/dedisp_tile_tb.sv; then \
+	  echo "CLOCK CASE NOT MADE: $(notdir $(CLOCK_CASE)) changes nothing in tb/dedisp_tile_tb.sv"; exit 1; fi
+	sed 's|^rtl/|$(abspath rtl)/|' rtl/tile.f > $(CLOCK_REFUSED)/rtl.f
+	$(call bench_build,$(CLOCK_REFUSED)/rtl.f,tb/dedisp_tile_tb_pkg.sv $(CLOCK_REFUSED)/case/dedisp_tile_tb.sv,$(CLOCK_REFUSED)/case,CLOCK CHECK)
+	$(call bench_build,$(CLOCK_REFUSED)/rtl.f,$(CREDIT_BENCH),$(CLOCK_REFUSED)/bench,CLOCK CHECK)
+	@for side in case bench; do \
+	  timeout $(CREDIT_TIMEOUT) $(CLOCK_REFUSED)/$$side/obj/bench +verilator+seed+1 $(CLOCK_RUN) +period_ns=$(CLOCK_PERIOD_NS) \
+	    > $(CLOCK_REFUSED)/$$side/simulation.log 2>&1; echo $$? > $(CLOCK_REFUSED)/$$side/status; done
+	@case=$(CLOCK_REFUSED)/case/simulation.log; bench=$(CLOCK_REFUSED)/bench/simulation.log; \
+	last_case=$$(grep -v '^- ' $$case | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
+	last_bench=$$(grep -v '^- ' $$bench | grep -v '^SIGNOFF' | grep -v '^$$' | tail -n 1); \
+	if [ "$$(cat $(CLOCK_REFUSED)/case/status)" = 0 ] && [ "$$last_case" = "BENCH FAIL" ] && \
+	  grep -q '^BENCH ERROR.*clk mean period' $$case; then \
+	  echo "CLOCK CHECK REFUSES: $(notdir $(CLOCK_CASE)) fails $(CLOCK_RUN) at $(CLOCK_PERIOD_NS) ns on the mean period: $$(grep -m 1 -o 'clk mean period.*' $$case)"; \
+	else echo "CLOCK CHECK ACCEPTED: $(notdir $(CLOCK_CASE)) was not refused on the mean period, status $$(cat $(CLOCK_REFUSED)/case/status), last line '$$last_case', log $$case"; \
+	  exit 1; fi; \
+	if [ "$$(cat $(CLOCK_REFUSED)/bench/status)" = 0 ] && [ "$$last_bench" = "BENCH PASS" ]; then \
+	  echo "CLOCK CHECK PASSES: the unchanged bench passes $(CLOCK_RUN) at $(CLOCK_PERIOD_NS) ns, log $$bench"; \
+	else echo "CLOCK CHECK FAILS: the unchanged bench fails $(CLOCK_RUN) at $(CLOCK_PERIOD_NS) ns, status $$(cat $(CLOCK_REFUSED)/bench/status), last line '$$last_bench', log $$bench"; \
 	  exit 1; fi

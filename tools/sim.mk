@@ -55,3 +55,17 @@ sim-poppy-%: $(SIM_DIR)/files.f
 	  --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy --top dedisp_tile_tb \
 	  $(sim_args_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy-$*.log 2>&1; \
 	  status=$$?; $(call sim_check,$(SIM_DIR)/poppy-$*.log); exit $$status
+
+# credit_check at the periods of both grades and the grade's stand-in, and at two periods that
+# share no common period with hclk's 20 ns within 1000 hclk cycles: 6993 ps is prime to 20000 ps
+# (6993 hclk cycles) and 7874 ps shares only a factor 2 (3937 hclk cycles). One build, a log each.
+SIM_CREDIT_PERIODS = 6.667 6.64 7.84 6.993 7.874
+
+.PHONY: credit-periods
+
+credit-periods: $(SIM_DIR)/verilator/dedisp_tile_tb
+	@failed=0; for period in $(SIM_CREDIT_PERIODS); do log=$(SIM_DIR)/verilator-credit_check-$$period.log; \
+	  $< +test=credit_check +period_ns=$$period > $$log 2>&1; \
+	  if ( $(call sim_check,$$log) ); then echo "credit_check at $$period ns: BENCH PASS, log $$log"; \
+	  else echo "credit_check at $$period ns: not BENCH PASS, log $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0

@@ -12,9 +12,9 @@ synth: $(BUILD)/part/synth.v $(BUILD)/tile/synth.v
 # The stage folder beside each netlist guides the equivalence check.
 # Redone when the content of a source changes, as the layout stages are.
 $(BUILD)/part/synth.stamp: FORCE
-	$(call update_stamp,tools/synth.tcl rtl/part.f $(PART_SOURCES) $(wildcard constraints/dedisp_part.*.sdc) constraints/speed_grade.sdc,$(SYNTH_THREADS) $(SPEED_GRADE))
+	$(call update_stamp,tools/synth.tcl rtl/part.f $(PART_SOURCES) $(wildcard constraints/dedisp_part.*.sdc) constraints/speed_grade.sdc constraints/port_reference.sdc,$(SYNTH_THREADS) $(SPEED_GRADE))
 $(BUILD)/tile/synth.stamp: FORCE
-	$(call update_stamp,tools/synth.tcl rtl/tile.f $(TILE_SOURCES) $(wildcard constraints/dedisp_tile.*.sdc) constraints/speed_grade.sdc,$(SYNTH_THREADS) $(SPEED_GRADE))
+	$(call update_stamp,tools/synth.tcl rtl/tile.f $(TILE_SOURCES) $(wildcard constraints/dedisp_tile.*.sdc) constraints/speed_grade.sdc constraints/port_reference.sdc,$(SYNTH_THREADS) $(SPEED_GRADE))
 
 $(BUILD)/part/synth.v: $(BUILD)/part/synth.stamp
 	rm -rf $(@D)/stages
