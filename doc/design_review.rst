@@ -227,15 +227,19 @@ S4  serious  Each 512x32 shares one period between its read   The plan's clock p
              corner the advance is only 0.42 to 0.49 ns with
              +1.74 ns of read hold, so read hold at the fast
              corner does not set the 1.5 ns limit.
-S5  serious  The bench's ``credit_check`` releases the core   The grade's bench adds a ``credit_check`` run    ``credit_check`` and ``resets`` on the
-             reset at one phase of both clocks and looks for  at 6.64 ns, which has an exact half on the 1 ps  final netlist at the grade's bench period,
-             a common period of at most 1000 ``hclk`` cycles. grid and a common period of 83 ``hclk`` cycles   in the 150 MHz sign-off runs of
-             At ``+period_ns=6.667`` the ratio 20/6.667 =     (0.4% faster than the grade). The run at 6.667   dedisp_part_150mhz and dedisp_tile_150mhz
-             20000/6667 has none below 6667 cycles, so every  ns stays in as a listed miss, and the
-             aligned reset fails with "clk and hclk have no   verification document gives both.
-             common period". The half period of 3.3335 ns
-             also falls between steps of the 1 ps time grid,
-             so the simulated clock is not 6.667 ns.
+S5  serious  The bench's ``credit_check`` releases the core   The bench's ``clk`` makes its j-th toggle at     ``credit_check`` on the RTL at 6.667,
+             reset at one phase of both clocks and looks for  round(j x period / 2) on the 1 ps grid, so its   6.64, 7.84, 6.993 and 7.874 ns (``make
+             a common period of at most 1000 ``hclk`` cycles. mean period is the one of ``+period_ns`` with no credit-periods``); every run on the RTL
+             At ``+period_ns=6.667`` the ratio 20/6.667 =     drift, and every run checks each edge against    and on the synthesized and final netlist
+             20000/6667 has none below 6667 cycles, so every  that schedule and the mean period to one grid    at 6.667 and 7.84 ns (bench21_150,
+             aligned reset fails with "clk and hclk have no   step. ``credit_check`` places every core reset   bench21_127, bench21_gs150,
+             common period". The half period of 3.3335 ns     at the first ``clk`` edge that gives the first   bench21_gs127); ``make
+             also falls between steps of the 1 ps time grid,  release's order of ``clk`` and ``hclk`` edges,   check-clock-refuses``, and ``make
+             so the simulated clock is not 6.667 ns.          from the fall of ``rst_n`` to the end of the     check-credit-refuses`` at 6.667 and 7.84
+                                                              sweep, with every edge 0.1 ns from the others,   ns
+                                                              so it needs no common period (verification
+                                                              document, Asynchronous clocks in the bench). The
+                                                              run at 6.64 ns stays as one more period.
 S6  minor    The exceptions that end on a clock depend on the The hand-off SDC of each grade carries that      the stand-alone SDC comparison at both
              period. ``rst_n`` is bounded at 3.136 + 7.84 =   grade's bounds, written from its own             grades (within 1 ps of the committed SDC);
              10.976 ns at 127.5 MHz and at 2.667 + 6.667 =    constraints, and the Liberty views leave them    the hand-off check on both sets

@@ -119,8 +119,8 @@ Saturation of FRAMES_TRUNCATED
 ------------------------------
 
 No bench run truncates more than a few frames, so none reaches the point
-where the 16-bit counters saturate. For ``FRAMES_TRUNCATED`` we run a
-testbench of its own, ``tests/framer_saturation_tb.sv``, on the whole tile
+where the 16-bit counters saturate. ``FRAMES_TRUNCATED`` has a testbench
+of its own, ``tests/framer_saturation_tb.sv``, which runs on the whole tile
 RTL in the four-state simulator. It writes ``CREDITS`` = 0 and sets
 ``ENABLE`` while the core is still in reset, and then sends 32-beat spectra
 on the 144-cycle grid with ``so_credit`` held low. From block 30 on, every
@@ -323,6 +323,108 @@ synchronizer is low. On the RTL, 175 runs from random starts (seven runs,
 seeds 1 to 25) then pass, and the top's gatesim check passes all 16 items
 (run try_gates). The resets run with the test-mode check also passes in the
 four-state simulation of ``tools/sim.mk``.
+
+Asynchronous clocks in the bench
+--------------------------------
+
+In the chip ``clk`` and ``hclk`` are asynchronous, and a core reset may be
+released at any phase between them. Two parts of the bench did not allow
+that, and both are changed (design review, Review of the 150 MHz grade, S5).
+This removes the first and the third of release 2.0's known weaknesses below.
+
+Clock generation. ``clk`` came from a delay of half the period at every
+half cycle, each rounded to the bench's 1 ps grid, so at 6.667 ns every
+cycle lasted 6.668 ns and the edges drifted 1 ps per cycle. The bench now
+places the j-th toggle of ``clk`` at round(j x period / 2) on the grid,
+rising at odd j. Half periods differ by at most one grid step, the mean is
+the period that ``+period_ns`` gives, and nothing drifts: at 6.667 ns the
+rising edges are exactly 6.667 ns apart. Every rising edge of both clocks is
+checked against that schedule, and at the end of every run the mean ``clk``
+period from the first rising edge to the last must lie within one grid step
+of ``+period_ns`` over the whole run, or the run fails with ``clk mean
+period``. ``hclk`` keeps its 20 ns and its phase. At 7.84 and 6.64 ns the
+half period falls on the grid, so those runs see the same edges as before.
+
+Core resets of ``credit_check``. The run finds edge c by a sweep of core
+resets and then relies on c after later releases. The configuration reaches
+the core through synchronizers in both domains, so c follows the phase of
+the release: at 7.84 ns the release of release 2.0's bench gave c = 13, the
+placement below gives 12, and a release 0.4 cycles after the next ``clk``
+edge, with no order kept, gave 14. That unordered placement still passed
+at all five periods below: the later cases fail only on a c later than the
+sweep's, and none came later, so the run alone need not show a wrong
+placement. The bench repeated the release at one
+phase of both clocks, after a common period of at most 1000 ``hclk``
+cycles. 6.667 and 20 ns have none (20000 and 6667 ps share no factor, so the
+first common multiple is 6667 ``hclk`` cycles), and the run stopped at its
+first aligned reset.
+
+The run now places each release by the order of the clock edges around it.
+In this zero-delay simulation two releases that see the same order of
+``clk`` and ``hclk`` rising edges, with no two of them close together, give
+the same outcome in every synchronizer. A release after ``clk`` edge k is
+described by the ``clk`` cycle, counted from k, of every ``hclk`` edge from
+before the fall of ``rst_n`` to 42 edges after k (the sweep's 40 and two),
+by the cycle of the fall and its side of the ``hclk`` edge in that cycle,
+and by the slot of the release. The release comes after the bench's stream
+and credit drive in its cycle, on a given side of the ``hclk`` edge in its
+cycle and of the bench's AHB drive after the last ``hclk`` edge, where the
+STATUS read posted at the release goes out. In that window every ``clk`` and
+``hclk`` edge must lie 0.1 ns from the other clock's edges, and each reset
+edge 0.1 ns from every clock edge, so neither the netlists' zero-delay
+simulation nor the grid can swap two of them. The first release takes the
+first ``clk`` edge that allows this, as near to 0.4 cycles after the edge as
+its slot allows (the fraction of release 2.0's bench), and keeps its order.
+Every later release takes the first ``clk`` edge from the earliest possible
+time that gives the same order, searching forward, and the run fails with
+``no core reset release within 200.0 us`` if there is none. The bench
+predicts the edges from the two clocks' schedules, which the check of every
+edge above holds. The run prints the first release and, at its end, the
+number of placed releases and the longest wait for a matching edge.
+
+``credit_check`` checks what it checked before: every ``CREDIT_ERROR`` case
+and the first STATUS answer after each reset. The other runs are unchanged
+apart from the clock.
+
+=============================== ============ ======================= ===============
+runs                            period ns    result                  run
+=============================== ============ ======================= ===============
+every run, RTL                  6.667, 6.64  all 10 pass             bench21_150
+                                (credit
+                                check)
+every run, RTL                  7.84         all 9 pass              bench21_127
+``credit_check``, RTL           6.667, 6.64, all pass, c = 13, 14,   ``make
+                                7.84, 6.993, 12, 14 and 12           credit-periods``
+                                7.874
+every run, synthesized and      6.667, 6.64  all 20 pass from four   bench21_gs150
+final netlist                   (credit      starts, c = 13 at
+                                check)       6.667 ns
+every run, synthesized and      7.84         all 18 pass from four   bench21_gs127
+final netlist                                starts, c = 12
+=============================== ============ ======================= ===============
+
+6.993 and 7.874 ns share no common period with 20 ns within 1000 ``hclk``
+cycles: 6993 ps has no factor in common with 20000 ps (6993 ``hclk``
+cycles), and 7874 ps only the factor 2 (3937 ``hclk`` cycles). Sign-off's
+report gives the applied period as 6.667 ns where it was 6.668 ns. The
+longest wait for a matching release was 6.7 ns at 6.667 ns, 0.64 us at
+7.84 ns and 50.4 us at 7.874 ns, and ``credit_check`` simulated 405 us at
+6.667 ns and 482 us at 7.84 ns (483 us before), in about 1 s of Verilator.
+In bench21_150 and bench21_gs150 the only failures are the rows of
+``tb/pending`` for ``credit_check`` at 6.667 ns (bench, and gatesim on both
+netlists), which sign-off now asks to remove because nothing fails under
+them.
+
+Two checks show that the runs fail where they must. ``make
+check-credit-refuses`` now runs ``credit_check`` on the RTL with
+``tests/cases/no_credit_check.patch`` at 6.667 and at 7.84 ns, each with
+its own log and verdict line, and both runs failed with 22 credit errors.
+``make check-clock-refuses`` puts the old generator back into a copy of the
+bench with ``tests/cases/old_clock_generator.sed`` and runs ``workload`` at
+6.667 ns. That run must fail on the mean period, and the same run of the
+unchanged bench must pass. The copy failed with ``clk mean period 6.668000
+ns over 31658 cycles ... the edges drift 31658 ps``, and the unchanged bench
+passed.
 
 Release 2.0
 -----------
