@@ -106,6 +106,56 @@ bit has more than three repeaters or two hold cells, and no bus has a
 station. In release 1.1 (hand-off of commit fa2497d) the largest span was
 1.36 mm, on the same bus.
 
+Crossing at y = 1300 um
+-----------------------
+
+The east region is sized by the vertical nets that pass its middle
+(*Wexford-DEDISP plan*, Floorplan), so the nets that cross the line
+y = 1300 um east of the partitions are counted on every routed top.
+``make crossing-record`` reads the routed DEF (``build/tile/6_final.def``)
+with ``scripts/crossing_count.py`` and writes ``build/records/crossing.txt``.
+The partitions' east edge is taken from the placed ``dedisp_part``
+instances and the table column from the macros east of them. A net counts
+once in a region, and once on each layer on which a vertical wire of it
+crosses the line there, so the layer counts of a region can add up to more
+than its nets. At this height the line passes over table 1, 5.14 um above
+its south end. The count stops with an error when it cannot read the
+layout, finds no partition or counts no crossing, and
+``make check-crossing-refuses`` shows this on a copy of the top whose nets
+east of the partitions have lost their routing.
+
+The table below was counted on the top of flow run speed-4 (DEF SHA-256
+624d3b2f93b4, database 224af8fd6f8b). A later layout is counted with the
+same target, and its table replaces this one.
+
+============================== ================== ==== ====== ====== ======
+region                         x (um)             nets Metal2 Metal4 Metal5
+============================== ================== ==== ====== ====== ======
+east logic region              1817.76 to 1922.40 274  93     180    1
+over the table SRAMs           1922.40 to 2041.18 1    0      0      1
+strip to the outline           2041.18 to 2051.52 13   5      8      0
+within it, the 5 um band       2046.52 to 2051.52 0    0      0      0
+east of the partitions, in all 1817.76 to 2051.52 288  98     188    2
+============================== ================== ==== ====== ====== ======
+
+On speed-4, 288 nets cross the line east of the partitions, 274 of them in
+the east logic region and 180 of those on Metal4. No net crosses inside the
+outline band, and the 13 nets of the strip run in the 5.34 um between the
+tables and the band. Release 1.1's top (clean-4), the same floorplan without
+the band, gives 278 nets with the same script: 248 in the east region, 172
+of them on Metal4, and 29 in the strip, 13 of which cross inside 5 um of the
+outline. With the band the strip carries 16 nets fewer at this height and
+the east region 26 more.
+
+On the layout of run a1 the script finds the 295 nets and the 178 on Metal4
+that the plan gives, with 261 nets in the east region where the plan has
+262. No vertical wire of a1 crosses the line over the tables. Metal5 runs
+east to west, and the 115 nets that the plan puts over the tables on Metal5
+are horizontal wires over the SRAMs. The script lists those separately as
+nets with a horizontal wire 1 um or more over a table: 117 on a1, 78 on
+clean-4 and 59 on speed-4, all on Metal5. How the first count was taken was
+not recorded, so the difference of one and two nets was not traced.
+
 Slack
 -----
 

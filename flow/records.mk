@@ -53,3 +53,32 @@ sram-advance:
 	    > $${report%.txt}.log 2>&1 || { echo "SRAM ADVANCE FAIL: $$name, log $${report%.txt}.log"; failed=1; }; \
 	done; exit $$failed
 	@cat $(SRAM_ADVANCE_REPORTS)
+
+# Nets that cross a horizontal line east of the partitions, by region and layer, on the routed top as it stands
+RECORDS ?= $(BUILD)/records
+CROSSING_Y ?= 1300
+CROSSING_CASE := $(REPO_DIR)/tests/cases/crossing_unrouted.def
+
+.PHONY: crossing-record check-crossing-refuses congestion-map
+crossing-record:
+	@mkdir -p $(RECORDS)
+	$(PYTHON) $(REPO_DIR)/scripts/crossing_count.py --def $(TILE)/6_final.def --lef $(TILE_LEFS) \
+	  --y $(CROSSING_Y) --band $(OUTLINE_BAND) --output $(RECORDS)/crossing.txt
+
+# The case keeps the top's partitions and tables but strips the routing of the nets that cross east of them,
+# so the count must stop with exactly this message.
+check-crossing-refuses:
+	@mkdir -p $(RECORDS)
+	$(PYTHON) $(REPO_DIR)/scripts/crossing_count.py --def $(CROSSING_CASE) --lef $(REPO_DIR)/tests/cases/crossing_macros.lef \
+	  --y 1300 > $(RECORDS)/crossing_refuses.log; test $$? -eq 1
+	grep -qx 'CROSSING COUNT FAIL: no net crosses y = 1300.00 um east of x = 1817.76 um (9 vertical wire segments read)' \
+	  $(RECORDS)/crossing_refuses.log
+	@echo "CROSSING COUNT REFUSES: $(notdir $(CROSSING_CASE)) has no crossing east of the partitions and fails"
+
+# Global route's congestion entries of the top by region, before and after its incremental pass, and their
+# picture on one colour scale for every layout
+congestion-map:
+	@mkdir -p $(RECORDS)
+	$(PYTHON) $(REPO_DIR)/scripts/congestion_map.py --report $(TILE)/reports/5_1_congestion.rpt \
+	  $(TILE)/reports/5_1_congestion_after.rpt --def $(TILE)/5_1_grt.def --lef $(TILE_LEFS) --band $(OUTLINE_BAND) \
+	  --peak 30 --png $(RECORDS)/congestion.png --output $(RECORDS)/congestion.txt
