@@ -102,7 +102,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
   check-power-sources antenna-strict-refuses
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
@@ -114,6 +114,28 @@ check-targets:
 	  --part-def $(BUILD)/part/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v \
 	  --lef $(SC_LEF) $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/part/dedisp_part.lef
+
+# Worst setup and hold of the flow's final timing against sign-off's, at both grades
+FLOW_AGREEMENT_CASE := $(BUILD)/checks/flow_agreement_case
+GRADE_TIMING := $(foreach level,part tile,$(foreach grade,150mhz 127.5mhz,$(BUILD)/$(level)/reports/6_final_timing_$(grade)_scenes.txt))
+.PHONY: check-flow-agreement check-flow-agreement-refuses
+check-flow-agreement: $(GRADE_TIMING)
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/flow_agreement.py --build $(BUILD) --table $(BUILD)/checks/flow_agreement.txt
+
+# the top's setup raised by 50 ps in every scene must fail on dedisp_tile_150mhz
+check-flow-agreement-refuses: $(GRADE_TIMING)
+	rm -rf $(FLOW_AGREEMENT_CASE)
+	mkdir -p $(FLOW_AGREEMENT_CASE)/part/reports $(FLOW_AGREEMENT_CASE)/tile/reports
+	cp $(BUILD)/part/reports/6_final_timing_*_scenes.txt $(FLOW_AGREEMENT_CASE)/part/reports/
+	cp $(BUILD)/tile/reports/6_final_timing_*_scenes.txt $(FLOW_AGREEMENT_CASE)/tile/reports/
+	awk 'NR > 1 { $$3 = sprintf("%.3f", $$3 + 0.050) } { print }' $(BUILD)/tile/reports/6_final_timing_150mhz_scenes.txt \
+	  > $(FLOW_AGREEMENT_CASE)/tile/reports/6_final_timing_150mhz_scenes.txt
+	$(PYTHON) scripts/flow_agreement.py --build $(FLOW_AGREEMENT_CASE) \
+	  $(foreach name,dedisp_part_150mhz dedisp_part dedisp_tile_150mhz dedisp_tile,--signoff $(name)=$(BUILD)/signoff/$(name)) \
+	  > $(FLOW_AGREEMENT_CASE)/check.log; test $$? -eq 1
+	grep -q '^dedisp_tile_150mhz .*setup .*DIFFERS$$' $(FLOW_AGREEMENT_CASE)/check.log
+	@echo "FLOW AGREEMENT REFUSES: 50 ps more setup in the flow's report fails the comparison"
 
 # Power sources of the top's sign-off file, from the bumps that the IR stage lands on the grid
 power-sources: $(BUILD)/tile/ir.done
@@ -130,6 +152,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
 	$(MAKE) checks
+	$(MAKE) check-flow-agreement check-flow-agreement-refuses
 	$(MAKE) handoff-check
 
 ci:

@@ -17,7 +17,7 @@ set budget [dict get {
 } $speed_grade]
 
 # port budgets, from the mean clock arrival at the port registers
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 
 # sample bus, west edge
 set sample_bus [get_ports {smp_valid smp_data[*]}]

@@ -9,7 +9,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 source constraints/dedisp_part.common.sdc
 
 # every port at 40% of the period
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 16.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

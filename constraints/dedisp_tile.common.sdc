@@ -22,6 +22,7 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {so_valid so_trial[*] so_sum[*]}]
 
 source /opt/signoff/sdc.tcl
+source constraints/port_reference.sdc
 
 # clk and hclk crossings
 # The two clocks are asynchronous, and every crossing is a held word or a

@@ -19,8 +19,8 @@ set budget [dict get {
 } $speed_grade]
 
 # port budgets, from the mean clock arrival at the port registers
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+set core [port_reference clk]
+set fabric [port_reference hclk]
 
 # channelizer stream, west edge
 set stream [get_ports {ch_valid ch_sof ch_data[*]}]

@@ -12,8 +12,8 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 source constraints/dedisp_tile.common.sdc
 
 # every port at 40% of the period, on the clock of its registers
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+set core [port_reference clk]
+set fabric [port_reference hclk]
 
 # clk ports, rst_n among them
 # Chains 0 to 17 hold clk registers and chain 18 the hclk registers.

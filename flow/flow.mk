@@ -29,6 +29,9 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
+# Extraction runs in OpenROAD, as sign-off's does (flow/common/read_platform.tcl)
+EXTRACTOR ?= openroad
+
 # One layout serves both speed grades, so it is built at the faster one (constraints/speed_grade.sdc).
 SPEED_GRADE ?= 150mhz
 
@@ -42,6 +45,9 @@ PLACE_DENSITY ?= 0.68
 CTS_CLUSTER_SIZE ?= 8
 CTS_MAX_SKEW ?= 0.15
 SRAM_CLOCK_ADVANCE ?= 0.7 1.5
+# Repair keeps 30 ps of setup slack, because the flow's timing and sign-off's differ by a few
+# picoseconds, and a repair that stops at zero leaves paths that sign-off can read as failing.
+SETUP_SLACK_MARGIN ?= 0.03
 HOLD_SLACK_MARGIN ?= 0.0
 SRAM_HOLD_SLACK_MARGIN ?= 0.1
 MIN_ROUTING_LAYER ?= Metal2
@@ -49,13 +55,13 @@ MAX_ROUTING_LAYER ?= Metal5
 ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 export SPEED_GRADE FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS RC_CORNER_SCALE TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
-export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP
+export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP EXTRACTOR
 export CORE_UTILIZATION PLACE_DENSITY CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE
-export HOLD_SLACK_MARGIN SRAM_HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
+export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SRAM_HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
 FLOW_SETTINGS := $(SPEED_GRADE) $(SLOW_LIB_FILES) $(RCX_RULES) $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(RC_CORNER_SCALE) $(DONT_USE_CELLS) $(FILL_CELLS) \
   $(CORE_UTILIZATION) $(PLACE_DENSITY) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SRAM_CLOCK_ADVANCE) \
-  $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+  $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(ROUTING_LAYER_ADJUSTMENTS)
 
 # $(call update_stamp,FILES,WORDS): a stage's stamp holds the hash of its scripts, settings and the
@@ -95,8 +101,10 @@ $(PART)/%: level_env = env DESIGN_NAME=dedisp_part RESULTS_DIR=$(abspath $(PART)
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call PART_LIBS,typ_1p20V_25C)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call PART_LIBS,fast_1p32V_m55C)"
 
-PART_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(PART_SDC_MODES)) \
-  $(REPO_DIR)/constraints/dedisp_part.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc
+PART_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/common/cut_resistance.tcl \
+  $(FLOW_DIR)/common/extract.tcl $(PNR_HOOKS) $(filter %.sdc,$(PART_SDC_MODES)) \
+  $(REPO_DIR)/constraints/dedisp_part.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc \
+  $(REPO_DIR)/constraints/port_reference.sdc
 
 $(PART)/2_floorplan.stamp: $(PART_NETLIST) FORCE
 	$(call update_stamp,$(PART_COMMON) $(PART_NETLIST) $(FLOW_DIR)/part/floorplan.tcl \
@@ -138,6 +146,12 @@ $(PART)/abstract.stamp: $(PART)/6_final.stamp FORCE
 $(PART)/dedisp_part_%.lib: $(PART)/abstract.stamp | $(PART)/6_final.odb
 	$(call stage,$(FLOW_DIR)/common/abstract.tcl,abstract_$*,CORNERS=$* ABSTRACT_LEF=$(if $(filter slow,$*),1))
 $(PART)/dedisp_part.lef: $(PART)/dedisp_part_slow.lib
+
+# Final timing at each grade as sign-off times it, for the comparison with sign-off
+$(PART)/grade_timing.stamp: $(PART)/6_final.stamp FORCE
+	$(call update_stamp,$< $(PART_COMMON) $(FLOW_DIR)/common/grade_timing.tcl,$(FLOW_SETTINGS))
+$(PART)/reports/6_final_timing_%_scenes.txt: $(PART)/grade_timing.stamp | $(PART)/6_final.odb
+	$(call stage,$(FLOW_DIR)/common/grade_timing.tcl,6_final_timing_$*,SPEED_GRADE=$*)
 
 # Picture from the DEF that a stage wrote, and the floorplan check of the placed DEF
 $(PART)/%.png: $(PART)/%.def $(FLOW_DIR)/common/picture.tcl

@@ -50,11 +50,11 @@ PART_VIEW_FILES := $(PART)/dedisp_part.lef $(foreach corner,$(HANDOFF_CORNERS),$
 
 $(HANDOFF_WORK)/tile.stamp: FORCE
 	$(call handoff_stamp,$(TILE_DATABASE) $(PART_VIEW_FILES) $(FLOW_DIR)/common/read_platform.tcl \
-	  $(FLOW_DIR)/tile/abstract.tcl $(FLOW_DIR)/handoff/sdc.tcl $(REPO_DIR)/constraints/speed_grade.sdc \
+	  $(FLOW_DIR)/tile/abstract.tcl $(FLOW_DIR)/handoff/sdc.tcl $(REPO_DIR)/constraints/speed_grade.sdc $(REPO_DIR)/constraints/port_reference.sdc \
 	  $(wildcard $(REPO_DIR)/constraints/dedisp_tile.*.sdc),$(FLOW_SETTINGS))
 $(HANDOFF_WORK)/part.stamp: FORCE
 	$(call handoff_stamp,$(PART_DATABASE) $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/handoff/sdc.tcl \
-	  $(REPO_DIR)/constraints/speed_grade.sdc $(wildcard $(REPO_DIR)/constraints/dedisp_part.*.sdc),$(FLOW_SETTINGS))
+	  $(REPO_DIR)/constraints/speed_grade.sdc $(REPO_DIR)/constraints/port_reference.sdc $(wildcard $(REPO_DIR)/constraints/dedisp_part.*.sdc),$(FLOW_SETTINGS))
 
 # Parasitics of each level at each corner, from the nominal extraction with the corner's capacitance
 HANDOFF_TILE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dedisp_tile_$(corner).spef)
@@ -164,7 +164,7 @@ macro_load = SPEED_GRADE=$(4) CHIP_SDC=$(5) CORNER=$(1) WORK_DIR=$(abspath $(HAN
 # $(call handoff_load_rules,GRADE): reports load/macroTAG_CORNER.txt and load/flatTAG_MODE.CORNER.txt
 define handoff_load_rules
 $(HANDOFF_WORK)/load/macro$(call handoff_grade_tag,$(1))_%.txt: $(HANDOFF)/dedisp_tile_%.lib $(HANDOFF)/dedisp_tile.lef \
-  $(HANDOFF)/dedisp_tile.chip.$(1).sdc $(FLOW_DIR)/handoff/macro_load.tcl $(REPO_DIR)/constraints/speed_grade.sdc
+  $(HANDOFF)/dedisp_tile.chip.$(1).sdc $(FLOW_DIR)/handoff/macro_load.tcl $(REPO_DIR)/constraints/speed_grade.sdc $(REPO_DIR)/constraints/port_reference.sdc
 	@mkdir -p $$(@D)
 	$$(call macro_load,$$*,$(HANDOFF)/dedisp_tile.lef,$$@,$(1),$(HANDOFF)/dedisp_tile.chip.$(1).sdc) \
 	  || { tail -3 $$(@:.txt=.log); exit 1; }

@@ -36,8 +36,9 @@ $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call TILE_LIBS,typ_1p20V_25C,typ)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(call TILE_LIBS,fast_1p32V_m55C,fast)"
 
-TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
-  $(REPO_DIR)/constraints/dedisp_tile.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc
+TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/common/cut_resistance.tcl $(FLOW_DIR)/common/extract.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
+  $(REPO_DIR)/constraints/dedisp_tile.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc \
+  $(REPO_DIR)/constraints/port_reference.sdc
 TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN) $(OUTLINE_BAND)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib
@@ -88,6 +89,12 @@ $(TILE)/6_final.stamp: $(TILE)/5_eco.stamp $(PART)/6_final.stamp FORCE
 $(TILE)/6_final.odb: $(TILE)/6_final.stamp | $(TILE)/5_eco.odb
 	$(call stage,$(FLOW_DIR)/tile/finish.tcl,6_final)
 $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+# Final timing at each grade as sign-off times it, for the comparison with sign-off
+$(TILE)/grade_timing.stamp: $(TILE)/6_final.stamp FORCE
+	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/common/grade_timing.tcl,$(TILE_SETTINGS))
+$(TILE)/reports/6_final_timing_%_scenes.txt: $(TILE)/grade_timing.stamp | $(TILE)/6_final.odb
+	$(call stage,$(FLOW_DIR)/common/grade_timing.tcl,6_final_timing_$*,SPEED_GRADE=$*)
 
 # Static drop of the top's grid, fed at the chip's bumps
 $(TILE)/ir.done: $(TILE)/3_place.odb $(FLOW_DIR)/tile/ir.tcl

@@ -44,7 +44,7 @@ step grade-config-refuses make check-grade-config-refuses BUILD="$BUILD" PYTHON=
 step model make model PYTHON="$PYTHON"
 step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
 step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
-step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_tile_150mhz"
+step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile_150mhz"
 step bench-part-150mhz signoff run signoff/dedisp_part_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_part_150mhz"
 
 # FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it
@@ -109,8 +109,17 @@ step scan make check-scan BUILD="$BUILD" PYTHON="$PYTHON"
 step reset make check-reset BUILD="$BUILD" PYTHON="$PYTHON"
 step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
 
-# the bench's credit check on the RTL without it
+# the bench's credit check on the RTL without it, at both grades' periods
 step credit-refuses make check-credit-refuses BUILD="$BUILD"
+
+# the credit check at five core periods against the 20 ns fabric clock
+step credit-periods make credit-periods BUILD="$BUILD"
+
+# the bench's mean-period check on its old clock generator
+step clock-refuses make check-clock-refuses BUILD="$BUILD"
+
+# the crossing count on a layout without crossing wires
+step crossing-refuses make check-crossing-refuses BUILD="$BUILD" PYTHON="$PYTHON"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/common/read_platform.tcl
 set corner [lindex $::env(CORNERS) 0]
 set design $::env(DESIGN_NAME)
 
+# Extracted wires go in before the constraints, so that the port budgets see the built tree.
+read_extracted $::env(RESULTS_DIR)/6_final.spef
+
 # The views are read without the SDC's driving cells, which write_timing_model would count into
 # every arc and so make the top read hold at the block's pins as better than it is.
 rename set_driving_cell sdc_set_driving_cell
@@ -14,7 +17,6 @@ read_constraints
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-read_extracted $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

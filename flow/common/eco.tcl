@@ -45,9 +45,7 @@ proc route_edits {before} {
 }
 
 proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
-  read_extracted $::env(RESULTS_DIR)/5_eco.spef
+  extract_spef $::env(RESULTS_DIR)/5_eco.spef
 }
 
 # Tree net at the root of a tap
@@ -103,10 +101,10 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [current_link $name] tap_net chained
     set pin_buffer [$block findInst ${prefix}_clock]
     lassign [[$pin_buffer findITerm A] getAvgXY] found pin_x pin_y
-    lassign [[$tap_net getFirstOutput] getAvgXY] found x y
+    lassign [tap_point $tap_net] x y tap_arrival
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set stages [expr {$chained ? max(1, int(ceil($distance / $link_span))) + 1 : 1}]
-    set link_delay [expr {[late_arrival [get_pins $name/$pin_name]] - [late_arrival [get_pins [[$tap_net getFirstOutput] getName]]]}]
+    set link_delay [expr {[late_arrival [get_pins $name/$pin_name]] - $tap_arrival}]
     set aim [expr {$neighbour_arrival - [macro_lead $name $pin_name]}]
     set taps [clock_taps [tree_root $tap_net] $pin_x $pin_y $aim [expr {$link_delay / $stages}]]
 
@@ -165,10 +163,10 @@ foreach line $trim_lines {
 # Timing repair, where the extracted wires leave a path failing
 report_worst_slack -max
 report_worst_slack -min
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
   set before [net_pins]
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   puts "eco: [route_edits $before] nets routed again"
   set edited 1

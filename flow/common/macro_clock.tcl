@@ -53,6 +53,16 @@ proc macro_prefix {name} {
 
 # Tree nets that arrive before the aim and have room for one more load, ranked by a rough guess of
 # stage_delay for each buffer of the link and its wire
+# Where a tap net is driven and its arrival; empty for a net that no cell drives
+proc tap_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  lassign [$driver getAvgXY] found x y
+  return [list $x $y [late_arrival [get_pins [$driver getName]]]]
+}
+
 proc clock_taps {root_net pin_x pin_y aim stage_delay} {
   set taps {}
   set queue [list $root_net]
@@ -70,12 +80,16 @@ proc clock_taps {root_net pin_x pin_y aim stage_delay} {
         }
       }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $loads >= $::env(CTS_CLUSTER_SIZE)} {
+    if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
       continue
     }
-    set arrival [late_arrival [get_pins [$driver getName]]]
-    lassign [$driver getAvgXY] found x y
+
+    # A tap on the delay in front of the tree would load it, and so move the tree and every tap.
+    set point [tap_point $net]
+    if {![llength $point] || [string match *_tree_delay* [$net getName]]} {
+      continue
+    }
+    lassign $point x y arrival
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set guess [expr {$arrival + $stage_delay * (ceil($distance / $::link_span) + 1)}]
     if {$arrival < $aim} {
@@ -98,7 +112,7 @@ proc clock_link {prefix tap_net pin_buffer chained} {
       odb::dbNet_destroy $net
     }
   }
-  lassign [[[$tap_net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [tap_point $tap_net] x0 y0
   lassign [$pin_buffer getLocation] x1 y1
   set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
   set count [expr {$chained ? max(1, int(ceil($distance / $::link_span))) : 0}]

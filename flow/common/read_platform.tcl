@@ -73,35 +73,25 @@ dict for {scene corner} $::scene_corners {
   }
 }
 
-# The platform gives each via a tenth of the resistance that the kit's technology LEF states and
-# that sign-off extracts with. Every cut layer takes the LEF's value, in the database for
-# extraction and in the estimates.
-set channel [open $::env(TECH_LEF)]
-set cut_ohms {}
-set layer ""
-set cut 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line all layer]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line all ohms]} {
-    dict set cut_ohms $layer $ohms
-  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line all name] && $name eq $layer} {
-    set cut 0
-  }
-}
-close $channel
-set cut_layers 0
-dict for {name ohms} $cut_ohms {
-  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+# Via resistance of the kit's technology LEF, in the database for extraction and in the estimates
+source $::env(FLOW_DIR)/common/cut_resistance.tcl
+dict for {name ohms} [set_cut_resistance $::env(TECH_LEF)] {
   dict for {scene corner} $::scene_corners {
     set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] -corner $scene
   }
-  incr cut_layers
 }
-if {$cut_layers == 0} {
-  error "read_platform: no cut resistance in $::env(TECH_LEF)"
+
+# Extraction
+# The router's own extractor reads about 2% more wire capacitance than OpenROAD's on the same
+# layout and rules, net by net from 8% more to no difference, and sign-off extracts with OpenROAD.
+# The layout therefore goes to OpenROAD as DEF, and the stage reads back its SPEF.
+proc extract_spef {spef} {
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACTOR) -no_init -no_splash \
+    -threads $::env(NUM_CORES) -exit $::env(FLOW_DIR)/common/extract.tcl > [file rootname $spef]_extract.log 2>@1
+  file delete $def
+  read_extracted $spef
 }
 
 # Extracted wires for every scene: the file as written is nominal, and each corner reads it with
@@ -123,6 +113,9 @@ proc read_extracted {spef} {
       dict set written $corner $scaled
     }
     read_spef -corner $scene [dict get $written $corner]
+  }
+  if {[info exists ::constraints_read]} {
+    read_constraints
   }
 }
 
@@ -187,20 +180,29 @@ proc mean_arrival {cells corner} {
 
 # Constraints of every mode
 # Each mode reads the level's own sign-off file. The one addition is the SRAMs' extra hold margin.
+# Port budgets count from a register picked by its clock arrival, so a stage reads the constraints
+# again whenever its wires change. With several corners loaded, the register is the one nearest
+# the mean at the first corner of CORNERS (the slow one), as in sign-off's setup session.
 proc read_constraints {} {
+  set corner [lindex $::env(CORNERS) 0]
   foreach {mode file} $::env(SDC_MODES) {
     set_mode $mode
+    if {[llength $::env(CORNERS)] > 1} {
+      set ::port_reference_corner [expr {$mode eq $::main_mode ? $corner : "${mode}_$corner"}]
+    }
     read_sdc $file
     sram_hold_margin
   }
+  unset -nocomplain ::port_reference_corner
   set_mode $::main_mode
+  set ::constraints_read 1
 }
 
 # Behind the tree the kit's SRAMs get SRAM_HOLD_SLACK_MARGIN more hold margin than the flip-flops.
 # A clock-pin uncertainty replaces the clock's own, so it is the clock's hold uncertainty plus the margin.
 proc sram_hold_margin {} {
   set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![llength $sram_clocks]} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![llength $sram_clocks] || [info exists ::signoff_view]} {
     return
   }
   unset_clock_uncertainty -hold $sram_clocks

@@ -14,20 +14,22 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/5_global_route_setup.rpt
 
 # Repair on the global routes, only where the tree stage's margin was lost
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
   repair_design_all
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  read_constraints
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -44,9 +46,7 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_extracted $::env(RESULTS_DIR)/5_route.spef
+extract_spef $::env(RESULTS_DIR)/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -12,8 +12,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $::env(RESULTS_DIR)/reports/5_1_congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/5_1_congestion_after.rpt
@@ -22,5 +23,6 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_def $::env(RESULTS_DIR)/5_1_grt.def
 
 estimate_parasitics -global_routing
+read_constraints
 set report_prefix 5_1_grt
 source $::env(FLOW_DIR)/tile/report.tcl

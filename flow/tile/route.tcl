@@ -65,6 +65,7 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -80,8 +81,6 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_extracted $::env(RESULTS_DIR)/5_route.spef
+extract_spef $::env(RESULTS_DIR)/5_route.spef
 set report_prefix 5_route
 source $::env(FLOW_DIR)/tile/report.tcl
