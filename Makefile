@@ -121,7 +121,8 @@ GRADE_TIMING := $(foreach level,part tile,$(foreach grade,150mhz 127.5mhz,$(BUIL
 .PHONY: check-flow-agreement check-flow-agreement-refuses
 check-flow-agreement: $(GRADE_TIMING)
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/flow_agreement.py --build $(BUILD) --table $(BUILD)/checks/flow_agreement.txt
+	$(PYTHON) scripts/flow_agreement.py --build $(BUILD) --causes flow/agreement_causes.txt \
+	  --table $(BUILD)/checks/flow_agreement.txt
 
 # the top's setup raised by 50 ps in every scene must fail on dedisp_tile_150mhz
 check-flow-agreement-refuses: $(GRADE_TIMING)
@@ -131,7 +132,7 @@ check-flow-agreement-refuses: $(GRADE_TIMING)
 	cp $(BUILD)/tile/reports/6_final_timing_*_scenes.txt $(FLOW_AGREEMENT_CASE)/tile/reports/
 	awk 'NR > 1 { $$3 = sprintf("%.3f", $$3 + 0.050) } { print }' $(BUILD)/tile/reports/6_final_timing_150mhz_scenes.txt \
 	  > $(FLOW_AGREEMENT_CASE)/tile/reports/6_final_timing_150mhz_scenes.txt
-	$(PYTHON) scripts/flow_agreement.py --build $(FLOW_AGREEMENT_CASE) \
+	$(PYTHON) scripts/flow_agreement.py --build $(FLOW_AGREEMENT_CASE) --causes flow/agreement_causes.txt \
 	  $(foreach name,dedisp_part_150mhz dedisp_part dedisp_tile_150mhz dedisp_tile,--signoff $(name)=$(BUILD)/signoff/$(name)) \
 	  > $(FLOW_AGREEMENT_CASE)/check.log; test $$? -eq 1
 	grep -q '^dedisp_tile_150mhz .*setup .*DIFFERS$$' $(FLOW_AGREEMENT_CASE)/check.log

@@ -59,6 +59,28 @@ def read_signoff(path):
     return figures
 
 
+def read_causes(path):
+    """Rows 'configuration check bound reason': a difference beyond the limit that has a named cause."""
+    causes = {}
+    if path is None:
+        return causes
+    if not path.is_file():
+        raise Failure(f"no list of causes {path}")
+    names = {name for name, _, _ in CONFIGURATIONS}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if len(fields) < 4 or fields[0] not in names or fields[1] not in ("setup", "hold"):
+            raise Failure(f"{path}:{number}: unread row '{line}'")
+        try:
+            bound = float(fields[2])
+        except ValueError:
+            raise Failure(f"{path}:{number}: no bound in '{line}'")
+        causes[(fields[0], fields[1])] = (bound, fields[3])
+    return causes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -66,6 +88,8 @@ def main():
                         help="sign-off folder of a configuration (default BUILD/signoff/NAME)")
     parser.add_argument("--limit", type=float, default=0.010, help="largest difference that agrees, in ns")
     parser.add_argument("--table", help="file for the table")
+    parser.add_argument("--causes", help="differences beyond the limit with a named cause, each with the largest "
+                        "difference it allows (flow less sign-off, in ns, of the same sign)")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
@@ -85,6 +109,7 @@ def main():
     detail = []
     misses = 0
     try:
+        causes = read_causes(Path(arguments.causes) if arguments.causes else None)
         for name, level, report in CONFIGURATIONS:
             scenes = read_scenes(build / level / "reports" / report)
             figures = read_signoff(folders[name] / "report.json")
@@ -94,9 +119,20 @@ def main():
                 signoff_worst = float(figures[f"{check}_slack_ns"])
                 difference = flow_worst[check] - signoff_worst
                 agrees = abs(difference) <= arguments.limit + 1e-9
-                misses += not agrees
+                verdict = "agrees"
+                if (name, check) in causes:
+                    bound, reason = causes[(name, check)]
+                    if agrees:
+                        verdict = "STALE CAUSE (within the limit)"
+                    elif 0 < difference / bound and abs(difference) <= abs(bound) + 1e-9:
+                        verdict = f"cause: {reason}"
+                    else:
+                        verdict = f"DIFFERS beyond its cause's bound {bound:+.3f}"
+                elif not agrees:
+                    verdict = "DIFFERS"
+                misses += verdict.startswith(("DIFFERS", "STALE"))
                 table.append(f"{name:<20} {check:<6} {flow_worst[check]:+8.3f} {signoff_worst:+9.3f} "
-                             f"{difference:+8.3f}  {'agrees' if agrees else 'DIFFERS'}")
+                             f"{difference:+8.3f}  {verdict}")
             for scene, mode, corner in SCENES:
                 for index, check in enumerate(("setup", "hold")):
                     key = f"{check}_slack_{mode}_{corner}_ns"
@@ -112,9 +148,12 @@ def main():
         Path(arguments.table).write_text(text)
     print(text, end="")
     if misses:
-        print(f"FLOW AGREEMENT FAIL: {misses} worst figures differ by more than {arguments.limit * 1000:.0f} ps")
+        print(f"FLOW AGREEMENT FAIL: {misses} worst figures differ by more than {arguments.limit * 1000:.0f} ps "
+              "without a named cause, or a cause is stale")
         return 1
-    print(f"FLOW AGREEMENT PASS: every worst figure within {arguments.limit * 1000:.0f} ps")
+    explained = sum(1 for line in table if "  cause: " in line)
+    print(f"FLOW AGREEMENT PASS: every worst figure within {arguments.limit * 1000:.0f} ps"
+          + (f", or beyond it by a named cause ({explained})" if explained else ""))
     return 0
 
 
