@@ -34,15 +34,17 @@ first run, buses-3, read the 127.5 MHz files instead, since flat timing then
 fell back to them whatever the grade, and timed ``clk`` at 7.84 ns. The
 fallback now follows the grade, and buses-4 repeated the record at 6.667 ns.
 
-The figures below come from run buses-4, one run of ``make bus-record`` on
-the databases of flow run speed-4 (commit 3a7ceb0), which sign-off passed in
+The figures of the next four sections come from run buses-4, one run of
+``make bus-record`` on release 2.0's layout, the databases of flow run
+speed-4 (commit 3a7ceb0), which sign-off passed in
 runs signoff-part-7, signoff-part150-1 and signoff-tile-8. Run
 signoff-tile150-1 passed every timing, layout and deck check on them.
 The top database was written on 2026-12-23 at 13:35 UTC and its SHA-256
 begins 224af8fd6f8b, and the partition database begins f96c7e545ba4. The
 routes, wires and clock arrivals do not depend on the grade, and buses-3 gave
 the same. Release 1.1's record was taken
-on the top database 3cfb5392c860 (signoff-tile-7).
+on the top database 3cfb5392c860 (signoff-tile-7). Release 2.0.1's layout
+(flow run speed-13) is recorded in the last section, from run buses-5.
 
 Route and wires
 ---------------
@@ -237,3 +239,87 @@ All figures are in ns. On average the registers of P0, P1 and P3 are clocked
 well inside the 0.5 ns of skew between the levels that the port budgets
 allow. On average the SRAMs of each partition lead its registers by 1.01 ns,
 and the table SRAMs lead the top's registers by 0.88 ns.
+
+Release 2.0.1 (buses-5)
+-----------------------
+
+Run buses-5 is one run of ``make bus-record`` and ``make pictures`` on the
+databases of flow run speed-13 (commit 4c2acfb), which sign-off passed at
+both grades in runs signoff-part150-2, signoff-part-8, signoff-tile150-3 and
+signoff-tile-9. The top database's SHA-256 begins 76c90bf2a280 and the
+partition's 5347ca1b0fed. The picture above is of this layout. The routes
+keep their places, since the floorplan, the pins and the partitions' pins
+did not change. The flow now counts the port budgets from sign-off's
+reference register (run record agreement-1).
+
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)        mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1931-2132    M2 39, M3 14, M4 45, M5 2 0.41     0.01-1.10 0-2       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 2066-2229    M2 11, M3 60, M4 27, M5 1 0.13     0.04-0.23 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  2103-2137    M2 17, M3 7, M4 76        0.62     0.47-0.74 0-1       2          0
+``smp_*``  P1    33   u_framer to P1 west edge 1329-1530    M2 30, M3 19, M4 47, M5 4 0.23     0.01-0.55 0-2       0-1        0
+``trl_*``  P1    53   u_tables to P1 east edge 1463-1627    M2 20, M3 49, M4 28, M5 2 0.12     0.02-0.20 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1501-1535    M2 32, M3 43, M4 24, M5 1 0.16     0.01-0.12 0-1       3          0
+``smp_*``  P2    33   u_framer to P2 west edge 727-927      M2 46, M3 13, M4 39, M5 2 0.37     0.01-0.99 0-1       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 861-1025     M2 15, M3 39, M4 39, M5 8 0.13     0.02-0.26 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  899-932      M2 21, M3 16, M4 60, M5 4 0.37     0.12-0.46 0-1       3-4        0
+``smp_*``  P3    33   u_framer to P3 west edge 124-325      M2 27, M3 7, M4 63, M5 3  0.69     0.09-1.71 0-2       0-1        0
+``trl_*``  P3    53   u_tables to P3 east edge 259-423      M2 15, M3 32, M4 47, M5 7 0.19     0.02-0.53 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  297-330      M2 29, M3 6, M4 61, M5 3  1.03     0.85-1.04 0-3       1-2        0
+``so_*``   top   57   u_adder to the east pins 1225-1289    M2 9, M3 44, M4 10, M5 37 0.15     0.01-0.09 1         0          0
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ==========
+bus        level func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ==========
+``smp_*``  P0    +3.913     +0.121    +37.246     +0.121
+``trl_*``  P0    +4.637     +0.201    +37.971     +0.201
+``psum_*`` P0    +2.642     +0.793    +35.975     +0.793
+``smp_*``  P1    +4.434     +0.117    +37.767     +0.117
+``trl_*``  P1    +4.532     +0.284    +37.865     +0.284
+``psum_*`` P1    +2.988     +0.842    +36.321     +0.842
+``smp_*``  P2    +3.855     +0.107    +37.188     +0.107
+``trl_*``  P2    +4.413     +0.335    +37.746     +0.335
+``psum_*`` P2    +2.528     +0.858    +35.861     +0.858
+``smp_*``  P3    +3.013     +0.139    +36.346     +0.139
+``trl_*``  P3    +4.196     +0.287    +37.529     +0.287
+``psum_*`` P3    +2.413     +0.771    +35.746     +0.771
+``so_*``   top   +1.141     +0.198    +22.807     +0.198
+========== ===== ========== ========= =========== ==========
+
+Every partition bus keeps at least 2.41 ns of setup at 6.667 ns, so still
+none needs a station. The sample bus of P3 is again the longest (1.71 mm)
+and now has +3.013 ns, and the least is on the partial sums of P3
+(+2.413 ns). The search output keeps +1.141 ns against its 4.333 ns budget.
+Hold is least on the sample buses (+0.107 to +0.139 ns), and at most four
+hold cells sit on a bit of the partial sums.
+
+Clock arrival, mode ``func`` at the slow corner, in ns:
+
+===== ========================= ====== ======== ====== ===== =====
+clock clock pins                count  earliest latest mean  skew
+===== ========================= ====== ======== ====== ===== =====
+clk   registers of the top      2135   2.299    2.864  2.563 0.323
+clk   registers of P0           4886   2.460    2.846  2.638 0.127
+clk   registers of P1           4886   2.366    2.742  2.539 0.127
+clk   registers of P2           4886   2.422    2.805  2.598 0.127
+clk   registers of P3           4886   2.476    2.863  2.654 0.127
+clk   SRAMs of P0               4      1.488    1.754  1.632 0.109
+clk   SRAMs of P1               4      1.394    1.650  1.533 0.109
+clk   SRAMs of P2               4      1.450    1.712  1.592 0.110
+clk   SRAMs of P3               4      1.503    1.771  1.648 0.110
+clk   table SRAMs of the top    4      1.523    1.718  1.620 0.035
+hclk  registers of the top      158    0.551    0.667  0.619 0.058
+===== ========================= ====== ======== ====== ===== =====
+
+The partitions' registers are clocked on average 0.02 ns before to 0.09 ns
+after the top's, and the insertion of ``clk`` grew by about 0.4 ns against
+release 2.0, to 2.86 ns at the latest register.
+
+``make crossing-record`` on speed-13 counts 285 nets across y = 1300 um east
+of the partitions: 272 in the east logic region (92 on Metal2, 181 on
+Metal4), none over the table SRAMs, and 13 in the strip to the outline (3 on
+Metal2, 10 on Metal4), none of them inside the 5 um band. 55 nets have a
+horizontal wire over a table SRAM, all on Metal5.
+

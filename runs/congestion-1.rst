@@ -151,10 +151,17 @@ clean-4    2,767    2,834    1,165  1,406  90 / 106 / 0  +1.008  +0.035  1,157, 
 speed-4    3,254    3,154    1,550  1,509  93 / 95 / 7   +0.425  +0.060  2,544, 6 1,040.4  +0.246, +0.072
 c21-noband 2,836    2,994    1,315  1,245  101 / 174 / 0 +0.288  +0.058  2,061, 6 1,086.9  \-
 c21-east   3,041    3,180    1,419  1,532  86 / 0 / 4    -0.144  -0.117  2,019, 6 1,021.4  +0.085, +0.074
+speed-13   3,037    3,069    1,440  1,428  80 / 83 / 6   +0.098  +0.054  1,987, 6 1,037.7  +0.095, +0.097
 ========== ======== ======== ====== ====== ============= ======= ======= ======== ======== ==============
 
-Release 1.1 was laid out at 7.84 ns, so its slack does not compare with the
-others. After detailed routing c21-east missed setup by 1.029 ns on
+speed-13 is the layout of release 2.0.1 (run record agreement-1), read
+with ``make congestion-map`` on its own reports. Its flow times the port
+budgets from sign-off's reference register and keeps 30 ps of setup in
+repair, so its slack at global route does not compare with speed-4's, whose
+flow counted the port budgets 60 ps in their favour. Its counts lie between
+speed-4's and c21-noband's, in the same regions, and its routing again ends
+with no violation at the sixth pass. Release 1.1 was laid out at 7.84 ns,
+so its slack does not compare with the others. After detailed routing c21-east missed setup by 1.029 ns on
 ``so_credit`` before the repair after routing recovered it.
 
 Not done or not checked

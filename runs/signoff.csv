@@ -1,49 +1,49 @@
 name,figure,value
 dedisp_part,bench_block_cycles,511
 dedisp_part,bench_latency_cycles,9
-dedisp_part,cell_area_um2,438847
+dedisp_part,cell_area_um2,440712
 dedisp_part,core_area_um2,640545
 dedisp_part,die_area_um2,1.00087e+06
 dedisp_part,excepted_endpoints,0
 dedisp_part,exceptions,2
-dedisp_part,hold_slack_ns,0.054925
+dedisp_part,hold_slack_ns,0.054354
 dedisp_part,period_ns,7.84
-dedisp_part,power_mw,9.64927
-dedisp_part,setup_slack_ns,1.01097
+dedisp_part,power_mw,9.649
+dedisp_part,setup_slack_ns,1.04112
 dedisp_part,synth_cells,13543
 dedisp_part,timed_endpoints,29330
-dedisp_part,wire_length_um,1.09533e+06
+dedisp_part,wire_length_um,1.08534e+06
 dedisp_part_150mhz,bench_block_cycles,511
 dedisp_part_150mhz,bench_latency_cycles,9
-dedisp_part_150mhz,cell_area_um2,438847
+dedisp_part_150mhz,cell_area_um2,440712
 dedisp_part_150mhz,core_area_um2,640545
 dedisp_part_150mhz,die_area_um2,1.00087e+06
 dedisp_part_150mhz,excepted_endpoints,0
 dedisp_part_150mhz,exceptions,2
-dedisp_part_150mhz,hold_slack_ns,0.054925
+dedisp_part_150mhz,hold_slack_ns,0.054354
 dedisp_part_150mhz,period_ns,6.667
-dedisp_part_150mhz,power_mw,10.6924
-dedisp_part_150mhz,setup_slack_ns,0.100828
+dedisp_part_150mhz,power_mw,10.6935
+dedisp_part_150mhz,setup_slack_ns,0.109199
 dedisp_part_150mhz,synth_cells,13543
 dedisp_part_150mhz,timed_endpoints,29330
-dedisp_part_150mhz,wire_length_um,1.09533e+06
+dedisp_part_150mhz,wire_length_um,1.08534e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
-dedisp_tile,cell_area_um2,212247
+dedisp_tile,cell_area_um2,215952
 dedisp_tile,core_area_um2,5.05248e+06
 dedisp_tile,die_area_um2,5.14915e+06
 dedisp_tile,die_aspect,0.817365
 dedisp_tile,die_aspect_inverse,1.22344
 dedisp_tile,excepted_endpoints,1513
 dedisp_tile,exceptions,13
-dedisp_tile,hold_slack_ns,0.074917
+dedisp_tile,hold_slack_ns,0.03496
 dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
-dedisp_tile,power_mw,49.4342
-dedisp_tile,setup_slack_ns,0.594223
+dedisp_tile,power_mw,49.9499
+dedisp_tile,setup_slack_ns,0.499293
 dedisp_tile,synth_cells,5016
 dedisp_tile,timed_endpoints,11226
-dedisp_tile,wire_length_um,1.04338e+06
+dedisp_tile,wire_length_um,1.04456e+06
 dedisp_tile-eco1,bench_block_cycles,511
 dedisp_tile-eco1,bench_latency_cycles,9
 dedisp_tile-eco1,cell_area_um2,210773
@@ -63,18 +63,18 @@ dedisp_tile-eco1,timed_endpoints,11226
 dedisp_tile-eco1,wire_length_um,1.02933e+06
 dedisp_tile_150mhz,bench_block_cycles,511
 dedisp_tile_150mhz,bench_latency_cycles,9
-dedisp_tile_150mhz,cell_area_um2,212247
+dedisp_tile_150mhz,cell_area_um2,215952
 dedisp_tile_150mhz,core_area_um2,5.05248e+06
 dedisp_tile_150mhz,die_area_um2,5.14915e+06
 dedisp_tile_150mhz,die_aspect,0.817365
 dedisp_tile_150mhz,die_aspect_inverse,1.22344
 dedisp_tile_150mhz,excepted_endpoints,1513
 dedisp_tile_150mhz,exceptions,13
-dedisp_tile_150mhz,hold_slack_ns,0.074917
+dedisp_tile_150mhz,hold_slack_ns,0.03496
 dedisp_tile_150mhz,max_delays_ns,106.728
 dedisp_tile_150mhz,period_ns,6.667
-dedisp_tile_150mhz,power_mw,54.9517
-dedisp_tile_150mhz,setup_slack_ns,0.188224
+dedisp_tile_150mhz,power_mw,55.561
+dedisp_tile_150mhz,setup_slack_ns,0.093294
 dedisp_tile_150mhz,synth_cells,5016
 dedisp_tile_150mhz,timed_endpoints,11226
-dedisp_tile_150mhz,wire_length_um,1.04338e+06
+dedisp_tile_150mhz,wire_length_um,1.04456e+06

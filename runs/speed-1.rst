@@ -75,7 +75,8 @@ views. Both worst paths are the credit return, ``so_credit`` into
 reference register that the constraints pick in the session. The flow's
 session, with both corners loaded, picks ``u_framer.buffer[391]`` (2.225 ns)
 and sign-off's, with the slow corner alone, ``u_framer.buffer[561]``
-(2.257 ns), which accounts for 32 ps of the 58. The rest was not traced.
+(2.257 ns), which accounts for 32 ps of the 58. The rest was not traced
+here (see agreement-1, which traced all of it).
 
 speed-1 met timing at once. The outline band of release 1.1's layout still
 had 791 wire shapes of 133 nets inside 5 um of the outline, most of them on
@@ -122,15 +123,21 @@ and was the flow's worst in speed-2.
 Picture
 -------
 
-.. image:: ../doc/images/dedisp_tile.png
+.. image:: ../doc/images/dedisp_tile_speed4.png
    :alt: dedisp_tile of speed-4: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, the search output between the middle two, and the sample, trial, partial-sum and search-output buses
 
 Not done or not checked
 -----------------------
 
-- Global route still reports congested cells before its incremental pass
-  (3,154 entries on speed-4, against 2,834 on release 1.1's top). Detailed
-  routing ends with no violation, and sign-off's routing, drc and lvs pass.
+- Global route reports congested cells (3,154 entries on speed-4 after its
+  incremental pass, against 2,834 on release 1.1's top; 3,254 against 2,767
+  before the pass). Detailed routing ends with no violation, and sign-off's
+  routing, drc and lvs pass. The entries were read later, in congestion-1.
 - The figures of speed-2 and speed-3 come from the flow's reports. Their
   databases were not kept.
-- The crossing at y = 1300 um was not counted again with the band in place.
+- The crossing at y = 1300 um was not counted again with the band in place
+  here. It was counted later on speed-4 and on release 2.0.1's layout
+  (*Wexford-DEDISP long-bus record*, Crossing at y = 1300 um).
+- The 58 ps between the flow and sign-off on the top was traced later, in
+  agreement-1: all of it came from the reference register of the port
+  budgets and from the extraction.
