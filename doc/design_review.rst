@@ -228,15 +228,15 @@ S4  serious  Each 512x32 shares one period between its read   The plan's clock p
              +1.74 ns of read hold, so read hold at the fast
              corner does not set the 1.5 ns limit.
 S5  serious  The bench's ``credit_check`` releases the core   The bench's ``clk`` makes its j-th toggle at     ``credit_check`` on the RTL at 6.667,
-             reset at one phase of both clocks and looks for  round(j x period / 2) on the 1 ps grid, so its   6.64, 7.84, 6.993 and 7.874 ns (``make
-             a common period of at most 1000 ``hclk`` cycles. mean period is the one of ``+period_ns`` with no credit-periods``); every run on the RTL
+             reset at one phase of both clocks and looks for  round(j x period / 2) on the 1 ps grid, so its   6.64, 7.84, 6.993 and 7.874 ns (by make
+             a common period of at most 1000 ``hclk`` cycles. mean period is that of ``+period_ns`` with no    credit-periods); every run on the RTL
              At ``+period_ns=6.667`` the ratio 20/6.667 =     drift, and every run checks each edge against    and on the synthesized and final netlist
-             20000/6667 has none below 6667 cycles, so every  that schedule and the mean period to one grid    at 6.667 and 7.84 ns (bench21_150,
-             aligned reset fails with "clk and hclk have no   step. ``credit_check`` places every core reset   bench21_127, bench21_gs150,
-             common period". The half period of 3.3335 ns     at the first ``clk`` edge that gives the first   bench21_gs127); ``make
-             also falls between steps of the 1 ps time grid,  release's order of ``clk`` and ``hclk`` edges,   check-clock-refuses``, and ``make
-             so the simulated clock is not 6.667 ns.          from the fall of ``rst_n`` to the end of the     check-credit-refuses`` at 6.667 and 7.84
-                                                              sweep, with every edge 0.1 ns from the others,   ns
+             20000/6667 has none below 6667 cycles, so every  that schedule and the mean period to one grid    at 6.667 and 7.84 ns (signoff-tile150-3,
+             aligned reset fails with "clk and hclk have no   step. ``credit_check`` places every core reset   signoff-tile-9); ``make
+             common period". The half period of 3.3335 ns     at the first ``clk`` edge that gives the first   check-clock-refuses``, and ``make
+             also falls between steps of the 1 ps time grid,  release's order of ``clk`` and ``hclk`` edges,   check-credit-refuses`` at 6.667 and 7.84
+             so the simulated clock is not 6.667 ns.          from the fall of ``rst_n`` to the end of the     ns
+                                                              sweep, with every edge 0.1 ns from the others,
                                                               so it needs no common period (verification
                                                               document, Asynchronous clocks in the bench). The
                                                               run at 6.64 ns stays as one more period.

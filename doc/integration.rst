@@ -650,3 +650,44 @@ dedisp_part 150 MHz   +0.101   +0.055  signoff-part150-1 0.097             0.056
 The hand-off figures are the worst on each level's own database from the
 table above. They stay within 0.025 ns of sign-off, and within 0.004 ns at
 every level and grade but the partition's setup at 127.5 MHz.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 keeps the outline, the pins, the supply pins and the views of
+release 2.0, on a new layout (flow run speed-13). The figures above are of
+release 2.0. Run handoff-2.0.1, one run of ``make handoff`` and ``make
+handoff-check`` at commit 4c2acfb, passed the load test at both grades, the
+stand-alone SDC comparison in all 24 sessions within 1 ps, and the drop-in
+comparison with release 1.2.1's LEF. The tile's ``clk`` insertion grew by
+about 0.4 ns, so the chip's tree must take the new figures
+(``dedisp_tile_clocks.txt``):
+
+===== ======== ========== ========== ========== ==========
+pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
+===== ======== ========== ========== ========== ==========
+clk   slow     1.348      2.609      1.403      2.664
+clk   typical  0.877      1.724      0.924      1.772
+clk   fast     0.584      1.216      0.621      1.253
+hclk  slow     0.437      0.493      0.491      0.547
+hclk  typical  0.280      0.312      0.327      0.359
+hclk  fast     0.193      0.210      0.230      0.247
+===== ======== ========== ========== ========== ==========
+
+Sign-off and the hand-off's own timing of the same layout, over both modes
+and all three corners:
+
+=========== ========= ======== ======= ================= ================= =================
+level       grade     setup    hold    run               hand-off setup    hand-off hold
+=========== ========= ======== ======= ================= ================= =================
+dedisp_tile 127.5 MHz +0.499   +0.035  signoff-tile-9    0.501             0.035
+dedisp_tile 150 MHz   +0.093   +0.035  signoff-tile150-3 0.095             0.035
+dedisp_part 127.5 MHz +1.041   +0.054  signoff-part-8    0.945             0.054
+dedisp_part 150 MHz   +0.109   +0.054  signoff-part150-2 0.107             0.054
+=========== ========= ======== ======= ================= ================= =================
+
+The partition's setup at 127.5 MHz lies 0.096 ns below sign-off's, on an
+output budget, whose reference register the hand-off's timer counts at its
+early arrival (run record agreement-1, cause 5). Every other figure is within
+0.002 ns of sign-off.
+

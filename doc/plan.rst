@@ -184,7 +184,12 @@ before the aim and have room for one more load are ranked by a rough guess of
 the arrival through them, and the best eight are tried, each straight into the
 pin buffer and through a chain of ``sg13g2_buf_16`` every 800 um. The link
 kept is the one closest to the aim, counting against it any shift of the
-neighbours.
+neighbours. A hardened block may also tap a ``sg13g2_buf_16`` that
+the stage places at the clock pin (the macro root), for a tree whose root
+buffer stands far from the pin. If the latest block still comes more than
+0.05 ns after its aim, buffers go in front of the tree's root buffer until
+it does, and every macro is linked again. The macro root is removed where
+no macro uses it. On speed-13 no macro used it and the tree needed no delay.
 
 After routing, every macro more than 0.1 ns off its aim is tried on up to five
 other taps, each routed and extracted again, in up to three rounds with the
@@ -281,13 +286,18 @@ The constraints take the core period from ``SPEED_GRADE`` (``127.5mhz`` or
 ``150mhz``), which has no default, so a session that leaves it out stops.
 Every stage of the layout times at 6.667 ns. Setup at 7.84 ns follows from
 setup at 6.667 ns, because every window of the 150 MHz constraints is the
-smaller one, and hold and shift mode are the same at both grades. On flow run
-speed-4 (commit 3a7ceb0) the flow's final timing at 6.667 ns gives the
-partition +0.097 ns of setup and +0.046 ns of hold and the tile +0.246 ns and
-+0.072 ns. Sign-off of the same databases gives +0.101 ns and +0.055 ns for
-the partition (signoff-part150-1) and +0.188 ns and +0.075 ns for the tile
-(signoff-tile150-1), and +1.011 ns and +0.594 ns of setup at 7.84 ns
-(signoff-part-7, signoff-tile-8).
+smaller one, and hold and shift mode are the same at both grades. The flow
+reads its constraints again whenever its wires change, counts the port
+budgets from the register that sign-off's slow corner takes, extracts the
+routed layout as sign-off does, and lets repair keep 30 ps of setup
+(run record agreement-1). On flow run speed-13 (commit 4c2acfb) the flow's
+final timing at 6.667 ns gives the partition +0.107 ns of setup and
++0.058 ns of hold and the tile +0.095 ns and +0.097 ns. Sign-off of the same
+databases gives +0.109 ns and +0.054 ns for the partition
+(signoff-part150-2) and +0.093 ns and +0.035 ns for the tile
+(signoff-tile150-3), and +1.041 ns and +0.499 ns of setup at 7.84 ns
+(signoff-part-8, signoff-tile-9). ``make check-flow-agreement`` holds the
+two to 10 ps, and names the cause of the three figures beyond that.
 
 The core reset is sampled by ``clk`` in a two-stage synchronizer and asserts
 and releases on clock edges. A reset that asserts asynchronously could change
@@ -412,8 +422,10 @@ obstructions, and the layout check found no signal shape in the band other
 than the 407 shapes of pin stubs (49 west, 94 east and 264 south), with the
 nearest other wires 5.32 um from the west edge, 5.36 um from the east and
 5.32 um from the south. The widths of 88 and 224 um above were judged on routes that still
-used the 10.08 um die margin, and the crossing at y = 1300 um has not been
-counted again with the band in place.
+used the 10.08 um die margin. With the band in place, 288 nets cross
+y = 1300 um east of the partitions on speed-4 and 285 on speed-13, 272 of
+them in the east region and none in the band (*Wexford-DEDISP long-bus
+record*, Crossing at y = 1300 um).
 
 Size. The plan's die was 2260 x 2900 um (6.6 mm2) for partitions of 700 um.
 Release 1.0 had 2259.84 x 2691.36 um (6.08 mm2), set by a table column with

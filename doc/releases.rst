@@ -7,6 +7,70 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 2.0.1
+-------------
+
+=========================== ==============================================================
+release commit              (the commit that adds this entry)
+design signed off           4c2acfb
+layout                      flow run speed-13 (commit 4c2acfb), built at 6.667 ns
+sign-off                    signoff-part150-2, signoff-part-8, signoff-tile150-3 and
+                            signoff-tile-9: SIGNOFF PASS for ``dedisp_part_150mhz``,
+                            ``dedisp_part``, ``dedisp_tile_150mhz`` and ``dedisp_tile``
+clean sign-off              clean-9: ``make signoff`` in a fresh clone of 4f7e2c8 with an
+                            empty ``build/``, 64 minutes beside the CI run: SIGNOFF PASS
+                            for all four configurations, every project check, the flow
+                            agreement and the hand-off check passing, and both DEFs equal
+                            to speed-13's
+release bars                release-2.0.1: ``signoff run --release`` passes on all four
+                            configurations
+strict antennas             antenna-strict-4: no marker at either level
+CI                          ci-10: 38 of 38 steps from a clean clone of 4f7e2c8, 42 minutes
+                            with other runs sharing the machine
+=========================== ==============================================================
+
+Both speed grades are signed off, on a new layout with the outline, pins and
+views of release 2.0:
+
+- The testbench's core clock keeps the period of ``+period_ns`` as a mean on
+  the 1 ps grid, and every run checks it. The credit check places each core
+  reset release at a measured order of the ``clk`` and ``hclk`` edges, so it
+  runs at any core period against the 20 ns fabric clock (design review, row
+  S5; verification document, Asynchronous clocks in the bench). It passes at
+  6.667, 6.64, 7.84, 6.993 and 7.874 ns on the RTL, and at both grades on
+  both netlists. ``tb/pending`` holds no row.
+- The flow reads its constraints again whenever its wires change, counts the
+  port budgets from the register that sign-off's slow corner takes, and
+  extracts as sign-off does. The 58 ps between the flow and sign-off on
+  release 2.0's top came from the first two (run record agreement-1). ``make
+  check-flow-agreement`` holds the flow's final timing to sign-off's within
+  10 ps at both levels and grades, or to a named cause with a bound.
+- The layout moved. The partitions' clock taps gained a buffer at the clock
+  pin and a delay in front of the flops' tree for a tree that leaves them
+  late, and repair keeps 30 ps of setup. The partitions are clocked within
+  0.1 ns of their neighbours, and the ``clk`` insertion rose by about 0.4 ns
+  (*Wexford-DEDISP integration notes*, Release 2.0.1).
+- The crossing at y = 1300 um is counted on the routed top (285 nets on
+  speed-13, none in the outline band), and the global route congestion map
+  is read in congestion-1: the entries lie in the west strip and the east
+  region, and the band's obstructions add about 400 of them. No fix was
+  kept, since the one floorplan change tried cost timing.
+- Records and documents speak in the impersonal.
+
+Open at release 2.0.1:
+
+- Three figures of the flow differ from sign-off's by more than 10 ps, each
+  with its cause named: the partition's setup at 127.5 MHz (97 ps, the
+  flow the more pessimistic) and the top's hold at both grades (62 ps, the
+  flow the more optimistic, since it times the fast corner's port budgets
+  from the slow corner's reference register). Separate references for the
+  maximum and minimum delays were not tried.
+- The macro root and the delay in front of the flops' tree were used only on
+  layouts that were not signed off. Neither is used on speed-13.
+- Sign-off's drc leaves out metal density.
+- Top mutant 14 is killed only by the project's own saturation test.
+- No test patterns. Scan is checked by shifting every chain.
+
 Release 2.0
 -----------
 
@@ -70,7 +134,8 @@ Open at release 2.0:
 - No test patterns. Scan is checked by shifting every chain.
 - The top's final flow setup figure reads 58 ps above sign-off's on the
   credit return. 32 ps of it is the reference register of the port budget,
-  which the flow picks with both corners loaded; the rest was not traced.
+  which the flow picks with both corners loaded; the rest was not traced
+  then (traced for release 2.0.1 in agreement-1).
 
 Release 1.2.1 is rebuilt from its commit: ``git checkout 5b70618`` and ``make
 signoff`` in an empty ``build/`` build release 1.1's layout and the ECO on it,

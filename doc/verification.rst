@@ -389,17 +389,17 @@ apart from the clock.
 =============================== ============ ======================= ===============
 runs                            period ns    result                  run
 =============================== ============ ======================= ===============
-every run, RTL                  6.667, 6.64  all 10 pass             bench21_150
+every run, RTL                  6.667, 6.64  all 10 pass             signoff-tile150-3
                                 (credit
                                 check)
-every run, RTL                  7.84         all 9 pass              bench21_127
+every run, RTL                  7.84         all 9 pass              signoff-tile-9
 ``credit_check``, RTL           6.667, 6.64, all pass, c = 13, 14,   ``make
                                 7.84, 6.993, 12, 14 and 12           credit-periods``
                                 7.874
-every run, synthesized and      6.667, 6.64  all 20 pass from four   bench21_gs150
+every run, synthesized and      6.667, 6.64  all 20 pass from four   signoff-tile150-3
 final netlist                   (credit      starts, c = 13 at
                                 check)       6.667 ns
-every run, synthesized and      7.84         all 18 pass from four   bench21_gs127
+every run, synthesized and      7.84         all 18 pass from four   signoff-tile-9
 final netlist                                starts, c = 12
 =============================== ============ ======================= ===============
 
@@ -410,10 +410,12 @@ report gives the applied period as 6.667 ns where it was 6.668 ns. The
 longest wait for a matching release was 6.7 ns at 6.667 ns, 0.64 us at
 7.84 ns and 50.4 us at 7.874 ns, and ``credit_check`` simulated 405 us at
 6.667 ns and 482 us at 7.84 ns (483 us before), in about 1 s of Verilator.
-In bench21_150 and bench21_gs150 the only failures are the rows of
-``tb/pending`` for ``credit_check`` at 6.667 ns (bench, and gatesim on both
-netlists), which sign-off now asks to remove because nothing fails under
-them.
+The same runs were first made on the RTL and on speed-5's netlists before
+the layout of release 2.0.1 was final, with the same results. The rows of
+``tb/pending`` for ``credit_check`` at 6.667 ns then failed as stale, since
+nothing failed under them, and were removed. Coverage and mutants of
+``dedisp_tile_150mhz`` (signoff-tile150-3) reach 100% of lines and branches
+and catch 29 of 30 and 17 of 20 mutants, as at 127.5 MHz.
 
 Two checks show that the runs fail where they must. ``make
 check-credit-refuses`` now runs ``credit_check`` on the RTL with

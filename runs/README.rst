@@ -135,6 +135,56 @@ buses-3                 bus record            +1.519   0      +0.113  \-        
                                                                                                             fell back to the 127.5 MHz files
 buses-4                 bus record            +1.113   0      +0.113  \-           \-    \-                 long buses at 6.667 ns, no station
 antenna-strict-3        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level
+speed-5                 GDS, flow             +0.018   0      +0.077  \-           0     \-                 constraints read after the wires, port
+                                                                                                            budgets from the slow corner's register
+                                                                                                            (`agreement-1`_)
+speed-6                 clock tree, stopped   \-       \-     \-      \-           \-    \-                 extraction in OpenROAD; no tree net early
+                                                                                                            enough for u_part0 (`agreement-1`_)
+speed-7                 GDS, flow             +0.058   0      +0.088  \-           0     \-                 the clock port's net tapped directly
+                                                                                                            loads the port (`agreement-1`_)
+speed-8                 GDS, flow             +0.258   0      +0.068  \-           0     \-                 port taps through a chain: u_part0 0.56
+                                                                                                            ns late (`agreement-1`_)
+speed-9                 clock tree, stopped   \-       \-     \-      \-           \-    \-                 macro root beside the tree's root still
+                                                                                                            too late (`agreement-1`_)
+speed-10                GDS, flow             +0.338   0      +0.062  \-           0     \-                 macro root at the clock pin: partitions
+                                                                                                            up to 0.92 ns late (`agreement-1`_)
+speed-11                GDS, flow             +0.002   0      +0.026  \-           0     \-                 tree delayed for the latest partition;
+                                                                                                            taps on the delay grew the insertion to
+                                                                                                            3.5 ns (`agreement-1`_)
+speed-12                GDS, flow             +0.001   0      +0.072  \-           0     \-                 no taps on the delay; sign-off read
+                                                                                                            -0.002 ns of setup (`agreement-1`_)
+speed-13                GDS, flow             +0.095   0      +0.097  \-           0     215,950            repair keeps 30 ps of setup; the layout
+                                                                                                            of release 2.0.1 (`agreement-1`_)
+signoff-part150-2       sign-off, PASS        +0.109   0      +0.054  \-           0     440,712            partition of speed-13 at 150 MHz,
+                                                                                                            recorded
+signoff-part-8          sign-off, PASS        +1.041   0      +0.054  \-           0     440,712            the same at 127.5 MHz, recorded
+signoff-tile150-3       sign-off, PASS        +0.093   0      +0.035  \-           0     215,950            top of speed-13 at 150 MHz with the new
+                                                                                                            testbench, 30 checks, recorded
+signoff-tile-9          sign-off, PASS        +0.499   0      +0.035  \-           0     215,950            the same at 127.5 MHz, recorded
+buses-5                 bus record            +1.141   0      +0.107  \-           \-    \-                 long buses of speed-13 at 6.667 ns, no
+                                                                                                            station; crossing at y = 1300 um counted
+congestion-1            congestion map        \-       \-     \-      3,037        \-    \-                 entries lie in the west strip and east
+                                                                                                            region; the band adds them, no fix kept
+                                                                                                            (`congestion-1`_)
+release-2.0.1-part150   sign-off --release    +0.109   0      +0.054  \-           0     440,712            release bars pass
+                                                                                                            (``runs/release-2.0.1``)
+release-2.0.1-part      sign-off --release    +1.041   0      +0.054  \-           0     440,712            release bars pass
+release-2.0.1-tile150   sign-off --release    +0.093   0      +0.035  \-           0     215,950            release bars pass, 31 checks, the credit
+                                                                                                            check at 6.667 ns included
+release-2.0.1-tile      sign-off --release    +0.499   0      +0.035  \-           0     215,950            release bars pass, 31 checks
+checks-2.0.1            own checks            +0.095   0      +0.036  \-           0     \-                 every project check and its failing case
+                                                                                                            pass; flow agreement within 10 ps or a
+                                                                                                            named cause
+handoff-2.0.1           hand-off check        +0.095   0      +0.035  \-           \-    \-                 views of both grades load; LEF equals
+                                                                                                            release 1.2.1's pins
+antenna-strict-4        strict antenna deck   \-       \-     \-      \-           0     \-                 no marker at either level of speed-13, 14
+                                                                                                            minutes
+ci-10                   CI from a clean clone \-       \-     \-      \-           0     \-                 38 passed, 0 failed in 42 minutes beside
+                                                                                                            clean-9, on 4f7e2c8
+clean-9                 make signoff, clean   +0.093   0      +0.035  \-           0     215,950            release 2.0.1 from an empty build: four
+                                                                                                            PASS, own checks, flow agreement and
+                                                                                                            hand-off check pass, 64 minutes beside
+                                                                                                            ci-10; DEFs equal to speed-13's
 ======================= ===================== ======== ====== ======= ============ ===== ================== =========================================
 
 part-01
@@ -574,4 +624,6 @@ the same on the ECO of signoff-eco-2 (excerpt in ``runs/release-1.2.1``).
 .. _area-1: area-1.rst
 .. _eco-1: eco-1.rst
 .. _speed-1: speed-1.rst
+.. _agreement-1: agreement-1.rst
+.. _congestion-1: congestion-1.rst
 .. _antenna-strict-1: antenna-strict-1.rst

@@ -151,7 +151,7 @@ dedisp_tile          setup  +0.501  +0.499   +0.002 agrees
 dedisp_tile          hold   +0.097  +0.035   +0.062 named cause 6
 ==================== ====== ======= ======== ====== ==========================
 
-Five of the eight figures agree within 4 ps. Shift mode agrees within 3 ps
+Five of the eight figures agree within 4 ps, and shift-mode setup within 3 ps
 at every corner. The other three have two causes, which
 ``flow/agreement_causes.txt`` names, each with a bound that the check holds
 it to:
