@@ -11,7 +11,7 @@ Release 2.0.1
 -------------
 
 =========================== ==============================================================
-release commit              (the commit that adds this entry)
+release commit              9d9f597
 design signed off           4c2acfb
 layout                      flow run speed-13 (commit 4c2acfb), built at 6.667 ns
 sign-off                    signoff-part150-2, signoff-part-8, signoff-tile150-3 and

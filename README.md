@@ -11,7 +11,7 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: release 2.0.1; both speed grades signed off.** One layout, built at the
+**Status: release 2.0.1 (commit 9d9f597); both speed grades signed off.** One layout, built at the
 150 MHz period (6.667 ns), serves both speed grades as a drop-in for release
 1.2.1: the same function, the same outline of 2051.52 x 2509.92 um and the same
 LEF pins (`make handoff-check` compares them with release 1.2.1's). Sign-off of
