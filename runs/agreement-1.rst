@@ -24,7 +24,7 @@ register than sign-off.
    SPEF, so the register was ranked by arrivals without any wire delay. It
    picked ``u_framer.buffer[391]``, whose arrival at the slow corner is
    2.225 ns, 60 ps before the mean.
-2. The flow loads the slow and fast corners together, and the helper then
+2. The flow loads the slow and fast corners together, and ``at_mean_arrival`` then
    picks the register nearest the mean at both. With the wires loaded first,
    it picked ``u_framer.smp_data[21]`` (2.300 ns). Sign-off times setup with
    the slow corner alone and picked ``u_framer.buffer[561]``.
