@@ -44,7 +44,7 @@ step grade-config-refuses make check-grade-config-refuses BUILD="$BUILD" PYTHON=
 step model make model PYTHON="$PYTHON"
 step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
 step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
-step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile_150mhz"
+step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_tile_150mhz"
 step bench-part-150mhz signoff run signoff/dedisp_part_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_part_150mhz"
 
 # FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it
