@@ -26,7 +26,8 @@ release bars                release-2.0.1: ``signoff run --release`` passes on a
                             configurations
 strict antennas             antenna-strict-4: no marker at either level
 CI                          ci-10: 38 of 38 steps from a clean clone of 4f7e2c8, 42 minutes
-                            with other runs sharing the machine
+                            with other runs sharing the machine. ci-11: 38 of 38 at
+                            27d330b, 30 minutes alone
 =========================== ==============================================================
 
 Both speed grades are signed off, on a new layout with the outline, pins and

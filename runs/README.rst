@@ -181,6 +181,8 @@ antenna-strict-4        strict antenna deck   \-       \-     \-      \-        
                                                                                                             minutes
 ci-10                   CI from a clean clone \-       \-     \-      \-           0     \-                 38 passed, 0 failed in 42 minutes beside
                                                                                                             clean-9, on 4f7e2c8
+ci-11                   CI from a clean clone \-       \-     \-      \-           0     \-                 38 passed, 0 failed in 30 minutes alone,
+                                                                                                            on 27d330b
 clean-9                 make signoff, clean   +0.093   0      +0.035  \-           0     215,950            release 2.0.1 from an empty build: four
                                                                                                             PASS, own checks, flow agreement and
                                                                                                             hand-off check pass, 64 minutes beside

@@ -89,8 +89,8 @@ also the only folder that names them.
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; on this machine its 38 steps passed in 42 minutes from a fresh
-clone with an empty `build/` and an empty `HOME`, with other runs sharing the machine (run ci-10, commit 4f7e2c8).
+which installs its packages and calls `make ci`; on this machine its 38 steps passed in 30 minutes from a fresh
+clone with an empty `build/` and an empty `HOME` (run ci-11, commit 27d330b).
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
