@@ -18,32 +18,33 @@ set budget [dict get {
 
 # port budgets, from the mean clock arrival at the port registers
 set core [port_reference clk]
+set core_hold [port_reference clk min]
 
 # sample bus, west edge
 set sample_bus [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$core -max [dict get $budget sample] $sample_bus
-set_input_delay {*}$core -min 0.0 $sample_bus
+set_input_delay {*}$core_hold -min 0.0 -add_delay $sample_bus
 
 # trial bus, east edge
 set trial_bus [get_ports {trl_valid trl_index[*] trl_drift[*] trl_offset[*]}]
 set_input_delay {*}$core -max [dict get $budget trial] $trial_bus
-set_input_delay {*}$core -min 0.0 $trial_bus
+set_input_delay {*}$core_hold -min 0.0 -add_delay $trial_bus
 
 # partial-sum bus, east edge
 set sum_bus [get_ports {psum_valid psum_data[*]}]
 set_output_delay {*}$core -max [dict get $budget sum] $sum_bus
-set_output_delay {*}$core -min 0.0 $sum_bus
+set_output_delay {*}$core_hold -min 0.0 -add_delay $sum_bus
 
 # reset from the top's synchronizer, west edge
 set_input_delay {*}$core -max [dict get $budget reset] [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports rst_n]
 
 # scan and test, west edge
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max [dict get $budget test] $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$core_hold -min 0.0 -add_delay $test_inputs
 
 # The last register of each chain also reaches the tile's south pins in
 # functional mode, up to 2.5 mm away, so most of the cycle is left outside.
 set_output_delay {*}$core -max [dict get $budget scan_out] [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
+set_output_delay {*}$core_hold -min 0.0 -add_delay [get_ports scan_out[*]]

@@ -10,8 +10,9 @@ source constraints/dedisp_part.common.sdc
 
 # every port at 40% of the period
 set core [port_reference clk]
+set core_hold [port_reference clk min]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 16.0 $inputs
-set_input_delay {*}$core -min 0.0 $inputs
+set_input_delay {*}$core_hold -min 0.0 -add_delay $inputs
 set_output_delay {*}$core -max 16.0 [all_outputs]
-set_output_delay {*}$core -min 0.0 [all_outputs]
+set_output_delay {*}$core_hold -min 0.0 -add_delay [all_outputs]

@@ -20,33 +20,35 @@ set budget [dict get {
 
 # port budgets, from the mean clock arrival at the port registers
 set core [port_reference clk]
+set core_hold [port_reference clk min]
 set fabric [port_reference hclk]
+set fabric_hold [port_reference hclk min]
 
 # channelizer stream, west edge
 set stream [get_ports {ch_valid ch_sof ch_data[*]}]
 set_input_delay {*}$core -max [dict get $budget stream] $stream
-set_input_delay {*}$core -min 0.0 $stream
+set_input_delay {*}$core_hold -min 0.0 -add_delay $stream
 
 # search output and credit return, east edge
 set search_out [get_ports {so_valid so_trial[*] so_sum[*]}]
 set_output_delay {*}$core -max [dict get $budget search] $search_out
-set_output_delay {*}$core -min 0.0 $search_out
+set_output_delay {*}$core_hold -min 0.0 -add_delay $search_out
 set_input_delay {*}$core -max [dict get $budget search] [get_ports so_credit]
-set_input_delay {*}$core -min 0.0 [get_ports so_credit]
+set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports so_credit]
 
 # AHB-Lite, south edge
 set ahb_in [get_ports -filter "direction == input" ahb_*]
 set ahb_out [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$fabric -max 8.0 $ahb_in
-set_input_delay {*}$fabric -min 0.0 $ahb_in
+set_input_delay {*}$fabric_hold -min 0.0 -add_delay $ahb_in
 set_output_delay {*}$fabric -max 8.0 $ahb_out
-set_output_delay {*}$fabric -min 0.0 $ahb_out
+set_output_delay {*}$fabric_hold -min 0.0 -add_delay $ahb_out
 
 # resets, south edge
 set_input_delay {*}$core -max [dict get $budget other] [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports rst_n]
 set_input_delay {*}$fabric -max 8.0 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+set_input_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports hresetn]
 
 # rst_n may change at any time and only enters reset synchronizers, in both
 # domains. Its paths get the port budget and then one core period, and no
@@ -70,10 +72,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
 }
 set core_test [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max [dict get $budget other] $core_test
-set_input_delay {*}$core -min 0.0 $core_test
+set_input_delay {*}$core_hold -min 0.0 -add_delay $core_test
 set_output_delay {*}$core -max [dict get $budget other] [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_hold -min 0.0 -add_delay [get_ports $core_scan_out]
 set_input_delay {*}$fabric -max 8.0 [get_ports {scan_in[18]}]
-set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports {scan_in[18]}]
 set_output_delay {*}$fabric -max 8.0 [get_ports {scan_out[18]}]
-set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[18]}]
+set_output_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports {scan_out[18]}]

@@ -13,7 +13,9 @@ source constraints/dedisp_tile.common.sdc
 
 # every port at 40% of the period, on the clock of its registers
 set core [port_reference clk]
+set core_hold [port_reference clk min]
 set fabric [port_reference hclk]
+set fabric_hold [port_reference hclk min]
 
 # clk ports, rst_n among them
 # Chains 0 to 17 hold clk registers and chain 18 the hclk registers.
@@ -26,17 +28,17 @@ for {set chain 0} {$chain < 18} {incr chain} {
 set core_in [get_ports [concat {rst_n ch_valid ch_sof ch_data[*] so_credit scan_en test_mode} $core_scan_in]]
 set core_out [get_ports [concat {so_valid so_trial[*] so_sum[*]} $core_scan_out]]
 set_input_delay {*}$core -max 16.0 $core_in
-set_input_delay {*}$core -min 0.0 $core_in
+set_input_delay {*}$core_hold -min 0.0 -add_delay $core_in
 set_output_delay {*}$core -max 16.0 $core_out
-set_output_delay {*}$core -min 0.0 $core_out
+set_output_delay {*}$core_hold -min 0.0 -add_delay $core_out
 
 # hclk ports
 set fabric_in [concat [get_ports -filter "direction == input" ahb_*] [get_ports {hresetn scan_in[18]}]]
 set fabric_out [concat [get_ports -filter "direction == output" ahb_*] [get_ports {scan_out[18]}]]
 set_input_delay {*}$fabric -max 16.0 $fabric_in
-set_input_delay {*}$fabric -min 0.0 $fabric_in
+set_input_delay {*}$fabric_hold -min 0.0 -add_delay $fabric_in
 set_output_delay {*}$fabric -max 16.0 $fabric_out
-set_output_delay {*}$fabric -min 0.0 $fabric_out
+set_output_delay {*}$fabric_hold -min 0.0 -add_delay $fabric_out
 
 # With the synchronizers bypassed, rst_n clears every core register, the
 # partitions' among them, and through the handshake some hclk registers too.

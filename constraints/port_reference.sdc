@@ -5,16 +5,18 @@
 # at_mean_arrival picks that register for the one corner loaded. The layout
 # flow loads the slow and fast corners together, and at_mean_arrival would
 # then pick the register nearest the mean at both. A session that sets
-# ::port_reference_corner takes the register nearest the mean at that corner
-# instead, so that the flow times setup from the register that sign-off's
-# slow corner uses. The list of sinks follows at_mean_arrival's: rising-edge
-# flip-flops, with macros and clock gates left out.
-proc port_reference {clock} {
+# ::port_reference_scenes instead takes, for the maximum delays, the register
+# nearest the mean at the slow scene, and for the minimum delays the one at
+# the fast scene, so that setup counts from the register of sign-off's slow
+# corner and hold from that of its fast corner. The list of sinks follows
+# at_mean_arrival's: rising-edge flip-flops, with macros and clock gates left
+# out.
+proc port_reference {clock {delay max}} {
     set chosen [at_mean_arrival $clock]
-    if {![info exists ::port_reference_corner] || [lsearch -exact $chosen -reference_pin] < 0} {
+    if {![info exists ::port_reference_scenes] || [lsearch -exact $chosen -reference_pin] < 0} {
         return $chosen
     }
-    set corner $::port_reference_corner
+    set corner [dict get $::port_reference_scenes $delay]
     set mean [mean_clock_arrival $clock $corner]
     set name [get_name [get_clocks $clock]]
     set head "($name ^) r "

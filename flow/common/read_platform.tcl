@@ -181,19 +181,22 @@ proc mean_arrival {cells corner} {
 # Constraints of every mode
 # Each mode reads the level's own sign-off file. The one addition is the SRAMs' extra hold margin.
 # Port budgets count from a register picked by its clock arrival, so a stage reads the constraints
-# again whenever its wires change. With several corners loaded, the register is the one nearest
-# the mean at the first corner of CORNERS (the slow one), as in sign-off's setup session.
+# again whenever its wires change. With several corners loaded, the maximum delays count from the
+# register nearest the mean at the first corner of CORNERS (the slow one) and the minimum delays
+# from the one at the last (the fast one), as in sign-off's setup and hold sessions.
 proc read_constraints {} {
-  set corner [lindex $::env(CORNERS) 0]
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
   foreach {mode file} $::env(SDC_MODES) {
     set_mode $mode
     if {[llength $::env(CORNERS)] > 1} {
-      set ::port_reference_corner [expr {$mode eq $::main_mode ? $corner : "${mode}_$corner"}]
+      set prefix [expr {$mode eq $::main_mode ? "" : "${mode}_"}]
+      set ::port_reference_scenes [list max $prefix$slow min $prefix$fast]
     }
     read_sdc $file
     sram_hold_margin
   }
-  unset -nocomplain ::port_reference_corner
+  unset -nocomplain ::port_reference_scenes
   set_mode $::main_mode
   set ::constraints_read 1
 }
