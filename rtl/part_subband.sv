@@ -88,7 +88,7 @@ module part_subband (
     .rdata  (read_data)
   );
 
-  // Window position and read capture beside the macro. We keep word 1
+  // Window position and read capture beside the macro. Word 1 is kept
   // without its last sample, which no window reaches.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

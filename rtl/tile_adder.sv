@@ -2,7 +2,7 @@
 // The partial sums of the four partitions are registered as they arrive,
 // eight edges after the table read, and added into four 12-bit sums that are
 // registered at the output pins one edge later. The trial index follows in a
-// pipe of our own, which also gates the partial-sum flops.
+// separate pipe, which also gates the partial-sum flops.
 module tile_adder (
   input  logic                clk,
   input  logic                core_reset_n,
