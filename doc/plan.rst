@@ -184,12 +184,11 @@ before the aim and have room for one more load are ranked by a rough guess of
 the arrival through them, and the best eight are tried, each straight into the
 pin buffer and through a chain of ``sg13g2_buf_16`` every 800 um. The link
 kept is the one closest to the aim, counting against it any shift of the
-neighbours. A hardened block may also tap a ``sg13g2_buf_16`` that
-the stage places at the clock pin (the macro root), for a tree whose root
-buffer stands far from the pin. If the latest block still comes more than
-0.05 ns after its aim, buffers go in front of the tree's root buffer until
-it does, and every macro is linked again. The macro root is removed where
-no macro uses it. On speed-13 no macro used it and the tree needed no delay.
+neighbours. If no tree net arrives before a macro's aim, the stage stops
+with an error naming the macro. Release 2.0.1 also offered the hardened
+blocks a buffer at the clock port and could delay the flops' tree, but no
+signed-off layout used either, so both were taken out of the flow for
+release 2.1.
 
 After routing, every macro more than 0.1 ns off its aim is tried on up to five
 other taps, each routed and extracted again, in up to three rounds with the

@@ -1,6 +1,6 @@
 # Clock tree, macro clock taps and timing repair
 
-set ::stage_input $::env(RESULTS_DIR)/3_place.odb
+set ::stage_input $::env(RESULTS_DIR)/3_spares.odb
 source $::env(FLOW_DIR)/common/read_platform.tcl
 read_constraints
 estimate_parasitics -placement
@@ -32,155 +32,61 @@ if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# Macro clock root
-# A hardened block needs its clock as early as its insertion delay is long, and the tree's root
-# buffer can stand far from the clock port, behind a long wire. A buffer at the port, on the
-# port's net, offers the blocks a tap that arrives before the tree's root.
-set block_nets {}
-foreach entry $macro_pins {
-  set name [lindex $entry 0]
-  if {![string match RM_IHPSG13_* [[[$block findInst $name] getMaster] getName]]} {
-    lappend block_nets [dict get $macro_clock_nets $name]
-  }
-}
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
-}
-
-set sg13g2_buf_16 [$db findMaster sg13g2_buf_16]
-foreach net [lsort -unique $block_nets] {
-  if {[$net getFirstOutput] ne "NULL" || ![llength [$net getBTerms]]} {
-    continue
-  }
-  set name [$net getName]_macro_root
-  set buffer [odb::dbInst_create $block $sg13g2_buf_16 $name]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect [odb::dbNet_create $block ${name}_net]
-  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "cts: macro root $name at the port [$net getName]"
-}
-estimate_parasitics -placement
-
 # Macro clock taps
 # Estimates of long clock links can be far from the extracted wires, so the ECO stage trims these
 # taps again on the routed layout.
-foreach pass {first balanced} {
-  foreach entry $macro_pins {
-    lassign $entry name pin_name
-    set inst [$block findInst $name]
-    set prefix [macro_prefix $name]
-    set neighbours [macro_neighbours $name]
-    set neighbour_arrival [mean_arrival $neighbours slow]
+foreach entry $macro_pins {
+  lassign $entry name pin_name
+  set inst [$block findInst $name]
+  set prefix [macro_prefix $name]
+  set neighbours [macro_neighbours $name]
+  set neighbour_arrival [mean_arrival $neighbours slow]
 
-    # The buffer in front of the pin's edge of the macro
-    set pin [$inst findITerm $pin_name]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set box [$inst getBBox]
-    set edges [list \
-      [expr {$pin_y - [$box yMin]}] {0 -1} [expr {[$box yMax] - $pin_y}] {0 1} \
-      [expr {$pin_x - [$box xMin]}] {-1 0} [expr {[$box xMax] - $pin_x}] {1 0}]
-    lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] step_x step_y
-    set offset [ord::microns_to_dbu 12.0]
-    set buffer [$block findInst ${prefix}_clock]
-    if {$buffer eq "NULL"} {
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${prefix}_clock]
-      set buffer_net [odb::dbNet_create $block ${prefix}_clock_net]
-      [$buffer findITerm X] connect $buffer_net
-      $pin connect $buffer_net
-      $buffer setLocation [expr {$pin_x + $step_x * $offset}] [expr {$pin_y + $step_y * $offset}]
-      $buffer setPlacementStatus PLACED
-    }
+  # The buffer in front of the pin's edge of the macro
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set edges [list \
+    [expr {$pin_y - [$box yMin]}] {0 -1} [expr {[$box yMax] - $pin_y}] {0 1} \
+    [expr {$pin_x - [$box xMin]}] {-1 0} [expr {[$box xMax] - $pin_x}] {1 0}]
+  lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] step_x step_y
+  set offset [ord::microns_to_dbu 12.0]
+  set buffer [$block findInst ${prefix}_clock]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${prefix}_clock]
+    set buffer_net [odb::dbNet_create $block ${prefix}_clock_net]
+    [$buffer findITerm X] connect $buffer_net
+    $pin connect $buffer_net
+    $buffer setLocation [expr {$pin_x + $step_x * $offset}] [expr {$pin_y + $step_y * $offset}]
+    $buffer setPlacementStatus PLACED
+  }
 
-    set aim [expr {$neighbour_arrival - [macro_lead $name $pin_name]}]
-    set taps [clock_taps [dict get $macro_clock_nets $name] $pin_x $pin_y $aim 0.2]
-    if {![llength $taps]} {
-      error "cts: no tree net arrives before [format %.3f $aim] ns for $name"
-    }
+  set aim [expr {$neighbour_arrival - [macro_lead $name $pin_name]}]
+  set taps [clock_taps [dict get $macro_clock_nets $name] $pin_x $pin_y $aim 0.2]
+  if {![llength $taps]} {
+    error "cts: no tree net arrives before [format %.3f $aim] ns for $name"
+  }
 
-    # The best-ranked taps are tried. The neighbours are timed again at each, and the link kept is the
-    # one closest to the aim, counting any shift of the neighbours against it.
-    set best ""
-    set best_miss 1e9
-    foreach tap [lrange $taps 0 7] {
-      lassign $tap tap_net rank distance
-      foreach chained {0 1} {
-        clock_link $prefix $tap_net $buffer $chained
-        estimate_parasitics -placement
-        set shift [expr {[mean_arrival $neighbours slow] - $neighbour_arrival}]
-        set miss [expr {abs([lead_error $name $pin_name $neighbours]) + abs($shift)}]
-        if {$miss < $best_miss} {
-          set best [list $tap_net $chained]
-          set best_miss $miss
-        }
+  # The best-ranked taps are tried. The neighbours are timed again at each, and the link kept is the
+  # one closest to the aim, counting any shift of the neighbours against it.
+  set best ""
+  set best_miss 1e9
+  foreach tap [lrange $taps 0 7] {
+    lassign $tap tap_net rank distance
+    foreach chained {0 1} {
+      clock_link $prefix $tap_net $buffer $chained
+      estimate_parasitics -placement
+      set shift [expr {[mean_arrival $neighbours slow] - $neighbour_arrival}]
+      set miss [expr {abs([lead_error $name $pin_name $neighbours]) + abs($shift)}]
+      if {$miss < $best_miss} {
+        set best [list $tap_net $chained]
+        set best_miss $miss
       }
     }
-    clock_link $prefix [lindex $best 0] $buffer [lindex $best 1]
-    puts [format "cts: %s/%s from %s%s, %.3f ns from the aim" $name $pin_name [[lindex $best 0] getName] \
-      [expr {[lindex $best 1] ? " through a chain" : ""}] $best_miss]
   }
-  if {$pass eq "balanced"} {
-    break
-  }
-
-  # Tree delay
-  # The blocks hang on the port's net, so when the latest of them still comes after its aim, the
-  # flip-flops' tree is delayed instead: buffers go in front of its root buffer until that block
-  # is within 0.05 ns of its aim, and every macro is then linked again.
-  set latest ""
-  set latest_error 0.0
-  foreach entry $macro_pins {
-    lassign $entry name pin_name
-    if {[string match RM_IHPSG13_* [[[$block findInst $name] getMaster] getName]]} {
-      continue
-    }
-    set error [lead_error $name $pin_name [macro_neighbours $name]]
-    if {$error < $latest_error} {
-      set latest $entry
-      set latest_error $error
-    }
-  }
-  if {$latest_error > -0.05} {
-    break
-  }
-  lassign $latest name pin_name
-  set net [dict get $macro_clock_nets $name]
-  set root ""
-  foreach load [input_loads $net] {
-    if {![string match *_macro_root [$load getName]]} {
-      set root $load
-    }
-  }
-  set delays 0
-  while {$latest_error < -0.05 && $delays < 24} {
-    set delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] [$net getName]_tree_delay$delays]
-    set delay_net [odb::dbNet_create $block [$net getName]_tree_delay${delays}_net]
-    [$root findITerm A] disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $delay_net
-    [$root findITerm A] connect $delay_net
-    $delay setLocation {*}[$root getLocation]
-    $delay setPlacementStatus PLACED
-    set root $delay
-    incr delays
-    estimate_parasitics -placement
-    set latest_error [lead_error $name $pin_name [macro_neighbours $name]]
-  }
-  puts [format "cts: %d buffers delay the tree of %s, %s now %.3f ns from its aim" $delays [$net getName] $name $latest_error]
-}
-foreach buffer [$block getInsts] {
-  if {[string match *_macro_root [$buffer getName]] && ![llength [input_loads [[$buffer findITerm X] getNet]]]} {
-    set unused [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $unused
-  }
+  clock_link $prefix [lindex $best 0] $buffer [lindex $best 1]
+  puts [format "cts: %s/%s from %s%s, %.3f ns from the aim" $name $pin_name [[lindex $best 0] getName] \
+    [expr {[lindex $best 1] ? " through a chain" : ""}] $best_miss]
 }
 detailed_placement
 

@@ -84,9 +84,8 @@ proc clock_taps {root_net pin_x pin_y aim stage_delay} {
       continue
     }
 
-    # A tap on the delay in front of the tree would load it, and so move the tree and every tap.
     set point [tap_point $net]
-    if {![llength $point] || [string match *_tree_delay* [$net getName]]} {
+    if {![llength $point]} {
       continue
     }
     lassign $point x y arrival
