@@ -45,6 +45,10 @@ PLACE_DENSITY ?= 0.68
 CTS_CLUSTER_SIZE ?= 8
 CTS_MAX_SKEW ?= 0.15
 SRAM_CLOCK_ADVANCE ?= 0.7 1.5
+# One group of spare cells for every 600 standard cells, and every standard cell within
+# SPARE_MAX_DISTANCE um of a group (Wexford-DEDISP plan, Spare cells)
+SPARE_CELLS_PER_GROUP ?= 600
+SPARE_MAX_DISTANCE ?= 200
 # Repair keeps 30 ps of setup slack, because the flow's timing and sign-off's differ by a few
 # picoseconds, and a repair that stops at zero leaves paths that sign-off can read as failing.
 SETUP_SLACK_MARGIN ?= 0.03
@@ -56,11 +60,11 @@ ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 export SPEED_GRADE FLOW_DIR PLATFORM_DIR NUM_CORES CORNERS RC_CORNER_SCALE TECH_LEF SC_LEF SC_GDS DONT_USE_CELLS FILL_CELLS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP EXTRACTOR
-export CORE_UTILIZATION PLACE_DENSITY CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE
+export CORE_UTILIZATION PLACE_DENSITY CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE SPARE_CELLS_PER_GROUP SPARE_MAX_DISTANCE
 export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SRAM_HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
 FLOW_SETTINGS := $(SPEED_GRADE) $(SLOW_LIB_FILES) $(RCX_RULES) $(PLATFORM_DIR) $(PDK_ROOT) $(CORNERS) $(RC_CORNER_SCALE) $(DONT_USE_CELLS) $(FILL_CELLS) \
-  $(CORE_UTILIZATION) $(PLACE_DENSITY) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SRAM_CLOCK_ADVANCE) \
+  $(CORE_UTILIZATION) $(PLACE_DENSITY) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SRAM_CLOCK_ADVANCE) $(SPARE_CELLS_PER_GROUP) $(SPARE_MAX_DISTANCE) \
   $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(ROUTING_LAYER_ADJUSTMENTS)
 
@@ -117,10 +121,16 @@ $(PART)/3_place.stamp: $(PART)/2_floorplan.stamp FORCE
 $(PART)/3_place.odb: $(PART)/3_place.stamp | $(PART)/2_floorplan.odb
 	$(call stage,$(FLOW_DIR)/common/place.tcl,3_place)
 
-$(PART)/4_cts.stamp: $(PART)/3_place.stamp FORCE
+$(PART)/3_spares.stamp: $(PART)/3_place.stamp FORCE
+	$(call update_stamp,$< $(PART_COMMON) $(FLOW_DIR)/common/spares.tcl,$(FLOW_SETTINGS))
+$(PART)/3_spares.odb: $(PART)/3_spares.stamp | $(PART)/3_place.odb
+	$(call stage,$(FLOW_DIR)/common/spares.tcl,3_spares)
+$(PART)/3_spares.def: $(PART)/3_spares.odb
+
+$(PART)/4_cts.stamp: $(PART)/3_spares.stamp FORCE
 	$(call update_stamp,$< $(PART_COMMON) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/macro_clock.tcl \
 	  $(FLOW_DIR)/common/sram_clock.tcl,$(FLOW_SETTINGS))
-$(PART)/4_cts.odb: $(PART)/4_cts.stamp | $(PART)/3_place.odb
+$(PART)/4_cts.odb: $(PART)/4_cts.stamp | $(PART)/3_spares.odb
 	$(call stage,$(FLOW_DIR)/common/cts.tcl,4_cts)
 
 $(PART)/5_route.stamp: $(PART)/4_cts.stamp FORCE
@@ -161,9 +171,10 @@ $(PART)/%.png: $(PART)/%.def $(FLOW_DIR)/common/picture.tcl
 part-check: $(PART)/3_place.odb
 	python3 $(REPO_DIR)/scripts/check_floorplan.py part $(PART)
 
-.PHONY: part-floorplan part-place part-cts part-route part-final part-abstract part-check
+.PHONY: part-floorplan part-place part-spares part-cts part-route part-final part-abstract part-check
 part-floorplan: $(PART)/2_floorplan.odb
 part-place: $(PART)/3_place.odb
+part-spares: $(PART)/3_spares.odb
 part-cts: $(PART)/4_cts.odb
 part-route: $(PART)/5_route.odb
 part-final: $(PART)/6_final.odb

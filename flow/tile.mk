@@ -17,6 +17,7 @@ TABLE_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 # partitions' timing views and the flat layout can differ by a few tens of picoseconds.
 TILE_CTS_BUF_LIST := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 TILE_HOLD_SLACK_MARGIN := 0.05
+TILE_SPARE_MAX_DISTANCE := 400
 
 # Signal wires keep this far inside the outline, pin stubs aside, so that chip-level wires along the
 # edges have room (Wexford-DEDISP integration notes, Placement and pins).
@@ -30,7 +31,7 @@ TILE_GDS := $(SRAM)/gds/$(TABLE_SRAM).gds $(PART)/6_final.gds
 TILE_LIBS = $(SRAM)/lib/$(TABLE_SRAM)_$(1).lib $(TILE_PART_VIEWS)/dedisp_part_$(2).lib
 
 $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) OUTLINE_BAND=$(OUTLINE_BAND) RELEASE_PINS=$(RELEASE_PINS) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) SPARE_MAX_DISTANCE=$(TILE_SPARE_MAX_DISTANCE) OUTLINE_BAND=$(OUTLINE_BAND) RELEASE_PINS=$(RELEASE_PINS) \
   ADDITIONAL_LEFS="$(TILE_LEFS)" ADDITIONAL_GDS="$(TILE_GDS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call TILE_LIBS,slow_1p08V_125C,slow)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call TILE_LIBS,typ_1p20V_25C,typ)" \
@@ -39,7 +40,7 @@ $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)
 TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/common/cut_resistance.tcl $(FLOW_DIR)/common/extract.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
   $(REPO_DIR)/constraints/dedisp_tile.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc \
   $(REPO_DIR)/constraints/port_reference.sdc
-TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN) $(OUTLINE_BAND)
+TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN) $(TILE_SPARE_MAX_DISTANCE) $(OUTLINE_BAND)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib
 
@@ -57,11 +58,17 @@ $(TILE)/3_place.odb: $(TILE)/3_place.stamp | $(TILE)/2_floorplan.odb
 	$(call stage,$(FLOW_DIR)/tile/place.tcl,3_place)
 $(TILE)/3_place.def: $(TILE)/3_place.odb
 
-$(TILE)/4_cts.stamp: $(TILE)/3_place.stamp FORCE
+$(TILE)/3_spares.stamp: $(TILE)/3_place.stamp FORCE
+	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/common/spares.tcl,$(TILE_SETTINGS))
+$(TILE)/3_spares.odb: $(TILE)/3_spares.stamp | $(TILE)/3_place.odb
+	$(call stage,$(FLOW_DIR)/common/spares.tcl,3_spares)
+$(TILE)/3_spares.def: $(TILE)/3_spares.odb
+
+$(TILE)/4_cts.stamp: $(TILE)/3_spares.stamp FORCE
 	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/macro_clock.tcl \
 	  $(FLOW_DIR)/common/sram_clock.tcl $(FLOW_DIR)/tile/cts.tcl \
 	  $(FLOW_DIR)/tile/report.tcl $(FLOW_DIR)/tile/clock_balance.tcl $(FLOW_DIR)/tile/place_checks.tcl,$(TILE_SETTINGS))
-$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp | $(TILE)/3_place.odb
+$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp | $(TILE)/3_spares.odb
 	$(call stage,$(FLOW_DIR)/tile/cts.tcl,4_cts)
 $(TILE)/4_cts.def: $(TILE)/4_cts.odb
 
@@ -106,9 +113,10 @@ $(TILE)/%.png: $(TILE)/%.def $(FLOW_DIR)/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) TECH_LEF=$(TECH_LEF) \
 	  LEF_FILES="$(SC_LEF) $(TILE_LEFS)" openroad -no_init -no_splash -exit $(FLOW_DIR)/tile/picture.tcl > $@.log 2>&1
 
-.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-eco tile-final tile-ir tile-pictures
+.PHONY: tile-floorplan tile-place tile-spares tile-cts tile-global-route tile-route tile-eco tile-final tile-ir tile-pictures
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
+tile-spares: $(TILE)/3_spares.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-global-route: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_route.odb

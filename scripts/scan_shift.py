@@ -13,6 +13,8 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LATCH = re.compile(r"sg13g2_dl[hl]\w*_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w*_\d+$")
+# spare flip-flops stay off the chains, held in reset with a tied clock (Wexford-DEDISP plan, Spare cells)
+SPARE = re.compile(r"spare_g\d+_")
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -404,6 +406,15 @@ class ChainTracer:
         return name
 
 
+def off_chain(name, loose, failures):
+    spares = [instance for instance in loose if SPARE.match(instance)]
+    others = [instance for instance in loose if not SPARE.match(instance)]
+    if spares:
+        print(f"{name}: {len(spares)} spare flip-flops off the chains")
+    if others:
+        failures.append(f"{name}: {len(others)} scan flip-flops on no chain, such as {others[0]}")
+
+
 def trace(modules, top, block_names):
     blocks = {}
     failures = []
@@ -412,16 +423,14 @@ def trace(modules, top, block_names):
         for chain in chains:
             if "problem" in chain:
                 failures.append(f"{name}: {chain['problem']}")
-        if loose:
-            failures.append(f"{name}: {len(loose)} scan flip-flops on no chain, such as {loose[0]}")
+        off_chain(name, loose, failures)
         blocks[name] = [chain for chain in chains if "problem" not in chain]
     tracer = ChainTracer(modules, top, blocks)
     chains, loose = tracer.chains()
     for chain in chains:
         if "problem" in chain:
             failures.append(f"{top}: {chain['problem']}")
-    if loose:
-        failures.append(f"{top}: {len(loose)} scan flip-flops on no chain, such as {loose[0]}")
+    off_chain(top, loose, failures)
     return [chain for chain in chains if "problem" not in chain], failures
 
 
