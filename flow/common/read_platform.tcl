@@ -193,6 +193,13 @@ proc read_constraints {} {
       set prefix [expr {$mode eq $::main_mode ? "" : "${mode}_"}]
       set ::port_reference_scenes [list max $prefix$slow min $prefix$fast]
     }
+
+    # The minimum delays are added beside the maximum ones, so a port keeps the delays of an earlier
+    # reading unless they are taken off first.
+    foreach clock [all_clocks] {
+      unset_input_delay -clock $clock [all_inputs]
+      unset_output_delay -clock $clock [all_outputs]
+    }
     read_sdc $file
     sram_hold_margin
   }
