@@ -146,7 +146,7 @@ foreach anchor $anchors {
       $inst setPlacementStatus PLACED
       lappend spares $inst
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         if {$tie_loads >= $tie_fanout} {
