@@ -5,29 +5,66 @@ PICTURES ?= $(BUILD)/pictures
 RECORD_THREADS := 4
 KLAYOUT_PYTHON ?= python3
 BUS_SESSIONS := func_slow func_fast shift_slow shift_fast
+BUS_GRADES := 127.5mhz 150mhz
+BUS_REPORTS := $(foreach grade,$(BUS_GRADES),$(foreach session,$(BUS_SESSIONS),$(grade).$(session)))
+BUS_SDC := $(foreach grade,$(BUS_GRADES),$(foreach session,$(BUS_SESSIONS),\
+  $(HANDOFF)/dedisp_tile$(call handoff_grade_tag,$(grade)).$(subst _,.,$(session)).sdc))
 
-.PHONY: bus-record pictures
+.PHONY: bus-record check-bus-record-refuses pictures
+bus-record check-bus-record-refuses: NUM_CORES = $(RECORD_THREADS)
 
-# Both targets read the routed layouts as they stand and never ask for a layout stage, which
-# would run again after any change of its inputs.
+# $(call bus_record,FLAT REPORTS,OUTPUT FOLDER)
+bus_record = DATABASE=$(TILE)/6_final.odb FLAT_REPORTS=$(1) GRADES="$(BUS_GRADES)" RECORD=$(2)/record.txt \
+  TABLE=$(2)/table.rst WIRES=$(2)/wires.txt THREADS=$(RECORD_THREADS) \
+  $(call run_pnr,$(REPO_DIR)/scripts/bus_record.tcl,$(2)/record.log)
+
+# Both targets read the routed layouts and the hand-off SDC as they stand and never ask for a
+# layout stage, which would run again after any change of its inputs. The flat sessions run one
+# grade after the other, and a session that stops leaves no report, so the record stops on it.
 bus-record:
-	@for file in $(TILE)/6_final.odb $(TILE)/6_final.v $(PART)/6_final.v; do \
+	@for file in $(TILE)/6_final.odb $(TILE)/6_final.v $(PART)/6_final.v $(BUS_SDC); do \
 	  test -f $$file || { echo "BUS RECORD FAIL: no $$file"; exit 1; }; done
 	@mkdir -p $(BUSES)/flat
-	@for session in $(BUS_SESSIONS); do \
-	  rm -f $(BUSES)/flat/$$session.txt; \
-	  MODE=$${session%_*} CORNER=$${session#*_} REPORT=$(BUSES)/flat/$$session.txt THREADS=$(RECORD_THREADS) \
-	    PDK_ROOT=$(PDK_ROOT) PART_NETLIST=$(PART)/6_final.v PART_SPEF=$(PART)/6_final.spef \
+	@for pair in $(join $(BUS_REPORTS),$(addprefix :,$(BUS_SDC))); do \
+	  report=$${pair%%:*}; grade=$${report%.*}; session=$${report##*.}; \
+	  rm -f $(BUSES)/flat/$$report.txt; \
+	  SPEED_GRADE=$$grade MODE=$${session%_*} CORNER=$${session#*_} SDC=$${pair#*:} \
+	    REPORT=$(BUSES)/flat/$$report.txt THREADS=$(RECORD_THREADS) PDK_ROOT=$(PDK_ROOT) \
+	    PART_NETLIST=$(PART)/6_final.v PART_SPEF=$(PART)/6_final.spef \
 	    TILE_NETLIST=$(TILE)/6_final.v TILE_SPEF=$(TILE)/6_final.spef \
-	    $(PNR) -no_init -no_splash -threads $(RECORD_THREADS) -exit $(REPO_DIR)/scripts/flat_timing.tcl \
-	    > $(BUSES)/flat/$$session.log 2>&1; \
-	  grep -h '^FLAT TIMING' $(BUSES)/flat/$$session.log || echo "flat timing $$session stopped"; \
+	    $(call run_pnr,$(REPO_DIR)/scripts/flat_timing.tcl,$(BUSES)/flat/$$report.log); \
+	  grep -h '^FLAT TIMING' $(BUSES)/flat/$$report.log || echo "flat timing $$grade $$session stopped"; \
 	done
-	DATABASE=$(TILE)/6_final.odb FLAT_REPORTS=$(BUSES)/flat RECORD=$(BUSES)/record.txt TABLE=$(BUSES)/table.rst \
-	  WIRES=$(BUSES)/wires.txt THREADS=$(RECORD_THREADS) \
-	  $(PNR) -no_init -no_splash -threads $(RECORD_THREADS) -exit $(REPO_DIR)/scripts/bus_record.tcl \
-	  > $(BUSES)/record.log 2>&1; grep -h '^BUS RECORD' $(BUSES)/record.log
+	$(call bus_record,$(BUSES)/flat,$(BUSES)); grep -h '^BUS RECORD' $(BUSES)/record.log
 	@grep -q '^BUS RECORD:' $(BUSES)/record.log || { tail -3 $(BUSES)/record.log; exit 1; }
+
+# The record on copies of its own flat reports, first without the 127.5 MHz grade's and then with
+# tests/cases/bus_flat_unparsed.sed applied to that grade's func_slow report. Each run must stop on
+# its case before it reads the database.
+BUS_CASE := $(REPO_DIR)/tests/cases/bus_flat_unparsed.sed
+BUS_REFUSED = $(BUSES)/refuses
+
+check-bus-record-refuses:
+	@for report in $(BUS_REPORTS); do test -f $(BUSES)/flat/$$report.txt \
+	  || { echo "BUS RECORD CASE NOT MADE: no $(BUSES)/flat/$$report.txt, run make bus-record first"; exit 1; }; done
+	rm -rf $(BUS_REFUSED)
+	mkdir -p $(BUS_REFUSED)/missing $(BUS_REFUSED)/unparsed
+	cp $(foreach report,$(filter-out 127.5mhz.%,$(BUS_REPORTS)),$(BUSES)/flat/$(report).txt) $(BUS_REFUSED)/missing/
+	cp $(foreach report,$(BUS_REPORTS),$(BUSES)/flat/$(report).txt) $(BUS_REFUSED)/unparsed/
+	sed -f $(BUS_CASE) $(BUSES)/flat/127.5mhz.func_slow.txt > $(BUS_REFUSED)/unparsed/127.5mhz.func_slow.txt
+	@if cmp -s $(BUSES)/flat/127.5mhz.func_slow.txt $(BUS_REFUSED)/unparsed/127.5mhz.func_slow.txt; then \
+	  echo "BUS RECORD CASE NOT MADE: $(notdir $(BUS_CASE)) changes nothing in $(BUSES)/flat/127.5mhz.func_slow.txt"; exit 1; fi
+	@for case in missing unparsed; do \
+	  $(call bus_record,$(BUS_REFUSED)/$$case,$(BUS_REFUSED)/$$case); echo "status $$?" >> $(BUS_REFUSED)/$$case/record.log; done
+	@missing=$(BUS_REFUSED)/missing/record.log; unparsed=$(BUS_REFUSED)/unparsed/record.log; \
+	if grep -qx 'BUS RECORD FAIL: no flat timing report .*/missing/127\.5mhz\.func_slow\.txt' $$missing \
+	  && grep -qx 'status 1' $$missing; then \
+	  echo "BUS RECORD REFUSES: the record stops without the 127.5 MHz grade's flat reports"; \
+	else echo "BUS RECORD ACCEPTED: the record did not stop on the missing 127.5 MHz grade, log $$missing"; exit 1; fi; \
+	if grep -qx "BUS RECORD FAIL: no setup slack for 'search output so_\*' in .*/unparsed/127\.5mhz\.func_slow\.txt" $$unparsed \
+	  && grep -qx 'status 1' $$unparsed; then \
+	  echo "BUS RECORD REFUSES: $(notdir $(BUS_CASE)) stops the record on the search output's setup slack"; \
+	else echo "BUS RECORD ACCEPTED: $(notdir $(BUS_CASE)) did not stop the record, log $$unparsed"; exit 1; fi
 
 # The committed pictures, drawn with KLayout from each level's GDS and DEF and the record's bus wires
 pictures: bus-record

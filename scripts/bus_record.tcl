@@ -12,6 +12,76 @@ proc fail {message} {
   exit 1
 }
 
+set grades [expr {[info exists ::env(GRADES)] ? $::env(GRADES) : ""}]
+if {![llength $grades]} {
+  fail "GRADES names no speed grade"
+}
+
+# Bus groups: name, instance, direction, pins and the register at the far end
+set groups {}
+foreach index {0 1 2 3} {
+  set instance u_part$index
+  lappend groups [list smp_* P$index $instance in {smp_valid smp_data*} {u_framer.smp_*}]
+  lappend groups [list trl_* P$index $instance in {trl_valid trl_index* trl_drift* trl_offset*} {u_tables.trl_*}]
+  lappend groups [list psum_* P$index $instance out {psum_valid psum_data*} {u_adder.partial_*}]
+}
+lappend groups [list so_* top "" port {so_valid so_trial* so_sum*} {u_adder.so_*}]
+
+# The row of a group in the flat timing reports
+proc flat_label {bus instance} {
+  if {$bus eq "so_*"} {
+    return "search output so_*"
+  }
+  return "[dict get {smp_* "sample bus" trl_* "trial bus" psum_* "partial sums"} $bus] $instance/$bus"
+}
+
+# Flat slack of every group at every grade, setup at the slow corner and hold at the fast one.
+# The reports are read before the database, so that a missing or cut report stops the record at once.
+proc flat_report {grade mode corner} {
+  set file [file join $::flat_dir $grade.${mode}_$corner.txt]
+  if {![file isfile $file]} {
+    fail "no flat timing report $file"
+  }
+  set handle [open $file]
+  set lines [split [string trimright [read $handle]] \n]
+  close $handle
+  set title "Flat timing of dedisp_tile, mode $mode, $corner corner, $grade grade"
+  if {[lindex $lines 0] ne $title} {
+    fail "$file begins '[lindex $lines 0]', not '$title'"
+  }
+  if {![string match "FLAT TIMING *" [lindex $lines end]]} {
+    fail "$file ends without its verdict"
+  }
+  return [list $file $lines]
+}
+
+proc flat_slack {report label kind} {
+  lassign $report file lines
+  foreach line $lines {
+    if {[string first $label $line] == 0} {
+      set value [lindex [string range $line [string length $label] end] [expr {$kind eq "hold"}]]
+      if {![string is double -strict $value]} {
+        fail "no $kind slack for '$label' in $file"
+      }
+      return $value
+    }
+  }
+  fail "no line '$label' in $file"
+}
+
+set slacks [dict create]
+foreach grade $grades {
+  foreach mode {func shift} {
+    set slow [flat_report $grade $mode slow]
+    set fast [flat_report $grade $mode fast]
+    foreach group $groups {
+      lassign $group bus level instance
+      set label [flat_label $bus $instance]
+      dict lappend slacks $label [flat_slack $slow $label setup] [flat_slack $fast $label hold]
+    }
+  }
+}
+
 if {![file isfile $database]} {
   fail "no database $database"
 }
@@ -199,37 +269,6 @@ proc range_text {values {format %d}} {
   return [expr {$low eq $high ? $low : "$low-$high"}]
 }
 
-# Bus groups: name, instance, direction, pins and the register at the far end
-set groups {}
-foreach index {0 1 2 3} {
-  set instance u_part$index
-  lappend groups [list smp_* P$index $instance in {smp_valid smp_data*} {u_framer.smp_*}]
-  lappend groups [list trl_* P$index $instance in {trl_valid trl_index* trl_drift* trl_offset*} {u_tables.trl_*}]
-  lappend groups [list psum_* P$index $instance out {psum_valid psum_data*} {u_adder.partial_*}]
-}
-lappend groups [list so_* top "" port {so_valid so_trial* so_sum*} {u_adder.so_*}]
-
-# Flat slack of each group: setup at the slow corner, hold at the fast one
-proc flat_slack {label mode corner column} {
-  set file [file join $::flat_dir ${mode}_$corner.txt]
-  if {![file isfile $file]} {
-    fail "no flat timing report $file"
-  }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  foreach line [split $text \n] {
-    if {[string first $label $line] == 0} {
-      set value [lindex [string range $line [string length $label] end] $column]
-      if {![string is double -strict $value]} {
-        fail "no $column slack for '$label' in $file"
-      }
-      return $value
-    }
-  }
-  fail "no line '$label' in $file"
-}
-
 set wires [open $wires_file w]
 set rows {}
 set details {}
@@ -357,16 +396,7 @@ foreach group $groups {
     set route "$level [join [lsort -unique $sides] /] edge to $unit"
   }
 
-  if {$bus eq "so_*"} {
-    set label "search output so_*"
-  } else {
-    set label "[dict get {smp_* "sample bus" trl_* "trial bus" psum_* "partial sums"} $bus] $instance/$bus"
-  }
-  set slack {}
-  foreach mode {func shift} {
-    lappend slack [flat_slack $label $mode slow 0] [flat_slack $label $mode fast 1]
-  }
-
+  set slack [dict get $slacks [flat_label $bus $instance]]
   lappend rows [list $bus $level [llength $bits] $route $pin_range [join $shares ", "] [format %.2f $wire_mm] \
     [range_text $spans %.2f] [range_text $counts] [range_text $delays] [range_text $station_counts] {*}$slack]
   lappend details [list $bus $level $region]
@@ -374,11 +404,22 @@ foreach group $groups {
 close $wires
 
 # Record
-set text [list "Long buses of [file tail $database], written $written_text, newest commit then $commit" \
-  "flat timing: [file tail $flat_dir]/{func,shift}_{slow,fast}.txt" ""]
-set format "%-7s %-5s %4s  %-28s %-10s %-28s %6s %10s %9s %6s %8s %8s %8s %8s %8s"
+proc grade_name {grade} {
+  return [regsub {mhz$} $grade { MHz}]
+}
+set text [list "Generated by scripts/bus_record.tcl (make bus-record)" \
+  "Long buses of [file tail $database], written $written_text, newest commit then $commit" \
+  "flat timing: [file tail $flat_dir]/{[join $grades ,]}.{func,shift}_{slow,fast}.txt" \
+  "slack in ns, setup (su) at the slow corner and hold (ho) at the fast corner" ""]
+set format "%-7s %-5s %4s  %-28s %-10s %-28s %6s %10s %9s %6s %8s"
+set grade_line [format $format {*}[lrepeat 11 ""]]
+foreach grade $grades {
+  append format [string repeat " %8s" 4]
+  append grade_line [format " %-35s" [grade_name $grade]]
+}
+lappend text [string trimright $grade_line]
 lappend text [format $format bus level bits route "pins y um" "layers (% of wire)" "mm/bit" "span mm" repeaters \
-  "hold" stations "func su" "func ho" "shift su" "shift ho"]
+  "hold" stations {*}[lrepeat [llength $grades] "func su" "func ho" "shift su" "shift ho"]]
 foreach row $rows {
   lappend text [format $format {*}$row]
 }
@@ -391,14 +432,39 @@ puts $handle [join $text \n]
 close $handle
 puts [join $text \n]
 
-# Tables for the document
-proc rst_table {headers rows} {
+# Tables for the document, with an optional header row of {title columns} spans
+proc rst_table {headers rows {spans {}}} {
   set widths [lmap header $headers {string length $header}]
   foreach row $rows {
     set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
   }
+  set first 0
+  foreach span $spans {
+    lassign $span title count
+    set last [expr {$first + $count - 1}]
+    set room [expr {[tcl::mathop::+ {*}[lrange $widths $first $last]] + $count - 1}]
+    if {[string length $title] > $room} {
+      lset widths $last [expr {[lindex $widths $last] + [string length $title] - $room}]
+    }
+    incr first $count
+  }
+
   set rule [join [lmap width $widths {string repeat = $width}] " "]
   set lines [list $rule]
+  if {[llength $spans]} {
+    set titles {}
+    set underlines {}
+    set first 0
+    foreach span $spans {
+      lassign $span title count
+      set last [expr {$first + $count - 1}]
+      set room [expr {[tcl::mathop::+ {*}[lrange $widths $first $last]] + $count - 1}]
+      lappend titles [format "%-*s" $room $title]
+      lappend underlines [string repeat - $room]
+      incr first $count
+    }
+    lappend lines [string trimright [join $titles " "]] [join $underlines " "]
+  }
   foreach row [concat [list $headers] [list {}] $rows] {
     if {![llength $row]} {
       lappend lines $rule
@@ -413,14 +479,22 @@ proc rst_table {headers rows} {
 set route_rows {}
 set timing_rows {}
 foreach row $rows {
-  lassign $row bus level bits route pin_range shares wire_mm spans counts delays stations su_func ho_func su_shift ho_shift
+  lassign $row bus level bits route pin_range shares wire_mm spans counts delays stations
   lappend route_rows [list "``$bus``" $level $bits $route $pin_range $shares $wire_mm $spans $counts $delays $stations]
-  lappend timing_rows [list "``$bus``" $level {*}[lmap value [list $su_func $ho_func $su_shift $ho_shift] {format "%+.3f" $value}]]
+  lappend timing_rows [list "``$bus``" $level {*}[lmap value [lrange $row 11 end] {format "%+.3f" $value}]]
+}
+# A simple table's row with a blank first cell would continue the row above it.
+set timing_spans [list {grade 2}]
+foreach grade $grades {
+  lappend timing_spans [list [grade_name $grade] 4]
 }
 set handle [open $table_file w]
+puts $handle ".. Generated by scripts/bus_record.tcl (make bus-record) from [file tail $database], newest commit then $commit"
+puts $handle ""
 puts $handle [rst_table {bus level bits route "pins, y (um)" "layers (% of wire)" "mm a bit" "span (mm)" repeaters \
   "hold cells" stations} $route_rows]
 puts $handle ""
-puts $handle [rst_table {bus level "func setup" "func hold" "shift setup" "shift hold"} $timing_rows]
+puts $handle [rst_table [list bus level {*}[lrepeat [llength $grades] "func setup" "func hold" "shift setup" "shift hold"]] \
+  $timing_rows $timing_spans]
 close $handle
-puts "BUS RECORD: [llength $rows] groups, record $record_file"
+puts "BUS RECORD: [llength $rows] groups at [llength $grades] grades, record $record_file"
