@@ -92,6 +92,31 @@ early: $(BUILD)/part/3_place.def $(BUILD)/tile/3_place.def
 	$(SIGNOFF) run signoff/dedisp_part.toml --early $(BUILD)/part/3_place.def --out $(BUILD)/signoff/early_part
 	$(SIGNOFF) run signoff/dedisp_tile.toml --early $(BUILD)/tile/3_place.def --out $(BUILD)/signoff/early_tile
 
+# Spare groups within reach of every standard cell of a placed level. SPARE_DEF and SPARE_MAX_UM have
+# no default, and SPARE_REGIONS takes NAME:x0,y0,x1,y1 words in um for the count by region.
+SPARE_LEFS ?= $(SC_LEF) $(TILE_LEFS)
+SPARE_CASE := $(BUILD)/checks/spare_distance_case
+.PHONY: check-spare-distance check-spare-distance-refuses
+check-spare-distance:
+	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_MAX_UM)" || { echo "SPARE DISTANCE FAIL: set SPARE_DEF and SPARE_MAX_UM"; exit 1; }
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/spare_distance.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --max-um $(SPARE_MAX_UM) \
+	  $(foreach region,$(SPARE_REGIONS),--region $(region)) --report $(BUILD)/checks/spare_distance.txt
+
+# the east end of the corner case lies 55 um from both groups and must fail with exactly this line,
+# and a third group there must clear it
+check-spare-distance-refuses:
+	mkdir -p $(SPARE_CASE)
+	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_corner.def --lef $(SC_LEF) --max-um 40 \
+	  --bin-um 10 > $(SPARE_CASE)/corner.log; test $$? -eq 1
+	grep -qx 'SPARE DISTANCE FAIL: largest distance 55.26 um exceeds 40.00 um, u_logic_7 at (109.92, 1.89) um, nearest group 2' \
+	  $(SPARE_CASE)/corner.log
+	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_clear.def --lef $(SC_LEF) --max-um 40 \
+	  --bin-um 10 > $(SPARE_CASE)/clear.log
+	grep -qx 'SPARE DISTANCE PASS: largest distance 32.82 um within 40.00 um, 3 groups for 32 cells, u_logic_0 at (4.56, 1.89) um, nearest group 1' \
+	  $(SPARE_CASE)/clear.log
+	@echo "SPARE DISTANCE REFUSES: the corner case fails as expected and its clear twin passes"
+
 # Landing check of each routed level against the pending list
 $(BUILD)/%/layout_check.txt: $(BUILD)/%/6_final.odb $(FLOW_DIR)/common/check_layout.tcl
 	$(call stage,$(FLOW_DIR)/common/check_layout.tcl,layout_check)
