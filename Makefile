@@ -16,13 +16,39 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/eco_checks.mk
 
+.PHONY: eco eco-model eco-config eco-handoff eco-layout-check eco-checks
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
   check-power-sources signoff ci clean
 
 # Reference model
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Release 2.1: the metal-only ECO on the base's routed top (flow/eco.mk)
+eco: $(BUILD)/eco/layout/6_final.gds
+
+eco-model: $(BUILD)/eco/src/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(BUILD)/eco/src/model
+
+# Hand-off views of the ECO's top, from its database with the base's rules
+ECO_HANDOFF = TILE=$(BUILD)/eco/layout HANDOFF=$(BUILD)/eco/handoff HANDOFF_WORK=$(BUILD)/eco/handoff_work
+
+eco-handoff: eco abstract
+	$(MAKE) handoff-views handoff-sdc handoff-check $(ECO_HANDOFF)
+
+eco-config:
+	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile.toml signoff/dedisp_tile_eco2.toml
+	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile_150mhz.toml signoff/dedisp_tile_150mhz_eco2.toml
+
+eco-layout-check: $(BUILD)/eco/layout/layout_check.txt
+	$(PYTHON) scripts/pending_gate.py dedisp_tile-eco2 $<
+
+# The project's own checks on the ECO: its netlist and database, its bench against the base's
+# RTL, and the mask layers it changes
+eco-checks: eco-config eco-model eco-patch-refuses eco-layout-check check-eco-scan check-eco-reset \
+  check-eco-flat check-eco-bench-base equiv-eco check-mask-changes check-mask-changes-refuses
 
 # Sign-off files and design descriptions of the 150 MHz grade, from the 127.5 MHz ones
 .PHONY: grade-config check-grade-config check-grade-config-refuses
@@ -66,6 +92,45 @@ check-outline-band-refuses:
 	grep -v '^#' tests/cases/outline_band_clear.txt | diff -u - $(OUTLINE_CASE)/clear.log
 	@echo "OUTLINE BAND REFUSES: the jog case fails as expected and its clear copy passes"
 
+# Spare groups within reach of every standard cell of a placed level. SPARE_DEF and SPARE_MAX_UM have
+# no default, and SPARE_REGIONS takes NAME:x0,y0,x1,y1 words in um for the count by region.
+SPARE_LEFS ?= $(SC_LEF) $(TILE_LEFS)
+SPARE_CASE := $(BUILD)/checks/spare_distance_case
+.PHONY: check-spare-distance check-spare-distance-refuses
+check-spare-distance:
+	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_MAX_UM)" || { echo "SPARE DISTANCE FAIL: set SPARE_DEF and SPARE_MAX_UM"; exit 1; }
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/spare_distance.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --max-um $(SPARE_MAX_UM) \
+	  $(foreach region,$(SPARE_REGIONS),--region $(region)) --report $(BUILD)/checks/spare_distance.txt
+
+# Both levels' routed DEFs against the plan's bounds (Wexford-DEDISP plan, Spare cells). The top's
+# standard cells stand in a west strip and an east region, on either side of the partition column.
+SPARE_DISTANCE_PART := 200
+SPARE_DISTANCE_TILE := 400
+TILE_REGIONS := west:0,0,1000,2510 east:1000,0,2052,2510
+.PHONY: check-spares
+check-spares:
+	$(MAKE) check-spare-distance SPARE_DEF=$(BUILD)/part/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_PART) \
+	  SPARE_LEFS="$(SC_LEF) $(PART_SRAM_LEFS)"
+	cp $(BUILD)/checks/spare_distance.txt $(BUILD)/checks/spare_distance_part.txt
+	$(MAKE) check-spare-distance SPARE_DEF=$(BUILD)/tile/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_TILE) \
+	  SPARE_REGIONS="$(TILE_REGIONS)"
+	cp $(BUILD)/checks/spare_distance.txt $(BUILD)/checks/spare_distance_tile.txt
+
+# the east end of the corner case lies 55 um from both groups and must fail with exactly this line,
+# and a third group there must clear it
+check-spare-distance-refuses:
+	mkdir -p $(SPARE_CASE)
+	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_corner.def --lef $(SC_LEF) --max-um 40 \
+	  --bin-um 10 > $(SPARE_CASE)/corner.log; test $$? -eq 1
+	grep -qx 'SPARE DISTANCE FAIL: largest distance 55.26 um exceeds 40.00 um, u_logic_7 at (109.92, 1.89) um, nearest group 2' \
+	  $(SPARE_CASE)/corner.log
+	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_clear.def --lef $(SC_LEF) --max-um 40 \
+	  --bin-um 10 > $(SPARE_CASE)/clear.log
+	grep -qx 'SPARE DISTANCE PASS: largest distance 32.82 um within 40.00 um, 3 groups for 32 cells, u_logic_0 at (4.56, 1.89) um, nearest group 1' \
+	  $(SPARE_CASE)/clear.log
+	@echo "SPARE DISTANCE REFUSES: the corner case fails as expected and its clear twin passes"
+
 # Testbench on the RTL, as sign-off runs it
 bench:
 	$(SIGNOFF) run signoff/dedisp_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tile
@@ -92,31 +157,6 @@ early: $(BUILD)/part/3_place.def $(BUILD)/tile/3_place.def
 	$(SIGNOFF) run signoff/dedisp_part.toml --early $(BUILD)/part/3_place.def --out $(BUILD)/signoff/early_part
 	$(SIGNOFF) run signoff/dedisp_tile.toml --early $(BUILD)/tile/3_place.def --out $(BUILD)/signoff/early_tile
 
-# Spare groups within reach of every standard cell of a placed level. SPARE_DEF and SPARE_MAX_UM have
-# no default, and SPARE_REGIONS takes NAME:x0,y0,x1,y1 words in um for the count by region.
-SPARE_LEFS ?= $(SC_LEF) $(TILE_LEFS)
-SPARE_CASE := $(BUILD)/checks/spare_distance_case
-.PHONY: check-spare-distance check-spare-distance-refuses
-check-spare-distance:
-	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_MAX_UM)" || { echo "SPARE DISTANCE FAIL: set SPARE_DEF and SPARE_MAX_UM"; exit 1; }
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/spare_distance.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --max-um $(SPARE_MAX_UM) \
-	  $(foreach region,$(SPARE_REGIONS),--region $(region)) --report $(BUILD)/checks/spare_distance.txt
-
-# the east end of the corner case lies 55 um from both groups and must fail with exactly this line,
-# and a third group there must clear it
-check-spare-distance-refuses:
-	mkdir -p $(SPARE_CASE)
-	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_corner.def --lef $(SC_LEF) --max-um 40 \
-	  --bin-um 10 > $(SPARE_CASE)/corner.log; test $$? -eq 1
-	grep -qx 'SPARE DISTANCE FAIL: largest distance 55.26 um exceeds 40.00 um, u_logic_7 at (109.92, 1.89) um, nearest group 2' \
-	  $(SPARE_CASE)/corner.log
-	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_distance_clear.def --lef $(SC_LEF) --max-um 40 \
-	  --bin-um 10 > $(SPARE_CASE)/clear.log
-	grep -qx 'SPARE DISTANCE PASS: largest distance 32.82 um within 40.00 um, 3 groups for 32 cells, u_logic_0 at (4.56, 1.89) um, nearest group 1' \
-	  $(SPARE_CASE)/clear.log
-	@echo "SPARE DISTANCE REFUSES: the corner case fails as expected and its clear twin passes"
-
 # Landing check of each routed level against the pending list
 $(BUILD)/%/layout_check.txt: $(BUILD)/%/6_final.odb $(FLOW_DIR)/common/check_layout.tcl
 	$(call stage,$(FLOW_DIR)/common/check_layout.tcl,layout_check)
@@ -127,7 +167,8 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 	$(PYTHON) scripts/pending_gate.py dedisp_tile $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
-checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-spares \
+  check-spare-distance-refuses bus-record check-bus-record-refuses check-metal-density-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
   check-power-sources antenna-strict-refuses
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
@@ -171,15 +212,18 @@ check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
 # Every level from a clean checkout, then the whole sign-off and the project's own checks
-# at both speed grades, on one layout
-signoff: handoff
+# at both speed grades: the base at both levels, and the ECO's top on the base's partitions
+signoff: handoff eco-handoff
 	$(SIGNOFF) run signoff/dedisp_part_150mhz.toml --out $(BUILD)/signoff/dedisp_part_150mhz
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
+	$(SIGNOFF) run signoff/dedisp_tile_150mhz_eco2.toml --out $(BUILD)/signoff/dedisp_tile_150mhz_eco2
+	$(SIGNOFF) run signoff/dedisp_tile_eco2.toml --out $(BUILD)/signoff/dedisp_tile_eco2
 	$(MAKE) checks
 	$(MAKE) check-flow-agreement check-flow-agreement-refuses
 	$(MAKE) handoff-check
+	$(MAKE) eco-checks
 
 ci:
 	bash scripts/ci.sh

@@ -1,0 +1,305 @@
+# Metal-only ECO on the base's routed top: the patch's logic on the nearest free spares, with
+# every cell where it stands and only the changed nets routed again
+
+set ::stage_input $::env(ECO_START)
+source $::env(FLOW_DIR)/common/read_platform.tcl
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# Spares still free: tied inputs, no load
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![string match spare_g*_tie*_net [$net getName]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ::spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_tielo" && [spare_free $inst]} {
+    dict lappend ::spares [[$inst getMaster] getName] $inst
+  }
+}
+set ::eco_map {}
+set ::eco_used {}
+
+# Edit helpers for the generated edits
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_inst {name} {
+  if {[dict exists $::eco_map $name]} {
+    return [dict get $::eco_map $name]
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc eco_new_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+# A new cell of the patch takes the free spare of its master nearest the place that the patch
+# gives it, which is the median of the cells it joins.
+proc eco_new_cell {name master x y} {
+  if {![dict exists $::spares $master]} {
+    error "eco: no spare of $master for $name"
+  }
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $::spares $master] {
+    if {[lsearch -exact $::eco_used $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: every spare of $master is taken, none left for $name"
+  }
+  lappend ::eco_used $best
+  dict set ::eco_map $name $best
+
+  # The spare and its tie net leave do-not-touch only while its pins move.
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tie_net [$iterm getNet]
+      $tie_net setDoNotTouch 0
+      $iterm disconnect
+      $tie_net setDoNotTouch 1
+    }
+  }
+  lappend ::eco_cells [list $name $best [ord::dbu_to_microns $best_distance]]
+}
+
+proc eco_connect {name pin net_name} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin on $name"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $net_name]
+}
+
+# A cell that the patch leaves without loads stays in place with its inputs, since removing it
+# would change the base layers.
+proc eco_remove_cell {name} {
+  eco_inst $name
+  lappend ::eco_unloaded $name
+}
+
+proc eco_remove_net {name} {
+  eco_net $name
+}
+
+# What every net joins, to find the nets that the edits touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc touched_nets {before} {
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+proc reroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Nets that break the antenna rule, from the checker's report
+proc antenna_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Net:?\s+(\S+)} $line all name]} {
+      lappend nets $name
+    }
+  }
+  if {[string trim $text] ne "" && ![llength $nets]} {
+    error "eco: antenna report $report names no net"
+  }
+  return [lsort -unique $nets]
+}
+
+# Start: the base's routed database, fill included
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+set before [net_pins]
+puts "eco: start with [dict size $locations] cells, [llength [dict get $::spares sg13g2_inv_1]] free inv_1 spares"
+
+# Edits
+set ::eco_cells {}
+set ::eco_unloaded {}
+global_route -start_incremental
+source $::env(ECO_EDITS)
+puts "eco: [llength $::eco_cells] spares used, [llength $::eco_unloaded] cells left without loads"
+
+# Spare inputs freed from their tie nets are routed again with the rest: a tie net keeps its
+# other spares. Each net whose pins changed is routed afresh, and every other wire stays.
+set touched [touched_nets $before]
+reroute $touched
+puts "eco: [llength $touched] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+
+# Antennas: a new net that breaks the rule takes the nearest free spare diode, beside the
+# sink that the checker names, and is routed again. No cell is added.
+for {set round 0} {$round < 3} {incr round} {
+  check_antennas -report_file $reports/eco2_antennas_$round.rpt
+  set failing [antenna_nets $reports/eco2_antennas_$round.rpt]
+  if {![llength $failing]} {
+    break
+  }
+  set diodes {}
+  foreach name $failing {
+    set net [eco_net $name]
+    set sink [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lassign [[$sink getInst] getLocation] x y
+    set diode antenna_$name
+    eco_new_cell $diode sg13g2_antennanp $x $y
+    eco_connect $diode A $name
+    lappend diodes $net
+  }
+  puts "eco: round $round, [llength $failing] nets over the antenna rule take spare diodes"
+  global_route -start_incremental
+  reroute [touched_nets $before]
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+}
+if {[llength [antenna_nets $reports/eco2_antennas_$round.rpt]]} {
+  error "eco: antenna violations left after $round rounds"
+}
+set touched [touched_nets $before]
+
+# The router's check on the finished layout
+global_connect
+check_placement
+drt::check_drc -output_file $reports/6_final_drc.rpt
+check_antennas -report_file $reports/6_final_antennas.rpt
+
+# What moved: every cell of the base keeps its place and master
+set moved 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name]} {
+    error "eco: $name is not a cell of the base"
+  }
+  lassign [dict get $locations $name] location status master
+  if {$location ne [$inst getLocation]} {
+    puts "eco: moved $name"
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    puts "eco: resized $name"
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $locations]} {
+  error "eco: the base had [dict size $locations] cells, the ECO has [llength [$block getInsts]]"
+}
+
+# Change list: the spares used with their places, and the nets routed again
+set summary [open $reports/eco2_summary.txt w]
+puts $summary "# Generated by flow/eco/eco2.tcl: change list of the metal-only ECO"
+puts $summary "cells_added 0"
+puts $summary "cells_removed 0"
+puts $summary "cells_moved $moved"
+puts $summary "cells_resized $changed"
+puts $summary "spares_used [llength $::eco_cells]"
+puts $summary "nets_routed [llength $touched]"
+foreach entry $::eco_cells {
+  lassign $entry name inst distance
+  lassign [$inst getLocation] x y
+  puts $summary [format "spare %s %s at %.2f %.2f for %s, %.1f um from the patch's place" [$inst getName] \
+    [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $name $distance]
+}
+foreach name $::eco_unloaded {
+  puts $summary "unloaded $name"
+}
+foreach net [lsort [lmap net $touched {$net getName}]] {
+  puts $summary "net $net"
+}
+close $summary
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_power.v
+
+# Final timing on extracted wires
+extract_spef $::env(RESULTS_DIR)/6_final.spef
+report_scenes 6_final
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/6_final_hold.rpt
+set spare_pins [get_pins -quiet -of_objects [get_cells [lmap entry $::eco_cells {[lindex $entry 1] getName}]]]
+if {[llength $spare_pins]} {
+  report_checks -path_delay min_max -through $spare_pins -group_path_count 10 > $reports/eco2_paths.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+
+# GDS: the DEF with the cells' and macros' own layouts
+exec klayout -zz \
+  -rd def_file=$::env(RESULTS_DIR)/6_final.def \
+  -rd design=$::env(DESIGN_NAME) \
+  -rd tech_file=$::env(KLAYOUT_TECH_FILE) \
+  -rd layer_map=$::env(KLAYOUT_LAYER_MAP) \
+  -rd lef_files=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] ,] \
+  -rd gds_files=[join [concat $::env(SC_GDS) $::env(ADDITIONAL_GDS)] ,] \
+  -rd out_file=$::env(RESULTS_DIR)/6_final.gds \
+  -r $::env(FLOW_DIR)/common/merge_gds.py >@ stdout 2>@ stderr
