@@ -119,3 +119,71 @@ congestion-map:
 	$(PYTHON) $(REPO_DIR)/scripts/congestion_map.py --report $(TILE)/reports/5_1_congestion.rpt \
 	  $(TILE)/reports/5_1_congestion_after.rpt --def $(TILE)/5_1_grt.def --lef $(TILE_LEFS) --band $(OUTLINE_BAND) \
 	  --peak 30 --png $(RECORDS)/congestion.png --output $(RECORDS)/congestion.txt
+
+# Metal density of the top on its GDS by the kit's density rules, and the kit's own density run beside it
+GDS ?= $(TILE)/6_final.gds
+DENSITY_TOP ?= dedisp_tile
+KIT_DENSITY ?= $(RECORDS)/kit_density
+KIT_DENSITY_NAME = $(basename $(notdir $(GDS)))_$(DENSITY_TOP)_density
+METAL_DENSITY_CASE := $(REPO_DIR)/tests/cases/metal_density_no_metal3.lyp
+METAL_DENSITY_SCRATCH := $(RECORDS)/metal_density_case
+METAL_DENSITY := $(KLAYOUT_PYTHON) $(REPO_DIR)/scripts/metal_density.py
+
+.PHONY: metal-density metal-density-kit check-metal-density-refuses
+metal-density:
+	@mkdir -p $(RECORDS)
+	$(METAL_DENSITY) --gds $(GDS) --top $(DENSITY_TOP) --threads $(RECORD_THREADS) --output $(RECORDS)/metal_density.txt
+
+# The kit's runner exits 1 whenever a density rule is broken, which an unfilled tile always does. Its status is
+# ignored, and the comparison instead requires the runner's density table and report, which a crash never leaves.
+metal-density-kit:
+	rm -rf $(KIT_DENSITY)
+	@mkdir -p $(KIT_DENSITY)
+	-$(KLAYOUT_PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(GDS)) \
+	  --topcell=$(DENSITY_TOP) --run_dir=$(abspath $(KIT_DENSITY)) --density_only --mp=$(RECORD_THREADS) \
+	  --density_thr=$(RECORD_THREADS) > $(KIT_DENSITY)/run.log 2>&1
+	$(METAL_DENSITY) --gds $(GDS) --top $(DENSITY_TOP) --threads $(RECORD_THREADS) \
+	  --kit-log $(KIT_DENSITY)/$(KIT_DENSITY_NAME).log --kit-report $(KIT_DENSITY)/$(KIT_DENSITY_NAME).lyrdb \
+	  --output $(RECORDS)/metal_density_kit.txt
+
+# The small case has known densities, so the control run must give exactly this verdict. The same case must be
+# refused with a layer map that lacks Metal3 and with a top cell that it does not hold.
+check-metal-density-refuses:
+	@mkdir -p $(METAL_DENSITY_SCRATCH)
+	$(METAL_DENSITY) --make-case --gds $(METAL_DENSITY_SCRATCH)/case.gds --top dedisp_tile
+	$(METAL_DENSITY) --gds $(METAL_DENSITY_SCRATCH)/case.gds --top dedisp_tile > $(METAL_DENSITY_SCRATCH)/control.log
+	grep -qx "METAL DENSITY: dedisp_tile, below the kit's minimum: Metal1 M1Fil.h in 12 of 24 windows, Metal2 M2.j, \
+	Metal2 M2Fil.h in 20 of 24 windows, Metal3 M3.j, Metal3 M3Fil.h in 20 of 24 windows, Metal4 M4.j, Metal4 M4Fil.h in 16 \
+	of 24 windows, Metal5 M5Fil.h in 16 of 24 windows. Above the maximum: Metal1 M1Fil.k in 12 of 24 windows, Metal4 M4Fil.k \
+	in 4 of 24 windows, Metal5 M5Fil.k in 8 of 24 windows. Fill is added at chip level." $(METAL_DENSITY_SCRATCH)/control.log
+	$(METAL_DENSITY) --gds $(METAL_DENSITY_SCRATCH)/case.gds --top dedisp_tile --layer-map $(METAL_DENSITY_CASE) \
+	  > $(METAL_DENSITY_SCRATCH)/no_metal3.log; test $$? -eq 1
+	grep -qx 'METAL DENSITY FAIL: Metal3.drawing is not in the layer map $(METAL_DENSITY_CASE)' \
+	  $(METAL_DENSITY_SCRATCH)/no_metal3.log
+	$(METAL_DENSITY) --gds $(METAL_DENSITY_SCRATCH)/case.gds --top dedisp_part > $(METAL_DENSITY_SCRATCH)/no_top.log; \
+	  test $$? -eq 1
+	grep -qx 'METAL DENSITY FAIL: no cell dedisp_part in $(METAL_DENSITY_SCRATCH)/case.gds' $(METAL_DENSITY_SCRATCH)/no_top.log
+	@echo "METAL DENSITY REFUSES: $(notdir $(METAL_DENSITY_CASE)) lacks Metal3 and fails, a missing top cell fails"
+
+# GDS layers that differ between a taped-out base and its metal-only ECO, from the top cell down
+TOP ?= dedisp_tile
+MASK_CASE := $(RECORDS)/mask_case
+MASK_CASE_GDS ?= $(or $(BASE_GDS),$(TILE)/6_final.gds)
+
+.PHONY: mask-changes check-mask-changes-refuses
+mask-changes:
+	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "MASK CHANGES FAIL: set BASE_GDS and ECO_GDS"; exit 1; }
+	@mkdir -p $(RECORDS)
+	$(KLAYOUT_PYTHON) $(REPO_DIR)/scripts/mask_diff.py --base $(BASE_GDS) --eco $(ECO_GDS) --top $(TOP) \
+	  --threads $(RECORD_THREADS) --output $(RECORDS)/mask_changes.txt
+
+# One logic cell of the top moved by three sites changes the front-end layers under it, so the comparison
+# must fail and name Activ and GatPoly first.
+check-mask-changes-refuses:
+	@mkdir -p $(MASK_CASE)
+	$(KLAYOUT_PYTHON) $(REPO_DIR)/tests/cases/move_one_cell.py $(MASK_CASE_GDS) $(TOP) $(MASK_CASE)/moved.gds
+	$(KLAYOUT_PYTHON) $(REPO_DIR)/scripts/mask_diff.py --base $(MASK_CASE_GDS) --eco $(MASK_CASE)/moved.gds --top $(TOP) \
+	  --threads $(RECORD_THREADS) --output $(MASK_CASE)/moved.txt > $(MASK_CASE)/moved.log; test $$? -eq 1
+	grep -q '^MASK CHANGES FAIL: [0-9]* base layers differ: Activ.drawing (1/0), GatPoly.drawing (5/0), ' \
+	  $(MASK_CASE)/moved.log
+	@echo "MASK CHANGES REFUSES: $$(grep -c differs $(MASK_CASE)/moved.txt) layers differ after one cell moved, base layers among them"
