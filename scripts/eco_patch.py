@@ -407,11 +407,18 @@ def main():
     new_d_nets = [new.instances[new_sim.flops[key]][1]["D"][0] for key in changed + added]
     new_candidates = [(net, new_sim.value(net)) for net in sorted(new_fan_in(new_d_nets))]
 
+    def drive(name):
+        found = re.search(r"_(\d+)$", old.instances[name][0])
+        return int(found.group(1)) if found else 1
+
     def value_index(excluded):
         index = {}
         # A substituted net keeps its old value on its own wire, so no new gate may read it.
         moved = {done[0] for done in substitutions}
-        for net in sorted(old.driver, key=lambda net: distance(old.driver[net][0])) + sorted(old.inputs):
+        # A new load costs least on the net with the strongest driver, so among equal nets that one
+        # is taken first, and then the one nearest the anchor.
+        for net in sorted(old.driver, key=lambda net: (-drive(old.driver[net][0]), distance(old.driver[net][0]))) \
+                + sorted(old.inputs):
             if net in excluded or net in moved or net not in values:
                 continue
             name = old.driver.get(net, (None, None))[0]

@@ -58,18 +58,21 @@ proc eco_new_net {name} {
     error "eco: net $name exists already"
   }
   odb::dbNet_create [ord::get_db_block] $name
+  lappend ::eco_new_nets $name
 }
 
-# A new cell of the patch takes the free spare of its master nearest the place that the patch
-# gives it, which is the median of the cells it joins.
-proc eco_new_cell {name master x y} {
+# Nearest free spare of a master to a point, optionally within one group
+proc nearest_spare {master x y {group ""}} {
   if {![dict exists $::spares $master]} {
-    error "eco: no spare of $master for $name"
+    error "eco: no spare of $master"
   }
   set best ""
   set best_distance 0
   foreach inst [dict get $::spares $master] {
     if {[lsearch -exact $::eco_used $inst] >= 0} {
+      continue
+    }
+    if {$group ne "" && ![string match spare_g${group}_* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] spare_x spare_y
@@ -79,15 +82,19 @@ proc eco_new_cell {name master x y} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "eco: every spare of $master is taken, none left for $name"
-  }
-  lappend ::eco_used $best
-  dict set ::eco_map $name $best
+  return $best
+}
 
-  # The spare and its tie net leave do-not-touch only while its pins move.
-  $best setDoNotTouch 0
-  foreach iterm [$best getITerms] {
+# The patch's cell takes the spare, which leaves its tie nets. The spare and its tie net leave
+# do-not-touch only while its pins move.
+proc eco_map_cell {name inst x y} {
+  if {$inst eq ""} {
+    error "eco: no free spare left for $name"
+  }
+  lappend ::eco_used $inst
+  dict set ::eco_map $name $inst
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set tie_net [$iterm getNet]
       $tie_net setDoNotTouch 0
@@ -95,10 +102,25 @@ proc eco_new_cell {name master x y} {
       $tie_net setDoNotTouch 1
     }
   }
-  lappend ::eco_cells [list $name $best [ord::dbu_to_microns $best_distance]]
+  lassign [$inst getLocation] spare_x spare_y
+  lappend ::eco_cells [list $name $inst [ord::dbu_to_microns [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]]
+}
+
+# While the edits are read, new cells and their pins wait, so that connected cells can be mapped
+# together. Afterwards (antenna diodes) a new cell takes the nearest spare at once.
+proc eco_new_cell {name master x y} {
+  if {$::eco_deferred} {
+    dict set ::pending $name [list $master $x $y]
+    return
+  }
+  eco_map_cell $name [nearest_spare $master $x $y] $x $y
 }
 
 proc eco_connect {name pin net_name} {
+  if {[dict exists $::pending $name] && ![dict exists $::eco_map $name]} {
+    dict lappend ::pending_pins $name [list $pin $net_name]
+    return
+  }
   set iterm [[eco_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: no pin $pin on $name"
@@ -107,6 +129,151 @@ proc eco_connect {name pin net_name} {
     $iterm disconnect
   }
   $iterm connect [eco_net $net_name]
+}
+
+# Mapping by cluster
+# Cells joined by new nets form a cluster, which goes into the one spare group that holds its
+# masters at the least cost. The cost sums, over every old net that the cluster reads or drives,
+# the distance from the group to that net's driver or load, weighted by how little setup slack
+# the base has there, so that a new wire lands on a net with slack and a tap on a critical net
+# stays short.
+proc pin_weight {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack > 1e6} {
+    return 1.0
+  }
+  return [expr {1.0 + 20.0 * max(0.0, 1.5 - $slack)}]
+}
+
+proc eco_map_pending {} {
+  set block [ord::get_db_block]
+  set names [dict keys $::pending]
+
+  # clusters through new nets
+  set cluster {}
+  foreach name $names {
+    dict set cluster $name $name
+  }
+  proc cluster_root {name} {
+    upvar cluster cluster
+    while {[dict get $cluster $name] ne $name} {
+      set name [dict get $cluster $name]
+    }
+    return $name
+  }
+  foreach net $::eco_new_nets {
+    set members {}
+    foreach name $names {
+      foreach entry [dict get $::pending_pins $name] {
+        if {[lindex $entry 1] eq $net} {
+          lappend members $name
+        }
+      }
+    }
+    for {set i 1} {$i < [llength $members]} {incr i} {
+      dict set cluster [cluster_root [lindex $members $i]] [cluster_root [lindex $members 0]]
+    }
+  }
+  set clusters {}
+  foreach name $names {
+    dict lappend clusters [cluster_root $name] $name
+  }
+
+  # spare groups and their centres
+  set centres {}
+  dict for {master insts} $::spares {
+    foreach inst $insts {
+      regexp {^spare_g(\d+)_} [$inst getName] all group
+      lassign [$inst getLocation] x y
+      dict lappend centres $group [list $x $y]
+    }
+  }
+  dict for {group points} $centres {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+
+  dict for {root members} $clusters {
+    # old pins that the cluster reads through its taps or drives through its new nets
+    set anchors {}
+    foreach name $members {
+      foreach entry [dict get $::pending_pins $name] {
+        set net_name [lindex $entry 1]
+        if {[lsearch -exact $::eco_new_nets $net_name] < 0} {
+          set net [eco_net $net_name]
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL"} {
+            set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            lassign [$driver getAvgXY] found x y
+            lappend anchors [list $x $y [pin_weight $pin]]
+          }
+        } else {
+          foreach iterm [[eco_net $net_name] getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] found x y
+            lappend anchors [list $x $y [pin_weight $pin]]
+          }
+        }
+      }
+    }
+
+    # the group that holds every master of the cluster at the least cost
+    set needed {}
+    foreach name $members {
+      dict incr needed [lindex [dict get $::pending $name] 0]
+    }
+    set best ""
+    set best_cost 0
+    dict for {group centre} $centres {
+      set fits 1
+      dict for {master count} $needed {
+        set free 0
+        if {[dict exists $::spares $master]} {
+          foreach inst [dict get $::spares $master] {
+            if {[string match spare_g${group}_* [$inst getName]] && [lsearch -exact $::eco_used $inst] < 0} {
+              incr free
+            }
+          }
+        }
+        if {$free < $count} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      lassign $centre group_x group_y
+      set cost 0.0
+      foreach anchor $anchors {
+        lassign $anchor x y weight
+        set cost [expr {$cost + $weight * (abs($x - $group_x) + abs($y - $group_y))}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $group
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no spare group holds the cluster of [join $members {, }]"
+    }
+    puts "eco: cluster of [llength $members] cells ([join $members {, }]) in spare group $best"
+    foreach name $members {
+      lassign [dict get $::pending $name] master x y
+      eco_map_cell $name [nearest_spare $master $x $y $best] $x $y
+    }
+  }
+
+  # the waiting connections
+  foreach name $names {
+    foreach entry [dict get $::pending_pins $name] {
+      eco_connect $name {*}$entry
+    }
+  }
 }
 
 # A cell that the patch leaves without loads stays in place with its inputs, since removing it
@@ -180,11 +347,20 @@ foreach inst [$block getInsts] {
 set before [net_pins]
 puts "eco: start with [dict size $locations] cells, [llength [dict get $::spares sg13g2_inv_1]] free inv_1 spares"
 
+# Base timing, for the weights of the mapping
+read_extracted [file rootname $::env(ECO_START)].spef
+
 # Edits
 set ::eco_cells {}
 set ::eco_unloaded {}
+set ::eco_new_nets {}
+set ::pending {}
+set ::pending_pins {}
+set ::eco_deferred 1
 global_route -start_incremental
 source $::env(ECO_EDITS)
+eco_map_pending
+set ::eco_deferred 0
 puts "eco: [llength $::eco_cells] spares used, [llength $::eco_unloaded] cells left without loads"
 
 # Spare inputs freed from their tie nets are routed again with the rest: a tie net keeps its
