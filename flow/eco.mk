@@ -36,8 +36,16 @@ ECO_PATCH := $(ECO)/patch
 ECO_ANCHOR := u_sequencer.credit_error
 ECO_MACRO_LEFS := $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(PART)/dedisp_part.lef $(PART_SRAM_LEFS)
 
+# Word transfers to every register address and two table words, in the address phase and in the
+# data phase, in a quarter of the patterns: random patterns alone almost never meet one address.
+# Reads and writes stay random.
+ECO_REGISTER_ADDRESSES := 0x2000|0x2004|0x2008|0x200c|0x2010|0x2014|0x2018|0x201c|0x0000|0x0804|0x2020
+ECO_DIRECTED := ahb_addr=$(ECO_REGISTER_ADDRESSES) ahb_size=2 ahb_sel=1 ahb_trans=2|3 ahb_ready=1 \
+  u_ahb.phase_address=0x800|0x801|0x802|0x803|0x804|0x805|0x806|0x807|0x000|0x201
+
 ECO_PATCH_INPUTS = --routed $(BASE_TILE)/6_final.v --def $(BASE_TILE)/6_final.def --synth $(ECO)/synth.v \
-  --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(ECO_MACRO_LEFS) --anchor '$(ECO_ANCHOR)'
+  --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(ECO_MACRO_LEFS) --anchor '$(ECO_ANCHOR)' \
+  --directed $(foreach item,$(ECO_DIRECTED),'$(item)')
 
 $(ECO_PATCH)/edits.tcl: $(ECO)/synth.v $(BASE_TILE)/6_final.v $(BASE_TILE)/6_final.def $(REPO_DIR)/scripts/eco_patch.py
 	mkdir -p $(@D)

@@ -5,6 +5,7 @@ and writes the ECO's goals from the base's sign-off report and the ECO stage's c
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -53,7 +54,8 @@ def goals(report_path, change_list, run):
              f"# worst slack of each mode and corner within {SLACK_LOSS_NS} ns of the base's ({run})"]
     for name in sorted(slacks):
         value = float(slacks[name])
-        lines += ["[[goal]]", f'figure = "{name}"', f"min = {value - SLACK_LOSS_NS:.3f}   # {value:.3f} in the base", ""]
+        bound = math.floor((value - SLACK_LOSS_NS) * 1000) / 1000
+        lines += ["[[goal]]", f'figure = "{name}"', f"min = {bound:.3f}   # {value:.5f} in the base", ""]
     return "\n".join(lines) + "\n"
 
 

@@ -18,6 +18,7 @@ import itertools
 import json
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -32,7 +33,24 @@ FUNCTIONAL_ZERO = ("scan_en", "test_mode")
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 NON_FUNCTIONAL_PINS = ("SCD", "SCE", "CLK", "RESET_B", "GATE")
 PREFIX = "eco2"
+# sources with a directed value, from --directed, and the patterns that take it
+DIRECTED = {}
+DIRECTED_MASK = random.Random("directed").getrandbits(PATTERNS) & random.Random("directed 2").getrandbits(PATTERNS)
+
+
+def directed_slices(count):
+    """The directed patterns cut into count slices at random; slice i takes each source's value i."""
+    chooser = random.Random("directed slices")
+    slices = [0] * count
+    for bit in range(PATTERNS):
+        if DIRECTED_MASK >> bit & 1:
+            slices[chooser.randrange(count)] |= 1 << bit
+    return slices
+
+
+DIRECTED_SLICES = directed_slices(16)
 SPARE = re.compile(r"spare_g\d+_")
+SPARE_MASTERS = defaultdict(int)
 
 
 class PatchError(Exception):
@@ -99,6 +117,161 @@ def compile_function(text):
     code = compile(expression, text, "eval")
     return names, code
 
+
+# Proofs with z3: a net of one netlist equals (or complements) a net of another over the same
+# sources. Random patterns only propose equal nets, since a rare decode can hide a difference.
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return Term("true" if value & 1 else "false")
+
+    def __and__(self, other):
+        if isinstance(other, int) and other == MASK:
+            return self
+        return Term(f"(and {self.text} {Term.of(other).text})")
+
+    __rand__ = __and__
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {Term.of(other).text})")
+
+    __ror__ = __or__
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {Term.of(other).text})")
+
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+class Smt:
+    def __init__(self, netlist, functions, prefix):
+        self.netlist = netlist
+        self.functions = functions
+        self.prefix = prefix
+        self.names = {}
+        self.lines = []
+        self.sources = set()
+
+    def source(self, net):
+        netlist = self.netlist
+        if net.startswith("const:"):
+            return "true" if net == "const:1" else "false"
+        if net in netlist.inputs:
+            return "false" if net.split("[")[0] in FUNCTIONAL_ZERO else self.symbol("port " + net)
+        name, pin, index = netlist.driver[net]
+        kind = netlist.kind(name)
+        if kind == "flop":
+            symbol = self.symbol("register " + register_key(name))
+            return symbol if pin == "Q" else f"(not {symbol})"
+        if kind == "macro":
+            return self.symbol(f"macro {name} {pin} {index}")
+        if kind == "sequential":
+            return self.symbol(f"sequential {name} {pin}")
+        return None
+
+    def symbol(self, key):
+        text = "|" + key.replace("|", "/").replace("\\", "") + "|"
+        self.sources.add(text)
+        return text
+
+    def term(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.names:
+                stack.pop()
+                continue
+            if len(stack) > 200000:
+                raise PatchError(f"{self.netlist.path}: a combinational loop through {current}")
+            if current not in self.netlist.inputs and not current.startswith("const:") \
+                    and current not in self.netlist.driver:
+                raise PatchError(f"{self.netlist.path}: net {current} has no driver")
+            literal = self.source(current)
+            if literal is not None:
+                self.names[current] = literal
+                stack.pop()
+                continue
+            name, pin, index = self.netlist.driver[current]
+            master, connections = self.netlist.instances[name]
+            names, code = self.functions[(master, pin)]
+            missing = [connections[input_pin][0] for input_pin in names if connections[input_pin][0] not in self.names]
+            if missing:
+                stack.extend(missing)
+                continue
+            arguments = {input_pin: Term(self.names[connections[input_pin][0]]) for input_pin in names}
+            symbol = f"{self.prefix}{len(self.lines)}"
+            self.lines.append(f"(define-fun {symbol} () Bool {Term.of(eval(code, {}, arguments) & MASK).text})")
+            self.names[current] = symbol
+            stack.pop()
+        return self.names[net]
+
+
+PROOFS = {}
+
+
+def proven(first, first_net, second, second_net, inverted=False):
+    """True where z3 shows the two nets equal (or complementary) for every value of the sources."""
+    key = (first.prefix, first_net, second.prefix, second_net, inverted)
+    if key in PROOFS:
+        return PROOFS[key]
+    left = first.term(first_net)
+    right = second.term(second_net)
+    relation = "=" if inverted else "distinct"
+    script = "\n".join([f"(declare-const {symbol} Bool)" for symbol in sorted(first.sources | second.sources)]
+                       + first.lines + second.lines + [f"(assert ({relation} {left} {right}))", "(check-sat)"])
+    result = subprocess.run(["z3", "-in", "-T:60"], input=script, capture_output=True, text=True)
+    verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+    if verdict not in ("sat", "unsat"):
+        raise PatchError(f"z3 gave no answer on {first_net} against {second_net}: {result.stdout[-200:]}{result.stderr[-200:]}")
+    PROOFS[key] = verdict == "unsat"
+    return PROOFS[key]
+
+
+def z3_model(script):
+    result = subprocess.run(["z3", "-in", "-T:60"], input=script + "\n(get-model)", capture_output=True, text=True)
+    lines = result.stdout.strip().splitlines()
+    if not lines or lines[0] not in ("sat", "unsat"):
+        raise PatchError(f"z3 gave no answer: {result.stdout[-200:]}{result.stderr[-200:]}")
+    if lines[0] == "unsat":
+        return None
+    model = {}
+    for match in re.finditer(r"\(define-fun (\|[^|]*\|) \(\) Bool\s+(true|false)\)", result.stdout):
+        model[match.group(1)] = match.group(2) == "true"
+    return model
+
+
+def input_patch_model(old_smt, new_smt, d_net, new_d_net, gate, chosen):
+    """None where z3 proves the register's patched input equal to the new one, else the case that
+    it found: the sources, both inputs and every chosen literal."""
+    definitions = []
+    for number, (target, inverted, value) in enumerate(chosen):
+        text = old_smt.term(target[1])
+        definitions.append(f"(define-fun lit{number} () Bool {f'(not {text})' if inverted else text})")
+    product = "lit0" if len(chosen) == 1 else f"(and {' '.join(f'lit{number}' for number in range(len(chosen)))})"
+    old_d = old_smt.term(d_net)
+    patched = f"(or {old_d} {product})" if gate == "sg13g2_or2_1" else f"(and {old_d} (not {product}))"
+    new_d = new_smt.term(new_d_net)
+    script = "\n".join([f"(declare-const {symbol} Bool)" for symbol in sorted(old_smt.sources | new_smt.sources)]
+                       + old_smt.lines + new_smt.lines + definitions
+                       + [f"(define-fun patched () Bool {patched})", f"(define-fun wanted () Bool {new_d})",
+                          "(assert (distinct patched wanted))", "(check-sat)"])
+    names = ["patched", "wanted"] + [f"lit{number}" for number in range(len(chosen))]
+    model = z3_model(script + f"\n(get-value ({' '.join(names)}))")
+    if model is None:
+        return None
+    result = subprocess.run(["z3", "-in", "-T:60"], input=script + f"\n(get-value ({' '.join(names)}))",
+                            capture_output=True, text=True)
+    found = dict(re.findall(r"\((\w+) (true|false)\)", result.stdout))
+    return {"sources": model, "patched": found.get("patched") == "true", "wanted": found.get("wanted") == "true",
+            "literals": [found.get(f"lit{number}") == "true" for number in range(len(chosen))]}
 
 # One netlist as drivers and loads of its nets
 class Netlist:
@@ -174,14 +347,23 @@ class Simulator:
     @staticmethod
     def random_value(key):
         """Half the patterns at random; in the other half, bit k of every bus follows one shared
-        value with a few flips, so that buses often meet and comparators of two buses switch."""
+        value with a few flips, so that buses often meet and comparators of two buses switch.
+        A source named in DIRECTED takes one of its given values in a quarter of the patterns, cut
+        into slices, so that a change behind a rare decode, such as one register address, is seen."""
         own = random.Random(key)
         half = PATTERNS // 2
         uniform = own.getrandbits(half)
         flips = own.getrandbits(half) & own.getrandbits(half) & own.getrandbits(half)
         index = re.findall(r"\[(\d+)\]", key)
         shared = random.Random("bit " + (index[-1] if index else "none")).getrandbits(half)
-        return uniform | ((shared ^ flips) << half)
+        value = uniform | ((shared ^ flips) << half)
+        name = re.sub(r"\[\d+\]$", "", key.split(" ", 1)[1])
+        if name in DIRECTED:
+            choices = DIRECTED[name]
+            for slice_number, slice_mask in enumerate(DIRECTED_SLICES):
+                bit = (choices[slice_number % len(choices)] >> int(index[-1] if index else 0)) & 1
+                value = (value & ~slice_mask & MASK) | (slice_mask if bit else 0)
+        return value
 
     def source(self, net):
         netlist = self.netlist
@@ -260,10 +442,110 @@ def read_locations(path):
                 match = component.match(line)
                 if match:
                     locations[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+                    if SPARE.match(match.group(1)):
+                        SPARE_MASTERS[match.group(2)] += 1
     if not locations:
         raise PatchError(f"{path}: no placed component")
     return locations
 
+
+# Gates of the new synthesis that no spare group holds, rebuilt from spare masters. Each entry
+# lists (master, {pin: source}) steps; a source names a pin of the gate being replaced or an
+# earlier step (s0, s1, ...), and the last step drives the gate's output.
+DECOMPOSITIONS = {
+    "sg13g2_nand3_1": [("sg13g2_nand4_1", {"A": "A", "B": "B", "C": "C", "D": "C"})],
+    "sg13g2_and3_1": [("sg13g2_nand4_1", {"A": "A", "B": "B", "C": "C", "D": "C"}), ("sg13g2_inv_1", {"A": "s0"})],
+    "sg13g2_and4_1": [("sg13g2_nand4_1", {"A": "A", "B": "B", "C": "C", "D": "D"}), ("sg13g2_inv_1", {"A": "s0"})],
+    "sg13g2_nor3_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}), ("sg13g2_nor2_1", {"A": "s0", "B": "C"})],
+    "sg13g2_or3_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}), ("sg13g2_or2_1", {"A": "s0", "B": "C"})],
+    "sg13g2_nor4_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}), ("sg13g2_or2_1", {"A": "C", "B": "D"}),
+                      ("sg13g2_nor2_1", {"A": "s0", "B": "s1"})],
+    "sg13g2_or4_1": [("sg13g2_or2_1", {"A": "A", "B": "B"}), ("sg13g2_or2_1", {"A": "C", "B": "D"}),
+                     ("sg13g2_or2_1", {"A": "s0", "B": "s1"})],
+    "sg13g2_a21o_1": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("sg13g2_inv_1", {"A": "s0"})],
+    "sg13g2_a221oi_1": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}),
+                        ("sg13g2_inv_1", {"A": "s0"}), ("sg13g2_nor2_1", {"A": "s1", "B": "C1"})],
+    "sg13g2_nand2b_1": [("sg13g2_inv_1", {"A": "A_N"}), ("sg13g2_nand2_1", {"A": "s0", "B": "B"})],
+    "sg13g2_nor2b_1": [("sg13g2_inv_1", {"A": "B_N"}), ("sg13g2_nor2_1", {"A": "A", "B": "s0"})],
+    "sg13g2_nand3b_1": [("sg13g2_inv_1", {"A": "A_N"}), ("sg13g2_nand4_1", {"A": "s0", "B": "B", "C": "C", "D": "C"})],
+}
+OUTPUT_OF = {"sg13g2_inv_1": "Y", "sg13g2_nand2_1": "Y", "sg13g2_nor2_1": "Y", "sg13g2_a21oi_1": "Y",
+             "sg13g2_o21ai_1": "Y", "sg13g2_a22oi_1": "Y", "sg13g2_nand4_1": "Y", "sg13g2_xnor2_1": "Y",
+             "sg13g2_xor2_1": "X", "sg13g2_mux2_1": "X", "sg13g2_and2_1": "X", "sg13g2_or2_1": "X",
+             "sg13g2_buf_4": "X"}
+
+
+def spare_master(master):
+    """The spare master of the same function at another drive, or None."""
+    found = re.match(r"(sg13g2_\w+?)_(\d+)$", master)
+    if master in SPARE_MASTERS:
+        return master
+    if found:
+        for drive in ("1", "4", "2"):
+            if f"{found.group(1)}_{drive}" in SPARE_MASTERS:
+                return f"{found.group(1)}_{drive}"
+    return None
+
+
+def legalize(cells, counter):
+    """Every new gate on a master that the spare groups hold."""
+    result = []
+    for cell in cells:
+        same = spare_master(cell["master"])
+        if same:
+            result.append(dict(cell, master=same))
+            continue
+        if cell["master"] not in DECOMPOSITIONS:
+            raise PatchError(f"no spare of {cell['master']} and no rule to build it from spares")
+        steps = DECOMPOSITIONS[cell["master"]]
+        output_pin = "Y" if "Y" in cell["pins"] else "X"
+        outputs = []
+        for number, (master, sources) in enumerate(steps):
+            if master not in SPARE_MASTERS:
+                raise PatchError(f"the rule for {cell['master']} needs {master}, which no spare group holds")
+            pins = {pin: (outputs[int(source[1:])] if re.match(r"s\d+$", source) else cell["pins"][source])
+                    for pin, source in sources.items()}
+            if number == len(steps) - 1:
+                output = cell["pins"][output_pin]
+            else:
+                counter["net"] += 1
+                output = ("new", f"{PREFIX}_net_{counter['net']}")
+            pins[OUTPUT_OF[master]] = output
+            outputs.append(output)
+            result.append({"master": master, "pins": pins})
+    return result
+
+
+def buffer_crowded(cells, old, fanout, counter, rewired):
+    """A net of the routed netlist that the new loads take over the fanout limit gives those loads,
+    and as many of its own as it must, to a spare buffer. Returns the cells and the moved loads."""
+    new_loads = defaultdict(list)
+    for cell in cells:
+        output = OUTPUT_OF.get(cell["master"])
+        for pin, target in cell["pins"].items():
+            if pin != output and target[0] == "old":
+                new_loads[target[1]].append((cell, pin))
+    moved = []
+    for net, loads in sorted(new_loads.items(), key=lambda item: item[0]):
+        own = sorted(load for load in old.loads.get(net, []) if not old.instances[load[0]][0].startswith("sg13g2_antenna")
+                     and load[1] not in NON_FUNCTIONAL_PINS and load not in rewired)
+        existing = sum(1 for load in old.loads.get(net, []) if not old.instances[load[0]][0].startswith("sg13g2_antenna"))
+        if existing + len(loads) <= fanout or net in old.inputs:
+            continue
+        # loads of registers first, which the patch never removes
+        own.sort(key=lambda load: old.kind(load[0]) != "flop")
+        shifted = own[:existing + 1 - fanout] if existing >= fanout else []
+        if len(loads) + len(shifted) > fanout or len(shifted) < existing + 1 - fanout:
+            raise PatchError(f"net {net} has {existing} loads and the patch adds {len(loads)}, beyond one spare buffer")
+        counter["net"] += 1
+        buffered = ("new", f"{PREFIX}_net_{counter['net']}")
+        for cell, pin in loads:
+            cell["pins"][pin] = buffered
+        for name, pin in shifted:
+            moved.append((name, pin, buffered))
+        cells.append({"master": "sg13g2_buf_4", "pins": {"A": ("old", net), "X": buffered}})
+        print(f"eco_patch: the new loads of {net} and {len(shifted)} of its own take a spare buffer")
+    return cells, moved
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
@@ -276,10 +558,15 @@ def main():
     parser.add_argument("--fanout", type=int, default=8, help="fanout limit of every net")
     parser.add_argument("--leave", default=None,
                         help="a changed register to leave unpatched, to see the final comparison fail")
+    parser.add_argument("--directed", nargs="*", default=[],
+                        help="NAME=VALUE[|VALUE...]: a port or register bus that takes one of the values in a quarter of the patterns")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
     args = parser.parse_args()
 
+    for item in args.directed:
+        name, _, values = item.partition("=")
+        DIRECTED[name] = [int(value, 0) for value in values.split("|")]
     cells = read_liberty(args.liberty)
     functions = cell_functions(cells)
     macros = read_lef_directions(args.lef)
@@ -287,6 +574,8 @@ def main():
     new = Netlist(args.synth, cells, macros)
     old_sim = Simulator(old, functions, [])
     new_sim = Simulator(new, functions, [])
+    old_smt = Smt(old, functions, "o")
+    new_smt = Smt(new, functions, "n")
     locations = read_locations(args.def_file)
 
     # registers whose next state differs, and new ones
@@ -439,18 +728,51 @@ def main():
     # and the layout stage buffers it.
     extra_loads = defaultdict(int)
 
+    def has_room(candidate):
+        existing = sum(1 for load in old.loads.get(candidate, [])
+                       if not old.instances[load[0]][0].startswith("sg13g2_antenna"))
+        return candidate in old.inputs or existing + extra_loads[candidate] < args.fanout
+
     def with_room(nets, dry):
         for candidate in nets:
-            existing = sum(1 for load in old.loads.get(candidate, [])
-                           if not old.instances[load[0]][0].startswith("sg13g2_antenna"))
-            if candidate in old.inputs or existing + extra_loads[candidate] < args.fanout:
+            if has_room(candidate):
                 if not dry:
                     extra_loads[candidate] += 1
                 return candidate
         return None
 
+    def equal_net(candidates, net, inverted, dry, full_too):
+        """The first proven candidate with room; failing that, where full_too, the first proven one."""
+        full = None
+        for candidate in candidates:
+            room = has_room(candidate)
+            if not room and (full is not None or not full_too):
+                continue
+            if not proven(old_smt, candidate, new_smt, net, inverted):
+                continue
+            if room:
+                if not dry:
+                    extra_loads[candidate] += 1
+                return candidate
+            full = candidate
+        if full is not None and not dry:
+            extra_loads[full] += 1
+        return full
+
+    # A gate already built for one fix serves the next, unless it reads an old net that the next
+    # one must not, which would close a loop.
+    shared = {}
+    support = {}
+    scope = {"excluded": set()}
+
+    def support_of(target):
+        return frozenset([target[1]]) if target[0] == "old" else support.get(target[1], frozenset())
+
     def build(net, by_value, mapped, cells, dry=False):
         if net in mapped:
+            return mapped[net]
+        if net in shared and not (support_of(shared[net]) & scope["excluded"]):
+            mapped[net] = shared[net]
             return mapped[net]
         driver = new.driver.get(net)
         if driver is not None and new.kind(driver[0]) == "flop" and register_key(driver[0]) in added:
@@ -459,19 +781,18 @@ def main():
         # Each load asks for an old net with room of its own, so equal nets share the new loads.
         value = new_sim.value(net)
         logic = driver is not None and new.kind(driver[0]) == "logic"
-        reused = with_room(by_value.get(value, []), dry)
+        reused = equal_net(by_value.get(value, []), net, False, dry, not logic)
         if reused:
             return ("old", reused)
-        if by_value.get(value) and not logic:
-            if not dry:
-                extra_loads[by_value[value][0]] += 1
-            return ("old", by_value[value][0])
-        reused = with_room(by_value.get(value ^ MASK, []), dry)
+        reused = equal_net(by_value.get(value ^ MASK, []), net, True, dry, False)
         if reused:
             counter["net"] += 1
             output = f"{PREFIX}_net_{counter['net']}"
             cells.append({"master": "sg13g2_inv_1", "pins": {"A": ("old", reused), "Y": ("new", output)}})
             mapped[net] = ("new", output)
+            support[output] = frozenset([reused])
+            if not dry:
+                shared[net] = mapped[net]
             return mapped[net]
         if driver is None or new.kind(driver[0]) != "logic":
             raise PatchError(f"net {net} of the new netlist has no equal in the routed one and no gate to copy")
@@ -483,9 +804,12 @@ def main():
                 pins[input_pin] = build(bits[0], by_value, mapped, cells, dry)
         counter["net"] += 1
         output = f"{PREFIX}_net_{counter['net']}"
+        support[output] = frozenset().union(*(support_of(target) for target in pins.values()))
         pins[pin] = ("new", output)
         cells.append({"master": master, "pins": pins})
         mapped[net] = ("new", output)
+        if not dry:
+            shared[net] = mapped[net]
         return mapped[net]
 
     # Register-input patch: where the new next state only adds ones to the old (or only removes
@@ -494,6 +818,10 @@ def main():
     # gain one gate.
     input_patches = {}
     added_values = {key: Simulator.random_value("register " + key) for key in added}
+
+    # ports and register outputs of the routed netlist, which any input patch may read
+    literal_pool = set(old.inputs) | {old.instances[name][1]["Q"][0] for name in old_sim.flops.values()
+                                       if old.instances[name][1].get("Q")}
 
     def input_patch(key):
         name = old_sim.flops[key]
@@ -506,8 +834,14 @@ def main():
             gate, need, bound = "sg13g2_and2_1", present & ~wanted & MASK, ~wanted & MASK
         else:
             return None
+        # old nets equal, on the patterns, to a net of the new input's cone, such as a decode that
+        # the old input does not read; z3 proves the product below
+        new_d = new.instances[new_sim.flops[key]][1]["D"][0]
+        by_value = value_index(set())
+        alike = {old_net for net in new_fan_in([new_d]) for old_net in by_value.get(new_sim.value(net), [])
+                 + by_value.get(new_sim.value(net) ^ MASK, [])}
         literals = []
-        for net in sorted(fan_in([d_net])):
+        for net in sorted(fan_in([d_net]) | literal_pool | alike):
             if net not in values or net == d_net or net in old.outputs:
                 continue
             for inverted in (False, True):
@@ -519,13 +853,17 @@ def main():
                 shown = value ^ (MASK if inverted else 0)
                 if need & ~shown == 0:
                     literals.append((("new", register), inverted, shown))
-        # one literal for each value, the plain one first
+        # one literal for each value: the plain one first, then the one with the strongest driver
+        def literal_drive(literal):
+            driver = old.driver.get(literal[0][1]) if literal[0][0] == "old" else None
+            return drive(driver[0]) if driver else 1
+
         distinct = {}
-        for literal in sorted(literals, key=lambda literal: literal[1]):
+        for literal in sorted(literals, key=lambda literal: (literal[1], -literal_drive(literal), literal[0][1])):
             distinct.setdefault(literal[2], literal)
         literals = list(distinct.values())
         best = None
-        for count in (1, 2, 3, 4):
+        for count in (1, 2, 3):
             for chosen in itertools.combinations(literals, count):
                 product = MASK
                 for literal in chosen:
@@ -540,9 +878,72 @@ def main():
                     best = (cost, chosen)
             if best is not None:
                 break
+
+        # Failing a product of three, literals are taken greedily, each the one that removes the
+        # most patterns still outside the bound, up to eight.
+        banned = set()
+
+        def greedy():
+            product = MASK
+            picked = []
+            pool = [literal for literal in literals if literal[0] not in banned]
+            while pool and product & ~bound & MASK and len(picked) < 8:
+                outside = product & ~bound & MASK
+                pick = max(pool, key=lambda literal: (bin(outside & ~literal[2]).count("1"), not literal[1]))
+                if outside & ~pick[2] == 0:
+                    break
+                picked.append(pick)
+                product &= pick[2]
+            return None if product & ~bound & MASK else picked
+
         if best is None:
-            return None
-        cost, chosen = best
+            picked = greedy()
+            if picked:
+                best = (len(picked), tuple(picked))
+        if best is None:
+            return new_net_patch(gate, need, bound, d_net)
+        chosen = list(best[1])
+
+        # Proof by z3. In a case where the product is 0 but must be 1, the literals false there are
+        # wrong and the greedy choice starts again without them; in a case where it is 1 but must
+        # be 0, a port or register literal false there is added.
+        new_d_net = new.instances[new_sim.flops[key]][1]["D"][0]
+        for attempt in range(40):
+            case = input_patch_model(old_smt, new_smt, d_net, new_d_net, gate, chosen)
+            if case is None:
+                break
+            too_small = case["wanted"] if gate == "sg13g2_or2_1" else not case["wanted"]
+            if too_small:
+                banned |= {literal[0] for literal, value in zip(chosen, case["literals"]) if not value}
+                chosen = greedy()
+                if not chosen:
+                    print(f"eco_patch: {key}: no product of old nets holds after z3's cases")
+                    return new_net_patch(gate, need, bound, d_net)
+                continue
+            if len(chosen) >= 16:
+                print(f"eco_patch: {key}: sixteen literals do not give the new input")
+                return new_net_patch(gate, need, bound, d_net)
+            taken = {literal[0] for literal in chosen}
+            extra = None
+            for literal in literals:
+                net = literal[0][1]
+                if literal[0] in taken or literal[0] in banned or literal[0][0] != "old" or net not in literal_pool:
+                    continue
+                symbol = old_smt.source(net)
+                if symbol is None:
+                    continue
+                negated = symbol.startswith("(not ")
+                symbol = symbol[5:-1] if negated else symbol
+                if symbol in case["sources"] and (case["sources"][symbol] ^ negated ^ literal[1]) is False:
+                    extra = literal
+                    break
+            if extra is None:
+                print(f"eco_patch: {key}: no port or register literal excludes z3's case, after {len(chosen)} literals")
+                return new_net_patch(gate, need, bound, d_net)
+            chosen.append(extra)
+        else:
+            print(f"eco_patch: {key}: no proof after 40 of z3's cases")
+            return new_net_patch(gate, need, bound, d_net)
         for literal in chosen:
             if literal[0][0] == "old" and not with_room([literal[0][1]], True):
                 return None
@@ -556,31 +957,81 @@ def main():
                 new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": target, "Y": ("new", output)}})
                 target = ("new", output)
             inputs.append(target)
-        if gate == "sg13g2_and2_1":
-            # D = old & ~product: the product is built inverted by a NAND
-            pass
-        if len(inputs) > 1:
+
+        # The product P in groups of four: a NAND a group, then OR (for D & ~P) or NOR (for D | P).
+        def new_net():
             counter["net"] += 1
-            product_net = f"{PREFIX}_net_{counter['net']}"
-            master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(inputs)]
-            if gate == "sg13g2_and2_1":
-                master = {2: "sg13g2_nand2_1", 3: "sg13g2_nand3_1", 4: "sg13g2_nand4_1"}[len(inputs)]
-            new_cells.append({"master": master, "pins": dict(zip("ABCD", inputs))
-                              | {"Y" if "nand" in master else "X": ("new", product_net)}})
-            term = ("new", product_net)
+            return ("new", f"{PREFIX}_net_{counter['net']}")
+
+        inverted_groups = []
+        for start in range(0, len(inputs), 4):
+            group = inputs[start:start + 4]
+            out = new_net()
+            if len(group) == 1:
+                new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": group[0], "Y": out}})
+            else:
+                master = {2: "sg13g2_nand2_1", 3: "sg13g2_nand3_1", 4: "sg13g2_nand4_1"}[len(group)]
+                new_cells.append({"master": master, "pins": dict(zip("ABCD", group)) | {"Y": out}})
+            inverted_groups.append(out)
+        while len(inverted_groups) > 2:
+            out = new_net()
+            new_cells.append({"master": "sg13g2_or2_1", "pins": {"A": inverted_groups[0], "B": inverted_groups[1], "X": out}})
+            inverted_groups = inverted_groups[2:] + [out]
+        if len(inverted_groups) == 1:
+            term = inverted_groups[0]
+            if gate == "sg13g2_or2_1":
+                out = new_net()
+                new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": term, "Y": out}})
+                term = out
         else:
-            term = inputs[0]
-            if gate == "sg13g2_and2_1":
-                counter["net"] += 1
-                inverted_net = f"{PREFIX}_net_{counter['net']}"
-                new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": term, "Y": ("new", inverted_net)}})
-                term = ("new", inverted_net)
+            term = new_net()
+            master = "sg13g2_or2_1" if gate == "sg13g2_and2_1" else "sg13g2_nor2_1"
+            new_cells.append({"master": master, "pins": {"A": inverted_groups[0], "B": inverted_groups[1],
+                                                          "X" if master == "sg13g2_or2_1" else "Y": term}})
         counter["net"] += 1
         output = f"{PREFIX}_net_{counter['net']}"
         with_room([d_net], False)
         new_cells.append({"master": gate, "pins": {"A": ("old", d_net), "B": term, "X": ("new", output)}})
         return ("new", output)
 
+    # Where no product of old nets gives the new term, a net of the new netlist may: the one that
+    # costs the fewest new gates, which decodes shared between registers then serve all of them.
+    def new_net_patch(gate, need, bound, d_net):
+        if not with_room([d_net], True):
+            return None
+        best = None
+        scope["excluded"] = set()
+        final_candidates_index = value_index(set())
+        for candidate, value in new_candidates:
+            for inverted in (False, True):
+                shown = value ^ (MASK if inverted else 0)
+                if need & ~shown & MASK or shown & ~bound & MASK:
+                    continue
+                trial_cells = []
+                try:
+                    build(candidate, final_candidates_index, {}, trial_cells, dry=True)
+                except PatchError:
+                    continue
+                cost = len(trial_cells) + (1 if inverted else 0) + (1 if gate == "sg13g2_and2_1" else 0)
+                if best is None or cost < best[0]:
+                    best = (cost, candidate, inverted)
+        if best is None or best[0] > 12:
+            return None
+        cost, candidate, inverted = best
+        term = build(candidate, final_candidates_index, {}, new_cells)
+        if inverted != (gate == "sg13g2_and2_1"):
+            counter["net"] += 1
+            output = f"{PREFIX}_net_{counter['net']}"
+            new_cells.append({"master": "sg13g2_inv_1", "pins": {"A": term, "Y": ("new", output)}})
+            term = ("new", output)
+        counter["net"] += 1
+        output = f"{PREFIX}_net_{counter['net']}"
+        with_room([d_net], False)
+        new_cells.append({"master": gate, "pins": {"A": ("old", d_net), "B": term, "X": ("new", output)}})
+        print(f"eco_patch: the new term is a copy of {candidate}{' inverted' if inverted else ''} at {cost} cells")
+        return ("new", output)
+
+    substitutions = []
     remaining = set(changed)
     for key in sorted(changed):
         target = input_patch(key)
@@ -591,7 +1042,6 @@ def main():
 
     # Rectification: a net of the routed netlist whose loads take a net of the new one instead,
     # where that alone makes the changed registers equal; the most registers first
-    substitutions = []
     while remaining:
         best = None
         targets = [old.instances[old_sim.flops[key]][1]["D"][0] for key in sorted(remaining)]
@@ -635,6 +1085,7 @@ def main():
                     if (shown ^ required) & care:
                         continue
                     trial_cells = []
+                    scope["excluded"] = excluded
                     try:
                         build(candidate, value_index(excluded), {}, trial_cells, dry=True)
                     except PatchError:
@@ -647,6 +1098,7 @@ def main():
             break
         score, net, candidate, inverted, fixes, cone = best
         mapped = {}
+        scope["excluded"] = cone
         target = build(candidate, value_index(cone), mapped, new_cells)
         if inverted:
             counter["net"] += 1
@@ -663,10 +1115,13 @@ def main():
 
     # registers left, and new ones, get their whole cone, reusing equal nets
     final_index = value_index(set())
+    scope["excluded"] = set()
     mapped = {}
     d_nets = {}
     for key in sorted(remaining) + added:
         d_nets[key] = build(new.instances[new_sim.flops[key]][1]["D"][0], final_index, mapped, new_cells)
+    rewired = {(old_sim.flops[key], "D") for key in list(remaining) + list(input_patches)}
+    new_cells, buffered_loads = buffer_crowded(legalize(new_cells, counter), old, args.fanout, counter, rewired)
     for number, cell in enumerate(new_cells, 1):
         cell["name"] = f"{PREFIX}_cell_{number}"
     for cell in new_cells:
@@ -685,6 +1140,7 @@ def main():
             if pin in NON_FUNCTIONAL_PINS or old.instances[name][0].startswith("sg13g2_antenna"):
                 continue
             reconnect.append((name, pin, target))
+    reconnect += buffered_loads
     load_count = {net: [load for load in loads if not old.instances[load[0]][0].startswith("sg13g2_antenna")]
                   for net, loads in old.loads.items()}
     for name, pin, target in reconnect:
@@ -809,6 +1265,47 @@ def main():
                             failures.append(f"macro pin {name}/{pin}")
     if failures:
         raise PatchError(f"the patched netlist differs from the new one at {len(failures)} points: {failures[:8]}")
+
+    # The same comparison proved by z3 at every register and output whose cone holds a new cell or
+    # a moved connection.
+    patched_smt = Smt(patched, functions, "p")
+    changed_cells = {cell["name"] for cell in new_cells + flops} | {name for name, pin, target in reconnect + chain_reconnect}
+    reaches = {}
+
+    def touched(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reaches:
+                stack.pop()
+                continue
+            driver = patched.driver.get(current)
+            if driver is None or driver[0] in changed_cells or patched.kind(driver[0]) != "logic":
+                reaches[current] = driver is not None and driver[0] in changed_cells
+                stack.pop()
+                continue
+            inputs = [bits[0] for pin, bits in patched.instances[driver[0]][1].items() if pin != driver[1] and bits]
+            waiting = [item for item in inputs if item not in reaches]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            reaches[current] = any(reaches[item] for item in inputs)
+            stack.pop()
+        return reaches[net]
+
+    points = []
+    for key, name in sorted(new_sim.flops.items()):
+        patched_d = patched.instances[patched_sim.flops[key]][1]["D"][0]
+        if touched(patched_d):
+            points.append((f"register {key}", patched_d, new.instances[name][1]["D"][0]))
+    for net in sorted(new.outputs):
+        if not net.startswith("scan_out") and touched(net):
+            points.append((f"output {net}", net, net))
+    failures = [label for label, patched_net, new_net in points if not proven(patched_smt, patched_net, new_smt, new_net)]
+    if failures:
+        raise PatchError(f"the patched netlist differs from the new one at {len(failures)} points: {failures[:8]}")
+    print(f"eco_patch: z3 proves the patched netlist equal to the new one at the {len(points)} registers and outputs "
+          f"that the patch reaches")
 
     # nets over the fanout limit, for the layout stage to buffer
     def over(netlist):

@@ -145,6 +145,27 @@ proc pin_weight {pin} {
   return [expr {1.0 + 20.0 * max(0.0, 1.5 - $slack)}]
 }
 
+# Half-perimeter wire length of a cell's nets, each weighted as its driver's slack asks, with the
+# cell on one spare and the other cells of its cluster where they are assigned
+proc cell_wire {name inst assigned cell_nets net_cells fixed weights} {
+  lassign [$inst getLocation] own_x own_y
+  set total 0
+  foreach net_name [lsort -unique [dict get $cell_nets $name]] {
+    set points [dict get $fixed $net_name]
+    lappend points [list $own_x $own_y]
+    foreach other [dict get $net_cells $net_name] {
+      if {$other ne $name} {
+        lappend points [[dict get $assigned $other] getLocation]
+      }
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set total [expr {$total + [dict get $weights $net_name] * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  }
+  return $total
+}
+
 proc eco_map_pending {} {
   set block [ord::get_db_block]
   set names [dict keys $::pending]
@@ -222,50 +243,106 @@ proc eco_map_pending {} {
       }
     }
 
-    # the group that holds every master of the cluster at the least cost
-    set needed {}
-    foreach name $members {
-      dict incr needed [lindex [dict get $::pending $name] 0]
-    }
-    set best ""
-    set best_cost 0
+    # Groups ranked by cost; each cell takes a spare of its master from the best group that still
+    # has one, so a cluster that one group holds stays together.
+    set ranked {}
     dict for {group centre} $centres {
-      set fits 1
-      dict for {master count} $needed {
-        set free 0
-        if {[dict exists $::spares $master]} {
-          foreach inst [dict get $::spares $master] {
-            if {[string match spare_g${group}_* [$inst getName]] && [lsearch -exact $::eco_used $inst] < 0} {
-              incr free
-            }
-          }
-        }
-        if {$free < $count} {
-          set fits 0
-        }
-      }
-      if {!$fits} {
-        continue
-      }
       lassign $centre group_x group_y
       set cost 0.0
       foreach anchor $anchors {
         lassign $anchor x y weight
         set cost [expr {$cost + $weight * (abs($x - $group_x) + abs($y - $group_y))}]
       }
-      if {$best eq "" || $cost < $best_cost} {
-        set best $group
-        set best_cost $cost
-      }
+      lappend ranked [list $group $cost]
     }
-    if {$best eq ""} {
-      error "eco: no spare group holds the cluster of [join $members {, }]"
-    }
-    puts "eco: cluster of [llength $members] cells ([join $members {, }]) in spare group $best"
+    set ranked [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+    set assigned {}
     foreach name $members {
       lassign [dict get $::pending $name] master x y
-      eco_map_cell $name [nearest_spare $master $x $y $best] $x $y
+      set spare ""
+      foreach group $ranked {
+        set spare [nearest_spare $master $x $y $group]
+        if {$spare ne ""} {
+          break
+        }
+      }
+      if {$spare eq ""} {
+        error "eco: no free spare of $master left for $name"
+      }
+      dict set assigned $name $spare
+      lappend ::eco_used $spare
     }
+
+    # Wire length: each cell in turn moves to the free spare of its master, in the eight best
+    # groups, that gives its nets the least weighted half-perimeter with the pins already placed.
+    set cell_nets {}
+    set net_cells {}
+    foreach name $members {
+      foreach entry [dict get $::pending_pins $name] {
+        dict lappend cell_nets $name [lindex $entry 1]
+        dict lappend net_cells [lindex $entry 1] $name
+      }
+    }
+    set fixed {}
+    set weights {}
+    dict for {net_name cells} $net_cells {
+      set points {}
+      foreach iterm [[eco_net $net_name] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y]
+      }
+      dict set fixed $net_name $points
+      set weight 1.0
+      set driver [[eco_net $net_name] getFirstOutput]
+      if {[lsearch -exact $::eco_new_nets $net_name] < 0 && $driver ne "NULL"} {
+        set weight [pin_weight [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      }
+      dict set weights $net_name $weight
+    }
+    set nearby [lrange $ranked 0 7]
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set moves 0
+      foreach name $members {
+        set master [lindex [dict get $::pending $name] 0]
+        set current [dict get $assigned $name]
+        set best $current
+        set best_length [cell_wire $name $current $assigned $cell_nets $net_cells $fixed $weights]
+        foreach inst [dict get $::spares $master] {
+          if {[lsearch -exact $::eco_used $inst] >= 0} {
+            continue
+          }
+          regexp {^spare_g(\d+)_} [$inst getName] all group
+          if {[lsearch -exact $nearby $group] < 0} {
+            continue
+          }
+          set length [cell_wire $name $inst $assigned $cell_nets $net_cells $fixed $weights]
+          if {$length < $best_length} {
+            set best $inst
+            set best_length $length
+          }
+        }
+        if {$best ne $current} {
+          set ::eco_used [lsearch -all -inline -not -exact $::eco_used $current]
+          lappend ::eco_used $best
+          dict set assigned $name $best
+          incr moves
+        }
+      }
+      if {!$moves} {
+        break
+      }
+    }
+
+    set groups_used {}
+    foreach name $members {
+      set spare [dict get $assigned $name]
+      set ::eco_used [lsearch -all -inline -not -exact $::eco_used $spare]
+      lassign [dict get $::pending $name] master x y
+      eco_map_cell $name $spare $x $y
+      regexp {^spare_g(\d+)_} [$spare getName] all group
+      lappend groups_used $group
+    }
+    puts "eco: cluster of [llength $members] cells in spare groups [lsort -unique -integer $groups_used]"
   }
 
   # the waiting connections
