@@ -32,7 +32,10 @@ def main():
     bench["inc"] = [moved(path, folder) for path in bench["inc"]]
     design["model"] = moved(design["model"], folder)
     design["spec"] = moved(design["spec"], folder)
-    bench["plusargs"] = bench["plusargs"] + ECO_RUNS
+    # Sign-off takes at most twelve runs. The 150 MHz grade's extra run of the credit check at
+    # 6.64 ns makes way for the ECO's three; its own sign-off keeps it.
+    runs = [run for run in bench["plusargs"] if run != "+test=credit_check +period_ns=6.64"]
+    bench["plusargs"] = runs + ECO_RUNS
 
     for path in design["files"] + bench["files"] + [design["model"], design["spec"]]:
         if not Path(path).is_file():

@@ -706,8 +706,8 @@ def main():
         moved = {done[0] for done in substitutions}
         # A new load costs least on the net with the strongest driver, so among equal nets that one
         # is taken first, and then the one nearest the anchor.
-        for net in sorted(old.driver, key=lambda net: (-drive(old.driver[net][0]), distance(old.driver[net][0]))) \
-                + sorted(old.inputs):
+        # A port's own net feeds only its buffer, so the patch reads the buffer's output instead.
+        for net in sorted(old.driver, key=lambda net: (-drive(old.driver[net][0]), distance(old.driver[net][0]))):
             if net in excluded or net in moved or net not in values:
                 continue
             name = old.driver.get(net, (None, None))[0]
@@ -820,8 +820,9 @@ def main():
     added_values = {key: Simulator.random_value("register " + key) for key in added}
 
     # ports and register outputs of the routed netlist, which any input patch may read
-    literal_pool = set(old.inputs) | {old.instances[name][1]["Q"][0] for name in old_sim.flops.values()
-                                       if old.instances[name][1].get("Q")}
+    literal_pool = {old.instances[name][1]["Q"][0] for name in old_sim.flops.values() if old.instances[name][1].get("Q")}
+    literal_pool |= {old.instances[name][1][pin][0] for net in old.inputs for name, pin in old.loads.get(net, [])
+                     if re.match(r"sg13g2_buf_\d+$", old.instances[name][0]) for pin in ["X"]}
 
     def input_patch(key):
         name = old_sim.flops[key]
@@ -842,7 +843,7 @@ def main():
                  + by_value.get(new_sim.value(net) ^ MASK, [])}
         literals = []
         for net in sorted(fan_in([d_net]) | literal_pool | alike):
-            if net not in values or net == d_net or net in old.outputs:
+            if net not in values or net == d_net or net in old.outputs or net in old.inputs:
                 continue
             for inverted in (False, True):
                 value = values[net] ^ (MASK if inverted else 0)
