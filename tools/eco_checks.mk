@@ -109,7 +109,7 @@ check-eco-bench-base:
 	  $(ECO_BENCH_BASE)/obj/dedisp_tile_tb +test=$$run +period_ns=7.84 > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 	    echo "ECO BENCH ON BASE: $$run passes on the base's RTL, log $$log"; failed=1; \
-	  else echo "ECO BENCH ON BASE: $$run fails on the base's RTL as it must: $$(grep -m1 -i 'error\|fail' $$log)"; fi; \
+	  else echo "ECO BENCH ON BASE: $$run fails on the base's RTL as it must: $$(grep -m1 'BENCH ERROR\|BENCH FAIL' $$log)"; fi; \
 	done; exit $$failed
 
 # Final netlist against the patched RTL, with the ECO's synthesis as hints
