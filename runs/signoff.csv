@@ -1,49 +1,49 @@
 name,figure,value
 dedisp_part,bench_block_cycles,511
 dedisp_part,bench_latency_cycles,9
-dedisp_part,cell_area_um2,440712
+dedisp_part,cell_area_um2,442574
 dedisp_part,core_area_um2,640545
 dedisp_part,die_area_um2,1.00087e+06
 dedisp_part,excepted_endpoints,0
 dedisp_part,exceptions,2
-dedisp_part,hold_slack_ns,0.054354
+dedisp_part,hold_slack_ns,0.055377
 dedisp_part,period_ns,7.84
-dedisp_part,power_mw,9.649
-dedisp_part,setup_slack_ns,1.04112
+dedisp_part,power_mw,9.59116
+dedisp_part,setup_slack_ns,0.943424
 dedisp_part,synth_cells,13543
 dedisp_part,timed_endpoints,29330
-dedisp_part,wire_length_um,1.08534e+06
+dedisp_part,wire_length_um,1.09116e+06
 dedisp_part_150mhz,bench_block_cycles,511
 dedisp_part_150mhz,bench_latency_cycles,9
-dedisp_part_150mhz,cell_area_um2,440712
+dedisp_part_150mhz,cell_area_um2,442574
 dedisp_part_150mhz,core_area_um2,640545
 dedisp_part_150mhz,die_area_um2,1.00087e+06
 dedisp_part_150mhz,excepted_endpoints,0
 dedisp_part_150mhz,exceptions,2
-dedisp_part_150mhz,hold_slack_ns,0.054354
+dedisp_part_150mhz,hold_slack_ns,0.055377
 dedisp_part_150mhz,period_ns,6.667
-dedisp_part_150mhz,power_mw,10.6935
-dedisp_part_150mhz,setup_slack_ns,0.109199
+dedisp_part_150mhz,power_mw,10.6285
+dedisp_part_150mhz,setup_slack_ns,0.079504
 dedisp_part_150mhz,synth_cells,13543
 dedisp_part_150mhz,timed_endpoints,29330
-dedisp_part_150mhz,wire_length_um,1.08534e+06
+dedisp_part_150mhz,wire_length_um,1.09116e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
-dedisp_tile,cell_area_um2,215952
+dedisp_tile,cell_area_um2,229732
 dedisp_tile,core_area_um2,5.05248e+06
 dedisp_tile,die_area_um2,5.14915e+06
 dedisp_tile,die_aspect,0.817365
 dedisp_tile,die_aspect_inverse,1.22344
 dedisp_tile,excepted_endpoints,1513
 dedisp_tile,exceptions,13
-dedisp_tile,hold_slack_ns,0.03496
+dedisp_tile,hold_slack_ns,0.07398
 dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
-dedisp_tile,power_mw,49.9499
-dedisp_tile,setup_slack_ns,0.499293
+dedisp_tile,power_mw,49.8569
+dedisp_tile,setup_slack_ns,0.91407
 dedisp_tile,synth_cells,5016
 dedisp_tile,timed_endpoints,11226
-dedisp_tile,wire_length_um,1.04456e+06
+dedisp_tile,wire_length_um,1.08502e+06
 dedisp_tile-eco1,bench_block_cycles,511
 dedisp_tile-eco1,bench_latency_cycles,9
 dedisp_tile-eco1,cell_area_um2,210773
@@ -61,20 +61,54 @@ dedisp_tile-eco1,setup_slack_ns,1.02152
 dedisp_tile-eco1,synth_cells,5014
 dedisp_tile-eco1,timed_endpoints,11226
 dedisp_tile-eco1,wire_length_um,1.02933e+06
+dedisp_tile-eco2,bench_block_cycles,511
+dedisp_tile-eco2,bench_latency_cycles,9
+dedisp_tile-eco2,cell_area_um2,229732
+dedisp_tile-eco2,core_area_um2,5.05248e+06
+dedisp_tile-eco2,die_area_um2,5.14915e+06
+dedisp_tile-eco2,die_aspect,0.817365
+dedisp_tile-eco2,die_aspect_inverse,1.22344
+dedisp_tile-eco2,excepted_endpoints,1519
+dedisp_tile-eco2,exceptions,13
+dedisp_tile-eco2,hold_slack_ns,0.073946
+dedisp_tile-eco2,max_delays_ns,110.716
+dedisp_tile-eco2,period_ns,7.84
+dedisp_tile-eco2,power_mw,49.8779
+dedisp_tile-eco2,setup_slack_ns,0.914422
+dedisp_tile-eco2,synth_cells,5018
+dedisp_tile-eco2,timed_endpoints,11227
+dedisp_tile-eco2,wire_length_um,1.09844e+06
 dedisp_tile_150mhz,bench_block_cycles,511
 dedisp_tile_150mhz,bench_latency_cycles,9
-dedisp_tile_150mhz,cell_area_um2,215952
+dedisp_tile_150mhz,cell_area_um2,229732
 dedisp_tile_150mhz,core_area_um2,5.05248e+06
 dedisp_tile_150mhz,die_area_um2,5.14915e+06
 dedisp_tile_150mhz,die_aspect,0.817365
 dedisp_tile_150mhz,die_aspect_inverse,1.22344
 dedisp_tile_150mhz,excepted_endpoints,1513
 dedisp_tile_150mhz,exceptions,13
-dedisp_tile_150mhz,hold_slack_ns,0.03496
+dedisp_tile_150mhz,hold_slack_ns,0.07398
 dedisp_tile_150mhz,max_delays_ns,106.728
 dedisp_tile_150mhz,period_ns,6.667
-dedisp_tile_150mhz,power_mw,55.561
-dedisp_tile_150mhz,setup_slack_ns,0.093294
+dedisp_tile_150mhz,power_mw,55.4521
+dedisp_tile_150mhz,setup_slack_ns,0.210069
 dedisp_tile_150mhz,synth_cells,5016
 dedisp_tile_150mhz,timed_endpoints,11226
-dedisp_tile_150mhz,wire_length_um,1.04456e+06
+dedisp_tile_150mhz,wire_length_um,1.08502e+06
+dedisp_tile_150mhz-eco2,bench_block_cycles,511
+dedisp_tile_150mhz-eco2,bench_latency_cycles,9
+dedisp_tile_150mhz-eco2,cell_area_um2,229732
+dedisp_tile_150mhz-eco2,core_area_um2,5.05248e+06
+dedisp_tile_150mhz-eco2,die_area_um2,5.14915e+06
+dedisp_tile_150mhz-eco2,die_aspect,0.817365
+dedisp_tile_150mhz-eco2,die_aspect_inverse,1.22344
+dedisp_tile_150mhz-eco2,excepted_endpoints,1519
+dedisp_tile_150mhz-eco2,exceptions,13
+dedisp_tile_150mhz-eco2,hold_slack_ns,0.073946
+dedisp_tile_150mhz-eco2,max_delays_ns,106.728
+dedisp_tile_150mhz-eco2,period_ns,6.667
+dedisp_tile_150mhz-eco2,power_mw,55.4736
+dedisp_tile_150mhz-eco2,setup_slack_ns,0.210422
+dedisp_tile_150mhz-eco2,synth_cells,5018
+dedisp_tile_150mhz-eco2,timed_endpoints,11227
+dedisp_tile_150mhz-eco2,wire_length_um,1.09844e+06
