@@ -323,3 +323,64 @@ Metal4), none over the table SRAMs, and 13 in the strip to the outline (3 on
 Metal2, 10 on Metal4), none of them inside the 5 um band. 55 nets have a
 horizontal wire over a table SRAM, all on Metal5.
 
+Release 2.1 (buses-6)
+---------------------
+
+Run buses-6 is one run of ``make bus-record`` on the databases of flow run
+base-2 (commit 1fae28f), which sign-off passed at both grades in runs
+signoff-part-9, signoff-part150-3, signoff-tile-10 and signoff-tile150-4. The
+top database's SHA-256 begins a900b553f6bc and the partition's 7f2f13b4b6b6.
+The record now times the flat netlist at both speed grades, one grade after
+the other, and each session reads the tile's stand-alone SDC of its own grade,
+mode and corner. The metal-only change of release 2.1 reroutes none of these
+buses (its change list, run record eco-2), so the record holds for the
+released tile too.
+
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)        mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1931-2132    M2 38, M3 14, M4 45, M5 3 0.39     0.01-1.12 0-2       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 2066-2229    M2 11, M3 58, M4 29, M5 2 0.13     0.04-0.22 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  2103-2137    M2 10, M3 9, M4 80        0.66     0.47-0.73 0-2       1-3        0
+``smp_*``  P1    33   u_framer to P1 west edge 1329-1530    M2 34, M3 18, M4 43, M5 5 0.23     0.01-0.55 0-2       0          0
+``trl_*``  P1    53   u_tables to P1 east edge 1463-1627    M2 16, M3 48, M4 32, M5 3 0.12     0.03-0.21 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1501-1535    M2 26, M3 43, M4 29, M5 2 0.18     0.02-0.12 0-2       2-4        0
+``smp_*``  P2    33   u_framer to P2 west edge 727-927      M2 41, M3 13, M4 41, M5 5 0.39     0.01-0.98 0-2       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 861-1025     M2 16, M3 38, M4 39, M5 6 0.13     0.02-0.25 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  899-932      M2 23, M3 21, M4 52, M5 3 0.45     0.19-0.46 0-3       3-5        0
+``smp_*``  P3    33   u_framer to P3 west edge 124-325      M2 29, M3 9, M4 58, M5 4  0.71     0.10-1.71 0-2       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 259-423      M2 13, M3 33, M4 50, M5 4 0.19     0.02-0.56 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  297-330      M2 31, M3 10, M4 57, M5 3 1.10     0.82-1.02 0-2       3-5        0
+``so_*``   top   57   u_adder to the east pins 1225-1289    M2 9, M3 48, M4 9, M5 34  0.15     0.01-0.08 1         0          0
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+grade            127.5 MHz                                   150 MHz
+---------------- ------------------------------------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+``smp_*``  P0    +4.784     +0.199    +36.944     +0.199     +3.611     +0.199    +36.944     +0.199
+``trl_*``  P0    +5.906     +0.208    +38.066     +0.208     +4.733     +0.208    +38.066     +0.208
+``psum_*`` P0    +3.949     +0.694    +36.109     +0.694     +2.776     +0.694    +36.109     +0.694
+``smp_*``  P1    +5.392     +0.135    +37.552     +0.135     +4.219     +0.135    +37.552     +0.135
+``trl_*``  P1    +5.779     +0.211    +37.939     +0.211     +4.606     +0.211    +37.939     +0.211
+``psum_*`` P1    +4.052     +0.642    +36.212     +0.642     +2.879     +0.642    +36.212     +0.642
+``smp_*``  P2    +4.976     +0.119    +37.136     +0.119     +3.803     +0.119    +37.136     +0.119
+``trl_*``  P2    +6.116     +0.193    +38.276     +0.193     +4.943     +0.193    +38.276     +0.193
+``psum_*`` P2    +2.467     +1.185    +34.627     +1.185     +1.294     +1.185    +34.627     +1.185
+``smp_*``  P3    +3.756     +0.121    +35.916     +0.121     +2.583     +0.121    +35.916     +0.121
+``trl_*``  P3    +5.764     +0.150    +37.924     +0.150     +4.591     +0.150    +37.924     +0.150
+``psum_*`` P3    +2.055     +1.235    +34.215     +1.235     +0.882     +1.235    +34.215     +1.235
+``so_*``   top   +1.576     +0.119    +22.836     +0.119     +1.170     +0.119    +22.836     +0.119
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+
+Setup is at the slow corner and hold at the fast corner. At the mission's
+grade every partition bus gains exactly the 1.173 ns between the two periods,
+so the least func setup is +2.055 ns on the partial sums of P3 (+0.882 ns at
+150 MHz), and the sample bus of P3, the longest at 1.71 mm, keeps +3.756 ns.
+The search output has +1.576 ns against its 5.1 ns budget at 127.5 MHz and
++1.170 ns against 4.333 ns at 150 MHz. Hold and the shift mode do not change
+with the grade. No bus needs a station at either grade. The record stops when
+a grade's flat report is missing, names another grade, mode or corner, or
+lacks a bus row or a slack, and ``make check-bus-record-refuses`` shows this
+on copies of the record's own reports.

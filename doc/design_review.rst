@@ -270,3 +270,44 @@ S8  minor    A crossing has 6.432 ns at 6.667 ns. Kept at 3.9 The plan (Partitio
              at the south pins), so its claim of more than 2  tighter of the two grades (36.868 ns at 150
              ns on each side of every bus falls to 1.63 ns.   MHz).
 === ======== ================================================ ================================================ ==========================================
+
+Review of release 2.0.1
+-----------------------
+
+Release 2.0.1 was reviewed before release 2.1, which adds spare cells at both
+levels and a metal-only change of function. The review looked at the records,
+the flow's agreement with sign-off and the integration notes.
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+R1  minor    The long-bus record timed only the 150 MHz       make bus-record runs the flat sessions of both   buses-6 (both grades on base-2); make
+             grade, so the search output's slack at the       grades, each with its own stand-alone SDC, and   check-bus-record-refuses
+             mission's grade of 127.5 MHz was not recorded.   records every long bus's route, layers,
+                                                              repeaters, stations and flat slack at both
+                                                              grades side by side. A missing or unparsed grade
+                                                              stops the record.
+R2  serious  The flow counted the fast corner's port budgets  The minimum delays now count from the register   make check-flow-agreement on base-2: both
+             from the slow corner's reference register, so    nearest the mean at the fast corner and the      levels' hold agree with sign-off at both
+             the top's hold in the flow was up to 75 ps       maximum delays from the one at the slow corner,  grades; setup within the named bounds (run
+             kinder than sign-off's on port paths. The        as sign-off's hold and setup sessions do, and a  record agreement-2)
+             partition's setup was 97 to 110 ps pessimistic.  mode's port delays are unset before its
+                                                              constraints are read again. The setup pessimism
+                                                              is the router's timer taking an output budget at
+                                                              the reference register's early arrival less
+                                                              clock reconvergence credit, where sign-off takes
+                                                              the late arrival. The timer cannot follow sign-
+                                                              off there; since the flow's figure is the worse
+                                                              one, its repair target covers the bound.
+R3  minor    The macro root buffer and the delay in front of  Both were taken out of the flow. The stage stops base-2 built without them; the plan (SRAM
+             the flops' tree were in the clock stage but      with an error naming the macro if no tree net    clocks)
+             acted on no signed-off layout.                   arrives before its aim.
+R4  minor    Two RTL comments (part_subband, tile_adder) said Reworded in the impersonal; the base is a new    equivalence and sign-off on base-2
+             "we".                                            layout, so the RTL change costs nothing.
+R5  minor    The integration notes did not say who fills the  The integration notes state that metal fill is   density-1 (make metal-density and metal-
+             tile's metal, and sign-off's DRC leaves density  added at chip level and give each metal layer's  density-kit); make check-metal-density-
+             out.                                             density over the tile and in its worst window,   refuses
+                                                              measured on the GDS with the kit's own density
+                                                              rules. No layer is above a maximum, so fill only
+                                                              adds metal.
+=== ======== ================================================ ================================================ ==========================================

@@ -462,6 +462,87 @@ UTC (newest commit 78a1509).
 .. image:: images/dedisp_part.png
    :alt: dedisp_part, routed: the row of four subband SRAMs on the north edge, the registers of each subband in its own colour below, and the pins of the sample, trial and partial-sum buses
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a late change of
+function can be made in the metal layers alone. A partition change applies to
+all four instances alike, since they are one layout.
+
+Mix. Every spare group holds the same 19 cells. The kinds follow what the
+netlists use most (``a22oi``, ``nand2``, ``o21ai``, ``xor2``, ``xnor2``,
+``nor2``, ``a21oi`` and ``inv`` make up most of the logic at both levels) and
+what the credit-check change of release 1.2 needed (run record eco-1): nine
+flip-flops, an 8-bit compare, enables and an OR at the STATUS bit.
+
+==================== ===== ===========================================
+Cell                 Count Use
+==================== ===== ===========================================
+``sg13g2_sdfrbpq_1`` 1     a register, the design's own scan flip-flop
+``sg13g2_inv_1``     2     inversions, polarity fixes
+``sg13g2_nand2_1``   2     decodes, gating
+``sg13g2_nor2_1``    2     decodes, gating
+``sg13g2_a21oi_1``   1     set and clear terms
+``sg13g2_o21ai_1``   1     set and clear terms
+``sg13g2_a22oi_1``   1     read multiplexers
+``sg13g2_nand4_1``   1     wide compares
+``sg13g2_xnor2_1``   1     equality compares
+``sg13g2_xor2_1``    1     toggles, parity
+``sg13g2_mux2_1``    1     register enables
+``sg13g2_and2_1``    1     qualifiers
+``sg13g2_or2_1``     1     merging a new term into an old one
+``sg13g2_buf_4``     1     a longer new net
+``sg13g2_antennanp`` 2     antenna diodes for new nets
+==================== ===== ===========================================
+
+The diodes are part of the mix because a diode added after tape-out would be a
+base-layer change. Each group also has its own ``sg13g2_tielo`` cells, one for
+every eight tied pins (the Liberty fanout limit), six in all, so a group is 25
+cells.
+
+Count. The partition has one group for every 600 placed standard cells, about
+4% of its cells, which leaves a few dozen gates within reach of any part of
+its logic. The top has one group for every 300, twice that density, because
+it holds the control logic (register port, sequencer, credit check) that both
+late changes so far have reached, and because a change there often taps a net
+on a near-critical path, where a long new wire costs too much delay. Groups
+are then added where cells are sparse (below). In flow run base-2 the
+partition has 28 groups (700 cells beside 16,373 placed cells) and the top has
+26 groups by count and 2 more for distance, 28 in all (700 cells beside 7,578
+placed cells). Across the four partitions and the top that is 3,500 cells,
+about 4% of the tile. The top's groups hold 28 flip-flops, 56 each of
+``nand2``, ``nor2`` and ``inv``, and 28 of every other kind, which covers
+release 1.2's change (about 70 cells, nine of them flip-flops) kind by kind.
+
+Placement. The placed standard cells of a level are halved along the longer
+side of their bounding box, each half taking its share of the groups, until
+every part holds one group. The group stands at the cell nearest its part's
+centroid. Because every anchor is a placed cell, no group lands in a channel,
+a macro halo or the outline band, and each region of standard cells gets
+groups in proportion to its cells. Cells that are still far from every group,
+such as port buffers along the edges, then get groups of their own, the
+farthest cell first, until every standard cell is within 90% of the largest
+distance below. The spare cells are legalized with every other cell held, then
+fixed in place and marked do-not-touch, with their tie nets, so no later
+repair, buffering or resizing touches them.
+
+Largest distance. Every standard cell lies within 200 um (partition) or
+400 um (top) of the centre of a spare group, measured as Manhattan distance
+between cell centres. ``scripts/spare_distance.py`` checks this on the routed
+DEF of each level (``make check-spare-distance``), and
+``make check-spare-distance-refuses`` shows it failing on a placement with
+one corner left bare.
+
+Tie-offs. Every input of a spare, the flip-flop's included, is tied low
+through the group's tie cells, and every output is left unconnected. The
+flip-flop's clock, data and scan pins are tied low, and its reset is held
+active, so it never toggles. No spare is on a scan chain: the chains are
+stitched before the spares are placed, and a spare put to use carries new
+logic that the chain would not test anyway. The scan check counts spare
+flip-flops apart from chain flip-flops. The stage is
+``flow/common/spares.tcl``, between placement and the clock tree, and it
+finds the anchors by querying the placed database.
+
 Partition port budgets
 ----------------------
 
