@@ -69,10 +69,10 @@ check-eco-flat:
 	@mkdir -p $(ECO_CHECKS)/flat
 	@failed=0; for grade in $(FLAT_GRADES); do tag=$$([ $$grade = 150mhz ] && echo _150mhz); \
 	for session in $(FLAT_SESSIONS); do \
-	  mode=$${session%_*}; corner=$${session#*_}; report=$(ECO_CHECKS)/flat/$$grade.$$session.txt; \
-	  $(call flat_session,$(ECO_FLAT) SDC=$(ECO_HANDOFF_DIR)/dedisp_tile$$tag.$$mode.$$corner.sdc,$$mode,$$corner,$$report,$$grade) \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(call flat_session,$(ECO_FLAT) SDC=$(ECO_HANDOFF_DIR)/dedisp_tile$$tag.$$mode.$$corner.sdc,$$mode,$$corner,$(ECO_CHECKS)/flat/$$grade.$$session.txt,$$grade) \
 	    || failed=$$((failed + 1)); \
-	  grep -h '^FLAT TIMING' $${report%.txt}.log || { echo "FLAT TIMING FAIL: $$grade $$session stopped"; \
+	  grep -h '^FLAT TIMING' $(ECO_CHECKS)/flat/$$grade.$$session.log || { echo "FLAT TIMING FAIL: $$grade $$session stopped"; \
 	    failed=$$((failed + 1)); }; \
 	done; done; \
 	compare=$(ECO_CHECKS)/flat_compare.txt; \
