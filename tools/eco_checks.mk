@@ -23,7 +23,7 @@ define eco_report
 endef
 
 .PHONY: check-eco-scan check-eco-reset check-eco-reset-rtl check-eco-reset-netlist check-eco-flat \
-  check-eco-bench-base equiv-eco
+  check-eco-bench-base check-base-bench-eco equiv-eco
 
 # Scan shift through every chain, and the top's chains against the base's routed top: a
 # metal-only change leaves every chain as it was
@@ -110,6 +110,27 @@ check-eco-bench-base:
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 	    echo "ECO BENCH ON BASE: $$run passes on the base's RTL, log $$log"; failed=1; \
 	  else echo "ECO BENCH ON BASE: $$run fails on the base's RTL as it must: $$(grep -m1 'BENCH ERROR\|BENCH FAIL' $$log)"; fi; \
+	done; exit $$failed
+
+# The base's bench on the ECO's RTL: every one of its runs must still pass
+ECO_RTL_BASE_BENCH := $(ECO_CHECKS)/base_bench
+ECO_BASE_RUNS := workload jitter jitter_4 resets framing tables reload vectors credit_check
+
+check-base-bench-eco:
+	@mkdir -p $(ECO_RTL_BASE_BENCH)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j $(CHECK_THREADS) \
+	  --Mdir $(ECO_RTL_BASE_BENCH)/obj --top-module dedisp_tile_tb -o dedisp_tile_tb \
+	  $(shell cat $(ECO_SRC)/rtl/tile.f 2>/dev/null | sed 's|^rtl/|$(ECO_SRC)/rtl/|') tb/models/sg13g2_slgcp_1.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  tb/dedisp_tile_tb_pkg.sv tb/dedisp_tile_tb.sv > $(ECO_RTL_BASE_BENCH)/build.log 2>&1 \
+	  || { tail -5 $(ECO_RTL_BASE_BENCH)/build.log; exit 1; }
+	@failed=0; for run in $(ECO_BASE_RUNS); do log=$(ECO_RTL_BASE_BENCH)/$$run.log; \
+	  case $$run in jitter_4) args="+test=jitter +credits=4";; *) args="+test=$$run";; esac; \
+	  $(ECO_RTL_BASE_BENCH)/obj/dedisp_tile_tb $$args +period_ns=7.84 > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "BASE BENCH ON ECO: $$run passes"; \
+	  else echo "BASE BENCH ON ECO: $$run fails, log $$log"; failed=1; fi; \
 	done; exit $$failed
 
 # Final netlist against the patched RTL, with the ECO's synthesis as hints
