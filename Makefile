@@ -48,7 +48,7 @@ eco-layout-check: $(BUILD)/eco/layout/layout_check.txt
 # The project's own checks on the ECO: its netlist and database, its bench against the base's
 # RTL, and the mask layers it changes
 eco-checks: eco-config eco-model eco-patch-refuses eco-layout-check check-eco-scan check-eco-reset \
-  check-eco-flat check-eco-bench-base equiv-eco check-mask-changes check-mask-changes-refuses
+  check-eco-flat check-eco-bench-base check-base-bench-eco equiv-eco check-mask-changes check-mask-changes-refuses
 
 # Sign-off files and design descriptions of the 150 MHz grade, from the 127.5 MHz ones
 .PHONY: grade-config check-grade-config check-grade-config-refuses

@@ -341,6 +341,88 @@ FAIL``. Before that it must fail on a copy of the new LEF in which
 
    LEF DROP-IN PASS: dedisp_tile.lef against dedisp_tile_1.2.1_pins.txt, outline, 231 signal pins and 2 supply pins in 429 shapes equal
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of both levels with spare cells (flow run base-2),
+and a change of function made in the metal layers of its top (run record
+eco-2). The outline, the pins, the supply pins and the partition's views keep
+their places: run handoff-2.1 passed the drop-in comparison with release
+1.2.1's LEF, the load test at both grades and the stand-alone SDC comparison in
+all 24 sessions within 1 ps, on the released top.
+
+Software. A write to STATUS (0x2008) with bit 2 of its data set clears
+``CREDIT_ERROR``. Bits 0, 1 and 31:3 of the data are ignored, and a write with
+bit 2 clear changes nothing. Like a STATUS read, the write passes to the core
+and gets OKAY with wait states once the core has carried it out, and ERROR
+while the core is in reset. A credit excess in the same core cycle as the
+clear leaves the bit set. Writes to the counters are still ignored with a
+zero-wait OKAY. The register table and the timing against an excess are in
+*Wexford-DEDISP interface* of release 2.1 (Register port, Credits), which
+``eco/interface.patch`` gives against the base's text. Software that wrote
+STATUS before, to no effect, now clears the bit when bit 2 of its data is set.
+
+Masks. Against the base of release 2.1 the released tile differs in Metal2 to
+Metal5 and Via1 to Via4 alone (``make check-mask-changes``, run record
+eco-2). Against release 2.0.1 every layer differs, because the base is a new
+layout with spare cells at both levels.
+
+Spare cells. For a later change in the metal layers, each partition holds 28
+groups and the top 28 groups of 25 spare cells: logic of the common kinds, a
+scan flip-flop held in reset, two antenna diodes and the tie cells, every
+input tied low and every output open (*Wexford-DEDISP plan*, Spare cells).
+Release 2.1's change used 43 of the top's spares. No spare is on a scan
+chain, so the chains are as release 2.0.1 describes them.
+
+Metal fill. The tile is delivered without metal fill, which is added at chip
+level together with the surrounding blocks. Measured on the released GDS
+with the kit's density rules (800 x 800 um windows at a step of 400 um), every
+metal is below the kit's minimum over the tile, and Metal2 to Metal5 are also
+below it in many windows. No layer is above a maximum, so the chip's fill
+only adds metal (run density-1):
+
+========== ======== ======= ============= ============== =====================
+layer      tile (%) minimum lowest window highest window windows below minimum
+========== ======== ======= ============= ============== =====================
+Metal1     30.31    35      28.40         32.93          0 of 30
+Metal2     16.85    35      12.98         22.42          30 of 30
+Metal3     20.24    35      16.08         25.45          26 of 30
+Metal4     22.96    35      18.25         30.30          17 of 30
+Metal5     12.06    35      8.94          17.41          30 of 30
+TopMetal1  7.98     25      7.11          9.34           no window rule
+TopMetal2  15.78    25      15.75         16.38          no window rule
+========== ======== ======= ============= ============== =====================
+
+The window minimum is 25% on Metal1 to Metal5 and every maximum is 60% over
+the tile and 75% in a window (70% on the top metals).
+
+Clocks. The insertion of ``clk`` grew by about 0.35 ns against release
+2.0.1, so the chip's tree must take the new figures
+(``dedisp_tile_clocks.txt``, handoff-2.1):
+
+===== ======== ========== ========== ========== ==========
+pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
+===== ======== ========== ========== ========== ==========
+clk   slow     1.231      2.963      1.287      3.018
+clk   typical  0.817      1.958      0.865      2.004
+clk   fast     0.585      1.373      0.623      1.409
+hclk  slow     0.450      0.509      0.503      0.563
+hclk  typical  0.285      0.324      0.331      0.370
+hclk  fast     0.191      0.218      0.228      0.255
+===== ======== ========== ========== ========== ==========
+
+Sign-off of the released tile (the ECO's top on the base's partitions) and of
+the partition, over both modes and all three corners:
+
+=========== ========= ======== ======= ================= ========
+level       grade     setup    hold    run               power
+=========== ========= ======== ======= ================= ========
+dedisp_tile 127.5 MHz +0.914   +0.074  signoff-eco-3     49.88 mW
+dedisp_tile 150 MHz   +0.210   +0.074  signoff-eco150-1  55.47 mW
+dedisp_part 127.5 MHz +0.943   +0.055  signoff-part-9    9.59 mW
+dedisp_part 150 MHz   +0.080   +0.055  signoff-part150-3 10.63 mW
+=========== ========= ======== ======= ================= ========
+
 Power
 -----
 

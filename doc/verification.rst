@@ -595,6 +595,49 @@ Known weaknesses
   0.48 ms (the ECO's bench of release 1.2, runs signoff-eco-1 and
   signoff-eco-2).
 
+Release 2.1: STATUS bit 2 write-one-to-clear as a metal-only ECO
+----------------------------------------------------------------
+
+Release 2.1 keeps the base's bench, model and interface text, and carries the
+change as patches. ``eco/tb.patch`` adds three runs, written from the
+interface text of ``eco/interface.patch``:
+
+================= ==============================================================
+run               checks
+================= ==============================================================
+``status_clear``  an excess sets the bit; a write of 4 gets OKAY after wait states
+                  and a read behind it returns bit 2 as 0; writes with bit 2 clear
+                  (0, 3, 0xFFFFFFFB) leave it set; counter writes get a zero-wait
+                  OKAY and clear nothing; STATUS writes in a core reset get ERROR
+``clear_timing``  an excess 3 core cycles before to 3 after the clear's own edge
+                  q: the clear wins before q, the excess wins at q and after it
+``clear_resets``  an ``hresetn`` and an ``rst_n`` in each ``hclk`` cycle of a
+                  waiting clear: either reset ends the write as it ends other
+                  waiting accesses, and a new clear then works
+================= ==============================================================
+
+Every STATUS write in every run must get at least two wait states. The three
+runs fail on the base's RTL (``make check-eco-bench-base``), and the base's
+nine runs pass on the ECO's RTL (``make check-base-bench-eco``, run
+checks-2.1). Its ``tables`` run writes 0xFFFFFFFF to
+STATUS, which now takes wait states and clears a bit that is already 0, so
+its outcome does not change. Sign-off runs the twelve runs on the patched RTL
+and on both netlists in signoff-eco-3 (127.5 MHz) and signoff-eco150-1
+(150 MHz). Sign-off takes at most twelve runs, so the 150 MHz ECO
+configuration leaves out that grade's extra credit-check run at 6.64 ns,
+which the base's 150 MHz sign-off keeps.
+
+``clear_timing`` cannot see at the ports which core edge carries out the
+clear. It takes that edge to be the one at which a STATUS read takes its
+value, for a read whose request leaves the fabric at the same ``hclk`` edge,
+and places the clear one ``hclk`` cycle after such a read. An RTL that
+carried out the clear a cycle later than that read would fail the run. This
+is a limit of the run, not a check of the RTL's own timing.
+
+Equivalence of the ECO's final netlist with the patched RTL passes (``make
+equiv-eco``), and z3 proves the patch itself at every register and output it
+reaches (run record eco-2).
+
 Release 1.2: the credit check as an ECO
 ---------------------------------------
 
