@@ -169,9 +169,14 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 # The project's own checks of what sign-off does not measure
 checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-spares \
   check-spare-distance-refuses bus-record check-bus-record-refuses check-metal-density-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
-  check-power-sources antenna-strict-refuses
+  check-power-sources antenna-strict-refuses check-floorplans check-grid
+
+.PHONY: check-floorplans check-grid
+check-floorplans:
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
+
+check-grid:
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
 
 check-targets:
@@ -220,10 +225,13 @@ signoff: handoff eco-handoff
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz_eco2.toml --out $(BUILD)/signoff/dedisp_tile_150mhz_eco2
 	$(SIGNOFF) run signoff/dedisp_tile_eco2.toml --out $(BUILD)/signoff/dedisp_tile_eco2
-	$(MAKE) checks
-	$(MAKE) check-flow-agreement check-flow-agreement-refuses
-	$(MAKE) handoff-check
-	$(MAKE) eco-checks
+	@failed=""; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k check-flow-agreement check-flow-agreement-refuses || failed="$$failed flow-agreement"; \
+	$(MAKE) handoff-check || failed="$$failed handoff-check"; \
+	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "PROJECT CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "PROJECT CHECKS PASS: checks, flow agreement, hand-off check and ECO checks"
 
 ci:
 	bash scripts/ci.sh
