@@ -351,6 +351,13 @@ their places: run handoff-2.1 passed the drop-in comparison with release
 1.2.1's LEF, the load test at both grades and the stand-alone SDC comparison in
 all 24 sessions within 1 ps, on the released top.
 
+Outline band. On this layout three scan outputs of the south edge
+(``scan_out[12]``, ``[14]`` and ``[16]``) have short Metal4 wires beside their
+pins, 2.0 to 3.7 um from the edge and up to 2.1 um long, inside the 5 um band
+that the top otherwise keeps free (Placement and pins). They lie between
+x = 80.0 and 84.0 um, so chip-level wires in the band must leave Metal4 free
+over that span of the south edge (run checks-2.1).
+
 Software. A write to STATUS (0x2008) with bit 2 of its data set clears
 ``CREDIT_ERROR``. Bits 0, 1 and 31:3 of the data are ignored, and a write with
 bit 2 clear changes nothing. Like a STATUS read, the write passes to the core
