@@ -78,7 +78,8 @@ OUTLINE_CASE := $(BUILD)/checks/outline_band_case
 check-outline-band:
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_outline_band.py --def $(BUILD)/tile/6_final.def --lef $(TECH_LEF) \
-	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --report $(BUILD)/checks/outline_band.txt
+	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --pending tests/pending --level dedisp_tile \
+	  --report $(BUILD)/checks/outline_band.txt
 
 # a jog along the east edge and a via by the south edge must fail with exactly the expected summary,
 # and the same nets moved off the band must pass
@@ -90,7 +91,11 @@ check-outline-band-refuses:
 	$(PYTHON) scripts/check_outline_band.py --def tests/cases/outline_band_clear.def --lef $(TECH_LEF) --band 3 \
 	  --report $(OUTLINE_CASE)/clear.txt > $(OUTLINE_CASE)/clear.log
 	grep -v '^#' tests/cases/outline_band_clear.txt | diff -u - $(OUTLINE_CASE)/clear.log
-	@echo "OUTLINE BAND REFUSES: the jog case fails as expected and its clear copy passes"
+	$(PYTHON) scripts/check_outline_band.py --def tests/cases/outline_band_jog.def --lef $(TECH_LEF) --band 3 \
+	  --pending tests/cases/outline_band_pending.txt --level case > $(OUTLINE_CASE)/pending.log; test $$? -eq 1
+	grep -qx 'OUTLINE BAND FAIL: 4 shapes of 2 nets inside the 3.00 um band (east 3, south 1), 1 net not pending' \
+	  $(OUTLINE_CASE)/pending.log
+	@echo "OUTLINE BAND REFUSES: the jog case fails as expected, also with one of its nets pending, and its clear copy passes"
 
 # Spare groups within reach of every standard cell of a placed level. SPARE_DEF and SPARE_MAX_UM have
 # no default, and SPARE_REGIONS takes NAME:x0,y0,x1,y1 words in um for the count by region.

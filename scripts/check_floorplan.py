@@ -121,6 +121,8 @@ def level_arguments(level, folder):
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
+# Spare flip-flops stay off the chains, held in reset with a tied clock (Wexford-DEDISP plan, Spare cells).
+SPARE = re.compile(r"spare_g\d+_")
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
 SCAN_OUT = re.compile(r"scan_out\[(\d+)\]")
 TABLE_INDEX = re.compile(r"\\?\[(\d+)\\?\]")
@@ -795,6 +797,8 @@ def check_tile(words):
     # has none) would only record the order that scan insertion meant. Each partition's chains are
     # traced in its own DEF and crossed as one step.
     inner_chains, inner_missing = trace_scan(inner_components, inner_nets, macros)
+    inner_spares = {name for name in inner_missing if SPARE.match(name.replace("\\", ""))}
+    inner_missing = set(inner_missing) - inner_spares
     crossings = {}
     for chain in inner_chains:
         if chain["end"] and not chain["error"]:
@@ -802,8 +806,10 @@ def check_tile(words):
     report(len(crossings) == len(inner_chains) and inner_chains and not inner_missing,
            f"partition chains: {len(crossings)} of {len(inner_chains)} traced, lengths "
            + ", ".join(str(chain["flops"]) for chain in inner_chains if chain["end"] and not chain["error"])
-           + f"; scan flip-flops in no chain {len(inner_missing)}")
+           + f"; scan flip-flops in no chain {len(inner_missing)}, spare flip-flops off the chains {len(inner_spares)}")
     chains, missing = trace_scan(components, nets, macros, crossings)
+    spares = {name for name in missing if SPARE.match(name.replace("\\", ""))}
+    missing = set(missing) - spares
     for chain in chains:
         wanted = f"scan_out[{SCAN_IN.fullmatch(chain['port']).group(1)}]"
         through = "".join(f" -> {instance} {pin} ({flops})" for instance, pin, out, flops in chain["through"])
@@ -818,7 +824,7 @@ def check_tile(words):
     report(len(complete) == args.scan_chains and not missing and len(crossed) == len(partitions) * len(crossings),
            f"scan chains: {len(complete)} ({args.scan_chains} wanted), {len(crossed)} of "
            f"{len(partitions) * len(crossings)} partition chains crossed, top scan flip-flops in no chain {len(missing)}"
-           + (f", such as {sorted(missing)[0]}" if missing else ""))
+           + (f", such as {sorted(missing)[0]}" if missing else "") + f", spare flip-flops off the chains {len(spares)}")
 
     print(f"check_floorplan: {len(failures)} failures")
     return 1 if failures else 0
@@ -1027,6 +1033,9 @@ def main():
     if chains != args.scan_chains:
         fail(f"{chains} chains, expected {args.scan_chains}")
     missing = scan_flops - chained
+    spares = {name for name in missing if SPARE.match(name.replace("\\", ""))}
+    missing -= spares
+    print(f"spare flip-flops off the chains: {len(spares)}")
     if missing:
         fail(f"{len(missing)} scan flip-flops are in no chain, such as {sorted(missing)[0]}")
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a routed level's signal wires off a band along its die outline, pin stubs aside."""
 import argparse
+from pathlib import Path
 import collections
 import sys
 
@@ -591,7 +592,22 @@ def main():
                         help="how far along the edge past its pin's shape a stub of the pin's net may run (um)")
     parser.add_argument("--report", help="where to write every shape inside the band")
     parser.add_argument("--worst", type=int, default=10, help="nets listed in the summary")
+    parser.add_argument("--pending", help="pending list: a row 'LEVEL:outline-band:NET reason' lets that net's shapes stand open")
+    parser.add_argument("--level", default="dedisp_tile", help="the level's name in the pending list")
     options = parser.parse_args()
+
+    # Open items: each listed net's shapes are reported as pending, and a listed net with no shape
+    # in the band fails, since its row must then go.
+    pending = {}
+    if options.pending:
+        try:
+            for line in Path(options.pending).read_text().splitlines():
+                words = line.split(maxsplit=1)
+                if words and not line.startswith("#") and words[0].startswith(f"{options.level}:outline-band:"):
+                    pending[words[0].split(":", 2)[2]] = words[1] if len(words) > 1 else ""
+        except OSError as error:
+            print(f"OUTLINE BAND ERROR: {options.pending}: {error.strerror}")
+            return 2
 
     band = Band(options.band, options.stub)
     try:
@@ -682,10 +698,22 @@ def main():
         closest = min(shapes)
         lines.append(f"inside the band: net {name}, {counted(len(shapes), 'shape')} along {run(name) / units:.1f} um, "
                      f"nearest {closest[3]} {closest[0] / units:.2f} um from the {closest[4][0]} edge")
-    if violations:
+    open_nets = sorted(name for name in by_net if name in pending)
+    unlisted = sorted(name for name in by_net if name not in pending)
+    stale = sorted(name for name in pending if name not in by_net)
+    for name in open_nets:
+        lines.append(f"pending: net {name}, {pending[name]}")
+    for name in stale:
+        lines.append(f"pending row without a shape in the band: net {name}")
+    if unlisted or stale:
         edges = ", ".join(f"{edge} {counts[edge]['violations']}" for edge in EDGES if counts[edge]["violations"])
         lines.append(f"OUTLINE BAND FAIL: {counted(len(violations), 'shape')} of {counted(len(by_net), 'net')} "
-                     f"inside the {options.band:.2f} um band ({edges})")
+                     f"inside the {options.band:.2f} um band ({edges})"
+                     + (f", {counted(len(unlisted), 'net')} not pending" if options.pending else "")
+                     + (f", {counted(len(stale), 'stale pending row')}" if stale else ""))
+    elif violations:
+        lines.append(f"OUTLINE BAND OPEN: {counted(len(violations), 'shape')} of {counted(len(open_nets), 'net')} "
+                     f"inside the {options.band:.2f} um band, every one pending: {', '.join(open_nets)}")
     else:
         lines.append(f"OUTLINE BAND PASS: no signal wire inside the {options.band:.2f} um band, "
                      f"{counted(len(stubs), 'pin stub shape')}")
@@ -706,7 +734,7 @@ def main():
         except OSError as error:
             print(f"OUTLINE BAND ERROR: {options.report}: {error.strerror}")
             return 2
-    return 1 if violations else 0
+    return 1 if unlisted or stale else 0
 
 
 if __name__ == "__main__":
