@@ -247,7 +247,7 @@ Run buses-5 is one run of ``make bus-record`` and ``make pictures`` on the
 databases of flow run speed-13 (commit 4c2acfb), which sign-off passed at
 both grades in runs signoff-part150-2, signoff-part-8, signoff-tile150-3 and
 signoff-tile-9. The top database's SHA-256 begins 76c90bf2a280 and the
-partition's 5347ca1b0fed. The picture above is of this layout. The routes
+partition's 5347ca1b0fed. The picture above was of this layout until release 2.1. The routes
 keep their places, since the floorplan, the pins and the partitions' pins
 did not change. The flow now counts the port budgets from sign-off's
 reference register (run record agreement-1).
@@ -332,7 +332,8 @@ signoff-part-9, signoff-part150-3, signoff-tile-10 and signoff-tile150-4. The
 top database's SHA-256 begins a900b553f6bc and the partition's 7f2f13b4b6b6.
 The record now times the flat netlist at both speed grades, one grade after
 the other, and each session reads the tile's stand-alone SDC of its own grade,
-mode and corner. The metal-only change of release 2.1 reroutes none of these
+mode and corner. The picture above is of this layout. The metal-only change
+of release 2.1 reroutes none of these
 buses (its change list, run record eco-2), so the record holds for the
 released tile too.
 

@@ -456,8 +456,8 @@ light grey) are placed mostly below their own SRAM, with subbands 1 and 2
 reaching under their neighbours' SRAMs. The sample-bus pins lie on the west
 edge in the south half, and the trial and partial-sum pins on the east edge
 near mid-height. The picture is drawn by ``make pictures`` from the
-partition's routed GDS and DEF, here those written on 2026-12-23 at 01:12
-UTC (newest commit 78a1509).
+partition's routed GDS and DEF, here those of flow run base-2 (commit
+1fae28f), the base of release 2.1.
 
 .. image:: images/dedisp_part.png
    :alt: dedisp_part, routed: the row of four subband SRAMs on the north edge, the registers of each subband in its own colour below, and the pins of the sample, trial and partial-sum buses
