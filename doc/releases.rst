@@ -7,6 +7,93 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+Release 2.1
+-----------
+
+=========================== ==============================================================
+release commit              the commit titled "Release 2.1"
+design signed off           base: 1fae28f; ECO: 7f8b2c9
+layout                      base: flow run base-2 (commit 1fae28f), built at 6.667 ns, with
+                            spare cells at both levels. Released top: the ECO of run
+                            record eco-2 on base-2's routed top, the partitions as base-2's
+sign-off                    base: signoff-part-9, signoff-part150-3, signoff-tile-10 and
+                            signoff-tile150-4, SIGNOFF PASS for ``dedisp_part``,
+                            ``dedisp_part_150mhz``, ``dedisp_tile`` and
+                            ``dedisp_tile_150mhz``. Released top: signoff-eco-3 and
+                            signoff-eco150-1, SIGNOFF PASS for ``dedisp_tile-eco2`` and
+                            ``dedisp_tile_150mhz-eco2``
+clean sign-off              clean-10: ``make signoff`` in a fresh clone of 2b6f53a with an
+                            empty ``build/``, 1 h 52 min beside CI: SIGNOFF PASS for the
+                            four base configurations and both ECO configurations, every
+                            project, ECO, mask-change and hand-off check passing (the
+                            outline band open on its three listed nets), and the DEFs of
+                            the partition, the base top and the ECO equal to base-2's and
+                            eco-2's
+release bars                release-2.1: ``signoff run --release`` passes on all six
+                            configurations (2b6f53a)
+CI                          ci-15: 49 of 49 steps from a clean clone of 98b0ac2, 51 minutes
+                            alone, over the 45 minutes asked. ci-14: 49 of 49 at 3bc2aea,
+                            51 minutes partly beside clean-10. ci-13: 47 of 49 at 2b6f53a,
+                            the two floorplan cases failing on their expected output
+=========================== ==============================================================
+
+What changed:
+
+- Spare cells at both levels (*Wexford-DEDISP plan*, Spare cells): groups of
+  25 cells, one for every 600 placed cells in the partition and every 300 at
+  the top, at the cell nearest the centroid of each part of the cells, and
+  more where cells are sparse, so every standard cell lies within 200 um
+  (partition) or 400 um (top) of a group (``make check-spares``). Inputs are
+  tied low through the groups' own tie cells, outputs are open, the
+  flip-flops are held in reset with a tied clock and stay off the scan
+  chains, and every spare is fixed and marked do-not-touch.
+- A metal-only ECO on the base's routed top: a write to STATUS with bit 2 set
+  clears ``CREDIT_ERROR`` (run record eco-2; the interface text is
+  ``eco/interface.patch``). 43 spare cells carry the change; no cell is added,
+  removed, moved or resized; only Metal2 to Metal5 and Via1 to Via4 differ
+  from the base. The patch is proved by z3 at every register it reaches and
+  the final netlist by equivalence with the patched RTL.
+- The flow counts each corner's port budgets from that corner's own
+  reference register, and unsets a mode's port delays before reading it
+  again. The flow's hold now equals sign-off's at both levels (run record
+  agreement-2).
+- The clock stage lost the macro root buffer and the delay in front of the
+  flops' tree, which no signed-off layout used.
+- The long-bus record times both grades (buses-6). Metal density is
+  recorded against the kit's rules (density-1), and the integration notes
+  say that fill is added at chip level.
+- ``make signoff`` runs every project check after the sign-off runs and
+  names the groups that fail.
+
+Open at release 2.1:
+
+- The outline band check fails on base-2: three scan outputs of the south
+  edge (``scan_out[12]``, ``[14]`` and ``[16]``) reach their Metal4 pins,
+  which lie off the Metal4 tracks, through short Metal4 wires beside the
+  pins, 2.0 to 3.7 um from the edge and up to 2.1 um long. Release 2.0.1
+  met the band. The fix is in the router's pin access or in a pin opening
+  without room for a jog; neither was tried in this release, since either
+  moves the base.
+- The flow's setup is pessimistic by up to 175 ps at the output budgets, a
+  named cause of the router's timer (agreement-2).
+- CI takes 51 minutes alone (ci-15), over the 45 asked. The ECO's steps
+  added about 15 minutes to ci-11's 30; no step was shortened.
+- The ECO's 150 MHz configuration leaves out the grade's extra credit-check
+  run at 6.64 ns, since sign-off takes at most twelve runs.
+- Sign-off's drc leaves out metal density, which density-1 records.
+- Top mutant 14 is killed only by the project's own saturation test.
+- No test patterns. Scan is checked by shifting every chain.
+
+Rebuilding an earlier release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release is rebuilt from its own commit, since the flow, constraints and
+sign-off files move with the releases. Release 2.0.1 is commit 9d9f597, with
+the design of commit 4c2acfb: ``git checkout 9d9f597``, then ``make signoff``
+with an empty ``build/``, which rebuilds flow run speed-13's layout (clean-9
+found both DEFs equal to speed-13's) and signs off its four configurations.
+It has no spare cells and no ECO.
+
 Release 2.0.1
 -------------
 

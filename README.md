@@ -11,60 +11,69 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: release 2.0.1 (commit 9d9f597); both speed grades signed off.** One layout, built at the
-150 MHz period (6.667 ns), serves both speed grades as a drop-in for release
-1.2.1: the same function, the same outline of 2051.52 x 2509.92 um and the same
-LEF pins (`make handoff-check` compares them with release 1.2.1's). Sign-off of
-that layout (flow run speed-13, [runs/agreement-1.rst](runs/agreement-1.rst))
-gives SIGNOFF PASS for `dedisp_part`, `dedisp_tile`, `dedisp_part_150mhz` and
-`dedisp_tile_150mhz`, and `signoff run --release` passes on all four. The
-testbench's core clock keeps its period exactly on the 1 ps grid, and its credit
-check places each core reset at a measured order of the asynchronous core and
-fabric clock edges, so it runs at any core period (design review, row S5). The
-layout flow times every stage as sign-off does: the same cell Liberty, the same
-extraction, and the port budgets from the same reference register, and `make
-check-flow-agreement` holds its final timing to sign-off's within 10 ps or to a
-named cause. Top-level signal wires keep off a 5 um band along the outline. The
-releases are listed in [doc/releases.rst](doc/releases.rst).
+**Status: release 2.1 (the commit titled "Release 2.1"); both speed grades signed off, on a base with spare cells and a metal-only change.**
+Release 2.1 is built in two steps. The base is a new layout of both levels
+from release 2.0.1's RTL (flow run base-2, commit 1fae28f) with spare cells
+designed in at both levels ([doc/plan.rst](doc/plan.rst), Spare cells): 28
+groups of 25 cells in each partition and 28 at the top, within 200 um and
+400 um of every standard cell. On that base's routed top, a change of function
+is made in the metal layers alone: a write to STATUS with bit 2 set clears
+`CREDIT_ERROR` (run record [runs/eco-2.rst](runs/eco-2.rst)). The change is
+proved by z3 and by equivalence with the patched RTL, uses 43 spare cells, adds,
+removes, moves and resizes no cell, and changes Metal2 to Metal5 and Via1 to
+Via4 alone. The released tile is that top over the base's partitions, a
+drop-in for release 1.2.1 with the same outline of 2051.52 x 2509.92 um and
+the same pins. SIGNOFF PASS holds for the four base configurations and for
+`dedisp_tile-eco2` and `dedisp_tile_150mhz-eco2`, whose every mode and corner
+lies within 39 ps of the base. The flow's hold now equals sign-off's at both
+levels, and its setup differs only by two named causes ([runs/agreement-2.rst](runs/agreement-2.rst)).
+One project check is open on the base and listed in `tests/pending`: three scan outputs reach their pins through short wires inside the outline band (below).
+The releases are listed in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
 Figures name the run (see [runs/README.rst](runs/README.rst)) and the commit they
-were made at. Runs signoff-part-8, signoff-part150-2, signoff-tile-9 and
-signoff-tile150-3 are of the layout of flow run speed-13 at commit 4c2acfb.
+were made at. Runs signoff-part-9, signoff-part150-3, signoff-tile-10 and
+signoff-tile150-4 are of the base, the layout of flow run base-2 at commit
+1fae28f. Runs signoff-eco-3 and signoff-eco150-1 are of the released top, the
+ECO of run record eco-2 on that base, at commit 7f8b2c9.
 
 | target | specification | 127.5 MHz (7.84 ns) | 150 MHz (6.667 ns) | run, commit |
 |---|---|---|---|---|
-| core clock, partition, OCV 5%, 235 ps setup, 50 ps hold | func and shift, slow and fast | setup +1.041 ns, hold +0.054 ns | setup +0.109 ns, hold +0.054 ns | signoff-part-8, signoff-part150-2, 4c2acfb |
-| core clock, top, same conditions | func and shift, slow and fast | setup +0.499 ns, hold +0.035 ns | setup +0.093 ns, hold +0.035 ns | signoff-tile-9, signoff-tile150-3, 4c2acfb |
-| sign-off verdict | SIGNOFF PASS at every level | `dedisp_part` PASS (29 checks), `dedisp_tile` PASS (30) | `dedisp_part_150mhz` PASS (29), `dedisp_tile_150mhz` PASS (30) | the same runs |
-| flow against sign-off timing | within 10 ps, or a named cause | partition setup 97 ps pessimistic (named cause), top within 2 ps; hold as at 150 MHz | partition within 4 ps; top setup within 2 ps, hold 62 ps optimistic (named cause) | speed-13, the same runs, checks-2.0.1, 4c2acfb |
-| flat timing across both levels, every endpoint | func and shift, slow and fast | func setup +0.501 ns, hold +0.036 ns; shift setup +2.082 ns | func setup +0.095 ns, hold +0.036 ns; shift setup +0.909 ns | checks-2.0.1, 4c2acfb |
-| search output, east pins | 5.1 ns budget at 127.5 MHz, 4.333 ns (2.1 ns after the edge) at 150 MHz, no retiming stage | not recorded (buses-5 times the 150 MHz grade) | flat setup +1.141 ns, hold +0.198 ns on `so_*` | buses-5, 4c2acfb |
-| throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | 511 cycles | signoff-tile-9, signoff-tile150-3 |
-| latency, table read to output | at most 12 cycles | 9 cycles | 9 cycles, no register added | signoff-tile-9, signoff-tile150-3 |
-| partition size | limit 26,000 cells | 13,543 cells | the same netlist | signoff-part-8 |
-| top size | limit 10,000 cells | 5,016 cells | the same netlist | signoff-tile-9 |
-| tile outline | drop-in: 2051.52 x 2509.92 um, at most 5,149,200 um2 at 150 MHz | 5,149,151 um2, aspect 1.22 | the same | signoff-tile-9, signoff-tile150-3 |
-| LEF pins and power pins | equal to release 1.2.1's | 231 signal and 2 supply pins in 429 shapes equal | the same LEF | handoff-2.0.1, 4c2acfb |
-| partition outline and channels | at most 1,000,900 um2, channels at most 40 um | 1719.36 x 582.12 um, 1,000,874 um2; channels 20.16 um | the same | signoff-part-8, checks-2.0.1, 4c2acfb |
-| top-level wires off the outline | a band, pin stubs aside | no signal wire within 5 um of the outline but 411 pin-stub shapes (release 1.1: 791 shapes of 133 nets) | the same layout | checks-2.0.1, 4c2acfb |
-| routing layers | signals Metal1 to Metal5, power on TopMetal2 | both levels, 0 router markers | the same | signoff-part-8, signoff-tile-9 |
-| static IR drop | partition 1.0%, top 1.5% a rail | partition 0.067%, top 0.179% | partition 0.078%, top 0.210% | signoff-part-8, signoff-tile-9, signoff-part150-2, signoff-tile150-3 |
-| DRC and LVS | kit's decks, no waiver | both levels pass both | both levels pass both | the four sign-off runs |
-| antennas, deck counting only diodes | ratio at most 220 | no marker at either level | the same GDS | antenna-strict-4, 4c2acfb |
-| power, sustained workload | (recorded) | tile 49.95 mW, partition 9.65 mW | tile 55.56 mW, partition 10.69 mW | signoff-tile-9, signoff-part-8, signoff-tile150-3, signoff-part150-2 |
-| testbench | every run passes | 9 of 9 runs, RTL, synthesized and final netlists | 10 of 10, with the credit check at 6.667 ns and at 6.64 ns, RTL and both netlists | signoff-tile-9, signoff-tile150-3 |
-| credit check at other core periods | runs at any period against the 20 ns fabric clock | passes at 6.667, 6.64, 7.84, 6.993 and 7.874 ns on the RTL; fails at 6.667 and 7.84 ns without the RTL's check | | checks-2.0.1, 4c2acfb |
-| coverage | 90% of lines and branches | 100% and 100%, both levels | 100% and 100%, both levels | signoff-tile-9, signoff-part-8, signoff-tile150-3, signoff-part150-2 |
-| mutants | 85% of 30, 70% of 20 in control | top 29/30 and 17/20, partition 27/30 and 16/20 | the same | the same runs |
-| equivalence | final netlist equal to synthesis and RTL | both levels proved | the same netlists | signoff-part-8, signoff-tile-9, checks-2.0.1, 4c2acfb |
-| scan | every chain shifts | 19 chains, 21,837 flops, 1,253 shift cycles | the same netlist | checks-2.0.1, 4c2acfb |
-| reset | control outputs and credit registers known after reset | RTL and final netlists pass; a netlist with `credit_error` unreset fails | the same netlist | checks-2.0.1, 4c2acfb |
-| SRAM clock advance | read path met at 6.667 ns | partition 1.021 to 1.128 ns, tables 0.973 to 1.030 ns at slow | read setup +0.109 ns or more | sram-advance on speed-13, 4c2acfb |
-| hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC for each grade, chip fragment for each grade | `make handoff-check` passes at both grades | | handoff-2.0.1, 4c2acfb |
-| sign-off from a clean checkout | the four configurations in one run | `dedisp_part` PASS, `dedisp_tile` PASS | `dedisp_part_150mhz` PASS, `dedisp_tile_150mhz` PASS; own checks, flow agreement and hand-off check pass; 64 minutes beside CI; DEFs equal to speed-13's | clean-9, 4f7e2c8 |
-| release bars | `signoff run --release` | pass on both | pass on both | release-2.0.1, 4c2acfb |
+| sign-off verdict, released tile | SIGNOFF PASS | `dedisp_tile-eco2` PASS (31 checks) | `dedisp_tile_150mhz-eco2` PASS (31) | signoff-eco-3, signoff-eco150-1, 7f8b2c9 |
+| sign-off verdict, base | SIGNOFF PASS at every level | `dedisp_part` PASS (29), `dedisp_tile` PASS (30) | `dedisp_part_150mhz` PASS (29), `dedisp_tile_150mhz` PASS (30) | signoff-part-9, signoff-tile-10, signoff-part150-3, signoff-tile150-4, 1fae28f |
+| core clock, released top, OCV 5%, 235 ps setup, 50 ps hold | func and shift, slow and fast | setup +0.914 ns, hold +0.074 ns | setup +0.210 ns, hold +0.074 ns | signoff-eco-3, signoff-eco150-1 |
+| core clock, base top | the same | setup +0.914 ns, hold +0.074 ns | setup +0.210 ns, hold +0.074 ns | signoff-tile-10, signoff-tile150-4 |
+| core clock, partition | the same | setup +0.943 ns, hold +0.055 ns | setup +0.080 ns, hold +0.055 ns | signoff-part-9, signoff-part150-3 |
+| ECO against the base | no cell added, removed, moved or resized; rerouted nets at most twice the stage's own; every mode and corner within 0.05 ns | 0, 0, 0, 0; 159 nets (stage 109); at most 39 ps lost (shift, slow) | the same; at most 39 ps lost (shift, slow) | signoff-eco-3, signoff-eco150-1 |
+| mask changes of the ECO | metal and via layers only | Metal2 to Metal5, Via1 to Via4; every base layer, Metal1 and the top metals unchanged | the same GDS | eco-2, 7f8b2c9 |
+| spare cells | a few per cent, spread by cells, every cell near a group | partition 28 groups (700 cells, 4.1%), largest distance 180 um (bound 200); top 28 groups (700 cells, 7.2%), 297 um (bound 400) | the same layout | spares-1, d16ab91 |
+| flow against sign-off timing | within 10 ps, or a named cause | hold equal at both levels; setup 98 ps (partition) and 175 ps (top) pessimistic, named | hold equal; partition setup within 1 ps, top setup 175 ps pessimistic, named | agreement-2, 1fae28f |
+| flat timing across both levels, released top | func and shift, slow and fast | func setup +0.741 ns, hold +0.074 ns; shift setup +1.599 ns | func setup +0.037 ns, hold +0.074 ns; shift setup +0.426 ns | checks-2.1, 2b6f53a |
+| search output, east pins | 5.1 ns budget at 127.5 MHz, 4.333 ns at 150 MHz, no retiming stage | flat setup +1.576 ns, hold +0.119 ns on `so_*` | flat setup +1.170 ns, hold +0.119 ns | buses-6, d16ab91 |
+| throughput | 256 trials within 576 cycles | 511 cycles, RTL and final netlist | 511 cycles | signoff-eco-3, signoff-eco150-1 |
+| latency, table read to output | at most 12 cycles | 9 cycles | 9 cycles | signoff-eco-3, signoff-eco150-1 |
+| partition size | limit 26,000 cells | 13,543 cells | the same netlist | signoff-part-9 |
+| top size | limit 10,000 cells | 5,018 cells (base 5,016) | the same netlist | signoff-eco-3, signoff-tile-10 |
+| tile outline | drop-in: 2051.52 x 2509.92 um, at most 5,149,200 um2 at 150 MHz | 5,149,151 um2, aspect 1.22 | the same | signoff-eco-3, signoff-eco150-1 |
+| LEF pins and power pins | equal to release 1.2.1's | 231 signal and 2 supply pins in 429 shapes equal | the same LEF | handoff-2.1, 2b6f53a |
+| top-level wires off the outline | a band of 5 um, pin stubs aside | **open on base-2**: 6 shapes of 3 scan outputs (`scan_out[12]`, `[14]`, `[16]`) 2.0 to 3.7 um from the south edge, listed in `tests/pending`; every other net clear | the same layout | checks-2.1, clean-10, 2b6f53a |
+| routing layers | signals Metal1 to Metal5, power on TopMetal2 | both levels, 0 router markers | the same | signoff-part-9, signoff-eco-3 |
+| static IR drop | partition 1.0%, top 1.5% a rail | partition 0.071%, top 0.283% | partition 0.083%, top 0.332% | signoff-part-9, signoff-eco-3, signoff-part150-3, signoff-eco150-1 |
+| DRC and LVS | kit's decks, no waiver | both levels pass both | both levels pass both | the sign-off runs |
+| metal density | fill at chip level; recorded | every metal below the kit's minimum over the tile (Metal1 30.3%, Metal2 16.9%, Metal3 20.2%, Metal4 23.0%, Metal5 12.1%, TopMetal1 8.0%, TopMetal2 15.8%), none above a maximum | the same GDS | density-1, 2b6f53a |
+| power, sustained workload | (recorded) | released tile 49.88 mW (base 49.86 mW), partition 9.59 mW; release 2.0.1: 49.95 and 9.65 mW | released tile 55.47 mW (base 55.45 mW), partition 10.63 mW; release 2.0.1: 55.56 and 10.69 mW | signoff-eco-3, signoff-tile-10, signoff-part-9, signoff-eco150-1, signoff-tile150-4, signoff-part150-3 |
+| testbench | every run passes | base 9 of 9; ECO 12 of 12 with `status_clear`, `clear_timing`, `clear_resets`, RTL and both netlists | base 10 of 10; ECO 12 of 12 | signoff-tile-10, signoff-eco-3, signoff-tile150-4, signoff-eco150-1 |
+| ECO bench against the base | the ECO's runs fail on the base's RTL; the base's runs pass on the ECO's RTL | 3 of 3 fail, 9 of 9 pass | | checks-2.1, 2b6f53a |
+| coverage | 90% of lines and branches | 100% and 100%, both levels and the ECO | the same | the sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | top and ECO 29/30 and 17/20, partition 27/30 and 16/20 | the same | signoff-tile-10, signoff-eco-3, signoff-part-9 and their 150 MHz twins |
+| equivalence | final netlist equal to synthesis and RTL | both levels and the ECO proved | the same netlists | signoff-eco-3, signoff-tile-10, signoff-part-9, checks-2.1 |
+| scan | every chain shifts; spares off the chains | 19 chains, 21,837 flops, 1,253 shift cycles; the ECO's chains as long as the base's | the same netlist | checks-2.1, 2b6f53a |
+| reset | control outputs and credit registers known after reset | RTL, base and ECO netlists pass | the same netlist | checks-2.1, 2b6f53a |
+| hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC for each grade | `make handoff-check` passes on the base and on the released top | | handoff-2.1, 2b6f53a |
+| sign-off from a clean checkout | the six configurations and every check in one run | `dedisp_part`, `dedisp_tile` and `dedisp_tile-eco2` PASS | `dedisp_part_150mhz`, `dedisp_tile_150mhz` and `dedisp_tile_150mhz-eco2` PASS; every project, ECO, mask-change and hand-off check passes, the outline band open on its three listed nets; DEFs equal to base-2's and eco-2's; 1 h 52 min beside CI | clean-10, 2b6f53a |
+| CI from a clean clone | all steps, within 45 minutes alone | 49 of 49 steps pass; **51 minutes alone, over the 45 asked** | | ci-15, 98b0ac2 |
+| release bars | `signoff run --release` | pass on `dedisp_part`, `dedisp_tile` and `dedisp_tile-eco2` | pass on `dedisp_part_150mhz`, `dedisp_tile_150mhz` and `dedisp_tile_150mhz-eco2` | release-2.1, 2b6f53a |
 
 ## Using the repository
 
@@ -75,22 +84,26 @@ also the only folder that names them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, grade files, bench at both grades, coverage and mutants, both levels through routing, early sign-off, own checks, equivalence |
+| `make ci` | the test command: model, grade files, bench at both grades, coverage and mutants, both levels through routing, early sign-off, own checks, equivalence, and the ECO's bench, patch, stage through routing, equivalence and mask changes |
 | `make bench` | the testbench on the RTL, as sign-off runs it |
 | `make synth` | synthesis of both levels |
 | `make route` | both levels to their final database, at the 150 MHz grade |
 | `make grade-config` | the 150 MHz grade's sign-off files and design descriptions, written from the 127.5 MHz ones |
 | `make handoff` | the hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC for each grade and the chip-level exception fragment for each grade |
 | `make handoff-check` | the hand-off views loaded as an integrator would at both grades, the LEF compared with release 1.2.1's, each check first refusing its bad case |
-| `make signoff` | every level from a clean checkout, the whole sign-off of `dedisp_part_150mhz`, `dedisp_part`, `dedisp_tile_150mhz` and `dedisp_tile`, then `make checks` and `make handoff-check` |
+| `make signoff` | every level from a clean checkout, the whole sign-off of `dedisp_part_150mhz`, `dedisp_part`, `dedisp_tile_150mhz`, `dedisp_tile` and the ECO's `dedisp_tile_150mhz-eco2` and `dedisp_tile-eco2`, then `make checks`, the flow agreement, `make handoff-check` and `make eco-checks`, naming every group that fails |
+| `make eco`, `make eco-checks` | the metal-only ECO of release 2.1 on the base's routed top (`flow/eco.mk`), and its own checks |
 | `make checks` | the project's own checks of what sign-off does not measure |
 | `make bus-record`, `make pictures`, `make sram-advance` | the long-bus record, the committed pictures and each SRAM's clock advance at every corner, from the routed layouts |
 | `make antenna-strict` | the kit's antenna deck, copied and edited to count only diodes, on both levels' GDS |
+| `make check-spares`, `make metal-density`, `make check-mask-changes` | the spare distance of both levels, the metal density of the top against the kit's rules, and the layers that the ECO changes |
 
 `build/` is where every result goes; it may be a link to a cache folder. Each
 stage reruns only when the content of its inputs changes. CI runs `.ci/run`,
-which installs its packages and calls `make ci`; on this machine its 38 steps passed in 30 minutes from a fresh
-clone with an empty `build/` and an empty `HOME` (run ci-11, commit 27d330b).
+which installs its packages and calls `make ci`; on this machine its 49 steps passed in 51 minutes from a fresh
+clone with an empty `build/` and an empty `HOME`, alone on the machine (run ci-15, commit 98b0ac2). That is over the
+45 minutes asked: the ECO's steps (its bench, its bench on the base's RTL, the patch's failing case and the mask
+comparison) added about 15 minutes to the 30 of ci-11, and CI has not been shortened yet.
 
 The project's own checks cover what sign-off does not: the scan shift through
 every chain (`scripts/scan_shift.py`), a four-state reset simulation
@@ -111,7 +124,7 @@ generator (`make check-clock-refuses`), the flow's final timing against sign-off
 long-bus record (`scripts/bus_record.tcl`), the hand-off views' load test
 (`make handoff-check`), the landing check of
 each routed level against the pending list (`flow/common/check_layout.tcl`), and the
-drawing grid outside the kit's SRAMs (`scripts/check_grid.py`).
+drawing grid outside the kit's SRAMs (`scripts/check_grid.py`), the spare distance of both levels (`scripts/spare_distance.py`), the metal density against the kit's rules (`scripts/metal_density.py`), and for the ECO its patch proofs (`scripts/eco_patch.py`), the bench against both RTLs, flat timing beside the base and the layers it changes (`scripts/mask_diff.py`).
 
 ## Documents
 
@@ -135,3 +148,5 @@ routed top, is commit 563bca3, with the design of commit cdccbf1. Release 1.2.1,
 the same check with a smaller patch that keeps every slack within 0.05 ns of
 release 1.1, is commit 5b70618, with the design of commit 564cb01. Release 2.0, the
 150 MHz grade re-implemented from RTL with the credit check in the RTL, is commit f468dfe, with the design of commit a0744eb.
+Release 2.0.1, both grades signed off on one layout, is commit 9d9f597, with the design of commit 4c2acfb. Release 2.1, the
+base with spare cells (design 1fae28f) and STATUS bit 2 made write-one-to-clear by a metal-only ECO (design 7f8b2c9), is the commit titled "Release 2.1".
