@@ -11,7 +11,7 @@ Release 2.1
 -----------
 
 =========================== ==============================================================
-release commit              the commit titled "Release 2.1"
+release commit              80664cd
 design signed off           base: 1fae28f; ECO: 7f8b2c9
 layout                      base: flow run base-2 (commit 1fae28f), built at 6.667 ns, with
                             spare cells at both levels. Released top: the ECO of run

@@ -11,7 +11,7 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: release 2.1 (the commit titled "Release 2.1"); both speed grades signed off, on a base with spare cells and a metal-only change.**
+**Status: release 2.1 (80664cd); both speed grades signed off, on a base with spare cells and a metal-only change.**
 Release 2.1 is built in two steps. The base is a new layout of both levels
 from release 2.0.1's RTL (flow run base-2, commit 1fae28f) with spare cells
 designed in at both levels ([doc/plan.rst](doc/plan.rst), Spare cells): 28
@@ -149,4 +149,4 @@ the same check with a smaller patch that keeps every slack within 0.05 ns of
 release 1.1, is commit 5b70618, with the design of commit 564cb01. Release 2.0, the
 150 MHz grade re-implemented from RTL with the credit check in the RTL, is commit f468dfe, with the design of commit a0744eb.
 Release 2.0.1, both grades signed off on one layout, is commit 9d9f597, with the design of commit 4c2acfb. Release 2.1, the
-base with spare cells (design 1fae28f) and STATUS bit 2 made write-one-to-clear by a metal-only ECO (design 7f8b2c9), is the commit titled "Release 2.1".
+base with spare cells (design 1fae28f) and STATUS bit 2 made write-one-to-clear by a metal-only ECO (design 7f8b2c9), is 80664cd.
