@@ -11,7 +11,7 @@ port. It places four copies of the hardened partition `dedisp_part`, each with f
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status: release 2.1 (80664cd); both speed grades signed off, on a base with spare cells and a metal-only change.**
+**Status: release 2.1 (commit 80664cd); both speed grades signed off, on a base with spare cells and a metal-only change.**
 Release 2.1 is built in two steps. The base is a new layout of both levels
 from release 2.0.1's RTL (flow run base-2, commit 1fae28f) with spare cells
 designed in at both levels ([doc/plan.rst](doc/plan.rst), Spare cells): 28
