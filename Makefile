@@ -16,39 +16,13 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
--include tools/eco_checks.mk
 
-.PHONY: eco eco-model eco-config eco-handoff eco-layout-check eco-checks
 .PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
   check-power-sources signoff ci clean
 
 # Reference model
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
-
-# Release 2.1: the metal-only ECO on the base's routed top (flow/eco.mk)
-eco: $(BUILD)/eco/layout/6_final.gds
-
-eco-model: $(BUILD)/eco/src/design.json
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(BUILD)/eco/src/model
-
-# Hand-off views of the ECO's top, from its database with the base's rules
-ECO_HANDOFF = TILE=$(BUILD)/eco/layout HANDOFF=$(BUILD)/eco/handoff HANDOFF_WORK=$(BUILD)/eco/handoff_work
-
-eco-handoff: eco abstract
-	$(MAKE) handoff-views handoff-sdc handoff-check $(ECO_HANDOFF)
-
-eco-config:
-	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile.toml signoff/dedisp_tile_eco2.toml
-	$(PYTHON) scripts/eco_config.py signoff/dedisp_tile_150mhz.toml signoff/dedisp_tile_150mhz_eco2.toml
-
-eco-layout-check: $(BUILD)/eco/layout/layout_check.txt
-	$(PYTHON) scripts/pending_gate.py dedisp_tile-eco2 $<
-
-# The project's own checks on the ECO: its netlist and database, its bench against the base's
-# RTL, and the mask layers it changes
-eco-checks: eco-config eco-model eco-patch-refuses eco-layout-check check-eco-scan check-eco-reset \
-  check-eco-flat check-eco-bench-base check-base-bench-eco equiv-eco check-mask-changes check-mask-changes-refuses
 
 # Sign-off files and design descriptions of the 150 MHz grade, from the 127.5 MHz ones
 .PHONY: grade-config check-grade-config check-grade-config-refuses
@@ -222,21 +196,18 @@ check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
 # Every level from a clean checkout, then the whole sign-off and the project's own checks
-# at both speed grades: the base at both levels, and the ECO's top on the base's partitions
-signoff: handoff eco-handoff
+# at both speed grades
+signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_part_150mhz.toml --out $(BUILD)/signoff/dedisp_part_150mhz
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
-	$(SIGNOFF) run signoff/dedisp_tile_150mhz_eco2.toml --out $(BUILD)/signoff/dedisp_tile_150mhz_eco2
-	$(SIGNOFF) run signoff/dedisp_tile_eco2.toml --out $(BUILD)/signoff/dedisp_tile_eco2
 	@failed=""; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k check-flow-agreement check-flow-agreement-refuses || failed="$$failed flow-agreement"; \
 	$(MAKE) handoff-check || failed="$$failed handoff-check"; \
-	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "PROJECT CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "PROJECT CHECKS PASS: checks, flow agreement, hand-off check and ECO checks"
+	echo "PROJECT CHECKS PASS: checks, flow agreement and hand-off check"
 
 ci:
 	bash scripts/ci.sh

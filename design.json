@@ -69,7 +69,10 @@
       "+test=tables",
       "+test=reload",
       "+test=vectors",
-      "+test=credit_check"
+      "+test=credit_check",
+      "+test=status_clear",
+      "+test=clear_timing",
+      "+test=clear_resets"
     ]
   },
   "spec": "doc/interface.rst",

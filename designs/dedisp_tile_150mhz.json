@@ -63,13 +63,15 @@
     "plusargs": [
       "+test=workload",
       "+test=jitter",
-      "+test=jitter +credits=4",
       "+test=resets",
       "+test=framing",
       "+test=tables",
       "+test=reload",
       "+test=vectors",
       "+test=credit_check",
+      "+test=status_clear",
+      "+test=clear_timing",
+      "+test=clear_resets",
       "+test=credit_check +period_ns=6.64"
     ]
   },

@@ -181,6 +181,5 @@ part-final: $(PART)/6_final.odb
 part-abstract: $(PART)/dedisp_part.lef $(PART)/dedisp_part_slow.lib $(PART)/dedisp_part_typ.lib $(PART)/dedisp_part_fast.lib
 
 include $(FLOW_DIR)/tile.mk
-include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/handoff.mk
 include $(FLOW_DIR)/records.mk

@@ -164,26 +164,3 @@ check-metal-density-refuses:
 	  test $$? -eq 1
 	grep -qx 'METAL DENSITY FAIL: no cell dedisp_part in $(METAL_DENSITY_SCRATCH)/case.gds' $(METAL_DENSITY_SCRATCH)/no_top.log
 	@echo "METAL DENSITY REFUSES: $(notdir $(METAL_DENSITY_CASE)) lacks Metal3 and fails, a missing top cell fails"
-
-# GDS layers that differ between a taped-out base and its metal-only ECO, from the top cell down
-TOP ?= dedisp_tile
-MASK_CASE := $(RECORDS)/mask_case
-MASK_CASE_GDS ?= $(or $(BASE_GDS),$(TILE)/6_final.gds)
-
-.PHONY: mask-changes check-mask-changes-refuses
-mask-changes:
-	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "MASK CHANGES FAIL: set BASE_GDS and ECO_GDS"; exit 1; }
-	@mkdir -p $(RECORDS)
-	$(KLAYOUT_PYTHON) $(REPO_DIR)/scripts/mask_diff.py --base $(BASE_GDS) --eco $(ECO_GDS) --top $(TOP) \
-	  --threads $(RECORD_THREADS) --output $(RECORDS)/mask_changes.txt
-
-# One logic cell of the top moved by three sites changes the front-end layers under it, so the comparison
-# must fail and name Activ and GatPoly first.
-check-mask-changes-refuses:
-	@mkdir -p $(MASK_CASE)
-	$(KLAYOUT_PYTHON) $(REPO_DIR)/tests/cases/move_one_cell.py $(MASK_CASE_GDS) $(TOP) $(MASK_CASE)/moved.gds
-	$(KLAYOUT_PYTHON) $(REPO_DIR)/scripts/mask_diff.py --base $(MASK_CASE_GDS) --eco $(MASK_CASE)/moved.gds --top $(TOP) \
-	  --threads $(RECORD_THREADS) --output $(MASK_CASE)/moved.txt > $(MASK_CASE)/moved.log; test $$? -eq 1
-	grep -q '^MASK CHANGES FAIL: [0-9]* base layers differ: Activ.drawing (1/0), GatPoly.drawing (5/0), ' \
-	  $(MASK_CASE)/moved.log
-	@echo "MASK CHANGES REFUSES: $$(grep -c differs $(MASK_CASE)/moved.txt) layers differ after one cell moved, base layers among them"

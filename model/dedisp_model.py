@@ -318,6 +318,7 @@ class Tile:
         self.credits = 0
         self.depth = 0
         self.credit_error = False
+        self.clearing = False
         self.maturing = collections.deque()
         self.returned = None
 
@@ -354,6 +355,13 @@ class Tile:
             self.depth = self.credits
             self.configured = True
         self.enable = bool(enable)
+
+    def write_status(self, data):
+        """A STATUS write as the core carries it out, at the next edge.
+
+        Bit 2 clears CREDIT_ERROR unless an excess sets it at the same edge. Other bits are ignored.
+        """
+        self.clearing = bool(data & 0b100)
 
     def write_table(self, partition, index, entry):
         unpack_entry(entry)
@@ -426,6 +434,10 @@ class Tile:
                 frame.end = edge
                 self.frame = None
                 finished = True
+
+        if self.clearing:
+            self.credit_error = False
+            self.clearing = False
 
         # A pulse meets the count after the edge that sampled it, which already holds the
         # read of this edge, so it is checked one edge late.

@@ -537,7 +537,7 @@ def test_credit_error_set_at_edge_after_pulse():
     assert tile.status == 0b100
 
 
-def test_credit_error_cleared_by_core_reset_only():
+def test_credit_error_kept_by_fabric_reset():
     reads, tile = credit_frame(pulses=[-3])
     assert tile.credit_error
     count = tile.credits
@@ -554,6 +554,39 @@ def test_credit_error_cleared_by_core_reset_only():
     assert (tile.depth, tile.credits) == (0, 0)
     tile.configure(enable=True, credits=6)
     assert (tile.depth, tile.credits, tile.credit_error) == (6, 6, False)
+
+
+def test_credit_error_cleared_by_status_write():
+    reads, tile = credit_frame(pulses=[-3])
+    assert tile.credit_error
+    count = tile.credits
+
+    for data in (0, 0xFFFF_FFFB):
+        tile.write_status(data)
+        model.run(tile, CREDIT_BEATS, tile.edge)
+        assert tile.credit_error
+
+    tile.write_status(0b100)
+    model.run(tile, CREDIT_BEATS, tile.edge)
+    assert not tile.credit_error
+    assert tile.status >> 2 == 0
+    assert (tile.depth, tile.credits) == (4, count)
+
+
+# The clear takes effect at edge 40. A pulse sampled at edge e sets the bit at e+1, and
+# wins over the clear at the same edge.
+@pytest.mark.parametrize("pulse, at_clear, after", [(38, False, False), (39, True, True), (40, False, True)])
+def test_credit_error_clear_against_excess(pulse, at_clear, after):
+    tile = model.Tile(CREDIT_TABLES)
+    tile.configure(enable=False, credits=4)
+    engine = Pulses([10, pulse])
+    model.run(tile, {}, 39, engine)
+    assert tile.credit_error
+    tile.write_status(0b100)
+    model.run(tile, {}, 40, engine)
+    assert tile.credit_error == at_clear
+    model.run(tile, {}, 41, engine)
+    assert tile.credit_error == after
 
 
 # vectors

@@ -51,6 +51,7 @@ module dedisp_tile #(
   logic [15:0]                 frames_skipped;
   logic [15:0]                 frames_truncated;
   logic                        credit_error;
+  logic                        credit_clear;
   logic [15:0]                 blocks;
   logic                        config_valid;
   logic                        config_enable;
@@ -116,6 +117,7 @@ module dedisp_tile #(
     .config_valid     (config_valid),
     .config_enable    (config_enable),
     .config_credits   (config_credits),
+    .credit_clear     (credit_clear),
     .read_next        (read_next),
     .index_next       (index_next),
     .frame_active     (frame_active),
@@ -285,6 +287,7 @@ module dedisp_tile #(
     .frame_active       (frame_active),
     .warm               (warm),
     .credit_error       (credit_error),
+    .credit_clear       (credit_clear),
     .short_spectra      (short_spectra),
     .stray_beats        (stray_beats),
     .frames_skipped     (frames_skipped),

@@ -1,9 +1,9 @@
 // AHB-Lite slave on the fabric clock.
-// CTRL and CREDITS live here and answer at once. Table accesses and reads of
-// the core registers become one request at a time to the core: its operation,
-// address and data are held in flops that no reset clears, and a toggle,
-// synchronized in the core, hands it over. The configuration goes first after
-// either reset and after every CTRL or CREDITS write.
+// CTRL and CREDITS live here and answer at once. Table accesses, reads of the
+// core registers and STATUS writes become one request at a time to the core:
+// its operation, address and data are held in flops that no reset clears, and
+// a toggle, synchronized in the core, hands it over. The configuration goes
+// first after either reset and after every CTRL or CREDITS write.
 module tile_ahb #(
   parameter int SUBBANDS = 4
 ) (
@@ -54,6 +54,7 @@ module tile_ahb #(
   logic        table_space;
   logic        register_space;
   logic        fabric_register;
+  logic        status_register;
   logic        core_access;
   logic        accept;
   logic        address_error;
@@ -116,7 +117,8 @@ module tile_ahb #(
   assign table_space = ~ahb_addr[13];
   assign register_space = ahb_addr[13] && ahb_addr[12:5] == '0;
   assign fabric_register = register_space && ahb_addr[4:3] == 2'd0;
-  assign core_access = table_space | (register_space & ~fabric_register & ~ahb_write);
+  assign status_register = register_space && ahb_addr[4:2] == 3'd2;
+  assign core_access = table_space | (register_space & ~fabric_register & (~ahb_write | status_register));
   assign accept = state == IDLE && transfer;
   assign address_error = ~(word_access & (table_space | register_space)) | (core_access & core_down);
 
@@ -266,7 +268,8 @@ module tile_ahb #(
 
   // requests to the core
   // A read goes out from its address phase and a table write from its data
-  // phase where the handshake is free, otherwise from SEND.
+  // phase where the handshake is free, otherwise from SEND. A STATUS write
+  // always goes from SEND, in its data phase, as a register read.
   assign read_accept = accept & ~address_error & core_access & ~ahb_write;
   assign access_ready = read_accept | commit | (state == SEND);
   assign access_table = accept ? table_space : phase_table;
@@ -289,7 +292,9 @@ module tile_ahb #(
   end
 
   // Held request. Neither reset clears it, so the core can finish a request
-  // that it has taken whatever the fabric does meanwhile.
+  // that it has taken whatever the fabric does meanwhile. Bit 24 carries the
+  // clear of a STATUS write. It is masked for reads, which go out in their
+  // address phase while the bus still holds the previous transfer's data.
   always_ff @(posedge hclk) begin
     if (send_config) begin
       request_op <= OP_CONFIG;
@@ -297,7 +302,7 @@ module tile_ahb #(
     end else if (send_access) begin
       request_op <= !access_table ? OP_REGISTER_READ : access_write ? OP_TABLE_WRITE : OP_TABLE_READ;
       request_index <= access_address;
-      request_data <= {ahb_wdata[21:0], half_data};
+      request_data <= {ahb_wdata[21:3], ahb_wdata[2] & access_write, ahb_wdata[1:0], half_data};
     end
   end
 

@@ -2,7 +2,8 @@
 // A request arrives as a toggle from the fabric with its operation, address
 // and data held in fabric flops. The core carries it out once (table write or
 // read, configuration, status or counter read), leaves any read data in the
-// response register, and returns the toggle.
+// response register, and returns the toggle. A STATUS write arrives as a
+// register read with bit 2 of its data in request_data[24].
 module tile_command (
   input  logic                clk,
   input  logic                core_reset_n,
@@ -26,6 +27,7 @@ module tile_command (
   input  logic                frame_active,
   input  logic                warm,
   input  logic                credit_error,
+  output logic                credit_clear,
   input  logic [15:0]         short_spectra,
   input  logic [15:0]         stray_beats,
   input  logic [15:0]         frames_skipped,
@@ -85,6 +87,7 @@ module tile_command (
   assign config_valid = start && request_op == OP_CONFIG;
   assign register_read = start && request_op == OP_REGISTER_READ;
   assign table_start = start && (request_op == OP_TABLE_WRITE || request_op == OP_TABLE_READ);
+  assign credit_clear = register_read & request_data[24];
 
   assign config_enable = request_data[0];
   assign config_credits = request_data[8:1];

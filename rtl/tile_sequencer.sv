@@ -3,9 +3,9 @@
 // around the partitions' write window, and walks the 256 trials of the newest
 // complete block, one table read every two edges while credits last. A
 // credit returned beyond the depth that the first configuration gave is
-// dropped and flagged. The decision for a table read is made one edge early,
-// so that the SRAM pin registers hold it when the SRAMs sample, and all
-// timing below counts in those SRAM edges.
+// dropped and flagged until a STATUS write clears the flag. The decision for
+// a table read is made one edge early, so that the SRAM pin registers hold it
+// when the SRAMs sample, and all timing below counts in those SRAM edges.
 module tile_sequencer (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -14,6 +14,7 @@ module tile_sequencer (
   input  logic        config_valid,
   input  logic        config_enable,
   input  logic [7:0]  config_credits,
+  input  logic        credit_clear,
   output logic        read_next,
   output logic [7:0]  index_next,
   output logic        frame_active,
@@ -204,11 +205,14 @@ module tile_sequencer (
     end
   end
 
+  // An excess in the cycle of a clear wins, so that no excess goes unseen.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       credit_error <= 1'b0;
     end else if (credit_excess) begin
       credit_error <= 1'b1;
+    end else if (credit_clear) begin
+      credit_error <= 1'b0;
     end
   end
 

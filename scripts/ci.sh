@@ -125,19 +125,6 @@ step crossing-refuses make check-crossing-refuses BUILD="$BUILD" PYTHON="$PYTHON
 step spare-distance make check-spares BUILD="$BUILD" PYTHON="$PYTHON"
 step spare-distance-refuses make check-spare-distance-refuses BUILD="$BUILD" PYTHON="$PYTHON"
 
-# the metal-only ECO: its sign-off file against the base's, its model and bench, the bench's new
-# runs on the base's RTL (each must fail), the patch and its failing case, the stage through
-# routing, equivalence with the patched RTL and the mask layers it changes
-step eco-config make eco-config PYTHON="$PYTHON"
-step eco-config-refuses refuses "$PYTHON" scripts/eco_config.py signoff/dedisp_tile.toml tests/cases/eco_config_stale.toml
-step eco-model make eco-model BUILD="$BUILD" PYTHON="$PYTHON"
-step bench-eco signoff run signoff/dedisp_tile_eco2.toml --only lock,design,bench --out "$BUILD/ci/bench_eco"
-step eco-bench-base make check-eco-bench-base BUILD="$BUILD"
-step eco-layout make eco BUILD="$BUILD" NUM_CORES="$NUM_CORES" PYTHON="$PYTHON"
-step eco-patch-refuses make eco-patch-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-step equivalence-eco make equiv-eco BUILD="$BUILD"
-step mask-changes make check-mask-changes BUILD="$BUILD"
-
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -51,7 +51,10 @@ def grade_config(root, source, rules):
 
 # The bench's credit check repeats a reset at one phase of clk and hclk, and 20 ns and 6.667 ns share no
 # period within its reach, so the grade adds the run at 6.64 ns, whose plusarg comes before sign-off's.
+# Sign-off takes twelve runs at most, so the grade leaves out the jitter run with four credits, which the
+# 127.5 MHz grade runs on the same RTL.
 EXTRA_RUNS = {"design.json": ["+test=credit_check +period_ns=6.64"]}
+LEFT_OUT_RUNS = {"design.json": ["+test=jitter +credits=4"]}
 
 
 def grade_design(source, name):
@@ -61,7 +64,8 @@ def grade_design(source, name):
         sys.exit(f"grade_config: FAIL, {source} needs clk as its first clock")
     clocks[0]["period_ns"] = PERIOD_NS
     clocks[0]["target_ns"] = PERIOD_NS
-    design["bench"]["plusargs"] = design["bench"]["plusargs"] + EXTRA_RUNS.get(name, [])
+    runs = [run for run in design["bench"]["plusargs"] if run not in LEFT_OUT_RUNS.get(name, [])]
+    design["bench"]["plusargs"] = runs + EXTRA_RUNS.get(name, [])
     return json.dumps(design, indent=2) + "\n"
 
 
