@@ -27,21 +27,3 @@ $(BUILD)/tile/synth.v: $(BUILD)/tile/synth.stamp
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl tile $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep FLOW-040 $(@D)/synth.log
-
-# ECO 2: the patched copy of the tile's RTL, with the base's script and settings, run from the
-# copy's folder so that the script finds the patched sources where it finds the base's.
-# The patched RTL follows from the base's sources and the RTL patch alone, so a bench, model or
-# document patch leaves the netlist and the ECO's layout as they are.
-$(BUILD)/eco/synth.stamp: $(BUILD)/eco/src/design.json FORCE
-	$(call update_stamp,tools/synth.tcl eco/rtl.patch rtl/tile.f $(TILE_SOURCES) \
-	  $(wildcard constraints/dedisp_tile.*.sdc) constraints/speed_grade.sdc constraints/port_reference.sdc,$(SYNTH_THREADS) $(SPEED_GRADE))
-
-$(BUILD)/eco/synth.v: $(BUILD)/eco/synth.stamp
-	rm -rf $(@D)/stages
-	ln -sfn $(abspath constraints) $(BUILD)/eco/src/constraints
-	cd $(BUILD)/eco/src && gatesyn $(abspath tools/synth.tcl) tile $(abspath $(@D)) $(SYNTH_THREADS) \
-	  > $(abspath $(@D))/synth.log 2>&1 || (tail -20 $(abspath $(@D))/synth.log; false)
-	grep FLOW-040 $(@D)/synth.log
-
-.PHONY: eco-synth
-eco-synth: $(BUILD)/eco/synth.v
