@@ -274,7 +274,7 @@ S8  minor    A crossing has 6.432 ns at 6.667 ns. Kept at 3.9 The plan (Partitio
 Review of release 2.0.1
 -----------------------
 
-Release 2.0.1 was reviewed before release 2.1, which adds spare cells at both
+Release 2.0.1 was reviewed before release 2.1, which added spare cells at both
 levels and a metal-only change of function. The review looked at the records,
 the flow's agreement with sign-off and the integration notes.
 

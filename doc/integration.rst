@@ -365,14 +365,15 @@ and gets OKAY with wait states once the core has carried it out, and ERROR
 while the core is in reset. A credit excess in the same core cycle as the
 clear leaves the bit set. Writes to the counters are still ignored with a
 zero-wait OKAY. The register table and the timing against an excess are in
-*Wexford-DEDISP interface* of release 2.1 (Register port, Credits), which
-``eco/interface.patch`` gives against the base's text. Software that wrote
-STATUS before, to no effect, now clears the bit when bit 2 of its data is set.
+*Wexford-DEDISP interface* (Register port, Credits). In release 2.1 that text
+was the patch ``eco/interface.patch`` against the base's document, and it has
+since been taken into the document. Software that wrote STATUS before, to no
+effect, now clears the bit when bit 2 of its data is set.
 
-Masks. Against the base of release 2.1 the released tile differs in Metal2 to
-Metal5 and Via1 to Via4 alone (``make check-mask-changes``, run record
-eco-2). Against release 2.0.1 every layer differs, because the base is a new
-layout with spare cells at both levels.
+Masks. Against the base of release 2.1 the released tile differed in Metal2
+to Metal5 and Via1 to Via4 alone, as the release's mask comparison showed
+(run record eco-2). Against release 2.0.1 every layer differs, because the
+base is a new layout with spare cells at both levels.
 
 Spare cells. For a later change in the metal layers, each partition holds 28
 groups and the top 28 groups of 25 spare cells: logic of the common kinds, a

@@ -26,9 +26,9 @@ Tables            the 44-bit entry layout, offsets 0 to 120, the two AHB words
 Trials            10-bit partial sums per partition, 12-bit sums at the output
 Sequencer         block completion, holes, warm-up to block 30, pending and
                   skipped blocks, ``ENABLE`` at frame start, truncation,
-                  credits, read spacing, 9-edge output latency, ``FRAME_ACTIVE``;
-                  in the ECO's patched copy also the depth, dropped pulses and
-                  ``CREDIT_ERROR`` of release 1.2
+                  credits, read spacing, 9-edge output latency, ``FRAME_ACTIVE``,
+                  the credit depth, dropped pulses and ``CREDIT_ERROR`` with its
+                  write-one-to-clear
 Core reset        ``Tile.reset()`` clears everything but the tables and SRAMs
 ================= ==============================================================
 

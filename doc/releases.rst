@@ -7,6 +7,29 @@ sign-off files), the runs that sign it off and what is still open. Commits
 between the two change documents, comments and run records only. The runs are
 described in the runs table (Runs).
 
+======= ======= ============= ==========================================================
+release commit  design        content
+======= ======= ============= ==========================================================
+2.1     80664cd 1fae28f       a base with spare cells at both levels, and STATUS bit 2
+                (base),       made write-one-to-clear by a metal-only ECO on its top
+                7f8b2c9 (ECO)
+2.0.1   9d9f597 4c2acfb       both grades signed off on one layout
+2.0     f468dfe a0744eb       the 150 MHz grade, re-implemented from RTL with the credit
+                              check in the RTL
+1.2.1   5b70618 564cb01       the credit check of release 1.2 with a smaller patch that
+                              keeps every slack within 0.05 ns of release 1.1
+1.2     563bca3 cdccbf1       the credit check, made by ECO on release 1.1's routed top
+1.1     6a8f970 1a78755       the tile of 5.15 mm2
+1.0.1   f3db7cd 624dea9       release 1.0's design and layout, with flat timing over
+                              every endpoint, SPEF at each corner and the strict antenna
+                              deck
+1.0     d6350f4 253ef6a       the first release
+======= ======= ============= ==========================================================
+
+A release is rebuilt from its own commit, with ``make signoff`` in an empty
+``build/``, since the flow, constraints and sign-off files move with the
+releases. The entries of releases 2.1, 2.0.1 and 1.2.1 say what that builds.
+
 Release 2.1
 -----------
 
@@ -47,12 +70,13 @@ What changed:
   tied low through the groups' own tie cells, outputs are open, the
   flip-flops are held in reset with a tied clock and stay off the scan
   chains, and every spare is fixed and marked do-not-touch.
-- A metal-only ECO on the base's routed top: a write to STATUS with bit 2 set
-  clears ``CREDIT_ERROR`` (run record eco-2; the interface text is
-  ``eco/interface.patch``). 43 spare cells carry the change; no cell is added,
-  removed, moved or resized; only Metal2 to Metal5 and Via1 to Via4 differ
-  from the base. The patch is proved by z3 at every register it reaches and
-  the final netlist by equivalence with the patched RTL.
+- A metal-only ECO on the base's routed top made a write to STATUS with bit 2
+  set clear ``CREDIT_ERROR`` (run record eco-2). At the release commit the
+  change was carried by the patches in ``eco/``, with the interface text in
+  ``eco/interface.patch``. 43 spare cells carried it. No cell was added,
+  removed, moved or resized, and only Metal2 to Metal5 and Via1 to Via4
+  differed from the base. The patch was proved by z3 at every register it
+  reaches, and the final netlist by equivalence with the patched RTL.
 - The flow counts each corner's port budgets from that corner's own
   reference register, and unsets a mode's port delays before reading it
   again. The flow's hold now equals sign-off's at both levels (run record
@@ -76,23 +100,82 @@ Open at release 2.1:
   moves the base.
 - The flow's setup is pessimistic by up to 175 ps at the output budgets, a
   named cause of the router's timer (agreement-2).
-- CI takes 51 minutes alone (ci-15), over the 45 asked. The ECO's steps
-  added about 15 minutes to ci-11's 30; no step was shortened.
-- The ECO's 150 MHz configuration leaves out the grade's extra credit-check
+- CI took 51 minutes alone (ci-15), over the 45 asked. The ECO's steps
+  added about 15 minutes to ci-11's 30, and no step was shortened.
+- The ECO's 150 MHz configuration left out the grade's extra credit-check
   run at 6.64 ns, since sign-off takes at most twelve runs.
 - Sign-off's drc leaves out metal density, which density-1 records.
 - Top mutant 14 is killed only by the project's own saturation test.
 - No test patterns. Scan is checked by shifting every chain.
 
-Rebuilding an earlier release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Further figures of release 2.1, each with the run that made it. Runs
+signoff-part-9, signoff-part150-3, signoff-tile-10 and signoff-tile150-4 were
+made at commit 1fae28f, and signoff-eco-3 and signoff-eco150-1 at 7f8b2c9.
+Other runs name their commit.
 
-A release is rebuilt from its own commit, since the flow, constraints and
-sign-off files move with the releases. Release 2.0.1 is commit 9d9f597, with
-the design of commit 4c2acfb: ``git checkout 9d9f597``, then ``make signoff``
-with an empty ``build/``, which rebuilds flow run speed-13's layout (clean-9
-found both DEFs equal to speed-13's) and signs off its four configurations.
-It has no spare cells and no ECO.
+========================== ======================================== ================================== ================================
+figure                     127.5 MHz                                150 MHz                            run, commit
+========================== ======================================== ================================== ================================
+sign-off, base             ``dedisp_part`` PASS (29),               ``dedisp_part_150mhz`` PASS (29),  signoff-part-9, signoff-tile-10,
+                           ``dedisp_tile`` PASS (30)                ``dedisp_tile_150mhz`` PASS (30)   signoff-part150-3,
+                                                                                                       signoff-tile150-4, 1fae28f
+core clock, base top       setup +0.914 ns, hold +0.074 ns          setup +0.210 ns, hold +0.074 ns    signoff-tile-10,
+                                                                                                       signoff-tile150-4
+ECO against the base       0 cells added, removed, moved or         the same, at most 39 ps lost       signoff-eco-3, signoff-eco150-1
+                           resized, 159 nets rerouted (stage 109),  (shift, slow)
+                           at most 39 ps lost (shift, slow)
+spare cells                partition 28 groups (700 cells, 4.1%),   the same layout                    spares-1, d16ab91
+                           largest distance 180 um (bound 200), and
+                           top 28 groups (700 cells, 7.2%), 297 um
+                           (bound 400)
+flow against sign-off      hold equal at both levels, setup 98 ps   hold equal, partition setup within agreement-2, 1fae28f
+                           (partition) and 175 ps (top)             1 ps, top setup 175 ps
+                           pessimistic, named                       pessimistic, named
+flat timing, released top  func setup +0.741 ns, hold +0.074 ns,    func setup +0.037 ns, hold +0.074  checks-2.1, 2b6f53a
+                           shift setup +1.599 ns                    ns, shift setup +0.426 ns
+search output, east pins   flat setup +1.576 ns, hold +0.119 ns on  flat setup +1.170 ns, hold +0.119  buses-6, d16ab91
+                           ``so_*`` (budget 5.1 ns)                 ns (budget 4.333 ns)
+partition size             13,543 cells (limit 26,000)              the same netlist                   signoff-part-9
+top size                   5,018 cells (base 5,016, limit 10,000)   the same netlist                   signoff-eco-3, signoff-tile-10
+routing                    signals on Metal1 to Metal5, power on    the same                           signoff-part-9, signoff-eco-3
+                           TopMetal2, 0 router markers at both
+                           levels
+testbench                  base 9 of 9, ECO 12 of 12 with           base 10 of 10, ECO 12 of 12        signoff-tile-10, signoff-eco-3,
+                           ``status_clear``, ``clear_timing`` and                                      signoff-tile150-4,
+                           ``clear_resets``, on the RTL and both                                       signoff-eco150-1
+                           netlists
+ECO bench on the base      the ECO's 3 new runs fail on the base's                                     checks-2.1, 2b6f53a
+                           RTL, the base's 9 pass on the ECO's RTL
+coverage                   100% of lines and branches at both       the same                           the six sign-off runs
+                           levels and on the ECO
+mutants                    top and ECO 29 of 30 and 17 of 20,       the same                           signoff-tile-10, signoff-eco-3,
+                           partition 27 of 30 and 16 of 20                                             signoff-part-9 and their 150 MHz
+                                                                                                       twins
+equivalence                both levels and the ECO proved           the same netlists                  signoff-eco-3, signoff-tile-10,
+                                                                                                       signoff-part-9, checks-2.1
+scan                       19 chains, 21,837 flip-flops, 1,253      the same netlist                   checks-2.1, 2b6f53a
+                           shift cycles, the ECO's chains as long
+                           as the base's
+reset                      RTL, base and ECO netlists pass          the same netlist                   checks-2.1, 2b6f53a
+hand-off                   ``make handoff-check`` passes on the     the same LEF                       handoff-2.1, 2b6f53a
+                           base and on the released top, LEF pins
+                           (231 signal and 2 supply pins in 429
+                           shapes) equal to release 1.2.1's
+========================== ======================================== ================================== ================================
+
+Release 2.1 is commit 80664cd, with the designs of commits 1fae28f (base) and
+7f8b2c9 (ECO): ``git checkout 80664cd``, then ``make signoff`` with an empty
+``build/``. That builds flow run base-2's layout at both levels and the ECO of
+run record eco-2 on its top, signs off all six configurations
+(``dedisp_part_150mhz``, ``dedisp_part``, ``dedisp_tile_150mhz``,
+``dedisp_tile``, ``dedisp_tile_150mhz-eco2`` and ``dedisp_tile-eco2``), and
+runs the project checks, the flow agreement, the hand-off check and the ECO's
+checks. Run clean-10 did this in a fresh clone of 2b6f53a in 1 h 52 min beside
+CI, with SIGNOFF PASS for all six, every project, ECO, mask-change and
+hand-off check passing (the outline band open on its three listed nets), and
+the DEFs of the partition, the base top and the ECO equal to base-2's and
+eco-2's. The main line no longer holds the ECO's stage, patches and
+configurations, so release 2.1 is rebuilt only from its commit.
 
 Release 2.0.1
 -------------
@@ -158,6 +241,12 @@ Open at release 2.0.1:
 - Sign-off's drc leaves out metal density.
 - Top mutant 14 is killed only by the project's own saturation test.
 - No test patterns. Scan is checked by shifting every chain.
+
+Release 2.0.1 is commit 9d9f597, with the design of commit 4c2acfb: ``git
+checkout 9d9f597``, then ``make signoff`` with an empty ``build/``, which
+rebuilds flow run speed-13's layout (clean-9 found both DEFs equal to
+speed-13's) and signs off its four configurations. It has no spare cells and
+no ECO.
 
 Release 2.0
 -----------
@@ -225,11 +314,6 @@ Open at release 2.0:
   which the flow picks with both corners loaded; the rest was not traced
   then (traced for release 2.0.1 in agreement-1).
 
-Release 1.2.1 is rebuilt from its commit: ``git checkout 5b70618`` and ``make
-signoff`` in an empty ``build/`` build release 1.1's layout and the ECO on it,
-and sign off ``dedisp_part``, ``dedisp_tile`` and ``dedisp_tile-eco1``, as run
-clean-7 did.
-
 Release 1.2.1
 -------------
 
@@ -264,6 +348,11 @@ release 1.1 top (record eco-1, signoff-eco-2):
   eco-picture``) were added. They read the layout and change nothing in it.
 
 Open at release 1.2.1: as at release 1.1.
+
+Release 1.2.1 is rebuilt from its commit: ``git checkout 5b70618`` and ``make
+signoff`` in an empty ``build/`` build release 1.1's layout and the ECO on it,
+and sign off ``dedisp_part``, ``dedisp_tile`` and ``dedisp_tile-eco1``, as run
+clean-7 did.
 
 Release 1.2
 -----------

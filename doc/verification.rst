@@ -15,8 +15,9 @@ outcome and drops every copy that the design disagrees with.
 The partition has no bench of its own. Its sign-off runs the same testbench
 with the partition's RTL at ``dut.u_part0`` to ``dut.u_part3`` and the rest of
 the tile as RTL around it, so both levels are judged by the same runs. The
-tile's sign-off adds ``credit_check``, which needs the whole tile. All runs are
-listed in the design's JSON file of each level and grade.
+tile's sign-off adds ``credit_check`` and the three runs of the STATUS clear,
+which need the whole tile. All runs are listed in the design's JSON file of
+each level and grade.
 
 Runs
 ----
@@ -50,6 +51,15 @@ run                         stimulus                                            
                             read at e+2, before and at c, after a ``CREDITS``      resets together, kept by fabric resets idle and
                             write of 9 over a depth of 4, depths of 0 and 255),    in mid-frame, with STATUS read in the first
                             core and fabric resets                                 ``hclk`` cycle after each reset
+``status_clear``            an excess, then STATUS writes of 4, of 0, 3 and        a write of 4 gets OKAY after wait states and a
+                            0xFFFFFFFB, counter writes, and STATUS writes during a read behind it returns bit 2 as 0, writes with bit
+                            core reset                                             2 clear leave it set, counter writes get a
+                                                                                   zero-wait OKAY and clear nothing, STATUS writes in
+                                                                                   a core reset get ERROR
+``clear_timing``            an excess 3 core cycles before to 3 after the clear's  the clear wins before q, the excess wins at q and
+                            own edge q                                             after it
+``clear_resets``            an ``hresetn`` and an ``rst_n`` in each ``hclk`` cycle either reset ends the write as it ends other
+                            of a waiting clear                                     waiting accesses, and a new clear then works
 =========================== ====================================================== ==================================================
 
 The workload run also ends with a STATUS read that must show bit 2 low. The
@@ -57,6 +67,20 @@ row of the credit table for a credit returned after a core reset is the same
 as "at the depth" at the ports, and is covered by the pulse after the core
 reset. The read at c+2 in the row of the configuration edge cannot occur
 through the ports and is covered by the model's tests only.
+
+Every STATUS write in every run must get at least two wait states. The
+``tables`` run writes 0xFFFFFFFF to STATUS, which takes wait states and clears
+a bit that is already 0, so its outcome is the same as before the clear
+existed. ``clear_timing`` cannot see at the ports which core edge carries out
+the clear. It takes that edge to be the one at which a STATUS read takes its
+value, for a read whose request leaves the fabric at the same ``hclk`` edge,
+and places the clear one ``hclk`` cycle after such a read. An RTL that
+carried out the clear a cycle later than that read would fail the run. This
+is a limit of the run, not a check of the RTL's own timing.
+
+Sign-off takes at most twelve runs. The tile's 150 MHz configuration adds
+``credit_check`` at 6.64 ns (The bench at 150 MHz, below) and leaves out
+``jitter +credits=4``, which the 127.5 MHz configuration runs on the same RTL.
 
 Sign-off runs them all in Verilator (bench), collects line and branch
 coverage over them (coverage), repeats them on the synthesized and the final
@@ -428,6 +452,95 @@ unchanged bench must pass. The copy failed with ``clk mean period 6.668000
 ns over 31658 cycles ... the edges drift 31658 ps``, and the unchanged bench
 passed.
 
+Project checks
+--------------
+
+Sign-off judges each level by its own configuration. What it does not
+measure is held by the project's own checks below, and each one must be seen
+to fail on the bad input in the last column. ``make checks`` runs most rows
+with their failing cases. The strict antenna deck, the crossing count and the
+metal density are records of a layout with targets of their own, and ``make
+checks`` runs only their failing cases. The landing check is a CI step, and
+the failing cases of the landing check, the floorplan check and the power
+sources are CI steps without a make target. ``make signoff`` runs ``make
+checks`` after the sign-off runs, then the flow agreement and the hand-off
+check.
+
+======================= =========================== ================================================== ====================================================
+check                   make target                 what it shows                                      failing case
+======================= =========================== ================================================== ====================================================
+grade files             ``check-grade-config``      the 150 MHz grade's sign-off files and design      a line added to the top's 127.5 MHz file alone makes
+                                                    descriptions equal what                            the grade's copy stale
+                                                    ``scripts/grade_config.py`` writes from the 127.5  (``check-grade-config-refuses``)
+                                                    MHz ones
+framer saturation       ``check-framer-saturation`` ``FRAMES_TRUNCATED`` holds 65,535 once it          ``tests/cases/framer_no_saturation.patch`` makes the
+                                                    saturates, on the tile's RTL (Saturation of        counter wrap, and the run must fail first on a read
+                                                    FRAMES_TRUNCATED)                                  of it (``check-framer-saturation-refuses``)
+landing check           ``layout-check``            every failing layout item of each routed level is  ``tests/cases/layout_check_failing.txt`` holds
+                                                    named in the pending list                          failing items that no row names (CI step
+                                                                                                       ``layout-check-refuses``)
+outline band            ``check-outline-band``      the top's signal wires keep off the 5 um band      a jog by the east edge and a via by the south edge
+                                                    along the outline, pin stubs aside, or are listed  must fail with the expected summary, also with one
+                                                    in ``tests/pending``                               of the nets pending, and their clear copy must pass
+                                                                                                       (``check-outline-band-refuses``)
+flat timing             ``check-flat``              both levels timed flat at both grades, in both     ``tests/cases/flat_bad_budget.sdc`` gives
+                                                    modes at the slow and fast corners, with the       ``ch_data[13]`` an input budget longer than the
+                                                    tile's port budgets from its stand-alone SDC       period, and the session must fail on that port
+                                                                                                       (``check-flat-failing``)
+floorplan and scan      ``check-floorplans``        each level's DEF meets the floorplan and scan      the cases ``tests/cases/floorplan_*.def`` must fail
+                                                    targets of its level, spare flip-flops off the     and name each planted fault as their expected output
+                                                    chains                                             lists it (CI steps ``floorplan-refuses``,
+                                                                                                       ``floorplan-tile-refuses``,
+                                                                                                       ``floorplan-tile-faults``,
+                                                                                                       ``floorplan-tile-tables-refuses`` and
+                                                                                                       ``floorplan-tile-tables``)
+size and layout targets ``check-targets``           cell counts, partition utilization, channels,      ``tests/cases/targets_wide_channel.def`` must fail 3
+                                                    search-output flip-flops beside their pins, die    of 7 targets, but no target or CI step runs it
+                                                    area and aspect
+power sources           ``check-power-sources``     the power sources of the top's sign-off file equal the bump lists of
+                                                    the bumps that the IR stage lands on the built     ``tests/cases/power_sources_moved``, which differ
+                                                    grid                                               from the sign-off file (CI step
+                                                                                                       ``power-sources-refuses``)
+strict antenna          ``antenna-strict``          no marker at either level under the kit's antenna  one gate under a large plate must give 7 markers
+                                                    deck edited to count only diodes                   (``antenna-strict-refuses``)
+scan shift              ``check-scan``              a pattern shifts through every chain of both       none committed
+                                                    levels' final netlists
+reset X                 ``check-reset``             every control output, and the credit check's 9     ``tests/cases/credit_error_no_reset.sed`` takes the
+                                                    registers, known after reset in the RTL and the    reset off ``u_sequencer.credit_error``, and the
+                                                    final netlists                                     check must name it (``check-reset-refuses``)
+credit check            ``credit-periods``          ``credit_check`` passes on the RTL at 6.667, 6.64, the RTL with ``tests/cases/no_credit_check.patch``
+                                                    7.84, 6.993 and 7.874 ns against the 20 ns fabric  must fail ``credit_check`` at 6.667 and 7.84 ns on
+                                                    clock                                              ``CREDIT_ERROR`` or the count
+                                                                                                       (``check-credit-refuses``)
+bench clock             ``check-clock-refuses``     the bench holds the mean ``clk`` period to         ``tests/cases/old_clock_generator.sed`` puts the old
+                                                    ``+period_ns`` within one grid step, and the       generator back, and ``workload`` at 6.667 ns must
+                                                    unchanged bench passes ``workload`` at 6.667 ns    fail on the mean period (same target)
+crossing count          ``crossing-record``         the nets that cross y = 1300 um east of the        ``tests/cases/crossing_unrouted.def`` has no
+                                                    partitions, by region and layer                    crossing there and must stop the count
+                                                                                                       (``check-crossing-refuses``)
+long-bus record         ``bus-record``              every long bus's route, layers, repeaters,         the record must stop without the 127.5 MHz grade's
+                                                    stations and flat slack at both grades (Long-bus   flat reports and on a report that
+                                                    record)                                            ``tests/cases/bus_flat_unparsed.sed`` leaves
+                                                                                                       unparsed (``check-bus-record-refuses``)
+spare distance          ``check-spares``            every standard cell within 200 um (partition) or   a corner cell 55.26 um from both groups must fail a
+                                                    400 um (top) of a spare group                      bound of 40 um, and the clear twin must pass
+                                                                                                       (``check-spare-distance-refuses``)
+metal density           ``metal-density``           each metal's density over the tile and in every    a small case must give its known verdict, and fail
+                                                    window, against the kit's rules                    with a layer map that lacks Metal3 and with a top
+                                                                                                       cell that it does not hold
+                                                                                                       (``check-metal-density-refuses``)
+drawing grid            ``check-grid``              no shape of the top's GDS off the 5 nm grid,       ``tests/cases/offgrid_case.gds`` (written by
+                                                    outside the kit's SRAMs                            ``scripts/check_grid.py --make-bad``), but no target
+                                                                                                       or CI step runs it
+flow agreement          ``check-flow-agreement``    the flow's final worst setup and hold within 10 ps the top's setup raised by 200 ps in every scene must
+                                                    of sign-off's at both levels and grades, or beyond fail on ``dedisp_tile_150mhz``
+                                                    it by a named cause                                (``check-flow-agreement-refuses``)
+hand-off views          ``handoff-check``           the views load as an integrator loads them, at     bad LEF, SDC, macro, chip-fragment, drop-in and SPEF
+                                                    both grades and every corner, the stand-alone SDC  cases (``tests/cases/handoff_*`` and
+                                                    gives the committed SDC's worst slacks within 1    ``lef_dropin_moved_renamed.sed``), each refused
+                                                    ps, and the LEF equals release 1.2.1's pins        first by the same target
+======================= =========================== ================================================== ====================================================
+
 Release 2.0
 -----------
 
@@ -598,45 +711,23 @@ Known weaknesses
 Release 2.1: STATUS bit 2 write-one-to-clear as a metal-only ECO
 ----------------------------------------------------------------
 
-Release 2.1 keeps the base's bench, model and interface text, and carries the
-change as patches. ``eco/tb.patch`` adds three runs, written from the
-interface text of ``eco/interface.patch``:
+Release 2.1 kept the base's bench, model and interface text, and carried the
+change as patches. ``eco/tb.patch`` added ``status_clear``, ``clear_timing``
+and ``clear_resets``, written from the interface text of
+``eco/interface.patch``. Those three runs failed on the base's RTL (``make
+check-eco-bench-base``), and the base's nine runs passed on the ECO's RTL
+(``make check-base-bench-eco``, run checks-2.1). Sign-off ran the twelve runs
+on the patched RTL and on both netlists in signoff-eco-3 (127.5 MHz) and
+signoff-eco150-1 (150 MHz). Since sign-off takes at most twelve runs, the
+150 MHz ECO configuration left out that grade's extra credit-check run at
+6.64 ns, which the base's 150 MHz sign-off kept.
 
-================= ==============================================================
-run               checks
-================= ==============================================================
-``status_clear``  an excess sets the bit; a write of 4 gets OKAY after wait states
-                  and a read behind it returns bit 2 as 0; writes with bit 2 clear
-                  (0, 3, 0xFFFFFFFB) leave it set; counter writes get a zero-wait
-                  OKAY and clear nothing; STATUS writes in a core reset get ERROR
-``clear_timing``  an excess 3 core cycles before to 3 after the clear's own edge
-                  q: the clear wins before q, the excess wins at q and after it
-``clear_resets``  an ``hresetn`` and an ``rst_n`` in each ``hclk`` cycle of a
-                  waiting clear: either reset ends the write as it ends other
-                  waiting accesses, and a new clear then works
-================= ==============================================================
-
-Every STATUS write in every run must get at least two wait states. The three
-runs fail on the base's RTL (``make check-eco-bench-base``), and the base's
-nine runs pass on the ECO's RTL (``make check-base-bench-eco``, run
-checks-2.1). Its ``tables`` run writes 0xFFFFFFFF to
-STATUS, which now takes wait states and clears a bit that is already 0, so
-its outcome does not change. Sign-off runs the twelve runs on the patched RTL
-and on both netlists in signoff-eco-3 (127.5 MHz) and signoff-eco150-1
-(150 MHz). Sign-off takes at most twelve runs, so the 150 MHz ECO
-configuration leaves out that grade's extra credit-check run at 6.64 ns,
-which the base's 150 MHz sign-off keeps.
-
-``clear_timing`` cannot see at the ports which core edge carries out the
-clear. It takes that edge to be the one at which a STATUS read takes its
-value, for a read whose request leaves the fabric at the same ``hclk`` edge,
-and places the clear one ``hclk`` cycle after such a read. An RTL that
-carried out the clear a cycle later than that read would fail the run. This
-is a limit of the run, not a check of the RTL's own timing.
-
-Equivalence of the ECO's final netlist with the patched RTL passes (``make
-equiv-eco``), and z3 proves the patch itself at every register and output it
-reaches (run record eco-2).
+Equivalence of the ECO's final netlist with the patched RTL passed (``make
+equiv-eco``), and z3 proved the patch itself at every register and output it
+reaches (run record eco-2). The patches, the ECO's configurations and these
+targets left the main branch when the change was taken into the RTL, bench,
+model and interface text, and the three runs are now part of the bench
+(Runs). Release 2.1 is rebuilt from its commit, 80664cd.
 
 Release 1.2: the credit check as an ECO
 ---------------------------------------
