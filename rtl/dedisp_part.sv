@@ -37,36 +37,81 @@ module dedisp_part #(
   logic [1:0]                 sample;
   logic [3:0]                 word;
   logic                       memory_enable;
+  logic                       write_window;
   logic                       write;
   logic [8:0]                 write_address;
   logic                       read_next;
+  logic                       read_wait;
   logic [4:0]                 block;
   logic                       sum_ready;
   logic [SUBBANDS-1:0][31:0]  windows;
   logic [3:0][9:0]            totals;
+  logic                       sample_clk;
+  logic                       previous_clk;
+  logic                       trial_clk;
+  logic                       sum_clk;
 
   assign test_en = scan_en || test_mode;
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
 
-  // sample bus, with the beat before kept for the low channels of a subband
+  // Sample bus, with the beat before kept for the low channels of a subband.
+  // The beats are clocked only when valid, since the tree reads them only
+  // within a spectrum's burst of release beats.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
-      sample_beat <= '0;
-      previous_beat <= '0;
     end else begin
       sample_valid <= smp_valid;
+    end
+  end
+
+  dedisp_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (smp_valid),
+    .test_en   (test_en),
+    .gated_clk (sample_clk)
+  );
+
+  dedisp_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (sample_valid),
+    .test_en   (test_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_beat <= '0;
+    end else begin
       sample_beat <= smp_data;
+    end
+  end
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_beat <= '0;
+    end else begin
       previous_beat <= sample_beat;
     end
   end
 
   // Trial bus, without reset because it drives the SRAM pins through the
-  // start sample. The top holds trl_valid low in reset.
+  // start sample. The top holds trl_valid low in reset. The trial's fields
+  // are clocked only with a valid trial.
   always_ff @(posedge clk) begin
     trial_valid <= trl_valid;
+  end
+
+  dedisp_clock_gate u_trial_gate (
+    .clk       (clk),
+    .enable    (trl_valid),
+    .test_en   (test_en),
+    .gated_clk (trial_clk)
+  );
+
+  always_ff @(posedge trial_clk) begin
     trial_index <= trl_index;
     trial_drift <= trl_drift;
     trial_offset <= trl_offset;
@@ -77,6 +122,7 @@ module dedisp_part #(
   ) u_control (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .sample_valid  (sample_valid),
     .trial_valid   (trial_valid),
     .trial_index   (trial_index),
@@ -85,9 +131,11 @@ module dedisp_part #(
     .sample        (sample),
     .word          (word),
     .memory_enable (memory_enable),
+    .write_window  (write_window),
     .write         (write),
     .write_address (write_address),
     .read_next     (read_next),
+    .read_wait     (read_wait),
     .block         (block),
     .sum_ready     (sum_ready)
   );
@@ -105,9 +153,12 @@ module dedisp_part #(
       .low_channels  (previous_beat),
       .high_channels (sample_beat),
       .memory_enable (memory_enable),
+      .write_window  (write_window),
       .write         (write),
       .write_address (write_address),
+      .trial_valid   (trial_valid),
       .read_next     (read_next),
+      .read_wait     (read_wait),
       .block         (block),
       .drift         (trial_drift[4*s +: 4]),
       .offset        (trial_offset[7*s +: 7]),
@@ -125,13 +176,27 @@ module dedisp_part #(
     end
   end
 
-  // partial-sum bus
+  // Partial-sum bus. The data flops are clocked for a sum and on the edge
+  // after it, which returns the bus to zero as before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       psum_valid <= 1'b0;
-      psum_data <= '0;
     end else begin
       psum_valid <= sum_ready;
+    end
+  end
+
+  dedisp_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_ready || psum_valid),
+    .test_en   (test_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      psum_data <= '0;
+    end else begin
       psum_data <= sum_ready ? totals : '0;
     end
   end

@@ -112,6 +112,7 @@ module dedisp_tile #(
   tile_sequencer u_sequencer (
     .clk              (clk),
     .core_reset_n     (core_reset_n),
+    .test_en          (test_en),
     .spectrum_done    (spectrum_done),
     .so_credit        (so_credit),
     .config_valid     (config_valid),

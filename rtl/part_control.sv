@@ -9,6 +9,7 @@ module part_control #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
   input  logic                sample_valid,
   input  logic                trial_valid,
   input  logic [7:0]          trial_index,
@@ -17,9 +18,11 @@ module part_control #(
   output logic [1:0]          sample,
   output logic [3:0]          word,
   output logic                memory_enable,
+  output logic                write_window,
   output logic                write,
   output logic [8:0]          write_address,
   output logic                read_next,
+  output logic                read_wait,
   output logic [4:0]          block,
   output logic                sum_ready
 );
@@ -31,7 +34,7 @@ module part_control #(
   logic [4:0] complete;
   logic [4:0] frame_block;
   logic       first_trial;
-  logic       read_wait;
+  logic       address_clk;
 
   // Step is 3 + k in the cycle after the edge that captures release beat k,
   // so the tree stages of subband s fall at steps 2s + 4 and 2s + 5 and the
@@ -76,9 +79,10 @@ module part_control #(
   // Registers that drive the SRAM pins have no reset, so that a reset never
   // moves the pins between clock edges. The write window still closes at the
   // first edge in reset, because the step counter is reset.
+  assign write_window = step[4] && sample == 2'd3;
+
   always_ff @(posedge clk) begin
-    write <= step[4] && sample == 2'd3;
-    write_address <= {word, collected};
+    write <= write_window;
     read_next <= trial_valid;
     if (block_done) begin
       complete <= collected;
@@ -86,6 +90,19 @@ module part_control #(
     if (trial_valid && first_trial) begin
       frame_block <= complete;
     end
+  end
+
+  // The write address is read only in the window, so its flops are clocked
+  // only on the window's edges.
+  dedisp_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (write_window),
+    .test_en   (test_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_address <= {word, collected};
   end
 
   // trial 0 of a frame already reads the newest block

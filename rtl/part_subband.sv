@@ -15,9 +15,12 @@ module part_subband (
   input  logic [31:0]   low_channels,
   input  logic [31:0]   high_channels,
   input  logic          memory_enable,
+  input  logic          write_window,
   input  logic          write,
   input  logic [8:0]    write_address,
+  input  logic          trial_valid,
   input  logic          read_next,
+  input  logic          read_wait,
   input  logic [4:0]    block,
   input  logic [3:0]    drift,
   input  logic [6:0]    offset,
@@ -36,6 +39,9 @@ module part_subband (
   logic [23:0]  second_word;
   logic [1:0]   window_shift;
   logic [55:0]  samples;
+  logic         trial_clk;
+  logic         first_clk;
+  logic         second_clk;
 
   part_tree u_tree (
     .clk           (clk),
@@ -49,23 +55,40 @@ module part_subband (
   );
 
   part_words u_words (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_en    (test_en),
-    .load       (back_enable),
-    .sample     (sample),
-    .sums       (sums),
-    .word       (word),
-    .write_data (write_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .load         (back_enable),
+    .write_window (write_window),
+    .sample       (sample),
+    .sums         (sums),
+    .word         (word),
+    .write_data   (write_data)
   );
 
   // start sample of the trial
   assign start = {block, 2'b00} - offset;
   assign read_address = {drift, start[6:2]};
 
-  // word 1 address, without reset because it drives the SRAM pins
-  always_ff @(posedge clk) begin
+  // Word 1 address and the window position, taken on the trial's edge.
+  // The address has no reset because it drives the SRAM pins.
+  dedisp_clock_gate u_trial_gate (
+    .clk       (clk),
+    .enable    (trial_valid),
+    .test_en   (test_en),
+    .gated_clk (trial_clk)
+  );
+
+  always_ff @(posedge trial_clk) begin
     next_address <= {drift, start[6:2] + 5'd1};
+  end
+
+  always_ff @(posedge trial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= start[1:0];
+    end
   end
 
   // writes take the port first
@@ -88,20 +111,38 @@ module part_subband (
     .rdata  (read_data)
   );
 
-  // Window position and read capture beside the macro. Word 1 is kept
-  // without its last sample, which no window reaches.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read capture beside the macro, word 0 on the edge after read_next and
+  // word 1 one edge later. Word 1 is kept without its last sample, which no
+  // window reaches.
+  dedisp_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (read_next),
+    .test_en   (test_en),
+    .gated_clk (first_clk)
+  );
+
+  dedisp_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (read_wait),
+    .test_en   (test_en),
+    .gated_clk (second_clk)
+  );
+
+  // read_next stays in the data path too, since test mode opens the gate
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift <= '0;
       first_word <= '0;
       window_shift <= '0;
+    end else if (read_next) begin
+      first_word <= read_data;
+      window_shift <= shift;
+    end
+  end
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_word <= '0;
     end else begin
-      shift <= start[1:0];
-      if (read_next) begin
-        first_word <= read_data;
-        window_shift <= shift;
-      end
       second_word <= read_data[23:0];
     end
   end

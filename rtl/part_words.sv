@@ -8,6 +8,7 @@ module part_words (
   input  logic          rst_n,
   input  logic          test_en,
   input  logic          load,
+  input  logic          write_window,
   input  logic [1:0]    sample,
   input  logic [127:0]  sums,
   input  logic [3:0]    word,
@@ -15,6 +16,7 @@ module part_words (
 );
 
   logic [3:0][7:0] selected;
+  logic            data_clk;
 
   for (genvar j = 0; j < 4; j++) begin : g_slot
     logic         slot_clk;
@@ -38,8 +40,15 @@ module part_words (
     assign selected[j] = held[8*word +: 8];
   end
 
-  // SRAM data pins, without reset
-  always_ff @(posedge clk) begin
+  // SRAM data pins, without reset, clocked only in the write window
+  dedisp_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write_window),
+    .test_en   (test_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     write_data <= selected;
   end
 

@@ -2,7 +2,8 @@
 // The partial sums of the four partitions are registered as they arrive,
 // eight edges after the table read, and added into four 12-bit sums that are
 // registered at the output pins one edge later. The trial index follows in a
-// separate pipe, which also gates the partial-sum flops.
+// separate pipe, which also gates the partial-sum flops. Each stage of the
+// index pipe is clocked only when the stage before holds a trial.
 module tile_adder (
   input  logic                clk,
   input  logic                core_reset_n,
@@ -28,6 +29,7 @@ module tile_adder (
   logic                   partial_clk;
   logic                   sum_valid;
   logic [3:0][11:0]       sum;
+  logic                   output_clk;
 
   // trial pipe
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -38,10 +40,31 @@ module tile_adder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pipe_index[FIRST] <= trial_index;
-    for (int s = FIRST + 1; s <= LAST; s++) begin
-      pipe_index[s] <= pipe_index[s-1];
+  for (genvar s = FIRST; s <= LAST; s++) begin : g_stage
+    logic load;
+    logic stage_clk;
+
+    if (s == FIRST) begin : g_first
+      assign load = trial_valid;
+    end else begin : g_next
+      assign load = pipe_valid[s-1];
+    end
+
+    dedisp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_en   (test_en),
+      .gated_clk (stage_clk)
+    );
+
+    if (s == FIRST) begin : g_first_index
+      always_ff @(posedge stage_clk) begin
+        pipe_index[s] <= trial_index;
+      end
+    end else begin : g_next_index
+      always_ff @(posedge stage_clk) begin
+        pipe_index[s] <= pipe_index[s-1];
+      end
     end
   end
 
@@ -75,14 +98,28 @@ module tile_adder (
                   + 12'(partial_data[3][10*j +: 10]);
   end
 
-  // output registers at the east pins
+  // Output registers at the east pins. The trial and sum flops are clocked
+  // for a result and on the edge after it, which returns them to zero.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       so_valid <= 1'b0;
+    end else begin
+      so_valid <= sum_valid;
+    end
+  end
+
+  dedisp_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (sum_valid || so_valid),
+    .test_en   (test_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       so_trial <= '0;
       so_sum <= '0;
     end else begin
-      so_valid <= sum_valid;
       so_trial <= sum_valid ? pipe_index[LAST] : '0;
       so_sum <= sum_valid ? sum : '0;
     end

@@ -1,6 +1,6 @@
 // Stream framer and sample-bus release.
-// Beats are registered at the pins and written into a spectrum buffer, one
-// clock gate per beat. A spectrum is accepted only with all its beats after a
+// Valid beats are registered at the pins and written into a spectrum buffer,
+// one clock gate per beat. A spectrum is accepted only with all its beats after a
 // start-of-spectrum beat, and its band quarters then leave on the four sample
 // buses in parallel, one beat per cycle, from the second edge after beat 31.
 module tile_framer #(
@@ -39,6 +39,7 @@ module tile_framer #(
   logic                    release_active;
   logic [RELEASE_BITS-1:0] release_beat;
   logic                    release_clk;
+  logic                    beat_clk;
 
   // pin registers
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -49,7 +50,17 @@ module tile_framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A beat's flags and data are read only with beat_valid, so they are
+  // clocked only with ch_valid. The data then move on the spectrum buffer's
+  // 1,024 data pins only with a valid beat.
+  dedisp_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (ch_valid),
+    .test_en   (test_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_sof <= ch_sof;
     beat_data <= ch_data;
   end
@@ -78,6 +89,7 @@ module tile_framer #(
   tile_counter u_short (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (test_en),
     .increment (beat_first & spectrum_open),
     .value     (short_spectra)
   );
@@ -85,22 +97,23 @@ module tile_framer #(
   tile_counter u_stray (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (test_en),
     .increment (beat_stray),
     .value     (stray_beats)
   );
 
   // spectrum buffer
   for (genvar k = 0; k < BEATS; k++) begin : g_beat
-    logic beat_clk;
+    logic word_clk;
 
     dedisp_clock_gate u_gate (
       .clk       (clk),
       .enable    (beat_write && write_index == BEAT_BITS'(k)),
       .test_en   (test_en),
-      .gated_clk (beat_clk)
+      .gated_clk (word_clk)
     );
 
-    always_ff @(posedge beat_clk) begin
+    always_ff @(posedge word_clk) begin
       buffer[k] <= beat_data;
     end
   end

@@ -9,6 +9,7 @@
 module tile_sequencer (
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        test_en,
   input  logic        spectrum_done,
   input  logic        so_credit,
   input  logic        config_valid,
@@ -98,6 +99,7 @@ module tile_sequencer (
   tile_counter u_blocks (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (test_en),
     .increment (completion),
     .value     (blocks)
   );
@@ -136,6 +138,7 @@ module tile_sequencer (
   tile_counter u_skipped (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (test_en),
     .increment (new_block & pending),
     .value     (frames_skipped)
   );
@@ -143,6 +146,7 @@ module tile_sequencer (
   tile_counter u_truncated (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (test_en),
     .increment (truncate),
     .value     (frames_truncated)
   );

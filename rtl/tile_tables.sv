@@ -42,6 +42,8 @@ module tile_tables #(
   logic                        trial_read;
   logic [7:0]                  read_index;
   logic                        launch_clk;
+  logic                        index_clk;
+  logic                        trial_clk;
 
   assign access_grant = access_valid & ~read_next;
   assign write_grant = access_grant & access_write;
@@ -49,14 +51,26 @@ module tile_tables #(
   // SRAM pin registers
   // They have no reset and load only on clock edges, so no reset of either
   // domain can change an SRAM input between edges.
+  // The address flops are clocked only for an access of their table.
   for (genvar t = 0; t < 4; t++) begin : g_pins
     logic selected;
+    logic address_clk;
 
     assign selected = access_grant && access_table == 2'(t);
 
     always_ff @(posedge clk) begin
       sram_enable[t] <= read_next | selected;
       sram_write[t] <= selected & access_write;
+    end
+
+    dedisp_clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    (read_next | selected),
+      .test_en   (test_en),
+      .gated_clk (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       sram_addr[t] <= read_next ? index_next : access_entry;
     end
   end
@@ -99,8 +113,26 @@ module tile_tables #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // trial index beside the read, one stage a clock gate
+  dedisp_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (sequencer_read),
+    .test_en   (test_en),
+    .gated_clk (index_clk)
+  );
+
+  dedisp_clock_gate u_trial_gate (
+    .clk       (clk),
+    .enable    (trial_read),
+    .test_en   (test_en),
+    .gated_clk (trial_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     read_index <= sram_addr[0];
+  end
+
+  always_ff @(posedge trial_clk) begin
     trial_index <= read_index;
   end
 
