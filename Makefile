@@ -17,8 +17,8 @@ include tools/synth.mk
 -include tools/equiv.mk
 -include tools/checks.mk
 
-.PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets power-sources \
-  check-power-sources signoff ci clean
+.PHONY: model bench mutants place route gds abstract handoff early layout-check checks check-targets check-targets-refuses \
+  power-sources check-power-sources signoff ci clean
 
 # Reference model
 model:
@@ -147,10 +147,10 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 
 # The project's own checks of what sign-off does not measure
 checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-spares \
-  check-spare-distance-refuses bus-record check-bus-record-refuses check-metal-density-refuses check-targets check-scan check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
-  check-power-sources antenna-strict-refuses check-floorplans check-grid
+  check-spare-distance-refuses bus-record check-bus-record-refuses check-metal-density-refuses check-targets check-targets-refuses check-scan check-scan-refuses check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
+  check-power-sources antenna-strict-refuses check-floorplans check-grid check-grid-refuses
 
-.PHONY: check-floorplans check-grid
+.PHONY: check-floorplans check-grid check-grid-refuses
 check-floorplans:
 	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
 	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
@@ -158,12 +158,35 @@ check-floorplans:
 check-grid:
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
 
+# a Metal1 pin box 601 nm wide must fail
+GRID_CASE := $(BUILD)/checks/grid_case
+check-grid-refuses:
+	mkdir -p $(GRID_CASE)
+	$(KLAYOUT_PYTHON) scripts/check_grid.py tests/cases/offgrid_case.gds > $(GRID_CASE)/check.log; \
+	  status=$$?; cat $(GRID_CASE)/check.log; test $$status -eq 1
+	grep -qxF 'GRID FAIL: 1 of 1 shapes off the 5 nm grid outside RM_IHPSG13_* cells' $(GRID_CASE)/check.log
+	@echo "GRID REFUSES: the off-grid case fails as expected"
+
+TARGETS_LEFS := $(SC_LEF) $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+TARGETS_PART = --part-def $(BUILD)/part/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v
+
 check-targets:
 	$(PYTHON) scripts/check_targets.py \
 	  --tile-def $(lastword $(wildcard $(addprefix $(BUILD)/tile/,3_place.def 4_cts.def 5_1_grt.def 6_final.def))) \
-	  --part-def $(BUILD)/part/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v \
-	  --lef $(SC_LEF) $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/part/dedisp_part.lef
+	  $(TARGETS_PART) --lef $(TARGETS_LEFS) $(BUILD)/part/dedisp_part.lef
+
+# Two wide channels, a far output flop, a pin off the east edge and an oversized die must fail. The
+# partition's rows and both cell counts still come from the build, so the summary holds only while
+# the partition meets its own targets.
+TARGETS_CASE := $(BUILD)/checks/targets_case
+check-targets-refuses:
+	mkdir -p $(TARGETS_CASE)
+	$(PYTHON) scripts/check_targets.py --tile-def tests/cases/targets_wide_channel.def $(TARGETS_PART) \
+	  --lef $(TARGETS_LEFS) tests/cases/targets_partition.lef > $(TARGETS_CASE)/check.log; \
+	  status=$$?; cat $(TARGETS_CASE)/check.log; test $$status -eq 1
+	grep -qxF 'TARGETS FAIL: 3 of 7 (channels, output flops, die area)' $(TARGETS_CASE)/check.log
+	@echo "TARGETS REFUSES: the wide-channel tile fails channels, output flops and die area"
 
 # Worst setup and hold of the flow's final timing against sign-off's, at both grades
 FLOW_AGREEMENT_CASE := $(BUILD)/checks/flow_agreement_case

@@ -494,17 +494,21 @@ floorplan and scan      ``check-floorplans``        each level's DEF meets the f
                                                                                                        ``floorplan-tile-faults``,
                                                                                                        ``floorplan-tile-tables-refuses`` and
                                                                                                        ``floorplan-tile-tables``)
-size and layout targets ``check-targets``           cell counts, partition utilization, channels,      ``tests/cases/targets_wide_channel.def`` must fail 3
-                                                    search-output flip-flops beside their pins, die    of 7 targets, but no target or CI step runs it
-                                                    area and aspect
+size and layout targets ``check-targets``           cell counts, partition utilization, channels,      ``tests/cases/targets_wide_channel.def`` over
+                                                    search-output flip-flops beside their pins, die    ``targets_partition.lef`` must fail 3 of 7 targets
+                                                    area and aspect                                    (channels, output flops, die area) against the
+                                                                                                       build's partition (``check-targets-refuses``)
 power sources           ``check-power-sources``     the power sources of the top's sign-off file equal the bump lists of
                                                     the bumps that the IR stage lands on the built     ``tests/cases/power_sources_moved``, which differ
                                                     grid                                               from the sign-off file (CI step
                                                                                                        ``power-sources-refuses``)
 strict antenna          ``antenna-strict``          no marker at either level under the kit's antenna  one gate under a large plate must give 7 markers
                                                     deck edited to count only diodes                   (``antenna-strict-refuses``)
-scan shift              ``check-scan``              a pattern shifts through every chain of both       none committed
-                                                    levels' final netlists
+scan shift              ``check-scan``              a pattern shifts through every chain of both       ``tests/cases/scan_enable_tied_low.sed`` ties one
+                                                    levels' final netlists                             chain flip-flop's scan enable low in the
+                                                                                                       partition's final netlist, which the chain trace
+                                                                                                       cannot see, and the shift must fail on that chain
+                                                                                                       (``check-scan-refuses``)
 reset X                 ``check-reset``             every control output, and the credit check's 9     ``tests/cases/credit_error_no_reset.sed`` takes the
                                                     registers, known after reset in the RTL and the    reset off ``u_sequencer.credit_error``, and the
                                                     final netlists                                     check must name it (``check-reset-refuses``)
@@ -530,8 +534,9 @@ metal density           ``metal-density``           each metal's density over th
                                                                                                        cell that it does not hold
                                                                                                        (``check-metal-density-refuses``)
 drawing grid            ``check-grid``              no shape of the top's GDS off the 5 nm grid,       ``tests/cases/offgrid_case.gds`` (written by
-                                                    outside the kit's SRAMs                            ``scripts/check_grid.py --make-bad``), but no target
-                                                                                                       or CI step runs it
+                                                    outside the kit's SRAMs                            ``scripts/check_grid.py --make-bad``) holds a
+                                                                                                       Metal1 pin box 601 nm wide and must fail
+                                                                                                       (``check-grid-refuses``)
 flow agreement          ``check-flow-agreement``    the flow's final worst setup and hold within 10 ps the top's setup raised by 200 ps in every scene must
                                                     of sign-off's at both levels and grades, or beyond fail on ``dedisp_tile_150mhz``
                                                     it by a named cause                                (``check-flow-agreement-refuses``)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, each a step; the last line counts them
+# Landing checks, each a step in one of three lanes; the last line counts them
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,22 +7,49 @@ BUILD=${BUILD:-build}
 NUM_CORES=${NUM_CORES:-8}
 PYTHON=${PYTHON:-/usr/bin/python3}
 export BUILD NUM_CORES PYTHON
-passed=0
-failed=0
-failures=()
 
+# Thread budget. The layout lane has NUM_CORES, and the bench and checks lanes share the rest. The bench
+# lane takes about two thirds, because a sign-off run holds four of its cores for each bench build, and
+# five cores let two of these builds overlap.
+CI_THREADS=${CI_THREADS:-15}
+side_threads=$((CI_THREADS - NUM_CORES))
+check_threads=$((side_threads / 3 > 0 ? side_threads / 3 : 1))
+bench_cores=$((side_threads - check_threads > 0 ? side_threads - check_threads : 1))
+
+logs=$BUILD/ci/logs
+results=$BUILD/ci/steps.txt
+rm -rf "$logs"
+mkdir -p "$logs"
+: > "$results"
+
+# step NAME COMMAND... records "NAME LANE START SECONDS VERDICT" in $results. The layout lane prints its
+# steps' output as they run, and the other lanes keep theirs in $logs and print its tail on a failure.
+# CI_STUB, when set, is run in place of every step with the step's name and command, for a dry run of the lanes.
 step() {
-  local name=$1
+  local name=$1 start=$SECONDS status verdict report
   shift
-  echo "=== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name: pass"
+  [ -n "${CI_STUB:-}" ] && set -- "$CI_STUB" "$name" "$@"
+  echo "$name $start" > "$logs/$lane.running"
+  if [ "$lane" = layout ]; then
+    echo "=== $name: $*"
+    "$@"
+    status=$?
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name: FAIL"
+    echo "=== $name: $*" > "$logs/$name.log"
+    "$@" >> "$logs/$name.log" 2>&1
+    status=$?
   fi
+  verdict=pass
+  [ "$status" -eq 0 ] || verdict=FAIL
+  report="--- $name: $verdict, $((SECONDS - start)) s"
+  if [ "$verdict" = FAIL ] && [ "$lane" != layout ]; then
+    report+=$'\n'"    last lines of $logs/$name.log:"$'\n'$(tail -n 20 "$logs/$name.log" | sed 's/^/    /')
+  fi
+  # one write, so that the lanes' reports never cut into each other
+  printf '%s\n' "$report"
+  echo "$name $lane $start $((SECONDS - start)) $verdict" >> "$results"
+  rm -f "$logs/$lane.running"
+  return 0
 }
 
 # a check that must fail on its bad input
@@ -34,98 +61,176 @@ refuses() {
   return 0
 }
 
-mkdir -p "$BUILD/ci"
-
-# the 150 MHz grade's sign-off files against their sources, and a stale copy that must fail
-step grade-config make check-grade-config PYTHON="$PYTHON"
-step grade-config-refuses make check-grade-config-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-
-# reference model and testbench
-step model make model PYTHON="$PYTHON"
-step bench-tile signoff run signoff/dedisp_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_tile"
-step bench-part signoff run signoff/dedisp_part.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/bench_part"
-step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_tile_150mhz"
-step bench-part-150mhz signoff run signoff/dedisp_part_150mhz.toml --only lock,design,bench --out "$BUILD/ci/bench_part_150mhz"
-
-# FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it
-step framer-saturation make check-framer-saturation BUILD="$BUILD"
-step framer-saturation-refuses make check-framer-saturation-refuses BUILD="$BUILD"
-
-# both levels at full size through detailed routing
-step synth make synth BUILD="$BUILD"
-step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-step layout-check make layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-step layout-check-refuses refuses "$PYTHON" scripts/pending_gate.py dedisp_tile tests/cases/layout_check_failing.txt
-
-# signal wires off the outline band, and the jog case that must fail it
-step outline-band make check-outline-band BUILD="$BUILD" PYTHON="$PYTHON"
-step outline-band-refuses make check-outline-band-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-
-# flat timing across both levels, and its failing case
-step flat-timing make check-flat BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-step flat-timing-refuses make check-flat-failing BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-
-# constraints and taps of each placed level
-step early-part signoff run signoff/dedisp_part.toml --early "$BUILD/part/3_place.def" --out "$BUILD/ci/early_part"
-step early-tile signoff run signoff/dedisp_tile.toml --early "$BUILD/tile/3_place.def" --out "$BUILD/ci/early_tile"
-
-# floorplan and scan targets
-step floorplan-part "$PYTHON" scripts/check_floorplan.py part "$BUILD/part"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-step floorplan-refuses refuses "$PYTHON" scripts/check_floorplan.py --def tests/cases/floorplan_flipped_sram.def \
-  --lef "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "$kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
-  --utilization 62 --scan-chains 1 --west 'smp_*' clk 'scan_*' --east 'psum_*'
-step floorplan-tile "$PYTHON" scripts/check_floorplan.py tile "$BUILD/tile"
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
 tile_case=(--def tests/cases/floorplan_tile_faults.def --partition-def tests/cases/floorplan_tile_partition.def
   --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
   tests/cases/floorplan_tile_partition.lef)
-step floorplan-tile-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}"
-# the refusal must name each planted fault, so a case refused for another reason fails here
-step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_faults.txt) \
-  <("$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}")
 tables_case=(--def tests/cases/floorplan_tile_tables.def --partition-def tests/cases/floorplan_tile_tables_partition.def
   --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
   tests/cases/floorplan_tile_partition.lef)
-step floorplan-tile-tables-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}"
-step floorplan-tile-tables diff -u <(grep -v '^#' tests/cases/floorplan_tile_tables.txt) \
-  <("$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}")
 
-# power sources of the top's sign-off file against the bumps on the built grid
-step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-step power-sources-refuses refuses "$PYTHON" scripts/power_sources.py signoff/dedisp_tile.toml tests/cases/power_sources_moved
+# Synthesis, both levels and every step that reads them. These steps stay in one lane because each of
+# their make calls walks the flow's stamps, and two walks at once race on the same stamp files.
+layout_lane() {
+  lane=layout
 
-# the strict antenna deck refuses a gate under a plate
-step antenna-strict-refuses make antenna-strict-refuses BUILD="$BUILD"
+  # both levels at full size through detailed routing
+  step synth make synth BUILD="$BUILD"
+  step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step layout-check make layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 
-# last netlist of the flow against the RTL
-step equivalence make equiv BUILD="$BUILD"
+  # signal wires off the outline band
+  step outline-band make check-outline-band BUILD="$BUILD" PYTHON="$PYTHON"
 
-# scan shift through every chain of both levels
-step scan make check-scan BUILD="$BUILD" PYTHON="$PYTHON"
+  # flat timing across both levels, and its failing case
+  step flat-timing make check-flat BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step flat-timing-refuses make check-flat-failing BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 
-# control outputs and the credit check's registers after reset, and the netlist case that must fail
-step reset make check-reset BUILD="$BUILD" PYTHON="$PYTHON"
-step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  # constraints and taps of each placed level
+  step early-part signoff run signoff/dedisp_part.toml -j "$NUM_CORES" --early "$BUILD/part/3_place.def" \
+    --out "$BUILD/ci/early_part"
+  step early-tile signoff run signoff/dedisp_tile.toml -j "$NUM_CORES" --early "$BUILD/tile/3_place.def" \
+    --out "$BUILD/ci/early_tile"
 
-# the bench's credit check on the RTL without it, at both grades' periods
-step credit-refuses make check-credit-refuses BUILD="$BUILD"
+  # floorplan and scan targets
+  step floorplan-part "$PYTHON" scripts/check_floorplan.py part "$BUILD/part"
+  step floorplan-tile "$PYTHON" scripts/check_floorplan.py tile "$BUILD/tile"
 
-# the credit check at five core periods against the 20 ns fabric clock
-step credit-periods make credit-periods BUILD="$BUILD"
+  # power sources of the top's sign-off file against the bumps on the built grid
+  step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 
-# the bench's mean-period check on its old clock generator
-step clock-refuses make check-clock-refuses BUILD="$BUILD"
+  # last netlist of the flow against the RTL
+  step equivalence make equiv BUILD="$BUILD"
 
-# the crossing count on a layout without crossing wires
-step crossing-refuses make check-crossing-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  # scan shift through every chain of both levels
+  step scan make check-scan BUILD="$BUILD" PYTHON="$PYTHON"
 
-# spare cells within reach at both levels, and the placement with a bare corner that must fail
-step spare-distance make check-spares BUILD="$BUILD" PYTHON="$PYTHON"
-step spare-distance-refuses make check-spare-distance-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  # control outputs and the credit check's registers after reset, and the netlist case that must fail
+  step reset make check-reset BUILD="$BUILD" PYTHON="$PYTHON"
+  step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
 
-for name in "${failures[@]}"; do
+  # spare cells within reach at both levels
+  step spare-distance make check-spares BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # the size and layout targets on a tile with wide channels, and the scan shift with one enable tied low
+  step targets-refuses make check-targets-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  step scan-refuses make check-scan-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+}
+
+# the 127.5 MHz grade's bench with coverage and mutants
+bench_lane() {
+  lane=bench
+  step bench-tile signoff run signoff/dedisp_tile.toml -j "$bench_cores" --only lock,design,bench,coverage,mutants \
+    --out "$BUILD/ci/bench_tile"
+  step bench-part signoff run signoff/dedisp_part.toml -j "$bench_cores" --only lock,design,bench,coverage,mutants \
+    --out "$BUILD/ci/bench_part"
+}
+
+# Checks that read no layout, then the 150 MHz grade's bench
+checks_lane() {
+  lane=checks
+
+  # the 150 MHz grade's sign-off files against their sources, and a stale copy that must fail
+  step grade-config make check-grade-config PYTHON="$PYTHON"
+  step grade-config-refuses make check-grade-config-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # reference model
+  step model make model PYTHON="$PYTHON"
+
+  # FRAMES_TRUNCATED through its saturation, and the patched copy that must fail it. These two come
+  # first in the lane because they share the simulator's cache folder with the scan and reset steps.
+  step framer-saturation make check-framer-saturation BUILD="$BUILD" CHECK_THREADS="$check_threads"
+  step framer-saturation-refuses make check-framer-saturation-refuses BUILD="$BUILD" CHECK_THREADS="$check_threads"
+
+  # failing cases of the layout checks
+  step layout-check-refuses refuses "$PYTHON" scripts/pending_gate.py dedisp_tile tests/cases/layout_check_failing.txt
+  step outline-band-refuses make check-outline-band-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  step floorplan-refuses refuses "$PYTHON" scripts/check_floorplan.py --def tests/cases/floorplan_flipped_sram.def \
+    --lef "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "$kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+    --utilization 62 --scan-chains 1 --west 'smp_*' clk 'scan_*' --east 'psum_*'
+  step floorplan-tile-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}"
+  # the refusal must name each planted fault, so a case refused for another reason fails here
+  step floorplan-tile-faults diff -u <(grep -v '^#' tests/cases/floorplan_tile_faults.txt) \
+    <("$PYTHON" scripts/check_floorplan.py tile "${tile_case[@]}")
+  step floorplan-tile-tables-refuses refuses "$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}"
+  step floorplan-tile-tables diff -u <(grep -v '^#' tests/cases/floorplan_tile_tables.txt) \
+    <("$PYTHON" scripts/check_floorplan.py tile "${tables_case[@]}")
+  step power-sources-refuses refuses "$PYTHON" scripts/power_sources.py signoff/dedisp_tile.toml \
+    tests/cases/power_sources_moved
+
+  # the strict antenna deck refuses a gate under a plate
+  step antenna-strict-refuses make antenna-strict-refuses BUILD="$BUILD"
+
+  # the crossing count on a layout without crossing wires
+  step crossing-refuses make check-crossing-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # the placement with a bare corner that must fail the spare distance
+  step spare-distance-refuses make check-spare-distance-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # a shape off the drawing grid
+  step grid-refuses make check-grid-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # the bench's credit check on the RTL without it, at both grades' periods
+  step credit-refuses make check-credit-refuses BUILD="$BUILD" CHECK_THREADS="$check_threads"
+
+  # the credit check at five core periods against the 20 ns fabric clock
+  step credit-periods make credit-periods BUILD="$BUILD" SIM_THREADS="$check_threads"
+
+  # the bench's mean-period check on its old clock generator
+  step clock-refuses make check-clock-refuses BUILD="$BUILD" CHECK_THREADS="$check_threads"
+
+  # the 150 MHz grade's bench
+  step bench-tile-150mhz signoff run signoff/dedisp_tile_150mhz.toml -j "$check_threads" --only lock,design,bench \
+    --out "$BUILD/ci/bench_tile_150mhz"
+  step bench-part-150mhz signoff run signoff/dedisp_part_150mhz.toml -j "$check_threads" --only lock,design,bench \
+    --out "$BUILD/ci/bench_part_150mhz"
+}
+
+echo "threads: layout $NUM_CORES, bench $bench_cores, checks $check_threads; logs of the bench and checks lanes in $logs"
+
+# Each lane runs in a process group of its own, so that an interrupt stops it with all its tools.
+lanes=(layout bench checks)
+declare -A lane_of
+set -m
+for name in "${lanes[@]}"; do
+  "${name}_lane" < /dev/null &
+  lane_of[$!]=$name
+done
+set +m
+pids=("${!lane_of[@]}")
+trap 'kill -TERM -- "${pids[@]/#/-}" 2> /dev/null; exit 130' INT
+trap 'kill -TERM -- "${pids[@]/#/-}" 2> /dev/null; exit 143' TERM
+
+# A lane that stops early fails the step it was running, and its later steps never run.
+while [ "${#lane_of[@]}" -gt 0 ]; do
+  wait -n -p finished "${!lane_of[@]}"
+  status=$?
+  lane=${lane_of[$finished]}
+  unset "lane_of[$finished]"
+  [ "$status" -eq 0 ] && continue
+  name=$lane-lane
+  start=$SECONDS
+  [ -f "$logs/$lane.running" ] && read -r name start < "$logs/$lane.running"
+  echo "--- $name: FAIL, $((SECONDS - start)) s; the $lane lane stopped here, status $status, and ran none of its later steps"
+  echo "$name $lane $start $((SECONDS - start)) FAIL" >> "$results"
+done
+wall=$SECONDS
+
+# step times, longest first
+echo
+printf '%-30s %-7s %6s %8s  %s\n' step lane start seconds verdict
+sort -k4,4nr -k1,1 "$results" | while read -r name lane start seconds verdict; do
+  printf '%-30s %-7s %3d:%02d %8d  %s\n' "$name" "$lane" $((start / 60)) $((start % 60)) "$seconds" "$verdict"
+done
+printf 'wall time %d:%02d (%d s), %d steps in %d lanes\n' $((wall / 60)) $((wall % 60)) "$wall" \
+  "$(wc -l < "$results")" "${#lanes[@]}"
+echo
+
+passed=$(grep -c ' pass$' "$results")
+failed=$(grep -c ' FAIL$' "$results")
+grep ' FAIL$' "$results" | while read -r name _; do
   echo "failed: $name"
 done
 echo "$passed passed, $failed failed"
