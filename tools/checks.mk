@@ -47,7 +47,7 @@ $(CHECKS)/part/views.v $(CHECKS)/part/views.spef &: $(call latest_database,$(PAR
 $(CHECKS)/tile/views.v $(CHECKS)/tile/views.spef &: $(call latest_database,$(TILE_RESULTS))
 	$(call write_views,tile)
 
-.PHONY: check-scan check-scan-part check-scan-tile check-reset check-reset-rtl-part check-reset-rtl-tile \
+.PHONY: check-scan check-scan-part check-scan-tile check-scan-refuses check-reset check-reset-rtl-part check-reset-rtl-tile \
   check-reset-netlist-part check-reset-netlist-tile check-flat check-flat-part check-flat-tile check-flat-failing
 
 # Scan shift through every chain of the netlist
@@ -60,6 +60,25 @@ check-scan-part: $(call level_netlist,part)
 check-scan-tile: $(call level_netlist,tile) $(call level_netlist,part)
 	$(PYTHON) scripts/scan_shift.py --level tile --netlist $< --part-netlist $(word 2,$^) --out $(CHECKS)/scan_tile \
 	  --simulator "$(CHECK_SIMULATOR) --top scan_shift_tb" --cell-models $(CHECK_MODELS)
+
+# The partition's final netlist with one chain flip-flop's scan enable tied low. The trace still
+# finds all four chains, so only the shift can catch it, and it must fail on one chain alone.
+SCAN_CASE := tests/cases/scan_enable_tied_low.sed
+SCAN_REFUSED = $(CHECKS)/scan_refuses
+
+check-scan-refuses: $(call level_netlist,part)
+	@mkdir -p $(SCAN_REFUSED)
+	sed -f $(SCAN_CASE) $< > $(SCAN_REFUSED)/6_final.v
+	@if cmp -s $< $(SCAN_REFUSED)/6_final.v; then \
+	  echo "SCAN SHIFT CASE NOT MADE: $(notdir $(SCAN_CASE)) changes nothing in $<"; exit 1; fi
+	@report=$(SCAN_REFUSED)/report.txt; \
+	$(PYTHON) scripts/scan_shift.py --level part --netlist $(SCAN_REFUSED)/6_final.v --out $(SCAN_REFUSED) \
+	  --simulator "$(CHECK_SIMULATOR) --top scan_shift_tb" --cell-models $(CHECK_MODELS) > $$report; status=$$?; \
+	cat $$report; \
+	if [ $$status -eq 1 ] && grep -qxF 'SCAN SHIFT FAIL: 1 of 4 chains' $$report; then \
+	  echo "SCAN SHIFT REFUSES: $(notdir $(SCAN_CASE)) fails the shift of one chain"; \
+	else echo "SCAN SHIFT ACCEPTED: $(notdir $(SCAN_CASE)) was not caught by the shift, status $$status, report $$report"; \
+	  exit 1; fi
 
 # Control outputs after reset, in the RTL and in the netlists
 check-reset: check-reset-rtl-part check-reset-rtl-tile check-reset-netlist-part check-reset-netlist-tile
