@@ -183,3 +183,4 @@ part-abstract: $(PART)/dedisp_part.lef $(PART)/dedisp_part_slow.lib $(PART)/dedi
 include $(FLOW_DIR)/tile.mk
 include $(FLOW_DIR)/handoff.mk
 include $(FLOW_DIR)/records.mk
+include $(FLOW_DIR)/power.mk
