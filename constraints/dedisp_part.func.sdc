@@ -32,7 +32,7 @@ set_input_delay {*}$core_hold -min 0.0 -add_delay $trial_bus
 
 # partial-sum bus, east edge
 set sum_bus [get_ports {psum_valid psum_data[*]}]
-set_output_delay {*}$core -max [dict get $budget sum] $sum_bus
+set_output_delay {*}[output_budget clk [dict get $budget sum]] $sum_bus
 set_output_delay {*}$core_hold -min 0.0 -add_delay $sum_bus
 
 # reset from the top's synchronizer, west edge
@@ -46,5 +46,5 @@ set_input_delay {*}$core_hold -min 0.0 -add_delay $test_inputs
 
 # The last register of each chain also reaches the tile's south pins in
 # functional mode, up to 2.5 mm away, so most of the cycle is left outside.
-set_output_delay {*}$core -max [dict get $budget scan_out] [get_ports scan_out[*]]
+set_output_delay {*}[output_budget clk [dict get $budget scan_out]] [get_ports scan_out[*]]
 set_output_delay {*}$core_hold -min 0.0 -add_delay [get_ports scan_out[*]]

@@ -14,5 +14,5 @@ set core_hold [port_reference clk min]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 16.0 $inputs
 set_input_delay {*}$core_hold -min 0.0 -add_delay $inputs
-set_output_delay {*}$core -max 16.0 [all_outputs]
+set_output_delay {*}[output_budget clk 16.0] [all_outputs]
 set_output_delay {*}$core_hold -min 0.0 -add_delay [all_outputs]

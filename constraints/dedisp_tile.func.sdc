@@ -31,7 +31,7 @@ set_input_delay {*}$core_hold -min 0.0 -add_delay $stream
 
 # search output and credit return, east edge
 set search_out [get_ports {so_valid so_trial[*] so_sum[*]}]
-set_output_delay {*}$core -max [dict get $budget search] $search_out
+set_output_delay {*}[output_budget clk [dict get $budget search]] $search_out
 set_output_delay {*}$core_hold -min 0.0 -add_delay $search_out
 set_input_delay {*}$core -max [dict get $budget search] [get_ports so_credit]
 set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports so_credit]
@@ -41,7 +41,7 @@ set ahb_in [get_ports -filter "direction == input" ahb_*]
 set ahb_out [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$fabric -max 8.0 $ahb_in
 set_input_delay {*}$fabric_hold -min 0.0 -add_delay $ahb_in
-set_output_delay {*}$fabric -max 8.0 $ahb_out
+set_output_delay {*}[output_budget hclk 8.0] $ahb_out
 set_output_delay {*}$fabric_hold -min 0.0 -add_delay $ahb_out
 
 # resets, south edge
@@ -73,9 +73,9 @@ for {set chain 0} {$chain < 18} {incr chain} {
 set core_test [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max [dict get $budget other] $core_test
 set_input_delay {*}$core_hold -min 0.0 -add_delay $core_test
-set_output_delay {*}$core -max [dict get $budget other] [get_ports $core_scan_out]
+set_output_delay {*}[output_budget clk [dict get $budget other]] [get_ports $core_scan_out]
 set_output_delay {*}$core_hold -min 0.0 -add_delay [get_ports $core_scan_out]
 set_input_delay {*}$fabric -max 8.0 [get_ports {scan_in[18]}]
 set_input_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports {scan_in[18]}]
-set_output_delay {*}$fabric -max 8.0 [get_ports {scan_out[18]}]
+set_output_delay {*}[output_budget hclk 8.0] [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports {scan_out[18]}]

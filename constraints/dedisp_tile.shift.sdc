@@ -29,7 +29,7 @@ set core_in [get_ports [concat {rst_n ch_valid ch_sof ch_data[*] so_credit scan_
 set core_out [get_ports [concat {so_valid so_trial[*] so_sum[*]} $core_scan_out]]
 set_input_delay {*}$core -max 16.0 $core_in
 set_input_delay {*}$core_hold -min 0.0 -add_delay $core_in
-set_output_delay {*}$core -max 16.0 $core_out
+set_output_delay {*}[output_budget clk 16.0] $core_out
 set_output_delay {*}$core_hold -min 0.0 -add_delay $core_out
 
 # hclk ports
@@ -37,7 +37,7 @@ set fabric_in [concat [get_ports -filter "direction == input" ahb_*] [get_ports 
 set fabric_out [concat [get_ports -filter "direction == output" ahb_*] [get_ports {scan_out[18]}]]
 set_input_delay {*}$fabric -max 16.0 $fabric_in
 set_input_delay {*}$fabric_hold -min 0.0 -add_delay $fabric_in
-set_output_delay {*}$fabric -max 16.0 $fabric_out
+set_output_delay {*}[output_budget hclk 16.0] $fabric_out
 set_output_delay {*}$fabric_hold -min 0.0 -add_delay $fabric_out
 
 # With the synchronizers bypassed, rst_n clears every core register, the

@@ -19,18 +19,15 @@ proc port_reference {clock {delay max}} {
     set corner [dict get $::port_reference_scenes $delay]
     set mean [mean_clock_arrival $clock $corner]
     set name [get_name [get_clocks $clock]]
-    set head "($name ^) r "
     set best ""
     set best_gap 1e9
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} continue
         if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} continue
-        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-            continue
-        }
+        set arrival [clock_arrival $pin $name $corner]
+        if {$arrival eq ""} continue
+        lassign $arrival early late
         set gap [expr {abs(($early + $late) / 2.0 - $mean)}]
         set label [get_full_name $pin]
         if {$gap < $best_gap || ($gap == $best_gap && $label < [get_full_name $best])} {
@@ -42,4 +39,40 @@ proc port_reference {clock {delay max}} {
         error "port_reference: no register of $name has an arrival at corner $corner"
     }
     return [list -clock $name -reference_pin $best]
+}
+
+# early and late rising arrival of a clock at a pin, or nothing
+proc clock_arrival {pin name scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set head "($name ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [list $early $late]
+}
+
+# Output budgets
+#
+# Sign-off counts an output's maximum delay from the reference register's late
+# clock arrival. The layout flow's timer counts it from the early arrival less
+# its reconvergence credit, so its setup on output paths read up to 175 ps
+# worse than sign-off's and its repair sized cells for that margin. In a flow
+# session the budget is therefore given against the clock's own edge, less the
+# reference register's late arrival at the slow scene, which is the required
+# time that sign-off times.
+proc output_budget {clock budget} {
+    set reference [port_reference $clock max]
+    set at [lsearch -exact $reference -reference_pin]
+    if {![info exists ::port_reference_scenes] || $at < 0} {
+        return [concat $reference [list -max $budget]]
+    }
+    set pin [lindex $reference [expr {$at + 1}]]
+    set name [get_name [get_clocks $clock]]
+    set scene [dict get $::port_reference_scenes max]
+    set arrival [clock_arrival $pin $name $scene]
+    if {$arrival eq ""} {
+        error "output_budget: no arrival of $name at [get_full_name $pin] at $scene"
+    }
+    return [list -clock $name -max [expr {$budget - [lindex $arrival 1]}]]
 }
