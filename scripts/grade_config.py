@@ -28,6 +28,7 @@ CONFIGS = {
         ('design = "design.json"', 'design = "designs/dedisp_tile_150mhz.json"'),
         ('vars = { SPEED_GRADE = "127.5mhz" }', 'vars = { SPEED_GRADE = "150mhz" }', 2),
         ('report = "build/signoff/dedisp_part/report.json"', 'report = "build/signoff/dedisp_part_150mhz/report.json"'),
+        ('max = 44.89', 'max = 49.92'),
     ]),
 }
 DESIGNS = {

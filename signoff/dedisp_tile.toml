@@ -21,6 +21,13 @@ lib = { slow = "build/part/dedisp_part_slow.lib", typical = "build/part/dedisp_p
 # the partition's own whole run, which make signoff writes first
 report = "build/signoff/dedisp_part/report.json"
 
+# Release 2.2's power at the sustained workload, 10% below release 2.1's 49.88 mW at 127.5 MHz
+# and 55.47 mW at 150 MHz (signoff-eco-3, signoff-eco150-1). The partition's own figures stand beside
+# them in the Wexford-DEDISP plan, Power.
+[[goal]]
+figure = "power_mw"
+max = 44.89
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dedisp_tile.func.sdc"]
