@@ -49,13 +49,21 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 
 set row_width [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_channel}]
 set core_width [expr {ceil($row_width / $site_width - 1e-9) * $site_width}]
-set logic_rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
+
+# The partition keeps the outline that the top's floorplan was drawn for, so its logic rows are fixed
+# (PART_LOGIC_ROWS). The cells must still fit those rows within a point of CORE_UTILIZATION.
+set logic_rows $::env(PART_LOGIC_ROWS)
+set filled [expr {$cell_area / ($core_width * $logic_rows * $row_height)}]
+if {$filled > $utilization + 0.01} {
+  error [format "floorplan: cells %.0f um2 fill %d logic rows to %.1f%%, over %.0f%% + 1" $cell_area $logic_rows \
+    [expr {100 * $filled}] $::env(CORE_UTILIZATION)]
+}
 set sram_rows [expr {int(ceil(($sram_height + $sram_halo_min) / $row_height))}]
 set core_height [expr {($logic_rows + $sram_rows) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %d logic rows" \
-  $cell_area $core_width $core_height $die_width $die_height $logic_rows]
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %d logic rows at %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height $logic_rows [expr {100 * $filled}]]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
