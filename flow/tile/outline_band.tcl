@@ -8,6 +8,7 @@
 
 set band [ord::microns_to_dbu $::env(OUTLINE_BAND)]
 set gap [ord::microns_to_dbu 0.6]
+set divider [ord::microns_to_dbu 0.1]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -26,19 +27,49 @@ foreach bterm [$block getBTerms] {
       set yl [$box yMin]
       set xh [$box xMax]
       set yh [$box yMax]
-      if {$xl - $die_xl < $band} { dict lappend spans west,$layer_name [list [expr {$yl - $gap}] [expr {$yh + $gap}]] }
-      if {$die_xh - $xh < $band} { dict lappend spans east,$layer_name [list [expr {$yl - $gap}] [expr {$yh + $gap}]] }
-      if {$yl - $die_yl < $band} { dict lappend spans south,$layer_name [list [expr {$xl - $gap}] [expr {$xh + $gap}]] }
-      if {$die_yh - $yh < $band} { dict lappend spans north,$layer_name [list [expr {$xl - $gap}] [expr {$xh + $gap}]] }
+      if {$xl - $die_xl < $band} { dict lappend spans west,$layer_name [list $yl $yh] }
+      if {$die_xh - $xh < $band} { dict lappend spans east,$layer_name [list $yl $yh] }
+      if {$yl - $die_yl < $band} { dict lappend spans south,$layer_name [list $xl $xh] }
+      if {$die_yh - $yh < $band} { dict lappend spans north,$layer_name [list $xl $xh] }
     }
   }
 }
 
-# free stretches of an edge between the merged pin spans
-proc free_stretches {spans low high} {
+# a gap for each pin
+# Pins 0.96 um apart on one layer would share a single gap, and the router's
+# way out of an off-track pin then ran along the edge past its neighbours
+# before it left the band. Where two gaps would meet, both stop at a divider
+# halfway between the pins.
+proc pin_gaps {spans gap divider} {
+  set spans [lsort -integer -index 0 $spans]
+  set last [expr {[llength $spans] - 1}]
+  set gaps {}
+  for {set index 0} {$index <= $last} {incr index} {
+    lassign [lindex $spans $index] low high
+    set from [expr {$low - $gap}]
+    set to [expr {$high + $gap}]
+    if {$index > 0} {
+      set before [lindex $spans [expr {$index - 1}] 1]
+      if {$from - ($before + $gap) < $divider} {
+        set from [expr {($before + $low + $divider) / 2}]
+      }
+    }
+    if {$index < $last} {
+      set after [lindex $spans [expr {$index + 1}] 0]
+      if {($after - $gap) - $to < $divider} {
+        set to [expr {($high + $after - $divider) / 2}]
+      }
+    }
+    lappend gaps [list $from $to]
+  }
+  return $gaps
+}
+
+# free stretches of an edge between the gaps
+proc free_stretches {gaps low high} {
   set free {}
   set start $low
-  foreach span [lsort -integer -index 0 $spans] {
+  foreach span $gaps {
     lassign $span from to
     if {$from > $start} {
       lappend free [list $start $from]
@@ -53,7 +84,20 @@ proc free_stretches {spans low high} {
   return $free
 }
 
+# Dividers get a spacing of 0. With the layer's 0.21 um the pins on
+# either side would have no room for the router's off-track access, and the
+# router still keeps the two stubs apart by the layer's rules.
+proc obstruct {layer xl yl xh yh length} {
+  set obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $xl $yl $xh $yh]
+  if {$length <= $::divider} {
+    $obstruction setMinSpacing 0
+    incr ::dividers
+  }
+  incr ::count
+}
+
 set count 0
+set dividers 0
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set layer [$tech findLayer $layer_name]
   foreach edge {west east south north} {
@@ -61,25 +105,21 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
       dict set spans $edge,$layer_name {}
     }
   }
-  foreach stretch [free_stretches [dict get $spans west,$layer_name] $die_yl $die_yh] {
+  foreach stretch [free_stretches [pin_gaps [dict get $spans west,$layer_name] $gap $divider] $die_yl $die_yh] {
     lassign $stretch from to
-    odb::dbObstruction_create $block $layer $die_xl $from [expr {$die_xl + $band}] $to
-    incr count
+    obstruct $layer $die_xl $from [expr {$die_xl + $band}] $to [expr {$to - $from}]
   }
-  foreach stretch [free_stretches [dict get $spans east,$layer_name] $die_yl $die_yh] {
+  foreach stretch [free_stretches [pin_gaps [dict get $spans east,$layer_name] $gap $divider] $die_yl $die_yh] {
     lassign $stretch from to
-    odb::dbObstruction_create $block $layer [expr {$die_xh - $band}] $from $die_xh $to
-    incr count
+    obstruct $layer [expr {$die_xh - $band}] $from $die_xh $to [expr {$to - $from}]
   }
-  foreach stretch [free_stretches [dict get $spans south,$layer_name] $die_xl $die_xh] {
+  foreach stretch [free_stretches [pin_gaps [dict get $spans south,$layer_name] $gap $divider] $die_xl $die_xh] {
     lassign $stretch from to
-    odb::dbObstruction_create $block $layer $from $die_yl $to [expr {$die_yl + $band}]
-    incr count
+    obstruct $layer $from $die_yl $to [expr {$die_yl + $band}] [expr {$to - $from}]
   }
-  foreach stretch [free_stretches [dict get $spans north,$layer_name] $die_xl $die_xh] {
+  foreach stretch [free_stretches [pin_gaps [dict get $spans north,$layer_name] $gap $divider] $die_xl $die_xh] {
     lassign $stretch from to
-    odb::dbObstruction_create $block $layer $from [expr {$die_yh - $band}] $to $die_yh
-    incr count
+    obstruct $layer $from [expr {$die_yh - $band}] $to $die_yh [expr {$to - $from}]
   }
 }
-puts "outline band: $count obstructions of $::env(OUTLINE_BAND) um on Metal1 to Metal5"
+puts "outline band: $count obstructions of $::env(OUTLINE_BAND) um on Metal1 to Metal5, $dividers of them dividers between pins"
