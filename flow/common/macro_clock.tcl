@@ -53,14 +53,25 @@ proc macro_prefix {name} {
 
 # Tree nets that arrive before the aim and have room for one more load, ranked by a rough guess of
 # stage_delay for each buffer of the link and its wire
-# Where a tap net is driven and its arrival; empty for a net that no cell drives
+# Where a tap net is driven and its arrival; empty for a net that no cell drives. With
+# MACRO_PORT_TAPS set, the clock port's own net counts too: at the top, a partition whose insertion
+# delay asks for an edge ahead of every tree net is fed from the port.
 proc tap_point {net} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    return [list $x $y [late_arrival [get_pins [$driver getName]]]]
   }
-  lassign [$driver getAvgXY] found x y
-  return [list $x $y [late_arrival [get_pins [$driver getName]]]]
+  if {[info exists ::env(MACRO_PORT_TAPS)] && $::env(MACRO_PORT_TAPS)} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        return [list $x $y [late_arrival [get_ports [$bterm getName]]]]
+      }
+    }
+  }
+  return {}
 }
 
 proc clock_taps {root_net pin_x pin_y aim stage_delay} {
