@@ -16,6 +16,17 @@ check_placement
 drt::check_drc -output_file $reports/6_final_drc.rpt
 check_antennas -report_file $reports/6_final_antennas.rpt
 
+# The outline band's obstructions only steer the router. The final views leave them out, because
+# the dividers between close pins keep no spacing of their own and would read as spacing faults
+# against the pins; the band itself is checked on the wires (make check-outline-band).
+if {[info exists ::env(OUTLINE_BAND)]} {
+  set band_obstructions [[ord::get_db_block] getObstructions]
+  foreach obstruction $band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "finish: [llength $band_obstructions] outline band obstructions taken out of the final views"
+}
+
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final.v
