@@ -311,3 +311,39 @@ R5  minor    The integration notes did not say who fills the  The integration no
                                                               rules. No layer is above a maximum, so fill only
                                                               adds metal.
 === ======== ================================================ ================================================ ==========================================
+
+Review of release 2.1
+---------------------
+
+Release 2.1 was reviewed before release 2.2, which lays both levels out again
+from RTL with clock gates for lower power. The review looked at the layout's
+edges, the time that CI takes, the README and the flow's agreement with
+sign-off.
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+R1  serious  On base-2, ``scan_out[12]``, ``[14]`` and        Each pin gets its own gap in the band's          make check-outline-band on base-3 with no
+             ``[16]`` reached their off-track Metal4 pins     obstructions. Where two gaps would meet, both    pending row; make check-outline-band-
+             through wires 2.0 to 3.7 um from the south       end at a 0.1 um divider halfway between the      refuses
+             edge, inside the 5 um band, and the integration  pins, which keeps no spacing of its own, so the
+             notes asked the chip to keep Metal4 free there.  router's step onto its track stays beside its
+             Pins 0.96 um apart shared one opening, and the   own pin. The pins are as the LEF has them, and
+             router ran along the edge inside it.             the integration notes lose the restriction.
+R2  minor    CI took 51 minutes alone (ci-15), over the 45    The ECO's steps left with the ECO. The steps     ci-16 (each step's time in its record)
+             asked, and its record gave no step's time.       run in three lanes (layout, testbench, layout-
+                                                              free checks) with pinned thread shares, and
+                                                              each step prints its wall time, with a table of
+                                                              the steps by time at the end.
+R3  minor    The README was 15.8 kB, with 30 table rows and   It opens with the design, the picture, the       the README, 5.7 kB
+             a paragraph that listed every check.             status and one table of targets against
+                                                              results at both grades. The checks moved to
+                                                              *Wexford-DEDISP verification*, Project checks,
+                                                              and the history to *Releases*.
+R4  minor    The flow's setup was 98 ps (partition) and       In the flow's sessions an output's budget is     make check-flow-agreement on base-3
+             175 ps (top) more pessimistic than sign-off's    given against the clock's own edge less the      (run record agreement-3)
+             on output paths, because the router's timer      reference register's late arrival at the slow
+             counts an output budget at the reference         scene, the required time that sign-off times.
+             register's early arrival, and the repair sized   Sign-off's sessions read the same constraints
+             cells for that margin.                           as before.
+=== ======== ================================================ ================================================ ==========================================

@@ -247,7 +247,9 @@ The tile's own signal wires keep off a band of 5 um inside the outline. The
 layout puts routing obstructions of that width on Metal1 to Metal5 along
 every edge (``flow/tile/outline_band.tcl``), with a gap only on each pin's
 own layer over the pin's span and 0.6 um either side, so each pin's stub
-leaves the band straight. A chip-level wire runs along the outline at the
+leaves the band straight. Where two pins' gaps would meet, both end at a
+0.1 um divider halfway between the pins, so that no pin shares its opening
+with its neighbour. A chip-level wire runs along the outline at the
 layer's spacing to the abstract, and it cannot see the tile's wires behind
 it. At 2 um the band would hold the widest spacing of the routing layers
 (0.60 um) and two 0.48 um tracks, which is the least that is useful. At 5 um
@@ -341,6 +343,66 @@ FAIL``. Before that it must fail on a copy of the new LEF in which
 
    LEF DROP-IN PASS: dedisp_tile.lef against dedisp_tile_1.2.1_pins.txt, outline, 231 signal pins and 2 supply pins in 429 shapes equal
 
+Release 2.2
+-----------
+
+Release 2.2 lays both levels out again from RTL that puts clock gates on the
+registers that load only on a valid or an enable (*Wexford-DEDISP plan*, Clock
+gates), for lower power at the same function. The outline, the pins, the
+supply pins and the register map are those of release 2.1: run handoff-2.2
+passed the drop-in comparison with release 1.2.1's LEF, the load test at both
+grades and the stand-alone SDC comparison.
+
+Power. For the chip's budget, at the sustained workload of the testbench and
+the typical corner, each tile and each of its four partitions take:
+
+=========== ========= =========== =========== ====================================
+level       grade     release 2.2 release 2.1 runs (2.2, 2.1)
+=========== ========= =========== =========== ====================================
+dedisp_tile 127.5 MHz 30.72 mW    49.88 mW    signoff-tile-13, signoff-eco-3
+dedisp_tile 150 MHz   32.65 mW    55.47 mW    signoff-tile150-7, signoff-eco150-1
+dedisp_part 127.5 MHz 5.92 mW     9.59 mW     signoff-part-11, signoff-part-9
+dedisp_part 150 MHz   6.26 mW     10.63 mW    signoff-part150-6, signoff-part150-3
+=========== ========= =========== =========== ====================================
+
+The tile's figure holds its four partitions. A chip of four tiles takes four
+times the tile's figure. The power record power-2 breaks the figures down.
+
+Software. Nothing changes. The register map, the reset values and the cycle
+timing at the ports are those of release 2.1, whose write-one-to-clear of
+STATUS bit 2 is now in the RTL.
+
+Outline band. The band along the outline holds no signal wire of the tile
+but the straight pin stubs, so the chip's wires may use every layer there.
+The restriction of release 2.1 on Metal4 at x = 80 to 84 um of the south edge
+is gone (``make check-outline-band`` on base-3).
+
+Clocks. The insertion of ``clk`` is shorter than in release 2.1, and the
+chip's tree must take the new figures (``dedisp_tile_clocks.txt``,
+handoff-2.2):
+
+===== ======== ========== ========== ========== ==========
+pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
+===== ======== ========== ========== ========== ==========
+clk   slow     0.999      2.469      1.034      2.502
+clk   typical  0.679      1.715      0.708      1.738
+clk   fast     0.491      1.294      0.521      1.310
+hclk  slow     0.422      0.444      0.475      0.498
+hclk  typical  0.274      0.286      0.320      0.332
+hclk  fast     0.190      0.198      0.226      0.234
+===== ======== ========== ========== ========== ==========
+
+Sign-off of both levels, over both modes and all three corners:
+
+=========== ========= ====== ====== =================
+level       grade     setup  hold   run
+=========== ========= ====== ====== =================
+dedisp_tile 127.5 MHz +0.811 +0.050 signoff-tile-13
+dedisp_tile 150 MHz   +0.331 +0.050 signoff-tile150-7
+dedisp_part 127.5 MHz +1.047 +0.080 signoff-part-11
+dedisp_part 150 MHz   +0.183 +0.080 signoff-part150-6
+=========== ========= ====== ====== =================
+
 Release 2.1
 -----------
 
@@ -351,12 +413,11 @@ their places: run handoff-2.1 passed the drop-in comparison with release
 1.2.1's LEF, the load test at both grades and the stand-alone SDC comparison in
 all 24 sessions within 1 ps, on the released top.
 
-Outline band. On this layout three scan outputs of the south edge
-(``scan_out[12]``, ``[14]`` and ``[16]``) have short Metal4 wires beside their
+Outline band. On release 2.1's layout three scan outputs of the south edge
+(``scan_out[12]``, ``[14]`` and ``[16]``) had short Metal4 wires beside their
 pins, 2.0 to 3.7 um from the edge and up to 2.1 um long, inside the 5 um band
-that the top otherwise keeps free (Placement and pins). They lie between
-x = 80.0 and 84.0 um, so chip-level wires in the band must leave Metal4 free
-over that span of the south edge (run checks-2.1).
+(run checks-2.1). A chip that takes release 2.1 must leave Metal4 free between
+x = 80.0 and 84.0 um of the south edge. Release 2.2 has no such wire.
 
 Software. A write to STATUS (0x2008) with bit 2 of its data set clears
 ``CREDIT_ERROR``. Bits 0, 1 and 31:3 of the data are ignored, and a write with

@@ -340,9 +340,50 @@ which would allow 36.868 ns. The shift constraints keep 36.295 ns, the tighter
 of the two, for both grades.
 
 Full scan is used at both levels, and each domain has its own chains. Clock
-gates are the kit's ``sg13g2_slgcp_1``, on the delay lines, the word buffers
-and the spectrum buffer. With ``test_mode`` high every gate is open and every
-reset comes from its port.
+gates are the kit's ``sg13g2_slgcp_1``, with ``scan_en`` or ``test_mode`` on
+their test enable. With ``test_mode`` high every gate is open and every reset
+comes from its port.
+
+Clock gates
+-----------
+
+A register that loads only on a valid or an enable sits behind a clock gate
+on that enable, because a flip-flop clocked on every edge takes most of its
+power in its clock pin whether its value changes or not (run record power-1).
+Where the register held its value under the enable before, the enable also
+stays in its data path, so that test mode, which opens every gate, loads it as
+before.
+
+=============== ===================================================== ==========================
+unit            registers                                             gate enable
+=============== ===================================================== ==========================
+tree            delay lines and stage register of each stage          stage step
+words           each slot of the word buffer                          back stage and slot
+words           SRAM write data                                       write window
+gather          word-1 address and window position                    ``trial_valid``
+gather          word-0 capture                                        ``read_next``
+gather          word-1 capture                                        ``read_wait``
+control         SRAM write address                                    write window
+partition ports sample beat                                           ``smp_valid``
+partition ports beat before                                           ``sample_valid``
+partition ports trial index, drifts and offsets                       ``trl_valid``
+partition ports partial sums                                          a sum and the edge after
+framer          stream pin registers ``beat_sof`` and ``beat_data``   ``ch_valid``
+framer          each beat of the spectrum buffer                      its beat's write
+framer          sample-bus launch                                     release
+tables          each table's address                                  its table's access
+tables          write data, read capture, trial-bus launch            write, capture, trial
+tables          trial index                                           each read stage
+adder           each stage of the trial index pipe                    the stage before holds a trial
+adder           partial sums                                          edge 7 after the read
+adder           search outputs ``so_trial`` and ``so_sum``            a result and the edge after
+status          the five event counters                               a count
+=============== ===================================================== ==========================
+
+The stream pin registers load only with ``ch_valid``, so the 1,024 data pins
+of the spectrum buffer and their buffer tree move only with a valid beat. The
+partial sums and the search outputs still return to zero on the edge after a
+result, because their gate opens on that edge too.
 
 Floorplan
 ---------
@@ -416,7 +457,13 @@ notes*, Placement and pins). The floorplan puts routing obstructions 5 um deep
 on Metal1 to Metal5 along every edge, and leaves a gap only on a pin's own
 layer, over the pin's span and 0.6 um either side. A pin's stub therefore runs
 straight out of the band before it changes layer, and no other net can run
-along the edge between the pins. On flow run speed-4 the floorplan made 84
+along the edge between the pins. Pins 0.96 um apart on one layer would share
+one opening, and the router's way into an off-track pin then ran along the
+edge inside it (``scan_out[12]``, ``[14]`` and ``[16]`` on base-2). Where two
+gaps would meet, both therefore end at a 0.1 um divider halfway between the
+pins. A divider keeps no spacing of its own, because with the layer's 0.21 um
+the router had no room left to step onto its track beside the pin, and the
+metal rules still keep the two stubs apart. On flow run speed-4 the floorplan made 84
 obstructions, and the layout check found no signal shape in the band other
 than the 407 shapes of pin stubs (49 west, 94 east and 264 south), with the
 nearest other wires 5.32 um from the west edge, 5.36 um from the east and

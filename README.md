@@ -10,31 +10,31 @@ four copies of the hardened partition `dedisp_part`.
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status:** release 2.1 (commit 80664cd) is signed off at 127.5 MHz and at
-150 MHz. It is a base layout with spare cells at both levels, with a
-metal-only change on its top that makes STATUS bit 2 (`CREDIT_ERROR`)
-write-one-to-clear. That change is now part of the RTL, and release 2.2 will
-be a new base laid out from it for lower power. Its figures do not exist yet.
-What is open at each release, and how it is rebuilt from its commit, is in
-[Releases](doc/releases.rst).
+**Status:** release 2.2 is signed off at 127.5 MHz and at
+150 MHz. It lays both levels out again from RTL with clock gates on every
+register that loads only on a valid or an enable, and takes 38% less
+power than release 2.1 at the sustained workload, with the same function,
+ports, outline and pins. What is open at each release, and how it is rebuilt
+from its commit, is in [Releases](doc/releases.rst).
 
 ## Targets and results
 
-Each figure names the sign-off run that made it and the commit that the run
-was made at ([Runs](runs/README.rst)). Release 2.1's partition runs are of
-flow run base-2, and its top runs are of the metal-only change on that layout
-(run record eco-2).
+Each figure names the sign-off run that made it ([Runs](runs/README.rst)).
+The release 2.2 runs are of flow run base-3: the partition's at commit
+4f3a874 and the top's at 592d6d8, whose flow inputs equal the design commit
+162eb71. Release 2.1's power was signed off at 7f8b2c9 (top) and 1fae28f
+(partition).
 
-| target | specification | release 2.1, 127.5 MHz (7.84 ns) | release 2.1, 150 MHz (6.667 ns) | release 2.2 |
-|---|---|---|---|---|
-| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | tile setup +0.914 ns, hold +0.074 ns (signoff-eco-3 at 7f8b2c9), partition setup +0.943 ns, hold +0.055 ns (signoff-part-9 at 1fae28f) | tile setup +0.210 ns, hold +0.074 ns (signoff-eco150-1 at 7f8b2c9), partition setup +0.080 ns, hold +0.055 ns (signoff-part150-3 at 1fae28f) | pending |
-| throughput | 256 trials within 576 cycles | 511 cycles (signoff-eco-3 at 7f8b2c9) | 511 cycles (signoff-eco150-1 at 7f8b2c9) | pending |
-| latency, table read to output | at most 12 cycles | 9 cycles (signoff-eco-3 at 7f8b2c9) | 9 cycles (signoff-eco150-1 at 7f8b2c9) | pending |
-| power, sustained workload | recorded | tile 49.88 mW (signoff-eco-3 at 7f8b2c9), partition 9.59 mW (signoff-part-9 at 1fae28f) | tile 55.47 mW (signoff-eco150-1 at 7f8b2c9), partition 10.63 mW (signoff-part150-3 at 1fae28f) | pending |
-| outline and area | drop-in for release 1.2.1, 2051.52 x 2509.92 um, at most 5,149,200 um2 at 150 MHz | 5,149,151 um2, aspect 1.22 (signoff-eco-3 at 7f8b2c9) | 5,149,151 um2, aspect 1.22 (signoff-eco150-1 at 7f8b2c9) | pending |
-| static IR drop | partition 1.0%, top 1.5% a rail | partition 0.071% (signoff-part-9 at 1fae28f), top 0.283% (signoff-eco-3 at 7f8b2c9) | partition 0.083% (signoff-part150-3 at 1fae28f), top 0.332% (signoff-eco150-1 at 7f8b2c9) | pending |
-| DRC, LVS and antenna | the kit's decks, no waiver | pass at both levels (signoff-part-9 at 1fae28f, signoff-eco-3 at 7f8b2c9) | pass at both levels (signoff-part150-3 at 1fae28f, signoff-eco150-1 at 7f8b2c9) | pending |
-| sign-off verdict | SIGNOFF PASS at both levels | `dedisp_part` PASS, 29 checks (signoff-part-9 at 1fae28f), `dedisp_tile-eco2` PASS, 31 checks (signoff-eco-3 at 7f8b2c9) | `dedisp_part_150mhz` PASS, 29 checks (signoff-part150-3 at 1fae28f), `dedisp_tile_150mhz-eco2` PASS, 31 checks (signoff-eco150-1 at 7f8b2c9) | pending |
+| target | specification | 127.5 MHz (7.84 ns) | 150 MHz (6.667 ns) |
+|---|---|---|---|
+| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | tile setup +0.811 ns, hold +0.050 ns (signoff-tile-13), partition setup +1.047 ns, hold +0.080 ns (signoff-part-11) | tile setup +0.331 ns, hold +0.050 ns (signoff-tile150-7), partition setup +0.183 ns, hold +0.080 ns (signoff-part150-6) |
+| throughput | 256 trials within 576 cycles | 511 cycles (signoff-tile-13) | 511 cycles (signoff-tile150-7) |
+| latency, table read to output | at most 12 cycles | 9 cycles (signoff-tile-13) | 9 cycles (signoff-tile150-7) |
+| power, sustained workload | release 2.2's goal: 10% below release 2.1, at most 44.89 mW (127.5 MHz) and 49.92 mW (150 MHz) | tile 30.72 mW (signoff-tile-13), partition 5.92 mW (signoff-part-11); release 2.1: tile 49.88 mW (signoff-eco-3), partition 9.59 mW (signoff-part-9) | tile 32.65 mW (signoff-tile150-7), partition 6.26 mW (signoff-part150-6); release 2.1: tile 55.47 mW (signoff-eco150-1), partition 10.63 mW (signoff-part150-3) |
+| outline and area | drop-in for release 1.2.1, 2051.52 x 2509.92 um, at most 5,149,200 um2 at 150 MHz | 5,149,151 um2, aspect 1.22, LEF pins equal (signoff-tile-13, handoff-2.2) | the same layout (signoff-tile150-7) |
+| static IR drop | partition 1.0%, top 1.5% a rail | partition 0.036% (signoff-part-11), top 0.211% (signoff-tile-13) | partition 0.040% (signoff-part150-6), top 0.247% (signoff-tile150-7) |
+| DRC, LVS and antenna | the kit's decks, no waiver | pass at both levels (signoff-part-11, signoff-tile-13) | pass at both levels (signoff-part150-6, signoff-tile150-7) |
+| sign-off verdict | SIGNOFF PASS at both levels | `dedisp_part` PASS (signoff-part-11), `dedisp_tile` PASS (signoff-tile-13) | `dedisp_part_150mhz` PASS (signoff-part150-6), `dedisp_tile_150mhz` PASS (signoff-tile150-7) |
 
 ## Using the repository
 
