@@ -544,6 +544,9 @@ hand-off views          ``handoff-check``           the views load as an integra
                                                     both grades and every corner, the stand-alone SDC  cases (``tests/cases/handoff_*`` and
                                                     gives the committed SDC's worst slacks within 1    ``lef_dropin_moved_renamed.sed``), each refused
                                                     ps, and the LEF equals release 1.2.1's pins        first by the same target
+power breakdown         ``power-breakdown``         sign-off's power by group, unit and kind, with its instances.tsv without its SRAM rows, and with a
+                                                    total within 2% of ``power_mw``                    row whose power is not a number, must both fail
+                                                                                                       (``check-power-breakdown-refuses``)
 ======================= =========================== ================================================== ====================================================
 
 Release 2.0
