@@ -10,6 +10,8 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
+2.2     (next)  162eb71       both levels laid out again with clock gates for lower
+                              power, the outline band met, CI in lanes
 2.1     80664cd 1fae28f       a base with spare cells at both levels, and STATUS bit 2
                 (base),       made write-one-to-clear by a metal-only ECO on its top
                 7f8b2c9 (ECO)
@@ -28,7 +30,69 @@ release commit  design        content
 
 A release is rebuilt from its own commit, with ``make signoff`` in an empty
 ``build/``, since the flow, constraints and sign-off files move with the
-releases. The entries of releases 2.1, 2.0.1 and 1.2.1 say what that builds.
+releases. The entries of releases 2.2, 2.1, 2.0.1 and 1.2.1 say what that builds.
+
+Release 2.2
+-----------
+
+=========================== ==============================================================
+release commit              the commit that adds this entry, named in the next one
+design signed off           162eb71
+layout                      flow run base-3 (commit 162eb71), built at 6.667 ns, with
+                            spare cells at both levels and release 2.1's outline, pins
+                            and partition outline
+sign-off                    signoff-part-11, signoff-part150-6, signoff-tile-13 and signoff-tile150-7,
+                            SIGNOFF PASS for ``dedisp_part``, ``dedisp_part_150mhz``,
+                            ``dedisp_tile`` and ``dedisp_tile_150mhz``
+clean sign-off              clean-11: ``make signoff`` in a fresh clone of 592d6d8 with an empty ``build/``, 1 h 30 min: SIGNOFF PASS for the four configurations, every project and hand-off check passing but the flow agreement, whose causes file at that commit still held release 2.1's stale setup rows (fixed in 52dcb1f, which changes no flow input); the partition's and the top's DEFs equal base-3's
+release bars                release-2.2: ``signoff run --release`` passes on all four configurations (592d6d8)
+CI                          ci-16: 43 of 43 steps from a clean clone of 52dcb1f, 30 min 40 s alone, within the 35 minutes asked; each step's time is in its record
+=========================== ==============================================================
+
+``make signoff`` at the release commit builds both levels from RTL and signs
+off the four configurations. There is no ECO: release 2.1's change of STATUS
+bit 2 is in the RTL, model, interface document and testbench.
+
+What changed:
+
+- Clock gates on every register that loads only on a valid or an enable,
+  at both levels (*Wexford-DEDISP plan*, Clock gates), for the reasons and
+  shares that run record power-1 gives. Enables that held a value stay in
+  the data path too, so test mode, which opens every gate, loads as before.
+  The stream's pin registers load only on ``ch_valid``, so the spectrum
+  buffer's 1,024 data pins move only with a valid beat.
+- The tile's power at the sustained workload falls from 49.88 to 30.72 mW
+  at 127.5 MHz and from 55.47 to 32.65 mW at 150 MHz, against goals of
+  44.89 and 49.92 mW in the tile's sign-off files (run record power-2).
+- In the flow's sessions an output's budget counts from the reference
+  register's late arrival, as sign-off does, so the repair no longer sizes
+  output paths for a margin that sign-off does not ask for (agreement-3).
+- The outline band keeps each pin's gap apart from its neighbour's, and the
+  band holds no wire but pin stubs (design review of release 2.1, R1).
+- The partition keeps release 2.1's outline of 99 logic rows, and the top's
+  partition clock links may start at the ``clk`` port.
+- The ECO's stage, patches, configurations and checks left the main line.
+  The testbench is release 2.1's with the ECO's runs, and the 150 MHz grade
+  runs the credit check at 6.64 ns beside the three clear runs, leaving out
+  the four-credit jitter run, which the 127.5 MHz grade runs, to stay within
+  twelve runs.
+- CI runs in three lanes with each step's time, and the README is short,
+  with the checks in *Wexford-DEDISP verification* and the history here.
+
+Open at release 2.2:
+
+- The power figures read the flip-flops' clock pins as sign-off's timer
+  reads the Liberty, with the unconditioned table added to the conditioned
+  ones (power-1). Read as Liberty means the default table, the clock pins
+  would take about 0.41 of their figure. The goals are met on sign-off's
+  figure.
+- The unused word-1 reads (about 5% of the tile's power, power-1) and the
+  SRAMs' read enable while idle are not changed, since the goal was met
+  without a change of a memory's access schedule.
+- Sign-off's drc leaves out metal density, which density-1 recorded for
+  release 2.1.
+- Top mutant 14 is killed only by the project's own saturation test.
+- No test patterns. Scan is checked by shifting every chain.
 
 Release 2.1
 -----------
