@@ -10,7 +10,7 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
-2.2     (next)  162eb71       both levels laid out again with clock gates for lower
+2.2     60a41d5 162eb71       both levels laid out again with clock gates for lower
                               power, the outline band met, CI in lanes
 2.1     80664cd 1fae28f       a base with spare cells at both levels, and STATUS bit 2
                 (base),       made write-one-to-clear by a metal-only ECO on its top
@@ -36,7 +36,7 @@ Release 2.2
 -----------
 
 =========================== ==============================================================
-release commit              the commit that adds this entry, named in the next one
+release commit              60a41d5
 design signed off           162eb71
 layout                      flow run base-3 (commit 162eb71), built at 6.667 ns, with
                             spare cells at both levels and release 2.1's outline, pins

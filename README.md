@@ -10,7 +10,7 @@ four copies of the hardened partition `dedisp_part`.
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status:** release 2.2 is signed off at 127.5 MHz and at
+**Status:** release 2.2 (commit 60a41d5) is signed off at 127.5 MHz and at
 150 MHz. It lays both levels out again from RTL with clock gates on every
 register that loads only on a valid or an enable, and takes 38% less
 power than release 2.1 at the sustained workload, with the same function,
