@@ -711,6 +711,134 @@ when it is given none, would hide the drop along the straps, and a feed at
 the tile's edges alone would charge the tile with drop that belongs to the
 chip's own grid.
 
+Square-slot derivative
+----------------------
+
+A second chip places four tiles in a two-by-two array and gives each a slot
+of at most 2300 x 2300 um, with the tile's edges unchanged: the stream on the
+west, the search output and its credit return on the east and AHB-Lite on the
+south. The drop-in's outline (2051.52 x 2509.92 um) misses the slot in
+height, because its stack of four partitions is 2388.96 um and its column of
+four tables 2385.92 um. The derivative is therefore a second layout of the
+same RTL, with two configurations of its own, ``dedisp_part_square`` (the
+partition module ``dedisp_part`` in a new outline) and ``dedisp_tile_square``
+(the module ``dedisp_tile`` over four of them). It is built and signed off at
+127.5 MHz only. The netlists are the drop-in's, so function, ports, port
+names, port budgets, latency and the credit loop are unchanged, and no
+parameter or wrapper is needed.
+
+The stack of partitions stays, because it keeps every bus in top-level area.
+Of the two-by-two arrangements that a square slot suggests, each sends the
+sample buses of the eastern pair and the trial and partial-sum buses of the
+western pair across or around a partition, which costs either feedthroughs
+on all four instances or a channel of 130 bits or more through the middle.
+The stack needs neither. Only its height and the table column had to
+change.
+
+Partition. The four 512x32 SRAMs stay in a row on the north edge, flush
+with the west end of the core, with their pins facing south. Each subband's
+logic sits below its SRAM as before. The partition is lowered from 99 to 90
+logic rows, which makes it 548.10 um high, and widened until the cells fill
+62% of the rows again. The extra width, 104 um at the east end, holds rows
+beside the SRAM row as well as below it, next to the trial and partial-sum
+pins. Pins keep their edges: the sample bus, clock, reset and test ports on
+the west edge, the trial and partial-sum buses on the east edge, both within
+the span of the logic rows below the SRAMs.
+
+============ ========================= ========================
+             drop-in ``dedisp_part``   ``dedisp_part_square``
+============ ========================= ========================
+outline      1719.36 x 582.12 um       1831.68 x 548.10 um
+core         1711.68 x 574.56 um       1824.00 x 540.54 um
+logic rows   99 under the SRAM row     90 under it, 53 beside it
+utilization  62.1%                     62.0%
+============ ========================= ========================
+
+Utilization is the floorplan stage's own figure, the cell area after the
+scan swap (397,580 um2 at the present netlist) over the area of the logic
+rows, and the stage stops if it exceeds ``CORE_UTILIZATION`` by more than a
+point.
+
+Top. The partitions are stacked north to south with 20.16 um channels, as
+in the drop-in, and the stack is 2252.88 um high. The west strip keeps its
+88 um, with the ``ch_*`` pin registers, framer and spectrum buffer at
+mid-height. The east region is 357.78 um wide: a logic band of 105.22 um
+beside the stack, as in the drop-in, then two columns of turned tables with
+a 15.6 um gap between them. The inner column holds T1 and T2, which meet
+at mid-height 5.04 um apart, and the outer column against the east edge holds
+T0 at its north end and T3 at its south end. Every table faces west. T1 and
+T2 lie beside P1 and P2 and face the band directly. T0 and T3 lie beside P0
+and P3 and face the inner column's free ends, which hold their address,
+write and capture registers. Where an outer table overlaps an inner one (the
+last 68 um of T0 and of T3), its pins face the gap between the columns, which
+is kept free of cells and leads the wires to the free ends. The search output
+registers move to the middle of the outer column, in the same fence of 73 by
+72 um against the east edge, within 100 um of their pins. The sequencer,
+trial launch, partial-sum capture and final adder stay at mid-height in the
+band, and the AHB slave at its south end.
+
+============== ==================================== =========================
+item           drop-in ``dedisp_tile``              ``dedisp_tile_square``
+============== ==================================== =========================
+die            2051.52 x 2509.92 um (5.15 mm2)      2297.76 x 2286.90 um (5.25 mm2)
+aspect         1.22                                 1.005
+core           2031.36 x 2487.24 um                 2277.60 x 2264.22 um
+stack          4 x 582.12 um, 2388.96 um high       4 x 548.10 um, 2252.88 um high
+east region    224 um: band, one table column       357.78 um: band, two columns
+tables         one column, 2385.92 um plus gaps     T1, T2 inner, T0, T3 outer
+search output  gap between table pairs              middle of the outer column
+============== ==================================== =========================
+
+The slot leaves 2.24 um of width and 13.10 um of height. The width is the sum
+of the strip, the partition, the band and the two columns, and it grows by
+0.48 um for every 0.48 um that the partition's core widens. A netlist that
+outgrows 62% at 90 rows stops the partition's floorplan stage, so a later
+change of function that adds more than about 1% of the partition's cells
+needs a new outline before it can land in the derivative.
+
+Pins. Every pin keeps the name, layer and shape of the drop-in's (release
+1.2.1's list) and its edge. Pins on the west and east edges keep their
+height against mid-height, which moves them 111.72 um down. South pins east
+of the stack keep their distance from the stack's east edge, which moves the
+AHB port 112.32 um east, and the test, clock and reset pins at the south end
+of the west strip stay where they are. The outline band of 5 um, with a gap
+for each pin's own stub, is built as in the drop-in.
+
+Buses. Every bus runs in top-level area, so no bus passes a partition, no
+feedthrough is needed, and the channels carry no signal. No repeater station
+is added, so the path from a table read to the output port stays at nine
+registers of the twelve allowed, and every bus still crosses in one cycle
+at 127.5 MHz under the port budgets of the drop-in.
+
+================== ====== ==================================================== ============
+bus                bits   route                                                length
+================== ====== ==================================================== ============
+sample, P0 to P3   33     west strip, from the framer at mid-height north and  up to 1.1 mm
+                          south to each partition's west pins
+trial, T1, T2      53     band, from the table's capture and launch registers  up to 0.4 mm
+                          to the partition's east pins
+trial, T0, T3      53     inner column's free end and band, to the partition's up to 0.5 mm
+                          east pins
+partial sum        41     band, from each partition's east pins to the final   up to 0.9 mm
+                          adder at mid-height
+search output      57 + 1 band to the fence in the outer column, over T1 and  about 0.3 mm
+                          T2 on Metal5 and through the gap between them
+================== ====== ==================================================== ============
+
+The sample buses are shorter than the drop-in's (1.5 mm), and the partial-sum
+buses no longer than its 1.4 mm. The search output registers drive their
+pins over at most 100 um, as in the drop-in, so the registered sums leave
+well within the 2.5 ns that the ``so_*`` budget gives them at 127.5 MHz.
+Their inputs from the final adder cross the inner column in an ordinary
+register-to-register path of one cycle.
+
+Trial placement. The floorplan was tried at placement before this section
+was settled, with the partition at 62.0% and the top's global routing and
+placed timing at the slow corner (run record square-trial-1). The top's
+placed setup was +1.397 ns and +0.473 ns after global routing, and 3,255
+global-routing edges were above the adjusted capacity, all with free tracks,
+against 6,428 on the drop-in's base-3.
+
 Size
 ----
 
