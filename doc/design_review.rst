@@ -347,3 +347,54 @@ R4  minor    The flow's setup was 98 ps (partition) and       In the flow's sess
              register's early arrival, and the repair sized   Sign-off's sessions read the same constraints
              cells for that margin.                           as before.
 === ======== ================================================ ================================================ ==========================================
+
+Review of the square-slot derivative
+------------------------------------
+
+The plan's section on the square-slot derivative, with its floorplan scripts
+and its trial layout (run record square-trial-1), was reviewed before the
+scripts landed. The review looked at the geometry against the scripts and the
+floorplan logs, the pins, the tables that the two columns put face to back,
+the search output, the scripts that might assume one table column, and the
+project's checks on the new outline.
+
+=== ======== ================================================ ================================================ ==========================================
+id  severity failing case                                     fix                                              covered by
+=== ======== ================================================ ================================================ ==========================================
+S1  serious  The derivative's sign-off file gave no power     The IR stage lands the bumps on the              make check-power-sources-square and its
+             sources, so the top's static drop would be       derivative's grid, and the sources are written   refuses target; the IR figures of the
+             judged with every TopMetal2 strap fed along its  into its sign-off file by the same script as     derivative's sign-off runs
+             length.                                          the drop-in's.
+S2  serious  With two columns the search-output fence took    The fence keeps the drop-in's 72 um height,      the floorplan log of every derivative run;
+             the whole middle of the outer column, 1,053 um   centred on mid-height beside the ``so_*`` pins.  the placement stage's 100 um stop
+             tall. Its registers spread up to 97.5 um from
+             their pins, 2.5 um inside the placement stage's
+             stop, and it closed 77,000 um2 of rows to other
+             cells.
+S3  minor    The plan's column gap (15.6 um), band (105.22    The plan gives the figures that the floorplan    make check-floorplans-square
+             um), east region and T1-T2 gap did not match     makes after snapping to the site grid, and the
+             what the site grid makes of them, and the        check takes them from the same place.
+             floorplan check failed on the gap.
+S4  serious  The project's floorplan, target, spare-region    Each check takes the derivative's geometry       the derivative's check targets and their
+             and crossing checks held the drop-in's numbers:  from make variables of its own, and each has a   refuses targets (*Wexford-DEDISP
+             one table column, a die-area bound instead of    failing case drawn on the derivative's outline.  verification*, Project checks)
+             the slot, regions up to x = 2052 um and a
+             crossing line through T1.
+S5  minor    The plan said that the channels carry no         The plan says that no bus runs in a channel.     the crossing record of the derivative
+             signal, but the clock and the core reset trunk
+             cross the middle channel, as in the drop-in.
+S6  minor    T0's pins for bits 42 to 47 and T3's for bits 0  The plan names the pins and the path their       the derivative's sign-off timing and the
+             to 5 face the back of an inner table across the  wires take, and the capture paths' slack is      bus record
+             gap, so their capture flops cannot stand beside  recorded.
+             the pins.
+S7  minor    The trial layout put the AHB pins 0.48 um east   The constant is the drop-in's real stack edge    the drop-in's floorplan DEFs equal to
+             of the plan's place (the release's stack edge    (1817.76 um). The derivative's layout was made   base-3's; the derivative's hand-off pin
+             taken as 1817.52 um).                            again from its floorplan.                        reference
+S8  minor    ``make`` and ``make signoff`` now build and      Intended: the release hands off both products.   the clean run of release 3.0
+             judge the derivative too, so a fault in the      The floorplan stage of each product stops on
+             derivative stops the drop-in's targets.          its own error, and the drop-in's floorplans were
+                                                              shown unchanged.
+S9  minor    The plan said a netlist over 62% stops the       The plan says 63%, the stage's real limit.       the partition's floorplan stage
+             partition's floorplan, but the stage allows a
+             point more.
+=== ======== ================================================ ================================================ ==========================================

@@ -762,18 +762,22 @@ point.
 Top. The partitions are stacked north to south with 20.16 um channels, as
 in the drop-in, and the stack is 2252.88 um high. The west strip keeps its
 88 um, with the ``ch_*`` pin registers, framer and spectrum buffer at
-mid-height. The east region is 357.78 um wide: a logic band of 105.22 um
-beside the stack, as in the drop-in, then two columns of turned tables with
-a 15.6 um gap between them. The inner column holds T1 and T2, which meet
-at mid-height 5.04 um apart, and the outer column against the east edge holds
+mid-height. The east region is 357.60 um wide: a logic band of 104.64 um
+beside the stack, about the drop-in's, then two columns of turned tables with
+a 15.14 um gap between them (the figures that the site grid leaves of the
+floorplan's 105.22 and 15 um). The inner column holds T1 and T2, which meet
+at mid-height 5.38 um apart, and the outer column against the east edge holds
 T0 at its north end and T3 at its south end. Every table faces west. T1 and
 T2 lie beside P1 and P2 and face the band directly. T0 and T3 lie beside P0
 and P3 and face the inner column's free ends, which hold their address,
 write and capture registers. Where an outer table overlaps an inner one (the
 last 68 um of T0 and of T3), its pins face the gap between the columns, which
-is kept free of cells and leads the wires to the free ends. The search output
-registers move to the middle of the outer column, in the same fence of 73 by
-72 um against the east edge, within 100 um of their pins. The sequencer,
+is kept free of cells there and leads the wires to the free ends. These are
+T0's pins of bits 42 to 47 and T3's of bits 0 to 5 (data in, data out, byte
+mask and their BIST twins), whose capture flops therefore stand about 80 um
+up the gap instead of beside the pins. The search output registers move to
+the middle of the outer column, in a fence of 73 by 72 um against the east
+edge centred on mid-height, as in the drop-in, within 100 um of their pins. The sequencer,
 trial launch, partial-sum capture and final adder stay at mid-height in the
 band, and the AHB slave at its south end.
 
@@ -784,7 +788,7 @@ die            2051.52 x 2509.92 um (5.15 mm2)      2297.76 x 2286.90 um (5.25 m
 aspect         1.22                                 1.005
 core           2031.36 x 2487.24 um                 2277.60 x 2264.22 um
 stack          4 x 582.12 um, 2388.96 um high       4 x 548.10 um, 2252.88 um high
-east region    224 um: band, one table column       357.78 um: band, two columns
+east region    224 um: band, one table column       357.60 um: band, two columns
 tables         one column, 2385.92 um plus gaps     T1, T2 inner, T0, T3 outer
 search output  gap between table pairs              middle of the outer column
 ============== ==================================== =========================
@@ -792,9 +796,9 @@ search output  gap between table pairs              middle of the outer column
 The slot leaves 2.24 um of width and 13.10 um of height. The width is the sum
 of the strip, the partition, the band and the two columns, and it grows by
 0.48 um for every 0.48 um that the partition's core widens. A netlist that
-outgrows 62% at 90 rows stops the partition's floorplan stage, so a later
-change of function that adds more than about 1% of the partition's cells
-needs a new outline before it can land in the derivative.
+fills the 90 rows above 63% stops the partition's floorplan stage, so a later
+change of function that adds more than about 1.6% to the partition's cell
+area needs a new outline before it can land in the derivative.
 
 Pins. Every pin keeps the name, layer and shape of the drop-in's (release
 1.2.1's list) and its edge. Pins on the west and east edges keep their
@@ -805,7 +809,8 @@ of the west strip stay where they are. The outline band of 5 um, with a gap
 for each pin's own stub, is built as in the drop-in.
 
 Buses. Every bus runs in top-level area, so no bus passes a partition, no
-feedthrough is needed, and the channels carry no signal. No repeater station
+feedthrough is needed, and no bus runs in a channel (the clock and the core
+reset trunk cross the middle channel, as in the drop-in). No repeater station
 is added, so the path from a table read to the output port stays at nine
 registers of the twelve allowed, and every bus still crosses in one cycle
 at 127.5 MHz under the port budgets of the drop-in.
