@@ -537,9 +537,10 @@ drawing grid            ``check-grid``              no shape of the top's GDS of
                                                     outside the kit's SRAMs                            ``scripts/check_grid.py --make-bad``) holds a
                                                                                                        Metal1 pin box 601 nm wide and must fail
                                                                                                        (``check-grid-refuses``)
-flow agreement          ``check-flow-agreement``    the flow's final worst setup and hold within 10 ps the top's setup raised by 200 ps in every scene must
-                                                    of sign-off's at both levels and grades, or beyond fail on ``dedisp_tile_150mhz``
-                                                    it by a named cause                                (``check-flow-agreement-refuses``)
+flow agreement          ``check-flow-agreement``    each level's worst setup and hold, and every       the top's setup raised by 200 ps in every scene, and
+                                                    scene's (slow and fast, func and shift), within 10 the partition's fast setup alone by 50 ps, must both
+                                                    ps of sign-off's for every configuration, or a     fail (``check-flow-agreement-refuses``)
+                                                    scene beyond it by a named cause
 hand-off views          ``handoff-check``           the views load as an integrator loads them, at     bad LEF, SDC, macro, chip-fragment, drop-in and SPEF
                                                     both grades and every corner, the stand-alone SDC  cases (``tests/cases/handoff_*`` and
                                                     gives the committed SDC's worst slacks within 1    ``lef_dropin_moved_renamed.sed``), each refused

@@ -2,12 +2,11 @@
 
 set_thread_count $::env(NUM_CORES)
 
-# Liberty by corner
+# Liberty of every corner, which the scenes below name
 set corners $::env(CORNERS)
-define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+    read_liberty $lib
   }
 }
 
@@ -25,25 +24,29 @@ if {[info exists ::stage_input] && [file extension $::stage_input] eq ".odb"} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Modes and scenes
-# The first mode of SDC_MODES is the main one, and its scenes carry the corners' own names. Every
-# other mode gets a scene for each corner, named MODE_CORNER, with the same libraries.
-set ::scene_corners {}
-foreach corner $corners {
-  dict set ::scene_corners $corner $corner
-}
+# Sign-off times each mode at each corner in a session of its own, and port budgets count from the
+# register nearest the mean clock arrival at that corner. Each scene therefore gets a mode of its
+# own, MODE_CORNER, whose constraints are read with that scene's arrivals. The scenes of the first
+# mode of SDC_MODES carry the corners' own names, and every other mode's are named MODE_CORNER.
+# A scene takes its operating conditions from the last library that it names, and the partition's
+# views carry them, so the cell library, first in each list, is named last.
 if {![info exists ::env(SDC_MODES)]} {
   set ::env(SDC_MODES) [list func $::env(SDC_FILE)]
 }
 set ::main_mode [lindex $::env(SDC_MODES) 0]
-set_mode $::main_mode
-foreach {mode file} [lrange $::env(SDC_MODES) 2 end] {
-  set_mode $mode
+set ::scene_corners {}
+set ::scene_modes {}
+foreach {mode file} $::env(SDC_MODES) {
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-    dict set ::scene_corners ${mode}_$corner $corner
+    set scene [expr {$mode eq $::main_mode ? $corner : "${mode}_$corner"}]
+    set_mode ${mode}_$corner
+    define_scene $scene -mode ${mode}_$corner -liberty [lreverse $::env([string toupper $corner]_LIB_FILES)]
+    dict set ::scene_corners $scene $corner
+    dict set ::scene_modes $scene [list $mode $file]
   }
 }
-set_mode $::main_mode
+set ::command_mode ${::main_mode}_[lindex $corners 0]
+set_mode $::command_mode
 
 # Wire values
 # The platform's values are fitted to the kit's nominal extraction. Sign-off times the slow corner
@@ -178,20 +181,17 @@ proc mean_arrival {cells corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Constraints of every mode
-# Each mode reads the level's own sign-off file. The one addition is the SRAMs' extra hold margin.
-# Port budgets count from a register picked by its clock arrival, so a stage reads the constraints
-# again whenever its wires change. With several corners loaded, the maximum delays count from the
-# register nearest the mean at the first corner of CORNERS (the slow one) and the minimum delays
-# from the one at the last (the fast one), as in sign-off's setup and hold sessions.
+# Constraints of every scene
+# Each scene's mode reads the level's own sign-off file. With several corners loaded, the port
+# budgets' reference register is picked at that scene alone (constraints/port_reference.sdc). The
+# one addition is the SRAMs' extra hold margin. Port budgets count from a register picked by its
+# clock arrival, so a stage reads the constraints again whenever its wires change.
 proc read_constraints {} {
-  set slow [lindex $::env(CORNERS) 0]
-  set fast [lindex $::env(CORNERS) end]
-  foreach {mode file} $::env(SDC_MODES) {
-    set_mode $mode
+  dict for {scene mode_file} $::scene_modes {
+    lassign $mode_file mode file
+    set_mode ${mode}_[dict get $::scene_corners $scene]
     if {[llength $::env(CORNERS)] > 1} {
-      set prefix [expr {$mode eq $::main_mode ? "" : "${mode}_"}]
-      set ::port_reference_scenes [list max $prefix$slow min $prefix$fast]
+      set ::port_reference_scene $scene
     }
 
     # The minimum delays are added beside the maximum ones, so a port keeps the delays of an earlier
@@ -203,8 +203,8 @@ proc read_constraints {} {
     read_sdc $file
     sram_hold_margin
   }
-  unset -nocomplain ::port_reference_scenes
-  set_mode $::main_mode
+  unset -nocomplain ::port_reference_scene
+  set_mode $::command_mode
   set ::constraints_read 1
 }
 
@@ -228,7 +228,7 @@ proc sram_hold_margin {} {
 proc report_scenes {prefix} {
   set lines [list [format "%-12s %-6s %9s %9s %6s %9s %9s %6s" scene mode setup tns ends hold ths ends]]
   dict for {scene corner} $::scene_corners {
-    set mode [expr {$scene eq $corner ? $::main_mode : [lindex [split $scene _] 0]}]
+    set mode [lindex [dict get $::scene_modes $scene] 0]
     set line [format "%-12s %-6s" $scene $mode]
     foreach delay {max min} {
       set worst 1e9
