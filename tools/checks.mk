@@ -126,6 +126,7 @@ check-reset-refuses: $(call level_netlist,tile) $(call level_netlist,part)
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_GRADES := 127.5mhz 150mhz
 flat_grade_tag = $(if $(filter 150mhz,$(1)),_150mhz)
+FLAT_COUNT = $(words $(foreach grade,$(FLAT_GRADES),$(FLAT_SESSIONS)))
 
 # The tile's port budgets come from its stand-alone SDC, which names the reference registers of
 # the tile's own sign-off. The partition alone reads its committed SDC.
@@ -149,8 +150,8 @@ define flat_timing
 	done; done; \
 	cat $(foreach grade,$(FLAT_GRADES),$(addprefix $(CHECKS)/flat_$(1)/$(grade).,$(addsuffix .txt,$(FLAT_SESSIONS)))) \
 	  > $(CHECKS)/flat_$(1).txt 2>/dev/null; \
-	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: $(1), 8 sessions at both grades, report $(CHECKS)/flat_$(1).txt"; \
-	else echo "FLAT TIMING FAIL: $(1), $$failed of 8 sessions at both grades, report $(CHECKS)/flat_$(1).txt"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: $(1), $(FLAT_COUNT) sessions at $(FLAT_GRADES), report $(CHECKS)/flat_$(1).txt"; \
+	else echo "FLAT TIMING FAIL: $(1), $$failed of $(FLAT_COUNT) sessions at $(FLAT_GRADES), report $(CHECKS)/flat_$(1).txt"; exit 1; fi
 endef
 
 FLAT_PART = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
