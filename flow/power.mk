@@ -1,4 +1,4 @@
-# Power breakdown of the four signed-off configurations
+# Power breakdown of the signed-off configurations
 
 include $(REPO_DIR)/tools/power.mk
 
@@ -35,8 +35,15 @@ $(eval $(call power_config,part_150mhz,$(POWER_PART_150),,$(POWER_PART_SYNTH),$(
 $(eval $(call power_config,tile,$(POWER_TILE),$(POWER_PART),$(POWER_TILE_SYNTH),$(POWER_PERIOD)))
 $(eval $(call power_config,tile_150mhz,$(POWER_TILE_150),$(POWER_PART_150),$(POWER_TILE_SYNTH),$(POWER_PERIOD_150)))
 
+# the square-slot derivative, at 127.5 MHz only
+POWER_PART_SQUARE ?= $(BUILD)/signoff/dedisp_part_square
+POWER_TILE_SQUARE ?= $(BUILD)/signoff/dedisp_tile_square
+$(eval $(call power_config,part_square,$(POWER_PART_SQUARE),,$(POWER_PART_SYNTH),$(POWER_PERIOD)))
+$(eval $(call power_config,tile_square,$(POWER_TILE_SQUARE),$(POWER_PART_SQUARE),$(POWER_TILE_SYNTH),$(POWER_PERIOD)))
+
 .PHONY: power-breakdown check-power-breakdown-refuses
-power-breakdown: power-breakdown-part power-breakdown-part_150mhz power-breakdown-tile power-breakdown-tile_150mhz
+power-breakdown: power-breakdown-part power-breakdown-part_150mhz power-breakdown-tile power-breakdown-tile_150mhz \
+  power-breakdown-part_square power-breakdown-tile_square
 
 # The partition's folder twice more, linked but for instances.tsv: once without its SRAM rows, which
 # takes the total 38% below sign-off's, and once with a row whose power is not a number. Both must

@@ -27,15 +27,20 @@ OUTLINE_BAND := 5
 # The partitions' clock links may start at the clk port, ahead of every tree net
 TILE_MACRO_PORT_TAPS := 1
 
-# pins of the release that the tile replaces, which the drop-in check also reads
+# pins of the release that the tile replaces, which the drop-in check also reads, and the east edge
+# of that release's partition stack, which south pins east of the stack keep their distance from
 RELEASE_PINS := $(REPO_DIR)/tests/reference/dedisp_tile_1.2.1_pins.txt
+RELEASE_STACK_EAST := 1817.76
+
+# table SRAMs in one column against the east edge, or in two
+TILE_TABLE_COLUMNS := 1
 
 TILE_LEFS := $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(TILE_PART_VIEWS)/dedisp_part.lef
 TILE_GDS := $(SRAM)/gds/$(TABLE_SRAM).gds $(PART)/6_final.gds
 TILE_LIBS = $(SRAM)/lib/$(TABLE_SRAM)_$(1).lib $(TILE_PART_VIEWS)/dedisp_part_$(2).lib
 
 $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) SPARE_CELLS_PER_GROUP=$(TILE_SPARE_CELLS_PER_GROUP) SPARE_MAX_DISTANCE=$(TILE_SPARE_MAX_DISTANCE) OUTLINE_BAND=$(OUTLINE_BAND) RELEASE_PINS=$(RELEASE_PINS) MACRO_PORT_TAPS=$(TILE_MACRO_PORT_TAPS) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) SDC_MODES="$(TILE_SDC_MODES)" CTS_BUF_LIST="$(TILE_CTS_BUF_LIST)" HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN) SPARE_CELLS_PER_GROUP=$(TILE_SPARE_CELLS_PER_GROUP) SPARE_MAX_DISTANCE=$(TILE_SPARE_MAX_DISTANCE) OUTLINE_BAND=$(OUTLINE_BAND) RELEASE_PINS=$(RELEASE_PINS) RELEASE_STACK_EAST=$(RELEASE_STACK_EAST) TABLE_COLUMNS=$(TILE_TABLE_COLUMNS) MACRO_PORT_TAPS=$(TILE_MACRO_PORT_TAPS) \
   ADDITIONAL_LEFS="$(TILE_LEFS)" ADDITIONAL_GDS="$(TILE_GDS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call TILE_LIBS,slow_1p08V_125C,slow)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES) $(call TILE_LIBS,typ_1p20V_25C,typ)" \
@@ -44,7 +49,7 @@ $(TILE)/%: level_env = env DESIGN_NAME=dedisp_tile RESULTS_DIR=$(abspath $(TILE)
 TILE_COMMON := $(FLOW_DIR)/common/read_platform.tcl $(FLOW_DIR)/common/cut_resistance.tcl $(FLOW_DIR)/common/extract.tcl $(PNR_HOOKS) $(filter %.sdc,$(TILE_SDC_MODES)) \
   $(REPO_DIR)/constraints/dedisp_tile.common.sdc $(REPO_DIR)/constraints/speed_grade.sdc \
   $(REPO_DIR)/constraints/port_reference.sdc
-TILE_SETTINGS := $(FLOW_SETTINGS) $(TILE_MACRO_PORT_TAPS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN) $(TILE_SPARE_CELLS_PER_GROUP) $(TILE_SPARE_MAX_DISTANCE) $(OUTLINE_BAND)
+TILE_SETTINGS := $(FLOW_SETTINGS) $(RELEASE_STACK_EAST) $(TILE_TABLE_COLUMNS) $(TILE_MACRO_PORT_TAPS) $(TILE_CTS_BUF_LIST) $(TILE_HOLD_SLACK_MARGIN) $(TILE_SPARE_CELLS_PER_GROUP) $(TILE_SPARE_MAX_DISTANCE) $(OUTLINE_BAND)
 TILE_VIEWS := $(TILE_PART_VIEWS)/dedisp_part.lef $(TILE_PART_VIEWS)/dedisp_part_slow.lib \
   $(TILE_PART_VIEWS)/dedisp_part_fast.lib
 

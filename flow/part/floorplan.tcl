@@ -50,15 +50,28 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row_width [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_channel}]
 set core_width [expr {ceil($row_width / $site_width - 1e-9) * $site_width}]
 
+# A wider core (PART_CORE_WIDTH) adds logic rows east of the SRAM row as well as below it.
+if {$::env(PART_CORE_WIDTH) ne ""} {
+  if {$::env(PART_CORE_WIDTH) < $core_width} {
+    error "floorplan: PART_CORE_WIDTH $::env(PART_CORE_WIDTH) is narrower than the SRAM row, $core_width um"
+  }
+  set core_width [expr {round($::env(PART_CORE_WIDTH) / $site_width) * $site_width}]
+}
+
 # The partition keeps the outline that the top's floorplan was drawn for, so its logic rows are fixed
 # (PART_LOGIC_ROWS). The cells must still fit those rows within a point of CORE_UTILIZATION.
 set logic_rows $::env(PART_LOGIC_ROWS)
-set filled [expr {$cell_area / ($core_width * $logic_rows * $row_height)}]
+set sram_rows [expr {int(ceil(($sram_height + $sram_halo_min) / $row_height))}]
+set row_area [expr {$core_width * $logic_rows * $row_height}]
+set beside_width [expr {$core_width - $row_width - $sram_channel / 2 - $site_width}]
+if {$beside_width > 0} {
+  set row_area [expr {$row_area + $beside_width * $sram_rows * $row_height}]
+}
+set filled [expr {$cell_area / $row_area}]
 if {$filled > $utilization + 0.01} {
   error [format "floorplan: cells %.0f um2 fill %d logic rows to %.1f%%, over %.0f%% + 1" $cell_area $logic_rows \
     [expr {100 * $filled}] $::env(CORE_UTILIZATION)]
 }
-set sram_rows [expr {int(ceil(($sram_height + $sram_halo_min) / $row_height))}]
 set core_height [expr {($logic_rows + $sram_rows) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

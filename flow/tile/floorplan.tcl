@@ -105,12 +105,19 @@ set die_margin 10.0
 set channel [snap 20.0 0.42]
 set stack_margin 5.0
 set west_strip 88.0
-set east_region 224.0
+set logic_band 105.22
 set table_gap_middle 80.0
 set table_gap 5.04
+set table_columns $::env(TABLE_COLUMNS)
+set column_gap 15.0
+set east_region [expr {$logic_band + $table_columns * $sram_depth + ($table_columns - 1) * $column_gap}]
 
 set stack_height [expr {4 * $part_height + 3 * $channel}]
-set column_height [expr {4 * $sram_length + 2 * $table_gap + $table_gap_middle}]
+if {$table_columns == 1} {
+  set column_height [expr {4 * $sram_length + 2 * $table_gap + $table_gap_middle}]
+} else {
+  set column_height [expr {2 * $sram_length + $table_gap}]
+}
 set core_width [snap [expr {$west_strip + $part_width + $east_region}] $site_width]
 set core_height [snap [expr {max($stack_height, $column_height) + 2 * $stack_margin}] $row_height]
 set core_x0 [snap $die_margin $site_width]
@@ -172,22 +179,64 @@ for {set index 1} {$index < 4} {incr index} {
 set table_x [expr {floor(($core_x1 - $sram_depth - $core_x0) / $site_width) * $site_width + $core_x0}]
 set column_top [expr {$core_y1 - $stack_margin}]
 set column_bottom [expr {$core_y0 + $stack_margin}]
-set pair_gap [expr {$table_gap + ($column_top - $column_bottom - $column_height) / 2}]
-set table_ys [list \
-  [expr {$column_top - $sram_length}] \
-  [expr {$column_top - 2 * $sram_length - $pair_gap}] \
-  [expr {$column_bottom + $sram_length + $pair_gap}] \
-  $column_bottom]
+if {$table_columns == 1} {
+  set pair_gap [expr {$table_gap + ($column_top - $column_bottom - $column_height) / 2}]
+  set table_ys [list \
+    [expr {$column_top - $sram_length}] \
+    [expr {$column_top - 2 * $sram_length - $pair_gap}] \
+    [expr {$column_bottom + $sram_length + $pair_gap}] \
+    $column_bottom]
+  set table_xs [lrepeat 4 $table_x]
+} else {
+  # Two columns: T0 and T3 at the ends of the outer column, T1 and T2 meeting
+  # at mid-height in the inner one. The outer column's middle keeps the search
+  # output, and the inner column's ends hold the logic that faces T0 and T3.
+  set middle [expr {($column_top + $column_bottom) / 2}]
+  set inner_x [expr {$table_x - floor(($sram_depth + $column_gap) / $site_width + 1 - 1e-9) * $site_width}]
+  set table_ys [list \
+    [expr {$column_top - $sram_length}] \
+    [expr {$middle + $table_gap / 2}] \
+    [expr {$middle - $table_gap / 2 - $sram_length}] \
+    $column_bottom]
+  set table_xs [list $table_x $inner_x $inner_x $table_x]
+}
+set table_boxes {}
 dict for {index sram} $tables {
+  set x [lindex $table_xs $index]
   set y [lindex $table_ys $index]
   set y [expr {round($y / 0.42) * 0.42}]
-  place_macro -macro_name [$sram getName] -location [list $table_x $y] -orientation R270 -exact
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R270 -exact
+  lappend table_boxes [list $index $x $y [expr {$x + $sram_depth}] [expr {$y + $sram_length}]]
 }
-set middle_gap [list [expr {[lindex $table_ys 2] + $sram_length}] [lindex $table_ys 1]]
+if {$table_columns == 1} {
+  set middle_gap [list [expr {[lindex $table_ys 2] + $sram_length}] [lindex $table_ys 1]]
+} else {
+  # the outer column's middle is open far wider, but the fence keeps the
+  # drop-in's height around mid-height, beside the search-output pins
+  set middle_gap [list [expr {$middle - $table_gap_middle / 2}] [expr {$middle + $table_gap_middle / 2}]]
+}
 
 # Rows stop short of every macro, which keeps the pins of partitions and
 # tables clear for the router.
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
+
+# Where an outer table's pins face the back of an inner one, the gap between
+# the columns is left to the wires that leave those pins.
+if {$table_columns == 2} {
+  set gap_x0 [expr {$inner_x + $sram_depth}]
+  set gap_x1 $table_x
+  foreach outer {0 3} inner {1 2} {
+    lassign [lindex [lsort -integer -index 0 $table_boxes] $outer] - - outer_y0 - outer_y1
+    lassign [lindex [lsort -integer -index 0 $table_boxes] $inner] - - inner_y0 - inner_y1
+    set y0 [expr {max($outer_y0, $inner_y0) - 10.0}]
+    set y1 [expr {min($outer_y1, $inner_y1) + 10.0}]
+    if {$y1 > $y0} {
+      odb::dbBlockage_create $block [ord::microns_to_dbu $gap_x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $gap_x1] [ord::microns_to_dbu $y1]
+      puts [format "column gap kept free of cells from y %.2f to %.2f um" $y0 $y1]
+    }
+  }
+}
 
 # No cell sits in the partition column, channels and the margins north and
 # south of the stack included, so its rows go. A crossing from the west

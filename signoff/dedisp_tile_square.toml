@@ -1,0 +1,95 @@
+include = "signoff/dedisp_tile_square.limits.toml"
+design = "design.json"
+patience = 4
+
+# the drop-in's netlist, laid out in the derivative's outline
+[files]
+synth = "build/tile/synth.v"
+def = "build/square/tile/6_final.def"
+gds = "build/square/tile/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "dedisp_part"
+lef = "build/square/part/dedisp_part.lef"
+gds = "build/square/part/6_final.gds"
+lib = { slow = "build/square/part/dedisp_part_slow.lib", typical = "build/square/part/dedisp_part_typ.lib", fast = "build/square/part/dedisp_part_fast.lib" }
+# the partition's own whole run, which make signoff writes first
+report = "build/signoff/dedisp_part_square/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedisp_tile.func.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedisp_tile.shift.sdc"]
+vars = { SPEED_GRADE = "127.5mhz" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# The slave decodes HTRANS by its upper bit alone, since IDLE and BUSY get the same answer, and
+# handles every beat as a single transfer, so HBURST and HPROT go unused (Wexford-DEDISP
+# interface, Register port). The widest register field written is a 22-bit half entry, so
+# HWDATA[31:22] is never read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]",
+  "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
+  "ahb_wdata[31]"]
+reason = "AHB-Lite inputs that the register port does not need: HTRANS[0], HBURST, HPROT and HWDATA above bit 21"
+
+# Crossings between clk and hclk, all in the register port (Wexford-DEDISP plan, Clocks, resets
+# and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_command.acknowledge_toggle"]
+reason = "toggle handshake of the register port, into a two-stage synchronizer each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_core.stage2"]
+to = ["u_ahb.u_core_alive.stage1"]
+reason = "the fabric side looks at the acknowledge only while it sees the core out of reset, through its own synchronizer of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_op", "u_ahb.request_index", "u_ahb.request_data"]
+reason = "request held in the fabric domain while its toggle crosses; the core takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.response"]
+reason = "response held in the core domain while the acknowledge crosses; the fabric reads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset port enters only reset synchronizers: the core's own, the handshake's in both domains and the fabric side's copy of the core state"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
+reason = "hresetn also holds the core side of the handshake in reset, through that side's synchronizer"
+
+# The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
+# with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
+# of its net (Wexford-DEDISP plan, Power). The table below is generated: the flow's IR stage
+# (flow/tile/ir.tcl) finds the points on the built grid, and scripts/power_sources.py writes them
+# here (make power-sources), or compares them with this table (make check-power-sources).
+[power]
+# power sources: begin
+sources.VDD = []
+sources.VSS = []
+# power sources: end
