@@ -12,6 +12,7 @@ export PDK_ROOT FLOW_HOME
 .DEFAULT_GOAL := handoff
 
 include flow/flow.mk
+include flow/square.mk
 include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
@@ -45,15 +46,21 @@ check-grade-config-refuses:
 	grep -q 'FAIL, stale or missing: signoff/dedisp_tile_150mhz.toml;' $(GRADE_STALE)/check.log
 	@echo "GRADE CONFIG REFUSES: a stale copy of the 150 MHz grade's sign-off file fails the comparison"
 
+# Folders that the layout checks read and write, the drop-in's unless given
+PART_RESULTS ?= $(BUILD)/part
+TILE_RESULTS ?= $(BUILD)/tile
+CHECKS ?= $(BUILD)/checks
+
 # Top-level signal wires off a band along the tile's outline, pin stubs aside
 OUTLINE_STUB ?= 1
+OUTLINE_LEVEL ?= dedisp_tile
 OUTLINE_CASE := $(BUILD)/checks/outline_band_case
 .PHONY: check-outline-band check-outline-band-refuses
 check-outline-band:
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/check_outline_band.py --def $(BUILD)/tile/6_final.def --lef $(TECH_LEF) \
-	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --pending tests/pending --level dedisp_tile \
-	  --report $(BUILD)/checks/outline_band.txt
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_outline_band.py --def $(TILE_RESULTS)/6_final.def --lef $(TECH_LEF) \
+	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --pending tests/pending --level $(OUTLINE_LEVEL) \
+	  --report $(CHECKS)/outline_band.txt
 
 # a jog along the east edge and a via by the south edge must fail with exactly the expected summary,
 # and the same nets moved off the band must pass
@@ -78,23 +85,24 @@ SPARE_CASE := $(BUILD)/checks/spare_distance_case
 .PHONY: check-spare-distance check-spare-distance-refuses
 check-spare-distance:
 	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_MAX_UM)" || { echo "SPARE DISTANCE FAIL: set SPARE_DEF and SPARE_MAX_UM"; exit 1; }
-	mkdir -p $(BUILD)/checks
+	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/spare_distance.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --max-um $(SPARE_MAX_UM) \
-	  $(foreach region,$(SPARE_REGIONS),--region $(region)) --report $(BUILD)/checks/spare_distance.txt
+	  $(foreach region,$(SPARE_REGIONS),--region $(region)) --report $(CHECKS)/spare_distance.txt
 
 # Both levels' routed DEFs against the plan's bounds (Wexford-DEDISP plan, Spare cells). The top's
 # standard cells stand in a west strip and an east region, on either side of the partition column.
 SPARE_DISTANCE_PART := 200
 SPARE_DISTANCE_TILE := 400
-TILE_REGIONS := west:0,0,1000,2510 east:1000,0,2052,2510
+TILE_REGIONS ?= west:0,0,1000,2510 east:1000,0,2052,2510
 .PHONY: check-spares
 check-spares:
-	$(MAKE) check-spare-distance SPARE_DEF=$(BUILD)/part/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_PART) \
-	  SPARE_LEFS="$(SC_LEF) $(PART_SRAM_LEFS)"
-	cp $(BUILD)/checks/spare_distance.txt $(BUILD)/checks/spare_distance_part.txt
-	$(MAKE) check-spare-distance SPARE_DEF=$(BUILD)/tile/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_TILE) \
-	  SPARE_REGIONS="$(TILE_REGIONS)"
-	cp $(BUILD)/checks/spare_distance.txt $(BUILD)/checks/spare_distance_tile.txt
+	$(MAKE) check-spare-distance SPARE_DEF=$(PART_RESULTS)/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_PART) \
+	  SPARE_LEFS="$(SC_LEF) $(PART_SRAM_LEFS)" CHECKS=$(CHECKS)
+	cp $(CHECKS)/spare_distance.txt $(CHECKS)/spare_distance_part.txt
+	$(MAKE) check-spare-distance SPARE_DEF=$(TILE_RESULTS)/6_final.def SPARE_MAX_UM=$(SPARE_DISTANCE_TILE) \
+	  SPARE_LEFS="$(SC_LEF) $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(PART_RESULTS)/dedisp_part.lef" \
+	  SPARE_REGIONS="$(TILE_REGIONS)" CHECKS=$(CHECKS)
+	cp $(CHECKS)/spare_distance.txt $(CHECKS)/spare_distance_tile.txt
 
 # the east end of the corner case lies 55 um from both groups and must fail with exactly this line,
 # and a third group there must clear it
@@ -119,17 +127,18 @@ mutants:
 	$(SIGNOFF) run signoff/dedisp_tile.toml --only mutants --out $(BUILD)/signoff/mutants_tile
 
 # Layout of both levels
-place: $(BUILD)/part/3_place.odb $(BUILD)/tile/3_place.odb
-route: $(BUILD)/part/6_final.def $(BUILD)/tile/6_final.def
-gds: $(BUILD)/part/6_final.gds $(BUILD)/tile/6_final.gds
+place: $(BUILD)/part/3_place.odb $(BUILD)/tile/3_place.odb square-place
+route: $(BUILD)/part/6_final.def $(BUILD)/tile/6_final.def square-route
+gds: $(BUILD)/part/6_final.gds $(BUILD)/tile/6_final.gds square-gds
 abstract: $(BUILD)/part/dedisp_part.lef $(BUILD)/part/dedisp_part_slow.lib \
-  $(BUILD)/part/dedisp_part_typ.lib $(BUILD)/part/dedisp_part_fast.lib
+  $(BUILD)/part/dedisp_part_typ.lib $(BUILD)/part/dedisp_part_fast.lib square-part-abstract
 
-# Hand-off views for chip integration, once both levels are routed: the layout
-# views, the tile's abstract and the stand-alone constraints (flow/handoff.mk)
+# Hand-off views of the drop-in and the square-slot derivative, once their levels are routed:
+# the layout views, the tile's abstract and the stand-alone constraints (flow/handoff.mk)
 handoff: gds abstract
 	$(MAKE) handoff-views handoff-sdc
-	ls -l $(HANDOFF)
+	$(MAKE) square-handoff-views square-handoff-sdc
+	ls -l $(HANDOFF) $(SQUARE)/handoff
 
 # Constraints and taps of each placed level
 early: $(BUILD)/part/3_place.def $(BUILD)/tile/3_place.def
@@ -151,9 +160,10 @@ checks: check-grade-config check-grade-config-refuses check-outline-band check-o
   check-power-sources antenna-strict-refuses check-floorplans check-grid check-grid-refuses
 
 .PHONY: check-floorplans check-grid check-grid-refuses
+FLOORPLAN_TILE_OPTIONS ?=
 check-floorplans:
-	$(PYTHON) scripts/check_floorplan.py part $(BUILD)/part
-	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/tile
+	$(PYTHON) scripts/check_floorplan.py part $(PART_RESULTS)
+	$(PYTHON) scripts/check_floorplan.py tile $(TILE_RESULTS) $(FLOORPLAN_TILE_OPTIONS)
 
 check-grid:
 	$(KLAYOUT_PYTHON) scripts/check_grid.py $(BUILD)/tile/6_final.gds
@@ -169,12 +179,13 @@ check-grid-refuses:
 
 TARGETS_LEFS := $(SC_LEF) $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
-TARGETS_PART = --part-def $(BUILD)/part/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v
+TARGETS_PART = --part-def $(PART_RESULTS)/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v
+TARGETS_OPTIONS ?=
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py \
-	  --tile-def $(lastword $(wildcard $(addprefix $(BUILD)/tile/,3_place.def 4_cts.def 5_1_grt.def 6_final.def))) \
-	  $(TARGETS_PART) --lef $(TARGETS_LEFS) $(BUILD)/part/dedisp_part.lef
+	  --tile-def $(lastword $(wildcard $(addprefix $(TILE_RESULTS)/,3_place.def 4_cts.def 5_1_grt.def 6_final.def))) \
+	  $(TARGETS_PART) --lef $(TARGETS_LEFS) $(PART_RESULTS)/dedisp_part.lef $(TARGETS_OPTIONS)
 
 # Two wide channels, a far output flop, a pin off the east edge and an oversized die must fail. The
 # partition's rows and both cell counts still come from the build, so the summary holds only while
@@ -188,28 +199,115 @@ check-targets-refuses:
 	grep -qxF 'TARGETS FAIL: 3 of 7 (channels, output flops, die area)' $(TARGETS_CASE)/check.log
 	@echo "TARGETS REFUSES: the wide-channel tile fails channels, output flops and die area"
 
-# Worst setup and hold of the flow's final timing against sign-off's, at both grades
+# Square-slot derivative: the layout checks above on its own folders and floorplan (Wexford-DEDISP
+# plan, Square-slot derivative), with a mid-height crossing line and a slot in place of the die area.
+# They read its layouts as they stand and never ask for a layout stage, so build those first with
+# make square-part-final square-part-abstract square-tile-final. The -o options keep the scan targets
+# from sending the netlists back through flow/square.mk.
+SQUARE_PART := $(SQUARE)/part
+SQUARE_TILE := $(SQUARE)/tile
+SQUARE_CHECKS := $(SQUARE)/checks
+SQUARE_LAYOUTS := $(SQUARE_PART)/3_place.def $(SQUARE_PART)/6_final.def $(SQUARE_PART)/6_final.v \
+  $(SQUARE_PART)/dedisp_part.lef $(SQUARE_TILE)/6_final.def $(SQUARE_TILE)/6_final.v
+SQUARE_FLOORPLAN := --table-columns 2 --search-gap 0 3
+SQUARE_SLOT := 2300
+SQUARE_REGIONS := west:0,0,1000,2287 east:1000,0,2298,2287
+SQUARE_MID_HEIGHT := 1143.45
+SQUARE_SETTINGS = PART_RESULTS=$(SQUARE_PART) TILE_RESULTS=$(SQUARE_TILE) CHECKS=$(SQUARE_CHECKS) \
+  RECORDS=$(SQUARE)/records FLOORPLAN_TILE_OPTIONS="$(SQUARE_FLOORPLAN)" TARGETS_OPTIONS="--max-slot $(SQUARE_SLOT)" \
+  TILE_REGIONS="$(SQUARE_REGIONS)" OUTLINE_LEVEL=dedisp_tile_square CROSSING_Y=$(SQUARE_MID_HEIGHT) \
+  -o $(SQUARE_PART)/6_final.v -o $(SQUARE_TILE)/6_final.v
+SQUARE_TARGETS := check-floorplans check-targets check-spares check-outline-band crossing-record check-scan \
+  check-scan-refuses
+SQUARE_REFUSES := check-floorplans-square-refuses check-targets-square-refuses check-spares-square-refuses \
+  check-outline-band-square-refuses check-crossing-square-refuses
+
+.PHONY: check-square $(SQUARE_REFUSES)
+check-square:
+	@missing=""; for file in $(SQUARE_LAYOUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "SQUARE CHECKS FAIL: no$$missing"; exit 1; fi
+	@failed=""; \
+	for target in $(SQUARE_TARGETS); do $(MAKE) $(SQUARE_SETTINGS) $$target || failed="$$failed $$target"; done; \
+	for target in $(SQUARE_REFUSES); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "SQUARE CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "SQUARE CHECKS PASS: $(words $(SQUARE_TARGETS) $(SQUARE_REFUSES)) targets on $(SQUARE)"
+
+# P1 moved 20.16 um north, table 2 off the inner column and a cell in the gap between the columns must
+# each fail, with exactly the expected output
+SQUARE_CASE := $(SQUARE_CHECKS)/cases
+SQUARE_CASE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SC_LEF) $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef \
+  tests/cases/square_partition.lef
+check-floorplans-square-refuses:
+	mkdir -p $(SQUARE_CASE)
+	$(PYTHON) scripts/check_floorplan.py tile --def tests/cases/floorplan_square_faults.def \
+	  --partition-def tests/cases/floorplan_tile_tables_partition.def --lef $(SQUARE_CASE_LEFS) $(SQUARE_FLOORPLAN) \
+	  > $(SQUARE_CASE)/floorplan.log; test $$? -eq 1
+	grep -v '^#' tests/cases/floorplan_square_faults.txt | diff -u - $(SQUARE_CASE)/floorplan.log
+	@echo "FLOORPLAN REFUSES: floorplan_square_faults.def fails on its channel, inner table column and column gap"
+
+# a die 2340 um wide and a channel of 40.32 um must fail the slot and the channels
+check-targets-square-refuses:
+	mkdir -p $(SQUARE_CASE)
+	$(PYTHON) scripts/check_targets.py --tile-def tests/cases/targets_square_wide.def \
+	  --part-def $(SQUARE_PART)/3_place.def --tile-synth $(BUILD)/tile/synth.v --part-synth $(BUILD)/part/synth.v \
+	  --lef $(TARGETS_LEFS) tests/cases/square_partition.lef --max-slot $(SQUARE_SLOT) > $(SQUARE_CASE)/targets.log; \
+	  status=$$?; cat $(SQUARE_CASE)/targets.log; test $$status -eq 1
+	grep -qxF 'TARGETS FAIL: 2 of 7 (channels, die slot)' $(SQUARE_CASE)/targets.log
+	@echo "TARGETS REFUSES: the wide derivative tile fails the channels and the slot"
+
+# the sequencer at mid-height and the search output flip-flop in its fence, with no spare group near them
+check-spares-square-refuses:
+	mkdir -p $(SQUARE_CASE)
+	$(PYTHON) scripts/spare_distance.py --def tests/cases/spare_square_fence.def \
+	  --lef $(SC_LEF) $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef tests/cases/square_partition.lef \
+	  --max-um $(SPARE_DISTANCE_TILE) $(foreach region,$(SQUARE_REGIONS),--region $(region)) > $(SQUARE_CASE)/spares.log; \
+	  test $$? -eq 1
+	grep -qx 'SPARE DISTANCE FAIL: largest distance 952.08 um exceeds 400.00 um, u_adder.so_valid at (2258.64, 1143.45) um, nearest group 1' \
+	  $(SQUARE_CASE)/spares.log
+	@echo "SPARE DISTANCE REFUSES: spare_square_fence.def leaves the search output fence without a group and fails"
+
+# the jog case on the derivative's east edge, against the derivative's own pending rows
+check-outline-band-square-refuses:
+	mkdir -p $(SQUARE_CASE)
+	$(PYTHON) scripts/check_outline_band.py --def tests/cases/outline_band_square.def --lef $(TECH_LEF) \
+	  --band $(OUTLINE_BAND) --stub $(OUTLINE_STUB) --pending tests/pending --level dedisp_tile_square \
+	  > $(SQUARE_CASE)/outline_band.log; test $$? -eq 1
+	grep -qx 'OUTLINE BAND FAIL: 5 shapes of 2 nets inside the 5.00 um band (east 3, south 2), 2 nets not pending' \
+	  $(SQUARE_CASE)/outline_band.log
+	@echo "OUTLINE BAND REFUSES: outline_band_square.def fails on the derivative's east and south edges"
+
+# The flow's final timing against sign-off's, scene by scene, for each configuration: its sign-off
+# name, the level's folder under the build and the grade of its report
+FLOW_AGREEMENT_CONFIGURATIONS := dedisp_part_150mhz=part:150mhz dedisp_part=part:127.5mhz \
+  dedisp_tile_150mhz=tile:150mhz dedisp_tile=tile:127.5mhz \
+  dedisp_part_square=square/part:127.5mhz dedisp_tile_square=square/tile:127.5mhz
+flow_agreement_folder = $(firstword $(subst :, ,$(lastword $(subst =, ,$(1)))))
+flow_agreement_report = $(call flow_agreement_folder,$(1))/reports/6_final_timing_$(lastword $(subst :, ,$(1)))_scenes.txt
+GRADE_TIMING := $(foreach entry,$(FLOW_AGREEMENT_CONFIGURATIONS),$(BUILD)/$(call flow_agreement_report,$(entry)))
+FLOW_AGREEMENT_ARGS := --causes flow/agreement_causes.txt $(addprefix --configuration ,$(FLOW_AGREEMENT_CONFIGURATIONS))
 FLOW_AGREEMENT_CASE := $(BUILD)/checks/flow_agreement_case
-GRADE_TIMING := $(foreach level,part tile,$(foreach grade,150mhz 127.5mhz,$(BUILD)/$(level)/reports/6_final_timing_$(grade)_scenes.txt))
 .PHONY: check-flow-agreement check-flow-agreement-refuses
 check-flow-agreement: $(GRADE_TIMING)
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/flow_agreement.py --build $(BUILD) --causes flow/agreement_causes.txt \
-	  --table $(BUILD)/checks/flow_agreement.txt
+	$(PYTHON) scripts/flow_agreement.py --build $(BUILD) $(FLOW_AGREEMENT_ARGS) --table $(BUILD)/checks/flow_agreement.txt
 
-# the top's setup raised by 200 ps in every scene, past its sign-off figure, must fail on dedisp_tile_150mhz
+# Two edits of copied reports must fail: the top's setup raised by 200 ps in every scene, past its
+# sign-off figure at 150 MHz, and the partition's fast setup at 127.5 MHz raised by 50 ps, which
+# leaves its worst setup unchanged and shows only in its own scene.
 check-flow-agreement-refuses: $(GRADE_TIMING)
 	rm -rf $(FLOW_AGREEMENT_CASE)
-	mkdir -p $(FLOW_AGREEMENT_CASE)/part/reports $(FLOW_AGREEMENT_CASE)/tile/reports
-	cp $(BUILD)/part/reports/6_final_timing_*_scenes.txt $(FLOW_AGREEMENT_CASE)/part/reports/
-	cp $(BUILD)/tile/reports/6_final_timing_*_scenes.txt $(FLOW_AGREEMENT_CASE)/tile/reports/
+	$(foreach entry,$(FLOW_AGREEMENT_CONFIGURATIONS),mkdir -p $(FLOW_AGREEMENT_CASE)/$(call flow_agreement_folder,$(entry))/reports && \
+	  cp $(BUILD)/$(call flow_agreement_report,$(entry)) $(FLOW_AGREEMENT_CASE)/$(call flow_agreement_report,$(entry)) &&) true
 	awk 'NR > 1 { $$3 = sprintf("%.3f", $$3 + 0.200) } { print }' $(BUILD)/tile/reports/6_final_timing_150mhz_scenes.txt \
 	  > $(FLOW_AGREEMENT_CASE)/tile/reports/6_final_timing_150mhz_scenes.txt
-	$(PYTHON) scripts/flow_agreement.py --build $(FLOW_AGREEMENT_CASE) --causes flow/agreement_causes.txt \
-	  $(foreach name,dedisp_part_150mhz dedisp_part dedisp_tile_150mhz dedisp_tile,--signoff $(name)=$(BUILD)/signoff/$(name)) \
+	awk '$$1 == "fast" { $$3 = sprintf("%.3f", $$3 + 0.050) } { print }' $(BUILD)/part/reports/6_final_timing_127.5mhz_scenes.txt \
+	  > $(FLOW_AGREEMENT_CASE)/part/reports/6_final_timing_127.5mhz_scenes.txt
+	$(PYTHON) scripts/flow_agreement.py --build $(FLOW_AGREEMENT_CASE) --signoff-dir $(BUILD)/signoff $(FLOW_AGREEMENT_ARGS) \
 	  > $(FLOW_AGREEMENT_CASE)/check.log; test $$? -eq 1
-	grep -q '^dedisp_tile_150mhz .*setup .*DIFFERS' $(FLOW_AGREEMENT_CASE)/check.log
-	@echo "FLOW AGREEMENT REFUSES: 200 ps more setup in the flow's report fails the comparison"
+	grep -q '^dedisp_tile_150mhz  *worst  *setup .*DIFFERS' $(FLOW_AGREEMENT_CASE)/check.log
+	grep -q '^dedisp_part  *fast  *setup .*DIFFERS' $(FLOW_AGREEMENT_CASE)/check.log
+	grep -q '^dedisp_part  *worst  *setup .*agrees' $(FLOW_AGREEMENT_CASE)/check.log
+	@echo "FLOW AGREEMENT REFUSES: 200 ps more setup at the top and 50 ps more in the partition's fast scene both fail"
 
 # Power sources of the top's sign-off file, from the bumps that the IR stage lands on the grid
 power-sources: $(BUILD)/tile/ir.done
@@ -218,6 +316,19 @@ power-sources: $(BUILD)/tile/ir.done
 check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
+# Flat timing of the square-slot derivative at its one grade, in a make of its own over its build
+.PHONY: check-flat-square
+check-flat-square:
+	$(MAKE) check-flat $(SQUARE_FLOW) FLAT_GRADES=127.5mhz
+
+# the same for the square-slot derivative, on its own grid and bumps
+.PHONY: power-sources-square check-power-sources-square
+power-sources-square: $(SQUARE)/tile/ir.done
+	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile_square.toml $(SQUARE)/tile/reports --write
+
+check-power-sources-square: $(SQUARE)/tile/ir.done
+	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile_square.toml $(SQUARE)/tile/reports
+
 # Every level from a clean checkout, then the whole sign-off and the project's own checks
 # at both speed grades
 signoff: handoff
@@ -225,18 +336,21 @@ signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_part.toml --out $(BUILD)/signoff/dedisp_part
 	$(SIGNOFF) run signoff/dedisp_tile_150mhz.toml --out $(BUILD)/signoff/dedisp_tile_150mhz
 	$(SIGNOFF) run signoff/dedisp_tile.toml --out $(BUILD)/signoff/dedisp_tile
+	$(SIGNOFF) run signoff/dedisp_part_square.toml --out $(BUILD)/signoff/dedisp_part_square
+	$(SIGNOFF) run signoff/dedisp_tile_square.toml --out $(BUILD)/signoff/dedisp_tile_square
 	@failed=""; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k check-flow-agreement check-flow-agreement-refuses || failed="$$failed flow-agreement"; \
 	$(MAKE) handoff-check || failed="$$failed handoff-check"; \
+	$(MAKE) square-handoff-check || failed="$$failed square-handoff-check"; \
 	if [ -n "$$failed" ]; then echo "PROJECT CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "PROJECT CHECKS PASS: checks, flow agreement and hand-off check"
+	echo "PROJECT CHECKS PASS: checks, flow agreement and hand-off checks of both layouts"
 
 ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/part $(BUILD)/tile $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(BUILD)/part $(BUILD)/tile $(BUILD)/square $(BUILD)/handoff $(BUILD)/signoff
 
 # Antennas by the kit's deck edited to count only diodes, on each level's GDS; run at every release
 ANTENNA_THREADS ?= 4

@@ -210,8 +210,17 @@ endef
 # A chip fragment that drops the hold of hresetn towards hclk instead of clk
 HANDOFF_CHIP_BAD := $(HANDOFF_CASES)/handoff_chip_bad.sdc
 
-# Release 1.2.1's pins, supply straps and outline, which every later LEF must keep
+# Release 1.2.1's pins, supply straps and outline, which every later LEF must keep, and the edit that
+# moves ch_valid and renames so_credit in a copy of the new LEF, which the comparison must refuse
 HANDOFF_DROPIN_REFERENCE := $(REPO_DIR)/tests/reference/dedisp_tile_1.2.1_pins.txt
+HANDOFF_DROPIN_CASE := $(HANDOFF_CASES)/lef_dropin_moved_renamed.sed
+
+# Integration notes that must hold the LEF's pin table, and the name on the check's summary
+HANDOFF_PIN_DOC := $(REPO_DIR)/doc/integration.rst
+HANDOFF_CONFIG := dedisp_tile
+
+# The chip fragment's refusal runs at the fastest grade handed off
+HANDOFF_CHIP_BAD_GRADE = $(lastword $(HANDOFF_GRADES))
 
 handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile.lef $(HANDOFF_WORK)/copies.done \
   $(HANDOFF)/dedisp_tile.func.slow.sdc \
@@ -226,10 +235,10 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile.lef $(H
 	grep -q 'HANDOFF SDC FAIL' $(HANDOFF_WORK)/refusals/sdc.txt
 	! ( $(call macro_load,slow,$(HANDOFF_CASES)/handoff_bad_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/macro.txt,127.5mhz,) )
 	grep -q 'MACRO LOAD FAIL' $(HANDOFF_WORK)/refusals/macro.log
-	! ( $(call macro_load,slow,$(HANDOFF)/dedisp_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/chip.txt,150mhz,$(HANDOFF_CHIP_BAD)) )
+	! ( $(call macro_load,slow,$(HANDOFF)/dedisp_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/chip.txt,$(HANDOFF_CHIP_BAD_GRADE),$(HANDOFF_CHIP_BAD)) )
 	grep -q 'MACRO LOAD FAIL: .*handoff_chip_bad.sdc leaves a hold check from hresetn into clk' \
 	  $(HANDOFF_WORK)/refusals/chip.log
-	sed -f $(HANDOFF_CASES)/lef_dropin_moved_renamed.sed $(HANDOFF)/dedisp_tile.lef > $(HANDOFF_WORK)/refusals/dropin.lef
+	sed -f $(HANDOFF_DROPIN_CASE) $(HANDOFF)/dedisp_tile.lef > $(HANDOFF_WORK)/refusals/dropin.lef
 	! $(PYTHON) $(REPO_DIR)/scripts/lef_dropin.py --reference $(HANDOFF_DROPIN_REFERENCE) \
 	  $(HANDOFF_WORK)/refusals/dropin.lef > $(HANDOFF_WORK)/refusals/dropin.txt
 	grep -q '^pin ch_valid: shape .* not in the reference' $(HANDOFF_WORK)/refusals/dropin.txt
@@ -254,18 +263,18 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile.lef $(H
 
 handoff-check: handoff-refusals $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_CHIP_SDC) $(HANDOFF_LOAD)
 	$(PYTHON) $(REPO_DIR)/scripts/handoff_lef.py $(HANDOFF)/dedisp_tile.lef $(HANDOFF_PIN_SIDES) \
-	  --supply-layer TopMetal2 --doc $(REPO_DIR)/doc/integration.rst > $(HANDOFF_WORK)/lef_doc.txt \
+	  --supply-layer TopMetal2 --doc $(HANDOFF_PIN_DOC) > $(HANDOFF_WORK)/lef_doc.txt \
 	  || { tail -3 $(HANDOFF_WORK)/lef_doc.txt; exit 1; }
 	$(PYTHON) $(REPO_DIR)/scripts/lef_dropin.py --reference $(HANDOFF_DROPIN_REFERENCE) $(HANDOFF)/dedisp_tile.lef \
 	  > $(HANDOFF_WORK)/lef_dropin.txt || { tail -5 $(HANDOFF_WORK)/lef_dropin.txt; exit 1; }
 	@cat $(HANDOFF_LOAD) > $(HANDOFF_WORK)/load.txt
-	@grep -h -e '^MACRO LOAD' -e '^HANDOFF FLAT' -e '^HANDOFF SDC' -e '^LEF DROP-IN' $(HANDOFF_LOAD) \
-	  $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_WORK)/lef_dropin.txt
+	@grep -h -e '^MACRO LOAD' -e '^HANDOFF FLAT' -e '^HANDOFF SDC' -e '^HANDOFF LEF' -e '^LEF DROP-IN' $(HANDOFF_LOAD) \
+	  $(HANDOFF_WORK)/sdc_compare.txt $(HANDOFF_WORK)/lef_doc.txt $(HANDOFF_WORK)/lef_dropin.txt
 	@if git -C $(REPO_DIR) rev-parse -q --verify HEAD > /dev/null 2>&1; then \
 	  tree=$$(git -C $(REPO_DIR) rev-parse --short HEAD); \
 	  git -C $(REPO_DIR) diff --quiet HEAD -- constraints flow scripts || tree="$$tree with local changes"; \
 	else tree="a copy outside git"; fi; \
-	echo "HANDOFF CHECK PASS: $$tree, tile database $$(sha256sum $(TILE)/6_final.odb | cut -c1-12)," \
+	echo "HANDOFF CHECK PASS: $(HANDOFF_CONFIG), $$tree, tile database $$(sha256sum $(TILE)/6_final.odb | cut -c1-12)," \
 	  "partition database $$(sha256sum $(PART)/6_final.odb | cut -c1-12)"
 
 .PHONY: handoff-views handoff-sdc handoff-refusals handoff-check

@@ -95,11 +95,14 @@ sram-advance:
 RECORDS ?= $(BUILD)/records
 CROSSING_Y ?= 1300
 CROSSING_CASE := $(REPO_DIR)/tests/cases/crossing_unrouted.def
+PART_RESULTS ?= $(TILE_PART_VIEWS)
+TILE_RESULTS ?= $(TILE)
 
 .PHONY: crossing-record check-crossing-refuses congestion-map
 crossing-record:
 	@mkdir -p $(RECORDS)
-	$(PYTHON) $(REPO_DIR)/scripts/crossing_count.py --def $(TILE)/6_final.def --lef $(TILE_LEFS) \
+	$(PYTHON) $(REPO_DIR)/scripts/crossing_count.py --def $(TILE_RESULTS)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/$(TABLE_SRAM).lef $(PART_RESULTS)/dedisp_part.lef \
 	  --y $(CROSSING_Y) --band $(OUTLINE_BAND) --output $(RECORDS)/crossing.txt
 
 # The case keeps the top's partitions and tables but strips the routing of the nets that cross east of them,
@@ -111,6 +114,20 @@ check-crossing-refuses:
 	grep -qx 'CROSSING COUNT FAIL: no net crosses y = 1300.00 um east of x = 1817.76 um (9 vertical wire segments read)' \
 	  $(RECORDS)/crossing_refuses.log
 	@echo "CROSSING COUNT REFUSES: $(notdir $(CROSSING_CASE)) has no crossing east of the partitions and fails"
+
+# The derivative's line at its mid-height passes between T1 and T2 and through the outer column's middle. Its
+# case keeps the derivative's macros and strips the nets that cross there east of the stack.
+CROSSING_SQUARE_CASE := $(REPO_DIR)/tests/cases/crossing_square_unrouted.def
+
+.PHONY: check-crossing-square-refuses
+check-crossing-square-refuses:
+	@mkdir -p $(RECORDS)
+	$(PYTHON) $(REPO_DIR)/scripts/crossing_count.py --def $(CROSSING_SQUARE_CASE) \
+	  --lef $(REPO_DIR)/tests/cases/crossing_square_macros.lef --y 1143.45 > $(RECORDS)/crossing_square_refuses.log; \
+	  test $$? -eq 1
+	grep -qx 'CROSSING COUNT FAIL: no net crosses y = 1143.45 um east of x = 1930.08 um (5 vertical wire segments read)' \
+	  $(RECORDS)/crossing_square_refuses.log
+	@echo "CROSSING COUNT REFUSES: $(notdir $(CROSSING_SQUARE_CASE)) has no crossing east of the stack and fails"
 
 # Global route's congestion entries of the top by region, before and after its incremental pass, and their
 # picture on one colour scale for every layout

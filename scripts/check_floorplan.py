@@ -2,8 +2,8 @@
 """Hold a placed DEF to the floorplan and scan targets of its level.
 
 Run as check_floorplan.py part FOLDER (the partition's 3_place.def, with the
-targets of flow/flow.mk) or check_floorplan.py tile FOLDER (the top's routed
-6_final.def, with the partition's beside it), or with the options spelled out.
+targets of flow/flow.mk) or check_floorplan.py tile FOLDER [OPTIONS] (the top's
+routed 6_final.def, with the partition's beside it), or with the options spelled out.
 Exits 1 on a failure.
 """
 import argparse
@@ -511,11 +511,14 @@ def check_tile(words):
     parser.add_argument("--table-pins-facing", default="west", choices=["west", "east", "south", "north"])
     parser.add_argument("--table-edge-sites", type=float, default=2,
                         help="sites allowed between the table column and the core's east edge")
+    parser.add_argument("--table-columns", type=int, default=1, help="columns of tables, the outer one at the east edge")
+    parser.add_argument("--table-column-gap", type=float, default=15.0,
+                        help="least space between neighbouring table columns, um, with --table-edge-sites more allowed")
     parser.add_argument("--beside", type=float, default=0.5,
                         help="least share of a table's height alongside its partition")
     parser.add_argument("--search-output", nargs="*", default=["so_*"], help="pins held to the gap below")
     parser.add_argument("--search-gap", nargs=2, type=int, default=[1, 2], metavar="TABLE",
-                        help="the two tables whose gap the search output pins face")
+                        help="the two tables of the outer column whose gap the search output pins face")
     parser.add_argument("--channel", type=float, default=40.0, help="widest channel between partitions, um")
     parser.add_argument("--max-layer", default="Metal5")
     parser.add_argument("--power-layer", default="TopMetal2")
@@ -527,8 +530,8 @@ def check_tile(words):
     parser.add_argument("--north", nargs="*", default=[])
     parser.add_argument("--mid-height", nargs="*", default=["ch_*", "so_*"],
                         help="pin groups whose span must cross the die's mid-height")
-    if len(words) == 1 and not words[0].startswith("-"):
-        words = tile_arguments(words[0])
+    if words and not words[0].startswith("-"):
+        words = tile_arguments(words[0]) + words[1:]
     args = parser.parse_args(words)
     failures = []
 
@@ -657,33 +660,72 @@ def check_tile(words):
     else:
         report(False, "partition column: no partitions placed")
 
-    # Table column, flush with the core's east edge
+    # Table columns, the outer one flush with the core's east edge
     table_boxes = {name: box(master, place) for name, (master, place) in tables.items()}
-    if table_boxes:
-        table_xs = sorted({outline[0] for outline in table_boxes.values()})
-        turns = sorted({place[2] for master, place in tables.values()})
-        message = (f"table column: {len(table_boxes)} tables at x {table_xs[0]:.2f}"
+    columns = []
+    for name, outline in sorted(table_boxes.items(), key=lambda item: item[1][0]):
+        if columns and outline[0] < table_boxes[columns[-1][-1]][2] - 1e-6:
+            columns[-1].append(name)
+        else:
+            columns.append([name])
+    outer = columns[-1] if columns else []
+    site_width = sites[core_rows[0][0]][0] if core_rows else 0.0
+    tolerance = args.table_edge_sites * site_width
+    for number, column in enumerate(columns):
+        outlines = [table_boxes[name] for name in column]
+        table_xs = sorted({outline[0] for outline in outlines})
+        turns = sorted({tables[name][1][2] for name in column})
+        if args.table_columns == 1:
+            label = "table column"
+        elif column is outer:
+            label = "outer table column"
+        else:
+            label = "inner table column" if len(columns) == 2 else f"table column {number + 1} from the west"
+        message = (f"{label}: {len(column)} tables at x {table_xs[0]:.2f}"
                    + (f" to {table_xs[-1]:.2f}" if len(table_xs) > 1 else "") + " um, "
                    + (f"all {turns[0]}" if len(turns) == 1 else f"orientations {', '.join(turns)}"))
-        if core_rows:
+        if column is not outer:
+            following = min(table_boxes[name][0] for name in columns[number + 1])
+            gaps = sorted(following - outline[2] for outline in outlines)
+            message += (f", east sides {gaps[0]:.2f}" + (f" to {gaps[-1]:.2f}" if gaps[-1] - gaps[0] > 0.005 else "")
+                        + f" um from the next column ({args.table_column_gap:.2f} to "
+                        f"{args.table_column_gap + tolerance:.2f} allowed)")
+            placed_well = (bool(core_rows) and gaps[0] >= args.table_column_gap - 0.005
+                           and gaps[-1] <= args.table_column_gap + tolerance + 0.005)
+        elif core_rows:
             core_east = max(east for site, west, y, east in core_rows)
-            tolerance = args.table_edge_sites * sites[core_rows[0][0]][0]
-            inside = sorted(core_east - outline[2] for outline in table_boxes.values())
+            inside = sorted(core_east - outline[2] for outline in outlines)
             message += (f", east sides {inside[0]:.2f}"
                         + (f" to {inside[-1]:.2f}" if inside[-1] - inside[0] > 0.005 else "")
                         + f" um from the core's east edge at {core_east:.2f} um (0 to {tolerance:.2f} allowed)")
-            flush = inside[0] >= -0.005 and inside[-1] <= tolerance + 0.005
+            placed_well = inside[0] >= -0.005 and inside[-1] <= tolerance + 0.005
         else:
             message += ", no rows to give the core's east edge"
-            flush = False
-        stacked = sorted(table_boxes.items(), key=lambda item: item[1][1])
-        clashes = [(lower, upper) for (lower, below), (upper, above) in zip(stacked, stacked[1:])
-                   if above[1] < below[3] - 1e-6]
+            placed_well = False
+        stacked = sorted(column, key=lambda name: table_boxes[name][1])
+        clashes = [(lower, upper) for lower, upper in zip(stacked, stacked[1:])
+                   if table_boxes[upper][1] < table_boxes[lower][3] - 1e-6]
         if clashes:
             message += f"; {clashes[0][0]} overlaps {clashes[0][1]}"
-        report(len(table_xs) == 1 and len(turns) == 1 and flush and not clashes, message)
-    else:
+        report(len(table_xs) == 1 and len(turns) == 1 and placed_well and not clashes, message)
+    if not columns:
         report(False, "table column: no tables placed")
+    elif len(columns) != args.table_columns:
+        report(False, f"table columns: {len(columns)} ({args.table_columns} wanted)")
+    # The gap between the columns carries the wires from the pins of the outer tables where they overlap
+    # the inner ones, so no cell may stand in it there.
+    if len(columns) > 1:
+        gap_x0 = max(table_boxes[name][2] for name in columns[-2])
+        gap_x1 = min(table_boxes[name][0] for name in outer)
+        gap_boxes = [(gap_x0, max(table_boxes[first][1], table_boxes[second][1]), gap_x1,
+                      min(table_boxes[first][3], table_boxes[second][3]))
+                     for first in outer for second in columns[-2]]
+        gap_boxes = sorted(gap for gap in gap_boxes if gap[3] > gap[1])
+        inside = sorted(name for name, (master, place) in placed.items()
+                        if any(overlaps(box(master, place), gap) for gap in gap_boxes))
+        spans = ", ".join(f"y {gap[1]:.2f} to {gap[3]:.2f}" for gap in gap_boxes) or "no overlap"
+        report(not inside, f"cells between the table columns, x {gap_x0:.2f} to {gap_x1:.2f} um, {spans} um: "
+               f"{len(inside)}" + (f", such as {inside[0]}" if inside else ""))
 
     # Each table beside its own partition, P0 at the north end
     north_first = sorted(partitions, key=lambda name: -partitions[name][1])
@@ -723,8 +765,9 @@ def check_tile(words):
             message += f"; shared with table {', '.join(shared)}"
         report(found == wanted and len(wanted) == 1 and not shared, message)
 
-    # Search output beside the gap between the two named tables
-    table_column = sorted((table_boxes[name][1], table_boxes[name][3], index) for name, index in table_index.items())
+    # Search output beside the gap between the two named tables of the outer column
+    table_column = sorted((table_boxes[name][1], table_boxes[name][3], index) for name, index in table_index.items()
+                          if name in outer)
     gaps = [(lower[1], upper[0], {lower[2], upper[2]}) for lower, upper in zip(table_column, table_column[1:])]
     wanted_gap = next((gap for gap in gaps if gap[2] == set(args.search_gap) and gap[1] > gap[0]), None)
     first, second = args.search_gap

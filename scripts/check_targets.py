@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--utilization-above", type=float, default=8.0, help="points allowed for scan and repair")
     parser.add_argument("--max-flop-distance", type=float, default=100.0, help="um, flop to its so_* pin")
     parser.add_argument("--max-die-area", type=float, default=5.2, help="mm2, ceiling of the area-recovered outline")
+    parser.add_argument("--max-slot", type=float,
+                        help="um, width and height of a slot that the die must fit, in place of the area target")
     parser.add_argument("--max-aspect", type=float, default=1.5)
     parser.add_argument("--planned-part-cells", type=int, default=13140, help="first synthesis at SUBBANDS = 4")
     parser.add_argument("--planned-tile-cells", type=int, default=4978, help="first synthesis at SUBBANDS = 4")
@@ -249,8 +251,12 @@ def main():
     width, height = x1 - x0, y1 - y0
     area = width * height / 1e6
     aspect = max(width, height) / min(width, height)
-    record("die area", area <= args.max_die_area, f"{width:.2f} x {height:.2f} um, {area:.3f} mm2 "
-           f"(at most {args.max_die_area:g})")
+    if args.max_slot is None:
+        record("die area", area <= args.max_die_area, f"{width:.2f} x {height:.2f} um, {area:.3f} mm2 "
+               f"(at most {args.max_die_area:g})")
+    else:
+        record("die slot", max(width, height) <= args.max_slot, f"{width:.2f} x {height:.2f} um, {area:.3f} mm2 "
+               f"(width and height at most {args.max_slot:g})")
     record("die aspect", aspect <= args.max_aspect, f"{aspect:.3f} (at most {args.max_aspect:g})")
 
     # Synthesized size of each level

@@ -159,15 +159,27 @@ def main():
         tables = [macro for macro in layout["macros"] if macro["master"] != PARTITION and macro["box"][0] >= east_edge]
         if not tables:
             raise InputError(f"no macro east of the partitions (x >= {east_edge:.2f} um)")
-        column_x0 = min(macro["box"][0] for macro in tables)
-        column_x1 = max(macro["box"][2] for macro in tables)
+        # Tables whose x spans overlap make one column.
+        columns = []
+        for macro in sorted(tables, key=lambda macro: macro["box"][0]):
+            if columns and macro["box"][0] < columns[-1][1]:
+                columns[-1][1] = max(columns[-1][1], macro["box"][2])
+            else:
+                columns.append([macro["box"][0], macro["box"][2]])
+        column_x0, column_x1 = columns[0][0], columns[-1][1]
         under_line = [macro["name"] for macro in tables if macro["box"][1] <= args.y <= macro["box"][3]]
 
-        regions = [
-            ("east logic region", east_edge, column_x0),
-            ("over the table SRAMs", column_x0, column_x1),
-            ("strip to the outline", column_x1, die_x1),
-        ]
+        regions = [("east logic region", east_edge, column_x0)]
+        if len(columns) == 1:
+            regions.append(("over the table SRAMs", column_x0, column_x1))
+        else:
+            names = (["over the inner column", "over the outer column"] if len(columns) == 2
+                     else [f"over table column {number + 1}" for number in range(len(columns))])
+            for number, (x0, x1) in enumerate(columns):
+                if number:
+                    regions.append(("between the table columns", columns[number - 1][1], x0))
+                regions.append((names[number], x0, x1))
+        regions.append(("strip to the outline", column_x1, die_x1))
         band_x0 = die_x1 - args.band
         crossings = {name: {} for name, _, _ in regions}
         in_band = {}
@@ -205,8 +217,11 @@ def main():
     lines = [
         f"crossing of y = {args.y:.2f} um on {args.layout or args.def_file}",
         f"partitions' east edge x = {east_edge:.2f} um ({len(partitions)} {PARTITION}), "
-        f"table column {column_x0:.2f} to {column_x1:.2f} um, die edge {die_x1:.2f} um",
-        f"macros under the line: {', '.join(under_line) if under_line else 'none (gap in the table column)'}",
+        + (f"table column {column_x0:.2f} to {column_x1:.2f} um" if len(columns) == 1 else
+           "table columns " + ", ".join(f"{x0:.2f} to {x1:.2f}" for x0, x1 in columns) + " um")
+        + f", die edge {die_x1:.2f} um",
+        "macros under the line: " + (", ".join(under_line) if under_line else "none (gap in the table column)"
+                                     if len(columns) == 1 else "none (a gap in each table column)"),
         "",
         header,
         "-" * len(header),
