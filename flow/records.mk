@@ -2,6 +2,8 @@
 
 BUSES ?= $(BUILD)/buses
 PICTURES ?= $(BUILD)/pictures
+# added to the committed pictures' names, for the derivative
+PICTURE_TAG ?=
 RECORD_THREADS := 4
 KLAYOUT_PYTHON ?= python3
 BUS_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -72,7 +74,8 @@ pictures: bus-record
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/tile/picture.py $(TILE)/6_final.gds $(TILE)/6_final.def $(BUSES)/wires.txt \
 	  $(PICTURES)/dedisp_tile.png
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/part/picture.py $(PART)/6_final.gds $(PART)/6_final.def $(PICTURES)/dedisp_part.png
-	cp $(PICTURES)/dedisp_tile.png $(PICTURES)/dedisp_part.png $(REPO_DIR)/doc/images/
+	cp $(PICTURES)/dedisp_tile.png $(REPO_DIR)/doc/images/dedisp_tile$(PICTURE_TAG).png
+	cp $(PICTURES)/dedisp_part.png $(REPO_DIR)/doc/images/dedisp_part$(PICTURE_TAG).png
 
 # Clock advance of every SRAM at each corner, one session a corner, on the routed databases as they stand
 SRAM_ADVANCE ?= $(BUILD)/sram_advance

@@ -11,7 +11,8 @@ SQUARE_HANDOFF := HANDOFF_GRADES=127.5mhz HANDOFF_CONFIG=dedisp_tile_square \
 
 SQUARE_FLOW := BUILD=$(SQUARE) SPEED_GRADE=127.5mhz PYTHON=$(PYTHON) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
   PART_NETLIST=$(abspath $(BUILD)/part/synth.v) TILE_NETLIST=$(abspath $(BUILD)/tile/synth.v) \
-  PART_LOGIC_ROWS=90 PART_CORE_WIDTH=1824.00 TILE_TABLE_COLUMNS=2 $(SQUARE_HANDOFF)
+  PART_LOGIC_ROWS=90 PART_CORE_WIDTH=1824.00 TILE_TABLE_COLUMNS=2 $(SQUARE_HANDOFF) \
+  BUS_GRADES=127.5mhz PICTURE_TAG=_square
 
 # square-TARGET runs the flow's TARGET for the derivative, e.g. square-part-place or square-tile-final
 square-%: $(BUILD)/part/synth.v $(BUILD)/tile/synth.v FORCE

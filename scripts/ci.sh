@@ -1,20 +1,26 @@
 #!/usr/bin/env bash
-# Landing checks, each a step in one of three lanes; the last line counts them
+# Landing checks, each a step in one of four lanes; the last line counts them
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-NUM_CORES=${NUM_CORES:-8}
+NUM_CORES=${NUM_CORES:-2}
+SQUARE_CORES=${SQUARE_CORES:-6}
 PYTHON=${PYTHON:-/usr/bin/python3}
 export BUILD NUM_CORES PYTHON
 
-# Thread budget. The layout lane has NUM_CORES, and the bench and checks lanes share the rest. The bench
-# lane takes about two thirds, because a sign-off run holds four of its cores for each bench build, and
-# five cores let two of these builds overlap.
+# Thread budget. The layout lane has NUM_CORES and the square lane SQUARE_CORES, and the bench and checks
+# lanes share the rest. The square lane holds the longest layout, so it takes the larger share. The bench
+# lane takes about two thirds of the rest, because a sign-off run holds four of its cores for each bench
+# build, and five cores let two of these builds overlap.
 CI_THREADS=${CI_THREADS:-15}
-side_threads=$((CI_THREADS - NUM_CORES))
+side_threads=$((CI_THREADS - NUM_CORES - SQUARE_CORES))
+if [ "$side_threads" -lt 2 ]; then
+  echo "CI_THREADS=$CI_THREADS leaves $side_threads threads beside NUM_CORES=$NUM_CORES and SQUARE_CORES=$SQUARE_CORES, and the bench and checks lanes need two"
+  exit 2
+fi
 check_threads=$((side_threads / 3 > 0 ? side_threads / 3 : 1))
-bench_cores=$((side_threads - check_threads > 0 ? side_threads - check_threads : 1))
+bench_cores=$((side_threads - check_threads))
 
 logs=$BUILD/ci/logs
 results=$BUILD/ci/steps.txt
@@ -70,53 +76,67 @@ tables_case=(--def tests/cases/floorplan_tile_tables.def --partition-def tests/c
   --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
   tests/cases/floorplan_tile_partition.lef)
 
-# Synthesis, both levels and every step that reads them. These steps stay in one lane because each of
-# their make calls walks the flow's stamps, and two walks at once race on the same stamp files.
+# The drop-in's partition and every step that reads no more than it. Each make call here walks the flow's
+# stamps, so these steps stay in one lane. The drop-in's top is left to make signoff (see the end).
 layout_lane() {
   lane=layout
 
-  # both levels at full size through detailed routing
-  step synth make synth BUILD="$BUILD"
+  # partition at full size through detailed routing, and its landing check
   step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-  step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-  step layout-check make layout-check BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step layout-check-part make "$BUILD/part/layout_check.txt" BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step pending-gate-part "$PYTHON" scripts/pending_gate.py dedisp_part "$BUILD/part/layout_check.txt"
 
-  # signal wires off the outline band
-  step outline-band make check-outline-band BUILD="$BUILD" PYTHON="$PYTHON"
+  # flat timing of the partition
+  step flat-timing-part make check-flat-part BUILD="$BUILD" CHECK_THREADS="$NUM_CORES"
 
-  # flat timing across both levels, and its failing case
-  step flat-timing make check-flat BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-  step flat-timing-refuses make check-flat-failing BUILD="$BUILD" NUM_CORES="$NUM_CORES"
-
-  # constraints and taps of each placed level
+  # constraints and taps of the placed partition
   step early-part signoff run signoff/dedisp_part.toml -j "$NUM_CORES" --early "$BUILD/part/3_place.def" \
     --out "$BUILD/ci/early_part"
-  step early-tile signoff run signoff/dedisp_tile.toml -j "$NUM_CORES" --early "$BUILD/tile/3_place.def" \
-    --out "$BUILD/ci/early_tile"
 
   # floorplan and scan targets
   step floorplan-part "$PYTHON" scripts/check_floorplan.py part "$BUILD/part"
-  step floorplan-tile "$PYTHON" scripts/check_floorplan.py tile "$BUILD/tile"
-
-  # power sources of the top's sign-off file against the bumps on the built grid
-  step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
 
   # last netlist of the flow against the RTL
-  step equivalence make equiv BUILD="$BUILD"
+  step equivalence-part make equiv-part BUILD="$BUILD" EQ_THREADS="$NUM_CORES"
 
-  # scan shift through every chain of both levels
-  step scan make check-scan BUILD="$BUILD" PYTHON="$PYTHON"
+  # scan shift through every chain of the partition
+  step scan-part make check-scan-part BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
 
-  # control outputs and the credit check's registers after reset, and the netlist case that must fail
-  step reset make check-reset BUILD="$BUILD" PYTHON="$PYTHON"
-  step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-
-  # spare cells within reach at both levels
-  step spare-distance make check-spares BUILD="$BUILD" PYTHON="$PYTHON"
+  # control outputs and the credit check's registers after reset, in both levels' RTL and the partition's netlist
+  step reset make check-reset-rtl-part check-reset-rtl-tile check-reset-netlist-part BUILD="$BUILD" \
+    PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
 
   # the size and layout targets on a tile with wide channels, and the scan shift with one enable tied low
   step targets-refuses make check-targets-refuses BUILD="$BUILD" PYTHON="$PYTHON"
-  step scan-refuses make check-scan-refuses BUILD="$BUILD" PYTHON="$PYTHON"
+  step scan-refuses make check-scan-refuses BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
+}
+
+# Square-slot derivative over $BUILD/square, which has stamps of its own. Its make calls take -o on the
+# synthesis netlists, so that only the layout lane walks the synthesis stamps.
+square_lane() {
+  lane=square
+  local netlists=(-o "$BUILD/part/synth.v" -o "$BUILD/tile/synth.v")
+
+  # both levels through detailed routing
+  step layout-part-square make "${netlists[@]}" square-part-final square-part-abstract BUILD="$BUILD" \
+    NUM_CORES="$SQUARE_CORES"
+  step layout-tile-square make "${netlists[@]}" square-tile-final BUILD="$BUILD" NUM_CORES="$SQUARE_CORES"
+
+  # constraints and taps of the placed top
+  step early-tile-square signoff run signoff/dedisp_tile_square.toml -j "$SQUARE_CORES" \
+    --early "$BUILD/square/tile/3_place.def" --out "$BUILD/ci/early_tile_square"
+
+  # floorplans, targets, spares, outline band, crossing and scan shift on the derivative's layouts
+  step square-checks make check-square BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$SQUARE_CORES"
+
+  # failing cases of the derivative's checks
+  for check in floorplans targets spares outline-band crossing; do
+    step "$check-square-refuses" make "check-$check-square-refuses" BUILD="$BUILD" PYTHON="$PYTHON"
+  done
+
+  # power sources of the derivative's sign-off file against the bumps on its grid
+  step power-sources-square make "${netlists[@]}" check-power-sources-square BUILD="$BUILD" PYTHON="$PYTHON" \
+    NUM_CORES="$SQUARE_CORES"
 }
 
 # the 127.5 MHz grade's bench with coverage and mutants
@@ -188,10 +208,20 @@ checks_lane() {
     --out "$BUILD/ci/bench_part_150mhz"
 }
 
-echo "threads: layout $NUM_CORES, bench $bench_cores, checks $check_threads; logs of the bench and checks lanes in $logs"
+echo "threads: layout $NUM_CORES, square $SQUARE_CORES, bench $bench_cores, checks $check_threads; logs of the" \
+  "square, bench and checks lanes in $logs"
+
+# Synthesis of both levels before the lanes, since the layout and square lanes both read its netlists.
+# Without them neither lane starts, because each would run synthesis again at the same time as the other.
+lane=layout
+step synth make synth BUILD="$BUILD"
+lanes=(layout square bench checks)
+if grep -q '^synth .* FAIL$' "$results"; then
+  echo "--- synthesis failed, so the layout and square lanes do not run"
+  lanes=(bench checks)
+fi
 
 # Each lane runs in a process group of its own, so that an interrupt stops it with all its tools.
-lanes=(layout bench checks)
 declare -A lane_of
 set -m
 for name in "${lanes[@]}"; do
@@ -226,6 +256,23 @@ sort -k4,4nr -k1,1 "$results" | while read -r name lane start seconds verdict; d
 done
 printf 'wall time %d:%02d (%d s), %d steps in %d lanes\n' $((wall / 60)) $((wall % 60)) "$wall" \
   "$(wc -l < "$results")" "${#lanes[@]}"
+echo
+
+# Layouts made here and left to sign-off. The drop-in's top (23 min at 8 threads) and the derivative's top
+# (20 min) together need about 41 min of all 15 threads with none idle, so their fixed shares would pass 45 min.
+made=()
+for entry in "dedisp_part layout-part" "dedisp_part_square layout-part-square" "dedisp_tile_square layout-tile-square"; do
+  read -r design name <<< "$entry"
+  verdict=$(awk -v name="$name" '$1 == name { print $5 }' "$results")
+  made+=("$design (${verdict:-not run})")
+done
+printf -v made_list '%s, ' "${made[@]}"
+echo "layouts made in CI: ${made_list%, }"
+echo "left to make signoff: drop-in top dedisp_tile, because its 23 min beside the derivative's 20 min top would" \
+  "take the run past 45 min alone"
+echo "steps left out with the drop-in top: its landing check, flat timing and the failing case, early check," \
+  "floorplan, power sources, equivalence, scan shift, netlist reset check and the failing case, outline band," \
+  "and the spare distance, which reads both drop-in levels at once"
 echo
 
 passed=$(grep -c ' pass$' "$results")
