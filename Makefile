@@ -316,10 +316,12 @@ power-sources: $(BUILD)/tile/ir.done
 check-power-sources: $(BUILD)/tile/ir.done
 	$(PYTHON) scripts/power_sources.py signoff/dedisp_tile.toml $(BUILD)/tile/reports
 
-# Flat timing of the square-slot derivative at its one grade, in a make of its own over its build
+# Flat timing of the square-slot derivative at its one grade, on its hand-off constraints as they stand
+SQUARE_FLAT_SDC := $(foreach session,func.slow func.fast shift.slow shift.fast,$(SQUARE)/handoff/dedisp_tile.$(session).sdc)
 .PHONY: check-flat-square
 check-flat-square:
-	$(MAKE) check-flat $(SQUARE_FLOW) FLAT_GRADES=127.5mhz
+	$(MAKE) check-flat $(addprefix -o ,$(SQUARE_FLAT_SDC)) PART_RESULTS=$(SQUARE)/part TILE_RESULTS=$(SQUARE)/tile \
+	  HANDOFF=$(SQUARE)/handoff CHECKS=$(SQUARE)/checks FLAT_GRADES=127.5mhz
 
 # the same for the square-slot derivative, on its own grid and bumps
 .PHONY: power-sources-square check-power-sources-square
