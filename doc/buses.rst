@@ -385,3 +385,56 @@ with the grade. No bus needs a station at either grade. The record stops when
 a grade's flat report is missing, names another grade, mode or corner, or
 lacks a bus row or a slack, and ``make check-bus-record-refuses`` shows this
 on copies of the record's own reports.
+
+Square-slot derivative
+----------------------
+
+The derivative (*Wexford-DEDISP plan*, Square-slot derivative) has the same
+buses in another floorplan. The tables come from run buses-square-1, the bus
+record of flow run square-1 at its one grade, 127.5 MHz, made by ``make
+square-pictures`` (``scripts/bus_record.tcl`` and flat timing of both levels
+with extracted wires). Every bus is in top-level area and has no station.
+
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)         mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1792-1961    M2 38, M3 14, M4 44, M5 4  0.44     0.01-1.14 0-1       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 1945-2055    M2 8, M3 34, M4 54, M5 4   0.26     0.03-0.59 0-1       0          0
+``psum_*`` P0    41   P0 east edge to u_adder  1985-2019    M2 17, M3 5, M4 78, M5 1   0.71     0.55-0.95 0-1       0          0
+``smp_*``  P1    33   u_framer to P1 west edge 1223-1393    M2 23, M3 16, M4 57, M5 4  0.25     0.01-0.51 0-1       0          0
+``trl_*``  P1    53   u_tables to P1 east edge 1376-1487    M2 15, M3 41, M4 34, M5 11 0.14     0.02-0.25 0-1       0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1417-1450    M2 14, M3 24, M4 50, M5 12 0.12     0.01-0.38 0-2       0-1        0
+``smp_*``  P2    33   u_framer to P2 west edge 655-825      M2 36, M3 14, M4 44, M5 5  0.50     0.02-0.98 0-1       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 808-919      M2 23, M3 40, M4 20, M5 17 0.18     0.03-0.19 0-2       0-1        0
+``psum_*`` P2    41   P2 east edge to u_adder  848-882      M2 9, M3 18, M4 56, M5 16  0.22     0.06-0.40 0-3       0-1        0
+``smp_*``  P3    33   u_framer to P3 west edge 87-257       M2 22, M3 8, M4 68, M5 3   0.49     0.04-1.43 0-1       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 240-351      M2 17, M3 28, M4 46, M5 9  0.17     0.01-0.47 0-1       0          0
+``psum_*`` P3    41   P3 east edge to u_adder  280-314      M2 22, M3 5, M4 63, M5 11  0.79     0.58-0.85 0         0          0
+``so_*``   top   57   u_adder to the east pins 1113-1177    M2 29, M3 45, M4 23, M5 3  0.15     0.01-0.08 0-3       0-1        0
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ==========
+grade            127.5 MHz
+---------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ==========
+``smp_*``  P0    +4.572     +0.233    +36.732     +0.233
+``trl_*``  P0    +5.645     +0.134    +37.805     +0.134
+``psum_*`` P0    +5.063     +0.306    +37.223     +0.306
+``smp_*``  P1    +5.522     +0.145    +37.682     +0.145
+``trl_*``  P1    +5.804     +0.136    +37.964     +0.136
+``psum_*`` P1    +5.144     +0.339    +37.304     +0.339
+``smp_*``  P2    +5.330     +0.138    +37.490     +0.138
+``trl_*``  P2    +5.537     +0.092    +37.697     +0.092
+``psum_*`` P2    +5.193     +0.360    +37.353     +0.360
+``smp_*``  P3    +4.621     +0.345    +36.781     +0.345
+``trl_*``  P3    +5.636     +0.290    +37.796     +0.290
+``psum_*`` P3    +5.301     +0.270    +37.461     +0.270
+``so_*``   top   +1.510     +0.170    +22.770     +0.170
+========== ===== ========== ========= =========== ==========
+
+The longest sample bus is P3's, up to 1.43 mm, which is more than the plan's
+estimate of 1.1 mm because the framer sits at the partition stack's mid-height
+and P3's pins at the south end of its west edge. It keeps 4.62 ns of setup.
+The partial sums of P0 and P3 run up to 0.95 mm to the final adder. The
+search output runs at most 0.08 mm from its registers to the east pins.

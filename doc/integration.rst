@@ -343,6 +343,92 @@ FAIL``. Before that it must fail on a copy of the new LEF in which
 
    LEF DROP-IN PASS: dedisp_tile.lef against dedisp_tile_1.2.1_pins.txt, outline, 231 signal pins and 2 supply pins in 429 shapes equal
 
+Square-slot derivative
+----------------------
+
+From release 3.0 the tile also comes as ``dedisp_tile_square``, a second
+layout of the same netlists for a chip that gives each tile a slot of at
+most 2300 x 2300 um. It is handed over beside the drop-in, in
+``build/square/handoff``, with the same file names, and it is signed off at
+127.5 MHz only, so only the 127.5 MHz files are made for it. Its function,
+ports, port names, registers, latency and constraints are the drop-in's, and
+software sees no difference. The floorplan is derived in *Wexford-DEDISP
+plan*, Square-slot derivative.
+
+Outline. The derivative is 2297.76 x 2286.90 um (5.25 mm2, aspect 1.005). The
+stream input stays on the west edge and the search output on the east edge,
+both at mid-height, and the rest on the south edge. Every pin has the name,
+layer and shape of the drop-in's. West and east pins lie 111.72 um lower,
+since the tile is lower, and the AHB port and ``scan_*[18]`` lie 112.32 um
+further east, since the partitions are wider. The test, clock and reset pins
+at the west end of the south edge have not moved. The derivative's LEF is
+held to its own pin reference (``tests/reference/dedisp_tile_square_pins.txt``,
+generated from its first hand-off LEF), not to release 1.2.1's. There are no
+feedthroughs, and the derivative has no port that the drop-in lacks.
+
+=============== === ===== ============== ==================
+Pins            Dir Side  Layer          Position (um)
+=============== === ===== ============== ==================
+ch_data[31:0]   in  west  Metal3         1083.60 to 1202.88
+ch_sof          in  west  Metal3         1086.12
+ch_valid        in  west  Metal3         1088.64
+scan_in[17:0]   in  south Metal2, Metal4 15.36 to 93.12
+clk             in  south Metal4         54.72
+scan_en         in  south Metal2         54.72
+scan_out[17:0]  out south Metal2, Metal4 76.80 to 85.44
+test_mode       in  south Metal2         76.80
+rst_n           in  south Metal4         93.12
+ahb_burst[2:0]  in  south Metal2, Metal4 1940.16 to 1941.12
+ahb_prot[3:0]   in  south Metal2, Metal4 1941.12 to 1943.04
+ahb_trans[1:0]  in  south Metal2, Metal4 1943.04 to 1959.36
+ahb_wdata[31:0] in  south Metal2, Metal4 1944.00 to 2024.64
+ahb_addr[13:0]  in  south Metal2, Metal4 1947.84 to 1976.64
+ahb_size[2:0]   in  south Metal2         1947.84 to 1955.52
+ahb_readyout    out south Metal2         1958.40
+ahb_ready       in  south Metal4         1959.36
+ahb_rdata[31:0] out south Metal2, Metal4 1960.32 to 2001.60
+ahb_sel         in  south Metal4         1960.32
+ahb_resp        out south Metal2         1961.28
+ahb_write       in  south Metal2         1963.20
+hresetn         in  south Metal2         1969.92
+hclk            in  south Metal2         1979.52
+scan_out[18]    out south Metal2         2023.68
+scan_in[18]     in  south Metal4         2024.64
+so_credit       in  east  Metal3         1109.64
+so_sum[47:0]    out east  Metal3         1113.00 to 1176.84
+so_trial[7:0]   out east  Metal3         1128.12 to 1167.60
+so_valid        out east  Metal3         1136.52
+=============== === ===== ============== ==================
+
+Keep-out. As for the drop-in, the abstract blocks every layer over the whole
+outline, and the tile's own signal wires keep 5 um inside it, pin stubs
+aside, so the chip may run its wires along every edge at the layer's spacing.
+Nothing else needs to be kept free around the tile. The chip's TopMetal2
+bumps feed it from above on the same 200 um checkerboard as the drop-in's.
+Within its slot the derivative leaves 2.24 um of width and 13.10 um of
+height.
+
+Clocks. The derivative's insertion delays (``dedisp_tile_clocks.txt`` of
+its hand-off, flow run square-1) are shorter than the drop-in's, since its
+partitions are lower and its tree shallower:
+
+===== ======== ========== ========== ========== ==========
+pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
+===== ======== ========== ========== ========== ==========
+clk   slow     0.871      2.256      0.918      2.303
+clk   typical  0.632      1.604      0.672      1.619
+clk   fast     0.375      1.090      0.407      1.102
+hclk  slow     0.373      0.388      0.429      0.444
+hclk  typical  0.239      0.253      0.287      0.301
+hclk  fast     0.164      0.178      0.202      0.216
+===== ======== ========== ========== ========== ==========
+
+For the chip, the derivative differs from the drop-in in its outline, its
+pin positions, its clock insertion, its power grid's bump points (121 for
+each supply, written into its sign-off file by the IR stage) and its
+hand-off folder. Everything else, the constraints included, is the
+drop-in's at 127.5 MHz.
+
 Release 2.2
 -----------
 

@@ -503,8 +503,8 @@ light grey) are placed mostly below their own SRAM, with subbands 1 and 2
 reaching under their neighbours' SRAMs. The sample-bus pins lie on the west
 edge in the south half, and the trial and partial-sum pins on the east edge
 near mid-height. The picture is drawn by ``make pictures`` from the
-partition's routed GDS and DEF, here those of flow run base-2 (commit
-1fae28f), the base of release 2.1.
+partition's routed GDS and DEF, here those of flow run base-4 (the flow
+inputs of commit 5a9957b), the drop-in of release 3.0.
 
 .. image:: images/dedisp_part.png
    :alt: dedisp_part, routed: the row of four subband SRAMs on the north edge, the registers of each subband in its own colour below, and the pins of the sample, trial and partial-sum buses
@@ -818,20 +818,21 @@ at 127.5 MHz under the port budgets of the drop-in.
 ================== ====== ==================================================== ============
 bus                bits   route                                                length
 ================== ====== ==================================================== ============
-sample, P0 to P3   33     west strip, from the framer at mid-height north and  up to 1.1 mm
+sample, P0 to P3   33     west strip, from the framer at mid-height north and  up to 1.4 mm
                           south to each partition's west pins
 trial, T1, T2      53     band, from the table's capture and launch registers  up to 0.4 mm
                           to the partition's east pins
-trial, T0, T3      53     inner column's free end and band, to the partition's up to 0.5 mm
+trial, T0, T3      53     inner column's free end and band, to the partition's up to 0.6 mm
                           east pins
-partial sum        41     band, from each partition's east pins to the final   up to 0.9 mm
+partial sum        41     band, from each partition's east pins to the final   up to 1.0 mm
                           adder at mid-height
 search output      57 + 1 band to the fence in the outer column, over T1 and  about 0.3 mm
                           T2 on Metal5 and through the gap between them
 ================== ====== ==================================================== ============
 
-The sample buses are shorter than the drop-in's (1.5 mm), and the partial-sum
-buses no longer than its 1.4 mm. The search output registers drive their
+The lengths are the routed spans of run buses-square-1 (*Wexford-DEDISP
+long-bus record*, Square-slot derivative). The sample buses are shorter than
+the drop-in's (1.5 mm) and the partial-sum buses than its 1.4 mm. The search output registers drive their
 pins over at most 100 um, as in the drop-in, so the registered sums leave
 well within the 2.5 ns that the ``so_*`` budget gives them at 127.5 MHz.
 Their inputs from the final adder cross the inner column in an ordinary

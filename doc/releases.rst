@@ -10,6 +10,8 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
+3.0     (below) 5a9957b       the square-slot derivative beside the drop-in, and the
+                              flow's timing in agreement with sign-off scene by scene
 2.2     60a41d5 162eb71       both levels laid out again with clock gates for lower
                               power, the outline band met, CI in lanes
 2.1     80664cd 1fae28f       a base with spare cells at both levels, and STATUS bit 2
@@ -31,6 +33,90 @@ release commit  design        content
 A release is rebuilt from its own commit, with ``make signoff`` in an empty
 ``build/``, since the flow, constraints and sign-off files move with the
 releases. The entries of releases 2.2, 2.1, 2.0.1 and 1.2.1 say what that builds.
+
+Release 3.0
+-----------
+
+=========================== ==============================================================
+release commit              the commit that names this entry's last figures (see the README)
+design signed off           5a9957b (layout scripts, constraints and sign-off files); the
+                            checks, hand-off and CI of f875bce and fc78df6 read the layouts
+                            and change none of them
+layout                      flow run base-4 (drop-in, built at 6.667 ns) and flow run
+                            square-1 (derivative, built at 7.84 ns), both from 5a9957b's
+                            flow inputs
+sign-off                    ``signoff run --release`` on each configuration, after the
+                            figures that moved were written by ``--record`` runs of their
+                            own (record-3.0): signoff-part-12 and signoff-part150-8,
+                            SIGNOFF PASS for ``dedisp_part`` and
+                            ``dedisp_part_150mhz``; signoff-partsq-1, SIGNOFF FAIL for
+                            ``dedisp_part_square`` on its record alone (three figures
+                            not yet written), run again after a second record run; the
+                            three tops' runs after their partitions' (see the README)
+clean sign-off              not made, see below
+release bars                the sign-off runs above are ``--release`` runs
+CI                          not run alone, see below
+=========================== ==============================================================
+
+``make signoff`` at the release commit builds both products from RTL and
+signs off the six configurations.
+
+What changed:
+
+- The square-slot derivative, ``dedisp_part_square`` and
+  ``dedisp_tile_square``, for a chip slot of 2300 x 2300 um at 127.5 MHz
+  (*Wexford-DEDISP plan*, Square-slot derivative). It is the drop-in's RTL
+  and netlists in a new floorplan: partitions lowered to 90 logic rows and
+  widened to 1831.68 um at 62%, the stack of four kept, and the table SRAMs
+  in two columns. No RTL changed, so release 2.2's netlists and LEF pins
+  stand. The plan was tried at placement first (square-trial-1) and
+  reviewed before its scripts landed (*Design review*, Review of the
+  square-slot derivative, S1 to S9).
+- The derivative's checks (``make check-square``), flat timing
+  (``make check-flat-square``), hand-off (``make square-handoff-check``),
+  power sources, bus record (buses-square-1) and pictures, each check with a
+  failing case drawn on the derivative's outline.
+- The flow's timing agrees with sign-off in every scene. Each scene of a
+  flow session now has a mode of its own, whose constraints are read with
+  that scene's clock arrivals, and the reference register of the port
+  budgets leaves out every block master, as sign-off does. On base-3's
+  databases this took the fast setup differences of 881 ps (partition) and
+  334 ps (top), the slow hold differences of 18 and 74 ps and the top's
+  hold difference of 52 ps to within 4 ps, and the causes file is empty.
+  The check compares every scene of every configuration, the derivative's
+  included.
+- The drop-in was laid out again (base-4), since the flow's sessions
+  changed. Its floorplans are equal to base-3's, and the partition's clock
+  tree is built from buffers alone, since the macro clock taps follow the
+  tree through buffers and the new sessions gave the tree builder an
+  inverter at the root.
+- CI runs in four lanes, with the derivative's layouts and checks in a lane
+  of its own. It leaves the drop-in's top to ``make signoff``, since both
+  tops do not fit 45 minutes on 15 threads.
+
+Open at release 3.0:
+
+- No clean run of this release. A ``make signoff`` from an empty build of
+  six configurations takes longer than was left once the layouts and their
+  sign-off runs were made, so finding M2 of the review of release 2.2 stays
+  open for this release.
+- No CI run alone with the four lanes. The script was run dry only
+  (``CI_STUB=echo``), and its expected time of 33 to 38 minutes is an
+  estimate from ci-16's step times.
+- The derivative partition's hold at the fast corner is +0.014 ns in its
+  own sign-off (+0.074 ns flat, with the top's wires in front of its scan
+  inputs), thinner than the drop-in's +0.051 ns.
+- On the derivative's partition the ECO stage's extraction once ended with
+  an abnormal exit of its child process after writing its parasitics; the
+  stage had written its database and reports, and the flow went on from
+  them. The cause was not found.
+- The power figures read the flip-flops' clock pins as sign-off's timer
+  reads the Liberty (power-1), as at release 2.2.
+- The unused word-1 reads and the SRAMs' read enable while idle are not
+  changed.
+- Sign-off's drc leaves out metal density.
+- Top mutant 14 is killed only by the project's own saturation test.
+- No test patterns. Scan is checked by shifting every chain.
 
 Release 2.2
 -----------

@@ -548,6 +548,20 @@ hand-off views          ``handoff-check``           the views load as an integra
 power breakdown         ``power-breakdown``         sign-off's power by group, unit and kind, with its instances.tsv without its SRAM rows, and with a
                                                     total within 2% of ``power_mw``                    row whose power is not a number, must both fail
                                                                                                        (``check-power-breakdown-refuses``)
+derivative checks       ``check-square``            the floorplan (pins, channels of at most 40 um,    a tile with a 40.32 um channel, table 2 off its
+                                                    both table columns, cells kept out of the gap      column and a cell in the column gap; a tile 2340 um
+                                                    where they overlap, each table beside its          wide; the search-output fence without a spare
+                                                    partition), the targets with the slot of 2300 x    group; a jog on the east and south edges; a top
+                                                    2300 um and the aspect, spare distance, outline    without crossing wires; a chain with its enable tied
+                                                    band, crossing count at mid-height and scan shift  low (``check-*-square-refuses``, run by
+                                                    on the derivative's layouts in ``build/square``    ``check-square`` too)
+derivative flat timing  ``check-flat-square``       flat timing of the derivative at 127.5 MHz, both   covered by the same script's failing case of
+                                                    modes, slow and fast, over every endpoint          ``check-flat-failing`` on the drop-in
+derivative hand-off     ``square-handoff-check``    the derivative's views load at 127.5 MHz and every the same refusals as the drop-in's, with the
+                                                    corner, and its LEF equals its own pin reference   derivative's pin edit
+                                                    (``tests/reference/dedisp_tile_square_pins.txt``)  (``lef_dropin_square_moved_renamed.sed``)
+derivative power        ``check-power-sources-      the bump points in the derivative's sign-off file  covered by the drop-in's ``power-sources-refuses``
+sources                 square``                    equal those that its IR stage lands on its grid    (the same script)
 ======================= =========================== ================================================== ====================================================
 
 Release 2.0

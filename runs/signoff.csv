@@ -1,49 +1,60 @@
 name,figure,value
 dedisp_part,bench_block_cycles,511
 dedisp_part,bench_latency_cycles,9
-dedisp_part,cell_area_um2,444742
+dedisp_part,cell_area_um2,448476
 dedisp_part,core_area_um2,640545
 dedisp_part,die_area_um2,1.00087e+06
 dedisp_part,excepted_endpoints,0
 dedisp_part,exceptions,2
-dedisp_part,hold_slack_ns,0.079791
+dedisp_part,hold_slack_ns,0.051081
 dedisp_part,period_ns,7.84
-dedisp_part,power_mw,5.91777
-dedisp_part,setup_slack_ns,1.04726
+dedisp_part,power_mw,6.07427
+dedisp_part,setup_slack_ns,1.05211
 dedisp_part,synth_cells,13568
 dedisp_part,timed_endpoints,29372
-dedisp_part,wire_length_um,1.11807e+06
+dedisp_part,wire_length_um,1.1151e+06
 dedisp_part_150mhz,bench_block_cycles,511
 dedisp_part_150mhz,bench_latency_cycles,9
-dedisp_part_150mhz,cell_area_um2,444742
+dedisp_part_150mhz,cell_area_um2,448476
 dedisp_part_150mhz,core_area_um2,640545
 dedisp_part_150mhz,die_area_um2,1.00087e+06
 dedisp_part_150mhz,excepted_endpoints,0
 dedisp_part_150mhz,exceptions,2
-dedisp_part_150mhz,hold_slack_ns,0.079791
+dedisp_part_150mhz,hold_slack_ns,0.051081
 dedisp_part_150mhz,period_ns,6.667
-dedisp_part_150mhz,power_mw,6.2616
-dedisp_part_150mhz,setup_slack_ns,0.183455
+dedisp_part_150mhz,power_mw,6.43693
+dedisp_part_150mhz,setup_slack_ns,0.137194
 dedisp_part_150mhz,synth_cells,13568
 dedisp_part_150mhz,timed_endpoints,29372
-dedisp_part_150mhz,wire_length_um,1.11807e+06
+dedisp_part_150mhz,wire_length_um,1.1151e+06
+dedisp_part_square,cell_area_um2,444679
+dedisp_part_square,core_area_um2,985945
+dedisp_part_square,die_area_um2,1.00394e+06
+dedisp_part_square,excepted_endpoints,0
+dedisp_part_square,exceptions,2
+dedisp_part_square,hold_slack_ns,0.014338
+dedisp_part_square,period_ns,7.84
+dedisp_part_square,power_mw,6.16692
+dedisp_part_square,setup_slack_ns,0.608862
+dedisp_part_square,synth_cells,13568
+dedisp_part_square,wire_length_um,1.14034e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
-dedisp_tile,cell_area_um2,229563
+dedisp_tile,cell_area_um2,221417
 dedisp_tile,core_area_um2,5.05248e+06
 dedisp_tile,die_area_um2,5.14915e+06
 dedisp_tile,die_aspect,0.817365
 dedisp_tile,die_aspect_inverse,1.22344
 dedisp_tile,excepted_endpoints,1533
 dedisp_tile,exceptions,13
-dedisp_tile,hold_slack_ns,0.049613
+dedisp_tile,hold_slack_ns,0.070624
 dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
 dedisp_tile,power_mw,30.7169
-dedisp_tile,setup_slack_ns,0.810514
+dedisp_tile,setup_slack_ns,1.22462
 dedisp_tile,synth_cells,5071
 dedisp_tile,timed_endpoints,11266
-dedisp_tile,wire_length_um,1.0924e+06
+dedisp_tile,wire_length_um,1.05571e+06
 dedisp_tile-eco1,bench_block_cycles,511
 dedisp_tile-eco1,bench_latency_cycles,9
 dedisp_tile-eco1,cell_area_um2,210773
@@ -80,21 +91,21 @@ dedisp_tile-eco2,timed_endpoints,11227
 dedisp_tile-eco2,wire_length_um,1.09844e+06
 dedisp_tile_150mhz,bench_block_cycles,511
 dedisp_tile_150mhz,bench_latency_cycles,9
-dedisp_tile_150mhz,cell_area_um2,229563
+dedisp_tile_150mhz,cell_area_um2,221417
 dedisp_tile_150mhz,core_area_um2,5.05248e+06
 dedisp_tile_150mhz,die_area_um2,5.14915e+06
 dedisp_tile_150mhz,die_aspect,0.817365
 dedisp_tile_150mhz,die_aspect_inverse,1.22344
 dedisp_tile_150mhz,excepted_endpoints,1533
 dedisp_tile_150mhz,exceptions,13
-dedisp_tile_150mhz,hold_slack_ns,0.049613
+dedisp_tile_150mhz,hold_slack_ns,0.070624
 dedisp_tile_150mhz,max_delays_ns,106.728
 dedisp_tile_150mhz,period_ns,6.667
-dedisp_tile_150mhz,power_mw,32.6454
-dedisp_tile_150mhz,setup_slack_ns,0.331322
+dedisp_tile_150mhz,power_mw,33.1508
+dedisp_tile_150mhz,setup_slack_ns,0.818615
 dedisp_tile_150mhz,synth_cells,5071
 dedisp_tile_150mhz,timed_endpoints,11266
-dedisp_tile_150mhz,wire_length_um,1.0924e+06
+dedisp_tile_150mhz,wire_length_um,1.05571e+06
 dedisp_tile_150mhz-eco2,bench_block_cycles,511
 dedisp_tile_150mhz-eco2,bench_latency_cycles,9
 dedisp_tile_150mhz-eco2,cell_area_um2,229732

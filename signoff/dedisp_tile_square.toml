@@ -90,6 +90,70 @@ reason = "hresetn also holds the core side of the handshake in reset, through th
 # here (make power-sources), or compares them with this table (make check-power-sources).
 [power]
 # power sources: begin
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [
+  ["TopMetal2", 100.00, 68.04], ["TopMetal2", 100.00, 294.84], ["TopMetal2", 100.00, 521.64], ["TopMetal2", 100.00, 672.84],
+  ["TopMetal2", 100.00, 899.64], ["TopMetal2", 100.00, 1126.44], ["TopMetal2", 100.00, 1277.64], ["TopMetal2", 100.00, 1504.44],
+  ["TopMetal2", 100.00, 1731.24], ["TopMetal2", 100.00, 1882.44], ["TopMetal2", 100.00, 2109.24], ["TopMetal2", 300.00, 68.04],
+  ["TopMetal2", 300.00, 294.84], ["TopMetal2", 300.00, 521.64], ["TopMetal2", 300.00, 672.84], ["TopMetal2", 300.00, 899.64],
+  ["TopMetal2", 300.00, 1126.44], ["TopMetal2", 300.00, 1277.64], ["TopMetal2", 300.00, 1504.44], ["TopMetal2", 300.00, 1731.24],
+  ["TopMetal2", 300.00, 1882.44], ["TopMetal2", 300.00, 2109.24], ["TopMetal2", 500.00, 68.04], ["TopMetal2", 500.00, 294.84],
+  ["TopMetal2", 500.00, 521.64], ["TopMetal2", 500.00, 672.84], ["TopMetal2", 500.00, 899.64], ["TopMetal2", 500.00, 1126.44],
+  ["TopMetal2", 500.00, 1277.64], ["TopMetal2", 500.00, 1504.44], ["TopMetal2", 500.00, 1731.24], ["TopMetal2", 500.00, 1882.44],
+  ["TopMetal2", 500.00, 2109.24], ["TopMetal2", 700.00, 68.04], ["TopMetal2", 700.00, 294.84], ["TopMetal2", 700.00, 521.64],
+  ["TopMetal2", 700.00, 672.84], ["TopMetal2", 700.00, 899.64], ["TopMetal2", 700.00, 1126.44], ["TopMetal2", 700.00, 1277.64],
+  ["TopMetal2", 700.00, 1504.44], ["TopMetal2", 700.00, 1731.24], ["TopMetal2", 700.00, 1882.44], ["TopMetal2", 700.00, 2109.24],
+  ["TopMetal2", 900.00, 68.04], ["TopMetal2", 900.00, 294.84], ["TopMetal2", 900.00, 521.64], ["TopMetal2", 900.00, 672.84],
+  ["TopMetal2", 900.00, 899.64], ["TopMetal2", 900.00, 1126.44], ["TopMetal2", 900.00, 1277.64], ["TopMetal2", 900.00, 1504.44],
+  ["TopMetal2", 900.00, 1731.24], ["TopMetal2", 900.00, 1882.44], ["TopMetal2", 900.00, 2109.24], ["TopMetal2", 1100.00, 68.04],
+  ["TopMetal2", 1100.00, 294.84], ["TopMetal2", 1100.00, 521.64], ["TopMetal2", 1100.00, 672.84], ["TopMetal2", 1100.00, 899.64],
+  ["TopMetal2", 1100.00, 1126.44], ["TopMetal2", 1100.00, 1277.64], ["TopMetal2", 1100.00, 1504.44], ["TopMetal2", 1100.00, 1731.24],
+  ["TopMetal2", 1100.00, 1882.44], ["TopMetal2", 1100.00, 2109.24], ["TopMetal2", 1300.00, 68.04], ["TopMetal2", 1300.00, 294.84],
+  ["TopMetal2", 1300.00, 521.64], ["TopMetal2", 1300.00, 672.84], ["TopMetal2", 1300.00, 899.64], ["TopMetal2", 1300.00, 1126.44],
+  ["TopMetal2", 1300.00, 1277.64], ["TopMetal2", 1300.00, 1504.44], ["TopMetal2", 1300.00, 1731.24], ["TopMetal2", 1300.00, 1882.44],
+  ["TopMetal2", 1300.00, 2109.24], ["TopMetal2", 1500.00, 68.04], ["TopMetal2", 1500.00, 294.84], ["TopMetal2", 1500.00, 521.64],
+  ["TopMetal2", 1500.00, 672.84], ["TopMetal2", 1500.00, 899.64], ["TopMetal2", 1500.00, 1126.44], ["TopMetal2", 1500.00, 1277.64],
+  ["TopMetal2", 1500.00, 1504.44], ["TopMetal2", 1500.00, 1731.24], ["TopMetal2", 1500.00, 1882.44], ["TopMetal2", 1500.00, 2109.24],
+  ["TopMetal2", 1700.00, 68.04], ["TopMetal2", 1700.00, 294.84], ["TopMetal2", 1700.00, 521.64], ["TopMetal2", 1700.00, 672.84],
+  ["TopMetal2", 1700.00, 899.64], ["TopMetal2", 1700.00, 1126.44], ["TopMetal2", 1700.00, 1277.64], ["TopMetal2", 1700.00, 1504.44],
+  ["TopMetal2", 1700.00, 1731.24], ["TopMetal2", 1700.00, 1882.44], ["TopMetal2", 1700.00, 2109.24], ["TopMetal2", 1900.00, 68.04],
+  ["TopMetal2", 1900.00, 294.84], ["TopMetal2", 1900.00, 521.64], ["TopMetal2", 1900.00, 672.84], ["TopMetal2", 1900.00, 899.64],
+  ["TopMetal2", 1900.00, 1126.44], ["TopMetal2", 1900.00, 1277.64], ["TopMetal2", 1900.00, 1504.44], ["TopMetal2", 1900.00, 1731.24],
+  ["TopMetal2", 1900.00, 1882.44], ["TopMetal2", 1900.00, 2109.24], ["TopMetal2", 2100.00, 68.04], ["TopMetal2", 2100.00, 294.84],
+  ["TopMetal2", 2100.00, 521.64], ["TopMetal2", 2100.00, 672.84], ["TopMetal2", 2100.00, 899.64], ["TopMetal2", 2100.00, 1126.44],
+  ["TopMetal2", 2100.00, 1277.64], ["TopMetal2", 2100.00, 1504.44], ["TopMetal2", 2100.00, 1731.24], ["TopMetal2", 2100.00, 1882.44],
+  ["TopMetal2", 2100.00, 2109.24],
+]
+sources.VSS = [
+  ["TopMetal2", 200.00, 181.44], ["TopMetal2", 200.00, 408.24], ["TopMetal2", 200.00, 635.04], ["TopMetal2", 200.00, 786.24],
+  ["TopMetal2", 200.00, 1013.04], ["TopMetal2", 200.00, 1164.24], ["TopMetal2", 200.00, 1391.04], ["TopMetal2", 200.00, 1617.84],
+  ["TopMetal2", 200.00, 1769.04], ["TopMetal2", 200.00, 1995.84], ["TopMetal2", 200.00, 2222.64], ["TopMetal2", 400.00, 181.44],
+  ["TopMetal2", 400.00, 408.24], ["TopMetal2", 400.00, 635.04], ["TopMetal2", 400.00, 786.24], ["TopMetal2", 400.00, 1013.04],
+  ["TopMetal2", 400.00, 1164.24], ["TopMetal2", 400.00, 1391.04], ["TopMetal2", 400.00, 1617.84], ["TopMetal2", 400.00, 1769.04],
+  ["TopMetal2", 400.00, 1995.84], ["TopMetal2", 400.00, 2222.64], ["TopMetal2", 600.00, 181.44], ["TopMetal2", 600.00, 408.24],
+  ["TopMetal2", 600.00, 635.04], ["TopMetal2", 600.00, 786.24], ["TopMetal2", 600.00, 1013.04], ["TopMetal2", 600.00, 1164.24],
+  ["TopMetal2", 600.00, 1391.04], ["TopMetal2", 600.00, 1617.84], ["TopMetal2", 600.00, 1769.04], ["TopMetal2", 600.00, 1995.84],
+  ["TopMetal2", 600.00, 2222.64], ["TopMetal2", 800.00, 181.44], ["TopMetal2", 800.00, 408.24], ["TopMetal2", 800.00, 635.04],
+  ["TopMetal2", 800.00, 786.24], ["TopMetal2", 800.00, 1013.04], ["TopMetal2", 800.00, 1164.24], ["TopMetal2", 800.00, 1391.04],
+  ["TopMetal2", 800.00, 1617.84], ["TopMetal2", 800.00, 1769.04], ["TopMetal2", 800.00, 1995.84], ["TopMetal2", 800.00, 2222.64],
+  ["TopMetal2", 1000.00, 181.44], ["TopMetal2", 1000.00, 408.24], ["TopMetal2", 1000.00, 635.04], ["TopMetal2", 1000.00, 786.24],
+  ["TopMetal2", 1000.00, 1013.04], ["TopMetal2", 1000.00, 1164.24], ["TopMetal2", 1000.00, 1391.04], ["TopMetal2", 1000.00, 1617.84],
+  ["TopMetal2", 1000.00, 1769.04], ["TopMetal2", 1000.00, 1995.84], ["TopMetal2", 1000.00, 2222.64], ["TopMetal2", 1200.00, 181.44],
+  ["TopMetal2", 1200.00, 408.24], ["TopMetal2", 1200.00, 635.04], ["TopMetal2", 1200.00, 786.24], ["TopMetal2", 1200.00, 1013.04],
+  ["TopMetal2", 1200.00, 1164.24], ["TopMetal2", 1200.00, 1391.04], ["TopMetal2", 1200.00, 1617.84], ["TopMetal2", 1200.00, 1769.04],
+  ["TopMetal2", 1200.00, 1995.84], ["TopMetal2", 1200.00, 2222.64], ["TopMetal2", 1400.00, 181.44], ["TopMetal2", 1400.00, 408.24],
+  ["TopMetal2", 1400.00, 635.04], ["TopMetal2", 1400.00, 786.24], ["TopMetal2", 1400.00, 1013.04], ["TopMetal2", 1400.00, 1164.24],
+  ["TopMetal2", 1400.00, 1391.04], ["TopMetal2", 1400.00, 1617.84], ["TopMetal2", 1400.00, 1769.04], ["TopMetal2", 1400.00, 1995.84],
+  ["TopMetal2", 1400.00, 2222.64], ["TopMetal2", 1600.00, 181.44], ["TopMetal2", 1600.00, 408.24], ["TopMetal2", 1600.00, 635.04],
+  ["TopMetal2", 1600.00, 786.24], ["TopMetal2", 1600.00, 1013.04], ["TopMetal2", 1600.00, 1164.24], ["TopMetal2", 1600.00, 1391.04],
+  ["TopMetal2", 1600.00, 1617.84], ["TopMetal2", 1600.00, 1769.04], ["TopMetal2", 1600.00, 1995.84], ["TopMetal2", 1600.00, 2222.64],
+  ["TopMetal2", 1800.00, 181.44], ["TopMetal2", 1800.00, 408.24], ["TopMetal2", 1800.00, 635.04], ["TopMetal2", 1800.00, 786.24],
+  ["TopMetal2", 1800.00, 1013.04], ["TopMetal2", 1800.00, 1164.24], ["TopMetal2", 1800.00, 1391.04], ["TopMetal2", 1800.00, 1617.84],
+  ["TopMetal2", 1800.00, 1769.04], ["TopMetal2", 1800.00, 1995.84], ["TopMetal2", 1800.00, 2222.64], ["TopMetal2", 2000.00, 181.44],
+  ["TopMetal2", 2000.00, 408.24], ["TopMetal2", 2000.00, 635.04], ["TopMetal2", 2000.00, 786.24], ["TopMetal2", 2000.00, 1013.04],
+  ["TopMetal2", 2000.00, 1164.24], ["TopMetal2", 2000.00, 1391.04], ["TopMetal2", 2000.00, 1617.84], ["TopMetal2", 2000.00, 1769.04],
+  ["TopMetal2", 2000.00, 1995.84], ["TopMetal2", 2000.00, 2222.64], ["TopMetal2", 2200.00, 181.44], ["TopMetal2", 2200.00, 408.24],
+  ["TopMetal2", 2200.00, 635.04], ["TopMetal2", 2200.00, 786.24], ["TopMetal2", 2200.00, 1013.04], ["TopMetal2", 2200.00, 1164.24],
+  ["TopMetal2", 2200.00, 1391.04], ["TopMetal2", 2200.00, 1617.84], ["TopMetal2", 2200.00, 1769.04], ["TopMetal2", 2200.00, 1995.84],
+  ["TopMetal2", 2200.00, 2222.64],
+]
 # power sources: end

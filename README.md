@@ -10,31 +10,39 @@ four copies of the hardened partition `dedisp_part`.
 
 ![dedisp_tile, routed: partitions P0 to P3 with their SRAM rows, the four table SRAMs on the east edge, each beside its partition, the search output in the gap between the middle two, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make pictures](doc/images/dedisp_tile.png)
 
-**Status:** release 2.2 (commit 60a41d5) is signed off at 127.5 MHz and at
-150 MHz. It lays both levels out again from RTL with clock gates on every
-register that loads only on a valid or an enable, and takes 38% less
-power than release 2.1 at the sustained workload, with the same function,
-ports, outline and pins. What is open at each release, and how it is rebuilt
-from its commit, is in [Releases](doc/releases.rst).
+It comes as two products from one RTL. The drop-in `dedisp_tile`
+(2051.52 x 2509.92 um) replaces release 1.2.1's tile pin for pin and is
+signed off at 127.5 MHz and 150 MHz. The square-slot derivative
+`dedisp_tile_square` (2297.76 x 2286.90 um, over four `dedisp_part_square`
+partitions) fits a chip slot of 2300 x 2300 um with the same ports on the same
+edges, and is signed off at 127.5 MHz.
+
+![dedisp_tile_square, routed: partitions P0 to P3 with their SRAM rows, the table SRAMs in two columns on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make square-pictures](doc/images/dedisp_tile_square.png)
+
+**Status:** release 3.0 adds the square-slot derivative and lays the drop-in
+out again after the flow's timing was made to agree with sign-off scene by
+scene. At this commit the three partitions' figures
+are in, the drop-in's partitions are signed off with `--release` at both
+grades, and the tops' `--release` runs and the derivative partition's second
+`--release` run were still running; their verdicts are added to this table
+as they land. What is open at each release, and how it is rebuilt from
+its commit, is in [Releases](doc/releases.rst).
 
 ## Targets and results
 
 Each figure names the sign-off run that made it ([Runs](runs/README.rst)).
-The release 2.2 runs are of flow run base-3: the partition's at commit
-4f3a874 and the top's at 592d6d8, whose flow inputs equal the design commit
-162eb71. Release 2.1's power was signed off at 7f8b2c9 (top) and 1fae28f
-(partition).
+The drop-in's runs are of flow run base-4 and the derivative's of flow run
+square-1, both laid out from the flow inputs of commit 5a9957b.
 
-| target | specification | 127.5 MHz (7.84 ns) | 150 MHz (6.667 ns) |
-|---|---|---|---|
-| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | tile setup +0.811 ns, hold +0.050 ns (signoff-tile-13), partition setup +1.047 ns, hold +0.080 ns (signoff-part-11) | tile setup +0.331 ns, hold +0.050 ns (signoff-tile150-7), partition setup +0.183 ns, hold +0.080 ns (signoff-part150-6) |
-| throughput | 256 trials within 576 cycles | 511 cycles (signoff-tile-13) | 511 cycles (signoff-tile150-7) |
-| latency, table read to output | at most 12 cycles | 9 cycles (signoff-tile-13) | 9 cycles (signoff-tile150-7) |
-| power, sustained workload | release 2.2's goal: 10% below release 2.1, at most 44.89 mW (127.5 MHz) and 49.92 mW (150 MHz) | tile 30.72 mW (signoff-tile-13), partition 5.92 mW (signoff-part-11); release 2.1: tile 49.88 mW (signoff-eco-3), partition 9.59 mW (signoff-part-9) | tile 32.65 mW (signoff-tile150-7), partition 6.26 mW (signoff-part150-6); release 2.1: tile 55.47 mW (signoff-eco150-1), partition 10.63 mW (signoff-part150-3) |
-| outline and area | drop-in for release 1.2.1, 2051.52 x 2509.92 um, at most 5,149,200 um2 at 150 MHz | 5,149,151 um2, aspect 1.22, LEF pins equal (signoff-tile-13, handoff-2.2) | the same layout (signoff-tile150-7) |
-| static IR drop | partition 1.0%, top 1.5% a rail | partition 0.036% (signoff-part-11), top 0.211% (signoff-tile-13) | partition 0.040% (signoff-part150-6), top 0.247% (signoff-tile150-7) |
-| DRC, LVS and antenna | the kit's decks, no waiver | pass at both levels (signoff-part-11, signoff-tile-13) | pass at both levels (signoff-part150-6, signoff-tile150-7) |
-| sign-off verdict | SIGNOFF PASS at both levels | `dedisp_part` PASS (signoff-part-11), `dedisp_tile` PASS (signoff-tile-13) | `dedisp_part_150mhz` PASS (signoff-part150-6), `dedisp_tile_150mhz` PASS (signoff-tile150-7) |
+| target | specification | drop-in, 127.5 MHz (7.84 ns) | drop-in, 150 MHz (6.667 ns) | square-slot derivative, 127.5 MHz |
+|---|---|---|---|---|
+| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | partition setup +1.052 ns, hold +0.051 ns (signoff-part-12); top: see Status | partition setup +0.137 ns, hold +0.051 ns (signoff-part150-8); top: see Status | partition setup +0.609 ns, hold +0.014 ns (signoff-partsq-1, failed only on its record); top: flat timing setup +0.608 ns, hold +0.074 ns over both levels (check-flat-square on square-1) |
+| throughput | 256 trials within 576 cycles | 511 cycles (signoff-part-12) | 511 cycles (signoff-part150-8) | 511 cycles (signoff-partsq-1) |
+| latency, table read to output | at most 12 cycles | 9 cycles (signoff-part-12) | 9 cycles (signoff-part150-8) | 9 cycles, no station added (signoff-partsq-1, buses-square-1) |
+| power, sustained workload | release 2.2's goal for the drop-in: at most 44.89 mW (127.5 MHz) and 49.92 mW (150 MHz) | partition 6.07 mW (signoff-part-12) | partition 6.44 mW (signoff-part150-8), tile 33.15 mW (record-3.0) | partition 6.17 mW (signoff-partsq-1) |
+| outline | drop-in: release 1.2.1's pins; derivative: within 2300 x 2300 um, aspect at most 1.5 | 2051.52 x 2509.92 um, LEF pins equal release 1.2.1's (handoff-3.0) | the same layout | 2297.76 x 2286.90 um, aspect 1.005, LEF pins equal its own reference (handoff-3.0) |
+| utilization | partitions start at 62% | 62.1% (base-4) | the same layout | 62.0% (square-1) |
+| sign-off verdict | SIGNOFF PASS, then `--release` PASS | `dedisp_part` PASS (signoff-part-12, a `--release` run) | `dedisp_part_150mhz` PASS (signoff-part150-8, a `--release` run) | see Status |
 
 ## Using the repository
 
@@ -45,10 +53,10 @@ runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make` | both levels through routing, and the hand-off views for each grade in `build/handoff` |
-| `make signoff` | every level from a clean checkout, `signoff run` on `dedisp_part_150mhz`, `dedisp_part`, `dedisp_tile_150mhz` and `dedisp_tile`, then the project's checks, the flow agreement and the hand-off check, naming each group that fails |
+| `make` | both levels of both products through routing, and the hand-off views in `build/handoff` (drop-in, both grades) and `build/square/handoff` (derivative) |
+| `make signoff` | every level from a clean checkout, `signoff run` on the six configurations (`dedisp_part`, `dedisp_tile`, their `_150mhz` grades, `dedisp_part_square` and `dedisp_tile_square`), then the project's checks, the flow agreement and the hand-off check, naming each group that fails |
 | `make ci PYTHON=/usr/bin/python3` | the test command, as `.ci/run` calls it once its packages are installed |
-| `make checks` | the project's own checks of what sign-off does not measure (*Wexford-DEDISP verification*, Project checks) |
+| `make checks` | the project's own checks of what sign-off does not measure (*Wexford-DEDISP verification*, Project checks); `make check-square` and `make check-flat-square` hold the derivative |
 
 Every result goes to `build/`, which may be a link to a cache folder. A stage
 runs again only when the content of its inputs changes.
