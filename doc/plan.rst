@@ -845,6 +845,13 @@ placed setup was +1.397 ns and +0.473 ns after global routing, and 3,255
 global-routing edges were above the adjusted capacity, all with free tracks,
 against 6,428 on the drop-in's base-3.
 
+Layout. Flow run square-1 routed both levels at 7.84 ns. Flat timing over
+both levels and every endpoint (``make check-flat-square``) gives +0.608 ns of
+setup, inside a partition, and +0.074 ns of hold, and the capture paths of
+the overlap pins keep at least +2.15 ns of setup (record square-1). The
+derivative's spare groups lie within 177.0 um of every partition cell and
+375.2 um of every top cell, against bounds of 200 and 400 um.
+
 Size
 ----
 

@@ -27,6 +27,8 @@ dedisp_part_150mhz,setup_slack_ns,0.137194
 dedisp_part_150mhz,synth_cells,13568
 dedisp_part_150mhz,timed_endpoints,29372
 dedisp_part_150mhz,wire_length_um,1.1151e+06
+dedisp_part_square,bench_block_cycles,511
+dedisp_part_square,bench_latency_cycles,9
 dedisp_part_square,cell_area_um2,444679
 dedisp_part_square,core_area_um2,985945
 dedisp_part_square,die_area_um2,1.00394e+06
@@ -37,6 +39,7 @@ dedisp_part_square,period_ns,7.84
 dedisp_part_square,power_mw,6.16692
 dedisp_part_square,setup_slack_ns,0.608862
 dedisp_part_square,synth_cells,13568
+dedisp_part_square,timed_endpoints,29372
 dedisp_part_square,wire_length_um,1.14034e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
@@ -50,7 +53,7 @@ dedisp_tile,exceptions,13
 dedisp_tile,hold_slack_ns,0.070624
 dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
-dedisp_tile,power_mw,30.7169
+dedisp_tile,power_mw,31.1575
 dedisp_tile,setup_slack_ns,1.22462
 dedisp_tile,synth_cells,5071
 dedisp_tile,timed_endpoints,11266
@@ -123,3 +126,21 @@ dedisp_tile_150mhz-eco2,setup_slack_ns,0.210422
 dedisp_tile_150mhz-eco2,synth_cells,5018
 dedisp_tile_150mhz-eco2,timed_endpoints,11227
 dedisp_tile_150mhz-eco2,wire_length_um,1.09844e+06
+dedisp_tile_square,bench_block_cycles,511
+dedisp_tile_square,bench_latency_cycles,9
+dedisp_tile_square,cell_area_um2,222347
+dedisp_tile_square,core_area_um2,5.15699e+06
+dedisp_tile_square,die_area_um2,5.25475e+06
+dedisp_tile_square,die_aspect,1.00475
+dedisp_tile_square,die_aspect_inverse,0.995274
+dedisp_tile_square,excepted_endpoints,1533
+dedisp_tile_square,exceptions,13
+dedisp_tile_square,hold_slack_ns,0.074215
+dedisp_tile_square,max_delays_ns,110.716
+dedisp_tile_square,period_ns,7.84
+dedisp_tile_square,setup_slack_ns,1.12491
+dedisp_tile_square,slot_height_um,2286.9
+dedisp_tile_square,slot_width_um,2297.76
+dedisp_tile_square,synth_cells,5071
+dedisp_tile_square,timed_endpoints,11266
+dedisp_tile_square,wire_length_um,1.14665e+06
