@@ -51,8 +51,9 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             SIGNOFF PASS for ``dedisp_part`` and
                             ``dedisp_part_150mhz``; signoff-partsq-1, SIGNOFF FAIL for
                             ``dedisp_part_square`` on its record alone (three figures
-                            not yet written), run again after a second record run; the
-                            three tops' runs after their partitions' (see the README)
+                            not yet written), and signoff-partsq-2, SIGNOFF PASS for
+                            ``dedisp_part_square`` after a second record run; the three
+                            tops' runs after their partitions' (see the README)
 clean sign-off              not made, see below
 release bars                the sign-off runs above are ``--release`` runs
 CI                          not run alone, see below
