@@ -52,8 +52,10 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             ``dedisp_part_150mhz``; signoff-partsq-1, SIGNOFF FAIL for
                             ``dedisp_part_square`` on its record alone (three figures
                             not yet written), and signoff-partsq-2, SIGNOFF PASS for
-                            ``dedisp_part_square`` after a second record run; the three
-                            tops' runs after their partitions' (see the README)
+                            ``dedisp_part_square`` after a second record run;
+                            signoff-tile-14 and signoff-tile150-8, SIGNOFF PASS for
+                            ``dedisp_tile`` and ``dedisp_tile_150mhz``; the derivative
+                            top's run after its partition's (see the README)
 clean sign-off              not made, see below
 release bars                the sign-off runs above are ``--release`` runs
 CI                          not run alone, see below

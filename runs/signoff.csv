@@ -138,6 +138,7 @@ dedisp_tile_square,exceptions,13
 dedisp_tile_square,hold_slack_ns,0.074215
 dedisp_tile_square,max_delays_ns,110.716
 dedisp_tile_square,period_ns,7.84
+dedisp_tile_square,power_mw,31.768
 dedisp_tile_square,setup_slack_ns,1.12491
 dedisp_tile_square,slot_height_um,2286.9
 dedisp_tile_square,slot_width_um,2297.76
