@@ -343,6 +343,32 @@ FAIL``. Before that it must fail on a copy of the new LEF in which
 
    LEF DROP-IN PASS: dedisp_tile.lef against dedisp_tile_1.2.1_pins.txt, outline, 231 signal pins and 2 supply pins in 429 shapes equal
 
+Release 3.0
+-----------
+
+Release 3.0 lays the drop-in out again (flow run base-4), because the
+layout flow now reads its constraints scene by scene as sign-off does. The
+outline, the pins, the supply pins and the register map are those of
+release 2.2: run handoff-3.0 passed the drop-in comparison with release
+1.2.1's LEF, the load test at both grades and the stand-alone SDC
+comparison. The chip's tree must take the new insertion delays
+(``dedisp_tile_clocks.txt``, handoff-3.0):
+
+===== ======== ========== ========== ========== ==========
+pin   corner   min, 0 ns  max, 0 ns  min, 0.097 max, 0.097
+===== ======== ========== ========== ========== ==========
+clk   slow     0.867      2.442      0.892      2.477
+clk   typical  0.599      1.636      0.631      1.661
+clk   fast     0.426      1.159      0.463      1.177
+hclk  slow     0.415      0.443      0.468      0.496
+hclk  typical  0.269      0.284      0.315      0.330
+hclk  fast     0.186      0.197      0.223      0.233
+===== ======== ========== ========== ========== ==========
+
+At the sustained workload and the typical corner the tile takes 31.16 mW at
+127.5 MHz and 33.15 mW at 150 MHz (signoff-tile-14, signoff-tile150-8), and
+each partition 6.07 and 6.44 mW (signoff-part-12, signoff-part150-8).
+
 Square-slot derivative
 ----------------------
 
