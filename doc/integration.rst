@@ -449,6 +449,11 @@ hclk  typical  0.239      0.253      0.287      0.301
 hclk  fast     0.164      0.178      0.202      0.216
 ===== ======== ========== ========== ========== ==========
 
+Power. At the sustained workload and the typical corner the derivative
+takes 31.77 mW and each of its partitions 6.17 mW (signoff-tilesq-1,
+signoff-partsq-2), 2% more than the drop-in at 127.5 MHz (run record
+power-3). Its static drop is 0.119% at the top and 0.045% in a partition.
+
 For the chip, the derivative differs from the drop-in in its outline, its
 pin positions, its clock insertion, its power grid's bump points (121 for
 each supply, written into its sign-off file by the IR stage) and its

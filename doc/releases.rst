@@ -54,8 +54,8 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             not yet written), and signoff-partsq-2, SIGNOFF PASS for
                             ``dedisp_part_square`` after a second record run;
                             signoff-tile-14 and signoff-tile150-8, SIGNOFF PASS for
-                            ``dedisp_tile`` and ``dedisp_tile_150mhz``; the derivative
-                            top's run after its partition's (see the README)
+                            ``dedisp_tile`` and ``dedisp_tile_150mhz``; signoff-tilesq-1,
+                            SIGNOFF PASS for ``dedisp_tile_square``
 clean sign-off              not made, see below
 release bars                the sign-off runs above are ``--release`` runs
 CI                          not run alone, see below
@@ -103,9 +103,10 @@ Open at release 3.0:
   six configurations takes longer than was left once the layouts and their
   sign-off runs were made, so finding M2 of the review of release 2.2 stays
   open for this release.
-- No CI run alone with the four lanes. The script was run dry only
-  (``CI_STUB=echo``), and its expected time of 33 to 38 minutes is an
-  estimate from ci-16's step times.
+- No recorded CI run alone with the four lanes at the release. Its expected
+  time of 33 to 38 minutes is an estimate from ci-16's step times, and the
+  first run, from a clean clone of d37356a, was still running when this entry
+  was written.
 - The derivative partition's hold at the fast corner is +0.014 ns in its
   own sign-off (+0.074 ns flat, with the top's wires in front of its scan
   inputs), thinner than the drop-in's +0.051 ns.

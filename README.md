@@ -21,10 +21,10 @@ edges, and is signed off at 127.5 MHz.
 
 **Status:** release 3.0 adds the square-slot derivative and lays the drop-in
 out again after the flow's timing was made to agree with sign-off scene by
-scene. The four configurations of the drop-in and the
-derivative's partition pass `signoff run --release`. At this commit the
-derivative top's `--release` run was still running, and its verdict is added
-to this table when it lands. What is open at each release, and how it is rebuilt from
+scene. All six configurations pass `signoff run
+--release`, and the flow's timing agrees with sign-off's within 1 ps in every
+scene (agreement-4). No clean run of this release was made, and CI in its new
+lanes had not finished a run at this commit. What is open at each release, and how it is rebuilt from
 its commit, is in [Releases](doc/releases.rst).
 
 ## Targets and results
@@ -35,14 +35,14 @@ square-1, both laid out from the flow inputs of commit 5a9957b.
 
 | target | specification | drop-in, 127.5 MHz (7.84 ns) | drop-in, 150 MHz (6.667 ns) | square-slot derivative, 127.5 MHz |
 |---|---|---|---|---|
-| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | tile setup +1.225 ns, hold +0.071 ns (signoff-tile-14), partition setup +1.052 ns, hold +0.051 ns (signoff-part-12) | tile setup +0.819 ns, hold +0.071 ns (signoff-tile150-8), partition setup +0.137 ns, hold +0.051 ns (signoff-part150-8) | partition setup +0.609 ns, hold +0.014 ns (signoff-partsq-2); top: flat timing setup +0.608 ns, hold +0.074 ns over both levels (check-flat-square on square-1) |
-| throughput | 256 trials within 576 cycles | 511 cycles (signoff-tile-14) | 511 cycles (signoff-tile150-8) | 511 cycles (signoff-partsq-2) |
-| latency, table read to output | at most 12 cycles | 9 cycles (signoff-tile-14) | 9 cycles (signoff-tile150-8) | 9 cycles, no station added (signoff-partsq-2, buses-square-1) |
-| power, sustained workload | release 2.2's goal for the drop-in: at most 44.89 mW (127.5 MHz) and 49.92 mW (150 MHz) | tile 31.16 mW, partition 6.07 mW (signoff-tile-14, signoff-part-12) | tile 33.15 mW, partition 6.44 mW (signoff-tile150-8, signoff-part150-8) | partition 6.17 mW (signoff-partsq-2) |
-| outline | drop-in: release 1.2.1's pins; derivative: within 2300 x 2300 um, aspect at most 1.5 | 2051.52 x 2509.92 um, LEF pins equal release 1.2.1's (handoff-3.0) | the same layout | 2297.76 x 2286.90 um, aspect 1.005, LEF pins equal its own reference (handoff-3.0) |
+| core clock, worst slack | func and shift, slow and fast corners, OCV 5%, 235 ps setup and 50 ps hold uncertainty | tile setup +1.225 ns, hold +0.071 ns (signoff-tile-14), partition setup +1.052 ns, hold +0.051 ns (signoff-part-12) | tile setup +0.819 ns, hold +0.071 ns (signoff-tile150-8), partition setup +0.137 ns, hold +0.051 ns (signoff-part150-8) | tile setup +1.125 ns, hold +0.074 ns (signoff-tilesq-1), partition setup +0.609 ns, hold +0.014 ns (signoff-partsq-2); flat over both levels +0.608 ns and +0.074 ns (checks-3.0) |
+| throughput | 256 trials within 576 cycles | 511 cycles (signoff-tile-14) | 511 cycles (signoff-tile150-8) | 511 cycles (signoff-tilesq-1) |
+| latency, table read to output | at most 12 cycles | 9 cycles (signoff-tile-14) | 9 cycles (signoff-tile150-8) | 9 cycles, no station added (signoff-tilesq-1, buses-square-1) |
+| power, sustained workload | release 2.2's goal for the drop-in: at most 44.89 mW (127.5 MHz) and 49.92 mW (150 MHz) | tile 31.16 mW, partition 6.07 mW (signoff-tile-14, signoff-part-12) | tile 33.15 mW, partition 6.44 mW (signoff-tile150-8, signoff-part150-8) | tile 31.77 mW, partition 6.17 mW (signoff-tilesq-1, signoff-partsq-2; breakdown power-3) |
+| outline | drop-in: release 1.2.1's pins; derivative: within 2300 x 2300 um, aspect at most 1.5 | 2051.52 x 2509.92 um, LEF pins equal release 1.2.1's (handoff-3.0) | the same layout | 2297.76 x 2286.90 um, aspect 1.005 (signoff-tilesq-1), LEF pins equal its own reference (handoff-3.0) |
 | utilization | partitions start at 62% | 62.1% (base-4) | the same layout | 62.0% (square-1) |
-| static IR drop | partition 1.0%, top 1.5% a rail | top 0.159% (signoff-tile-14), partition 0.030% (signoff-part-12) | top 0.186% (signoff-tile150-8), partition 0.036% (signoff-part150-8) | partition 0.045% (signoff-partsq-2) |
-| sign-off verdict | SIGNOFF PASS, then `--release` PASS | `dedisp_tile` PASS (signoff-tile-14), `dedisp_part` PASS (signoff-part-12), both `--release` runs | `dedisp_tile_150mhz` PASS (signoff-tile150-8), `dedisp_part_150mhz` PASS (signoff-part150-8), both `--release` runs | `dedisp_part_square` PASS (signoff-partsq-2, a `--release` run); top: see Status |
+| static IR drop | partition 1.0%, top 1.5% a rail | top 0.159% (signoff-tile-14), partition 0.030% (signoff-part-12) | top 0.186% (signoff-tile150-8), partition 0.036% (signoff-part150-8) | top 0.119% (signoff-tilesq-1), partition 0.045% (signoff-partsq-2) |
+| sign-off verdict | SIGNOFF PASS, then `--release` PASS | `dedisp_tile` PASS (signoff-tile-14), `dedisp_part` PASS (signoff-part-12), both `--release` runs | `dedisp_tile_150mhz` PASS (signoff-tile150-8), `dedisp_part_150mhz` PASS (signoff-part150-8), both `--release` runs | `dedisp_tile_square` PASS (signoff-tilesq-1), `dedisp_part_square` PASS (signoff-partsq-2), both `--release` runs |
 
 ## Using the repository
 
