@@ -4,7 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-NUM_CORES=${NUM_CORES:-2}
+# make exports its own NUM_CORES, so the lane shares have names of their own
+NUM_CORES=${CI_LAYOUT_CORES:-2}
 SQUARE_CORES=${SQUARE_CORES:-6}
 PYTHON=${PYTHON:-/usr/bin/python3}
 export BUILD NUM_CORES PYTHON
