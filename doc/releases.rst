@@ -58,7 +58,8 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             SIGNOFF PASS for ``dedisp_tile_square``
 clean sign-off              not made, see below
 release bars                the sign-off runs above are ``--release`` runs
-CI                          not run alone, see below
+CI                          ci-18: 46 of 46 steps from a clean clone of 6453bd5, 49 min 3 s
+                            alone, over the 45 minutes asked (see below)
 =========================== ==============================================================
 
 ``make signoff`` at the release commit builds both products from RTL and
@@ -103,10 +104,13 @@ Open at release 3.0:
   six configurations takes longer than was left once the layouts and their
   sign-off runs were made, so finding M2 of the review of release 2.2 stays
   open for this release.
-- No recorded CI run alone with the four lanes at the release. Its expected
-  time of 33 to 38 minutes is an estimate from ci-16's step times, and the
-  first run, from a clean clone of d37356a, was still running when this entry
-  was written.
+- CI misses its 45 minutes: ci-18 passed all 46 steps in 49 min 3 s alone.
+  The derivative's lane is the longest, 18 minutes for its partition and 30
+  for its top at six threads, most of it in the ECO stage's macro clock
+  trims, which route and extract again for every tap they try and keep the
+  machine at about 3.4 cores on average. The first four-lane run, ci-17,
+  stopped at once on the thread budget, since make exports its own
+  ``NUM_CORES``; 6453bd5 fixed that.
 - The derivative partition's hold at the fast corner is +0.014 ns in its
   own sign-off (+0.074 ns flat, with the top's wires in front of its scan
   inputs), thinner than the drop-in's +0.051 ns.
