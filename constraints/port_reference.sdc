@@ -10,7 +10,25 @@
 # session of the same mode and corner. The list of sinks follows
 # at_mean_arrival's: rising-edge flip-flops, with macros, SRAMs and clock gates
 # left out.
+#
+# A scene's constraints ask for the same clock's register up to four times
+# (inputs, hold, outputs), with nothing between the calls that moves a clock
+# arrival: only port delays and path exceptions. While the flow reads a
+# scene, it keeps ::port_reference_cache, and each clock's register is found
+# once a scene. The flow empties the cache before every scene it reads, since
+# the arrivals move with every new extraction. Sign-off keeps no cache.
 proc port_reference {clock {delay max}} {
+    if {[info exists ::port_reference_scene] && [info exists ::port_reference_cache]} {
+        set key [list $::port_reference_scene [get_name [get_clocks $clock]]]
+        if {![dict exists $::port_reference_cache $key]} {
+            dict set ::port_reference_cache $key [find_port_reference $clock]
+        }
+        return [dict get $::port_reference_cache $key]
+    }
+    return [find_port_reference $clock]
+}
+
+proc find_port_reference {clock} {
     set chosen [at_mean_arrival $clock]
     if {![info exists ::port_reference_scene] || [lsearch -exact $chosen -reference_pin] < 0} {
         return $chosen

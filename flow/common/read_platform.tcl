@@ -200,10 +200,12 @@ proc read_constraints {} {
       unset_input_delay -clock $clock [all_inputs]
       unset_output_delay -clock $clock [all_outputs]
     }
+    # Each clock's reference register is found once for the scene (constraints/port_reference.sdc).
+    set ::port_reference_cache {}
     read_sdc $file
     sram_hold_margin
   }
-  unset -nocomplain ::port_reference_scene
+  unset -nocomplain ::port_reference_scene ::port_reference_cache
   set_mode $::command_mode
   set ::constraints_read 1
 }
