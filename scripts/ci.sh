@@ -5,13 +5,14 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 # make exports its own NUM_CORES, so the lane shares have names of their own
-NUM_CORES=${CI_LAYOUT_CORES:-2}
-SQUARE_CORES=${SQUARE_CORES:-6}
+NUM_CORES=${CI_LAYOUT_CORES:-3}
+SQUARE_CORES=${SQUARE_CORES:-5}
 PYTHON=${PYTHON:-/usr/bin/python3}
 export BUILD NUM_CORES PYTHON
 
 # Thread budget. The layout lane has NUM_CORES and the square lane SQUARE_CORES, and the bench and checks
-# lanes share the rest. The square lane holds the longest layout, so it takes the larger share. The bench
+# lanes share the rest. Each layout lane lays out a partition and its top; the derivative's partition
+# tries more clock taps in its ECO stage, so the square lane takes the larger share. The bench
 # lane takes about two thirds of the rest, because a sign-off run holds four of its cores for each bench
 # build, and five cores let two of these builds overlap.
 CI_THREADS=${CI_THREADS:-15}
@@ -77,13 +78,15 @@ tables_case=(--def tests/cases/floorplan_tile_tables.def --partition-def tests/c
   --lef "$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef" "$platform/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
   tests/cases/floorplan_tile_partition.lef)
 
-# The drop-in's partition and every step that reads no more than it. Each make call here walks the flow's
-# stamps, so these steps stay in one lane. The drop-in's top is left to make signoff (see the end).
+# The drop-in: both levels of its one layout, which is drawn to the 150 MHz constraints and signed off at
+# both grades, and every step that reads them. Each make call here walks the flow's
+# stamps, so these steps stay in one lane.
 layout_lane() {
   lane=layout
 
-  # partition at full size through detailed routing, and its landing check
+  # both levels at full size through detailed routing, and the partition's landing check
   step layout-part make part-final part-abstract BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step layout-tile make tile-final BUILD="$BUILD" NUM_CORES="$NUM_CORES"
   step layout-check-part make "$BUILD/part/layout_check.txt" BUILD="$BUILD" NUM_CORES="$NUM_CORES"
   step pending-gate-part "$PYTHON" scripts/pending_gate.py dedisp_part "$BUILD/part/layout_check.txt"
 
@@ -110,6 +113,32 @@ layout_lane() {
   # the size and layout targets on a tile with wide channels, and the scan shift with one enable tied low
   step targets-refuses make check-targets-refuses BUILD="$BUILD" PYTHON="$PYTHON"
   step scan-refuses make check-scan-refuses BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
+
+  # the top's landing check and signal wires off the outline band
+  step layout-check-tile make "$BUILD/tile/layout_check.txt" BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+  step pending-gate-tile "$PYTHON" scripts/pending_gate.py dedisp_tile "$BUILD/tile/layout_check.txt"
+  step outline-band make check-outline-band BUILD="$BUILD" PYTHON="$PYTHON"
+
+  # flat timing across both levels, and its failing case
+  step flat-timing-tile make check-flat-tile BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_THREADS="$NUM_CORES"
+  step flat-timing-refuses make check-flat-failing BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_THREADS="$NUM_CORES"
+
+  # constraints and taps of the placed top, and its floorplan
+  step early-tile signoff run signoff/dedisp_tile.toml -j "$NUM_CORES" --early "$BUILD/tile/3_place.def" \
+    --out "$BUILD/ci/early_tile"
+  step floorplan-tile "$PYTHON" scripts/check_floorplan.py tile "$BUILD/tile"
+
+  # power sources of the top's sign-off file against the bumps on the built grid
+  step power-sources make check-power-sources BUILD="$BUILD" NUM_CORES="$NUM_CORES"
+
+  # the top's last netlist against the RTL, its scan shift and its netlist after reset, with the failing case
+  step equivalence-tile make equiv-tile BUILD="$BUILD" EQ_THREADS="$NUM_CORES"
+  step scan-tile make check-scan-tile BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
+  step reset-tile make check-reset-netlist-tile BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
+  step reset-refuses make check-reset-refuses BUILD="$BUILD" PYTHON="$PYTHON" CHECK_THREADS="$NUM_CORES"
+
+  # spare cells within reach at both levels
+  step spare-distance make check-spares BUILD="$BUILD" PYTHON="$PYTHON"
 }
 
 # Square-slot derivative over $BUILD/square, which has stamps of its own. Its make calls take -o on the
@@ -259,21 +288,18 @@ printf 'wall time %d:%02d (%d s), %d steps in %d lanes\n' $((wall / 60)) $((wall
   "$(wc -l < "$results")" "${#lanes[@]}"
 echo
 
-# Layouts made here and left to sign-off. The drop-in's top (23 min at 8 threads) and the derivative's top
-# (20 min) together need about 41 min of all 15 threads with none idle, so their fixed shares would pass 45 min.
+# Layouts made here: both levels of the drop-in, whose one layout serves both grades, and of the derivative
 made=()
-for entry in "dedisp_part layout-part" "dedisp_part_square layout-part-square" "dedisp_tile_square layout-tile-square"; do
+for entry in "dedisp_part layout-part" "dedisp_tile layout-tile" "dedisp_part_square layout-part-square" \
+  "dedisp_tile_square layout-tile-square"; do
   read -r design name <<< "$entry"
   verdict=$(awk -v name="$name" '$1 == name { print $5 }' "$results")
   made+=("$design (${verdict:-not run})")
 done
 printf -v made_list '%s, ' "${made[@]}"
 echo "layouts made in CI: ${made_list%, }"
-echo "left to make signoff: drop-in top dedisp_tile, because its 23 min beside the derivative's 20 min top would" \
-  "take the run past 45 min alone"
-echo "steps left out with the drop-in top: its landing check, flat timing and the failing case, early check," \
-  "floorplan, power sources, equivalence, scan shift, netlist reset check and the failing case, outline band," \
-  "and the spare distance, which reads both drop-in levels at once"
+echo "left to make signoff: no layout; the drop-in's layout serves both of its grades, and make signoff runs" \
+  "sign-off on all six configurations"
 echo
 
 passed=$(grep -c ' pass$' "$results")
