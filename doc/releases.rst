@@ -58,8 +58,9 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             SIGNOFF PASS for ``dedisp_tile_square``
 clean sign-off              not made, see below
 release bars                the sign-off runs above are ``--release`` runs
-CI                          ci-18: 46 of 46 steps from a clean clone of 6453bd5, 49 min 3 s
-                            alone, over the 45 minutes asked (see below)
+CI                          ci-19: 60 of 60 steps from a clean clone of ed76e18, 27 min
+                            38 s alone, all four levels laid out; before it, ci-18: 46 of
+                            46 steps at 6453bd5 in 49 min 3 s, over the 45 minutes asked
 =========================== ==============================================================
 
 ``make signoff`` at the release commit builds both products from RTL and
@@ -94,9 +95,17 @@ What changed:
   tree is built from buffers alone, since the macro clock taps follow the
   tree through buffers and the new sessions gave the tree builder an
   inverter at the root.
-- CI runs in four lanes, with the derivative's layouts and checks in a lane
-  of its own. It leaves the drop-in's top to ``make signoff``, since both
-  tops do not fit 45 minutes on 15 threads.
+- CI runs in four lanes: the drop-in's layout (both levels, which serve
+  both grades) with its checks, the derivative's layout with its checks,
+  the 127.5 MHz bench, and the layout-free checks with the 150 MHz bench.
+  ci-18 left the drop-in's top to ``make signoff`` and still took 49
+  minutes, most of them in the ECO stage's macro clock trims. Each trial
+  there reads the constraints again, and each scene's constraints asked
+  for the same clock's port-budget register up to four times. A flow
+  session now finds it once a scene (a1dbd73); sign-off keeps no cache.
+  The ECO stage of the derivative's top fell from 26 to 15 minutes with the
+  same trims, and CI with both tops took 27 min 38 s (ci-19). Its four
+  layouts equal base-4's and square-1's byte for byte.
 
 Open at release 3.0:
 
@@ -104,20 +113,14 @@ Open at release 3.0:
   six configurations takes longer than was left once the layouts and their
   sign-off runs were made, so finding M2 of the review of release 2.2 stays
   open for this release.
-- CI misses its 45 minutes: ci-18 passed all 46 steps in 49 min 3 s alone.
-  The derivative's lane is the longest, 18 minutes for its partition and 30
-  for its top at six threads, most of it in the ECO stage's macro clock
-  trims, which route and extract again for every tap they try and keep the
-  machine at about 3.4 cores on average. The first four-lane run, ci-17,
-  stopped at once on the thread budget, since make exports its own
-  ``NUM_CORES``; 6453bd5 fixed that.
 - The derivative partition's hold at the fast corner is +0.014 ns in its
   own sign-off (+0.074 ns flat, with the top's wires in front of its scan
   inputs), thinner than the drop-in's +0.051 ns.
 - On the derivative's partition the ECO stage's extraction once ended with
   an abnormal exit of its child process after writing its parasitics; the
   stage had written its database and reports, and the flow went on from
-  them. The cause was not found.
+  them. The cause was not found. It did not recur in ci-19, whose log of
+  that stage has no abnormal exit.
 - The power figures read the flip-flops' clock pins as sign-off's timer
   reads the Liberty (power-1), as at release 2.2.
 - The unused word-1 reads and the SRAMs' read enable while idle are not

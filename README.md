@@ -23,10 +23,11 @@ edges, and is signed off at 127.5 MHz.
 out again after the flow's timing was made to agree with sign-off scene by
 scene. All six configurations pass `signoff run
 --release`, and the flow's timing agrees with sign-off's within 1 ps in every
-scene (agreement-4). No clean run of this release was made. CI in its four
-lanes passes 46 of 46 steps but takes 49 minutes alone, over the 45 asked
-(ci-18). What is open at each release, and how it is rebuilt from
-its commit, is in [Releases](doc/releases.rst).
+scene (agreement-4). CI lays out all four levels and passes 60 of 60 steps
+in 27 min 38 s alone (ci-19, ed76e18), and its layouts equal base-4's and
+square-1's byte for byte. No clean run of this release has been recorded
+yet. What is open at each release, and how it is rebuilt from its commit,
+is in [Releases](doc/releases.rst).
 
 ## Targets and results
 
