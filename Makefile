@@ -342,11 +342,12 @@ signoff: handoff
 	$(SIGNOFF) run signoff/dedisp_tile_square.toml --out $(BUILD)/signoff/dedisp_tile_square
 	@failed=""; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k check-square check-flat-square check-power-sources-square || failed="$$failed square-checks"; \
 	$(MAKE) -k check-flow-agreement check-flow-agreement-refuses || failed="$$failed flow-agreement"; \
 	$(MAKE) handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) square-handoff-check || failed="$$failed square-handoff-check"; \
 	if [ -n "$$failed" ]; then echo "PROJECT CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "PROJECT CHECKS PASS: checks, flow agreement and hand-off checks of both layouts"
+	echo "PROJECT CHECKS PASS: checks of both products, flow agreement and hand-off checks of both layouts"
 
 ci:
 	bash scripts/ci.sh

@@ -463,8 +463,9 @@ metal density are records of a layout with targets of their own, and ``make
 checks`` runs only their failing cases. The landing check is a CI step, and
 the failing cases of the landing check, the floorplan check and the power
 sources are CI steps without a make target. ``make signoff`` runs ``make
-checks`` after the sign-off runs, then the flow agreement and the hand-off
-check.
+checks`` after the sign-off runs, then the derivative's checks (``make
+check-square check-flat-square check-power-sources-square``), the flow
+agreement and the hand-off checks of both products.
 
 ======================= =========================== ================================================== ====================================================
 check                   make target                 what it shows                                      failing case

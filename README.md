@@ -56,7 +56,7 @@ runs are listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make` | both levels of both products through routing, and the hand-off views in `build/handoff` (drop-in, both grades) and `build/square/handoff` (derivative) |
-| `make signoff` | every level from a clean checkout, `signoff run` on the six configurations (`dedisp_part`, `dedisp_tile`, their `_150mhz` grades, `dedisp_part_square` and `dedisp_tile_square`), then the project's checks, the flow agreement and the hand-off check, naming each group that fails |
+| `make signoff` | every level from a clean checkout, `signoff run` on the six configurations (`dedisp_part`, `dedisp_tile`, their `_150mhz` grades, `dedisp_part_square` and `dedisp_tile_square`), then the project's checks of both products, the flow agreement and the hand-off checks, naming each group that fails |
 | `make ci PYTHON=/usr/bin/python3` | the test command, as `.ci/run` calls it once its packages are installed |
 | `make checks` | the project's own checks of what sign-off does not measure (*Wexford-DEDISP verification*, Project checks); `make check-square` and `make check-flat-square` hold the derivative |
 
