@@ -41,7 +41,9 @@ Release 3.0
 release commit              the commit that names this entry's last figures (see the README)
 design signed off           5a9957b (layout scripts, constraints and sign-off files); the
                             checks, hand-off and CI of f875bce and fc78df6 read the layouts
-                            and change none of them
+                            and change none of them; a1dbd73 makes the flow find each
+                            port-budget register once a scene, and the layouts it gives
+                            are equal to base-4's and square-1's (ci-19, clean-12)
 layout                      flow run base-4 (drop-in, built at 6.667 ns) and flow run
                             square-1 (derivative, built at 7.84 ns), both from 5a9957b's
                             flow inputs
@@ -56,8 +58,17 @@ sign-off                    ``signoff run --release`` on each configuration, aft
                             signoff-tile-14 and signoff-tile150-8, SIGNOFF PASS for
                             ``dedisp_tile`` and ``dedisp_tile_150mhz``; signoff-tilesq-1,
                             SIGNOFF PASS for ``dedisp_tile_square``
-clean sign-off              not made, see below
-release bars                the sign-off runs above are ``--release`` runs
+clean sign-off              clean-12: ``make signoff`` from an empty build at ed76e18,
+                            2 h 38 min; all six configurations SIGNOFF PASS, the project's
+                            checks, the flow agreement and both hand-off checks pass, and
+                            the derivative's checks pass by a second make call on the same
+                            build (92fda40 adds them to ``make signoff``). Its four
+                            6_final.def equal base-4's and square-1's byte for byte.
+                            Commits after ed76e18 change documents, records and the group
+                            list of ``make signoff`` only
+release bars                the sign-off runs above are ``--release`` runs, and
+                            release-clean-12 ran ``--release`` on all six configurations of
+                            clean-12's build: all PASS
 CI                          ci-19: 60 of 60 steps from a clean clone of ed76e18, 27 min
                             38 s alone, all four levels laid out; before it, ci-18: 46 of
                             46 steps at 6453bd5 in 49 min 3 s, over the 45 minutes asked
@@ -106,13 +117,12 @@ What changed:
   The ECO stage of the derivative's top fell from 26 to 15 minutes with the
   same trims, and CI with both tops took 27 min 38 s (ci-19). Its four
   layouts equal base-4's and square-1's byte for byte.
+- The clean run (clean-12) closes finding M2 of the review of release 2.2.
+  ``make signoff`` now also runs the derivative's project checks, which
+  clean-12 ran as a second make call.
 
 Open at release 3.0:
 
-- No clean run of this release. A ``make signoff`` from an empty build of
-  six configurations takes longer than was left once the layouts and their
-  sign-off runs were made, so finding M2 of the review of release 2.2 stays
-  open for this release.
 - The derivative partition's hold at the fast corner is +0.014 ns in its
   own sign-off (+0.074 ns flat, with the top's wires in front of its scan
   inputs), thinner than the drop-in's +0.051 ns.

@@ -25,15 +25,20 @@ scene. All six configurations pass `signoff run
 --release`, and the flow's timing agrees with sign-off's within 1 ps in every
 scene (agreement-4). CI lays out all four levels and passes 60 of 60 steps
 in 27 min 38 s alone (ci-19, ed76e18), and its layouts equal base-4's and
-square-1's byte for byte. No clean run of this release has been recorded
-yet. What is open at each release, and how it is rebuilt from its commit,
-is in [Releases](doc/releases.rst).
+square-1's byte for byte. A clean `make signoff` from an empty build at
+ed76e18 (clean-12) gives SIGNOFF PASS on all six configurations and passes
+every project and hand-off check, and `--release` passes on each of its
+levels. What is open at each release, and how it is rebuilt from its
+commit, is in [Releases](doc/releases.rst).
 
 ## Targets and results
 
 Each figure names the sign-off run that made it ([Runs](runs/README.rst)).
 The drop-in's runs are of flow run base-4 and the derivative's of flow run
-square-1, both laid out from the flow inputs of commit 5a9957b.
+square-1, both laid out from the flow inputs of commit 5a9957b. clean-12
+rebuilt all four levels from an empty build at ed76e18 with equal DEFs, and
+its sign-off figures are those below, but for the derivative top's power,
+31.73 mW.
 
 | target | specification | drop-in, 127.5 MHz (7.84 ns) | drop-in, 150 MHz (6.667 ns) | square-slot derivative, 127.5 MHz |
 |---|---|---|---|---|
