@@ -25,10 +25,10 @@ source /opt/signoff/sdc.tcl
 source constraints/port_reference.sdc
 
 # clk and hclk crossings
-# The two clocks are asynchronous, and every crossing is a held word or a
-# toggle that a two-stage synchronizer samples. Only the skew between its
-# bits matters, so the delay is bounded to one core period of the grade and the hold
-# check is dropped.
+# The two clocks are asynchronous, and every crossing is a held word, a
+# toggle or a reset level that a two-stage synchronizer samples or releases.
+# Only the skew between its bits matters, so the delay is bounded to one core
+# period of the grade and the hold check is dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound the other way
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

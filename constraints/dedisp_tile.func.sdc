@@ -50,17 +50,12 @@ set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports rst_n]
 set_input_delay {*}$fabric -max 8.0 [get_ports hresetn]
 set_input_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports hresetn]
 
-# rst_n may change at any time and only enters reset synchronizers, in both
-# domains. Its paths get the port budget and then one core period, and no
-# hold or removal check.
+# rst_n may change at any time and enters only the first stage of the core's
+# reset synchronizer. Its paths get the port budget and then one core period,
+# and no hold check.
 set_max_delay [expr {[dict get $budget other] + $core_period}] -ignore_clock_latency -from [get_ports rst_n]
-# its release is retimed by the synchronizers
+# the second stage retimes it
 set_false_path -hold -from [get_ports rst_n]
-
-# hresetn is released on hclk, but it also clears the core side of the
-# handshake through that side's synchronizer. This crossing gets the port
-# budget and then one core period.
-set_max_delay [expr {8.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # scan and test, 40% of the period of each chain's clock
 # Chains 0 to 17 hold clk registers and chain 18 the hclk registers.

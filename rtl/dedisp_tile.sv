@@ -36,6 +36,7 @@ module dedisp_tile #(
 );
 
   logic                        core_reset_n;
+  logic                        core_alive;
   logic                        link_core_reset_n;
   logic                        link_fabric_reset_n;
   logic                        test_en;
@@ -46,6 +47,7 @@ module dedisp_tile #(
   logic [15:0]                 stray_beats;
   logic                        read_next;
   logic [7:0]                  index_next;
+  logic                        raise_next;
   logic                        frame_active;
   logic                        warm;
   logic [15:0]                 frames_skipped;
@@ -87,6 +89,7 @@ module dedisp_tile #(
     .hresetn             (hresetn),
     .test_mode           (test_mode),
     .core_reset_n        (core_reset_n),
+    .core_alive          (core_alive),
     .link_core_reset_n   (link_core_reset_n),
     .link_fabric_reset_n (link_fabric_reset_n)
   );
@@ -121,6 +124,7 @@ module dedisp_tile #(
     .credit_clear     (credit_clear),
     .read_next        (read_next),
     .index_next       (index_next),
+    .raise_next       (raise_next),
     .frame_active     (frame_active),
     .warm             (warm),
     .frames_skipped   (frames_skipped),
@@ -137,6 +141,7 @@ module dedisp_tile #(
     .test_en      (test_en),
     .read_next    (read_next),
     .index_next   (index_next),
+    .raise_next   (raise_next),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_table (access_table),
@@ -244,9 +249,8 @@ module dedisp_tile #(
   ) u_ahb (
     .hclk               (hclk),
     .hresetn            (hresetn),
-    .rst_n              (rst_n),
+    .core_alive         (core_alive),
     .link_reset_n       (link_fabric_reset_n),
-    .core_reset_n       (core_reset_n),
     .ahb_sel            (ahb_sel),
     .ahb_addr           (ahb_addr),
     .ahb_trans          (ahb_trans),

@@ -9,9 +9,8 @@ module tile_ahb #(
 ) (
   input  logic         hclk,
   input  logic         hresetn,
-  input  logic         rst_n,
+  input  logic         core_alive,
   input  logic         link_reset_n,
-  input  logic         core_reset_n,
   input  logic         ahb_sel,
   input  logic [13:0]  ahb_addr,
   input  logic [1:0]   ahb_trans,
@@ -46,7 +45,6 @@ module tile_ahb #(
   } state_t;
 
   state_t      state;
-  logic        core_alive;
   logic        core_down;
   logic        acknowledge_sync;
   logic        transfer;
@@ -91,14 +89,6 @@ module tile_ahb #(
   logic        done;
   logic [31:0] read_data;
 
-  // core state seen from the fabric
-  dedisp_sync u_core_alive (
-    .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (core_reset_n),
-    .q     (core_alive)
-  );
-
   dedisp_sync u_acknowledge (
     .clk   (hclk),
     .rst_n (link_reset_n),
@@ -106,10 +96,9 @@ module tile_ahb #(
     .q     (acknowledge_sync)
   );
 
-  // The core counts as in reset while the handshake is also held in reset.
-  // Once that has been released, the synchronized core reset follows within
-  // a few cycles, and an access waits for it rather than taking an ERROR.
-  assign core_down = ~core_alive & ~link_reset_n;
+  // core_alive follows the core reset through two hclk flops, and the
+  // handshake reset follows core_alive two edges later on either edge.
+  assign core_down = ~core_alive;
 
   // address decode
   assign transfer = ahb_sel & ahb_trans[1] & ahb_ready;
@@ -281,8 +270,10 @@ module tile_ahb #(
   assign send_access = can_send & ~config_due & access_ready;
   assign done = busy & core_alive & (acknowledge_sync == request_toggle);
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // These two are cleared with the handshake, on hclk edges, so that no reset
+  // can open the request flops between edges while the core still reads them.
+  always_ff @(posedge hclk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
       config_due <= 1'b1;
       busy <= 1'b0;
     end else begin

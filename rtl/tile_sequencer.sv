@@ -6,6 +6,9 @@
 // dropped and flagged until a STATUS write clears the flag. The decision for
 // a table read is made one edge early, so that the SRAM pin registers hold it
 // when the SRAMs sample, and all timing below counts in those SRAM edges.
+// The partitions read a frame's block as the newest one they have completed
+// when trial 0 arrives, so a frame whose trial 0 is read after a later
+// completion is marked to have its offsets raised by one block.
 module tile_sequencer (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -18,6 +21,7 @@ module tile_sequencer (
   input  logic        credit_clear,
   output logic        read_next,
   output logic [7:0]  index_next,
+  output logic        raise_next,
   output logic        frame_active,
   output logic        warm,
   output logic [15:0] frames_skipped,
@@ -46,6 +50,8 @@ module tile_sequencer (
   logic       pending;
   logic       available;
   logic       frame_running;
+  logic       frame_free;
+  logic       block_ahead;
   logic [8:0] trial;
   logic       trial_done;
   logic       hole_seen;
@@ -120,7 +126,11 @@ module tile_sequencer (
   assign new_block = completion & eligible;
   assign available = pending | new_block;
   assign trial_done = trial[8];
-  assign take = ~frame_running & ~hole & available;
+
+  // A frame is free from the edge after its last read, so a pending block can
+  // be taken there and the frames join with no idle edge between them.
+  assign frame_free = ~frame_running | trial_done;
+  assign take = frame_free & ~hole & available;
   assign start = take & enable;
   assign truncate = frame_running & ~trial_done & hole_start & hole_seen;
   assign running = (frame_running & ~trial_done & ~truncate) | start;
@@ -166,6 +176,20 @@ module tile_sequencer (
   end
 
   assign frame_active = frame_running;
+
+  // block of the frame
+  // A completion after the start and no later than the read of trial 0 moves
+  // the partitions one block ahead of the frame. A frame ends before the hole
+  // of block b+2, so it never sees two.
+  assign raise_next = ~start & (block_ahead | (completion & trial == 9'd0));
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      block_ahead <= 1'b0;
+    end else begin
+      block_ahead <= raise_next;
+    end
+  end
 
   // credits
   always_ff @(posedge clk or negedge core_reset_n) begin

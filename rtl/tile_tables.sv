@@ -11,6 +11,7 @@ module tile_tables #(
   input  logic                          test_en,
   input  logic                          read_next,
   input  logic [7:0]                    index_next,
+  input  logic                          raise_next,
   input  logic                          access_valid,
   input  logic                          access_write,
   input  logic [1:0]                    access_table,
@@ -44,6 +45,7 @@ module tile_tables #(
   logic                        launch_clk;
   logic                        index_clk;
   logic                        trial_clk;
+  logic [2:0]                  raise_stage;
 
   assign access_grant = access_valid & ~read_next;
   assign write_grant = access_grant & access_write;
@@ -113,6 +115,15 @@ module tile_tables #(
     end
   end
 
+  // offset raise beside the read
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      raise_stage <= '0;
+    end else begin
+      raise_stage <= {raise_stage[1:0], raise_next & read_next};
+    end
+  end
+
   // trial index beside the read, one stage a clock gate
   dedisp_clock_gate u_index_gate (
     .clk       (clk),
@@ -174,9 +185,11 @@ module tile_tables #(
     end
 
     for (genvar s = 0; s < SUBBANDS; s++) begin : g_subband
+      // A raised offset reads one block back. Offsets stop at 120, so it
+      // never wraps.
       always_ff @(posedge launch_clk) begin
         trl_drift[p][4*s +: 4] <= read_data[p][11*s +: 4];
-        trl_offset[p][7*s +: 7] <= read_data[p][11*s+4 +: 7];
+        trl_offset[p][7*s +: 7] <= read_data[p][11*s+4 +: 7] + {4'd0, raise_stage[2], 2'd0};
       end
     end
   end

@@ -59,7 +59,7 @@ reason = "toggle handshake of the register port, into a two-stage synchronizer e
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.u_core.stage2"]
-to = ["u_ahb.u_core_alive.stage1"]
+to = ["u_reset.core_alive_stage1"]
 reason = "the fabric side looks at the acknowledge only while it sees the core out of reset, through its own synchronizer of the core reset"
 
 [[crossing]]
@@ -73,15 +73,22 @@ from = ["u_command.response"]
 reason = "response held in the core domain while the acknowledge crosses; the fabric reads it only on the synchronized acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-reason = "the core reset port enters only reset synchronizers: the core's own, the handshake's in both domains and the fabric side's copy of the core state"
+to = ["u_reset.u_core.stage1"]
+reason = "the core reset port enters only the core's reset synchronizer, which asserts and releases on clk edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
+from = ["u_reset.link_fabric_stage2"]
 to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
-reason = "hresetn also holds the core side of the handshake in reset, through that side's synchronizer"
+reason = "the fabric side of the handshake reset, which follows the fabric's view of the core, holds the core side in reset through that side's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "in test mode each reset port clears its own domain directly, the synchronizers bypassed (Wexford-DEDISP interface, Test mode)"
 
 # The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
 # with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
