@@ -308,10 +308,16 @@ transfer after the release is captured.
 
 The one crossing between the domains is a request and acknowledge handshake
 with toggles and two-stage synchronizers both ways. The request's address and
-data are held in flops that no reset clears. Every handshake flop is reset
-while either reset is low and released through its own domain's synchronizer,
-so a reset of one domain alone can neither hang the bus nor repeat or falsely
-complete a request.
+data are held in flops that no reset clears. The fabric keeps a two-stage
+``hclk`` copy of the core's synchronized reset, with no reset of its own. Its
+side of the handshake, the busy and configuration flags among it, is reset on
+``hclk`` edges two edges after that copy shows the core in reset or
+``hresetn`` falls, and the core side follows through its own synchronizer.
+The fabric has then stopped waiting on the acknowledge before either toggle is
+cleared, and no reset can change the flags that load the held request between
+``hclk`` edges, so a reset of one domain alone can neither hang the bus nor
+repeat or falsely complete a request. In test mode each side of the handshake
+is reset from the port of its own domain.
 
 The core reset reaches the four partitions through a tree of its own. The
 reset unit's synchronizer and its test-mode bypass stand at the east mouth of
@@ -350,9 +356,10 @@ Clock gates
 A register that loads only on a valid or an enable sits behind a clock gate
 on that enable, because a flip-flop clocked on every edge takes most of its
 power in its clock pin whether its value changes or not (run record power-1).
-Where the register held its value under the enable before, the enable also
-stays in its data path, so that test mode, which opens every gate, loads it as
-before.
+The five event counters and the gather's word-0 capture also keep their enable
+in the data path, so that with ``test_mode`` high, which opens every gate,
+they still load only on a count or a read. The other gated registers load on
+each edge of their clock in test mode.
 
 =============== ===================================================== ==========================
 unit            registers                                             gate enable
