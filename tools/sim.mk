@@ -69,3 +69,56 @@ credit-periods: $(SIM_DIR)/verilator/dedisp_tile_tb
 	  if ( $(call sim_check,$$log) ); then echo "credit_check at $$period ns: BENCH PASS, log $$log"; \
 	  else echo "credit_check at $$period ns: not BENCH PASS, log $$log"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
+
+# Join bench (tests/join_tb.sv): frames that join after a credit stall, and the block of a frame that
+# waits past the next completion. Both simulators, and each run of it on a copy of the RTL with one
+# of the two repairs undone, which must fail.
+JOIN_RUNS = join frame_block
+JOIN_SOURCES = $(filter-out tb/dedisp_tile_tb_pkg.sv tb/dedisp_tile_tb.sv,$(SIM_SOURCES)) tests/join_tb.sv
+JOIN_DIR = $(SIM_DIR)/join
+JOIN_CASES = join:tests/cases/join_late_take.sed frame_block:tests/cases/frame_block_no_raise.sed
+
+.PHONY: sim-join join-verilator join-poppy check-join-refuses
+
+sim-join: join-verilator join-poppy
+
+join-verilator: $(addprefix join-verilator-,$(JOIN_RUNS))
+
+join-poppy: $(addprefix join-poppy-,$(JOIN_RUNS))
+
+$(JOIN_DIR)/files.f: rtl/tile.f
+	mkdir -p $(JOIN_DIR)
+	printf '%s\n' $(JOIN_SOURCES) > $@
+
+$(JOIN_DIR)/verilator/join_tb: $(JOIN_SOURCES)
+	mkdir -p $(JOIN_DIR)/verilator
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j $(SIM_THREADS) \
+	  --Mdir $(JOIN_DIR)/verilator --top-module join_tb -o join_tb \
+	  $(JOIN_SOURCES) > $(JOIN_DIR)/verilator-build.log 2>&1
+
+join-verilator-%: $(JOIN_DIR)/verilator/join_tb
+	$< +test=$* +period_ns=$(SIM_PERIOD_NS) > $(JOIN_DIR)/verilator-$*.log 2>&1; \
+	  $(call sim_check,$(JOIN_DIR)/verilator-$*.log)
+
+join-poppy-%: $(JOIN_DIR)/files.f
+	poppy sim -f $< -DFUNCTIONAL --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_THREADS) --cache $(JOIN_DIR)/poppy --top join_tb \
+	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(JOIN_DIR)/poppy-$*.log 2>&1; \
+	  status=$$?; $(call sim_check,$(JOIN_DIR)/poppy-$*.log); exit $$status
+
+# A build error, a crash or a time-out is no refusal: the run must fail with its BENCH FAIL verdict.
+check-join-refuses:
+	@refused=0; for entry in $(JOIN_CASES); do run=$${entry%%:*}; case=$${entry#*:}; \
+	  name=$$(basename $$case .sed); work=$(JOIN_DIR)/refuses/$$name; rm -rf $$work; mkdir -p $$work; \
+	  cp -R rtl $$work/rtl; sed -i -f $$case $$work/rtl/tile_sequencer.sv $$work/rtl/tile_tables.sv; \
+	  if diff -rq rtl $$work/rtl > /dev/null; then echo "JOIN CHECK ERROR: $$case changed nothing"; exit 1; fi; \
+	  sources=$$(printf '%s\n' $(JOIN_SOURCES) | sed "s|^rtl/|$$work/rtl/|"); \
+	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j $(SIM_THREADS) \
+	    --Mdir $$work/obj --top-module join_tb -o join_tb $$sources > $$work/build.log 2>&1 \
+	    || { echo "JOIN CHECK ERROR: $$name did not build, log $$work/build.log"; exit 1; }; \
+	  timeout 300 $$work/obj/join_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$work/simulation.log 2>&1; \
+	  status=$$?; verdict=$$(grep "^BENCH FAIL: run $$run," $$work/simulation.log | tail -n 1); \
+	  if [ "$$status" != 0 ] && [ "$$status" != 124 ] && [ -n "$$verdict" ]; then refused=$$((refused + 1)); \
+	    echo "JOIN CHECK REFUSES: $$name fails $$run ($$verdict), log $$work/simulation.log"; \
+	  else echo "JOIN CHECK ACCEPTED: $$name was not refused by $$run, status $$status, log $$work/simulation.log"; fi; \
+	done; test $$refused -eq $(words $(JOIN_CASES))
