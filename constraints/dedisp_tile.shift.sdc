@@ -41,7 +41,7 @@ set_output_delay {*}[output_budget hclk 16.0] $fabric_out
 set_output_delay {*}$fabric_hold -min 0.0 -add_delay $fabric_out
 
 # With the synchronizers bypassed, rst_n clears every core register, the
-# partitions' among them, and through the handshake some hclk registers too.
+# partitions' among them, and reaches the fabric's copy of the core state.
 # The tester holds it still while the chains shift and changes it a whole
 # shift period ahead of the next edge. Every path from it, into either
 # clock, is bounded by the period less the setup uncertainty (39.765 ns),
@@ -55,7 +55,3 @@ set_false_path -hold -from [get_ports rst_n]
 # 7.605 - 3.9 = 3.705 ns (the 127.5 MHz grade), so the top's tree must
 # reach the partition pins by 40 - 3.705 = 36.295 ns in either grade.
 set_max_delay 36.295 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n]
-
-# hresetn also clears the core side of the handshake, and gets the same
-# share of the period into clk.
-set_max_delay 39.765 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

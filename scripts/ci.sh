@@ -235,6 +235,10 @@ checks_lane() {
   # the bench's credit check on the RTL without it, at both grades' periods
   step credit-refuses make check-credit-refuses BUILD="$BUILD" CHECK_THREADS="$check_threads"
 
+  # the join bench in both simulators, and the RTL with either repair undone, which must fail it
+  step join-bench make sim-join BUILD="$BUILD" SIM_THREADS="$check_threads"
+  step join-refuses make check-join-refuses BUILD="$BUILD" SIM_THREADS="$check_threads"
+
   # the credit check at five core periods against the 20 ns fabric clock
   step credit-periods make credit-periods BUILD="$BUILD" SIM_THREADS="$check_threads"
 

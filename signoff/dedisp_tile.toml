@@ -38,6 +38,13 @@ name = "shift"
 sdc = ["constraints/dedisp_tile.shift.sdc"]
 vars = { SPEED_GRADE = "127.5mhz" }
 
+# Frame joins after a credit stall, and the block of a frame whose trial 0 follows the next
+# completion (Wexford-DEDISP interface, Sequencer)
+[[extra_bench]]
+top = "join_tb"
+files = ["tests/join_tb.sv"]
+plusargs = ["+test=join", "+test=frame_block"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -89,12 +96,6 @@ scheme = "reset"
 from = ["u_reset.link_fabric_stage2"]
 to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
 reason = "the fabric side of the handshake reset, which follows the fabric's view of the core, holds the core side in reset through that side's synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "hresetn"]
-reason = "in test mode each reset port clears its own domain directly, the synchronizers bypassed (Wexford-DEDISP interface, Test mode)"
 
 # The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
 # with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
