@@ -207,7 +207,7 @@ define spef_refusal
 	grep -q 'HANDOFF FLAT FAIL: .*$(2)' $(HANDOFF_SPEF_CASES)/$(1).log
 endef
 
-# A chip fragment that drops the hold of hresetn towards hclk instead of clk
+# A chip fragment that bounds rst_n towards hclk instead of clk
 HANDOFF_CHIP_BAD := $(HANDOFF_CASES)/handoff_chip_bad.sdc
 
 # Release 1.2.1's pins, supply straps and outline, which every later LEF must keep, and the edit that
@@ -236,7 +236,7 @@ handoff-refusals: $(HANDOFF)/dedisp_tile_slow.lib $(HANDOFF)/dedisp_tile.lef $(H
 	! ( $(call macro_load,slow,$(HANDOFF_CASES)/handoff_bad_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/macro.txt,127.5mhz,) )
 	grep -q 'MACRO LOAD FAIL' $(HANDOFF_WORK)/refusals/macro.log
 	! ( $(call macro_load,slow,$(HANDOFF)/dedisp_tile.lef,$(abspath $(HANDOFF_WORK))/refusals/chip.txt,$(HANDOFF_CHIP_BAD_GRADE),$(HANDOFF_CHIP_BAD)) )
-	grep -q 'MACRO LOAD FAIL: .*handoff_chip_bad.sdc leaves a hold check from hresetn into clk' \
+	grep -q 'MACRO LOAD FAIL: .*handoff_chip_bad.sdc leaves the setup of rst_n into clk at .* ns, as without it' \
 	  $(HANDOFF_WORK)/refusals/chip.log
 	sed -f $(HANDOFF_DROPIN_CASE) $(HANDOFF)/dedisp_tile.lef > $(HANDOFF_WORK)/refusals/dropin.lef
 	! $(PYTHON) $(REPO_DIR)/scripts/lef_dropin.py --reference $(HANDOFF_DROPIN_REFERENCE) \

@@ -107,21 +107,18 @@ lappend rows [list "ahb_* in" "latest input" [extreme min slack max -from $fabri
 lappend rows [list "ahb_* in" "hold after edge" [expr {-[extreme min slack min -from $fabric_inputs]}]]
 
 # The tile's exceptions at the chip
-# The fragment must set the setup bound of rst_n and of hresetn into clk and drop their hold, as sign-off
-# of the tile does, and nothing in it may fail to find its pin or clock.
+# The fragment must set the setup bound of rst_n into clk and leave it no hold check, as sign-off of
+# the tile does, and nothing in it may fail to find its pin or clock.
 set exception_rows {}
 if {$::env(CHIP_SDC) ne ""} {
   set_input_delay 0 -clock clk [get_ports rst_n]
-  set_input_delay 0 -clock hclk [get_ports hresetn]
-  set crossings {rst_n clk hresetn clk}
+  set crossings {rst_n clk}
   set before {}
-  set holds 0
   foreach {pin clock} $crossings {
+    if {![llength [find_timing_paths -through [get_pins u_tile/$pin] -to [get_clocks $clock] -path_delay max]]} {
+      fail "no setup check from $pin into $clock before the fragment, so the check would see nothing"
+    }
     dict set before $pin [extreme min slack max -through [get_pins u_tile/$pin] -to [get_clocks $clock]]
-    incr holds [llength [find_timing_paths -through [get_pins u_tile/$pin] -to [get_clocks $clock] -path_delay min]]
-  }
-  if {!$holds} {
-    fail "no hold check from rst_n or hresetn into clk before the fragment, so the check would see nothing"
   }
   set ::dedisp_tile_instance u_tile
   set ::dedisp_tile_clk clk
@@ -155,7 +152,7 @@ foreach row $rows {
   lappend text [format "%-20s %-16s %8.3f ns" {*}$row]
 }
 if {[llength $exception_rows]} {
-  lappend text "" "chip fragment: $::env(CHIP_SDC), hold from rst_n and hresetn into clk dropped" {*}$exception_rows
+  lappend text "" "chip fragment: $::env(CHIP_SDC), rst_n into clk bounded with no hold check" {*}$exception_rows
 }
 lappend text "" "MACRO LOAD PASS: $summary, [llength [get_pins u_tile/*]] pins"
 set handle [open $::env(REPORT) w]
