@@ -69,17 +69,14 @@ every arc, and the chip would then read the tile's hold at its pins as better
 than it is. ``scan_en`` and ``test_mode`` are left free in that session, so
 the views also carry the arcs of the test ports and of the shift paths.
 
-The model writer leaves out every exception that ends on a clock. The slow
-view therefore gives ``hresetn`` a setup and a hold check against ``clk``, as
-if it were a ``clk`` input, and gives ``rst_n`` setup checks against both
-clocks and no hold check. With the views alone a chip would time ``hresetn``
-into ``clk`` as a single-cycle crossing of two asynchronous clocks, and ask
-for a hold time of ``hresetn`` after ``clk``. In the load test of run
-handoff-2.0, with every port delay at 0, that crossing has -0.120 ns of
-setup slack at 127.5 MHz and -0.279 ns at 150 MHz at the slow corner. It
-would also time ``rst_n`` in one ``clk`` period, instead of the port budget
+The model writer leaves out every exception that ends on a clock. The views
+give ``hresetn`` setup and hold checks against ``hclk`` only, and ``rst_n``
+setup checks against both clocks and no hold check. With the views alone a
+chip would time ``rst_n`` in one ``clk`` period, instead of the port budget
 and one period that sign-off allows. The chip fragment of each grade puts
-these exceptions back (see Exceptions at the chip).
+that bound back (see Exceptions at the chip). The check of ``rst_n`` against
+``hclk`` comes from the test-mode path into the fabric's copy of the core
+state, and the same bound covers it.
 
 Parasitics
 ----------
@@ -192,33 +189,32 @@ its pins:
    source dedisp_tile.chip.150mhz.sdc
 
 The fragment stops with an error if any of the three is not set. It bounds
-``hresetn`` into ``clk`` and every path from ``rst_n`` with ``set_max_delay
--ignore_clock_latency`` through the tile's pin and drops their hold checks,
-and it does the same for ``scan_en`` and ``test_mode`` into ``hclk``. The
-Liberty arcs at the pin already include the tile's own clock insertion, which
-sign-off ignores on these paths, so each bound is the sign-off bound less the
-latest insertion of the clock at the end at the slow corner, 2.160 ns for
-``clk`` and 0.291 ns for ``hclk`` in this layout (see Clocks). The bounds of
-run handoff-2.0 are:
+every path from ``rst_n`` with ``set_max_delay -ignore_clock_latency``
+through the tile's pin and drops its hold checks, and it does the same for
+``scan_en`` and ``test_mode`` into ``hclk``. ``hresetn`` needs no exception,
+since it reaches only ``hclk`` registers. The Liberty arcs at the pin already
+include the tile's own clock insertion, which sign-off ignores on these
+paths, so each bound is the sign-off bound less the latest insertion of the
+clock at the end at the slow corner, 2.399 ns for ``clk`` and 0.398 ns for
+``hclk`` in the layout of run handoff-3.2. Its bounds are:
 
 ============================ ======== ========== =========== ========== ===========
 path                         to clock 127.5 MHz  fragment    150 MHz    fragment
                                       sign-off   127.5 MHz   sign-off   150 MHz
 ============================ ======== ========== =========== ========== ===========
-``hresetn``                  ``clk``  15.840     13.680      14.667     12.507
-``rst_n``                    any      10.976     8.816       9.334      7.174
-``scan_en``, ``test_mode``   ``hclk`` 7.840      7.549       6.667      6.376
+``rst_n``                    any      10.976     8.577       9.334      6.935
+``scan_en``, ``test_mode``   ``hclk`` 7.840      7.442       6.667      6.269
 ============================ ======== ========== =========== ========== ===========
 
 All bounds are in ns. ``scripts/handoff_chip_sdc.py`` writes each fragment
 from the functional stand-alone SDC of the grade and the slow Liberty view
 (``make handoff-sdc``). The load test reads it on the wrapper's instance and
-fails unless the fragment reads without a warning, removes the hold checks
-of ``rst_n`` and ``hresetn`` into ``clk`` and changes their setup. Before
-that it must refuse ``tests/cases/handoff_chip_bad.sdc``, which drops the hold
-of ``hresetn`` towards ``hclk`` instead of ``clk``. With the fragment, run
-handoff-2.0 gives ``hresetn`` into ``clk`` 13.400 ns of setup slack at
-127.5 MHz and 12.227 ns at 150 MHz at the slow corner (see Load test).
+fails unless the fragment reads without a warning, leaves no hold check of
+``rst_n`` into ``clk`` and changes its setup. Before that it must refuse
+``tests/cases/handoff_chip_bad.sdc``, which bounds ``rst_n`` towards ``hclk``
+instead of ``clk``. With the fragment, run handoff-3.2 gives ``rst_n`` into
+``clk`` 6.003 ns of setup slack at 127.5 MHz and 4.361 ns at 150 MHz at the
+slow corner (see Load test).
 
 The fragment covers functional mode only. In shift mode the tester drives
 both resets, and the chip's test constraints take the bounds of the tile's
@@ -892,17 +888,15 @@ ahb_* in                  hold after edge  -0.385 -0.219  -0.124
 ========================= ================ ====== ======= ======
 
 The same session then reads the chip fragment of the grade on the wrapper's
-instance. It must drop the hold checks from ``rst_n`` and ``hresetn`` into
-``clk`` and change their setup:
+instance. It must leave no hold check from ``rst_n`` into ``clk`` and change
+its setup (run handoff-3.2):
 
 =========== ========= ====== ======= ====== ======= ====== =======
 path        grade     slow,  slow,   typ,   typ,    fast,  fast,
                       with   without with   without with   without
 =========== ========= ====== ======= ====== ======= ====== =======
-``rst_n``   127.5 MHz 4.974  3.998   6.430  5.454   7.251  6.275
-``hresetn`` 127.5 MHz 13.400 -0.120  13.624 0.104   13.723 0.203
-``rst_n``   150 MHz   3.332  2.825   4.788  4.281   5.609  5.102
-``hresetn`` 150 MHz   12.227 -0.279  12.451 -0.054  12.550 0.044
+``rst_n``   127.5 MHz 6.003  5.266   7.051  6.314   7.563  6.826
+``rst_n``   150 MHz   4.361  4.093   5.409  5.141   5.921  5.653
 =========== ========= ====== ======= ====== ======= ====== =======
 
 The figures are the setup slack into ``clk`` in ns, with and without the

@@ -125,6 +125,67 @@ and make stopped with an error. ``+block_bound=500`` in its place fails with
 ``a block's 256 beats span 511 cycles, the bound is 500``, and the same
 command without either plusarg passes.
 
+Frame joins and the block of a late frame
+-----------------------------------------
+
+A second bench, ``join_tb`` (``tests/join_tb.sv``), checks two sequencer
+cases that the main runs reach rarely or not at all. It drives the tile at
+its ports only, forms every expected beat from its own spectra and tables by
+the Trials formula of the *Wexford-DEDISP interface*, and reads the counters
+and STATUS over AHB. A small model of the Sequencer rules gives the edges of
+the reads, and each case also has its edges worked out by hand.
+
+=================== ======================================================== ==================================================
+run                 stimulus                                                 checked
+=================== ======================================================== ==================================================
+``join``            a steady stream at 8 credits; the engine holds every     trial 0 of the pending block at L+31 with 256
+                    credit for about 620 cycles during frame b-1 and         beats of its own sums, the next block joining it
+                    returns them so that its last read falls at L+7, L+8,    two edges after its last read, ``FRAMES_SKIPPED``
+                    L+9, L+10 or L+11 of block b+1's hole, block b pending   and ``FRAMES_TRUNCATED`` by the rules, and STATUS
+                                                                             reads aimed at the joins of the frames that follow
+                                                                             reading 0x3
+``frame_block``     every credit held from frame 33, so that frame 35 is     frame 35 reads trial 0 first and gives block 35's
+                    taken at its completion with no credit and waits past    sums until the hole of block 37 cuts it, the
+                    block 36's completion; credits back 60 edges later       counters at 1 and 1, then 2 and 2
+=================== ======================================================== ==================================================
+
+Both runs fail on the RTL of commit 775e7bc, where a pending block could be
+taken only two edges after the last read and a frame latched the partitions'
+newest block at its trial 0. ``join`` then misses block 31 entirely, counts it
+as skipped, and reads STATUS as 0x2 at 6 of 15 joins, and every one of the
+247 beats of frame 35 in ``frame_block`` carries block 36's sums. On 842f201
+both pass at 7.84, 6.667, 6.64 and 6.993 ns, in Verilator and in the
+simulator. ``make sim-join`` runs both in both simulators, and ``make
+check-join-refuses`` undoes each repair in a copy of the RTL
+(``tests/cases/join_late_take.sed``, ``tests/cases/frame_block_no_raise.sed``)
+and passes only if the matching run then ends in its ``BENCH FAIL`` verdict.
+Sign-off takes the bench as an extra bench of the three tile configurations,
+so coverage and mutants count it. Its bench check runs the main runs only.
+
+The main bench's model still takes a pending block two edges after the last
+read. Its trial reads match the repaired RTL's at a join that no hole
+follows, which is the only kind its runs contain, and its twelve runs pass on
+842f201. ``join`` accepts ``FRAME_ACTIVE`` either high or low at the single
+edge of a truncation, where the interface can be read either way, and the
+STATUS reads are aimed 2 to 9 core cycles before a join, a window found on
+the RTL of 775e7bc. A read whose wait states span the join must return 0x3
+whatever the RTL.
+
+The register port's reset crossing
+----------------------------------
+
+Zero-delay runs cannot show a reset that asserts between ``hclk`` edges into
+registers that another reset clears. Sign-off's crossing check finds such
+paths in the final netlist, and its configurations list no waiver for them.
+Run crossing-1 took the check without its two reset entries to a layout of
+775e7bc, where it fails on nine unlisted crossings, ``rst_n`` into the
+fabric's copy of the core state and into the fabric side of the handshake
+reset, and ``rst_n`` and ``hresetn`` into the core side's synchronizer. On the
+layout of 842f201 every crossing matches a verified scheme: ``rst_n`` into the
+first stage of the core's synchronizer, the fabric-side handshake reset into
+the core side's synchronizer, and the toggles, the core state and the held
+request and response as before.
+
 Test mode
 ---------
 
@@ -595,6 +656,10 @@ credit check            ``credit-periods``          ``credit_check`` passes on t
                                                     7.84, 6.993 and 7.874 ns against the 20 ns fabric  must fail ``credit_check`` at 6.667 and 7.84 ns on
                                                     clock                                              ``CREDIT_ERROR`` or the count
                                                                                                        (``check-credit-refuses``)
+join bench              ``sim-join``                ``join`` and ``frame_block`` of ``join_tb`` pass   ``tests/cases/join_late_take.sed`` and
+                                                    on the RTL in Verilator and in the simulator       ``tests/cases/frame_block_no_raise.sed`` each undo
+                                                                                                       one repair, and the matching run must end in BENCH
+                                                                                                       FAIL (``check-join-refuses``)
 bench clock             ``check-clock-refuses``     the bench holds the mean ``clk`` period to         ``tests/cases/old_clock_generator.sed`` puts the old
                                                     ``+period_ns`` within one grid step, and the       generator back, and ``workload`` at 6.667 ns must
                                                     unchanged bench passes ``workload`` at 6.667 ns    fail on the mean period (same target)
