@@ -93,9 +93,10 @@ $(TILE)/5_route.odb: $(TILE)/5_route.stamp | $(TILE)/5_1_grt.odb
 $(TILE)/5_route.def $(TILE)/5_route.spef: $(TILE)/5_route.odb
 
 $(TILE)/5_eco.stamp: $(TILE)/5_route.stamp FORCE
-	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/macro_clock.tcl,$(TILE_SETTINGS))
+	$(call update_stamp,$< $(TILE_COMMON) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/macro_clock.tcl \
+	  $(FLOW_DIR)/tile/eco.tcl,$(TILE_SETTINGS))
 $(TILE)/5_eco.odb: $(TILE)/5_eco.stamp | $(TILE)/5_route.odb
-	$(call stage,$(FLOW_DIR)/common/eco.tcl,5_eco)
+	$(call stage,$(FLOW_DIR)/tile/eco.tcl,5_eco)
 
 # The merged GDS takes in the partition's own, so a new partition layout finishes the top again.
 $(TILE)/6_final.stamp: $(TILE)/5_eco.stamp $(PART)/6_final.stamp FORCE
