@@ -278,6 +278,16 @@ power-up of the gate-level section but before the first-spectra step of
 ``resets``, had 28 of 30 at the top (mutant 22 survived), and run try_mut,
 with that step, 29 of 30 again.
 
+The repaired sequencer and register port of 842f201 change the top's draw.
+In signoff-tile-15 and signoff-tile150-9 the top has 30 of 30 over all
+modules (two set aside by rule and redrawn) and 17 of 20 in control logic,
+by the main bench alone. The three survivors are 94, 107 and 111, the same
+mutations as 97, 107 and 110 in the table below: the core side's second
+handshake stage never reset, ``|read_stage`` stuck at 0 in ``busy``, and a
+partition's ``sample_valid`` never reset. The first now enters reset one
+edge later still after the fabric has stopped waiting, so the reading below
+holds. Coverage is 100% of lines and branches by the main bench alone.
+
 Every survivor was traced to the ports of its level. Apart from mutant 17 of
 the top, which a new check now catches, each one either needs far more time
 than a run may take or cannot be told from the design by any stimulus that
