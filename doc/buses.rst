@@ -332,7 +332,7 @@ signoff-part-9, signoff-part150-3, signoff-tile-10 and signoff-tile150-4. The
 top database's SHA-256 begins a900b553f6bc and the partition's 7f2f13b4b6b6.
 The record now times the flat netlist at both speed grades, one grade after
 the other, and each session reads the tile's stand-alone SDC of its own grade,
-mode and corner. The picture above is of this layout. The metal-only change
+mode and corner. The picture above was of this layout at release 2.1. The metal-only change
 of release 2.1 reroutes none of these
 buses (its change list, run record eco-2), so the record holds for the
 released tile too.
@@ -385,6 +385,99 @@ with the grade. No bus needs a station at either grade. The record stops when
 a grade's flat report is missing, names another grade, mode or corner, or
 lacks a bus row or a slack, and ``make check-bus-record-refuses`` shows this
 on copies of the record's own reports.
+
+Release 3.2 (buses-7 and buses-square-2)
+----------------------------------------
+
+Runs buses-7 and buses-square-2 are ``make bus-record`` and ``make
+square-pictures`` on the databases of flow runs base-5 and square-2 (commit
+ade36eb), which sign-off passed in signoff-tile-15, signoff-tile150-9 and
+signoff-tilesq-2. The top databases' SHA-256 begin 8c84bd78b300 (drop-in)
+and 8c4e25ecfbbf (derivative), and the partitions' 7711fd33dc1f and
+67a6871c1632, as at release 3.0. The picture above shows the drop-in.
+The partial sums of P3 into the final adder are the drop-in's tightest path
+at 150 MHz, with +0.051 ns of flat setup slack. No bus has a station.
+
+Drop-in (buses-7):
+
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)        mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1911-2112    M2 35, M3 13, M4 49, M5 4 0.52     0.02-1.20 0-2       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 2082-2231    M2 13, M3 50, M4 37       0.14     0.03-0.54 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  2113-2146    M2 9, M3 8, M4 83         0.53     0.41-0.72 0-2       2-3        0
+``smp_*``  P1    33   u_framer to P1 west edge 1309-1509    M2 27, M3 15, M4 55, M5 3 0.34     0.01-0.60 0-2       0-1        0
+``trl_*``  P1    53   u_tables to P1 east edge 1480-1629    M2 21, M3 54, M4 19, M5 6 0.09     0.03-0.22 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1510-1544    M2 33, M3 41, M4 20, M5 6 0.21     0.01-0.11 0-1       5          0
+``smp_*``  P2    33   u_framer to P2 west edge 706-907      M2 40, M3 13, M4 43, M5 4 0.62     0.01-1.14 0-2       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 878-1026     M2 22, M3 58, M4 18, M5 2 0.09     0.02-0.25 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  908-942      M2 33, M3 20, M4 43, M5 4 0.56     0.20-0.47 0-1       6-7        0
+``smp_*``  P3    33   u_framer to P3 west edge 104-305      M2 28, M3 8, M4 61, M5 2  0.72     0.09-1.31 0-1       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 276-424      M2 13, M3 28, M4 54, M5 5 0.19     0.02-0.45 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  306-339      M2 34, M3 9, M4 53, M5 3  1.13     0.73-1.05 0-3       4-7        0
+``so_*``   top   57   u_adder to the east pins 1225-1289    M2 7, M3 46, M4 6, M5 41  0.17     0.01-0.09 1         0          0
+========== ===== ==== ======================== ============ ========================= ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+grade            127.5 MHz                                   150 MHz
+---------------- ------------------------------------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+``smp_*``  P0    +5.219     +0.131    +37.379     +0.131     +4.046     +0.131    +37.379     +0.131
+``trl_*``  P0    +5.822     +0.166    +37.982     +0.166     +4.649     +0.166    +37.982     +0.166
+``psum_*`` P0    +3.831     +0.798    +35.991     +0.798     +2.658     +0.798    +35.991     +0.798
+``smp_*``  P1    +5.715     +0.128    +37.875     +0.128     +4.542     +0.128    +37.875     +0.128
+``trl_*``  P1    +5.919     +0.205    +38.079     +0.205     +4.746     +0.205    +38.079     +0.205
+``psum_*`` P1    +2.665     +1.335    +34.825     +1.335     +1.492     +1.335    +34.825     +1.335
+``smp_*``  P2    +4.693     +0.124    +36.853     +0.124     +3.520     +0.124    +36.853     +0.124
+``trl_*``  P2    +5.966     +0.221    +38.126     +0.221     +4.793     +0.221    +38.126     +0.221
+``psum_*`` P2    +1.323     +1.557    +33.483     +1.557     +0.150     +1.557    +33.483     +1.557
+``smp_*``  P3    +4.614     +0.116    +36.774     +0.116     +3.441     +0.116    +36.774     +0.116
+``trl_*``  P3    +5.697     +0.226    +37.857     +0.226     +4.524     +0.226    +37.857     +0.226
+``psum_*`` P3    +1.224     +1.568    +33.384     +1.568     +0.051     +1.568    +33.384     +1.568
+``so_*``   top   +1.629     +0.210    +22.888     +0.210     +1.223     +0.210    +22.888     +0.210
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+
+Derivative (buses-square-2), at its one grade:
+
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)         mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1792-1961    M2 29, M3 14, M4 52, M5 5  0.56     0.01-1.18 0-2       0          0
+``trl_*``  P0    53   u_tables to P0 east edge 1945-2055    M2 15, M3 29, M4 55, M5 1  0.16     0.01-0.57 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  1985-2019    M2 14, M3 6, M4 80         0.70     0.51-0.80 0-1       2-3        0
+``smp_*``  P1    33   u_framer to P1 west edge 1223-1393    M2 25, M3 13, M4 56, M5 7  0.45     0.01-0.55 0-2       0          0
+``trl_*``  P1    53   u_tables to P1 east edge 1376-1487    M2 13, M3 49, M4 32, M5 6  0.10     0.01-0.26 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1417-1450    M2 22, M3 35, M4 41, M5 2  0.13     0.01-0.20 0-1       3          0
+``smp_*``  P2    33   u_framer to P2 west edge 655-825      M2 40, M3 17, M4 35, M5 7  0.54     0.03-0.78 0-2       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 808-919      M2 17, M3 58, M4 21, M5 4  0.09     0.01-0.16 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  848-882      M2 13, M3 21, M4 52, M5 14 0.30     0.07-0.36 0-2       3-4        0
+``smp_*``  P3    33   u_framer to P3 west edge 87-257       M2 21, M3 12, M4 61, M5 6  0.74     0.05-1.25 0-2       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 240-351      M2 15, M3 30, M4 50, M5 6  0.16     0.01-0.35 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  280-314      M2 27, M3 7, M4 55, M5 11  0.88     0.52-0.89 0-1       3-4        0
+``so_*``   top   57   u_adder to the east pins 1113-1177    M2 30, M3 52, M4 16, M5 1  0.11     0.01-0.09 1         0          0
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ==========
+grade            127.5 MHz
+---------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ==========
+``smp_*``  P0    +4.611     +0.140    +36.771     +0.140
+``trl_*``  P0    +5.387     +0.295    +37.547     +0.295
+``psum_*`` P0    +4.261     +0.530    +36.421     +0.530
+``smp_*``  P1    +5.379     +0.153    +37.539     +0.153
+``trl_*``  P1    +5.667     +0.288    +37.827     +0.288
+``psum_*`` P1    +4.385     +0.701    +36.545     +0.701
+``smp_*``  P2    +5.270     +0.111    +37.430     +0.111
+``trl_*``  P2    +6.162     +0.243    +38.322     +0.243
+``psum_*`` P2    +3.419     +0.971    +35.579     +0.971
+``smp_*``  P3    +4.062     +0.492    +36.222     +0.492
+``trl_*``  P3    +4.882     +0.673    +37.042     +0.673
+``psum_*`` P3    +3.348     +0.614    +35.508     +0.614
+``so_*``   top   +1.654     +0.259    +22.914     +0.259
+========== ===== ========== ========= =========== ==========
+
 
 Square-slot derivative
 ----------------------

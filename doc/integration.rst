@@ -195,14 +195,14 @@ through the tile's pin and drops its hold checks, and it does the same for
 since it reaches only ``hclk`` registers. The Liberty arcs at the pin already
 include the tile's own clock insertion, which sign-off ignores on these
 paths, so each bound is the sign-off bound less the latest insertion of the
-clock at the end at the slow corner, 2.399 ns for ``clk`` and 0.398 ns for
+clock at the end at the slow corner, 2.403 ns for ``clk`` and 0.398 ns for
 ``hclk`` in the layout of run handoff-3.2. Its bounds are:
 
 ============================ ======== ========== =========== ========== ===========
 path                         to clock 127.5 MHz  fragment    150 MHz    fragment
                                       sign-off   127.5 MHz   sign-off   150 MHz
 ============================ ======== ========== =========== ========== ===========
-``rst_n``                    any      10.976     8.577       9.334      6.935
+``rst_n``                    any      10.976     8.573       9.334      6.931
 ``scan_en``, ``test_mode``   ``hclk`` 7.840      7.442       6.667      6.269
 ============================ ======== ========== =========== ========== ===========
 
@@ -213,7 +213,7 @@ fails unless the fragment reads without a warning, leaves no hold check of
 ``rst_n`` into ``clk`` and changes its setup. Before that it must refuse
 ``tests/cases/handoff_chip_bad.sdc``, which bounds ``rst_n`` towards ``hclk``
 instead of ``clk``. With the fragment, run handoff-3.2 gives ``rst_n`` into
-``clk`` 6.003 ns of setup slack at 127.5 MHz and 4.361 ns at 150 MHz at the
+``clk`` 5.907 ns of setup slack at 127.5 MHz and 4.265 ns at 150 MHz at the
 slow corner (see Load test).
 
 The fragment covers functional mode only. In shift mode the tester drives
@@ -794,23 +794,23 @@ chain            ``scan_en`` kept high through one pulse of both clocks
 chains take their first bits as padding.
 
 The chains are those of the Scan section, traced again through each
-product's final netlist by the ATPG. Run atpg-1 gives these sets and
+product's final netlist by the ATPG. Run atpg-2 gives these sets and
 figures. Test time is the patterns times the longest chain and the capture,
 plus the last unload, at 25 MHz.
 
 =============================== ======================== ========================
 figure                          drop-in                  derivative
 =============================== ======================== ========================
-patterns                        1096                     1122
-  chain, reset                  16, 12                   19, 13
-  stuck-at, clk and hclk        252, 112                 252, 118
-  transition, clk and hclk      578, 126                 592, 128
-test time                       53.7 ms                  55.0 ms
-faults of each model            619,202                  616,114
-stuck-at test coverage          96.71%                   96.70%
-stuck-at fault coverage         92.80%                   92.73%
-transition test coverage        65.22%                   65.29%
-transition fault coverage       59.38%                   59.43%
+patterns                        1109                     1140
+  chain, reset                  18, 12                   18, 12
+  stuck-at, clk and hclk        252, 117                 259, 115
+  transition, clk and hclk      577, 133                 609, 127
+test time                       54.3 ms                  55.8 ms
+faults of each model            622,728                  618,472
+stuck-at test coverage          96.79%                   96.84%
+stuck-at fault coverage         92.90%                   92.88%
+transition test coverage        65.28%                   65.32%
+transition fault coverage       59.47%                   59.48%
 =============================== ======================== ========================
 
 Test coverage is DT over all faults less UT. Both products miss release
@@ -820,23 +820,22 @@ class and cause (drop-in / derivative):
 ======================================= =================== ===================
 class and cause                         stuck-at            transition
 ======================================= =================== ===================
-AU, SRAM shadow                         16,936 / 16,880     45,845 / 45,415
-AU, test_mode held high (clock-gate     2,046 / 2,035       29,660 / 29,122
+AU, SRAM shadow                         16,608 / 16,170     46,298 / 45,735
+AU, test_mode held high (clock-gate     2,024 / 2,023       29,633 / 29,126
 enables, bypassed reset synchronizers)
-AU, scan enable held in capture         0 / 1               45,143 / 44,984
-AU, inputs held, outputs not measured   (none)              63,744 / 63,520
+AU, scan enable held in capture         (none)              45,431 / 45,301
+AU, inputs held, outputs not measured   (none)              63,963 / 63,470
 at speed
-AU, flip-flops off the chains           278 / 286           46 / 29
-AU, one clock domain per capture        1 / 1               196 / 194
-AU, reset held inactive in capture      4 / 4               15 / 26
-AU, ``scan_in`` held at 0 in capture    163 / 145           (none)
-AU, relaxed search aborted              42 / 42             144 / 173
-UT, unused (spare cells 16,124 /        16,160 / 16,624     16,160 / 16,624
-16,588)
-UT, tied (tie cells' own pins 2,429 /   7,766 / 7,604       15,532 / 15,208
-2,427)
-UT, redundant                           1,089 / 1,071       23,748 / 23,514
-ND, aborted                             85 / 85             11,308 / 11,157
+AU, flip-flops off the chains           278 / 286           18 / 15
+AU, one clock domain per capture        7 / 5               178 / 188
+AU, reset held inactive in capture      (none)              29 / 9
+AU, ``scan_in`` held at 0 in capture    168 / 143           (none)
+AU, relaxed search aborted              43 / 43             145 / 161
+UT, unused (spare cells among them)     16,160 / 16,624     16,160 / 16,624
+UT, tied (tie cells' own pins among     7,777 / 7,615       15,554 / 15,230
+them)
+UT, redundant                           1,091 / 1,065       23,718 / 23,515
+ND, aborted                             84 / 82             11,285 / 11,252
 ======================================= =================== ===================
 
 The SRAMs are not tested by these patterns. Their outputs are X to the ATPG,
@@ -854,8 +853,8 @@ Load test
 grades. Before it times anything it shows that each of its checks refuses a
 bad case from ``tests/cases``: a LEF with VSS on TopMetal1 and an output on
 the wrong side, an SDC that sources the procedure with slacks 2 ps apart, a
-LEF pin that the Liberty lacks, a chip fragment that drops the wrong hold
-check, a LEF with a moved and a renamed pin, and a folder with no views. The
+LEF pin that the Liberty lacks, a chip fragment that bounds ``rst_n`` towards
+the wrong clock, a LEF with a moved and a renamed pin, and a folder with no views. The
 flat check must also refuse four copies of the hand-off folder, made from the
 good views at each run, in which the tile's slow SPEF is missing, cut off
 halfway through, cut after its first 1000 nets, or replaced by the
@@ -895,8 +894,8 @@ its setup (run handoff-3.2):
 path        grade     slow,  slow,   typ,   typ,    fast,  fast,
                       with   without with   without with   without
 =========== ========= ====== ======= ====== ======= ====== =======
-``rst_n``   127.5 MHz 6.003  5.266   7.051  6.314   7.563  6.826
-``rst_n``   150 MHz   4.361  4.093   5.409  5.141   5.921  5.653
+``rst_n``   127.5 MHz 5.907  5.174   6.932  6.199   7.510  6.777
+``rst_n``   150 MHz   4.265  4.001   5.290  5.026   5.868  5.604
 =========== ========= ====== ======= ====== ======= ====== =======
 
 The figures are the setup slack into ``clk`` in ns, with and without the
