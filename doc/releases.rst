@@ -10,6 +10,9 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
+3.2     (below) ade36eb       frames that join at the documented edge, frames that read
+                              their own block, and the core reset into the register port
+                              only through synchronizers; both products laid out again
 3.1     3189860 5a9957b       scan patterns of both products with their coverage, proven
                               by simulating the final netlists
 3.0     cc28ca1 5a9957b       the square-slot derivative beside the drop-in, and the
@@ -35,6 +38,98 @@ release commit  design        content
 A release is rebuilt from its own commit, with ``make signoff`` in an empty
 ``build/``, since the flow, constraints and sign-off files move with the
 releases. The entries of releases 2.2, 2.1, 2.0.1 and 1.2.1 say what that builds.
+
+Release 3.2
+-----------
+
+=========================== ==============================================================
+release commit              the commit that names this entry's last figures (the README)
+design signed off           ade36eb: the RTL of 842f201, the constraints and crossing
+                            entries of 842f201 and 9498dc2, the hand-off load test of
+                            564b040 and the top's ECO stage of ade36eb
+layout                      flow runs base-5 (drop-in, built at 6.667 ns) and square-2
+                            (derivative, built at 7.84 ns), from ade36eb's flow inputs in
+                            one build folder that started empty; the partitions' inputs
+                            are release 3.0's, and their databases equal release 3.0's
+sign-off                    signoff-part-13, signoff-part150-9 and signoff-partsq-3, whose
+                            figures equal release 3.0's record; signoff-tile-15,
+                            signoff-tile150-9 and signoff-tilesq-2, ``--record`` runs that
+                            wrote the tops' moved figures to ``runs/signoff.csv``. All six
+                            SIGNOFF PASS. No ``--release`` run was made
+scan patterns               atpg-2
+checks                      checks-3.2 and handoff-3.2
+CI                          ci-22: 67 of 67 steps from a clean clone of 071d4b2 in
+                            41 min 36 s alone; before it ci-21, the same at 6982ef5 in
+                            49 min 58 s beside the project checks. Both give DEFs equal
+                            to base-5's and square-2's
+=========================== ==============================================================
+
+Release 3.2 repairs three faults of the RTL. A pending block could be taken
+only two edges after the running frame's last read, not one, so a block
+pending at a frame that read its last trial just before a hole was replaced
+by the next one and counted as skipped, and ``FRAME_ACTIVE`` dropped for one
+cycle at every join. The sequencer now takes it at the edge after the last
+read (*Wexford-DEDISP interface*, Frame start). The partitions took a frame's
+block as the newest they had completed when its trial 0 arrived, so a frame
+whose trial 0 came after the next completion summed the next block. The
+partition is unchanged: the sequencer marks such a frame and the top raises
+every offset of it by 4, one block back. The core reset port cleared the
+fabric's copy of the core state and, with ``hresetn``, the fabric side of the
+handshake between ``hclk`` edges, into registers that only ``hresetn``
+clears. The copy is now a plain synchronizer of the clocked core reset, and
+the fabric side of the handshake is reset on ``hclk`` edges two edges after
+the fabric sees the core in reset or ``hresetn`` low, with the core side
+following it. The busy and configuration flags are cleared with it, so no
+reset between edges can load the held request while the core reads it.
+
+The join bench (``tests/join_tb.sv``) fails on the old RTL and passes on the
+new (join-1), and two copies of the RTL with either sequencer repair undone
+fail it (``make check-join-refuses``). Sign-off's crossing check, with no
+waiver for the reset ports, fails on the old structure and passes on the new
+(crossing-1). The interface gives the ``hclk`` edges of the register port's
+ERROR answer around a core reset, and nine other points that it left open,
+and the hand-off's chip fragment and load test now hold ``rst_n`` alone,
+since ``hresetn`` reaches no ``clk`` register.
+
+Both products were laid out again. The first finish of the derivative's top
+failed sign-off's electrical check on the ``test_mode`` net into three
+partitions (2.708 ns of slew against 2.507 ns), which the flow's reports
+leave out because the modes hold it constant. The top's ECO stage now counts
+and repairs slew and load with ``scan_en`` and ``test_mode`` free. It
+repaired 10 violations on the derivative and 1 on the drop-in, whose first
+finish had passed sign-off. The drop-in's setup slack at 150 MHz is now
++0.047 ns on a partition's partial-sum path into the final adder (+0.819 ns
+at release 3.0), and at 127.5 MHz +0.700 ns, and the derivative's is
++0.153 ns on the ``so_credit`` input, which hold repair delays (+1.125 ns).
+The drop-in's power is 31.52 mW at 127.5 MHz and 33.56 mW at 150 MHz, 0.36
+and 0.41 mW above release 3.0, and the derivative's 31.29 mW.
+
+The new netlists have new scan patterns (atpg-2), 1109 for the drop-in and
+1140 for the derivative, written as STIL into each hand-off folder. Every
+pattern passes in the simulator on the final netlists, and 20 of 20 planted
+faults that the ATPG calls detected fail their pattern at each tile and at
+the partition. Stuck-at test coverage is 96.79% (drop-in) and 96.84%
+(derivative), and transition test coverage 65.28% and 65.32%, so release
+3.1's goals of 98% and 90% stay missed for the same causes.
+
+Open at release 3.2:
+
+- No clean ``make signoff`` of the release commit was run. The layouts and
+  sign-offs were made target by target in one build folder that started
+  empty, from the committed inputs.
+- No ``--release`` run of any configuration was made. The plain runs report
+  coverage and mutants by the main bench alone, which is what binds at a
+  release: 100% of lines and branches, 30 of 30 and 17 of 20 at each top.
+- The main bench's model takes a pending block two edges after the last
+  read. Its runs contain no join that a hole follows, so they pass, and the
+  join bench checks those joins.
+- The drop-in's setup slack at 150 MHz is +0.047 ns.
+- CI takes 41 min 36 s alone (ci-22), over the 30 minutes aimed at. The
+  derivative's top lane takes 28 min against 16 at release 3.1. Its ECO
+  stage extracts the layout again at each of its macro clock trims (12 on
+  square-2), and that was not timed step by step.
+- The coverage goals of release 3.1, with no design change tried.
+- The items open at releases 3.1 and 3.0 but the clean run of release 3.1.
 
 Release 3.1
 -----------

@@ -31,8 +31,8 @@ no waiver for the reset ports (crossing-1). A join bench checks the first two
 at the ports (join-1). All six configurations give SIGNOFF PASS on the new
 layouts. Each product has new scan patterns, all of which pass in the
 simulator on its final netlists, and both still miss release 3.1's coverage
-goals (atpg-2). CI passes 67 of 67 steps from a clean clone
-(ci-21), with the join bench and its failing copies. What is open at each release, and how it is
+goals (atpg-2). CI passes 67 of 67 steps from a clean clone in
+41 min 36 s alone (ci-22), with the join bench and its failing copies. What is open at each release, and how it is
 rebuilt from its commit, is in [Releases](doc/releases.rst).
 
 ## Targets and results
@@ -73,6 +73,11 @@ runs are listed in [tools/README.rst](tools/README.rst).
 
 Every result goes to `build/`, which may be a link to a cache folder. A stage
 runs again only when the content of its inputs changes.
+
+No ECO or metal-change script is on the main line. The ECOs of release 1.2
+and release 2.1 run at those releases' commits (563bca3 and 80664cd, see
+[Releases](doc/releases.rst)), and the current layouts come from the flow
+alone, whose own ECO stage is part of every layout.
 
 ## Documents
 
