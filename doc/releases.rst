@@ -10,7 +10,7 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
-3.2     (below) ade36eb       frames that join at the documented edge, frames that read
+3.2     d8ddae1 ade36eb       frames that join at the documented edge, frames that read
                               their own block, and the core reset into the register port
                               only through synchronizers; both products laid out again
 3.1     3189860 5a9957b       scan patterns of both products with their coverage, proven
@@ -43,7 +43,7 @@ Release 3.2
 -----------
 
 =========================== ==============================================================
-release commit              the commit that names this entry's last figures (the README)
+release commit              d8ddae1, the commit that names this entry's last figures
 design signed off           ade36eb: the RTL of 842f201, the constraints and crossing
                             entries of 842f201 and 9498dc2, the hand-off load test of
                             564b040 and the top's ECO stage of ade36eb

@@ -19,7 +19,7 @@ edges, and is signed off at 127.5 MHz.
 
 ![dedisp_tile_square, routed: partitions P0 to P3 with their SRAM rows, the table SRAMs in two columns on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make square-pictures](doc/images/dedisp_tile_square.png)
 
-**Status:** release 3.2 repairs three faults of release 3.1's RTL and lays
+**Status:** release 3.2 (commit d8ddae1) repairs three faults of release 3.1's RTL and lays
 out both products again (flow runs base-5 and square-2). The sequencer now
 takes a pending block at the edge after the running frame's last read, so
 frames join with `FRAME_ACTIVE` high and no block is lost before a hole. A
