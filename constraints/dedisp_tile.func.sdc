@@ -50,6 +50,14 @@ set_input_delay {*}$core_hold -min 0.0 -add_delay [get_ports rst_n]
 set_input_delay {*}$fabric -max 8.0 [get_ports hresetn]
 set_input_delay {*}$fabric_hold -min 0.0 -add_delay [get_ports hresetn]
 
+# hresetn also clears the core side of the handshake at once, through that
+# side's reset synchronizer; its rise reaches it only after the fabric side's
+# two-edge release. The core takes a request three clk edges after its
+# synchronizer first sees it, so the clear must arrive within a core period of
+# the port: the port budget and then one core period. Like every crossing, it
+# has no removal check.
+set_max_delay [expr {8.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+
 # rst_n may change at any time and enters only the first stage of the core's
 # reset synchronizer. Its paths get the port budget and then one core period,
 # and no hold check.

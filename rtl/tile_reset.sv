@@ -45,10 +45,16 @@ module tile_reset (
   end
 
   // Scan resets each side of the handshake from the port of its own domain.
+  // Out of scan, hresetn also holds the core side in reset from the moment it
+  // falls. hresetn clears the slave between hclk edges, so a request sent at
+  // the next edge may be loaded half way, and the core would take it three clk
+  // edges after its synchronizer first sees it. The core side, cleared at once
+  // and released only after the fabric side has cleared its toggle, takes no
+  // request sent at or after the edge where hresetn falls.
   assign link_fabric_reset_n = test_mode ? hresetn : link_fabric_stage2;
-  assign link_core_source_n = test_mode ? rst_n : link_fabric_stage2;
+  assign link_core_source_n = test_mode ? rst_n : link_fabric_stage2 & hresetn;
 
-  // handshake, core side, held in reset by the fabric side
+  // handshake, core side, held in reset by the fabric side and by hresetn
   dedisp_reset_sync u_link_core (
     .clk       (clk),
     .rst_in_n  (link_core_source_n),

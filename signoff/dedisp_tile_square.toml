@@ -91,6 +91,12 @@ from = ["u_reset.link_fabric_stage2"]
 to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
 reason = "the fabric side of the handshake reset, which follows the fabric's view of the core, holds the core side in reset through that side's synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset.u_link_core.stage1", "u_reset.u_link_core.stage2"]
+reason = "the fabric reset port also holds the core side of the handshake in reset from the moment it falls, through that side's synchronizer, which releases on clk edges"
+
 # The chip feeds the tile through bumps over its TopMetal2 grid, one every 200 um for each supply,
 # with VSS offset by 100 um in x and y. Each bump is a feed point on the nearest TopMetal2 strap
 # of its net (Wexford-DEDISP plan, Power). The table below is generated: the flow's IR stage
