@@ -162,7 +162,7 @@ layout-check: $(BUILD)/part/layout_check.txt $(BUILD)/tile/layout_check.txt
 checks: check-grade-config check-grade-config-refuses check-outline-band check-outline-band-refuses check-spares \
   check-spare-distance-refuses bus-record check-bus-record-refuses check-metal-density-refuses check-targets check-targets-refuses check-scan check-scan-refuses check-reset check-reset-refuses check-credit-refuses check-clock-refuses credit-periods check-crossing-refuses check-flat check-flat-failing check-framer-saturation check-framer-saturation-refuses \
   check-power-sources antenna-strict-refuses check-floorplans check-grid check-grid-refuses atpg-checks sim-join \
-  check-join-refuses
+  check-join-refuses sim-race check-race-refuses
 
 # Scan patterns of both products: the ATPG's small cases, each product's patterns simulated in full,
 # planted faults and the flipped-bit case (atpg/atpg.mk, tools/patterns.mk)

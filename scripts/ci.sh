@@ -239,6 +239,11 @@ checks_lane() {
   step join-bench make sim-join BUILD="$BUILD" SIM_THREADS="$check_threads"
   step join-refuses make check-join-refuses BUILD="$BUILD" SIM_THREADS="$check_threads"
 
+  # the fabric-reset race bench in both simulators on the RTL with a laid-out port's delays, and that
+  # copy with the reset repair undone, which must fail it
+  step race-bench make sim-race BUILD="$BUILD" SIM_THREADS="$check_threads"
+  step race-refuses make check-race-refuses BUILD="$BUILD" SIM_THREADS="$check_threads"
+
   # the credit check at five core periods against the 20 ns fabric clock
   step credit-periods make credit-periods BUILD="$BUILD" SIM_THREADS="$check_threads"
 
