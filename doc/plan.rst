@@ -314,10 +314,15 @@ side of the handshake, the busy and configuration flags among it, is reset on
 ``hclk`` edges two edges after that copy shows the core in reset or
 ``hresetn`` falls, and the core side follows through its own synchronizer.
 The fabric has then stopped waiting on the acknowledge before either toggle is
-cleared, and no reset can change the flags that load the held request between
-``hclk`` edges, so a reset of one domain alone can neither hang the bus nor
-repeat or falsely complete a request. In test mode each side of the handshake
-is reset from the port of its own domain.
+cleared. The core reset changes the flags that load the held request only on
+``hclk`` edges. ``hresetn`` clears the slave between edges, so the request
+sent at the next edge may be loaded half way, but ``hresetn`` also enters the
+core side's reset synchronizer directly. That side is cleared as ``hresetn``
+falls and released only after the fabric side has cleared its toggle, so the
+core takes no request sent at or after that edge. A reset of one domain alone
+can therefore neither hang the bus nor repeat or falsely complete a request.
+In test mode each side of the handshake is reset from the port of its own
+domain.
 
 The core reset reaches the four partitions through a tree of its own. The
 reset unit's synchronizer and its test-mode bypass stand at the east mouth of
