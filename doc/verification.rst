@@ -177,14 +177,63 @@ The register port's reset crossing
 Zero-delay runs cannot show a reset that asserts between ``hclk`` edges into
 registers that another reset clears. Sign-off's crossing check finds such
 paths in the final netlist, and its configurations list no waiver for them.
-Run crossing-1 took the check without its two reset entries to a layout of
+Run crossing-1 took the check without its reset entries to a layout of
 775e7bc, where it fails on nine unlisted crossings, ``rst_n`` into the
 fabric's copy of the core state and into the fabric side of the handshake
-reset, and ``rst_n`` and ``hresetn`` into the core side's synchronizer. On the
-layout of 842f201 every crossing matches a verified scheme: ``rst_n`` into the
-first stage of the core's synchronizer, the fabric-side handshake reset into
-the core side's synchronizer, and the toggles, the core state and the held
-request and response as before.
+reset, and ``rst_n`` and ``hresetn`` into the core side's synchronizer. In the
+current RTL every crossing matches a verified scheme: ``rst_n`` into the first
+stage of the core's synchronizer, the fabric-side handshake reset and
+``hresetn`` into the core side's synchronizer, and the toggles, the core state
+and the held request and response.
+
+A fabric reset against a request
+--------------------------------
+
+``hresetn`` still clears the AHB slave between ``hclk`` edges, so a request
+that the slave sends at the next edge may be loaded half way, some of its
+flops taking the new request and others keeping the one before. The core
+must never take such a request. A third bench, ``race_tb``
+(``tests/race_tb.sv``), drops ``hresetn`` 0.2 ns before the ``hclk`` edge at
+which the slave commits word 1 of table 1 entry 5, with ``clk`` at 6.667 ns
+and its phase against ``hclk`` moved by 1/150 of a period in each of 150
+cases. After the reset it reads the entries back over AHB.
+
+================ ============================================ ===============================================
+run              before the commit                            checked after the reset
+================ ============================================ ===============================================
+``table_commit`` a read of table 0 entry 90                   entry 90 keeps its value, entry 5 holds its old
+                                                              or its new value whole
+``status_clear`` a credit excess, a STATUS clear, a second    as ``table_commit``, STATUS reads
+                 credit excess                                ``CREDIT_ERROR`` 1, and table 0 entry 1, whose
+                                                              index the STATUS address shares, keeps its
+                                                              value
+================ ============================================ ===============================================
+
+Zero-delay simulation takes every flop on one side of the clear, so both
+runs pass on any RTL. The bench therefore runs on two copies of the RTL with
+the delays of a laid-out port put in by sed scripts. In the first
+(``tests/cases/race_delays.sed``) the operation and data flops see the
+cleared state 0.5 ns later than the index flops. In the second
+(``tests/cases/race_toggle_delays.sed``) the toggle sees it 0.5 ns later than
+the other fields. Both delay the handshake reset into the core side by 1 ns.
+
+On the RTL of f0c6a04, 22 of 150 cases fail in each run of the first copy,
+where the commit is written into the entry of the request before it (table 0
+entry 90, or table 0 entry 1 after the STATUS clear), and 22 of 150 fail
+``status_clear`` on the second, where the STATUS clear is carried out again
+and ``CREDIT_ERROR`` reads 0 (run race-1). These are the cases whose first
+``clk`` edge after the commit edge comes within about 1 ns of it. On the
+current RTL, where ``hresetn`` holds the core side of the handshake in reset
+from the moment it falls, every case of both runs passes on both copies, in
+Verilator and in the simulator, and at 7.84 ns as well. ``make sim-race``
+runs them, and ``make check-race-refuses`` needs each copy with the repair
+undone (``tests/cases/race_hresetn_late.sed``) to fail.
+
+In every case the commit is dropped, so the bench never sees one made whole
+across the reset. At 7.84 ns the core takes a request too late for the race,
+and the RTL of f0c6a04 passes too. Only the three entries named above are
+read back. The sed scripts model two orders of the flops and one delay each,
+not every order that a layout can give.
 
 Test mode
 ---------
@@ -670,6 +719,11 @@ join bench              ``sim-join``                ``join`` and ``frame_block``
                                                     on the RTL in Verilator and in the simulator       ``tests/cases/frame_block_no_raise.sed`` each undo
                                                                                                        one repair, and the matching run must end in BENCH
                                                                                                        FAIL (``check-join-refuses``)
+race bench              ``sim-race``                ``table_commit`` and ``status_clear`` of           ``tests/cases/race_hresetn_late.sed`` undoes the
+                                                    ``race_tb`` pass on both delayed copies of the     fabric-reset repair in each copy, and
+                                                    RTL in Verilator and in the simulator              ``table_commit`` and ``status_clear`` on the first
+                                                                                                       copy and ``status_clear`` on the second must end in
+                                                                                                       BENCH FAIL (``check-race-refuses``)
 bench clock             ``check-clock-refuses``     the bench holds the mean ``clk`` period to         ``tests/cases/old_clock_generator.sed`` puts the old
                                                     ``+period_ns`` within one grid step, and the       generator back, and ``workload`` at 6.667 ns must
                                                     unchanged bench passes ``workload`` at 6.667 ns    fail on the mean period (same target)
