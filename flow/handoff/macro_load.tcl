@@ -107,18 +107,23 @@ lappend rows [list "ahb_* in" "latest input" [extreme min slack max -from $fabri
 lappend rows [list "ahb_* in" "hold after edge" [expr {-[extreme min slack min -from $fabric_inputs]}]]
 
 # The tile's exceptions at the chip
-# The fragment must set the setup bound of rst_n into clk and leave it no hold check, as sign-off of
-# the tile does, and nothing in it may fail to find its pin or clock.
+# The fragment must set the setup bound of rst_n and of hresetn into clk and leave them no hold check,
+# as sign-off of the tile does, and nothing in it may fail to find its pin or clock. The views give
+# hresetn a removal check into clk, which the fragment must drop.
 set exception_rows {}
 if {$::env(CHIP_SDC) ne ""} {
   set_input_delay 0 -clock clk [get_ports rst_n]
-  set crossings {rst_n clk}
+  set_input_delay 0 -clock hclk [get_ports hresetn]
+  set crossings {rst_n clk hresetn clk}
   set before {}
   foreach {pin clock} $crossings {
     if {![llength [find_timing_paths -through [get_pins u_tile/$pin] -to [get_clocks $clock] -path_delay max]]} {
       fail "no setup check from $pin into $clock before the fragment, so the check would see nothing"
     }
     dict set before $pin [extreme min slack max -through [get_pins u_tile/$pin] -to [get_clocks $clock]]
+  }
+  if {![llength [find_timing_paths -through [get_pins u_tile/hresetn] -to [get_clocks clk] -path_delay min]]} {
+    fail "no hold check from hresetn into clk before the fragment, so the check would see nothing"
   }
   set ::dedisp_tile_instance u_tile
   set ::dedisp_tile_clk clk
@@ -152,7 +157,7 @@ foreach row $rows {
   lappend text [format "%-20s %-16s %8.3f ns" {*}$row]
 }
 if {[llength $exception_rows]} {
-  lappend text "" "chip fragment: $::env(CHIP_SDC), rst_n into clk bounded with no hold check" {*}$exception_rows
+  lappend text "" "chip fragment: $::env(CHIP_SDC), rst_n and hresetn into clk bounded with no hold check" {*}$exception_rows
 }
 lappend text "" "MACRO LOAD PASS: $summary, [llength [get_pins u_tile/*]] pins"
 set handle [open $::env(REPORT) w]
