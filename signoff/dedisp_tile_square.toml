@@ -37,7 +37,7 @@ vars = { SPEED_GRADE = "127.5mhz" }
 [[extra_bench]]
 top = "join_tb"
 files = ["tests/join_tb.sv"]
-plusargs = ["+test=join", "+test=frame_block"]
+plusargs = ["+test=join", "+test=frame_block", "+test=test_mode_reset"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -132,6 +132,7 @@ module join_tb;
   int     silent = 0;
   longint edge_count = 0;
   bit     checking = 1'b0;
+  bit     sums_checked = 1'b1;
 
   function automatic void fail(string text);
     errors++;
@@ -471,7 +472,8 @@ module join_tb;
       return;
     end
     beats_compared++;
-    if (so_valid && so_trial == due_beat.trial[7:0] && so_sum == trial_sum(due_beat.block, due_beat.trial)) begin
+    if (so_valid && so_trial == due_beat.trial[7:0] &&
+        (!sums_checked || so_sum == trial_sum(due_beat.block, due_beat.trial))) begin
       right_beat();
       return;
     end
@@ -1108,6 +1110,82 @@ module join_tb;
   endtask
 
   //--------------------------------------------------------------------------------------
+  // Case 3: hresetn alone in test mode, during a running frame with ENABLE set
+
+  task automatic run_test_mode_reset();
+    bus_transfer x;
+    bus_transfer ctrl;
+    longint      answer_edge;
+    longint      quiet_edge;
+    int          block;
+    int          late_starts = 0;
+    string       name = "test_mode_reset";
+    bit          found;
+
+    start_stream();
+    wait_steady_frame(name, block, found);
+    if (!found)
+      return;
+
+    // Test mode with scan_en low holds the clock gates open, so the sample flops shift at every
+    // edge and the sums are lost. From here on beats are checked by edge and trial only.
+    @(negedge clk);
+    test_mode = 1'b1;
+    sums_checked = 0;
+    wait_steady_frame(name, block, found);
+    if (!found)
+      return;
+    repeat (20) @(negedge clk);
+
+    // The frame must have no block pending and none completing until the STATUS answer is in,
+    // because the core may start a frame with the old ENABLE until the configuration arrives.
+    if (!running || pending_valid || bus_queue.size() > 0 || address_phase != null || data_phase != null ||
+        last_beat_edge(block + 1) + HOLE_FIRST < edge_count + 200) begin
+      fail($sformatf("%s: the fabric reset cannot be placed in frame %0d", name, block));
+      return;
+    end
+
+    // hresetn alone, with the master idle
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    $display("%s: hresetn low in test mode during frame %0d, released at core edge %0d", name, block, edge_count);
+
+    read_core(ADDR_STATUS, $sformatf("%s, after the fabric reset", name), 1, x);
+    answer_edge = x.end_edge;
+    enable = 0;
+    if (x.rdata[0] !== 1'b1)
+      fail($sformatf("%s: STATUS reads %08h after the fabric reset, expected FRAME_ACTIVE 1 in frame %0d", name, x.rdata,
+                     block));
+    ctrl = post(0, ADDR_CTRL, '0);
+    finish(ctrl);
+    if (ctrl.error || ctrl.rdata !== 32'd0)
+      fail($sformatf("%s: CTRL reads %08h after the fabric reset, expected 0", name, ctrl.rdata));
+    $display("%s: STATUS answered at core edge %0d, ENABLE = 0 taken by then", name, answer_edge);
+
+    // one block period after the next completion, inside the frame that block b+2 would start
+    quiet_edge = last_beat_edge(block + 2) + COMPLETE_DELAY + 2 * OUTPUT_DELAY;
+    wait_edge(quiet_edge);
+    read_core(ADDR_STATUS, $sformatf("%s, as block %0d completes", name, block + 2), 1, x);
+    if (x.rdata[0] !== 1'b0)
+      fail($sformatf("%s: STATUS reads %08h at core edges %0d to %0d, FRAME_ACTIVE is 1 with ENABLE = 0", name, x.rdata,
+                     x.accept_edge, x.end_edge));
+
+    // no frame started after the answer
+    foreach (seen[i])
+      if (seen[i].trial == 0 && seen[i].beat_edge > answer_edge + OUTPUT_DELAY) begin
+        late_starts++;
+        if (late_starts == 1)
+          fail($sformatf("%s: trial 0 of a frame out at edge %0d, after the configuration with ENABLE = 0 was taken by edge %0d",
+                         name, seen[i].beat_edge, answer_edge));
+      end
+    $display("%s: %0d frames started after the answer, %0d beats wrong", name, late_starts, beats_wrong);
+  endtask
+
+  //--------------------------------------------------------------------------------------
 
   task automatic finish_run();
     $display("run %s: %0d beats compared, %0d wrong", test_name, beats_compared, beats_wrong);
@@ -1135,9 +1213,10 @@ module join_tb;
     configure();
     load_tables();
     case (test_name)
-      "join":        run_join();
-      "frame_block": run_frame_block();
-      default:       fail($sformatf("unknown run %s", test_name));
+      "join":            run_join();
+      "frame_block":     run_frame_block();
+      "test_mode_reset": run_test_mode_reset();
+      default:           fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (20) @(posedge clk);
     finish_run();
