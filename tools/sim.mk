@@ -70,13 +70,15 @@ credit-periods: $(SIM_DIR)/verilator/dedisp_tile_tb
 	  else echo "credit_check at $$period ns: not BENCH PASS, log $$log"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
 
-# Join bench (tests/join_tb.sv): frames that join after a credit stall, and the block of a frame that
-# waits past the next completion. Both simulators, and each run of it on a copy of the RTL with one
-# of the two repairs undone, which must fail.
-JOIN_RUNS = join frame_block
+# Join bench (tests/join_tb.sv): frames that join after a credit stall, the block of a frame that
+# waits past the next completion, and hresetn alone in test mode, which must leave ENABLE = 0 in the
+# core. Both simulators, and each run of it on a copy of the RTL that the run's case breaks, which
+# must fail.
+JOIN_RUNS = join frame_block test_mode_reset
 JOIN_SOURCES = $(filter-out tb/dedisp_tile_tb_pkg.sv tb/dedisp_tile_tb.sv,$(SIM_SOURCES)) tests/join_tb.sv
 JOIN_DIR = $(SIM_DIR)/join
-JOIN_CASES = join:tests/cases/join_late_take.sed frame_block:tests/cases/frame_block_no_raise.sed
+JOIN_CASES = join:tests/cases/join_late_take.sed frame_block:tests/cases/frame_block_no_raise.sed \
+  test_mode_reset:tests/cases/test_mode_no_fabric_reset.sed
 
 .PHONY: sim-join join-verilator join-poppy check-join-refuses
 
@@ -110,7 +112,7 @@ join-poppy-%: $(JOIN_DIR)/files.f
 check-join-refuses:
 	@refused=0; for entry in $(JOIN_CASES); do run=$${entry%%:*}; case=$${entry#*:}; \
 	  name=$$(basename $$case .sed); work=$(JOIN_DIR)/refuses/$$name; rm -rf $$work; mkdir -p $$work; \
-	  cp -R rtl $$work/rtl; sed -i -f $$case $$work/rtl/tile_sequencer.sv $$work/rtl/tile_tables.sv; \
+	  cp -R rtl $$work/rtl; sed -i -f $$case $$work/rtl/tile_sequencer.sv $$work/rtl/tile_tables.sv $$work/rtl/tile_reset.sv; \
 	  if diff -rq rtl $$work/rtl > /dev/null; then echo "JOIN CHECK ERROR: $$case changed nothing"; exit 1; fi; \
 	  sources=$$(printf '%s\n' $(JOIN_SOURCES) | sed "s|^rtl/|$$work/rtl/|"); \
 	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j $(SIM_THREADS) \
