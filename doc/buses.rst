@@ -394,8 +394,7 @@ square-pictures`` on the databases of flow runs base-5 and square-2 (commit
 ade36eb), which sign-off passed in signoff-tile-15, signoff-tile150-9 and
 signoff-tilesq-2. The top databases' SHA-256 begin 8c84bd78b300 (drop-in)
 and 8c4e25ecfbbf (derivative), and the partitions' 7711fd33dc1f and
-67a6871c1632, as at release 3.0. The picture above shows the drop-in.
-The partial sums of P3 into the final adder are the drop-in's tightest path
+67a6871c1632, as at release 3.0. The partial sums of P3 into the final adder are the drop-in's tightest path
 at 150 MHz, with +0.051 ns of flat setup slack. No bus has a station.
 
 Drop-in (buses-7):
@@ -476,6 +475,98 @@ bus        level func setup func hold shift setup shift hold
 ``trl_*``  P3    +4.882     +0.673    +37.042     +0.673
 ``psum_*`` P3    +3.348     +0.614    +35.508     +0.614
 ``so_*``   top   +1.654     +0.259    +22.914     +0.259
+========== ===== ========== ========= =========== ==========
+
+
+Release 3.3 (buses-8 and buses-square-3)
+----------------------------------------
+
+Runs buses-8 and buses-square-3 are ``make pictures`` and ``make
+square-pictures`` on the databases of flow runs base-6 and square-3 (design
+commit 405182d). The top databases' SHA-256 begin cec63a8eaaed (drop-in) and
+7c0a03767a66 (derivative), and the partitions' are release 3.0's. The
+picture above shows the drop-in. Its tightest bus at 150 MHz is now the
+partial sums of P0, with +0.370 ns of flat setup slack, and P3's have
++0.431 ns. No bus has a station.
+
+Drop-in (buses-8):
+
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)         mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1911-2112    M2 31, M3 14, M4 50, M5 4  0.55     0.02-1.22 0-3       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 2082-2231    M2 14, M3 52, M4 33, M5 2  0.13     0.03-0.42 0         0          0
+``psum_*`` P0    41   P0 east edge to u_adder  2113-2146    M2 17, M3 18, M4 62, M5 2  0.60     0.33-0.66 0-12      0-8        0
+``smp_*``  P1    33   u_framer to P1 west edge 1309-1509    M2 32, M3 15, M4 44, M5 8  0.45     0.04-0.60 0-2       0-1        0
+``trl_*``  P1    53   u_tables to P1 east edge 1480-1629    M2 15, M3 28, M4 50, M5 7  0.16     0.03-0.25 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1510-1544    M2 26, M3 42, M4 24, M5 8  0.34     0.01-0.14 0-11      0-8        0
+``smp_*``  P2    33   u_framer to P2 west edge 706-907      M2 40, M3 15, M4 40, M5 5  0.58     0.05-1.07 0-1       0-1        0
+``trl_*``  P2    53   u_tables to P2 east edge 878-1026     M2 25, M3 46, M4 27, M5 3  0.11     0.02-0.17 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  908-942      M2 27, M3 20, M4 41, M5 12 0.67     0.13-0.54 2-11      0-7        0
+``smp_*``  P3    33   u_framer to P3 west edge 104-305      M2 24, M3 8, M4 64, M5 4   0.87     0.31-1.51 0-1       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 276-424      M2 28, M3 31, M4 36, M5 4  0.17     0.02-0.56 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  306-339      M2 27, M3 14, M4 55, M5 5  1.25     0.55-1.09 2-9       1-8        0
+``so_*``   top   57   u_adder to the east pins 1225-1289    M2 8, M3 47, M4 8, M5 37   0.16     0.01-0.09 1         0          0
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+grade            127.5 MHz                                   150 MHz
+---------------- ------------------------------------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+``smp_*``  P0    +4.496     +0.146    +36.656     +0.146     +3.323     +0.146    +36.656     +0.146
+``trl_*``  P0    +5.711     +0.213    +37.871     +0.213     +4.538     +0.213    +37.871     +0.213
+``psum_*`` P0    +1.543     +0.546    +33.703     +0.546     +0.370     +0.546    +33.703     +0.546
+``smp_*``  P1    +5.469     +0.126    +37.629     +0.126     +4.296     +0.126    +37.629     +0.126
+``trl_*``  P1    +5.759     +0.243    +37.919     +0.243     +4.586     +0.243    +37.919     +0.243
+``psum_*`` P1    +1.624     +0.435    +33.784     +0.435     +0.451     +0.435    +33.784     +0.435
+``smp_*``  P2    +4.779     +0.114    +36.939     +0.114     +3.606     +0.114    +36.939     +0.114
+``trl_*``  P2    +6.010     +0.197    +38.170     +0.197     +4.837     +0.197    +38.170     +0.197
+``psum_*`` P2    +1.572     +0.662    +33.732     +0.662     +0.399     +0.662    +33.732     +0.662
+``smp_*``  P3    +3.908     +0.553    +36.068     +0.553     +2.735     +0.553    +36.068     +0.553
+``trl_*``  P3    +4.573     +0.664    +36.733     +0.664     +3.400     +0.664    +36.733     +0.664
+``psum_*`` P3    +1.604     +0.778    +33.764     +0.778     +0.431     +0.778    +33.764     +0.778
+``so_*``   top   +1.489     +0.227    +22.749     +0.227     +1.083     +0.227    +22.749     +0.227
+========== ===== ========== ========= =========== ========== ========== ========= =========== ==========
+
+Derivative (buses-square-3), at its one grade:
+
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+bus        level bits route                    pins, y (um) layers (% of wire)         mm a bit span (mm) repeaters hold cells stations
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+``smp_*``  P0    33   u_framer to P0 west edge 1792-1961    M2 32, M3 17, M4 43, M5 8  0.54     0.01-1.23 0-4       0-1        0
+``trl_*``  P0    53   u_tables to P0 east edge 1945-2055    M2 18, M3 31, M4 49, M5 1  0.18     0.01-0.61 0-3       0-1        0
+``psum_*`` P0    41   P0 east edge to u_adder  1985-2019    M2 15, M3 6, M4 79, M5 1   0.67     0.49-0.81 0-2       1-2        0
+``smp_*``  P1    33   u_framer to P1 west edge 1223-1393    M2 31, M3 14, M4 47, M5 8  0.44     0.02-0.52 0-1       0          0
+``trl_*``  P1    53   u_tables to P1 east edge 1376-1487    M2 19, M3 48, M4 29, M5 4  0.11     0.01-0.24 0         0          0
+``psum_*`` P1    41   P1 east edge to u_adder  1417-1450    M2 24, M3 39, M4 34, M5 3  0.13     0.02-0.18 0-1       1-3        0
+``smp_*``  P2    33   u_framer to P2 west edge 655-825      M2 34, M3 14, M4 45, M5 7  0.47     0.03-0.91 0-1       0          0
+``trl_*``  P2    53   u_tables to P2 east edge 808-919      M2 19, M3 60, M4 19, M5 3  0.09     0.02-0.13 0         0          0
+``psum_*`` P2    41   P2 east edge to u_adder  848-882      M2 12, M3 18, M4 42, M5 28 0.42     0.04-0.39 0-2       3-5        0
+``smp_*``  P3    33   u_framer to P3 west edge 87-257       M2 30, M3 9, M4 55, M5 5   0.83     0.08-1.29 0-1       0          0
+``trl_*``  P3    53   u_tables to P3 east edge 240-351      M2 16, M3 32, M4 46, M5 6  0.15     0.01-0.38 0         0          0
+``psum_*`` P3    41   P3 east edge to u_adder  280-314      M2 27, M3 7, M4 54, M5 13  0.92     0.22-0.85 0-3       0-3        0
+``so_*``   top   57   u_adder to the east pins 1113-1177    M2 34, M3 47, M4 18        0.12     0.01-0.09 1         0          0
+========== ===== ==== ======================== ============ ========================== ======== ========= ========= ========== ========
+
+========== ===== ========== ========= =========== ==========
+grade            127.5 MHz
+---------------- -------------------------------------------
+bus        level func setup func hold shift setup shift hold
+========== ===== ========== ========= =========== ==========
+``smp_*``  P0    +4.454     +0.142    +36.614     +0.142
+``trl_*``  P0    +5.560     +0.138    +37.720     +0.138
+``psum_*`` P0    +3.916     +0.617    +36.076     +0.617
+``smp_*``  P1    +4.781     +0.212    +36.941     +0.212
+``trl_*``  P1    +5.737     +0.227    +37.897     +0.227
+``psum_*`` P1    +4.078     +0.378    +36.238     +0.378
+``smp_*``  P2    +5.248     +0.211    +37.408     +0.211
+``trl_*``  P2    +5.710     +0.228    +37.870     +0.228
+``psum_*`` P2    +2.524     +0.999    +34.684     +0.999
+``smp_*``  P3    +3.827     +0.491    +35.987     +0.491
+``trl_*``  P3    +5.227     +0.507    +37.387     +0.507
+``psum_*`` P3    +4.848     +0.251    +37.008     +0.251
+``so_*``   top   +1.653     +0.151    +22.913     +0.150
 ========== ===== ========== ========= =========== ==========
 
 

@@ -70,8 +70,9 @@ than it is. ``scan_en`` and ``test_mode`` are left free in that session, so
 the views also carry the arcs of the test ports and of the shift paths.
 
 The model writer leaves out every exception that ends on a clock. The views
-give ``hresetn`` setup and hold checks against ``hclk`` only, and ``rst_n``
-setup checks against both clocks and no hold check. With the views alone a
+give ``hresetn`` setup and hold checks against ``hclk`` and recovery and
+removal checks against ``clk``, and ``rst_n`` setup checks against both
+clocks and no hold check. With the views alone a
 chip would time ``rst_n`` in one ``clk`` period, instead of the port budget
 and one period that sign-off allows. The chip fragment of each grade puts
 that bound back (see Exceptions at the chip). The check of ``rst_n`` against
@@ -191,30 +192,33 @@ its pins:
 The fragment stops with an error if any of the three is not set. It bounds
 every path from ``rst_n`` with ``set_max_delay -ignore_clock_latency``
 through the tile's pin and drops its hold checks, and it does the same for
-``scan_en`` and ``test_mode`` into ``hclk``. ``hresetn`` needs no exception,
-since it reaches only ``hclk`` registers. The Liberty arcs at the pin already
-include the tile's own clock insertion, which sign-off ignores on these
-paths, so each bound is the sign-off bound less the latest insertion of the
-clock at the end at the slow corner, 2.403 ns for ``clk`` and 0.398 ns for
-``hclk`` in the layout of run handoff-3.2. Its bounds are:
+``hresetn`` into ``clk``, which reaches only the core side's handshake
+synchronizer, and for ``scan_en`` and ``test_mode`` into ``hclk``. The
+Liberty arcs at the pin already include the tile's own clock insertion,
+which sign-off ignores on these paths, so each bound is the sign-off bound
+less the latest insertion of the clock at the end at the slow corner,
+2.568 ns for ``clk`` and 0.291 ns for ``hclk`` in the layout of run
+handoff-3.3. Its bounds are:
 
 ============================ ======== ========== =========== ========== ===========
 path                         to clock 127.5 MHz  fragment    150 MHz    fragment
                                       sign-off   127.5 MHz   sign-off   150 MHz
 ============================ ======== ========== =========== ========== ===========
-``rst_n``                    any      10.976     8.573       9.334      6.931
-``scan_en``, ``test_mode``   ``hclk`` 7.840      7.442       6.667      6.269
+``rst_n``                    any      10.976     8.408       9.334      6.766
+``hresetn``                  ``clk``  15.840     13.272      14.667     12.099
+``scan_en``, ``test_mode``   ``hclk`` 7.840      7.549       6.667      6.376
 ============================ ======== ========== =========== ========== ===========
 
 All bounds are in ns. ``scripts/handoff_chip_sdc.py`` writes each fragment
 from the functional stand-alone SDC of the grade and the slow Liberty view
 (``make handoff-sdc``). The load test reads it on the wrapper's instance and
 fails unless the fragment reads without a warning, leaves no hold check of
-``rst_n`` into ``clk`` and changes its setup. Before that it must refuse
-``tests/cases/handoff_chip_bad.sdc``, which bounds ``rst_n`` towards ``hclk``
-instead of ``clk``. With the fragment, run handoff-3.2 gives ``rst_n`` into
-``clk`` 5.907 ns of setup slack at 127.5 MHz and 4.265 ns at 150 MHz at the
-slow corner (see Load test).
+``rst_n`` or ``hresetn`` into ``clk`` and changes the setup of both. Before
+that it must refuse ``tests/cases/handoff_chip_bad.sdc``, which bounds
+``rst_n`` towards ``hclk`` instead of ``clk``. With the fragment, run
+handoff-3.3 gives ``rst_n`` into ``clk`` 5.298 ns of setup slack at
+127.5 MHz and 3.656 ns at 150 MHz at the slow corner, and ``hresetn``
+13.391 ns and 12.218 ns (see Load test).
 
 The fragment covers functional mode only. In shift mode the tester drives
 both resets, and the chip's test constraints take the bounds of the tile's
@@ -887,15 +891,17 @@ ahb_* in                  hold after edge  -0.385 -0.219  -0.124
 ========================= ================ ====== ======= ======
 
 The same session then reads the chip fragment of the grade on the wrapper's
-instance. It must leave no hold check from ``rst_n`` into ``clk`` and change
-its setup (run handoff-3.2):
+instance. It must leave no hold check from ``rst_n`` or ``hresetn`` into
+``clk`` and change the setup of both (run handoff-3.3):
 
 =========== ========= ====== ======= ====== ======= ====== =======
 path        grade     slow,  slow,   typ,   typ,    fast,  fast,
                       with   without with   without with   without
 =========== ========= ====== ======= ====== ======= ====== =======
-``rst_n``   127.5 MHz 5.907  5.174   6.932  6.199   7.510  6.777
-``rst_n``   150 MHz   4.265  4.001   5.290  5.026   5.868  5.604
+``rst_n``   127.5 MHz 5.298  4.730   6.437  5.869   7.062  6.494
+``rst_n``   150 MHz   3.656  3.557   4.795  4.696   5.420  5.321
+``hresetn`` 127.5 MHz 13.391 0.279   13.575 0.463   13.637 0.525
+``hresetn`` 150 MHz   12.218 0.120   12.402 0.304   12.464 0.366
 =========== ========= ====== ======= ====== ======= ====== =======
 
 The figures are the setup slack into ``clk`` in ns, with and without the
