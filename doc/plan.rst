@@ -838,7 +838,7 @@ trial, T0, T3      53     inner column's free end and band, to the partition's u
                           east pins
 partial sum        41     band, from each partition's east pins to the final   up to 1.0 mm
                           adder at mid-height
-search output      57 + 1 band to the fence in the outer column, over T1 and  about 0.3 mm
+search output      57 + 1 band to the fence in the outer column, over T1 and   about 0.3 mm
                           T2 on Metal5 and through the gap between them
 ================== ====== ==================================================== ============
 

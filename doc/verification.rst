@@ -129,7 +129,8 @@ Frame joins and the block of a late frame
 -----------------------------------------
 
 A second bench, ``join_tb`` (``tests/join_tb.sv``), checks two sequencer
-cases that the main runs reach rarely or not at all. It drives the tile at
+cases that the main runs reach rarely or not at all, and a fabric reset in
+test mode. It drives the tile at
 its ports only, forms every expected beat from its own spectra and tables by
 the Trials formula of the *Wexford-DEDISP interface*, and reads the counters
 and STATUS over AHB. A small model of the Sequencer rules gives the edges of
@@ -147,6 +148,11 @@ run                 stimulus                                                 che
 ``frame_block``     every credit held from frame 33, so that frame 35 is     frame 35 reads trial 0 first and gives block 35's
                     taken at its completion with no credit and waits past    sums until the hole of block 37 cuts it, the
                     block 36's completion; credits back 60 edges later       counters at 1 and 1, then 2 and 2
+``test_mode_reset`` a steady stream; ``test_mode`` raised, then ``hresetn``  STATUS shows the running frame and CTRL reads 0
+                    alone pulsed for 4 ``hclk`` cycles 20 edges into a       after the release, no frame starts after that
+                    frame, with no block pending and the bus idle            answer, and ``FRAME_ACTIVE`` reads 0 once the next
+                                                                             block has completed; beat timing and trial numbers
+                                                                             only, since the open clock gates change the sums
 =================== ======================================================== ==================================================
 
 Both runs fail on the RTL of commit 775e7bc, where a pending block could be
@@ -161,6 +167,15 @@ check-join-refuses`` undoes each repair in a copy of the RTL
 and passes only if the matching run then ends in its ``BENCH FAIL`` verdict.
 Sign-off takes the bench as an extra bench of the three tile configurations,
 so coverage and mutants count it. Its bench check runs the main runs only.
+
+``test_mode_reset`` was added for a mutant that survived the first sign-off
+runs of the fabric-reset repair (signoff-tile-16): ``hresetn`` stuck at 1 in
+the test-mode select of the fabric side's handshake reset. No configuration
+then follows the fabric reset in test mode, and the core keeps ENABLE = 1.
+The copy with that mutation fails the run with 283 mismatches, a frame
+starting 537 edges after the STATUS answer and ``FRAME_ACTIVE`` still 1 a
+block later, and the RTL passes it at 7.84 and 6.667 ns and in the
+simulator.
 
 The main bench's model still takes a pending block two edges after the last
 read. Its trial reads match the repaired RTL's at a join that no hole
@@ -327,15 +342,25 @@ power-up of the gate-level section but before the first-spectra step of
 ``resets``, had 28 of 30 at the top (mutant 22 survived), and run try_mut,
 with that step, 29 of 30 again.
 
-The repaired sequencer and register port of 842f201 change the top's draw.
-In signoff-tile-15 and signoff-tile150-9 the top has 30 of 30 over all
-modules (two set aside by rule and redrawn) and 17 of 20 in control logic,
-by the main bench alone. The three survivors are 94, 107 and 111, the same
-mutations as 97, 107 and 110 in the table below: the core side's second
-handshake stage never reset, ``|read_stage`` stuck at 0 in ``busy``, and a
-partition's ``sample_valid`` never reset. The first now enters reset one
-edge later still after the fabric has stopped waiting, so the reading below
-holds. Coverage is 100% of lines and branches by the main bench alone.
+The fabric-reset repair of 405182d changes the top's draw again. In the
+first sign-off runs of its layouts (signoff-tile-16, signoff-tile150-10,
+signoff-tilesq-4) mutant 15, ``hresetn`` stuck at 1 in the test-mode select
+of the fabric side's handshake reset, survived over all modules, which gave
+29 of 30. The join bench's ``test_mode_reset`` run catches it (Frame joins
+and the block of a late frame), and in signoff-tile-18, signoff-tile150-12
+and signoff-tilesq-6 the top has 30 of 30 over all modules (two set aside by
+rule and redrawn) and 17 of 20 in control logic. By the main bench alone,
+which is what binds at a release and which the project cannot change, it
+stays at 29 of 30, since only the join bench catches mutant 15. The three control
+survivors are 94, 107 and 111, the same mutations as 97, 107 and 110 in the
+table below: the core side's second handshake stage never reset,
+``|read_stage`` stuck at 0 in ``busy``, and a partition's ``sample_valid``
+never reset. The first now enters reset at the first ``clk`` edge after
+``hresetn`` falls instead of at once. That is still before the core can
+take a request that the fabric sends at or after that edge, since the core
+takes a toggle three edges after its synchronizer first sees it, so the
+reading below holds. Coverage is 100% of lines and branches by the main
+bench alone.
 
 Every survivor was traced to the ports of its level. Apart from mutant 17 of
 the top, which a new check now catches, each one either needs far more time
@@ -715,10 +740,12 @@ credit check            ``credit-periods``          ``credit_check`` passes on t
                                                     7.84, 6.993 and 7.874 ns against the 20 ns fabric  must fail ``credit_check`` at 6.667 and 7.84 ns on
                                                     clock                                              ``CREDIT_ERROR`` or the count
                                                                                                        (``check-credit-refuses``)
-join bench              ``sim-join``                ``join`` and ``frame_block`` of ``join_tb`` pass   ``tests/cases/join_late_take.sed`` and
-                                                    on the RTL in Verilator and in the simulator       ``tests/cases/frame_block_no_raise.sed`` each undo
-                                                                                                       one repair, and the matching run must end in BENCH
-                                                                                                       FAIL (``check-join-refuses``)
+join bench              ``sim-join``                ``join``, ``frame_block`` and ``test_mode_reset``  ``tests/cases/join_late_take.sed`` and
+                                                    of ``join_tb`` pass on the RTL in Verilator and in ``tests/cases/frame_block_no_raise.sed`` each undo
+                                                    the simulator                                      one repair, ``tests/cases/test_mode_no_fabric_reset.sed``
+                                                                                                       keeps ``hresetn`` off the fabric side's handshake
+                                                                                                       reset in test mode, and the matching run must end
+                                                                                                       in BENCH FAIL (``check-join-refuses``)
 race bench              ``sim-race``                ``table_commit`` and ``status_clear`` of           ``tests/cases/race_hresetn_late.sed`` undoes the
                                                     ``race_tb`` pass on both delayed copies of the     fabric-reset repair in each copy, and
                                                     RTL in Verilator and in the simulator              ``table_commit`` and ``status_clear`` on the first

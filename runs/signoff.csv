@@ -43,21 +43,21 @@ dedisp_part_square,timed_endpoints,29372
 dedisp_part_square,wire_length_um,1.14034e+06
 dedisp_tile,bench_block_cycles,511
 dedisp_tile,bench_latency_cycles,9
-dedisp_tile,cell_area_um2,235972
+dedisp_tile,cell_area_um2,250333
 dedisp_tile,core_area_um2,5.05248e+06
 dedisp_tile,die_area_um2,5.14915e+06
 dedisp_tile,die_aspect,0.817365
 dedisp_tile,die_aspect_inverse,1.22344
-dedisp_tile,excepted_endpoints,1126
-dedisp_tile,exceptions,11
-dedisp_tile,hold_slack_ns,0.072003
-dedisp_tile,max_delays_ns,94.876
+dedisp_tile,excepted_endpoints,1128
+dedisp_tile,exceptions,12
+dedisp_tile,hold_slack_ns,0.074962
+dedisp_tile,max_delays_ns,110.716
 dedisp_tile,period_ns,7.84
-dedisp_tile,power_mw,31.5232
-dedisp_tile,setup_slack_ns,0.700359
-dedisp_tile,synth_cells,5168
+dedisp_tile,power_mw,31.4323
+dedisp_tile,setup_slack_ns,0.841403
+dedisp_tile,synth_cells,5188
 dedisp_tile,timed_endpoints,11283
-dedisp_tile,wire_length_um,1.11936e+06
+dedisp_tile,wire_length_um,1.19258e+06
 dedisp_tile-eco1,bench_block_cycles,511
 dedisp_tile-eco1,bench_latency_cycles,9
 dedisp_tile-eco1,cell_area_um2,210773
@@ -94,21 +94,21 @@ dedisp_tile-eco2,timed_endpoints,11227
 dedisp_tile-eco2,wire_length_um,1.09844e+06
 dedisp_tile_150mhz,bench_block_cycles,511
 dedisp_tile_150mhz,bench_latency_cycles,9
-dedisp_tile_150mhz,cell_area_um2,235972
+dedisp_tile_150mhz,cell_area_um2,250333
 dedisp_tile_150mhz,core_area_um2,5.05248e+06
 dedisp_tile_150mhz,die_area_um2,5.14915e+06
 dedisp_tile_150mhz,die_aspect,0.817365
 dedisp_tile_150mhz,die_aspect_inverse,1.22344
-dedisp_tile_150mhz,excepted_endpoints,1126
-dedisp_tile_150mhz,exceptions,11
-dedisp_tile_150mhz,hold_slack_ns,0.072003
-dedisp_tile_150mhz,max_delays_ns,92.061
+dedisp_tile_150mhz,excepted_endpoints,1128
+dedisp_tile_150mhz,exceptions,12
+dedisp_tile_150mhz,hold_slack_ns,0.074962
+dedisp_tile_150mhz,max_delays_ns,106.728
 dedisp_tile_150mhz,period_ns,6.667
-dedisp_tile_150mhz,power_mw,33.558
-dedisp_tile_150mhz,setup_slack_ns,0.047472
-dedisp_tile_150mhz,synth_cells,5168
+dedisp_tile_150mhz,power_mw,33.4135
+dedisp_tile_150mhz,setup_slack_ns,0.337532
+dedisp_tile_150mhz,synth_cells,5188
 dedisp_tile_150mhz,timed_endpoints,11283
-dedisp_tile_150mhz,wire_length_um,1.11936e+06
+dedisp_tile_150mhz,wire_length_um,1.19258e+06
 dedisp_tile_150mhz-eco2,bench_block_cycles,511
 dedisp_tile_150mhz-eco2,bench_latency_cycles,9
 dedisp_tile_150mhz-eco2,cell_area_um2,229732
@@ -128,20 +128,20 @@ dedisp_tile_150mhz-eco2,timed_endpoints,11227
 dedisp_tile_150mhz-eco2,wire_length_um,1.09844e+06
 dedisp_tile_square,bench_block_cycles,511
 dedisp_tile_square,bench_latency_cycles,9
-dedisp_tile_square,cell_area_um2,229678
+dedisp_tile_square,cell_area_um2,231175
 dedisp_tile_square,core_area_um2,5.15699e+06
 dedisp_tile_square,die_area_um2,5.25475e+06
 dedisp_tile_square,die_aspect,1.00475
 dedisp_tile_square,die_aspect_inverse,0.995274
-dedisp_tile_square,excepted_endpoints,1126
-dedisp_tile_square,exceptions,11
-dedisp_tile_square,hold_slack_ns,0.07748
-dedisp_tile_square,max_delays_ns,94.876
+dedisp_tile_square,excepted_endpoints,1128
+dedisp_tile_square,exceptions,12
+dedisp_tile_square,hold_slack_ns,0.092318
+dedisp_tile_square,max_delays_ns,110.716
 dedisp_tile_square,period_ns,7.84
-dedisp_tile_square,power_mw,31.2899
-dedisp_tile_square,setup_slack_ns,0.1529
+dedisp_tile_square,power_mw,31.5137
+dedisp_tile_square,setup_slack_ns,0.982798
 dedisp_tile_square,slot_height_um,2286.9
 dedisp_tile_square,slot_width_um,2297.76
-dedisp_tile_square,synth_cells,5168
+dedisp_tile_square,synth_cells,5188
 dedisp_tile_square,timed_endpoints,11283
-dedisp_tile_square,wire_length_um,1.14784e+06
+dedisp_tile_square,wire_length_um,1.15735e+06
