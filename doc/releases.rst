@@ -10,6 +10,8 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
+3.3     (below) 1f940ea       a fabric reset no longer lets the core take a request that
+                              it catches half loaded; both products laid out again
 3.2     d8ddae1 ade36eb       frames that join at the documented edge, frames that read
                               their own block, and the core reset into the register port
                               only through synchronizers; both products laid out again
@@ -38,6 +40,100 @@ release commit  design        content
 A release is rebuilt from its own commit, with ``make signoff`` in an empty
 ``build/``, since the flow, constraints and sign-off files move with the
 releases. The entries of releases 2.2, 2.1, 2.0.1 and 1.2.1 say what that builds.
+
+Release 3.3
+-----------
+
+=========================== ==============================================================
+release commit              the commit that names this entry's last figures (the README)
+design signed off           1f940ea: the RTL, constraints and crossing entries of 405182d,
+                            the hand-off load test of eb27320, and the join bench's
+                            test-mode run and its sign-off entries of 1f940ea
+layout                      flow runs base-6 (drop-in, built at 6.667 ns) and square-3
+                            (derivative, built at 7.84 ns), from 405182d's flow inputs; the
+                            partitions' inputs and databases are release 3.0's
+sign-off                    signoff-part-15, signoff-part150-11 and signoff-partsq-5, whose
+                            figures equal release 3.0's record; signoff-tile-18,
+                            signoff-tile150-12 and signoff-tilesq-6, ``--record`` runs. All
+                            six SIGNOFF PASS. No ``--release`` run was made
+scan patterns               atpg-3
+checks                      checks-3.3, handoff-3.3 and race-1
+CI                          ci-23: 69 of 69 steps from a clean clone of f3cc30b in
+                            35 min 27 s alone, with DEFs equal to base-6's and square-3's
+=========================== ==============================================================
+
+Release 3.3 repairs one fault of release 3.2's register port. ``hresetn``
+clears the AHB slave between ``hclk`` edges, and through the slave's state
+its fall reaches the load enable of the held request and of its toggle. At
+the next edge some request flops could take the new request and others keep
+the one before while the toggle flipped. Since release 3.2 the handshake
+reset followed ``hresetn`` only two ``hclk`` edges later, which at 150 MHz is
+about when the core takes a toggle, so the core could write a table commit
+into the entry of the read before it, or carry out a STATUS clear again.
+``hresetn`` now also enters the core side's reset synchronizer, which is
+cleared as it falls and released only after the fabric side has cleared its
+toggle, so the core takes no request sent at or after that edge. The
+functional SDC bounds ``hresetn`` into ``clk`` by the port budget and one
+core period, the sign-off files pass the new crossing as a reset into the
+core side's synchronizer, and the hand-off's chip fragment and load test
+bound it again. The interface's Core reset paragraph now says that a waiting
+access gets ERROR when the fabric sees the core in reset.
+
+The race bench (``tests/race_tb.sv``) runs on two copies of the RTL with the
+delays of a laid-out port. On release 3.2's RTL 22 of 150 cases fail in each
+of its failing runs, with the commit written into table 0 entry 90 or the
+STATUS clear repeated, and on the repaired RTL every case passes (race-1).
+Two copies with the repair undone fail it (``make check-race-refuses``).
+
+The first sign-off runs of the new layouts (signoff-tile-16,
+signoff-tile150-10, signoff-tilesq-4) passed with a new survivor in the
+top's mutant draw: ``hresetn`` stuck at 1 in the test-mode select of the
+fabric side's handshake reset, after which no configuration follows
+``hresetn`` in test mode and the core keeps ENABLE = 1. The join bench's new
+run ``test_mode_reset`` pulses ``hresetn`` alone in test mode with frames
+running and fails if a frame starts after the configuration is due
+(1f940ea), which the mutated RTL does, and the three tile configurations
+were signed off again with it as an extra bench.
+
+Both products were laid out again. The drop-in's route stage missed setup
+at 150 MHz by 0.870 ns on P3's partial sums into the final adder, behind a
+chain of hold buffers, and the flow's ECO stage took it to +0.336 ns. In
+sign-off the drop-in's setup slack is +0.338 ns at 150 MHz and +0.841 ns at
+127.5 MHz, and the derivative's +0.983 ns. The drop-in's top has 250,330 um2
+of cells, 14,360 more than base-5's. Its power
+is 31.43 mW at 127.5 MHz and 33.41 mW at 150 MHz, and the derivative's 31.51 mW.
+
+The new netlists have new scan patterns (atpg-3), 1154 for the drop-in and
+1159 for the derivative, written as STIL into each hand-off folder. Every
+pattern passes in the simulator on the final netlists, and 20 of 20 planted
+faults that the ATPG calls detected fail their pattern at each tile and at
+the partition. Stuck-at test coverage is 96.67% (drop-in) and 96.92%
+(derivative), and transition test coverage 65.29% and 65.33%, so release
+3.1's goals of 98% and 90% stay missed for the same causes. The planted-fault
+check first failed at the drop-in on a spare cell's unconnected output,
+which cannot be planted, and now draws another fault in its place.
+
+Open at release 3.3:
+
+- No clean ``make signoff`` of the release commit was run. The layouts and
+  sign-offs were made target by target in a build folder kept from release
+  3.2, from the committed inputs, each stage redone where its inputs'
+  content changed.
+- No ``--release`` run of any configuration was made.
+- The race bench sees the commit dropped in every case, never made whole
+  across the reset, and its delays are models of two orders of the request
+  flops, not taken from the routed database. At 7.84 ns it cannot fail.
+- By the main bench alone, which binds at a release and which the project
+  cannot change, the top's draw catches 29 of 30 mutants: mutant 15 is
+  caught only by the join bench's ``test_mode_reset``.
+- The main bench's model takes a pending block two edges after the last
+  read, as at release 3.2; the join bench checks those joins.
+- CI takes 35 min 27 s alone (ci-23), over the 30 minutes aimed at. The
+  drop-in's top lane is now the longest, at 27 min.
+- The coverage goals of release 3.1, with no design change tried.
+- The items open at releases 3.2, 3.1 and 3.0 but the drop-in's thin
+  setup slack at 150 MHz, which is now +0.338 ns at the top and +0.137 ns in
+  the partition.
 
 Release 3.2
 -----------
