@@ -10,7 +10,7 @@ described in the runs table (Runs).
 ======= ======= ============= ==========================================================
 release commit  design        content
 ======= ======= ============= ==========================================================
-3.3     (below) 1f940ea       a fabric reset no longer lets the core take a request that
+3.3     14024ac 1f940ea       a fabric reset no longer lets the core take a request that
                               it catches half loaded; both products laid out again
 3.2     d8ddae1 ade36eb       frames that join at the documented edge, frames that read
                               their own block, and the core reset into the register port
@@ -45,7 +45,7 @@ Release 3.3
 -----------
 
 =========================== ==============================================================
-release commit              the commit that names this entry's last figures (the README)
+release commit              14024ac, the commit that names this entry's last figures
 design signed off           1f940ea: the RTL, constraints and crossing entries of 405182d,
                             the hand-off load test of eb27320, and the join bench's
                             test-mode run and its sign-off entries of 1f940ea

@@ -19,7 +19,7 @@ edges, and is signed off at 127.5 MHz.
 
 ![dedisp_tile_square, routed: partitions P0 to P3 with their SRAM rows, the table SRAMs in two columns on the east edge, and the sample (red), trial (green), partial-sum (blue) and search-output (purple) buses, drawn by make square-pictures](doc/images/dedisp_tile_square.png)
 
-**Status:** release 3.3 repairs a fault of release 3.2's register port and
+**Status:** release 3.3 (commit 14024ac) repairs a fault of release 3.2's register port and
 lays out both products again (flow runs base-6 and square-3). A fabric reset
 that fell just before the `hclk` edge at which the port sends a request
 could leave the held request half loaded while its toggle flipped, and the
